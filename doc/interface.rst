@@ -327,7 +327,7 @@ Configuration registers may be written at any time, and take effect in the next 
      - Set while
    * - 0
      - IDLE
-     - RUNNING is low, and no event, histogram update, drain start, counter clear or BIST is in progress
+     - RUNNING is low, and no event, histogram update, counter clear or BIST is in progress; a drain may run
    * - 1
      - RUNNING
      - RUN is set, no counter clear is in progress, and no BIST lock is in force; events are accepted
@@ -431,7 +431,7 @@ Scaling
 
 Each value becomes a 10-bit channel *c*\ :sub:`j` with the parameters of SCALE[*j*] and OFFSET[*j*]:
 
-1. *s* = *u* + offset, limited to 0 to 2\ :sup:`24` − 1.
+1. *s* = *u* + offset, or 0 where that sum is negative. The sum is always below 2\ :sup:`24`.
 2. If log is set, *m* = 0 for *s* = 0, else *m* = 32 · *e* + *f*, where *e* is the position of the leading one of *s* (0 to 23) and *f* the five bits after it (zeros fill in beyond bit 0). Otherwise *m* = *s*.
 3. *c* = (*m* · gain) >> shift, limited to 1,023.
 

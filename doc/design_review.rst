@@ -1,0 +1,103 @@
+SCAMPI-SRT design review
+========================
+
+The plan was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Ten faults were shown, each with a failing case, and the plan was corrected for every one. The interface specification was then reviewed in the same way, and five more cases were shown and fixed. Cycle numbers count from the edge that samples an event's last word at the pins, at four lanes.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - With events back to back, the next event's first parameters overwrite the single parameter set at cycles 267 to 270, while this event's edge scan reads it until 302 and the address generators until about 311. Gates and histograms then use the wrong event's values.
+     - high
+     - The scaler fills a staging set, which is copied whole into a held set at ``PARAMS_CYCLE``. Only the held set feeds the edge units and address generators, and it stays unchanged for one event time.
+     - ``+test=workload``
+   * - R2
+     - The host raises CS_N half a period after a write's last bit at 20 MHz, and CS_N clears the frame logic before the core has taken the address and data. A read can also take a stale acknowledge after ``rst_n`` or with the core clock stopped.
+     - medium
+     - Command, address and data go into holding registers that neither CS_N nor a reset clears. Request and acknowledge are toggles, and a frame accepts only the answer to its own request, else it returns no response.
+     - ``+test=spi``, ``+test=reset_chip``
+   * - R3
+     - A coefficient window read while events flow is never served, because that macro is read every cycle, and an edge window read waits up to 640 ns behind a scan. A write just after RUN falls collides with an edge scan on a single-port macro.
+     - medium
+     - STATUS.IDLE is set only once RUN is low and the pipeline, updates, clear and BIST are quiet. Window accesses are served only while IDLE is set, and others are refused with BUSY and flagged.
+     - ``+test=windows``
+   * - R4
+     - A BIST start while RUN is set raises A_BIST_EN with A_MEN high on the neighbouring cycles, which the kit's datasheet forbids, and the macros then serve BIST patterns to the datapath and drain.
+     - medium
+     - BIST starts only while IDLE is set and no drain runs. A_BIST_EN comes from a flop at the macro, with both enables low around each change, and A_CLK and A_BIST_CLK share a net. The counters are cleared after BIST, and the coefficients and edges must be loaded again.
+     - ``+test=bist`` on RTL and on the final netlist
+   * - R5
+     - A core soft reset during a drain resets the drain but not the readout FIFO, so ``rd_valid`` stays high for stale words and the stream never ends with ``rd_last``. A flop behind a closed clock gate also misses a synchronous reset.
+     - medium
+     - The core soft reset also resets the readout path, every clock gate in its scope is held open while it is asserted, and an aborted drain is flagged.
+     - ``+test=reset_core``, ``+test=reset_readout``
+   * - R6
+     - The counter clear after reset writes all eight counter macros every cycle, 8 · 110.9 pJ · 100 MHz = 89 mW of SRAM power, about 2.7 times the workload and beyond the grid's 1.25 times margin. BIST on all 13 macros at once is similar.
+     - medium
+     - The clear writes one macro at a time (82 us), and BIST tests at most two counter macros at a time.
+     - power run on the clear and on BIST, compared with the workload
+   * - R7
+     - SRAM input hold at the slow corner is 1.0 to 1.07 ns on A_DIN, A_BM and the BIST data and mask pins, not the 0.85 to 0.93 ns of A_ADDR. A clock lead sized from A_ADDR leaves 1,664 pins about 0.1 ns short.
+     - medium
+     - The SRAM clock lead is sized from the data and mask pins plus OCV, about 0.8 ns at the slow corner and 0.35 ns at the fast one.
+     - hold timing run of the first full layout pass, with the count of hold buffers at SRAM inputs
+   * - R8
+     - Event port hold at the slow corner allows the capture clock to lag its pad path by at most 1.73 ns, but the tree puts the port registers at 1.8 ns or more, so hold fails by 0.4 to 0.7 ns on all 19 inputs.
+     - medium
+     - The window is budgeted at both corners, and each event input carries a fixed delay ahead of its capture flop, which setup affords with about 3 ns to spare.
+     - event port timing run of the first full layout pass at both corners
+   * - R9
+     - Three macros abreast (coefficient, set A and set B) take 2,353 um of a 2.46 mm core and leave about 107 um for gaps where the 40 um halos alone need 160 um.
+     - medium
+     - The coefficient macro moves to the south-west corner, facing the lanes, and no more than two macros stand side by side.
+     - floorplan check in CI
+   * - R10
+     - The choice of lane count flips on bookkeeping. Four lanes is nearer 32,000 cells with about 3,000 tie cells counted, and two lanes is nearer after another 1,000 buffers.
+     - medium
+     - The count is the synthesized cells without buffers and tie cells (``logic_cells``), taken at both lane counts, and the nearer to 32,000 is chosen.
+     - trial synthesis run record
+
+Interface review
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Failing case
+     - Severity
+     - Outcome in this design
+     - Test or run
+   * - 1
+     - With vertices of 10 bits and a strict crossing rule, a point in channel 1,023 is never left of an edge or below a vertex, so no polygon gate can contain both end channels.
+     - high
+     - Vertices run from 0 to 1,024 in 11 bits and the products take 12-bit signed factors, so the square from 0 to 1,024 contains channels 0 and 1,023 on both axes.
+     - ``+test=cases`` (geometry case)
+   * - 2
+     - After one unanswered SPI request, a toggle handshake can take the earlier request's stale answer as its own, or overwrite the holding registers while the core reads them and serve a torn command.
+     - high
+     - While a request is unanswered, a frame leaves the toggle and the holding registers alone and returns no response. A frame accepts only the answer to its own request, and ``rst_n`` clears both toggles.
+     - ``+test=spi``, ``+test=reset_chip``
+   * - 3
+     - BIST checked for IDLE only at its start, so RUN, a drain, a swap or a soft reset could break in while it ran.
+     - medium
+     - The BIST lock makes RUN ineffective and refuses drains and swaps from the accepted start until the following clear ends. A core soft reset stops BIST, with the enables low around the change of A_BIST_EN, before its clear.
+     - ``+test=bist``, ``+test=reset_core``
+   * - 4
+     - The minimum event spacing did not say whether dropped events count. If an early event restarted the interval, a stream at 128-cycle spacing would drop every event after the first and sorting would stop.
+     - high
+     - The spacing is measured from the first word of the last accepted event, so at 128-cycle spacing every second event is sorted.
+     - ``+test=events``
+   * - 5
+     - The IDLE limit of 1,024/``LANES`` + 100 cycles (356) after RUN falls was shorter than the pipeline and sixteen hits on one bank need, about 378 cycles for an event that started just before RUN fell.
+     - medium
+     - The limit is 1,024/``LANES`` + 160 (416) cycles with no clear or BIST in progress.
+     - ``+test=windows``

@@ -1,0 +1,450 @@
+SCAMPI-SRT specification
+========================
+
+SCAMPI-SRT is the gating and histogram processor of a spectral cell sorter. It sits beside the digitizer FPGA and takes each event of 32 detector words, unmixes it into 32 parameters, scales them to 10-bit channels, tests them against 32 polygon gates, sends a sort decision with a tag, and counts each event into up to 16 histograms. The chip is one flat design in IHP SG13G2, with the top module ``scampi_chip`` (pad ring and core) and the core module ``scampi_core``. It runs at 100 MHz, contains 13 SRAM macros and has 86 pads. The lane count ``LANES`` in ``scampi_pkg`` is 4.
+
+Everything that you can observe at the pins and in the register map is given in the SCAMPI-SRT interface, and is not repeated here.
+
+Data flow
+---------
+
+Data moves from west to east across the die. An event enters on the west side with the digitizer's forwarded sample clock ``ev_clk``, which is the core clock. The event input registers the words and keeps them in a 32-word buffer of flops. Four multiply-accumulate lanes unmix the event through the 32x32 coefficient matrix held in the coefficient SRAM. The scaler applies gain, shift, offset and the optional logarithm to each result and writes the 10-bit channels into a staging copy of the 320-bit parameter set, four values at a time. When the set is complete, it is copied in one cycle into the held set, which feeds every later stage for one event time.
+
+Four edge units each scan their 64 edges against the held set and give a crossing parity per gate. The gate combiner ANDs each gate's inside bit with those of its ancestors and gives the 32-bit gate mask. The sort unit takes the first matching rule and drives the sort port on the north side.
+
+Sixteen address generators turn the held set and the gate mask into at most 16 bin numbers. Four bank engines update the counters of the active set by read, increment and write, and drain the idle set for the readout FIFO, which leaves through the readout port on the east side. SPI, the register file, memory BIST and the reset and test control sit on the south side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Storage
+     - Cells (estimate)
+   * - Event input
+     - ``event_in``
+     - 32-word buffer in flops
+     - 1,000
+   * - Unmixing
+     - ``unmix``, ``unmix_lane``
+     - coefficients, one 256x64 SRAM
+     - 5,000
+   * - Scaling and parameter sets
+     - ``scale``
+     - gains, offsets and log flags in flops
+     - 3,500
+   * - Edge units
+     - ``edge_unit`` x4
+     - edges, one 64x64 SRAM each
+     - 5,000
+   * - Gate hierarchy
+     - ``gate_combine``
+     - 32 ancestor masks
+     - 1,500
+   * - Sort
+     - ``sort_unit``
+     - 8 rules
+     - 1,200
+   * - Histograms
+     - ``hist_addr`` x16, ``hist_bank`` x4, ``hist_ctrl``
+     - two sets of four 1024x64 SRAMs
+     - 7,500
+   * - Readout
+     - ``readout``
+     - 16x17 FIFO in flops
+     - 600
+   * - SPI and registers
+     - ``spi_slave``, ``regfile``
+     -
+     - 2,500
+   * - Memory BIST
+     - ``mbist``
+     -
+     - 1,800
+
+That is about 29,600 cells before scan, tie cells and buffers. The first synthesis is run at ``LANES`` = 4 and at ``LANES`` = 2, and the count that decides between them is the synthesized netlist's cells without buffers and tie cells (sign-off's ``logic_cells``). The lane count whose figure comes nearest 32,000 is kept, and both figures are recorded in the trial synthesis run record. At two lanes the coefficient store is re-cut as one 512x32 macro, so the chip keeps 13 SRAMs. Eight lanes would need 128-bit coefficient words and two macros, and are not planned.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - SDC clock
+     - Source
+     - Period
+     - Clocks
+   * - ``core_clk``
+     - pad ``ev_clk``
+     - 10 ns
+     - event capture, datapath, all 13 SRAMs, register file, BIST, write side of the readout FIFO
+   * - ``sort_clk``
+     - generated on the output ``sort_clk``
+     - 10 ns
+     - forwarded copy of ``core_clk`` for the sort port
+   * - ``rd_clk``
+     - pad ``rd_clk``
+     - 20 ns
+     - read side of the readout FIFO and the readout port
+   * - ``spi_clk``
+     - pad ``spi_sclk``
+     - 50 ns
+     - SPI frame logic
+   * - ``scan_clk``
+     - pads ``ev_clk``, ``rd_clk`` and ``spi_sclk`` together
+     - 40 ns
+     - every flop, in shift mode only
+
+Setup uncertainty is 0.3 ns and hold uncertainty 50 ps on every clock. Timing is closed at the slow corner (1.08 V, 125 C, maximum RC) and for hold at the fast corner as well, with 5% OCV.
+
+There are two modes. In ``func``, the functional mode in which memory BIST also runs, ``test_mode`` and ``scan_en`` are held at 0 by case analysis. In ``shift``, both are 1, and the tester drives the three clock pads with one 25 MHz clock, so the four scan chains are synchronous. A chain passes from one functional domain to another only through a lockup latch (``sg13g2_dllrq_1`` with RESET_B tied high), and no chain ends on the first stage of a synchronizer. In ``test_mode`` the reset synchronizers are bypassed so that the tester controls every flop, and the SPI clear is taken from ``rst_n``.
+
+``core_clk``, ``rd_clk`` and ``spi_clk`` are asynchronous to each other. Every crossing between them is one of the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - From, to
+     - Method
+   * - SPI request
+     - ``spi_clk`` to ``core_clk``
+     - request toggle through a two-flop synchronizer, with command, address and write data held stable in holding registers
+   * - SPI answer
+     - ``core_clk`` to ``spi_clk``
+     - acknowledge toggle through a two-flop synchronizer, with read data and status in a holding register
+   * - Readout data
+     - ``core_clk`` to ``rd_clk``
+     - 16-entry FIFO of 17 bits (data and last) with Gray-coded pointers
+   * - Drain end
+     - ``rd_clk`` to ``core_clk``
+     - the FIFO's read pointer, so that DRAIN_BUSY stays set until the last word has been transferred
+   * - Readout reset
+     - ``core_clk`` to ``rd_clk`` and back
+     - reset synchronizer in ``rd_clk``, seen by the FIFO's write side through a synchronizer
+   * - ``rst_n``
+     - pad to every domain
+     - asserted at once, released through a two-flop reset synchronizer in each domain
+
+Each crossing path is constrained with ``set_max_delay -ignore_clock_latency`` of at most one core period (10 ns) and ``set_false_path -hold``.
+
+The SPI port is mode 0. The host changes MOSI on the falling edge, so its input delay is referred to that edge. The chip launches each MISO bit on a rising edge and the host samples it on the next one, which leaves the chip 28 ns of the 50 ns period after the specification's 22 ns. A bit launched on the falling edge would leave only 3 ns, which an output pad driving 5 pF cannot meet. The eight dummy bits of a read give the core 8 SPI periods (400 ns, or 40 core cycles at 20 MHz) to synchronize the request, serve it and return the acknowledge.
+
+The event port leaves the chip 3.5 ns of the period after the specification's 6.5 ns input delay. With 1.5 ns of minimum input delay, hold is met only while the capture flops' clock lags their pad paths by at most about 1.5 ns at the fast corner and 1.7 ns at the slow one. The clock tree cannot stay that short at the slow corner, where a clock wire costs about 0.4 ns/mm and the SRAM input drivers are clocked about 0.8 ns after the macros. Each event input therefore carries a fixed delay ahead of its capture flop (one or two ``sg13g2_dlygate4sd3_1``, 0.6 to 0.7 ns each at the slow corner), which setup affords with about 3 ns to spare. ``sort_clk`` is forwarded from a branch beside the sort registers, taken early enough that the output hold meets.
+
+``core_clk`` enters at the middle of the west side and runs on a trunk to the centre of the core, from which a balanced tree reaches the flops. The SRAM clock pins hang on branches that are tapped earlier, so that each macro is clocked ahead of the flops that drive it. The lead is sized from the hold requirement of the data and mask pins plus OCV, about 0.8 ns at the slow corner and 0.35 ns at the fast one. Port registers stay within 300 ps of their clock's mean arrival. Every clock net respects the Liberty fanout limit of 8. Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``. They gate the configuration registers, the edge units between scans, the drain engine, the idle bank and BIST, and each gate that serves flops in the core soft reset's scope is held open while that reset is asserted.
+
+Floorplan
+---------
+
+The die is square, and cells and macros fill 53% of the core. Macros stand in R0 or MX only, each with its pin edge facing a logic channel and a halo of at least 40 um. No more than two macros stand side by side across the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Use
+     - Size (um)
+     - Area (mm²)
+   * - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 1
+     - coefficients
+     - 784.48 x 118.78
+     - 0.093
+   * - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 4
+     - edges
+     - 784.48 x 64.36
+     - 0.202
+   * - ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
+     - 8
+     - counters, sets A and B
+     - 784.48 x 336.46
+     - 2.112
+
+The macros take 2.41 mm². The standard cells are estimated at about 0.8 mm² (32,000 cells at an average of 25 um²). The core area is then (2.41 + 0.8) / 0.53 = 6.05 mm², a core of 2.46 mm a side. Each further 0.1 mm² of cells widens the core by about 40 um. The die adds, on each side, the 180 um pad cells, the 70 um bond pads, and about 170 um for the core ring, its spacing to the pads and the seal ring, which gives a die near 3.3 mm a side. The pad ring between its corner cells is at least as long as the core side, and the longest pad row (east, 24 pads of 80 um) needs 1,920 um of it, so the die is not pad-limited. All sizes are re-derived from the trial synthesis figure.
+
+The core is divided into four regions. The figures below are for a 2.46 mm core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+     - Size
+   * - South strip
+     - The coefficient macro (MX, pins up) in the south-west corner below the lanes. SPI, register file, BIST, reset and test control to the east of it.
+     - full width, 330 um tall
+   * - Counter block
+     - The counter macros in two columns (set A west, set B east) of four rows. The bank engines in the two engine channels, the drain and the readout FIFO in the spine.
+     - 1,689 um wide, 1,840 um tall, in the east of the middle
+   * - West column
+     - The event input, lanes, scaler, parameter sets and the 16 address generators.
+     - 771 um wide, beside the counter block
+   * - North strip
+     - The edge macros in two facing rows (E0 and E1 in R0 with pins down, E2 and E3 in MX with pins up) with the edge units and gate combiner between them. The sort unit and sort port registers to the east.
+     - full width, 290 um tall
+
+The counter block width is two macros (1,569 um) and three 40 um gaps. Its height is four rows of 336.46 um (1,346 um), two engine channels of 150 um, a halo of 40 um at the top and bottom, and a spine of about 114 um between the backs of the middle rows. The rows face each other in pairs across the engine channels (A3 in R0 with pins down above channel N and A2 in MX with pins up below it, and the same for A1 and A0 around channel S). The north strip holds two rows of 64.36 um, a halo of 40 um above and below, and about 81 um between the facing rows. The edge units are small enough to spread from that channel into the north-east region beside the sort unit.
+
+Three macros abreast (the coefficient macro and both counter sets) would take 2,353 um of the 2,460 um core and leave 107 um for four gaps that need 160 um of halo. This is why the coefficient macro stands in the south-west corner, where it faces the lanes. The event port registers sit within 100 um of their west pads. The scaler and the held parameter set sit in the upper west column between their two consumer groups, the edge-unit selectors to the north and the address generators on the west edge of the counter block. The held set may be copied once more for each group if placement shows the wires too long. Channels beside macros are blocked softly to the placer's density so that the pin escapes and the power grid keep their tracks.
+
+Pads are ``sg13g2_IOPadIn`` for inputs, ``sg13g2_IOPadOut16mA`` for outputs and ``sg13g2_IOPadTriOut16mA`` for ``spi_miso``. The event port is on the west side, the sort port on the north, the readout port on the east, and SPI, reset and test on the south. Each side has one I/O supply pair. The core supply pairs, one west, two north, one east and two south, are spread along their sides. Each clock pad sits in the middle of its side's group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Signal pads
+     - Core pairs
+     - I/O pairs
+     - Pads
+   * - West
+     - 19
+     - 1
+     - 1
+     - 23
+   * - North
+     - 12
+     - 2
+     - 1
+     - 18
+   * - East
+     - 20
+     - 1
+     - 1
+     - 24
+   * - South
+     - 15
+     - 2
+     - 1
+     - 21
+
+Datapath pipeline
+-----------------
+
+An event occupies the lanes for exactly one event time of 1,024/``LANES`` = 256 cycles from its first word. The lanes run coefficient rows in the outer loop. In row group *g* (0 to 7), lane *l* computes *y*\ :sub:`4g+l` += *M*\ :sub:`4g+l,i` · *x*\ :sub:`i` for *i* = 0 to 31, and the coefficient word at address 32\ *g* + *i* holds the four coefficients of that step. Group 0 takes the words as they arrive, and groups 1 to 7 read them back from the event buffer, so the next event can start its first word one event time after this one. The sum is exact and is shifted right by 14 at the end (SCAMPI-SRT interface, Datapath). Its largest magnitude is 32 · 32,768 · 65,535 / 2\ :sup:`14` = 4,194,240, which fits in 24 bits.
+
+The following table counts cycles from the edge that samples an event's last word at the pins, at four lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycle
+   * - Last multiply-accumulate enters a lane
+     - 226
+   * - Last four unmixed values registered (two multiplier stages, accumulate, register)
+     - 230
+   * - Staging set complete and copied whole into the held set (one scaler, four stages, four values a cycle)
+     - 238
+   * - Held set valid, edge scan starts (``PARAMS_CYCLE`` = 1,024/``LANES`` − 17)
+     - 239
+   * - Last of 64 edges per unit tested, edge reads issued ahead
+     - 302
+   * - Crossing parities complete
+     - 307
+   * - Gate mask with hierarchy, rule match, decision registered
+     - 311
+   * - Decision at the sort pins (``SORT_LATENCY`` = 1,024/``LANES`` + 60)
+     - 316
+
+The lanes finish at cycle 230 and the edge scan takes 64 cycles, so the remaining stages share what is left of the specification's limit of 1,024/``LANES`` + 64 cycles. The decision is registered at cycle 311 and passes through a fixed chain of registers towards the north port, so that it leaves exactly ``SORT_LATENCY`` cycles after the last word for every event. The five register stages between 311 and 316 leave room for the wires to the north port registers and keep a margin inside the 320-cycle limit. At two lanes the same chain gives a held set at 495, a decision at 572 and a limit of 576.
+
+The held set must stay unchanged for one event time. The next event's first parameters reach the staging copy about 30 cycles after this event's held set is loaded, while its edge scan is still running, and only the copy into the held set at ``PARAMS_CYCLE`` replaces it.
+
+Each edge word holds two 11-bit vertices. The crossing test compares two products of 12-bit signed factors, (*p*\ :sub:`x` − *x*\ :sub:`0`)(*y*\ :sub:`1` − *y*\ :sub:`0`) against (*p*\ :sub:`y` − *y*\ :sub:`0`)(*x*\ :sub:`1` − *x*\ :sub:`0`), without a division (SCAMPI-SRT interface, Gates). Each edge unit reads one edge word a cycle and accumulates one parity bit per gate, so a scan takes 64 cycles.
+
+The address generators compute every bin of every descriptor in parallel from the held set and the gate mask. Bin *b* lies in bank *b*\ [2:1], word *b*\ [12:3] and half *b*\ [0], so each bank holds 2,048 bins. Each ``hist_bank`` engine serves bank *i* of set A and bank *i* of set B and sits at their pins. It updates the active set by read, forward, saturating 32-bit increment and write, one update every two cycles. The read data is captured at the macro pins, and the increment is a one-cycle loop (read data, forward mux, 32-bit increment) of 3 to 4 ns. When two hits in a row meet one counter, the engine forwards the value in flight instead of the stale read. Sixteen hits on one bank take 32 cycles, far inside the event time.
+
+At the same time each engine drains the idle set for ``hist_ctrl`` by reading each word and writing zero. A drain sends 16,384 words at one word per ``rd_clk`` cycle, 328 us at 50 MHz with ``rd_ready`` high, and the engines read one 64-bit word (four readout words) every eight core cycles on average, which fits beside the updates. A swap takes effect between two events' updates.
+
+The IDLE limit follows from the worst event still in flight when RUN falls. Its first word is sampled one cycle before RUN falls, so its last word comes 30 cycles after and its decision 346 cycles after. Its hits are known with the gate mask at 341, and sixteen hits on one bank end about 37 cycles later, near 378. IDLE therefore rises within 1,024/``LANES`` + 160 = 416 cycles of RUN falling, with some 38 cycles of margin for the engines' write and the status path, as long as no counter clear or BIST is in progress.
+
+Memories and BIST
+-----------------
+
+Each macro type has its own wrapper (``sram_coef``, ``sram_edge``, ``sram_count``), which ties A_DLY to 1, captures the read data in flops at the macro pins with nothing in between, and holds A_MEN and A_BIST_MEN low in ``test_mode``. Read data leaves a 1024x64 macro 7.3 ns after its clock at the slow corner, and 5.2 ns for the smaller macros, and A_DOUT may drive only 64 fF. Hold at the slow corner needs 0.85 to 0.93 ns on A_ADDR and 1.0 to 1.07 ns on A_DIN, A_BM and the BIST data and mask pins, which is what sizes the clock lead given under Clocking. A_CLK and A_BIST_CLK of each macro are on one net.
+
+The kit's datasheet requires A_MEN and A_BIST_MEN to be low around each change of A_BIST_EN. The common ``sram_guard`` registers the BIST select at the macro and keeps both enables low on the edge before, at and after each change, and passes BIST accesses only once the select has been steady for three edges. It also compares the captured read data with the expected solid background and registers a fail bit.
+
+``mbist`` runs March C- (10 operations per word) through the BIST ports. It tests the coefficient macro and the four edge macros together, in 10 · 256 = 2,560 cycles, then the counter macros two at a time (A0 and B0, A1 and B1, and so on) in 4 · 10 · 1,024 = 40,960 cycles. With the guard cycles around each change of the select this is about 44,000 core cycles. The order and the BIST_FAIL bits are given in the SCAMPI-SRT interface, Memory BIST.
+
+A BIST start is accepted only while IDLE is set and no drain is in progress. From the accepted start until the counter clear that follows BIST has ended, the BIST lock is in force. RUNNING then stays low whatever RUN says, and drains and swaps are refused. BIST leaves the memories' contents undefined, so the counter sets are cleared afterwards, and you must load the coefficients and edges again before you set RUN.
+
+After every ``rst_n`` and every core soft reset, and after BIST, the histogram unit clears both counter sets one macro at a time, 8 · 1,024 = 8,192 cycles (82 us). Clearing all eight at once would draw 8 · 110.9 pJ · 100 MHz = 89 mW of SRAM power, about 2.7 times the workload and beyond the grid's margin. One macro at a time draws 11 mW, and BIST on two counter macros 22 mW, both below the workload.
+
+Resets
+------
+
+The chip has four resets, whose scope and minimum length are given in the SCAMPI-SRT interface, Resets. This section explains how each is built and why its length is enough.
+
+``rst_n`` clears every flop of the chip asynchronously, configuration and the SPI handshake included, and each clock domain releases it through its own two-flop reset synchronizer. Because the assertion needs no clock, the length only has to cover the pad, the reset tree across the die and the synchronizers' recovery. The specification's 100 ns covers these with a wide margin, and spans ten core cycles and five readout cycles. While ``rst_n`` is low no SPI frame is answered, and both toggles of the SPI handshake are cleared, so no stale answer survives it.
+
+The core soft reset (CONTROL.CORE_RESET) is synchronous in ``core_clk``. It clears the event input, lanes, scaler, gating, sort, histogram engines, drain, BIST and event counters, and through the readout reset path the readout FIFO and port. The register file and the SPI handshake are outside its scope, so SPI requests are answered during it. Every clock gate in its scope is held open while it is asserted, because a flop behind a closed gate would miss a synchronous reset. The chip times it at 16 core cycles (160 ns), which is eight ``rd_clk`` cycles at 50 MHz. That covers the two ``rd_clk`` edges of the readout reset synchronizer and the synchronizer back to the FIFO's write side, and holds the readout side in reset for several more cycles, so ``rd_valid`` falls within the specification's 4 ``rd_clk`` cycles and no word of an aborted drain transfers after that. A soft reset during BIST stops it, with the enables low around the change of A_BIST_EN, before the counter clear begins.
+
+The readout soft reset (CONTROL.READOUT_RESET) resets the readout FIFO and port and aborts the drain in progress. It feeds the ``rd_clk`` reset synchronizer, and the FIFO's write side sees it through a synchronizer. Its 16 core cycles are enough for the same reason. After an aborted drain, the idle set counts as not drained, because some of its words have been read and cleared without being transferred.
+
+``spi_cs_n`` high clears the SPI frame logic asynchronously, and its release is timed as recovery and removal against the rising edge of ``spi_clk``. It leaves the holding registers and the handshake alone, so a write whose CS_N rises half a period after its last data bit is still carried out. The specification's 50 ns is one SPI period at 20 MHz.
+
+No port accepts a transfer while the logic behind it is in reset or clearing. Events are ignored and not counted, and ``rd_valid`` stays low.
+
+Power grid
+----------
+
+Core power enters only through the six VDD and six VSS pads. Their core-side pins join a core ring on TopMetal1 and TopMetal2, no other pad feeds the ring, and IR analysis is fed at those twelve pads alone. TopMetal2 (horizontal) carries power only, and TopMetal1 carries vertical straps and signals. Metal5 stripes form a grid across each SRAM's VDD!, VDDARRAY! and VSS! pins on Metal4, and Metal1 rails follow the standard cell rows. Where a TopMetal2 line wider than 5 um runs beside another for over 50 um, the two stand at least 5 um apart (the kit's TM2.bR), in straps and rings too.
+
+The specification allows 2% static drop per rail at 1.25 times peak power. Static drop is linear in the load current, so the drop measured at peak power must stay within 2% / 1.25 = 1.6%, which is 19.2 mV at 1.2 V. Sign-off measures at the workload's power and holds this figure. Peak load is the testbench's workload run, with events back to back every event time, every gate and descriptor enabled, random detector data and the readout streaming. An early estimate of that load is about 33 mW, since the counter clear's 89 mW of SRAM power is about 2.7 times the workload. That is 28 mA at 1.2 V, or about 4.6 mA for each of the six VDD pads. At that estimate the grid must keep its effective resistance from the pads to the farthest cell below 19.2 mV / 28 mA = 0.7 ohm per rail. The power run replaces these estimates.
+
+Every stripe, via and pad connection must carry under 70% of its DCCURRENTDENSITY at 1.25 times the measured peak currents, which is 56% at peak. The project's own script checks this from sign-off's current files. The resulting limits at 1.25 times peak are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - LEF limit
+     - 70% of it
+   * - Metal1
+     - 1 mA/um
+     - 0.7 mA/um
+   * - Metal2 to Metal5
+     - 2 mA/um
+     - 1.4 mA/um
+   * - TopMetal1
+     - 15 mA/um
+     - 10.5 mA/um
+   * - TopMetal2
+     - 16 mA/um
+     - 11.2 mA/um
+   * - Via1 to Via4
+     - 0.4 mA a cut
+     - 0.28 mA a cut
+   * - TopVia1
+     - 1.4 mA a cut
+     - 0.98 mA a cut
+   * - TopVia2
+     - 10 mA a cut
+     - 7 mA a cut
+
+Corrections to the plan
+-----------------------
+
+The plan was corrected in the following points. Each is binding in the SCAMPI-SRT interface.
+
+**Vertices of 11 bits and products of 12-bit factors.** The plan held vertices of 10 bits (0 to 1,023) and compared 11x11 products. With a strict crossing rule, a point in channel 1,023 is never left of an edge at x = 1,023 and never below a vertex at y = 1,023, so no polygon can contain both end channels. Vertices now run from 0 to 1,024 in 11-bit fields, and their differences with the point need 12-bit signed factors. A gate from 0 to 1,024 on both axes contains every channel (SCAMPI-SRT interface, Gates).
+
+**The SPI status byte and 72-bit frames.** The plan's 64-bit frames had no place for the answer code that the plan itself called for, so a host could not tell a refused or unanswered request from a served one. Every frame now ends with a status byte (OK, BUSY, ERROR or no response), which makes it 72 bits long, and write data moves to bits 24 to 55 (SCAMPI-SRT interface, SPI).
+
+**The SPI handshake rules.** After one unanswered request (core in reset or without a clock), a plain toggle handshake could accept the stale answer of the earlier request as its own, or overwrite the holding registers while the core reads them and serve a torn command. Now a frame hands nothing over while an earlier request is unanswered, and leaves the toggle and the holding registers as they are. It accepts only the answer to its own request, and ``rst_n`` clears both toggles.
+
+**Event spacing from the last accepted event.** The plan did not say whether a dropped event restarts the minimum spacing. If it did, a stream at 128-cycle spacing would drop every event after the first, because each early event would push the next one early too, and sorting would stop entirely. The spacing is measured from the first word of the last accepted event, so at 128-cycle spacing every second event is sorted (SCAMPI-SRT interface, Event port).
+
+**The BIST lock.** The plan checked for IDLE only when BIST started, so RUN, a drain, a swap or a soft reset could break in while it ran. The BIST lock now makes RUN ineffective and refuses drains and swaps from the accepted start until the following clear has ended, and a core soft reset stops BIST safely before its clear.
+
+**The IDLE limit.** The plan's 1,024/``LANES`` + 100 cycles (356 at four lanes) after RUN falls is shorter than the pipeline needs. The last accepted event decides 346 cycles after RUN falls, and its sixteen hits on one bank end near 378. The limit is now 1,024/``LANES`` + 160 (416) cycles with no clear or BIST in progress, derived under Datapath pipeline.
+
+Two figures that the plan left open are fixed here. The sort latency is 316 cycles, five more than the plan's chain of 311 and inside the specification's 320, and the held set is valid from ``PARAMS_CYCLE`` = 239, the cycle after the copy.
+
+Reference model
+---------------
+
+The bit-exact reference model gives unmixing, scaling, the crossing test, the gate mask, sorting, the bins, the counter sets with swap and drain, and the drain order, as plain functions that a testbench can mirror. A chip class takes the same register writes as the SPI host and events cycle by cycle, and gives decisions, counters, status and flags. Where the SCAMPI-SRT interface leaves an outcome open, the model either raises an error (a window access or BIST start in the cycles where IDLE may or may not be set, an undefined bin size, a memory not loaded) or takes the choice below. The testbench must accept either outcome in those places.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Open point
+     - Model's choice
+   * - Remaining words of an event that is ignored or early
+     - up to 31 following words with ``ev_valid`` high are skipped, a word with ``ev_first`` starts a new event, and any further words count as stray
+   * - Hits of an event whose decision falls within one event time of a swap
+     - counted in the set that is active at the decision's cycle
+   * - Counters of an aborted drain
+     - bins already transferred read 0, later bins are unknown (their old value or 0)
+   * - A COMMAND write with bits above 2
+     - more than one bit set in the whole word is an ERROR, a single unlisted bit is OK and does nothing
+   * - A drain during either soft reset, or a swap during the core soft reset
+     - refused with BUSY, as during a clear
+   * - BIST_DONE and BIST_FAIL across a core soft reset
+     - kept, and a BIST stopped by the reset leaves BIST_DONE low
+   * - Bits 63 to 60 of an edge word
+     - stored as written and returned by a window read
+
+The scaling step limits the sum *u* + offset to 2\ :sup:`24` − 1, but the largest possible sum is 4,194,112 + 8,388,607 = 12,582,719, so the upper limit is never reached. The scaling case reaches that largest sum instead.
+
+The generator writes the four directed cases (geometry, scaling, histogram and random) from a fixed seed. Each case's writes set every configuration register and both memory windows, so a case does not depend on the one before it, and leave CONTROL alone, so that you set RUN after loading. You can check the model and replay the cases with these commands.
+
+.. code-block:: sh
+
+   python3 model/scampi_model.py --self-test
+   python3 model/make_cases.py
+   python3 model/scampi_model.py --check-cases tests/cases
+
+Test plan
+---------
+
+The self-checking testbench is written from this specification and the SCAMPI-SRT interface. It compares every decision, gate mask and counter with the reference model. Each run is selected with a plusarg.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+     - Findings covered
+   * - ``+test=workload``
+     - Events back to back every event time with random data, every gate, rule and descriptor enabled, and swaps and drains streaming on the readout port. Every mask, decision and hit is checked. The run prints the FIGURE lines of lane count, event cycles and sort latency, and gives the activity for the power run.
+     - R1
+   * - ``+test=cases``
+     - The four directed cases, checking parameters, decisions and masks, and the counters read back by a swap and a drain.
+     - interface review 1
+   * - ``+test=bist``
+     - BIST on all 13 macros, on RTL and on the final netlist, with the datasheet's enable rule asserted at every macro. Starts while running or draining are refused. RUN has no effect and drains and swaps are refused until the following clear ends. BIST_FAIL and BIST_PASS are checked.
+     - R4, interface review 3
+   * - ``+test=spi``
+     - Frames at 20 MHz with every status byte, and CS_N raised half a period after a write's last data bit. Requests while the core is in reset or its clock is stopped return no response, the following frames leave the holding registers alone, and no stale answer is taken.
+     - R2, interface review 2
+   * - ``+test=windows``
+     - Window reads and writes while running and in each cycle after RUN falls, which are answered BUSY and flagged until IDLE, while the events in flight still decide correctly. IDLE must rise within 416 cycles of RUN falling with sixteen hits on one bank in flight.
+     - R3, interface review 5
+   * - ``+test=events``
+     - The acceptance rules and the event counters. Spacings of 255, 256 and 257 cycles from the last accepted event, every second event sorted at 128-cycle spacing, events broken by ``ev_valid`` or ``ev_first``, stray words, events while RUNNING is low, and RUN cleared during an event.
+     - interface review 4
+   * - ``+test=counters``
+     - Back-to-back hits on one counter within and across events, two descriptors on one bin, swap timing against decisions and swap refusals. Saturation at 0xFFFFFFFF is reached from a counter word preloaded in the SRAM simulation model, because 2\ :sup:`32` events cannot be simulated.
+     -
+   * - ``+test=drain``
+     - Drain order and length, ``rd_last`` on the last word only, ``rd_ready`` held low for long and random stretches, DRAIN_DONE and IDLE_SET_DRAINED, drains refused during a drain, clear or BIST, and drains while events flow.
+     -
+   * - ``+test=reset_core``
+     - The core soft reset in mid-traffic, mid-drain (``rd_valid`` low within 4 ``rd_clk`` cycles, no stale word, DRAIN_ABORTED) and mid-BIST, the clear that follows, and an access in the first cycle after the reset and after the clear.
+     - R5, interface review 3
+   * - ``+test=reset_readout``
+     - The readout soft reset mid-drain, with and without back-pressure and in each cycle of a FIFO transfer. The idle set counts as not drained afterwards, and a new drain is requested in the first cycle after.
+     - R5
+   * - ``+test=reset_chip``
+     - ``rst_n`` of 100 ns in mid-traffic, during SPI frames (in every cycle of a read's acknowledge), drains and BIST. Every register returns to its reset value, no transfer is accepted during the reset, and an access follows in the first cycle after.
+     - R2, interface review 2
+   * - ``+test=reset_all +seed=N``
+     - All resets alone and together at their minimum lengths, from a random state, at random offsets including each cycle of a transfer between clocks.
+     -
+
+Findings that no testbench run covers are covered by these runs and checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Run or check
+   * - R6
+     - power run on the counter clear and on BIST, compared with the workload's power and recorded beside the IR figures
+   * - R7
+     - hold at the slow and fast corners after the clock tree in the first full layout pass, with the count of hold buffers at SRAM inputs in its run record
+   * - R8
+     - event port hold at both corners in the first full layout pass, with the port registers' clock arrival against the mean
+   * - R9
+     - the floorplan check in CI (utilization, halos, orientation, pin sides), and the congestion map in the trial netlist's run record
+   * - R10
+     - the trial synthesis run record with ``logic_cells`` at both lane counts and the choice
+
+The findings themselves, their severity and fixes are kept in the SCAMPI-SRT design review.
