@@ -13,6 +13,7 @@ package scampi_pkg;
   // fixed pipeline timing, in cycles after the edge that samples the last word
   localparam int PARAMS_CYCLE = EVENT_CYCLES - 17;
   localparam int SORT_LATENCY = EVENT_CYCLES + 60;
+  localparam int IDLE_LIMIT = EVENT_CYCLES + 160;
 
   // coefficient store: LANES coefficients of 16 bits a word
   localparam int COEF_WORDS = 1024 / LANES;

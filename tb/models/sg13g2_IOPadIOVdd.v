@@ -1,0 +1,3 @@
+// I/O supply pad model for simulation
+module sg13g2_IOPadIOVdd ();
+endmodule

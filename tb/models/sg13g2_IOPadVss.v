@@ -1,0 +1,3 @@
+// Core ground pad model for simulation
+module sg13g2_IOPadVss ();
+endmodule
