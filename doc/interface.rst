@@ -1,7 +1,7 @@
 SCAMPI-SRT interface
 ====================
 
-SCAMPI-SRT is seen from outside through four ports: the event port on the west side, the sort port on the north side, the readout port on the east side, and SPI with reset and test on the south side. This document gives everything that is seen at those ports and in the register map. Sizes depend on the lane count ``LANES``, which is 4 in this design. Cycle figures are given for four lanes, with the general rule beside them.
+SCAMPI-SRT is seen from outside through four ports: the event port on the west side, the sort port on the north side, the readout port on the east side, and SPI with reset and test on the south side. This document gives everything that is seen at those ports and in the register map. Sizes depend on the lane count ``LANES``, which is 2 in this design. Cycle figures are given for two lanes, with the general rule beside them.
 
 Pins
 ----
@@ -114,7 +114,7 @@ Each event is 32 words on 32 consecutive rising edges of ``ev_clk``, with ``ev_v
 An event is accepted when all of the following hold:
 
 - CONTROL.RUN is set, and no counter clear or BIST lock is in force (STATUS.RUNNING is set) at its first word.
-- Its first word comes at least 1,024/``LANES`` cycles (256) after the first word of the last accepted event. Dropped events do not restart this interval.
+- Its first word comes at least 1,024/``LANES`` cycles (512) after the first word of the last accepted event. Dropped events do not restart this interval.
 - All 32 words arrive on consecutive edges, and none of words 2 to 32 carries ``ev_first``.
 
 Each event that is not accepted is dropped whole. It gets no sort decision and no histogram hit. The drop is counted as follows.
@@ -126,7 +126,7 @@ Each event that is not accepted is dropped whole. It gets no sort decision and n
      - Outcome
    * - First word while STATUS.RUNNING is low
      - Ignored, not counted
-   * - First word less than 256 cycles after the last accepted event's
+   * - First word less than 512 cycles after the last accepted event's
      - EVENTS_EARLY is incremented; the rest of the event is ignored
    * - ``ev_valid`` low before the 32nd word
      - EVENTS_BROKEN is incremented
@@ -137,12 +137,12 @@ Each event that is not accepted is dropped whole. It gets no sort decision and n
    * - 32nd word of an accepted event
      - EVENTS_ACCEPTED is incremented
 
-An event whose first word is sampled while RUNNING is set is completed normally even if RUN is cleared during it. Events may therefore be sent back to back every 256 cycles indefinitely, and every second event is sorted when they come at 128-cycle spacing.
+An event whose first word is sampled while RUNNING is set is completed normally even if RUN is cleared during it. Events may therefore be sent back to back every 512 cycles indefinitely, and every second event is sorted when they come at 256-cycle spacing.
 
 Sort port
 ---------
 
-Every accepted event gives exactly one decision. ``sort_valid`` is high for one cycle, together with ``sort_left``, ``sort_right`` and ``sort_tag``, in the cycle that ends with the rising edge ``SORT_LATENCY`` = 1,024/``LANES`` + 60 (316) cycles after the edge that sampled the event's 32nd word. The figure is the same for every event. Between decisions the four outputs are low. The outputs are launched by ``sort_clk``, which is a forwarded copy of ``ev_clk``, and are valid 4.0 ns after its rising edge at the pin.
+Every accepted event gives exactly one decision. ``sort_valid`` is high for one cycle, together with ``sort_left``, ``sort_right`` and ``sort_tag``, in the cycle that ends with the rising edge ``SORT_LATENCY`` = 1,024/``LANES`` + 60 (572) cycles after the edge that sampled the event's 32nd word. The figure is the same for every event. Between decisions the four outputs are low. The outputs are launched by ``sort_clk``, which is a forwarded copy of ``ev_clk``, and are valid 4.0 ns after its rising edge at the pin.
 
 Decisions follow the order of the events.
 
@@ -219,7 +219,7 @@ Every address holds one 32-bit register. Bits not listed read 0 and ignore write
    * - 0x0000
      - ID
      - R
-     - 0x5CA30004
+     - 0x5CA30002
      - Project code in bits 31 to 8, ``LANES`` in bits 7 to 0
    * - 0x0001
      - CONTROL
@@ -530,7 +530,7 @@ The memories keep their contents through every reset but lose them in BIST.
 Memory BIST
 -----------
 
-COMMAND.BIST runs March C- on all 13 macros through their BIST ports: the coefficient macro and the four edge macros together, then the counter macros two at a time (A0 and B0, A1 and B1, and so on), so that BIST draws no more power than the workload. It takes about 44,000 core cycles. BIST_FAIL bit 0 is the coefficient macro, bits 1 to 4 the edge macros, and bits 5 to 12 the counter macros A0, B0, A1, B1, A2, B2, A3 and B3.
+COMMAND.BIST runs March C- on all 13 macros through their BIST ports: the coefficient macro and the four edge macros together, then the counter macros two at a time (A0 and B0, A1 and B1, and so on), so that BIST draws no more power than the workload. It takes 10 · (1,024/``LANES`` + 4 · 1,024) + 41 core cycles (46,121). BIST_FAIL bit 0 is the coefficient macro, bits 1 to 4 the edge macros, and bits 5 to 12 the counter macros A0, B0, A1, B1, A2, B2, A3 and B3.
 
 From the accepted start until the counter clear that follows BIST has ended, RUNNING is low whatever RUN says, and drains and swaps are refused. After BIST the counter sets are cleared, and the coefficient and edge memories must be loaded again.
 
@@ -543,11 +543,11 @@ Latency and throughput
    * - Figure
      - Value
    * - Event time
-     - 1,024/``LANES`` = 256 cycles
+     - 1,024/``LANES`` = 512 cycles
    * - Sort latency from the last word
-     - 1,024/``LANES`` + 60 = 316 cycles
+     - 1,024/``LANES`` + 60 = 572 cycles
    * - IDLE after RUN falls, with no clear or BIST in progress
-     - at most 1,024/``LANES`` + 160 = 416 cycles
+     - at most 1,024/``LANES`` + 160 = 672 cycles
    * - Drain
      - 16,384 ``rd_clk`` cycles with ``rd_ready`` high
    * - Counter clear

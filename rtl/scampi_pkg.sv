@@ -2,7 +2,7 @@
 package scampi_pkg;
 
   // lane count, set from trial synthesis
-  localparam int LANES = 4;
+  localparam int LANES = 2;
 
   // event and parameter sizes
   localparam int EVENT_WORDS = 32;
