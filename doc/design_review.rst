@@ -1,7 +1,7 @@
 SCAMPI-SRT design review
 ========================
 
-The plan was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Ten faults were shown, each with a failing case, and the plan was corrected for every one. The interface specification was then reviewed in the same way, and five more cases were shown and fixed. Cycle numbers count from the edge that samples an event's last word at the pins, at four lanes.
+The plan was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Ten faults were shown, each with a failing case, and the plan was corrected for every one. The interface specification was then reviewed in the same way, and five more cases were shown and fixed. Cycle numbers count from the edge that samples an event's last word at the pins, at the two lanes that the trial synthesis chose.
 
 Plan review
 -----------
@@ -15,7 +15,7 @@ Plan review
      - Fix
      - Test or run
    * - R1
-     - With events back to back, the next event's first parameters overwrite the single parameter set at cycles 267 to 270, while this event's edge scan reads it until 302 and the address generators until about 311. Gates and histograms then use the wrong event's values.
+     - With events back to back and a single parameter set, the next event's first two parameters overwrite it in cycles 523 and 524, while this event's edge scan reads it until cycle 561. Gates and histograms then use the wrong event's values.
      - high
      - The scaler fills a staging set, which is copied whole into a held set at ``PARAMS_CYCLE``. Only the held set feeds the edge units and address generators, and it stays unchanged for one event time.
      - ``+test=workload``
@@ -55,15 +55,15 @@ Plan review
      - The window is budgeted at both corners, and each event input carries a fixed delay ahead of its capture flop, which setup affords with about 3 ns to spare.
      - event port timing run of the first full layout pass at both corners
    * - R9
-     - Three macros abreast (coefficient, set A and set B) take 2,353 um of a 2.46 mm core and leave about 107 um for gaps where the 40 um halos alone need 160 um.
+     - Three macros abreast (coefficient, set A and set B) take 2,353 um of a 2.46 mm core and leave about 107 um for gaps where the 40 um halos alone need 160 um. The case holds for the four-lane 256x64 coefficient macro. At two lanes the 512x32 macro is 416.6 um wide, and three abreast would leave about 600 um of a core near 2.59 mm.
      - medium
-     - The coefficient macro moves to the south-west corner, facing the lanes, and no more than two macros stand side by side.
+     - The coefficient macro moves to the south-west corner, facing the lanes, and no more than two macros stand side by side. The placement is kept at two lanes.
      - floorplan check in CI
    * - R10
      - The choice of lane count flips on bookkeeping. Four lanes is nearer 32,000 cells with about 3,000 tie cells counted, and two lanes is nearer after another 1,000 buffers.
      - medium
-     - The count is the synthesized cells without buffers and tie cells (``logic_cells``), taken at both lane counts, and the nearer to 32,000 is chosen.
-     - trial synthesis run record
+     - The count is the synthesized cells without buffers and tie cells (``logic_cells``), taken at both lane counts, and the nearer to 32,000 is chosen. The trial synthesis gave 68,887 at four lanes and 64,346 at two, so ``LANES`` is 2. Both counts are about twice the estimate, and the two-lane count is 0.5% above the planned ceiling of 64,000, because the kit has no full-adder cell and every adder and multiplier bit costs several gates.
+     - trial synthesis run record in ``runs/``
 
 Interface review
 ----------------
@@ -92,12 +92,12 @@ Interface review
      - The BIST lock makes RUN ineffective and refuses drains and swaps from the accepted start until the following clear ends. A core soft reset stops BIST, with the enables low around the change of A_BIST_EN, before its clear.
      - ``+test=bist``, ``+test=reset_core``
    * - 4
-     - The minimum event spacing did not say whether dropped events count. If an early event restarted the interval, a stream at 128-cycle spacing would drop every event after the first and sorting would stop.
+     - The minimum event spacing did not say whether dropped events count. If an early event restarted the interval, a stream at 256-cycle spacing would drop every event after the first and sorting would stop.
      - high
-     - The spacing is measured from the first word of the last accepted event, so at 128-cycle spacing every second event is sorted.
+     - The spacing is measured from the first word of the last accepted event, so at 256-cycle spacing every second event is sorted.
      - ``+test=events``
    * - 5
-     - The IDLE limit of 1,024/``LANES`` + 100 cycles (356) after RUN falls was shorter than the pipeline and sixteen hits on one bank need, about 378 cycles for an event that started just before RUN fell.
+     - The IDLE limit of 1,024/``LANES`` + 100 cycles (612) after RUN falls was shorter than the pipeline and sixteen hits on one bank need, about 634 cycles for an event that started just before RUN fell.
      - medium
-     - The limit is 1,024/``LANES`` + 160 (416) cycles with no clear or BIST in progress.
+     - The limit is 1,024/``LANES`` + 160 (672) cycles with no clear or BIST in progress.
      - ``+test=windows``

@@ -1,14 +1,14 @@
 SCAMPI-SRT specification
 ========================
 
-SCAMPI-SRT is the gating and histogram processor of a spectral cell sorter. It sits beside the digitizer FPGA and takes each event of 32 detector words, unmixes it into 32 parameters, scales them to 10-bit channels, tests them against 32 polygon gates, sends a sort decision with a tag, and counts each event into up to 16 histograms. The chip is one flat design in IHP SG13G2, with the top module ``scampi_chip`` (pad ring and core) and the core module ``scampi_core``. It runs at 100 MHz, contains 13 SRAM macros and has 86 pads. The lane count ``LANES`` in ``scampi_pkg`` is 4.
+SCAMPI-SRT is the gating and histogram processor of a spectral cell sorter. It sits beside the digitizer FPGA and takes each event of 32 detector words, unmixes it into 32 parameters, scales them to 10-bit channels, tests them against 32 polygon gates, sends a sort decision with a tag, and counts each event into up to 16 histograms. The chip is one flat design in IHP SG13G2, with the top module ``scampi_chip`` (pad ring and core) and the core module ``scampi_core``. It runs at 100 MHz, contains 13 SRAM macros and has 86 pads. The lane count ``LANES`` in ``scampi_pkg`` is 2, chosen by trial synthesis as given under Lane count.
 
 Everything that you can observe at the pins and in the register map is given in the SCAMPI-SRT interface, and is not repeated here.
 
 Data flow
 ---------
 
-Data moves from west to east across the die. An event enters on the west side with the digitizer's forwarded sample clock ``ev_clk``, which is the core clock. The event input registers the words and keeps them in a 32-word buffer of flops. Four multiply-accumulate lanes unmix the event through the 32x32 coefficient matrix held in the coefficient SRAM. The scaler applies gain, shift, offset and the optional logarithm to each result and writes the 10-bit channels into a staging copy of the 320-bit parameter set, four values at a time. When the set is complete, it is copied in one cycle into the held set, which feeds every later stage for one event time.
+Data moves from west to east across the die. An event enters on the west side with the digitizer's forwarded sample clock ``ev_clk``, which is the core clock. The event input registers the words and keeps them in a 32-word buffer of flops. Two multiply-accumulate lanes unmix the event through the 32x32 coefficient matrix held in the coefficient SRAM. The scaler applies gain, shift, offset and the optional logarithm to each result and writes the 10-bit channels, one a cycle, into a staging copy of the 320-bit parameter set. When the set is complete, it is copied in one cycle into the held set, which feeds every later stage for one event time.
 
 Four edge units each scan their 64 edges against the held set and give a crossing parity per gate. The gate combiner ANDs each gate's inside bit with those of its ancestors and gives the 32-bit gate mask. The sort unit takes the first matching rule and drives the sort port on the north side.
 
@@ -20,49 +20,64 @@ Sixteen address generators turn the held set and the gate mask into at most 16 b
    * - Unit
      - Module
      - Storage
-     - Cells (estimate)
    * - Event input
      - ``event_in``
      - 32-word buffer in flops
-     - 1,000
    * - Unmixing
      - ``unmix``, ``unmix_lane``
-     - coefficients, one 256x64 SRAM
-     - 5,000
+     - coefficients, one 512x32 SRAM
    * - Scaling and parameter sets
      - ``scale``
      - gains, offsets and log flags in flops
-     - 3,500
    * - Edge units
      - ``edge_unit`` x4
      - edges, one 64x64 SRAM each
-     - 5,000
    * - Gate hierarchy
      - ``gate_combine``
      - 32 ancestor masks
-     - 1,500
    * - Sort
      - ``sort_unit``
      - 8 rules
-     - 1,200
    * - Histograms
      - ``hist_addr`` x16, ``hist_bank`` x4, ``hist_ctrl``
      - two sets of four 1024x64 SRAMs
-     - 7,500
    * - Readout
      - ``readout``
      - 16x17 FIFO in flops
-     - 600
    * - SPI and registers
      - ``spi_slave``, ``regfile``
      -
-     - 2,500
    * - Memory BIST
      - ``mbist``
      -
-     - 1,800
 
-That is about 29,600 cells before scan, tie cells and buffers. The first synthesis is run at ``LANES`` = 4 and at ``LANES`` = 2, and the count that decides between them is the synthesized netlist's cells without buffers and tie cells (sign-off's ``logic_cells``). The lane count whose figure comes nearest 32,000 is kept, and both figures are recorded in the trial synthesis run record. At two lanes the coefficient store is re-cut as one 512x32 macro, so the chip keeps 13 SRAMs. Eight lanes would need 128-bit coefficient words and two macros, and are not planned.
+Lane count
+----------
+
+The lane count sets the size of the unmixing datapath and the cut of the coefficient store, and the event time is 1,024/``LANES`` cycles. The rule is to synthesize the design at ``LANES`` = 4 and at ``LANES`` = 2, to count the cells of each netlist without buffers and tie cells (sign-off's ``logic_cells``), and to keep the lane count whose count comes nearest 32,000. The trial synthesis ran the flow's Yosys with the ABC area script against the slow corner and gave these figures, which the trial synthesis run record keeps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``LANES`` = 4
+     - ``LANES`` = 2
+   * - ``logic_cells``
+     - 68,887
+     - 64,346
+   * - Cells with buffers and ties
+     - 144,477
+     - 135,173
+   * - Registers
+     - 10,093
+     - 9,822
+   * - Logic area
+     - about 1.02 mm²
+     - about 0.97 mm²
+
+Two lanes come nearer 32,000, so ``LANES`` is 2. Both counts are well above the plan's estimate of about 32,000 cells, at about twice it, and the two-lane count is 0.5% above the planned ceiling of 64,000 cells. The estimate was low because the kit has no full-adder cell, so every adder and multiplier bit costs several gates. Halving the lanes saves only 4,541 cells, because only the lanes and their coefficient path depend on the lane count.
+
+At two lanes the coefficient store is one ``RM_IHPSG13_1P_512x32_c2_bm_bist`` macro (416.6 x 191.3 um, read in 6.45 ns at the slow corner), which holds the two coefficients of one step in each word. It is taken from the kit's SRAM library because the flow platform does not carry it, and the chip keeps 13 SRAMs. Eight lanes would need 128-bit coefficient words and two macros, and were not tried.
 
 Clocking
 --------
@@ -147,11 +162,11 @@ The die is square, and cells and macros fill 53% of the core. Macros stand in R0
      - Use
      - Size (um)
      - Area (mm²)
-   * - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+   * - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
      - 1
      - coefficients
-     - 784.48 x 118.78
-     - 0.093
+     - 416.6 x 191.3
+     - 0.080
    * - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
      - 4
      - edges
@@ -163,9 +178,9 @@ The die is square, and cells and macros fill 53% of the core. Macros stand in R0
      - 784.48 x 336.46
      - 2.112
 
-The macros take 2.41 mm². The standard cells are estimated at about 0.8 mm² (32,000 cells at an average of 25 um²). The core area is then (2.41 + 0.8) / 0.53 = 6.05 mm², a core of 2.46 mm a side. Each further 0.1 mm² of cells widens the core by about 40 um. The die adds, on each side, the 180 um pad cells, the 70 um bond pads, and about 170 um for the core ring, its spacing to the pads and the seal ring, which gives a die near 3.3 mm a side. The pad ring between its corner cells is at least as long as the core side, and the longest pad row (east, 24 pads of 80 um) needs 1,920 um of it, so the die is not pad-limited. All sizes are re-derived from the trial synthesis figure.
+The macros take 2.39 mm². The trial synthesis at two lanes gives about 0.97 mm² of standard cells without buffers, and the floorplan step adds about 0.19 mm² for the scan flops that replace the plain ones and for tie cells split to one a load. The core area is then (2.39 + 0.97 + 0.19) / 0.53 = 6.70 mm², a core of about 2.59 mm a side. Each further 0.1 mm² of cells widens the core by about 36 um. The die adds 360 um on each side (the 180 um pad cells, the 70 um bond pads, 70 um to the seal ring and 40 um of clearance for the core ring), which gives a die of about 3.31 mm a side. The pad ring between its corner cells is longer than the core side, and the longest pad row (east, 24 pads of 80 um) needs 1,920 um of it, so the die is not pad-limited. These core and die sizes are estimates. They leave out the buffers and repair cells that placement adds, and they are re-derived from the placed design.
 
-The core is divided into four regions. The figures below are for a 2.46 mm core.
+The core is divided into four regions. The figures below are for the estimated 2.59 mm core, and the macro placement step derives the positions again from the core that it is given.
 
 .. list-table::
    :header-rows: 1
@@ -178,17 +193,17 @@ The core is divided into four regions. The figures below are for a 2.46 mm core.
      - full width, 330 um tall
    * - Counter block
      - The counter macros in two columns (set A west, set B east) of four rows. The bank engines in the two engine channels, the drain and the readout FIFO in the spine.
-     - 1,689 um wide, 1,840 um tall, in the east of the middle
+     - 1,689 um wide, 1,969 um tall, in the east of the middle
    * - West column
      - The event input, lanes, scaler, parameter sets and the 16 address generators.
-     - 771 um wide, beside the counter block
+     - 900 um wide, beside the counter block
    * - North strip
      - The edge macros in two facing rows (E0 and E1 in R0 with pins down, E2 and E3 in MX with pins up) with the edge units and gate combiner between them. The sort unit and sort port registers to the east.
      - full width, 290 um tall
 
-The counter block width is two macros (1,569 um) and three 40 um gaps. Its height is four rows of 336.46 um (1,346 um), two engine channels of 150 um, a halo of 40 um at the top and bottom, and a spine of about 114 um between the backs of the middle rows. The rows face each other in pairs across the engine channels (A3 in R0 with pins down above channel N and A2 in MX with pins up below it, and the same for A1 and A0 around channel S). The north strip holds two rows of 64.36 um, a halo of 40 um above and below, and about 81 um between the facing rows. The edge units are small enough to spread from that channel into the north-east region beside the sort unit.
+The counter block width is two macros (1,569 um) and three 40 um gaps. Its height is four rows of 336.46 um (1,346 um), two engine channels of 150 um, a halo of 40 um at the top and bottom, and a spine of about 243 um between the backs of the middle rows. The rows face each other in pairs across the engine channels (A3 in R0 with pins down above channel N and A2 in MX with pins up below it, and the same for A1 and A0 around channel S). The north strip holds two rows of 64.36 um, a halo of 40 um above and below, and about 81 um between the facing rows. The edge units are small enough to spread from that channel into the north-east region beside the sort unit.
 
-Three macros abreast (the coefficient macro and both counter sets) would take 2,353 um of the 2,460 um core and leave 107 um for four gaps that need 160 um of halo. This is why the coefficient macro stands in the south-west corner, where it faces the lanes. The event port registers sit within 100 um of their west pads. The scaler and the held parameter set sit in the upper west column between their two consumer groups, the edge-unit selectors to the north and the address generators on the west edge of the counter block. The held set may be copied once more for each group if placement shows the wires too long. Channels beside macros are blocked softly to the placer's density so that the pin escapes and the power grid keep their tracks.
+The coefficient macro stands in the south-west corner, where it faces the lanes. The 512x32 macro is 416.6 um wide, so even three macros abreast (the coefficient macro and both counter sets, 1,986 um) would leave about 600 um of the core for the four gaps, but the corner keeps it beside the lanes that it feeds. The event port registers sit within 100 um of their west pads. The scaler and the held parameter set sit in the upper west column between their two consumer groups, the edge-unit selectors to the north and the address generators on the west edge of the counter block. The held set may be copied once more for each group if placement shows the wires too long. Channels beside macros are blocked softly to the placer's density so that the pin escapes and the power grid keep their tracks.
 
 Pads are ``sg13g2_IOPadIn`` for inputs, ``sg13g2_IOPadOut16mA`` for outputs and ``sg13g2_IOPadTriOut16mA`` for ``spi_miso``. The event port is on the west side, the sort port on the north, the readout port on the east, and SPI, reset and test on the south. Each side has one I/O supply pair. The core supply pairs, one west, two north, one east and two south, are spread along their sides. Each clock pad sits in the middle of its side's group.
 
@@ -224,52 +239,54 @@ Pads are ``sg13g2_IOPadIn`` for inputs, ``sg13g2_IOPadOut16mA`` for outputs and 
 Datapath pipeline
 -----------------
 
-An event occupies the lanes for exactly one event time of 1,024/``LANES`` = 256 cycles from its first word. The lanes run coefficient rows in the outer loop. In row group *g* (0 to 7), lane *l* computes *y*\ :sub:`4g+l` += *M*\ :sub:`4g+l,i` · *x*\ :sub:`i` for *i* = 0 to 31, and the coefficient word at address 32\ *g* + *i* holds the four coefficients of that step. Group 0 takes the words as they arrive, and groups 1 to 7 read them back from the event buffer, so the next event can start its first word one event time after this one. The sum is exact and is shifted right by 14 at the end (SCAMPI-SRT interface, Datapath). Its largest magnitude is 32 · 32,768 · 65,535 / 2\ :sup:`14` = 4,194,240, which fits in 24 bits.
+An event occupies the lanes for exactly one event time of 1,024/``LANES`` = 512 cycles from its first word. The lanes run coefficient rows in the outer loop. In row group *g* (0 to 15), lane *l* computes *y*\ :sub:`2g+l` += *M*\ :sub:`2g+l,i` · *x*\ :sub:`i` for *i* = 0 to 31, and the coefficient word at address 32\ *g* + *i* holds the two coefficients of that step, *M*\ :sub:`2g,i` in bits 15 to 0 and *M*\ :sub:`2g+1,i` in bits 31 to 16. Group 0 takes the words as they arrive, and groups 1 to 15 read them back from the event buffer, so the next event can start its first word one event time after this one. The sum is exact and is shifted right by 14 at the end (SCAMPI-SRT interface, Datapath). Its largest magnitude is 32 · 32,768 · 65,535 / 2\ :sup:`14` = 4,194,240, which fits in 24 bits.
 
-The following table counts cycles from the edge that samples an event's last word at the pins, at four lanes.
+The following table counts cycles from the edge that samples an event's last word at the pins, at two lanes. Cycle *n* ends with the *n*-th rising edge after that one, and each step is given by the cycle in which its result is held.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Cycle
-   * - Last multiply-accumulate enters a lane
-     - 226
-   * - Last four unmixed values registered (two multiplier stages, accumulate, register)
-     - 230
-   * - Staging set complete and copied whole into the held set (one scaler, four stages, four values a cycle)
-     - 238
-   * - Held set valid, edge scan starts (``PARAMS_CYCLE`` = 1,024/``LANES`` − 17)
-     - 239
-   * - Last of 64 edges per unit tested, edge reads issued ahead
-     - 302
-   * - Crossing parities complete
-     - 307
-   * - Gate mask with hierarchy, rule match, decision registered
-     - 311
+   * - Address of the last coefficient word at the macro
+     - 482
+   * - Last two unmixed values registered (macro read, operand register, multiplier tree, accumulate)
+     - 486
+   * - Staging set complete (five scaler stages, one value a cycle)
+     - 492
+   * - Held set loaded and edge scan started, after two cycles of padding (``PARAMS_CYCLE`` = 1,024/``LANES`` − 17)
+     - 495
+   * - Edge *e* of each unit read at the end of cycle ``PARAMS_CYCLE`` + 1 + *e*, the last one
+     - 559
+   * - Crossing parities complete (``PARAMS_CYCLE`` + 70)
+     - 565
+   * - Gate mask with hierarchy
+     - 566
+   * - Rule match, decision registered
+     - 567
    * - Decision at the sort pins (``SORT_LATENCY`` = 1,024/``LANES`` + 60)
-     - 316
+     - 572
 
-The lanes finish at cycle 230 and the edge scan takes 64 cycles, so the remaining stages share what is left of the specification's limit of 1,024/``LANES`` + 64 cycles. The decision is registered at cycle 311 and passes through a fixed chain of registers towards the north port, so that it leaves exactly ``SORT_LATENCY`` cycles after the last word for every event. The five register stages between 311 and 316 leave room for the wires to the north port registers and keep a margin inside the 320-cycle limit. At two lanes the same chain gives a held set at 495, a decision at 572 and a limit of 576.
+The lanes finish at cycle 486 and the edge scan takes 64 cycles, so the remaining stages share what is left of the specification's limit of 1,024/``LANES`` + 64 = 576 cycles. The staging set is complete three cycles before ``PARAMS_CYCLE``, and the copy into the held set is padded by two cycles so that ``PARAMS_CYCLE`` keeps its rule at every lane count. The sort unit holds the registered decision and a counter releases it to the sort port registers, so that it is at the pins exactly ``SORT_LATENCY`` cycles after the last word for every event. The five cycles between 567 and 572 leave room for the wires to the north port registers, and the decision comes four cycles inside the limit.
 
-The held set must stay unchanged for one event time. The next event's first parameters reach the staging copy about 30 cycles after this event's held set is loaded, while its edge scan is still running, and only the copy into the held set at ``PARAMS_CYCLE`` replaces it.
+The held set must stay unchanged for one event time. The next event's first two parameters reach the staging copy in cycles 523 and 524, 28 cycles after this event's held set is loaded and while its edge scan still reads the set (until cycle 561), and only the copy into the held set at ``PARAMS_CYCLE`` replaces it.
 
 Each edge word holds two 11-bit vertices. The crossing test compares two products of 12-bit signed factors, (*p*\ :sub:`x` − *x*\ :sub:`0`)(*y*\ :sub:`1` − *y*\ :sub:`0`) against (*p*\ :sub:`y` − *y*\ :sub:`0`)(*x*\ :sub:`1` − *x*\ :sub:`0`), without a division (SCAMPI-SRT interface, Gates). Each edge unit reads one edge word a cycle and accumulates one parity bit per gate, so a scan takes 64 cycles.
 
-The address generators compute every bin of every descriptor in parallel from the held set and the gate mask. Bin *b* lies in bank *b*\ [2:1], word *b*\ [12:3] and half *b*\ [0], so each bank holds 2,048 bins. Each ``hist_bank`` engine serves bank *i* of set A and bank *i* of set B and sits at their pins. It updates the active set by read, forward, saturating 32-bit increment and write, one update every two cycles. The read data is captured at the macro pins, and the increment is a one-cycle loop (read data, forward mux, 32-bit increment) of 3 to 4 ns. When two hits in a row meet one counter, the engine forwards the value in flight instead of the stale read. Sixteen hits on one bank take 32 cycles, far inside the event time.
+The sixteen address generators take the held set one parameter a cycle over a shared bus and then shift their offsets in together, so every bin is ready 51 cycles after ``PARAMS_CYCLE``, well before the gate mask. The mask then qualifies each descriptor's hit. Bin *b* lies in bank *b*\ [2:1], word *b*\ [12:3] and half *b*\ [0], so each bank holds 2,048 bins. Each ``hist_bank`` engine serves bank *i* of set A and bank *i* of set B and sits at their pins. It updates the active set by read, forward, saturating 32-bit increment and write, one update every two cycles. The read data is captured at the macro pins, and the increment is a one-cycle loop (read data, forward mux, 32-bit increment) of 3 to 4 ns. When two hits in a row meet one counter, the engine forwards the value in flight instead of the stale read. Sixteen hits on one bank take 32 cycles, far inside the event time.
 
 At the same time each engine drains the idle set for ``hist_ctrl`` by reading each word and writing zero. A drain sends 16,384 words at one word per ``rd_clk`` cycle, 328 us at 50 MHz with ``rd_ready`` high, and the engines read one 64-bit word (four readout words) every eight core cycles on average, which fits beside the updates. A swap takes effect between two events' updates.
 
-The IDLE limit follows from the worst event still in flight when RUN falls. Its first word is sampled one cycle before RUN falls, so its last word comes 30 cycles after and its decision 346 cycles after. Its hits are known with the gate mask at 341, and sixteen hits on one bank end about 37 cycles later, near 378. IDLE therefore rises within 1,024/``LANES`` + 160 = 416 cycles of RUN falling, with some 38 cycles of margin for the engines' write and the status path, as long as no counter clear or BIST is in progress.
+The IDLE limit follows from the worst event still in flight when RUN falls. Its first word is sampled one cycle before RUN falls, so its last word comes 30 cycles after and its decision 602 cycles after. Its hits are known with the gate mask at 596. Sixteen hits on one bank leave on every second cycle and each is written four cycles after it leaves, so they end about 38 cycles later, near 634. IDLE therefore rises within 1,024/``LANES`` + 160 = 672 cycles of RUN falling, with some 38 cycles of margin for the status path, as long as no counter clear or BIST is in progress.
 
 Memories and BIST
 -----------------
 
-Each macro type has its own wrapper (``sram_coef``, ``sram_edge``, ``sram_count``), which ties A_DLY to 1, captures the read data in flops at the macro pins with nothing in between, and holds A_MEN and A_BIST_MEN low in ``test_mode``. Read data leaves a 1024x64 macro 7.3 ns after its clock at the slow corner, and 5.2 ns for the smaller macros, and A_DOUT may drive only 64 fF. Hold at the slow corner needs 0.85 to 0.93 ns on A_ADDR and 1.0 to 1.07 ns on A_DIN, A_BM and the BIST data and mask pins, which is what sizes the clock lead given under Clocking. A_CLK and A_BIST_CLK of each macro are on one net.
+Each macro type has its own wrapper (``sram_coef``, ``sram_edge``, ``sram_count``), which ties A_DLY to 1, captures the read data in flops at the macro pins with nothing in between, and holds A_MEN and A_BIST_MEN low in ``test_mode``. Read data leaves a 1024x64 macro 7.3 ns after its clock at the slow corner, the 512x32 coefficient macro 6.45 ns and a 64x64 edge macro 5.2 ns, and A_DOUT may drive only 64 fF. Hold at the slow corner needs 0.85 to 0.93 ns on A_ADDR and 1.0 to 1.07 ns on A_DIN, A_BM and the BIST data and mask pins, which is what sizes the clock lead given under Clocking. A_CLK and A_BIST_CLK of each macro are on one net.
 
 The kit's datasheet requires A_MEN and A_BIST_MEN to be low around each change of A_BIST_EN. The common ``sram_guard`` registers the BIST select at the macro and keeps both enables low on the edge before, at and after each change, and passes BIST accesses only once the select has been steady for three edges. It also compares the captured read data with the expected solid background and registers a fail bit.
 
-``mbist`` runs March C- (10 operations per word) through the BIST ports. It tests the coefficient macro and the four edge macros together, in 10 · 256 = 2,560 cycles, then the counter macros two at a time (A0 and B0, A1 and B1, and so on) in 4 · 10 · 1,024 = 40,960 cycles. With the guard cycles around each change of the select this is about 44,000 core cycles. The order and the BIST_FAIL bits are given in the SCAMPI-SRT interface, Memory BIST.
+``mbist`` runs March C- (10 operations per word) through the BIST ports. It tests the coefficient macro and the four edge macros together, in 10 · 512 = 5,120 cycles, then the counter macros two at a time (A0 and B0, A1 and B1, and so on) in 4 · 10 · 1,024 = 40,960 cycles. With 41 cycles of guards around the changes of the select and of sequencing, BIST takes 10 · (1,024/``LANES`` + 4 · 1,024) + 41 = 46,121 core cycles (461 us). The order and the BIST_FAIL bits are given in the SCAMPI-SRT interface, Memory BIST.
 
 A BIST start is accepted only while IDLE is set and no drain is in progress. From the accepted start until the counter clear that follows BIST has ended, the BIST lock is in force. RUNNING then stays low whatever RUN says, and drains and swaps are refused. BIST leaves the memories' contents undefined, so the counter sets are cleared afterwards, and you must load the coefficients and edges again before you set RUN.
 
@@ -338,13 +355,13 @@ The plan was corrected in the following points. Each is binding in the SCAMPI-SR
 
 **The SPI handshake rules.** After one unanswered request (core in reset or without a clock), a plain toggle handshake could accept the stale answer of the earlier request as its own, or overwrite the holding registers while the core reads them and serve a torn command. Now a frame hands nothing over while an earlier request is unanswered, and leaves the toggle and the holding registers as they are. It accepts only the answer to its own request, and ``rst_n`` clears both toggles.
 
-**Event spacing from the last accepted event.** The plan did not say whether a dropped event restarts the minimum spacing. If it did, a stream at 128-cycle spacing would drop every event after the first, because each early event would push the next one early too, and sorting would stop entirely. The spacing is measured from the first word of the last accepted event, so at 128-cycle spacing every second event is sorted (SCAMPI-SRT interface, Event port).
+**Event spacing from the last accepted event.** The plan did not say whether a dropped event restarts the minimum spacing. If it did, a stream at half the event time (256-cycle spacing) would drop every event after the first, because each early event would push the next one early too, and sorting would stop entirely. The spacing is measured from the first word of the last accepted event, so at 256-cycle spacing every second event is sorted (SCAMPI-SRT interface, Event port).
 
 **The BIST lock.** The plan checked for IDLE only when BIST started, so RUN, a drain, a swap or a soft reset could break in while it ran. The BIST lock now makes RUN ineffective and refuses drains and swaps from the accepted start until the following clear has ended, and a core soft reset stops BIST safely before its clear.
 
-**The IDLE limit.** The plan's 1,024/``LANES`` + 100 cycles (356 at four lanes) after RUN falls is shorter than the pipeline needs. The last accepted event decides 346 cycles after RUN falls, and its sixteen hits on one bank end near 378. The limit is now 1,024/``LANES`` + 160 (416) cycles with no clear or BIST in progress, derived under Datapath pipeline.
+**The IDLE limit.** The plan's 1,024/``LANES`` + 100 cycles (612) after RUN falls is shorter than the pipeline needs. The last accepted event decides 602 cycles after RUN falls, and its sixteen hits on one bank end near 634. The limit is now 1,024/``LANES`` + 160 (672) cycles with no clear or BIST in progress, derived under Datapath pipeline.
 
-Two figures that the plan left open are fixed here. The sort latency is 316 cycles, five more than the plan's chain of 311 and inside the specification's 320, and the held set is valid from ``PARAMS_CYCLE`` = 239, the cycle after the copy.
+Two figures that the plan left open are fixed here. The sort latency is 1,024/``LANES`` + 60 = 572 cycles, inside the specification's 576, and the held set is valid from ``PARAMS_CYCLE`` = 1,024/``LANES`` − 17 = 495, the cycle after the copy.
 
 Reference model
 ---------------
@@ -373,13 +390,17 @@ The bit-exact reference model gives unmixing, scaling, the crossing test, the ga
 
 The scaling step limits the sum *u* + offset to 2\ :sup:`24` − 1, but the largest possible sum is 4,194,112 + 8,388,607 = 12,582,719, so the upper limit is never reached. The scaling case reaches that largest sum instead.
 
-The generator writes the four directed cases (geometry, scaling, histogram and random) from a fixed seed. Each case's writes set every configuration register and both memory windows, so a case does not depend on the one before it, and leave CONTROL alone, so that you set RUN after loading. You can check the model and replay the cases with these commands.
+The model reads ``LANES`` from the localparam line of ``scampi_pkg``, so its timing figures follow the RTL, and its self-test derives every expected cycle count from the event time. You can set the environment variable ``SCAMPI_LANES`` to try another lane count without editing the package. The case files do not depend on the lane count.
+
+The generator writes the four directed cases (geometry, scaling, histogram and random) from a fixed seed. Each case's writes set every configuration register and both memory windows, so a case does not depend on the one before it, and leave CONTROL alone, so that you set RUN after loading. Without ``--out`` the generator writes into ``tests/cases``. You can check the model, compare a fresh set of cases with the committed one and replay them with these commands.
 
 .. code-block:: sh
 
    python3 model/scampi_model.py --self-test
-   python3 model/make_cases.py
+   python3 model/make_cases.py --out build/model/cases
+   diff -r build/model/cases tests/cases
    python3 model/scampi_model.py --check-cases tests/cases
+   SCAMPI_LANES=4 python3 model/scampi_model.py --self-test
 
 Test plan
 ---------
@@ -405,10 +426,10 @@ The self-checking testbench is written from this specification and the SCAMPI-SR
      - Frames at 20 MHz with every status byte, and CS_N raised half a period after a write's last data bit. Requests while the core is in reset or its clock is stopped return no response, the following frames leave the holding registers alone, and no stale answer is taken.
      - R2, interface review 2
    * - ``+test=windows``
-     - Window reads and writes while running and in each cycle after RUN falls, which are answered BUSY and flagged until IDLE, while the events in flight still decide correctly. IDLE must rise within 416 cycles of RUN falling with sixteen hits on one bank in flight.
+     - Window reads and writes while running and in each cycle after RUN falls, which are answered BUSY and flagged until IDLE, while the events in flight still decide correctly. IDLE must rise within 672 cycles of RUN falling with sixteen hits on one bank in flight.
      - R3, interface review 5
    * - ``+test=events``
-     - The acceptance rules and the event counters. Spacings of 255, 256 and 257 cycles from the last accepted event, every second event sorted at 128-cycle spacing, events broken by ``ev_valid`` or ``ev_first``, stray words, events while RUNNING is low, and RUN cleared during an event.
+     - The acceptance rules and the event counters. Spacings of 511, 512 and 513 cycles from the last accepted event, every second event sorted at 256-cycle spacing, events broken by ``ev_valid`` or ``ev_first``, stray words, events while RUNNING is low, and RUN cleared during an event.
      - interface review 4
    * - ``+test=counters``
      - Back-to-back hits on one counter within and across events, two descriptors on one bin, swap timing against decisions and swap refusals. Saturation at 0xFFFFFFFF is reached from a counter word preloaded in the SRAM simulation model, because 2\ :sup:`32` events cannot be simulated.

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # SCAMPI-SRT directed case generator
 
+import argparse
 import functools
 import os
 import random
@@ -486,8 +487,11 @@ def run_case(case, directory):
 
 def main():
     started = time.time()
-    directory = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
-    directory = os.path.normpath(directory)
+    default = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+    parser = argparse.ArgumentParser(description="write the directed case files")
+    parser.add_argument("--out", metavar="DIRECTORY", default=os.path.normpath(default),
+                        help="folder for the case files (default tests/cases)")
+    directory = parser.parse_args().out
     os.makedirs(directory, exist_ok=True)
     generator = random.Random(SEED)
     builders = [geometry, scaling, histogram, random_case]

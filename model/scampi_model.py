@@ -2,11 +2,30 @@
 # SCAMPI-SRT reference model
 
 import argparse
+import os
+import re
 import sys
 from collections import namedtuple
 
+PACKAGE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "scampi_pkg.sv")
+
+
+def package_lanes(path=PACKAGE):
+    """Return LANES from the package's localparam line."""
+    with open(path) as handle:
+        found = re.findall(r"^\s*localparam\s+int\s+LANES\s*=\s*(\d+)\s*;", handle.read(), re.M)
+    if len(found) != 1:
+        raise SystemExit(f"{path}: expected one LANES localparam, found {len(found)}")
+    return int(found[0])
+
+
+# Take the lane count from the RTL package, so that the two cannot differ.
+# SCAMPI_LANES overrides it for a trial of another lane count.
+LANES = int(os.environ.get("SCAMPI_LANES") or package_lanes())
+if LANES not in (2, 4):
+    raise SystemExit(f"LANES = {LANES}: the coefficient store is cut for 2 or 4 lanes only")
+
 # sizes
-LANES = 4
 EVENT_WORDS = 32
 PARAMS = 32
 CHANNEL_BITS = 10
@@ -31,8 +50,7 @@ CORE_RESET_CYCLES = 16
 READOUT_RESET_CYCLES = 16
 DRAIN_WORDS = 2 * BINS
 
-# BIST length is only given as about 44,000 cycles, so this is the model's own figure
-BIST_CYCLES = 44000
+BIST_CYCLES = 10 * (EVENT_CYCLES + 4 * 1024) + 41
 
 # The last updates of an event end at the latest this many cycles after its
 # decision. It follows from the IDLE limit for an event whose first word came
@@ -1021,8 +1039,8 @@ def self_test():
     chip.write(A_FLAGS, FLAGS_MASK)
     event = [5] * 32
     start = chip.cycle
-    chip.send_event(event, spacing=128)
-    chip.send_event(event, spacing=128)
+    chip.send_event(event, spacing=EVENT_CYCLES // 2)
+    chip.send_event(event, spacing=EVENT_CYCLES // 2)
     chip.send_event(event)
     chip.port(1, 0, 9)
     for index in range(20):
@@ -1033,6 +1051,9 @@ def self_test():
     test.check("accepted, early, broken, stray", counts, [2, 1, 1, 1])
     test.check("decisions", [decision_word(d) for _, d in chip.decisions], [0x134_01] * 2)
     test.check("sort latency", chip.decisions[0][0] - start - 31, SORT_LATENCY)
+    test.check("sort latency within the limit", SORT_LATENCY <= EVENT_CYCLES + 64, True)
+    test.check("decisions one event time apart", chip.decisions[1][0] - chip.decisions[0][0],
+               EVENT_CYCLES)
     test.check("hits", chip.active_counters()[5], 2)
     test.check("swap refused on a set not drained", (chip.write(A_COMMAND, COMMAND_SWAP),
                chip.write(A_COMMAND, COMMAND_SWAP)), (STATUS_OK, STATUS_BUSY))
@@ -1057,7 +1078,7 @@ def self_test():
     test.check("running after the clear", chip.read(A_STATUS)[1] & STATUS_RUNNING, STATUS_RUNNING)
 
     # check the soft resets in a drain
-    test.check("identification", chip.read(A_ID), (STATUS_OK, 0x5CA30004))
+    test.check("identification", chip.read(A_ID), (STATUS_OK, 0x5CA30000 + LANES))
     chip.write(A_CONTROL, 0)
     load_chip(chip, identity_matrix(), square_edges(0, 0, 0, 1024, 1024))
     chip.write(A_CONTROL, CONTROL_RUN)
@@ -1084,7 +1105,7 @@ def self_test():
                STATUS_IDLE_SET_DRAINED), STATUS_CLEARING | STATUS_IDLE_SET_DRAINED)
     test.check("flags kept", chip.read(A_FLAGS)[1] & FLAG_DRAIN_ABORTED, FLAG_DRAIN_ABORTED)
 
-    print(f"self-test: {test.passed} passed, {test.failed} failed")
+    print(f"self-test at {LANES} lanes: {test.passed} passed, {test.failed} failed")
     return test.failed == 0
 
 
