@@ -4,6 +4,7 @@
     "rtl/scampi_pkg.sv",
     "rtl/carry_save_tree.sv",
     "rtl/clock_gate.sv",
+    "rtl/config_register.sv",
     "rtl/edge_unit.sv",
     "rtl/event_counter.sv",
     "rtl/event_in.sv",
