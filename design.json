@@ -76,7 +76,8 @@
       "+test=reset_readout",
       "+test=reset_chip",
       "+test=reset_all +seed=7"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/scampi_model.py",
