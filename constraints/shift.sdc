@@ -1,0 +1,48 @@
+# SCAMPI-SRT scan shift mode
+
+# Clock
+
+# The tester drives one 25 MHz clock on all three clock pads.
+create_clock -name scan_clk -period 40.0 [get_ports {ev_clk rd_clk spi_sclk}]
+
+set_clock_uncertainty -setup 0.3 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Mode
+
+# chains shift, clock gates are held open and the reset synchronizers bypassed
+set_case_analysis 1 [get_ports scan_en]
+# chains shift, clock gates are held open and the reset synchronizers bypassed
+set_case_analysis 1 [get_ports test_mode]
+
+# Board
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 5.0 [all_outputs]
+set_max_fanout 8 [current_design]
+
+# 5% on-chip variation on cells and nets
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Scan ports
+
+set_input_delay -clock scan_clk -max 10.0 [get_ports {scan_in[*]}]
+set_input_delay -clock scan_clk -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay -clock scan_clk -max 10.0 [get_ports {scan_out[*]}]
+set_output_delay -clock scan_clk -min 0.0 [get_ports {scan_out[*]}]
+
+# The tester drives every other input and strobes every other output with
+# the shift clock too.
+set functional_inputs [get_ports {ev_data[*] ev_valid ev_first rd_ready spi_cs_n spi_mosi rst_n}]
+set_input_delay -clock scan_clk -max 10.0 $functional_inputs
+set_input_delay -clock scan_clk -min 0.0 $functional_inputs
+set functional_outputs [get_ports {sort_clk sort_valid sort_left sort_right sort_tag[*] rd_valid rd_last rd_data[*] spi_miso}]
+set_output_delay -clock scan_clk -max 10.0 $functional_outputs
+set_output_delay -clock scan_clk -min 0.0 $functional_outputs

@@ -1,0 +1,96 @@
+# SCAMPI-SRT flow settings
+
+export DESIGN_NAME = scampi_chip
+export DESIGN_NICKNAME = scampi
+export PLATFORM = ihp-sg13g2
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow
+
+# Sources
+# The package can be replaced by a copy with another lane count, and the
+# source list by another core, without touching the committed files.
+export SCAMPI_PACKAGE ?= $(PROJECT_ROOT)/rtl/scampi_pkg.sv
+export SCAMPI_SOURCES ?= $(sort $(filter-out %/scampi_pkg.sv,$(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+export VERILOG_FILES = $(SCAMPI_PACKAGE) $(SCAMPI_SOURCES)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+export FUNC_SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+export SHIFT_SDC_FILE = $(PROJECT_ROOT)/constraints/shift.sdc
+
+export LANES := $(shell sed -n 's/^ *localparam int LANES = \([0-9]*\);.*/\1/p' $(SCAMPI_PACKAGE))
+
+# SRAM views from the kit
+# Two lanes re-cut the coefficient store as a 512x32, which only the kit carries.
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+ifeq ($(LANES),2)
+  export COEF_MACRO = RM_IHPSG13_1P_512x32_c2_bm_bist
+else
+  export COEF_MACRO = RM_IHPSG13_1P_256x64_c2_bm_bist
+endif
+export EDGE_MACRO = RM_IHPSG13_1P_64x64_c2_bm_bist
+export COUNT_MACRO = RM_IHPSG13_1P_1024x64_c2_bm_bist
+SRAM_MACROS = $(COEF_MACRO) $(EDGE_MACRO) $(COUNT_MACRO)
+
+export ADDITIONAL_LEFS += $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_SLOW_LIBS += $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS += $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS += $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_GDS += $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+
+# Corners
+# Every stage times the slow and the fast corner, macros and pads included.
+# Synthesis maps against the slow corner, which binds setup.
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Cells
+# The clock gate wrapper instantiates sg13g2_slgcp_1, which the platform bars,
+# and pads must stay out of mapping and repair. Because the platform appends
+# its own list, flow/flow.mk gives DONT_USE_CELLS on the command line.
+
+# Synthesis
+# ABC leaves about one buffer for each logic cell, which the floorplan strips.
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export SYNTH_HIERARCHICAL = 0
+export NUM_CORES ?= 6
+
+# Floorplan
+# The die and core are derived from the synthesized area in the floorplan hook.
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pads.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MAKE_TRACKS = $(FLOW_SCRIPTS)/make_tracks.tcl
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+export CORE_TARGET_UTILIZATION = 53
+export IO_RING_CLEARANCE = 40
+export DONT_BUFFER_PORTS = 1
+
+# Macros, halos and channels
+export MACRO_PLACE_HALO = 40 40
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+
+# Power grid
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+
+# Placement
+# Timing-driven global placement is left off, since it fails on this kit
+# once the scan flops are in.
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_done.tcl
+export SCAN_CHAINS = 4
+
+# Clock tree
+# Liberty allows a fanout of 8, the tree included.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.05
+
+# Routing
+# Signals run on Metal1 to TopMetal1, and TopMetal2 is kept for power.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1

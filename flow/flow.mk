@@ -1,0 +1,98 @@
+# SCAMPI-SRT physical flow targets
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_MAKEFILE := $(abspath $(lastword $(MAKEFILE_LIST)))
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD ?= $(FLOW_ROOT)/build/flow
+FLOW_VARIANT ?= base
+FLOW_THREADS ?= 6
+
+FLOW_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/scampi/$(FLOW_VARIANT)
+FLOW_REPORTS = $(FLOW_BUILD)/reports/ihp-sg13g2/scampi/$(FLOW_VARIANT)
+FLOW_LOGS = $(FLOW_BUILD)/logs/ihp-sg13g2/scampi/$(FLOW_VARIANT)
+
+# The platform appends its own list to DONT_USE_CELLS, which would bar the
+# clock gate again, so the list is given on the command line.
+FLOW_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*
+
+# Every run uses the same six threads, so that results repeat.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+	WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=$(FLOW_VARIANT) \
+	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+# Keep a stage whose inputs did not change in content, and drop it and
+# every later stage otherwise.
+STAGE_STATE = tclsh $(FLOW_ROOT)/flow/stage_state.tcl $(FLOW_ROOT) $(FLOW_BUILD) $(FLOW_VARIANT)
+
+# Run one of the flow's own scripts on a stage's database, with the flow's
+# settings, and fail unless its log ends with the given word.
+define flow_script
+	$(ORFS) FLOW_REPORT_STAGE=$(1) SCAMPI_MODE=$(2) RUN_SCRIPT=$(FLOW_ROOT)/flow/$(3).tcl \
+	  RUN_LOG_NAME_STEM=$(1)_$(3)_$(2) run
+	@grep -q "$(4)" $(FLOW_LOGS)/$(1)_$(3)_$(2).log || \
+	  { echo "$(3): $(2) mode failed on $(1), see $(FLOW_LOGS)/$(1)_$(3)_$(2).log"; exit 1; }
+endef
+
+.PHONY: synth floorplan place place-timing ci-flow check-floorplan check-floorplan-fault early flow-picture
+
+synth:
+	@$(STAGE_STATE) synth
+	$(ORFS) synth
+	@$(STAGE_STATE) done
+	@mkdir -p $(FLOW_REPORTS)
+	FLOW_RESULTS=$(FLOW_RESULTS) openroad -no_init -exit $(FLOW_ROOT)/flow/synth_report.tcl \
+	  > $(FLOW_REPORTS)/synth_cells.txt 2>&1
+	@grep "^synth_report\|^FIGURE" $(FLOW_REPORTS)/synth_cells.txt
+
+floorplan:
+	@$(STAGE_STATE) floorplan
+	$(ORFS) floorplan
+	@$(STAGE_STATE) done
+
+place:
+	@$(STAGE_STATE) place
+	$(ORFS) place
+	@$(STAGE_STATE) done
+	$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) place-timing flow-picture
+
+place-timing:
+	$(call flow_script,3_place,func,report_timing,report_timing: done)
+	$(call flow_script,3_place,shift,report_timing,report_timing: done)
+	@grep -h "^report_timing: .* setup\|^worst slack\|^tns" $(FLOW_LOGS)/3_place_report_timing_*.log
+
+# Run through global placement and hold the result to the constraints,
+# the macros and the supplies.
+ci-flow:
+	@$(STAGE_STATE) place
+	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
+	@$(STAGE_STATE) done
+	$(call flow_script,3_3_place_gp,func,ci_check,CI CHECK PASS)
+	$(call flow_script,3_3_place_gp,shift,ci_check,CI CHECK PASS)
+
+check-floorplan:
+	FLOW_RESULTS=$(FLOW_RESULTS) openroad -no_init -exit $(FLOW_ROOT)/scripts/check_floorplan.tcl
+
+# The check must fail on a copy of the placed design with a macro turned to R90.
+check-floorplan-fault:
+	@mkdir -p $(FLOW_BUILD)/fault
+	FLOW_RESULTS=$(FLOW_RESULTS) FAULT_DATABASE=$(FLOW_BUILD)/fault/rotated.odb FLOW_SCRIPTS=$(FLOW_ROOT)/flow \
+	  openroad -no_init -exit $(FLOW_ROOT)/flow/rotate_macro.tcl
+	@if FLOW_RESULTS=$(FLOW_RESULTS) CHECK_DATABASE=$(FLOW_BUILD)/fault/rotated.odb \
+	    openroad -no_init -exit $(FLOW_ROOT)/scripts/check_floorplan.tcl > $(FLOW_BUILD)/fault/check.log 2>&1; then \
+	  cat $(FLOW_BUILD)/fault/check.log; echo "check-floorplan-fault: the check passed a macro turned to R90"; exit 1; \
+	elif grep -q "^FAIL orientation" $(FLOW_BUILD)/fault/check.log; then \
+	  grep "^FAIL" $(FLOW_BUILD)/fault/check.log; echo "check-floorplan-fault: the check failed on the turned macro, as it must"; \
+	else \
+	  cat $(FLOW_BUILD)/fault/check.log; echo "check-floorplan-fault: the check failed, but not on the orientation"; exit 1; \
+	fi
+
+early:
+	signoff run signoff/scampi.toml -j $(FLOW_THREADS) --early $(FLOW_RESULTS)/3_place.odb --out $(FLOW_BUILD)/early
+
+flow-picture:
+	@mkdir -p $(FLOW_BUILD)/pictures
+	echo "read_db $(FLOW_RESULTS)/3_place.odb; write_def $(FLOW_BUILD)/pictures/3_place.def" > $(FLOW_BUILD)/pictures/write_def.tcl
+	openroad -no_init -exit $(FLOW_BUILD)/pictures/write_def.tcl > $(FLOW_BUILD)/pictures/write_def.log 2>&1
+	cd $(FLOW_BUILD)/pictures && klayout -zz -rd def_file=$(FLOW_BUILD)/pictures/3_place.def \
+	  -rd out=$(FLOW_BUILD)/pictures/placed.png -r $(FLOW_ROOT)/flow/picture.py

@@ -1,0 +1,130 @@
+# Stage restart by content
+
+# Each stage is kept while the content of its inputs, and of every earlier
+# stage's inputs, is unchanged. Kept results are touched in stage order so that
+# the flow's own timestamp rules leave them alone. A changed stage is removed
+# with everything after it, and the flow rebuilds from there.
+
+lassign $argv root build variant request
+set results $build/results/ihp-sg13g2/scampi/$variant
+set state $build/state/$variant
+file mkdir $state $results
+
+set stages {synth floorplan place}
+
+# results of each stage, in build order
+set outputs(synth) {clock_period.txt 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc}
+set outputs(floorplan) {2_1_floorplan.odb 2_1_floorplan.sdc 2_2_floorplan_macro.odb 2_2_floorplan_macro.tcl
+  2_3_floorplan_tapcell.odb 2_4_floorplan_pdn.odb 2_floorplan.odb 2_floorplan.sdc}
+set outputs(place) {3_1_place_gp_skip_io.odb 3_2_place_iop.odb 3_3_place_gp.odb 3_4_place_resized.odb
+  3_5_place_dp.odb 3_place.odb 3_place.sdc}
+
+# settings of each stage, as lines of the flow settings
+set settings(synth) {SCAMPI_|VERILOG|LANES|SYNTH|ABC_AREA|DONT_USE|_LIBS|_LEFS|SRAM|MACRO =|MACRO$|CORNERS|LIB_FILES|SDC_FILE}
+set settings(floorplan) {REMOVE_ABC|FOOTPRINT|FLOORPLAN|CORE_|IO_|TRACKS|FASTROUTE|HALO|MACRO_|TAPCELL|PDN|ROUTING_LAYER|BUFFER_PORTS}
+set settings(place) {PLACE|GPL|SCAN|STITCH}
+
+# source files of the design, as the flow settings give them
+proc design_sources {root} {
+  set package $root/rtl/scampi_pkg.sv
+  if {[info exists ::env(SCAMPI_PACKAGE)]} { set package $::env(SCAMPI_PACKAGE) }
+  set sources [lsort [glob -nocomplain $root/rtl/*.sv]]
+  if {[info exists ::env(SCAMPI_SOURCES)]} { set sources $::env(SCAMPI_SOURCES) }
+  return [concat [list $package] $sources]
+}
+
+proc file_text {path} {
+  if {![file exists $path]} { return "missing $path" }
+  set handle [open $path rb]
+  set text [read $handle]
+  close $handle
+  return $text
+}
+
+proc config_lines {root pattern} {
+  set kept {}
+  foreach line [split [file_text $root/flow/config.mk] "\n"] {
+    if {[regexp {^\s*#} $line]} continue
+    if {[regexp $pattern $line]} { lappend kept $line }
+  }
+  return [join $kept "\n"]
+}
+
+proc stage_inputs {root stage} {
+  set flow $root/flow
+  switch $stage {
+    synth {
+      set files [design_sources $root]
+      # only the period of the constraints reaches the netlist
+      set period ""
+      regexp -line {create_clock .*-period\s+(\S+)} [file_text $root/constraints/func.sdc] -> period
+      set extra "period $period"
+    }
+    floorplan {
+      set files [list $root/constraints/func.sdc $flow/floorplan.tcl $flow/pads.tcl $flow/scan_swap.tcl \
+        $flow/make_tracks.tcl $flow/fastroute.tcl $flow/macro_place.tcl $flow/tapcell.tcl $flow/pdn.tcl $flow/util.tcl]
+      set extra ""
+    }
+    place {
+      set files [list $flow/global_place_done.tcl $flow/scan_stitch.tcl $flow/util.tcl]
+      set extra ""
+    }
+  }
+  set text "$extra\n[config_lines $root $::settings($stage)]\n"
+  if {[info exists ::env(FLOW_OVERRIDES)]} { append text "overrides $::env(FLOW_OVERRIDES)\n" }
+  foreach path $files { append text "== $path\n[file_text $path]\n" }
+  return $text
+}
+
+proc digest {text} {
+  set scratch [file tempfile name]
+  fconfigure $scratch -translation binary
+  puts -nonewline $scratch $text
+  close $scratch
+  set sum [lindex [exec sha256sum $name] 0]
+  file delete $name
+  return $sum
+}
+
+# record the kept stages after a successful run
+if {$request eq "done"} {
+  foreach stage $stages {
+    if {![file exists $state/$stage.pending]} continue
+    set present 0
+    foreach name $outputs($stage) { if {[file exists $results/$name]} { incr present } }
+    if {$present} { file rename -force $state/$stage.pending $state/$stage.sum }
+  }
+  exit 0
+}
+
+set chain ""
+set stale 0
+set stamp [expr {[clock seconds] - 40}]
+foreach stage $stages {
+  set chain [digest "$chain\n[stage_inputs $root $stage]"]
+  set handle [open $state/$stage.pending w]
+  puts $handle $chain
+  close $handle
+
+  set stored ""
+  if {[file exists $state/$stage.sum]} { set stored [string trim [file_text $state/$stage.sum]] }
+  if {!$stale && $stored ne $chain} {
+    set stale 1
+    puts "stage_state: $stage inputs changed, rebuilding from $stage"
+    if {$stage ne "synth" && [file exists $results/1_synth.sdc]} {
+      # the netlist is kept, so take the current constraints along
+      file copy -force $root/constraints/func.sdc $results/1_synth.sdc
+      file copy -force $root/constraints/func.sdc $results/1_2_yosys.sdc
+    }
+  }
+
+  foreach name $outputs($stage) {
+    if {![file exists $results/$name]} continue
+    if {$stale} {
+      file delete $results/$name
+    } else {
+      file mtime $results/$name [incr stamp]
+    }
+  }
+  if {!$stale} { puts "stage_state: $stage unchanged, kept" }
+}

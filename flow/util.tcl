@@ -1,0 +1,302 @@
+# Shared queries for the flow hooks and checks
+
+namespace eval scampi {
+  variable domains
+}
+
+# pad cell on a top-level port
+proc scampi::pad_of_port {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} { return "NULL" }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[string match PAD* [$master getType]]} { return [$iterm getInst] }
+  }
+  return "NULL"
+}
+
+# core-side net of a signal pad
+proc scampi::core_net_of_pad {inst} {
+  foreach pin {p2c c2p} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL"} { return [$iterm getNet] }
+  }
+  return "NULL"
+}
+
+# the four sides with their ports in the plan's order, clocks first
+proc scampi::side_ports {} {
+  set bus {{name width} {
+    set bits {}
+    for {set i [expr {$width - 1}]} {$i >= 0} {incr i -1} { lappend bits "$name\[$i\]" }
+    return $bits
+  }}
+  return [dict create \
+    west [concat ev_clk [apply $bus ev_data 16] ev_valid ev_first] \
+    north [concat sort_clk sort_valid sort_left sort_right [apply $bus sort_tag 8]] \
+    east [concat rd_clk rd_ready rd_valid rd_last [apply $bus rd_data 16]] \
+    south [concat spi_sclk spi_cs_n spi_mosi spi_miso rst_n test_mode scan_en \
+      [apply $bus scan_in 4] [apply $bus scan_out 4]]]
+}
+
+# core supply pairs and I/O supply pairs by side
+proc scampi::side_supplies {} {
+  return [dict create west 1 north 2 east 1 south 2]
+}
+
+# SRAM instances by role, found by master and hierarchical name
+proc scampi::macros {block} {
+  set found [dict create coef {} edge {} count_a {} count_b {}]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match RM_IHPSG13_* $master]} continue
+    set name [$inst getName]
+    if {[regexp {u_unmix[./]u_coef_ram[./]} $name]} {
+      dict lappend found coef $inst
+    } elseif {[regexp {u_edge([0-3])[./]u_edge_ram[./]} $name -> unit]} {
+      dict lappend found edge [list $unit $inst]
+    } elseif {[regexp {u_hist_bank([0-3])[./]u_count_([ab])[./]} $name -> bank set]} {
+      dict lappend found count_$set [list $bank $inst]
+    } else {
+      error "SRAM instance $name ($master) has no place in the floorplan"
+    }
+  }
+  foreach role {edge count_a count_b} {
+    set ordered {}
+    foreach pair [lsort -index 0 -integer [dict get $found $role]] { lappend ordered [lindex $pair 1] }
+    dict set found $role $ordered
+  }
+  if {[llength [dict get $found coef]] != 1 || [llength [dict get $found edge]] != 4 ||
+      [llength [dict get $found count_a]] != 4 || [llength [dict get $found count_b]] != 4} {
+    error "expected 1 coefficient, 4 edge and 8 counter SRAMs, found [dict map {role list} $found {llength $list}]"
+  }
+  return $found
+}
+
+# flip-flop masters and their scan twins
+proc scampi::scan_twins {} {
+  return [dict create \
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1 \
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2 \
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 \
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2]
+}
+
+# clock root and edge of a clock pin: the pad port it comes from, traced back
+# through buffers, inverters and clock gates, remembered for each net
+proc scampi::clock_domain {iterm} {
+  return [scampi::net_domain [$iterm getNet]]
+}
+
+proc scampi::net_domain {net} {
+  variable domains
+  if {$net eq "NULL"} { return [list none 0] }
+  if {[info exists domains($net)]} { return $domains($net) }
+  set driver [$net getFirstOutput]
+  set found [list none 0]
+  if {$driver eq "NULL"} {
+    foreach bterm [$net getBTerms] { set found [list [$bterm getName] 0] }
+  } else {
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    set cell [$master getName]
+    if {[string match PAD* [$master getType]]} {
+      foreach bterm [[[$inst findITerm pad] getNet] getBTerms] { set found [list [$bterm getName] 0] }
+    } elseif {[regexp {^sg13g2_(buf|clkbuf|dlygate)} $cell]} {
+      set found [scampi::net_domain [[$inst findITerm A] getNet]]
+    } elseif {[regexp {^sg13g2_(inv|clkinv)} $cell]} {
+      lassign [scampi::net_domain [[$inst findITerm A] getNet]] root inverted
+      set found [list $root [expr {!$inverted}]]
+    } elseif {[regexp {^sg13g2_s?lgcp} $cell]} {
+      set found [scampi::net_domain [[$inst findITerm CLK] getNet]]
+    } else {
+      set found [list [$inst getName] 0]
+    }
+  }
+  set domains($net) $found
+  return $found
+}
+
+proc scampi::is_flop {inst} {
+  return [regexp {^sg13g2_s?dfrbpq?_[12]$} [[$inst getMaster] getName]]
+}
+
+# first stages of synchronizers: a flop whose only load is the data pin of
+# one flop of its own clock, and whose data comes straight from another
+# clock, a pad, a constant or nothing
+proc scampi::synchronizer_pairs {block} {
+  set pairs [dict create]
+  foreach inst [$block getInsts] {
+    if {![scampi::is_flop $inst]} continue
+    set q [$inst findITerm Q]
+    set qnet [$q getNet]
+    if {$qnet eq "NULL"} continue
+    # chain pins and the chain's own cells are not function
+    set loads {}
+    foreach other [$qnet getITerms] {
+      if {![$other isInputSignal]} continue
+      if {[[$other getMTerm] getName] eq "SCD"} continue
+      if {[string match scan_* [[$other getInst] getName]]} continue
+      lappend loads $other
+    }
+    if {[llength $loads] != 1} continue
+    set load [lindex $loads 0]
+    set next [$load getInst]
+    if {![scampi::is_flop $next] || [[$load getMTerm] getName] ne "D"} continue
+    set own [scampi::clock_domain [$inst findITerm CLK]]
+    if {$own ne [scampi::clock_domain [$next findITerm CLK]]} continue
+    set source [scampi::data_source [$inst findITerm D]]
+    if {$source eq "local"} continue
+    if {$source ne "constant" && $source ne "port" && $source eq $own} continue
+    dict set pairs [$inst getName] [$next getName]
+  }
+  return $pairs
+}
+
+# what drives a data pin, seen through buffers: another flop's clock domain,
+# a constant, a port, or local logic
+proc scampi::data_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    if {$net eq "NULL"} { return constant }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return port }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    set cell [$master getName]
+    if {[string match PAD* [$master getType]]} { return port }
+    if {[regexp {^sg13g2_tie} $cell]} { return constant }
+    if {[scampi::is_flop $inst]} { return [scampi::clock_domain [$inst findITerm CLK]] }
+    if {[regexp {^sg13g2_buf} $cell]} {
+      set net [[$inst findITerm A] getNet]
+      continue
+    }
+    return local
+  }
+  return local
+}
+
+# Floorplan of the data flow inside a core of width by height (um, from the
+# core's corner): macro corners and orientations, and the centres that each
+# side's signal pads face
+proc scampi::plan {width height sizes halo} {
+  lassign [dict get $sizes coef] coef_w coef_h
+  lassign [dict get $sizes edge] edge_w edge_h
+  lassign [dict get $sizes count] count_w count_h
+
+  # two counter columns, set B against the east edge with a routing margin
+  set b_x [expr {$width - $halo - $count_w}]
+  set a_x [expr {$b_x - $halo - $count_w}]
+
+  # edge macros in the north-west, facing each other across the edge units
+  set edge_channel 160.0
+  set edge_top [expr {$height - $edge_h}]
+  set edge_low [expr {$edge_top - $edge_channel - $edge_h}]
+  set edge_x1 [expr {$edge_w + $halo}]
+
+  # counter rows share the height left below the edge band
+  set block_top [expr {$edge_low - $halo}]
+  set free [expr {$block_top - 4 * $count_h}]
+  set south_band [expr {0.40 * $free}]
+  set engine_channel [expr {0.20 * $free}]
+  set spine [expr {0.20 * $free}]
+  set row0 $south_band
+  set row1 [expr {$row0 + $count_h + $engine_channel}]
+  set row2 [expr {$row1 + $count_h + $spine}]
+  set row3 [expr {$row2 + $count_h + $engine_channel}]
+
+  set place [dict create]
+  dict set place coef [list 0.0 0.0 MX]
+  dict set place edge [list [list 0.0 $edge_top R0] [list $edge_x1 $edge_top R0] \
+    [list 0.0 $edge_low MX] [list $edge_x1 $edge_low MX]]
+  set a {}
+  set b {}
+  foreach y [list $row0 $row1 $row2 $row3] orient {MX R0 MX R0} {
+    lappend a [list $a_x $y $orient]
+    lappend b [list $b_x $y $orient]
+  }
+  dict set place count_a $a
+  dict set place count_b $b
+
+  # channels between facing pin edges, and the spine between backs
+  dict set place channels [list \
+    [list $a_x [expr {$row0 + $count_h}] $width $row1] \
+    [list $a_x [expr {$row2 + $count_h}] $width $row3] \
+    [list 0.0 [expr {$edge_low + $edge_h}] [expr {$edge_x1 + $edge_w}] $edge_top]]
+  dict set place spine [list $a_x [expr {$row1 + $count_h}] $width $row2]
+  dict set place engine_channel $engine_channel
+  dict set place spine_height $spine
+
+  # signal groups: event port along the west column, sort port over the
+  # sort unit, readout at the spine, SPI and test over the south band
+  dict set place pad_centre [dict create \
+    west [expr {($coef_h + $edge_low) / 2.0}] \
+    north [expr {($edge_x1 + $edge_w + $halo + $width) / 2.0}] \
+    east [expr {$row1 + $count_h + $spine / 2.0}] \
+    south [expr {($coef_w + $halo + $width) / 2.0}]]
+  return $place
+}
+
+# macro sizes from the loaded masters
+proc scampi::macro_sizes {block} {
+  set sizes [dict create]
+  dict for {role insts} [scampi::macros $block] {
+    set master [[lindex $insts 0] getMaster]
+    set key [string map {count_a count count_b count} $role]
+    dict set sizes $key [list [scampi::um [$master getWidth]] [scampi::um [$master getHeight]]]
+  }
+  return $sizes
+}
+
+proc scampi::um {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+proc scampi::dbu {um} {
+  return [expr {int(round($um * [[ord::get_db_tech] getDbUnitsPerMicron]))}]
+}
+
+# core box in um
+proc scampi::core_box {block} {
+  set box [$block getCoreArea]
+  return [list [scampi::um [$box xMin]] [scampi::um [$box yMin]] [scampi::um [$box xMax]] [scampi::um [$box yMax]]]
+}
+
+# remove and return the first entry of a list held in a dict
+proc scampi::take {dict_name key} {
+  upvar 1 $dict_name found
+  set list [dict get $found $key]
+  dict set found $key [lrange $list 1 end]
+  return [lindex $list 0]
+}
+
+# Load a database at the given corners, read one mode's constraints and
+# estimate parasitics from placement. Returns the warnings printed while
+# reading the constraints.
+proc scampi::load_mode {database sdc {corners {slow fast}}} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) { read_liberty -corner $corner $lib }
+  }
+  read_db $database
+  utl::teeStringBegin
+  read_sdc $sdc
+  set text [utl::teeStringEnd]
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+  set warnings {}
+  foreach line [split $text "\n"] {
+    if {[regexp {WARNING|ERROR} $line]} { lappend warnings $line }
+  }
+  return $warnings
+}
+
+# take a supply pad for a side, preferring one whose name carries the side
+proc scampi::take_for {dict_name kind side} {
+  upvar 1 $dict_name found
+  set list [dict get $found $kind]
+  set index [lsearch -glob [lmap inst $list {$inst getName}] "*$side*"]
+  if {$index < 0} { set index 0 }
+  dict set found $kind [lreplace $list $index $index]
+  return [lindex $list $index]
+}
