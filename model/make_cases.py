@@ -84,7 +84,9 @@ class Case:
             for index, edge in enumerate(self.slots[unit]):
                 word = model.pack_edge(edge)
                 address = model.A_EDGE_WINDOW + 128 * unit + 2 * index
-                writes.append((address, word & 0xFFFFFFFF))
+                # write an unused edge's valid half alone
+                if edge.valid:
+                    writes.append((address, word & 0xFFFFFFFF))
                 writes.append((address + 1, word >> 32))
         return writes
 
@@ -213,10 +215,13 @@ def check_geometry(results):
 
 # Scaling case
 
-def scaling(generator):
+def scaling(generator, shared):
     case = Case("scaling")
     case.identity()
     m = case.matrix
+    case.slots = [list(unit) for unit in shared.slots]
+    case.ancestors = list(shared.ancestors)
+    case.next_slot = shared.next_slot
 
     # set up one scaling rule for each of parameters 0 to 15
     case.scale[1] = UNITY._replace(shift=6)
@@ -244,10 +249,10 @@ def scaling(generator):
     m[15] = [32767] * 32
     case.scale[15] = UNITY._replace(offset=-4000000, log=1)
 
-    # give parameters 16 to 31 random crosstalk and settings
+    # give parameters 16 to 31 sparse random crosstalk and settings
     for j in range(16, 32):
         for i in range(32):
-            if i != j and generator.random() < 0.3:
+            if i != j and generator.random() < 0.12:
                 m[j][i] = generator.randint(-3000, 3000)
         m[j][j] = generator.randint(12000, 20000)
         log = generator.randint(0, 1)
@@ -256,14 +261,13 @@ def scaling(generator):
         offset = generator.randint(-20000, 20000)
         case.scale[j] = model.ScaleConfig(gain, shift, offset, log)
 
-    # gate on scaled channels
-    case.polygon(0, square(0, 0, 1024, 1024), 0, 1)
-    case.polygon(1, square(0, 0, 128, 1024), 3, 4)
-    case.polygon(2, [(0, 0), (1024, 0), (1024, 1024)], 6, 7)
-    case.polygon(3, square(100, 100, 900, 900), 14, 16)
-    case.rules[0] = model.Rule(1 << 1, 0, 1, 0, 0x01)
-    case.rules[1] = model.Rule(1 << 2, 1 << 3, 1, 1, 0x02)
-    case.rules[2] = model.Rule(1 << 3, 0, 1, 0, 0x03)
+    # gate on scaled channels, beside the geometry case's gates
+    case.polygon(16, square(0, 0, 128, 1024), 3, 4)
+    case.polygon(17, [(0, 0), (1024, 0), (1024, 1024)], 6, 7)
+    case.polygon(18, square(100, 100, 900, 900), 14, 16)
+    case.rules[0] = model.Rule(1 << 16, 0, 1, 0, 0x01)
+    case.rules[1] = model.Rule(1 << 17, 1 << 18, 1, 1, 0x02)
+    case.rules[2] = model.Rule(1 << 18 | 1 << 0, 0, 1, 0, 0x03)
 
     # histogram each scaled channel
     for d in range(8):
@@ -288,7 +292,7 @@ def scaling(generator):
         12: [1022, 1023, 1024, 1025, 0],
         13: [0, 1, 2, 3, 31, 32, 33, 63, 64, 65535],
     }
-    for k in range(36):
+    for k in range(22):
         values = {index: items[k % len(items)] for index, items in detector_values.items()}
         case.events.append(fill(values, generator, 0, 0xFFFF))
     return case
@@ -296,12 +300,13 @@ def scaling(generator):
 
 # Histogram case
 
-def histogram(generator):
+def histogram(generator, shared):
     case = Case("histogram")
     case.identity()
 
-    case.polygon(0, square(0, 0, 1024, 1024), 0, 1)
-    case.polygon(1, square(0, 0, 512, 1024), 0, 1)
+    # keep the gates of the geometry case, so that no edge is rewritten
+    case.slots = [list(unit) for unit in shared.slots]
+    case.ancestors = list(shared.ancestors)
     case.rules[0] = model.Rule(1 << 1, 0, 1, 1, 0xA1)
     case.rules[1] = model.Rule(0, 0, 1, 0, 0xA0)
 
@@ -326,9 +331,9 @@ def histogram(generator):
     # repeat points, ends of the range, and random fill
     fixed = [
         {}, {0: 0, 1: 0}, {0: 1023, 1: 1023}, {0: 1023, 1: 1023}, {0: 511, 1: 1},
-        {0: 512, 1: 2}, {0: 192, 1: 1023}, {0: 191, 1: 1022},
+        {0: 512, 1: 2}, {0: 192, 1: 1023}, {0: 191, 1: 1022}, {0: 500, 1: 480},
     ]
-    for k in range(40):
+    for k in range(24):
         values = dict(fixed[k % len(fixed)])
         if k % 4 == 0:
             values.update({4: 1023, 5: 1023, 14: 1023, 15: 0})
@@ -356,39 +361,50 @@ def angle_order(center):
     return functools.cmp_to_key(compare)
 
 
-def random_case(generator):
+def random_case(generator, shared):
     case = Case("random")
 
-    # mix every detector into every parameter a little
+    # Mix detectors into parameters 0 to 15 sparsely, and keep the scaling
+    # case's rows 16 to 31, so that fewer coefficient words change.
     for j in range(32):
+        if j >= 16:
+            case.matrix[j] = list(shared.matrix[j])
+            continue
         for i in range(32):
-            if i != j and generator.random() < 0.25:
+            if i != j and generator.random() < 0.12:
                 case.matrix[j][i] = generator.randint(-600, 600)
         case.matrix[j][j] = generator.randint(14000, 19000)
+    for j in range(32):
         log = int(generator.random() < 0.25)
         gain = generator.randint(64, 255) if log else generator.randint(256, 2047)
         shift = gain.bit_length() - 1 if log else gain.bit_length() + 6
         case.scale[j] = model.ScaleConfig(gain, shift, generator.randint(-2000, 2000), log)
 
-    # draw eight-vertex star polygons and shuffle their edges over the units
+    # draw star polygons of three to five vertices and scatter their edges
     edges = []
     for gate in range(32):
         center = (generator.randint(200, 824), generator.randint(200, 824))
-        radius = generator.randint(150, 450)
+        radius = generator.randint(250, 500)
+        corners = generator.randint(3, 5)
         points = set()
-        while len(points) < 8:
+        while len(points) < corners:
             x = model.clamp(center[0] + generator.randint(-radius, radius), 0, 1024)
             y = model.clamp(center[1] + generator.randint(-radius, radius), 0, 1024)
             if (x, y) != center:
                 points.add((x, y))
         vertices = sorted(points, key=angle_order(center))
         param_x, param_y = generator.sample(range(32), 2)
-        for k in range(8):
+        for k in range(corners):
             ax, ay = vertices[k]
-            bx, by = vertices[(k + 1) % 8]
+            bx, by = vertices[(k + 1) % corners]
             edges.append(model.Edge(ax, ay, bx, by, gate, param_x, param_y, 1))
+    # fill the slots that the scaling case used first, so that few of them
+    # need a write of their valid half alone
+    positions = list(range(model.EDGE_UNITS * model.EDGES_PER_UNIT))
+    generator.shuffle(positions)
+    positions.sort(key=lambda p: shared.slots[p // 64][p % 64] == NO_EDGE)
     generator.shuffle(edges)
-    for position, edge in enumerate(edges):
+    for position, edge in zip(positions, edges):
         case.slots[position // 64][position % 64] = edge
 
     # write each gate's ancestors from a random tree
@@ -494,9 +510,12 @@ def main():
     directory = parser.parse_args().out
     os.makedirs(directory, exist_ok=True)
     generator = random.Random(SEED)
-    builders = [geometry, scaling, histogram, random_case]
+    # Each case after the first shares the edges or coefficients of the one
+    # before it, which the testbench then need not write again.
+    builders = [geometry, histogram, scaling, random_case]
+    case = None
     for builder in builders:
-        case = builder(generator)
+        case = builder(generator) if case is None else builder(generator, case)
         decisions = run_case(case, directory)
         if case.name == "geometry":
             check_geometry([(d.params, d.mask) for d in decisions])

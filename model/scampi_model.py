@@ -625,9 +625,10 @@ class Chip:
             for index in range(EDGES_PER_UNIT):
                 low = self.edge_window[128 * unit + 2 * index]
                 high = self.edge_window[128 * unit + 2 * index + 1]
-                if low is None or high is None:
+                if high is None or (low is None and high >> 27 & 1):
                     raise UndefinedResult(f"edge {index} of unit {unit} not loaded")
-                edges.append(unpack_edge(low | high << 32))
+                # an edge whose valid bit is clear needs no low half
+                edges.append(unpack_edge((low or 0) | high << 32))
         return edges
 
     def scale_cfgs(self):

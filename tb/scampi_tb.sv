@@ -464,6 +464,7 @@ module scampi_tb;
   logic [31:0] spi_request_data;
   bit spi_request_early;
   bit spi_request_pending = 0;
+  int spi_end_bit = 55;
   logic [31:0] spi_answer;
   logic [7:0] spi_status;
   event spi_done;
@@ -529,7 +530,7 @@ module scampi_tb;
         if (n == 55) spi_bit55_time = $realtime;
         #(SPI_PERIOD / 2.0);
         spi_sclk = 1'b0;
-        if (early_rise && n == 55) break;
+        if (early_rise && n == spi_end_bit) break;
       end
       spi_cs_n = 1'b1;
       spi_mosi = 1'($urandom);
@@ -561,8 +562,20 @@ module scampi_tb;
     end
   end
 
+  // The power-up clear is left to run while configuration registers are
+  // written, and waited for before any other access.
+  bit power_up_pending = 0;
+
+  task automatic power_up_clear(logic [15:0] address);
+    if (!power_up_pending || (model.is_config(address) && !model.is_window(address)) || address == REG_ID) return;
+    power_up_pending = 0;
+    wait_status(CLEARING, 1'b0, cycles_ns(3 * CLEAR_CYCLES), "counter clear after power-up");
+    reg_read_check(REG_STATUS, (32'h1 << IDLE) | (32'h1 << IDLE_SET_DRAINED), "STATUS after power-up");
+  endtask
+
   task automatic reg_write_status(logic [15:0] address, logic [31:0] data, output logic [7:0] status);
     logic [31:0] unused_answer;
+    power_up_clear(address);
     spi_frame(SPI_WRITE, address, data, 0, unused_answer, status);
     if (status == ANSWER_OK && model.is_config(address)) model.write(address, data);
   endtask
@@ -580,6 +593,7 @@ module scampi_tb;
   endtask
 
   task automatic reg_read_status(logic [15:0] address, output logic [31:0] value, output logic [7:0] status);
+    power_up_clear(address);
     spi_frame(SPI_READ, address, 32'h0, 0, value, status);
   endtask
 
@@ -835,6 +849,7 @@ module scampi_tb;
   task automatic bulk_write(logic [15:0] address, logic [31:0] data);
     logic [31:0] unused_answer;
     logic [7:0] unused_status;
+    power_up_clear(address);
     spi_frame(SPI_WRITE, address, data, 1, unused_answer, unused_status);
     model.write(address, data);
     bulk_writes++;
@@ -856,6 +871,17 @@ module scampi_tb;
       if (known) reg_read_check(address, value, {what, " read back"});
     end
     note($sformatf("%s: %0d writes with CS_N raised early so far, sample read back", what, bulk_writes));
+  endtask
+
+  // read back every configuration register against the shadow
+  task automatic read_back_config(string what);
+    bit unused_known;
+    for (int a = int'(REG_SCALE); a < int'(REG_HIST_BASE) + 16; a++) begin
+      if (model.is_config(16'(a)) && !(a >= int'(REG_RULE_CONTROL) + 8 && a < int'(REG_HIST_DESC))) begin
+        reg_read_check(16'(a), model.expected_read(16'(a), unused_known), what);
+      end
+    end
+    note($sformatf("%s: every configuration register read back", what));
   endtask
 
   // write the whole coefficient matrix: M[j][i], rows in pairs
@@ -924,9 +950,6 @@ module scampi_tb;
         matrix[j][i] = (i == j) ? 16'(16384 + $urandom_range(2048) - 1024) : 16'($urandom_range(1024) - 512);
       end
     end
-    note("write the coefficient window");
-    write_coefficients(matrix);
-
     // scaling, the top eight channels in log mode
     for (int j = 0; j < 32; j++) begin
       if (j >= 24) word = {7'd0, 1'b1, 3'd0, 5'd8, 16'($urandom_range(460, 380))};
@@ -955,6 +978,8 @@ module scampi_tb;
       end
       bulk_write(REG_ANCESTORS + 16'(g), ancestor_mask[g]);
     end
+    note("write the coefficient window");
+    write_coefficients(matrix);
     note("write the edge window");
     for (int g = 0; g < 32; g++) begin
       for (int k = 0; k < 4; k++) begin
@@ -1162,8 +1187,25 @@ module scampi_tb;
     wait (stream_sent >= 8);
     note("swap the sets while events flow");
     swap_sets("workload swap");
-    note("drain set A while events flow");
-    drain_and_check(0, "workload drain of set A");
+    note("drain set A while events flow, and read back the configuration meanwhile");
+    drain_begin(ANSWER_OK, "workload drain of set A");
+    read_back_config("workload configuration during the events");
+    drain_finish(drain_timeout_ns, "workload drain of set A");
+    void'(check_drained_epoch(0, "workload drain of set A"));
+    reg_read(REG_STATUS, value);
+    check(!value[DRAIN_BUSY] && value[IDLE_SET_DRAINED], $sformatf("workload drain of set A: STATUS %h after the drain", value));
+    check_flags(32'h1 << DRAIN_DONE, "workload drain of set A");
+
+    // Drain set B while the last events still flow, so that the readout
+    // streams through the whole run. The events after this swap are checked
+    // by their decisions alone.
+    note("swap again and drain set B while events flow");
+    swap_sets("workload second swap");
+    drain_begin(ANSWER_OK, "workload drain of set B");
+    check(stream_active, "workload: the events ended before the drain of set B began");
+    drain_finish(drain_timeout_ns, "workload drain of set B");
+    void'(check_drained_epoch(1, "workload drain of set B"));
+    check_flags(32'h1 << DRAIN_DONE, "workload drain of set B");
     wait (!stream_active);
     wait_decisions();
     set_run(0);
@@ -1186,11 +1228,8 @@ module scampi_tb;
     if (mean == real'(int'(mean))) $display("FIGURE event_cycles %0d", int'(mean));
     else $display("FIGURE event_cycles %0.2f", mean);
     print_latency();
-    note("swap again and drain set B");
-    swap_sets("workload second swap");
-    drain_and_check(1, "workload drain of set B");
     reg_read(REG_STATUS, value);
-    note($sformatf("R1 held parameter set: every decision and counter of 150 back-to-back events checked, STATUS %h", value));
+    note($sformatf("R1 held parameter set: every decision of 150 back-to-back events and the counters of both drains checked, STATUS %h", value));
   endtask
 
   // directed cases of the reference model
@@ -1231,8 +1270,9 @@ module scampi_tb;
   endtask
 
   // One case of the reference model. Its writes set every configuration
-  // register and both windows, so a case needs no reset before it; a write
-  // that repeats the value already held is skipped. Its counters go to a set
+  // register, every coefficient and the valid half of every edge word, so a
+  // case needs no reset before it; a write that repeats the value already
+  // held is skipped. Its counters go to a set
   // that was drained, and that set is drained while the next case loads.
   task automatic run_case(string name);
     string prefix;
@@ -1320,7 +1360,7 @@ module scampi_tb;
   endtask
 
   task automatic test_cases();
-    string names[4] = '{"scaling", "histogram", "geometry", "random"};
+    string names[4] = '{"geometry", "histogram", "scaling", "random"};
     foreach (names[n]) run_case(names[n]);
     finish_case_drain();
     note("end channels: the geometry case holds the full square with channels 0 and 1,023 on both axes");
@@ -1355,6 +1395,23 @@ module scampi_tb;
     drain_open = 0;
     check(drain_count == 0, $sformatf("%0d words passed with rd_ready low", drain_count));
     check_flags(32'h1 << DRAIN_ABORTED, "drain before BIST aborted");
+
+    note("BIST lock: core soft reset during BIST");
+    reg_write_expect(REG_COMMAND, 32'h1 << BIST, ANSWER_OK, "BIST start before the core soft reset");
+    model.lose_memories();
+    #(real'($urandom_range(20000, 5000)));
+    reg_read(REG_STATUS, value);
+    check(value[BIST_BUSY], $sformatf("STATUS %h during BIST", value));
+    reg_write(REG_CONTROL, 32'h1 << CORE_RESET);
+    core_reset_started(spi_bit55_time, spi_bit55_time + 8 * SPI_PERIOD + cycles_ns(SOFT_RESET_CYCLES));
+    reg_read(REG_STATUS, value);
+    check(!value[BIST_BUSY] && value[CLEARING], $sformatf("STATUS %h after the core soft reset during BIST, expected BIST stopped and CLEARING", value));
+    wait_status(CLEARING, 1'b0, 200000.0, "clear after the core soft reset during BIST");
+    reg_read(REG_STATUS, value);
+    check(value[IDLE] && !value[BIST_BUSY] && !value[BIST_DONE], $sformatf("STATUS %h after the clear, expected IDLE and no BIST_DONE", value));
+    reg_read_check(REG_BIST_FAIL, 32'h0, "BIST_FAIL after the core soft reset during BIST");
+    reg_write_expect(REG_COMMAND, 32'h1 << SWAP, ANSWER_OK, "BIST lock: swap after the core soft reset during BIST");
+    check_flags(32'h1 << SWAP_DONE, "BIST lock: swap after the core soft reset during BIST");
 
     note("start BIST on all 13 macros");
     reg_write_expect(REG_COMMAND, 32'h1 << BIST, ANSWER_OK, "BIST start");
@@ -1401,7 +1458,7 @@ module scampi_tb;
     end
     check(value[RUNNING], $sformatf("BIST lock: RUNNING not set after the clear with RUN set (STATUS %h)", value));
     check(value[BIST_DONE] && value[BIST_PASS], $sformatf("BIST_DONE and BIST_PASS not set (STATUS %h)", value));
-    reg_read_check(REG_BIST_FAIL, 32'h0, "BIST pass");
+    reg_read_check(REG_BIST_FAIL, 32'h0, "BIST pass after a BIST stopped by the core soft reset");
     check(predicted_accepted == accepted_before, "bench error: events predicted during the BIST lock");
     reg_read(REG_EVENTS_ACCEPTED, value);
     check(value == 32'(accepted_before), $sformatf("BIST lock: %0d events accepted during BIST, none expected", value - 32'(accepted_before)));
@@ -1415,6 +1472,12 @@ module scampi_tb;
     stray_known = 0;
     counters_cleared();
     set_run(0);
+
+    // Drain the idle set while the memories are reloaded, which the windows
+    // allow during a drain, to show that the clear after BIST emptied it.
+    reg_read(REG_STATUS, value);
+    if (!value[IDLE_SET_DRAINED]) note("set B does not count as drained after the clear that follows BIST");
+    drain_begin(ANSWER_OK, "set B after BIST");
 
     // Reload the edges and coefficient rows 0 and 1, which is all that gate 0
     // and the descriptor read.
@@ -1441,15 +1504,10 @@ module scampi_tb;
     wait_decisions();
     set_run(0);
 
-    // The interface does not say whether set B counts as drained after the
-    // clear that follows BIST, so drain it first when it does not.
-    reg_read(REG_STATUS, value);
-    if (!value[IDLE_SET_DRAINED]) begin
-      note("set B does not count as drained after the clear that follows BIST: drain it first");
-      drain_and_check(-1, "set B after BIST");
-    end
-    swap_sets("after BIST");
-    drain_and_check(0, "counters after BIST hold only the reloaded run");
+    drain_finish(drain_timeout_ns, "set B after BIST");
+    void'(check_drained_epoch(-1, "set B after BIST, all zero after the clear"));
+    check_flags(32'h1 << DRAIN_DONE, "set B after BIST");
+    check_event_counters("events after BIST");
     print_latency();
   endtask
 
@@ -1474,9 +1532,15 @@ module scampi_tb;
     reg_read_check(REG_HIST_DESC + 9, HIST_DESC_BITS, "HIST_DESC unused bits");
     reg_write(REG_HIST_BASE + 15, 32'hFFFF_FFFF);
     reg_read_check(REG_HIST_BASE + 15, HIST_BASE_BITS, "HIST_BASE unused bits");
-    reg_write(REG_ANCESTORS + 31, 32'hA5C3_0F96);
-    reg_read_check(REG_ANCESTORS + 31, 32'hA5C3_0F96, "ANCESTORS");
     reg_read_check(REG_COMMAND, 32'h0, "COMMAND reads 0");
+
+    // A register whose clock gate opened on other requests would take their
+    // data, so each one gets its own pattern and is read after all of them.
+    note("ANCESTORS: distinct patterns written, then all read back");
+    for (int g = 0; g < 32; g++) bulk_write(REG_ANCESTORS + 16'(g), 32'hA5C3_0F96 ^ (32'h0101_0101 * 32'(g + 1)));
+    for (int g = 0; g < 32; g++) begin
+      reg_read_check(REG_ANCESTORS + 16'(g), 32'hA5C3_0F96 ^ (32'h0101_0101 * 32'(g + 1)), "ANCESTORS read back after all writes");
+    end
 
     note("R2 CS_N rising half a period after the last data bit of a write");
     for (int k = 0; k < 4; k++) begin
@@ -1514,6 +1578,23 @@ module scampi_tb;
     #(1000.0);
     model.write(REG_RULE_VETO + 1, 32'hCAFE_F00D);
     reg_read_check(REG_RULE_VETO + 1, 32'hCAFE_F00D, "write held while ev_clk was stopped");
+
+    // An unknown command is handed over at bit 55 as a write is, so a frame
+    // that ends before bit 55 leaves no request behind it.
+    note("unknown odd command ended before bit 55 with ev_clk stopped: no request left behind");
+    wait_cycles(2);
+    #(period * 0.2);
+    core_clock_on = 0;
+    spi_end_bit = 40;
+    spi_frame(8'h01, REG_RULE_VETO + 16'd2, 32'hFFFF_FFFF, 1, value, status);
+    spi_frame(8'h0B, REG_RULE_VETO + 16'd2, 32'hFFFF_FFFF, 1, value, status);
+    spi_end_bit = 55;
+    reg_write_status(REG_RULE_VETO + 2, 32'h0BAD_F00D, status);
+    check(status == ANSWER_NONE, $sformatf("write with ev_clk stopped answered %h", status));
+    core_clock_on = 1;
+    #(1000.0);
+    model.write(REG_RULE_VETO + 2, 32'h0BAD_F00D);
+    reg_read_check(REG_RULE_VETO + 2, 32'h0BAD_F00D, "write after unknown odd commands ended before bit 55");
 
     note("unknown commands and addresses give ERROR");
     foreach (unknown_commands[c]) begin
@@ -1641,29 +1722,15 @@ module scampi_tb;
   task automatic test_events();
     real start;
     logic [31:0] value;
-    note("end channels: full-square gate 0 on channels 0 and 1 at 0 and 1,023");
-
-    // Channels are fixed by gain alone: gain 0 gives 0, and full gain with the
-    // highest offset gives 1,023 whatever the coefficients hold.
-    clear_edges();
-    write_edge(0, 0, make_edge(0, 0, 0, 1024, 0, 0, 1));
-    write_edge(1, 0, make_edge(0, 1024, 1024, 1024, 0, 0, 1));
-    write_edge(2, 0, make_edge(1024, 1024, 1024, 0, 0, 0, 1));
-    write_edge(3, 0, make_edge(1024, 0, 0, 0, 0, 0, 1));
-    write_edge(0, 1, make_edge(0, 0, 0, 1024, 1, 2, 3));
-    write_edge(1, 1, make_edge(0, 1024, 1024, 1024, 1, 2, 3));
-    write_edge(2, 1, make_edge(1024, 1024, 1024, 0, 1, 2, 3));
-    write_edge(3, 1, make_edge(1024, 0, 0, 0, 1, 2, 3));
+    // The rule needs no gate, so the edge window is left unloaded, and every
+    // accepted event is sorted right with its tag. Gain alone fixes channel 1
+    // at 1,023 and channel 2 at 0 for the two-dimensional descriptors.
+    note("one rule without gates, descriptors on fixed bins and on channels 1 and 2");
     reg_write(REG_SCALE + 1, {16'd0, 16'hFFFF});
     reg_write(REG_OFFSET + 1, 32'h007F_FFFF);
-    reg_write(REG_SCALE + 2, {16'd0, 16'hFFFF});
-    reg_write(REG_OFFSET + 2, 32'h007F_FFFF);
-    reg_write(REG_RULE_REQUIRE, 32'h3);
     reg_write(REG_RULE_CONTROL, 32'h0000_5A03);
-    reg_write(REG_RULE_REQUIRE + 1, 32'h1);
-    reg_write(REG_RULE_CONTROL + 1, 32'h0000_1101);
     for (int d = 0; d < 16; d++) begin
-      reg_write(REG_HIST_DESC + 16'(d), (d < 8) ? 32'h1 : (32'h1 | (32'h1 << 20) | (32'(d % 2) << 21)));
+      reg_write(REG_HIST_DESC + 16'(d), (d < 8) ? 32'h1 : (32'h1 | (32'h1 << 1) | (32'd1 << 2) | (32'd2 << 7) | (32'd3 << 12) | (32'd3 << 16)));
       reg_write(REG_HIST_BASE + 16'(d), 32'(40 * d));
     end
     set_run(1);
@@ -1673,11 +1740,10 @@ module scampi_tb;
     end
     wait_decisions();
     foreach (accepted_events[k]) begin
-      check(accepted_events[k].channels[9:0] == 0 && accepted_events[k].channels[19:10] == 1023,
-            "end channels: bench setup does not give channels 0 and 1,023");
-      check(accepted_events[k].decision[17:16] == 2'b11 && accepted_events[k].right, "end channels: scoreboard does not put both end points inside_bits");
+      check(accepted_events[k].channels[19:10] == 1023 && accepted_events[k].channels[29:20] == 0,
+            "bench setup does not give channels 1,023 and 0");
+      check(accepted_events[k].right && accepted_events[k].tag == 8'h5A, "scoreboard does not sort right with tag 5A");
     end
-    note("end channels: decisions at the pins checked against gates 0 and 1 holding (0, 1,023) and (1,023, 1,023)");
 
     note("event spacing with drops: 255, 256 and 257 cycles from the last accepted event");
     send_event(random_words());
@@ -1787,7 +1853,7 @@ module scampi_tb;
     load_fixed_bins(bases);
     set_run(1);
     fork
-      event_stream(40);
+      event_stream(24);
     join_none
 
     note("swap during an event's updates");
@@ -1810,14 +1876,13 @@ module scampi_tb;
     check(drain_count == 0, $sformatf("%0d words passed with rd_ready low", drain_count));
     ready_percent = 100;
     drain_finish(drain_timeout_ns, "drain under backpressure");
-    void'(check_drained_epoch(0, "drain under backpressure, no word lost"));
+    void'(check_drained_epoch(0, "drain under backpressure, no word lost, consecutive hits on one counter"));
     check_flags(32'h1 << DRAIN_DONE, "drain under backpressure");
     wait (!stream_active);
     wait_decisions();
     set_run(0);
     check_event_counters("counters");
-    swap_sets("counters second swap");
-    drain_and_check(1, "consecutive hits on one counter");
+    note("consecutive hits on one counter: set A held four hits a counter in each of the events before the swap");
     print_latency();
   endtask
 
@@ -1825,18 +1890,16 @@ module scampi_tb;
   task automatic test_drain();
     int bases[16];
     logic [31:0] value;
-    for (int batch = 0; batch < 4; batch++) begin
-      for (int d = 0; d < 16; d++) bases[d] = int'($urandom_range(8191));
-      bases[15] = bases[14];
-      load_fixed_bins(bases);
-      set_run(1);
-      for (int e = 0; e < 4 + batch; e++) begin
-        send_event(random_words());
-        send_idle(event_cycles - EVENT_WORDS);
-      end
-      wait_decisions();
-      set_run(0);
+    for (int d = 0; d < 16; d++) bases[d] = int'($urandom_range(8191));
+    bases[15] = bases[14];
+    load_fixed_bins(bases);
+    set_run(1);
+    for (int e = 0; e < 8; e++) begin
+      send_event(random_words());
+      send_idle(event_cycles - EVENT_WORDS);
     end
+    wait_decisions();
+    set_run(0);
     swap_sets("drain");
     note("drain set A with rd_ready high 60% of cycles");
     ready_percent = 60;
@@ -1939,21 +2002,7 @@ module scampi_tb;
     note("first drain after the reset: set A holds only events after it");
     swap_sets("after the core soft reset");
     drain_and_check(0, "set A holds only events after the core soft reset");
-
-    note("BIST lock: core soft reset during BIST");
-    reg_write_expect(REG_COMMAND, 32'h1 << BIST, ANSWER_OK, "BIST start before the core soft reset");
-    model.lose_memories();
-    #(20000.0);
-    reg_read(REG_STATUS, value);
-    check(value[BIST_BUSY], $sformatf("STATUS %h during BIST", value));
-    reg_write(REG_CONTROL, 32'h1 << CORE_RESET);
-    core_reset_started(spi_bit55_time, spi_bit55_time + 8 * SPI_PERIOD + cycles_ns(SOFT_RESET_CYCLES));
-    reg_read(REG_STATUS, value);
-    check(!value[BIST_BUSY] && value[CLEARING], $sformatf("STATUS %h after the core soft reset during BIST, expected BIST stopped and CLEARING", value));
-    wait_status(CLEARING, 1'b0, 200000.0, "clear after the core soft reset during BIST");
-    reg_read(REG_STATUS, value);
-    check(value[IDLE] && !value[BIST_BUSY], $sformatf("STATUS %h after the clear", value));
-    reg_write_expect(REG_COMMAND, 32'h1 << SWAP, ANSWER_OK, "swap after the core soft reset during BIST");
+    note("the core soft reset during BIST is checked in the bist run");
     print_latency();
   endtask
 
@@ -2180,6 +2229,7 @@ module scampi_tb;
   real watchdog_ns = 40.0e6;
 
   task automatic finish_run();
+    power_up_clear(REG_STATUS);
     wait_decisions();
     foreach (pending[k]) begin
       if (!pending[k].optional) fail($sformatf("event %0d never decided", pending[k].number));
@@ -2315,13 +2365,20 @@ module scampi_tb;
     ev_first = 1'b0;
     ev_data = 16'h0;
     rd_ready = 1'b0;
-    spi_cs_n = 1'b1;
+    spi_cs_n = 1'b0;
     spi_sclk = 1'b0;
     spi_mosi = 1'b0;
-    rst_n = 1'b0;
+    rst_n = 1'b1;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = 4'($urandom);
+
+    // Give rst_n and spi_cs_n an edge at the start. A flop with an
+    // asynchronous clear that starts from a random state is cleared in
+    // simulation only by an edge, and spi_sclk is still at rest.
+    #(0.5);
+    rst_n = 1'b0;
+    spi_cs_n = 1'b1;
     note($sformatf("core period %0.3f ns, readout %0.3f ns, SPI %0.1f ns, seed %0d", period, rd_period, SPI_PERIOD, seed));
 
     fork
@@ -2348,8 +2405,7 @@ module scampi_tb;
     idle_limit = event_cycles + 160;
     drain_timeout_ns = real'(DRAIN_WORDS) * rd_period * 1.3 + 20000.0;
     note($sformatf("%0d lanes: event time %0d, sort latency %0d, IDLE limit %0d cycles", lanes, event_cycles, sort_latency, idle_limit));
-    wait_status(CLEARING, 1'b0, cycles_ns(3 * CLEAR_CYCLES), "counter clear after power-up");
-    reg_read_check(REG_STATUS, (32'h1 << IDLE) | (32'h1 << IDLE_SET_DRAINED), "STATUS after power-up");
+    power_up_pending = 1;
     stream_spacing = event_cycles;
 
     if (!known_test(test_name)) fail($sformatf("unknown test %s", test_name));

@@ -355,7 +355,7 @@ package scampi_tb_pkg;
       matched = 0;
       for (int r = 0; r < RULES; r++) begin
         if (!matched && rule_control[r][0]) begin
-          if (!mask_known) begin
+          if (!mask_known && (rule_require[r] != 0 || rule_veto[r] != 0)) begin
             predictable = 0;
             unpredictable_reason = "a rule needs gates that the loaded memories do not define";
           end
