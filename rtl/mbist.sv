@@ -267,7 +267,8 @@ module mbist
     end
   end
 
-  // collect failures until the next start
+  // Collect failures until the next start. Each bist_fail comes two edges
+  // after its check, so the last one of a group lands before the gap ends.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       fail <= '0;

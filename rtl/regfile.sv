@@ -80,12 +80,20 @@ module regfile
   localparam int CORE_COUNT_BITS = $clog2(CORE_RESET_CYCLES);
   localparam int READOUT_COUNT_BITS = $clog2(READOUT_RESET_CYCLES);
 
+  // first entry of each group within its 32-address block
+  localparam int REQUIRE_FIRST = int'(A_RULE_REQUIRE[4:0]);
+  localparam int VETO_FIRST = int'(A_RULE_VETO[4:0]);
+  localparam int RULE_FIRST = int'(A_RULE_CONTROL[4:0]);
+  localparam int DESC_FIRST = int'(A_HIST_DESC[4:0]);
+  localparam int BASE_FIRST = int'(A_HIST_BASE[4:0]);
+
   typedef enum logic [2:0] {
-    SERVE_WAIT,
-    SERVE_DECODE,
-    SERVE_EXECUTE,
-    SERVE_WINDOW,
-    SERVE_ANSWER
+    SERVE_WAIT = 3'd0,
+    SERVE_DECODE = 3'd1,
+    SERVE_SELECT = 3'd5,
+    SERVE_EXECUTE = 3'd2,
+    SERVE_WINDOW = 3'd3,
+    SERVE_ANSWER = 3'd4
   } serve_state_t;
 
   typedef enum logic [1:0] {
@@ -103,8 +111,7 @@ module regfile
   logic [7:0]  request_command;
   logic [15:0] request_address;
   logic [31:0] request_data;
-  logic [4:0]  index;
-  logic [3:0]  small_index;
+  logic [31:0] index_select;
 
   logic command_read;
   logic command_write;
@@ -167,15 +174,24 @@ module regfile
 
   logic [31:0] status_value;
   logic [31:0] small_value;
-  logic [31:0] scale_value;
-  logic [31:0] offset_value;
+  logic [21:0] scale_value;
+  logic [23:0] offset_value;
   logic [31:0] ancestors_value;
   logic [31:0] require_value;
   logic [31:0] veto_value;
-  logic [31:0] rule_value;
-  rule_t       selected_rule;
-  logic [31:0] desc_value;
-  logic [31:0] base_value;
+  rule_t       rule_value;
+  descriptor_t desc_value;
+  logic [BIN_BITS-1:0] base_value;
+
+  logic [31:0] small_pick;
+  logic [21:0] scale_pick;
+  logic [23:0] offset_pick;
+  logic [31:0] ancestors_pick;
+  logic [31:0] require_pick;
+  logic [31:0] veto_pick;
+  rule_t       rule_pick;
+  descriptor_t desc_pick;
+  logic [BIN_BITS-1:0] base_pick;
   logic [31:0] read_value;
 
   // synchronize the request toggle
@@ -199,9 +215,6 @@ module regfile
     end
   end
 
-  assign index = request_address[4:0];
-  assign small_index = request_address[3:0];
-
   // decode the request
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -218,6 +231,7 @@ module regfile
       region_base <= 1'b0;
       region_coef <= 1'b0;
       region_edge <= 1'b0;
+      index_select <= '0;
     end else if (serve_state == SERVE_DECODE) begin
       command_read <= (request_command == CMD_READ);
       command_write <= (request_command == CMD_WRITE);
@@ -232,25 +246,15 @@ module regfile
       region_base <= (request_address[15:4] == A_HIST_BASE[15:4]);
       region_coef <= (request_address[15:9] == A_COEF_WINDOW[15:9]);
       region_edge <= (request_address[15:9] == A_EDGE_WINDOW[15:9]);
+      index_select <= 32'(1) << request_address[4:0];
     end
   end
 
   // list the used addresses of the first block
-  always_comb begin
-    case (small_index)
-      A_ID[3:0],
-      A_CONTROL[3:0],
-      A_STATUS[3:0],
-      A_FLAGS[3:0],
-      A_COMMAND[3:0],
-      A_BIST_FAIL[3:0],
-      A_EVENTS_ACCEPTED[3:0],
-      A_EVENTS_EARLY[3:0],
-      A_EVENTS_BROKEN[3:0],
-      A_WORDS_STRAY[3:0]: small_valid = 1'b1;
-      default: small_valid = 1'b0;
-    endcase
-  end
+  assign small_valid = index_select[A_ID[4:0]] | index_select[A_CONTROL[4:0]] | index_select[A_STATUS[4:0]]
+                     | index_select[A_FLAGS[4:0]] | index_select[A_COMMAND[4:0]] | index_select[A_BIST_FAIL[4:0]]
+                     | index_select[A_EVENTS_ACCEPTED[4:0]] | index_select[A_EVENTS_EARLY[4:0]]
+                     | index_select[A_EVENTS_BROKEN[4:0]] | index_select[A_WORDS_STRAY[4:0]];
 
   assign address_valid = (region_small & small_valid) | region_scale | region_offset | region_ancestors
                        | region_require | region_veto | region_rule | region_desc | region_base
@@ -268,9 +272,9 @@ module regfile
   assign window_start = execute & ~access_error & window_access & idle;
   assign window_refused = execute & ~access_error & window_access & ~idle;
 
-  assign control_write = execute & command_write & region_small & (small_index == A_CONTROL[3:0]);
-  assign flags_write = execute & command_write & region_small & (small_index == A_FLAGS[3:0]);
-  assign command_access = command_write & region_small & (small_index == A_COMMAND[3:0]);
+  assign control_write = execute & command_write & region_small & index_select[A_CONTROL[4:0]];
+  assign flags_write = execute & command_write & region_small & index_select[A_FLAGS[4:0]];
+  assign command_access = command_write & region_small & index_select[A_COMMAND[4:0]];
   assign command_multiple = (request_data[COMMAND_SWAP] & request_data[COMMAND_DRAIN])
                           | (request_data[COMMAND_SWAP] & request_data[COMMAND_BIST])
                           | (request_data[COMMAND_DRAIN] & request_data[COMMAND_BIST]);
@@ -314,6 +318,9 @@ module regfile
           end
         end
         SERVE_DECODE: begin
+          serve_state <= SERVE_SELECT;
+        end
+        SERVE_SELECT: begin
           serve_state <= SERVE_EXECUTE;
         end
         SERVE_EXECUTE: begin
@@ -505,14 +512,14 @@ module regfile
       write_desc <= '0;
       write_base <= '0;
     end else begin
-      write_scale <= (execute & command_write & region_scale) ? (PARAMS'(1) << index) : '0;
-      write_offset <= (execute & command_write & region_offset) ? (PARAMS'(1) << index) : '0;
-      write_ancestors <= (execute & command_write & region_ancestors) ? (GATES'(1) << index) : '0;
-      write_require <= (execute & command_write & region_require) ? (RULES'(1) << index[2:0]) : '0;
-      write_veto <= (execute & command_write & region_veto) ? (RULES'(1) << index[2:0]) : '0;
-      write_rule <= (execute & command_write & region_rule) ? (RULES'(1) << index[2:0]) : '0;
-      write_desc <= (execute & command_write & region_desc) ? (DESCRIPTORS'(1) << index[3:0]) : '0;
-      write_base <= (execute & command_write & region_base) ? (DESCRIPTORS'(1) << index[3:0]) : '0;
+      write_scale <= {PARAMS{execute & command_write & region_scale}} & index_select[PARAMS-1:0];
+      write_offset <= {PARAMS{execute & command_write & region_offset}} & index_select[PARAMS-1:0];
+      write_ancestors <= {GATES{execute & command_write & region_ancestors}} & index_select[GATES-1:0];
+      write_require <= {RULES{execute & command_write & region_require}} & index_select[REQUIRE_FIRST +: RULES];
+      write_veto <= {RULES{execute & command_write & region_veto}} & index_select[VETO_FIRST +: RULES];
+      write_rule <= {RULES{execute & command_write & region_rule}} & index_select[RULE_FIRST +: RULES];
+      write_desc <= {DESCRIPTORS{execute & command_write & region_desc}} & index_select[DESC_FIRST +: DESCRIPTORS];
+      write_base <= {DESCRIPTORS{execute & command_write & region_base}} & index_select[BASE_FIRST +: DESCRIPTORS];
     end
   end
 
@@ -617,39 +624,74 @@ module regfile
 
   // read the first block
   always_comb begin
-    case (small_index)
-      A_ID[3:0]: small_value = CHIP_ID;
-      A_CONTROL[3:0]: small_value = {29'h0, readout_soft_reset, core_soft_reset, control_run};
-      A_STATUS[3:0]: small_value = status_value;
-      A_FLAGS[3:0]: small_value = {{(32 - FLAG_BITS){1'b0}}, flags};
-      A_BIST_FAIL[3:0]: small_value = {{(32 - MACROS){1'b0}}, bist_fail};
-      A_EVENTS_ACCEPTED[3:0]: small_value = events_accepted;
-      A_EVENTS_EARLY[3:0]: small_value = events_early;
-      A_EVENTS_BROKEN[3:0]: small_value = events_broken;
-      A_WORDS_STRAY[3:0]: small_value = words_stray;
-      default: small_value = '0;
-    endcase
+    small_value = {32{index_select[A_ID[4:0]]}} & CHIP_ID;
+    small_value |= {32{index_select[A_CONTROL[4:0]]}} & {29'h0, readout_soft_reset, core_soft_reset, control_run};
+    small_value |= {32{index_select[A_STATUS[4:0]]}} & status_value;
+    small_value |= {32{index_select[A_FLAGS[4:0]]}} & {{(32 - FLAG_BITS){1'b0}}, flags};
+    small_value |= {32{index_select[A_BIST_FAIL[4:0]]}} & {{(32 - MACROS){1'b0}}, bist_fail};
+    small_value |= {32{index_select[A_EVENTS_ACCEPTED[4:0]]}} & events_accepted;
+    small_value |= {32{index_select[A_EVENTS_EARLY[4:0]]}} & events_early;
+    small_value |= {32{index_select[A_EVENTS_BROKEN[4:0]]}} & events_broken;
+    small_value |= {32{index_select[A_WORDS_STRAY[4:0]]}} & words_stray;
   end
 
-  // read the configuration groups
-  assign scale_value = {7'h0, scale_log[index], 3'h0, scale_shift[index], scale_gain[index]};
-  assign offset_value = {8'h0, scale_offset[index]};
-  assign ancestors_value = ancestors[index];
-  assign require_value = rule_require[index[2:0]];
-  assign veto_value = rule_veto[index[2:0]];
-  assign selected_rule = rules[index[2:0]];
-  assign rule_value = {16'h0, selected_rule.tag, 6'h0, selected_rule.right, selected_rule.enable};
-  assign desc_value = {{(32 - $bits(descriptor_t)){1'b0}}, descriptors[index[3:0]]};
-  assign base_value = {{(32 - BIN_BITS){1'b0}}, hist_base[index[3:0]]};
+  // read the configuration groups by the one-hot index
+  always_comb begin
+    scale_value = '0;
+    offset_value = '0;
+    ancestors_value = '0;
+    for (int k = 0; k < PARAMS; k++) begin
+      scale_value |= {22{index_select[k]}} & {scale_log[k], scale_shift[k], scale_gain[k]};
+      offset_value |= {24{index_select[k]}} & scale_offset[k];
+    end
+    for (int k = 0; k < GATES; k++) begin
+      ancestors_value |= {GATES{index_select[k]}} & ancestors[k];
+    end
+  end
 
-  assign read_value = ({32{region_small}} & small_value)
-                    | ({32{region_scale}} & scale_value)
-                    | ({32{region_offset}} & offset_value)
-                    | ({32{region_ancestors}} & ancestors_value)
-                    | ({32{region_require}} & require_value)
-                    | ({32{region_veto}} & veto_value)
-                    | ({32{region_rule}} & rule_value)
-                    | ({32{region_desc}} & desc_value)
-                    | ({32{region_base}} & base_value);
+  always_comb begin
+    require_value = '0;
+    veto_value = '0;
+    rule_value = '0;
+    for (int r = 0; r < RULES; r++) begin
+      require_value |= {GATES{index_select[REQUIRE_FIRST + r]}} & rule_require[r];
+      veto_value |= {GATES{index_select[VETO_FIRST + r]}} & rule_veto[r];
+      rule_value |= {$bits(rule_t){index_select[RULE_FIRST + r]}} & rules[r];
+    end
+  end
+
+  always_comb begin
+    desc_value = '0;
+    base_value = '0;
+    for (int d = 0; d < DESCRIPTORS; d++) begin
+      desc_value |= {$bits(descriptor_t){index_select[DESC_FIRST + d]}} & descriptors[d];
+      base_value |= {BIN_BITS{index_select[BASE_FIRST + d]}} & hist_base[d];
+    end
+  end
+
+  // register one entry per group, then pick the group when executing
+  always_ff @(posedge clk) begin
+    if (serve_state == SERVE_SELECT) begin
+      small_pick <= small_value;
+      scale_pick <= scale_value;
+      offset_pick <= offset_value;
+      ancestors_pick <= ancestors_value;
+      require_pick <= require_value;
+      veto_pick <= veto_value;
+      rule_pick <= rule_value;
+      desc_pick <= desc_value;
+      base_pick <= base_value;
+    end
+  end
+
+  assign read_value = ({32{region_small}} & small_pick)
+                    | ({32{region_scale}} & {7'h0, scale_pick[21], 3'h0, scale_pick[20:0]})
+                    | ({32{region_offset}} & {8'h0, offset_pick})
+                    | ({32{region_ancestors}} & ancestors_pick)
+                    | ({32{region_require}} & require_pick)
+                    | ({32{region_veto}} & veto_pick)
+                    | ({32{region_rule}} & {16'h0, rule_pick.tag, 6'h0, rule_pick.right, rule_pick.enable})
+                    | ({32{region_desc}} & {{(32 - $bits(descriptor_t)){1'b0}}, desc_pick})
+                    | ({32{region_base}} & {{(32 - BIN_BITS){1'b0}}, base_pick});
 
 endmodule

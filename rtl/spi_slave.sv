@@ -20,7 +20,7 @@ module spi_slave
 
   // frame positions, counted in rising edges from CS_N falling
   localparam logic [6:0] FRAME_BITS = 7'd72;
-  localparam logic [6:0] COMMAND_LAST = 7'd7;
+  localparam logic [6:0] COMMAND_DONE = 7'd8;
   localparam logic [6:0] READ_HANDOVER = 7'd23;
   localparam logic [6:0] WRITE_HANDOVER = 7'd55;
   localparam logic [6:0] READ_ANSWER = 7'd31;
@@ -37,6 +37,9 @@ module spi_slave
   logic        request_free;
   logic        handover;
   logic        handed_over;
+  logic        data_enable;
+  logic        hold_clk;
+  logic        data_clk;
   logic        answer_accepted;
   logic [39:0] shift_out;
 
@@ -61,12 +64,14 @@ module spi_slave
     shift_in <= {shift_in[53:0], spi_mosi};
   end
 
-  // note a read frame once its command is in
+  // Decode the frame type one bit after the command, from the shift
+  // register, to keep the compare off the MOSI path. It is first needed at
+  // the read handover.
   always_ff @(posedge spi_sclk or negedge frame_rst_n) begin
     if (!frame_rst_n) begin
       frame_read <= 1'b0;
-    end else if (bit_count == COMMAND_LAST) begin
-      frame_read <= (shift_in[6:0] == CMD_READ[7:1]) & (spi_mosi == CMD_READ[0]);
+    end else if (bit_count == COMMAND_DONE) begin
+      frame_read <= (shift_in[7:0] == CMD_READ);
     end
   end
 
@@ -86,18 +91,38 @@ module spi_slave
   assign request_free = (req_toggle == ack_sync);
   assign handover = handover_bit & request_free;
 
+  // Clock the holding registers only at a handover instead of through an
+  // enable multiplexer, to keep MOSI close to their inputs. Both gates stay
+  // open in test_mode, since this unit has no scan_en.
+  assign data_enable = handover & ~frame_read;
+
+  clock_gate u_hold_gate (
+    .clk(spi_sclk),
+    .enable(handover),
+    .scan_en(test_mode),
+    .gclk(hold_clk)
+  );
+
+  clock_gate u_data_gate (
+    .clk(spi_sclk),
+    .enable(data_enable),
+    .scan_en(test_mode),
+    .gclk(data_clk)
+  );
+
   // load the holding registers, which no reset touches
-  always_ff @(posedge spi_sclk) begin
-    if (handover) begin
-      if (frame_read) begin
-        hold_command <= shift_in[22:15];
-        hold_address <= {shift_in[14:0], spi_mosi};
-      end else begin
-        hold_command <= shift_in[54:47];
-        hold_address <= shift_in[46:31];
-        hold_data <= {shift_in[30:0], spi_mosi};
-      end
+  always_ff @(posedge hold_clk) begin
+    if (frame_read) begin
+      hold_command <= shift_in[22:15];
+      hold_address <= {shift_in[14:0], spi_mosi};
+    end else begin
+      hold_command <= shift_in[54:47];
+      hold_address <= shift_in[46:31];
     end
+  end
+
+  always_ff @(posedge data_clk) begin
+    hold_data <= {shift_in[30:0], spi_mosi};
   end
 
   // flip the request toggle

@@ -18,6 +18,10 @@ module sram_guard #(
 
   logic bist_en_d1;
   logic bist_en_d2;
+  logic dout_zeros;
+  logic dout_ones;
+  logic check_zeros;
+  logic check_ones;
 
   // register the BIST select at the macro
   always_ff @(posedge clk) begin
@@ -32,9 +36,18 @@ module sram_guard #(
   assign macro_men = men & ~test_mode & ~bist_en & ~macro_bist_en & ~bist_en_d1 & ~bist_en_d2;
   assign macro_bist_men = bist_men & ~test_mode & bist_en & macro_bist_en & bist_en_d1 & bist_en_d2;
 
-  // compare read data against the solid background
+  // Compare in two steps so that the wide reduction sees only dout_q. The
+  // expected value is shared by every macro and reaches each one through a
+  // single gate, then the solid-background test follows one edge later.
   always_ff @(posedge clk) begin
-    bist_fail <= bist_check & (dout_q != {WIDTH{bist_expect}});
+    dout_zeros <= (dout_q == '0);
+    dout_ones <= (dout_q == '1);
+    check_zeros <= bist_check & ~bist_expect;
+    check_ones <= bist_check & bist_expect;
+  end
+
+  always_ff @(posedge clk) begin
+    bist_fail <= (check_zeros & ~dout_zeros) | (check_ones & ~dout_ones);
   end
 
 endmodule
