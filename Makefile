@@ -62,3 +62,23 @@ ci:
 	if [ $$layout_rc -eq 0 ]; then passed=$$((passed+1)); else failed=$$((failed+1)); echo "ci: layout checks failed"; fi; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# trial synthesis at both lane counts, counted as sign-off counts logic_cells
+TRIAL := $(BUILD)/trial
+.PHONY: trial-synthesis
+trial-synthesis:
+	@for lanes in 4 2; do \
+	  mkdir -p $(TRIAL)/lanes$$lanes; \
+	  sed "s/^\( *localparam int LANES = \)[0-9]*;/\1$$lanes;/" rtl/scampi_pkg.sv > $(TRIAL)/lanes$$lanes/scampi_pkg.sv; \
+	  echo "trial-synthesis: LANES = $$lanes"; \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	    WORK_HOME=$(CURDIR)/$(TRIAL) FLOW_VARIANT=lanes$$lanes NUM_CORES=2 \
+	    SCAMPI_PACKAGE=$(CURDIR)/$(TRIAL)/lanes$$lanes/scampi_pkg.sv \
+	    DONT_USE_CELLS='$(FLOW_DONT_USE)' synth > $(TRIAL)/lanes$$lanes.log 2>&1 || { tail -20 $(TRIAL)/lanes$$lanes.log; exit 1; }; \
+	  { echo 'include = "signoff/scampi.limits.toml"'; echo 'design = "design.json"'; echo '[files]'; \
+	    echo "synth = \"$(TRIAL)/results/ihp-sg13g2/scampi/lanes$$lanes/1_2_yosys.v\""; \
+	    for macro in RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist; do \
+	      echo '[[macro]]'; echo "name = \"$$macro\""; done; } > $(TRIAL)/lanes$$lanes.toml; \
+	  signoff run $(TRIAL)/lanes$$lanes.toml --only size -v --out $(TRIAL)/lanes$$lanes.size > $(TRIAL)/lanes$$lanes.size.log 2>&1; \
+	  grep -h "logic_cells\|synth_cells" $(TRIAL)/lanes$$lanes.size.log | sed "s/^/trial-synthesis: LANES = $$lanes: /"; \
+	done
