@@ -62,7 +62,7 @@ Plan review
    * - R10
      - The choice of lane count flips on bookkeeping. Four lanes is nearer 32,000 cells with about 3,000 tie cells counted, and two lanes is nearer after another 1,000 buffers.
      - medium
-     - The count is the synthesized cells without buffers and tie cells (``logic_cells``), taken at both lane counts, and the nearer to 32,000 is chosen. The trial synthesis gave 68,887 at four lanes and 64,346 at two, so ``LANES`` is 2. Both counts are about twice the estimate, and the two-lane count is 0.5% above the planned ceiling of 64,000, because the kit has no full-adder cell and every adder and multiplier bit costs several gates.
+     - The count is the synthesized cells without buffers and tie cells (``logic_cells``), taken at both lane counts, and the nearer to 32,000 is chosen. The trial synthesis gave 62,133 at four lanes and 58,022 at two on the RTL as placed (68,887 and 64,346 on an earlier register file), so ``LANES`` is 2. Both counts are close to twice the estimate, because the kit has no full-adder cell and every adder and multiplier bit costs several gates.
      - trial synthesis run record in ``runs/``
 
 Interface review

@@ -54,7 +54,7 @@ Sixteen address generators turn the held set and the gate mask into at most 16 b
 Lane count
 ----------
 
-The lane count sets the size of the unmixing datapath and the cut of the coefficient store, and the event time is 1,024/``LANES`` cycles. The rule is to synthesize the design at ``LANES`` = 4 and at ``LANES`` = 2, to count the cells of each netlist without buffers and tie cells (sign-off's ``logic_cells``), and to keep the lane count whose count comes nearest 32,000. The trial synthesis ran the flow's Yosys with the ABC area script against the slow corner and gave these figures, which the trial synthesis run record keeps.
+The lane count sets the size of the unmixing datapath and the cut of the coefficient store, and the event time is 1,024/``LANES`` cycles. The rule is to synthesize the design at ``LANES`` = 4 and at ``LANES`` = 2, to count the cells of each netlist without buffers and tie cells (sign-off's ``logic_cells``), and to keep the lane count whose count comes nearest 32,000. The trial synthesis runs the flow's Yosys with the ABC area script against the slow corner (``make trial-synthesis``). On the RTL as placed it gives these figures, which the trial synthesis run record keeps with an earlier run.
 
 .. list-table::
    :header-rows: 1
@@ -63,19 +63,16 @@ The lane count sets the size of the unmixing datapath and the cut of the coeffic
      - ``LANES`` = 4
      - ``LANES`` = 2
    * - ``logic_cells``
-     - 68,887
-     - 64,346
+     - 62,133
+     - 58,022
    * - Cells with buffers and ties
-     - 144,477
-     - 135,173
+     - 127,150
+     - 118,750
    * - Registers
-     - 10,093
-     - 9,822
-   * - Logic area
-     - about 1.02 mm²
-     - about 0.97 mm²
+     - 10,539
+     - 10,268
 
-Two lanes come nearer 32,000, so ``LANES`` is 2. Both counts are well above the plan's estimate of about 32,000 cells, at about twice it, and the two-lane count is 0.5% above the planned ceiling of 64,000 cells. The estimate was low because the kit has no full-adder cell, so every adder and multiplier bit costs several gates. Halving the lanes saves only 4,541 cells, because only the lanes and their coefficient path depend on the lane count.
+Two lanes come nearer 32,000, so ``LANES`` is 2. Both counts are well above the plan's estimate of about 32,000 cells, at close to twice it, and below the planned ceiling of 64,000 cells. The estimate was low because the kit has no full-adder cell, so every adder and multiplier bit costs several gates. Halving the lanes saves only about 4,100 cells, because only the lanes and their coefficient path depend on the lane count.
 
 At two lanes the coefficient store is one ``RM_IHPSG13_1P_512x32_c2_bm_bist`` macro (416.6 x 191.3 um, read in 6.45 ns at the slow corner), which holds the two coefficients of one step in each word. It is taken from the kit's SRAM library because the flow platform does not carry it, and the chip keeps 13 SRAMs. Eight lanes would need 128-bit coefficient words and two macros, and were not tried.
 
