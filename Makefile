@@ -43,6 +43,7 @@ ci-function:
 
 ci-layout:
 	$(MAKE) ci-flow
+	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fault

@@ -76,9 +76,10 @@ set_output_delay -clock spi_clk -min 0.0 [get_ports spi_miso]
 
 # Scan inputs
 
-# The scan inputs may rest at any level in use. They reach only the scan data
-# pins, which scan_en = 0 leaves unselected, and keep the shift budget.
-set_input_delay -clock core_clk -max 10.0 [get_ports {scan_in[*]}]
+# The scan inputs rest at one level in use and reach only the scan data pins,
+# which scan_en = 0 leaves unselected. Half the core period is given to the
+# board and half to the pad and the wire to each chain's first flop.
+set_input_delay -clock core_clk -max 5.0 [get_ports {scan_in[*]}]
 set_input_delay -clock core_clk -min 0.0 [get_ports {scan_in[*]}]
 
 # Crossings and asynchronous inputs

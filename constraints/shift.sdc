@@ -5,6 +5,11 @@
 # The tester drives one 25 MHz clock on all three clock pads.
 create_clock -name scan_clk -period 40.0 [get_ports {ev_clk rd_clk spi_sclk}]
 
+# The core clock's forwarded copy leaves on sort_clk in shift too, so the
+# port is a clock source here as in use, and not a data endpoint.
+create_generated_clock -name sort_scan_clk -source [get_ports ev_clk] -master_clock scan_clk \
+  -divide_by 1 [get_ports sort_clk]
+
 set_clock_uncertainty -setup 0.3 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
@@ -43,6 +48,6 @@ set_output_delay -clock scan_clk -min 0.0 [get_ports {scan_out[*]}]
 set functional_inputs [get_ports {ev_data[*] ev_valid ev_first rd_ready spi_cs_n spi_mosi rst_n}]
 set_input_delay -clock scan_clk -max 10.0 $functional_inputs
 set_input_delay -clock scan_clk -min 0.0 $functional_inputs
-set functional_outputs [get_ports {sort_clk sort_valid sort_left sort_right sort_tag[*] rd_valid rd_last rd_data[*] spi_miso}]
+set functional_outputs [get_ports {sort_valid sort_left sort_right sort_tag[*] rd_valid rd_last rd_data[*] spi_miso}]
 set_output_delay -clock scan_clk -max 10.0 $functional_outputs
 set_output_delay -clock scan_clk -min 0.0 $functional_outputs

@@ -56,6 +56,11 @@ export REMOVE_ABC_BUFFERS = 1
 export SYNTH_HIERARCHICAL = 0
 export NUM_CORES ?= 6
 
+# Reports
+# The stock metrics take about three minutes a stage at this size, and the
+# flow's own timing report after placement covers what they would show.
+export SKIP_REPORT_METRICS = 1
+
 # Floorplan
 # The die and core are derived from the synthesized area in the floorplan hook.
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pads.tcl
@@ -76,13 +81,20 @@ export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 
 # Placement
-# Timing-driven global placement is left off, since it fails on this kit
-# once the scan flops are in.
+# Global placement is timing-driven. It runs with the scan flops swapped in
+# and the chains still open, since they are stitched by location after it.
 export PLACE_DENSITY = 0.60
-export GPL_TIMING_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_done.tcl
 export SCAN_CHAINS = 4
+
+# Setup repair
+# Nothing repairs setup between synthesis and the clock tree, since the
+# floorplan's repair is skipped with the ABC buffers, so the flow repairs it
+# after global placement on the placement's wires, ahead of detailed
+# placement.
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 
 # Clock tree
 # Liberty allows a fanout of 8, the tree included.

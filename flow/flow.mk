@@ -59,7 +59,7 @@ place:
 place-timing:
 	$(call flow_script,3_place,func,report_timing,report_timing: done)
 	$(call flow_script,3_place,shift,report_timing,report_timing: done)
-	@grep -h "^report_timing: .* setup\|^worst slack\|^tns" $(FLOW_LOGS)/3_place_report_timing_*.log
+	@grep -h "^report_timing: .* setup\|^report_timing: .* cells\|^worst slack\|^tns\|^failing endpoints" $(FLOW_LOGS)/3_place_report_timing_*.log
 
 # Run through global placement and hold the result to the constraints,
 # the macros and the supplies.

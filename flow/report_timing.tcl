@@ -13,6 +13,20 @@ puts "report_timing: [llength $warnings] warnings reading [file tail $sdc]"
 puts "report_timing: $mode slow setup"
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
+puts "failing endpoints [sta::endpoint_violation_count max]"
+
+# count standard cells, buffers and their area
+set cells 0
+set buffers 0
+set area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![string match CORE* [$master getType]] || [$master isFiller]} continue
+  incr cells
+  if {[regexp {^sg13g2_(buf|clkbuf)_} [$master getName]]} { incr buffers }
+  set area [expr {$area + [scampi::um [$master getWidth]] * [scampi::um [$master getHeight]]}]
+}
+puts [format "report_timing: %d standard cells, %d of them buffers, %.0f um2" $cells $buffers $area]
 
 # worst paths at the slow corner, one to each endpoint
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \

@@ -22,7 +22,7 @@ set outputs(place) {3_1_place_gp_skip_io.odb 3_2_place_iop.odb 3_3_place_gp.odb 
 # settings of each stage, as lines of the flow settings
 set settings(synth) {SCAMPI_|VERILOG|LANES|SYNTH|ABC_AREA|DONT_USE|_LIBS|_LEFS|SRAM|MACRO =|MACRO$|CORNERS|LIB_FILES|SDC_FILE}
 set settings(floorplan) {REMOVE_ABC|FOOTPRINT|FLOORPLAN|CORE_|IO_|TRACKS|FASTROUTE|HALO|MACRO_|TAPCELL|PDN|ROUTING_LAYER|BUFFER_PORTS}
-set settings(place) {PLACE|GPL|SCAN|STITCH}
+set settings(place) {PLACE|GPL|SCAN|STITCH|RESIZE}
 
 # source files of the design, as the flow settings give them
 proc design_sources {root} {
@@ -66,7 +66,7 @@ proc stage_inputs {root stage} {
       set extra ""
     }
     place {
-      set files [list $flow/global_place_done.tcl $flow/scan_stitch.tcl $flow/util.tcl]
+      set files [list $flow/global_place_done.tcl $flow/scan_stitch.tcl $flow/place_repair.tcl $flow/util.tcl]
       set extra ""
     }
   }
@@ -111,10 +111,14 @@ foreach stage $stages {
   if {!$stale && $stored ne $chain} {
     set stale 1
     puts "stage_state: $stage inputs changed, rebuilding from $stage"
-    if {$stage ne "synth" && [file exists $results/1_synth.sdc]} {
-      # the netlist is kept, so take the current constraints along
-      file copy -force $root/constraints/func.sdc $results/1_synth.sdc
-      file copy -force $root/constraints/func.sdc $results/1_2_yosys.sdc
+    if {$stage eq "floorplan" && [file exists $results/1_synth.sdc]} {
+      # The netlist is kept, so take the current constraints along. Their
+      # times stay, or the flow would take the netlist for stale.
+      foreach name {1_2_yosys.sdc 1_synth.sdc} {
+        set kept [file mtime $results/$name]
+        file copy -force $root/constraints/func.sdc $results/$name
+        file mtime $results/$name $kept
+      }
     }
   }
 

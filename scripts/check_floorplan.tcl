@@ -267,6 +267,23 @@ proc chain_sinks {net} {
   return $sinks
 }
 
+# whether a net reaches a pad, through the buffers that repair puts on it
+proc reaches {pad net} {
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {$inst eq $pad} { return 1 }
+      if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} { lappend pending [[$inst findITerm X] getNet] }
+    }
+  }
+  return 0
+}
+
 set lengths {}
 set missing_lockups 0
 set bad_lockups 0
@@ -287,10 +304,7 @@ for {set k 0} {$k < $chains} {incr k} {
     set inst [$sink getInst]
     set cell [[$inst getMaster] getName]
     if {[string match scan_out_gate_* [$inst getName]]} {
-      set out_net [[$inst findITerm X] getNet]
-      set reached 0
-      foreach iterm [$out_net getITerms] { if {[$iterm getInst] eq $out_pad} { set reached 1 } }
-      if {!$reached} { lappend chain_errors "chain $k does not end at scan_out\[$k\]" }
+      if {![reaches $out_pad [[$inst findITerm X] getNet]]} { lappend chain_errors "chain $k does not end at scan_out\[$k\]" }
       if {$last ne "" && [dict exists $pairs $last]} { incr sync_breaks }
       set ended 1
       break

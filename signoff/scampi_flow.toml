@@ -33,7 +33,7 @@ sdc = ["constraints/shift.sdc"]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 10.0]
+input_ns = [0.0, 5.0]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
@@ -43,7 +43,7 @@ input_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
-name = ["sort_clk", "sort_valid", "sort_left", "sort_right", "sort_tag*", "rd_valid", "rd_last", "rd_data*", "spi_miso"]
+name = ["sort_valid", "sort_left", "sort_right", "sort_tag*", "rd_valid", "rd_last", "rd_data*", "spi_miso"]
 modes = ["shift"]
 output_ns = [0.0, 10.0]
 load_ff = 5000
