@@ -34,7 +34,7 @@ Layout figures come from the flow of commit 963c567 on the RTL of commit 191b2e7
 - Clock tree synthesis, routing, fill, seal ring and GDS, and therefore every sign-off check after placement: gate-level simulation, equivalence, crossings on the final netlist, timing with parasitics, hold, power, IR drop, DRC and LVS.
 - The bench's twelve runs take about 54 s together, over the 40 s that sign-off asks for, because the design simulates at about 0.4 ms of simulated time per second in Verilator (about a third of it in the latch models of the 256 clock gates). This makes gate-level simulation and mutants slow.
 - Mutant survivors: the stray-word counter's saturation (needs 2^32 words), the readout reset synchronizer's test bypass (no consequence at the pins in zero-delay simulation), one bit of the BIST check pipeline cleared by a soft reset, and an inverted BIST read enable at one counter macro. For the last, the netlist that sign-off mutates leaves the counter-pair BIST enables of some macros to X-fill, so that BIST in that run does not reach every counter macro; on the RTL, inverting the read enable of the counter macros makes the bist run fail, as it must.
-- Two survivors in the control-logic draw: the y-axis shift of one two-dimensional address generator stuck off (the random workload did not give descriptor 6 a two-dimensional shape with fewer than 64 rows), and the parameter strobe's lost reset.
+- Two survivors in the control-logic draw: the y-axis shift of address generator 6 stuck off, which no run's configuration exposed (not analysed further), and the lost reset of the parameter strobe.
 - Counter saturation at 0xFFFFFFFF and the counters' high halves are not reached by any test, since no host path preloads a counter.
 - The cell count is about twice the plan's estimate, because the kit has no full-adder cell; the floorplan was re-derived from the synthesized area.
 
