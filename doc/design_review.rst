@@ -6,6 +6,8 @@ The plan was reviewed before design work by working concrete cases through it: a
 Plan review
 -----------
 
+Every testbench run named in the tables passed in sign-off's bench check on commit 191b2e7. The runs on the final netlist, the power run (R6), the hold runs (R7, R8) belong to the first full layout pass and have not been run yet. The floorplan check (R9) runs in CI and passed on the placed design of commit 963c567.
+
 .. list-table::
    :header-rows: 1
 
@@ -90,7 +92,7 @@ Interface review
      - BIST checked for IDLE only at its start, so RUN, a drain, a swap or a soft reset could break in while it ran.
      - medium
      - The BIST lock makes RUN ineffective and refuses drains and swaps from the accepted start until the following clear ends. A core soft reset stops BIST, with the enables low around the change of A_BIST_EN, before its clear.
-     - ``+test=bist``, ``+test=reset_core``
+     - ``+test=bist``
    * - 4
      - The minimum event spacing did not say whether dropped events count. If an early event restarted the interval, a stream at 256-cycle spacing would drop every event after the first and sorting would stop.
      - high
