@@ -23,6 +23,7 @@ Layout figures come from the flow of commit 963c567 on the RTL of commit 191b2e7
 | Die | square | 3,305.5 um square, core 2,582 um | [placement](runs/place2.rst) |
 | Placed setup slack, func, slow corner | -0.5 ns or better (trial netlist target) | +0.279 ns, no failing endpoint (ideal clocks, 5% OCV, 0.3 ns uncertainty) | [placement](runs/place2.rst) |
 | Placed setup slack, shift, slow corner | no miss | +14.464 ns | [placement](runs/place2.rst) |
+| CI time | about 20 minutes | 25 minutes, `ci: 2 passed, 0 failed` | `.ci/run` on a clean clone of commit 963c567 |
 | Early sign-off (constraints) | lock, sdc, constrained, exceptions pass | lock, sdc, constrained and exceptions pass | `make early` |
 | Hold, both corners | no miss | not run: no clock tree yet | |
 | IR drop | 1.6% at peak per rail | not run | |
