@@ -39,7 +39,7 @@ include flow/flow.mk
 ci-function:
 	$(MAKE) model-test
 	$(MAKE) check-cases
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 6 --out $(BUILD)/signoff/ci-function
 
 ci-layout:
 	$(MAKE) ci-flow

@@ -396,7 +396,7 @@ Resets
      - Scope
      - Length
    * - ``rst_n`` low
-     - The whole chip, configuration included. Asserted at once, released through a two-flop synchronizer in each clock domain.
+     - The whole chip, configuration included. Asserted at once, released through a two-flop synchronizer in ``core_clk`` and another in ``rd_clk``. The SPI handshake is released at once, since ``spi_sclk`` runs only in frames, so no frame may start before ``rst_n`` has been high for 100 ns.
      - At least 100 ns
    * - CONTROL.CORE_RESET
      - Event input, lanes, scaler, gating, sort, histogram engines, drain, BIST, event counters, and the readout FIFO and port. Not the configuration registers or the SPI handshake.

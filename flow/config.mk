@@ -97,12 +97,30 @@ export SCAN_CHAINS = 4
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 
 # Clock tree
-# Liberty allows a fanout of 8, the tree included.
+# Liberty allows a fanout of 8, the tree included. Timing repair after the
+# tree runs in the flow's own hook, once the constraints are read again with
+# propagated clocks and the SRAM and event port steps are done.
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_done.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
-export HOLD_SLACK_MARGIN = 0.05
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 0.08
+export SETUP_SLACK_MARGIN = 0.05
 
 # Routing
 # Signals run on Metal1 to TopMetal1, and TopMetal2 is kept for power.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# Fill cells
+# Decap cells are left out, since the grid's own capacitance serves.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Finish
+# Static drop is analysed by sign-off, fed at the twelve core supply pads,
+# so the final report skips the flow's own analysis.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

@@ -34,7 +34,7 @@ define flow_script
 	  { echo "$(3): $(2) mode failed on $(1), see $(FLOW_LOGS)/$(1)_$(3)_$(2).log"; exit 1; }
 endef
 
-.PHONY: synth floorplan place place-timing ci-flow check-floorplan check-floorplan-fault early flow-picture
+.PHONY: synth floorplan place place-timing cts cts-reports grt route finish ci-flow check-floorplan check-floorplan-fault early flow-picture
 
 synth:
 	@$(STAGE_STATE) synth
@@ -60,6 +60,34 @@ place-timing:
 	$(call flow_script,3_place,func,report_timing,report_timing: done)
 	$(call flow_script,3_place,shift,report_timing,report_timing: done)
 	@grep -h "^report_timing: .* setup\|^report_timing: .* cells\|^worst slack\|^tns\|^failing endpoints" $(FLOW_LOGS)/3_place_report_timing_*.log
+
+cts:
+	@$(STAGE_STATE) cts
+	$(ORFS) cts
+	@$(STAGE_STATE) done
+	$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) cts-reports
+
+cts-reports:
+	$(call flow_script,4_cts,func_slow,report_clocks,report_clocks: done)
+	$(call flow_script,4_cts,func_fast,report_clocks,report_clocks: done)
+	$(call flow_script,4_cts,shift_slow,report_clocks,report_clocks: done)
+	@grep -h "^report_clocks:" $(FLOW_LOGS)/4_cts_report_clocks_*.log
+
+# Global routing alone, to judge congestion and timing before detailed routing
+grt:
+	@$(STAGE_STATE) grt
+	$(ORFS) $(FLOW_RESULTS)/5_1_grt.odb
+	@$(STAGE_STATE) done
+
+route:
+	@$(STAGE_STATE) route
+	$(ORFS) route
+	@$(STAGE_STATE) done
+
+finish:
+	@$(STAGE_STATE) finish
+	$(ORFS) finish
+	@$(STAGE_STATE) done
 
 # Run through global placement and hold the result to the constraints,
 # the macros and the supplies.

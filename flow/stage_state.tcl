@@ -10,7 +10,7 @@ set results $build/results/ihp-sg13g2/scampi/$variant
 set state $build/state/$variant
 file mkdir $state $results
 
-set stages {synth floorplan place}
+set stages {synth floorplan place cts grt route finish}
 
 # results of each stage, in build order
 set outputs(synth) {clock_period.txt 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc}
@@ -18,11 +18,20 @@ set outputs(floorplan) {2_1_floorplan.odb 2_1_floorplan.sdc 2_2_floorplan_macro.
   2_3_floorplan_tapcell.odb 2_4_floorplan_pdn.odb 2_floorplan.odb 2_floorplan.sdc}
 set outputs(place) {3_1_place_gp_skip_io.odb 3_2_place_iop.odb 3_3_place_gp.odb 3_4_place_resized.odb
   3_5_place_dp.odb 3_place.odb 3_place.sdc}
+set outputs(cts) {4_1_tree.odb 4_1_cts.odb 4_cts.odb 4_cts.sdc}
+set outputs(grt) {5_1_grt.odb 5_1_grt.sdc route.guide}
+set outputs(route) {5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc}
+set outputs(finish) {6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.sdc 6_final.v 6_final.def 6_final.spef
+  6_1_merged.gds 6_final.gds}
 
 # settings of each stage, as lines of the flow settings
 set settings(synth) {SCAMPI_|VERILOG|LANES|SYNTH|ABC_AREA|DONT_USE|_LIBS|_LEFS|SRAM|MACRO =|MACRO$|CORNERS|LIB_FILES|SDC_FILE}
 set settings(floorplan) {REMOVE_ABC|FOOTPRINT|FLOORPLAN|CORE_|IO_|TRACKS|FASTROUTE|HALO|MACRO_|TAPCELL|PDN|ROUTING_LAYER|BUFFER_PORTS}
 set settings(place) {PLACE|GPL|SCAN|STITCH|RESIZE}
+set settings(cts) {CTS|HOLD_|SETUP_|TNS_}
+set settings(grt) {GLOBAL_ROUTE|ITER_GRT}
+set settings(route) {DETAIL|ITER_DRT|FILL_CELLS}
+set settings(finish) {SEAL|FILL_CONFIG|FINAL|GDS|NETS_VOLTAGES}
 
 # source files of the design, as the flow settings give them
 proc design_sources {root} {
@@ -67,6 +76,22 @@ proc stage_inputs {root stage} {
     }
     place {
       set files [list $flow/global_place_done.tcl $flow/scan_stitch.tcl $flow/place_repair.tcl $flow/util.tcl]
+      set extra ""
+    }
+    cts {
+      set files [list $flow/cts_done.tcl $flow/sram_clock_lead.tcl $flow/event_delay.tcl]
+      set extra ""
+    }
+    grt {
+      set files [list $flow/route_layers.tcl]
+      set extra ""
+    }
+    route {
+      set files [glob -nocomplain $flow/route_detail*.tcl]
+      set extra ""
+    }
+    finish {
+      set files [glob -nocomplain $flow/finish_*.tcl $flow/finish_*.py]
       set extra ""
     }
   }

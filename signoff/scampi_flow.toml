@@ -21,7 +21,7 @@ extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C
 # functional mode, memory BIST included
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func.sdc", "constraints/func_scan.sdc"]
 
 # scan shift at 25 MHz on four chains
 [[mode]]
@@ -70,6 +70,13 @@ reason = "sg13g2_dllrq_1 lockup latches hold the shift data for half a cycle bet
 
 # crossings between core_clk, rd_clk and spi_clk
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi_slave.*"]
+modes = ["func"]
+reason = "rst_n clears the SPI handshake at once and is released without a synchronizer, because spi_sclk runs only in frames and the host starts none while rst_n is low or rising (SCAMPI-SRT interface, Resets)"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
@@ -85,8 +92,9 @@ reason = "in test mode the reset synchronizers are bypassed and the tester drive
 scheme = "synchroniser"
 from = ["u_core.u_spi_slave.req_toggle", "u_core.u_regfile.ack_toggle",
         "u_core.u_readout.write_gray", "u_core.u_readout.read_gray",
+        "u_core.u_readout.write_pointer[4]", "u_core.u_readout.read_pointer[4]",
         "u_core.u_readout.flush_request", "u_core.u_readout.flush_ack", "u_core.u_readout.last_toggle"]
-reason = "SPI request and acknowledge toggles, Gray-coded FIFO pointers and the soft reset flush handshake"
+reason = "SPI request and acknowledge toggles, Gray-coded FIFO pointers (whose top bit synthesis merges with the binary pointer's) and the soft reset flush handshake"
 
 [[crossing]]
 scheme = "qualified"

@@ -1,0 +1,9 @@
+# Global routing layers
+
+# Keep a share of Metal2 and Metal3 free for pin access, since crowding them
+# slows detailed routing most. The layers above lose only the share that the
+# power grid already takes.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15

@@ -1,0 +1,121 @@
+# SRAM clock lead
+
+# The macros' data and mask pins need up to 1.07 ns of hold at the slow
+# corner, and the registers that drive them give about 0.4 ns of
+# clock-to-output, so each macro's clock is taken from an earlier branch of
+# the tree until it leads those registers by the rest plus OCV. The lead
+# scales with the tree, to about 0.35 ns at the fast corner.
+set sram_lead_ns 0.8
+set block [ord::get_db_block]
+
+# clock arrival of a pin at the slow corner
+proc scampi::clock_arrival {pin_name} {
+  return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+
+# clock pins of the registers whose outputs reach a macro's inputs through
+# buffers alone
+proc scampi::macro_drivers {macro} {
+  set drivers {}
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {![regexp {^A_(BIST_)?(DIN|BM|ADDR)} [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      if {[scampi::is_flop $inst]} {
+        lappend drivers "[$inst getName]/CLK"
+        break
+      }
+      if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} break
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  return [lsort -unique $drivers]
+}
+
+proc scampi::lead_of {macro drivers} {
+  set sum 0.0
+  foreach pin $drivers { set sum [expr {$sum + [scampi::clock_arrival $pin]}] }
+  return [expr {$sum / [llength $drivers] - [scampi::clock_arrival "[$macro getName]/A_CLK"]}]
+}
+
+proc scampi::sink_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr count } }
+  return $count
+}
+
+# clock gate whose subtree holds a net, found through the tree's buffers
+proc scampi::gate_above {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "NULL" }
+    set inst [$driver getInst]
+    set cell [[$inst getMaster] getName]
+    if {$cell eq "sg13g2_slgcp_1"} { return $inst }
+    if {![regexp {^sg13g2_buf} $cell]} { return "NULL" }
+    set net [[$inst findITerm A] getNet]
+  }
+  return "NULL"
+}
+
+# Take one macro at a time, so that each is timed with the ones before it
+# already moved.
+dict for {role entries} [scampi::macros $block] {
+  foreach macro $entries {
+    set name [$macro getName]
+    set drivers [scampi::macro_drivers $macro]
+    if {[llength $drivers] == 0} { error "sram_clock_lead: no registers found at the inputs of $name" }
+
+    # A macro behind a clock gate gets a copy of the gate of its own, placed
+    # at its clock pin, so that the set's registers stay on the gate's
+    # balanced subtree while the copy moves up the tree.
+    set gate [scampi::gate_above [[$macro findITerm A_CLK] getNet]]
+    if {$gate ne "NULL"} {
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_sram"]
+      foreach pin {GATE SCE CLK} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set macro_net [odb::dbNet_create $block "${name}_clk"]
+      $macro_net setSigType CLOCK
+      [$copy findITerm GCLK] connect $macro_net
+      foreach pin {A_CLK A_BIST_CLK} {
+        [$macro findITerm $pin] disconnect
+        [$macro findITerm $pin] connect $macro_net
+      }
+      set box [[$macro findITerm A_CLK] getBBox]
+      $copy setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]
+      $copy setPlacementStatus PLACED
+      set moving [list [$copy findITerm CLK]]
+    } else {
+      set moving [list [$macro findITerm A_CLK] [$macro findITerm A_BIST_CLK]]
+    }
+    estimate_parasitics -placement
+    set lead [scampi::lead_of $macro $drivers]
+    set steps 0
+
+    # move up the tree one buffer at a time
+    set reason "lead reached"
+    while {$lead < $sram_lead_ns} {
+      set driver [[[lindex $moving 0] getNet] getFirstOutput]
+      if {$driver eq "NULL"} { set reason "no driver"; break }
+      set buffer [$driver getInst]
+      if {![regexp {^sg13g2_buf} [[$buffer getMaster] getName]]} { set reason "root reached"; break }
+      set parent [[$buffer findITerm A] getNet]
+      if {[scampi::sink_count $parent] + [llength $moving] > 8} { set reason "fanout limit"; break }
+      foreach iterm $moving {
+        $iterm disconnect
+        $iterm connect $parent
+      }
+      estimate_parasitics -placement
+      set lead [scampi::lead_of $macro $drivers]
+      incr steps
+    }
+    puts [format "sram_clock_lead: %s %d levels up, lead %.3f ns over %d registers (%s)" \
+      $name $steps $lead [llength $drivers] $reason]
+  }
+}
+detailed_placement
