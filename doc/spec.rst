@@ -142,9 +142,13 @@ Each crossing path is constrained with ``set_max_delay -ignore_clock_latency`` o
 
 The SPI port is mode 0. The host changes MOSI on the falling edge, so its input delay is referred to that edge. The chip launches each MISO bit on a rising edge and the host samples it on the next one, which leaves the chip 28 ns of the 50 ns period after the specification's 22 ns. A bit launched on the falling edge would leave only 3 ns, which an output pad driving 5 pF cannot meet. The eight dummy bits of a read give the core 8 SPI periods (400 ns, or 40 core cycles at 20 MHz) to synchronize the request, serve it and return the acknowledge.
 
-The event port leaves the chip 3.5 ns of the period after the specification's 6.5 ns input delay. With 1.5 ns of minimum input delay, hold is met only while the capture flops' clock lags their pad paths by at most about 1.5 ns at the fast corner and 1.7 ns at the slow one. The clock tree cannot stay that short at the slow corner, where a clock wire costs about 0.4 ns/mm and the SRAM input drivers are clocked about 0.8 ns after the macros. Each event input therefore carries a fixed delay ahead of its capture flop (one or two ``sg13g2_dlygate4sd3_1``, 0.6 to 0.7 ns each at the slow corner), which setup affords with about 3 ns to spare. ``sort_clk`` is forwarded from a branch beside the sort registers, taken early enough that the output hold meets.
+The event port leaves the chip 3.5 ns of the period after the specification's 6.5 ns input delay. With 1.5 ns of minimum input delay, hold is met only while the capture flops' clock lags their pad paths by at most about 1.5 ns at the fast corner and 1.7 ns at the slow one. The tree cannot stay that short, so each event input carries a fixed chain of ``sg13g2_dlygate4sd3_1`` cells behind its pad, the same on all 18 inputs. The flow adds one cell to every input at a time until event hold is met at both corners. The built tree reaches the event capture flops about 3.7 to 4.1 ns after the pin at the slow corner, so the chain has four cells, and setup keeps about 2.4 ns.
 
-``core_clk`` enters at the middle of the west side and runs on a trunk to the centre of the core, from which a balanced tree reaches the flops. The SRAM clock pins hang on branches that are tapped earlier, so that each macro is clocked ahead of the flops that drive it. The lead is sized from the hold requirement of the data and mask pins plus OCV, about 0.8 ns at the slow corner and 0.35 ns at the fast one. Port registers stay within 300 ps of their clock's mean arrival. Every clock net respects the Liberty fanout limit of 8. Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``. They gate the configuration registers, the edge units between scans, the drain engine, the idle bank and BIST, and each gate that serves flops in the core soft reset's scope is held open while that reset is asserted.
+``core_clk`` enters at the middle of the west side and runs to the centre of the core, from which a balanced tree reaches the flops. The SRAM clock pins are then moved to earlier branches, so that each macro is clocked ahead of the registers that drive its address, data and mask pins. The lead is sized from the hold requirement of the data and mask pins plus OCV, 0.8 ns at the slow corner, which gives about 0.35 ns at the fast one. A counter macro sits behind its set's clock gate, so it gets a copy of that gate of its own, placed at its clock pin, and the copy's clock input moves up the tree instead. Whatever hold the lead leaves is repaired with delay cells.
+
+The sort registers launch on the same tree that forwards ``sort_clk`` through its clock gate, and the clock reaches its pad first. Each sort output therefore carries two delay cells behind its register, added after routing, because a timing session with both corners loaded mixes the forwarded clock's latency and cannot judge this hold. ``report_clocks`` judges it one corner at a time.
+
+Port registers stay within 300 ps of their clock's mean arrival, which sign-off checks. Every clock net respects the Liberty fanout limit of 8. Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``. They gate the configuration registers, the edge units between scans, the drain engine, the idle bank and BIST, and each gate that serves flops in the core soft reset's scope is held open while that reset is asserted.
 
 Floorplan
 ---------

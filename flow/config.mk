@@ -112,6 +112,12 @@ export SETUP_SLACK_MARGIN = 0.05
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
+
+# Repair on global routing's wires is left out. At this size its slew pass
+# alone took about an hour, while the tree's repair had left setup and hold
+# met but for the scan lockup paths, and the timing ECO after detailed
+# routing works on extracted wires, which global routing reads pessimistic.
+export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 

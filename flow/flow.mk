@@ -29,12 +29,12 @@ STAGE_STATE = tclsh $(FLOW_ROOT)/flow/stage_state.tcl $(FLOW_ROOT) $(FLOW_BUILD)
 # settings, and fail unless its log ends with the given word.
 define flow_script
 	$(ORFS) FLOW_REPORT_STAGE=$(1) SCAMPI_MODE=$(2) RUN_SCRIPT=$(FLOW_ROOT)/flow/$(3).tcl \
-	  RUN_LOG_NAME_STEM=$(1)_$(3)_$(2) run
+	  RUN_LOG_NAME_STEM=$(1)_$(3)_$(2) $(5) run
 	@grep -q "$(4)" $(FLOW_LOGS)/$(1)_$(3)_$(2).log || \
 	  { echo "$(3): $(2) mode failed on $(1), see $(FLOW_LOGS)/$(1)_$(3)_$(2).log"; exit 1; }
 endef
 
-.PHONY: synth floorplan place place-timing cts cts-reports grt route finish ci-flow check-floorplan check-floorplan-fault early flow-picture
+.PHONY: synth floorplan place place-timing cts cts-reports cts-reports-final grt route eco finish ci-flow check-floorplan check-floorplan-fault early flow-picture
 
 synth:
 	@$(STAGE_STATE) synth
@@ -73,6 +73,13 @@ cts-reports:
 	$(call flow_script,4_cts,shift_slow,report_clocks,report_clocks: done)
 	@grep -h "^report_clocks:" $(FLOW_LOGS)/4_cts_report_clocks_*.log
 
+# the same on the final chip, with the parasitics of the sign-off run
+FINAL_PARASITICS ?= $(FLOW_ROOT)/build/signoff/scampi/parasitics
+cts-reports-final:
+	$(call flow_script,6_final,func_slow,report_clocks,report_clocks: done,REPORT_PARASITICS=$(FINAL_PARASITICS))
+	$(call flow_script,6_final,func_fast,report_clocks,report_clocks: done,REPORT_PARASITICS=$(FINAL_PARASITICS))
+	@grep -h "^report_clocks:" $(FLOW_LOGS)/6_final_report_clocks_*.log
+
 # Global routing alone, to judge congestion and timing before detailed routing
 grt:
 	@$(STAGE_STATE) grt
@@ -82,6 +89,21 @@ grt:
 route:
 	@$(STAGE_STATE) route
 	$(ORFS) route
+	@$(STAGE_STATE) done
+
+# Timing ECO on the routed chip, on the parasitics that sign-off extracted
+# from the chip before it. The ECO starts again from the routed database
+# each time, and its result takes the place of that database for finish.
+ECO_PARASITICS ?= $(FLOW_ROOT)/build/signoff/eco-parasitics/parasitics
+export ECO_SPEF_SLOW ?= $(ECO_PARASITICS)/slow_1p08V_125C.spef
+export ECO_SPEF_FAST ?= $(ECO_PARASITICS)/fast_1p32V_m40C.spef
+
+eco:
+	@$(STAGE_STATE) eco
+	$(ORFS) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  FUNC_SCAN_SDC_FILE=$(FLOW_ROOT)/constraints/func_scan.sdc run
+	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
+	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc
 	@$(STAGE_STATE) done
 
 finish:

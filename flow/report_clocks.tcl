@@ -9,6 +9,14 @@ set database $::env(RESULTS_DIR)/$::env(FLOW_REPORT_STAGE).odb
 set sdc [expr {$mode eq "shift" ? $::env(SHIFT_SDC_FILE) : $::env(FUNC_SDC_FILE)}]
 set ::clock_tree_built 1
 scampi::load_mode $database $sdc $corner
+
+# On a routed chip, take the parasitics that sign-off extracted.
+if {[info exists ::env(REPORT_PARASITICS)]} {
+  set spef [glob -nocomplain $::env(REPORT_PARASITICS)/${corner}_*.spef]
+  if {[llength $spef] != 1} { error "report_clocks: no single $corner parasitics file in $::env(REPORT_PARASITICS)" }
+  read_spef $spef
+  puts "report_clocks: parasitics from [file tail $spef]"
+}
 puts "report_clocks: $mode mode, $corner corner, [file tail $database]"
 set block [ord::get_db_block]
 

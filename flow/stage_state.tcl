@@ -10,7 +10,7 @@ set results $build/results/ihp-sg13g2/scampi/$variant
 set state $build/state/$variant
 file mkdir $state $results
 
-set stages {synth floorplan place cts grt route finish}
+set stages {synth floorplan place cts grt route eco finish}
 
 # results of each stage, in build order
 set outputs(synth) {clock_period.txt 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc}
@@ -21,6 +21,7 @@ set outputs(place) {3_1_place_gp_skip_io.odb 3_2_place_iop.odb 3_3_place_gp.odb 
 set outputs(cts) {4_1_tree.odb 4_1_cts.odb 4_cts.odb 4_cts.sdc}
 set outputs(grt) {5_1_grt.odb 5_1_grt.sdc route.guide}
 set outputs(route) {5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc}
+set outputs(eco) {5_4_eco.odb 5_4_eco.sdc}
 set outputs(finish) {6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.sdc 6_final.v 6_final.def 6_final.spef
   6_1_merged.gds 6_final.gds}
 
@@ -29,8 +30,9 @@ set settings(synth) {SCAMPI_|VERILOG|LANES|SYNTH|ABC_AREA|DONT_USE|_LIBS|_LEFS|S
 set settings(floorplan) {REMOVE_ABC|FOOTPRINT|FLOORPLAN|CORE_|IO_|TRACKS|FASTROUTE|HALO|MACRO_|TAPCELL|PDN|ROUTING_LAYER|BUFFER_PORTS}
 set settings(place) {PLACE|GPL|SCAN|STITCH|RESIZE}
 set settings(cts) {CTS|HOLD_|SETUP_|TNS_}
-set settings(grt) {GLOBAL_ROUTE|ITER_GRT}
+set settings(grt) {GLOBAL_ROUTE|ITER_GRT|INCREMENTAL_REPAIR}
 set settings(route) {DETAIL|ITER_DRT|FILL_CELLS}
+set settings(eco) {ECO_}
 set settings(finish) {SEAL|FILL_CONFIG|FINAL|GDS|NETS_VOLTAGES}
 
 # source files of the design, as the flow settings give them
@@ -40,6 +42,11 @@ proc design_sources {root} {
   set sources [lsort [glob -nocomplain $root/rtl/*.sv]]
   if {[info exists ::env(SCAMPI_SOURCES)]} { set sources $::env(SCAMPI_SOURCES) }
   return [concat [list $package] $sources]
+}
+
+proc file_digest {path} {
+  if {![file exists $path]} { return "missing $path" }
+  return [lindex [exec sha256sum $path] 0]
 }
 
 proc file_text {path} {
@@ -90,9 +97,19 @@ proc stage_inputs {root stage} {
       set files [glob -nocomplain $flow/route_detail*.tcl]
       set extra ""
     }
-    finish {
-      set files [glob -nocomplain $flow/finish_*.tcl $flow/finish_*.py]
+    eco {
+      # the ECO times the routed chip on parasitics that sign-off extracted
+      set files [list $flow/eco.tcl $flow/sort_delay.tcl $root/constraints/func_scan.sdc]
       set extra ""
+      foreach corner {SLOW FAST} {
+        set name ECO_SPEF_$corner
+        if {[info exists ::env($name)]} { append extra "$name [file_digest $::env($name)]\n" }
+      }
+    }
+    finish {
+      # the routed database may come from the ECO
+      set files [glob -nocomplain $flow/finish_*.tcl $flow/finish_*.py]
+      set extra "route database [file_digest $::results/5_route.odb]"
     }
   }
   set text "$extra\n[config_lines $root $::settings($stage)]\n"
@@ -133,6 +150,16 @@ foreach stage $stages {
 
   set stored ""
   if {[file exists $state/$stage.sum]} { set stored [string trim [file_text $state/$stage.sum]] }
+
+  # A stage that has never run, such as the ECO before its first round,
+  # leaves the later stages as they are.
+  set present 0
+  foreach name $outputs($stage) { if {[file exists $results/$name]} { incr present } }
+  if {!$stale && $stored eq "" && !$present} {
+    puts "stage_state: $stage not run yet"
+    continue
+  }
+
   if {!$stale && $stored ne $chain} {
     set stale 1
     puts "stage_state: $stage inputs changed, rebuilding from $stage"

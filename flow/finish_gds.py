@@ -1,0 +1,180 @@
+# Seal ring and density fill
+
+import os
+import sys
+import time
+
+import pya
+
+start = time.time()
+
+
+def fail(message):
+    # klayout -r drops the text of sys.exit and returns 0, so exit with a number
+    print(f"finish_gds: FAIL {message}", file=sys.stderr, flush=True)
+    sys.exit(1)
+
+
+def setting(name):
+    value = globals().get(name) or os.environ.get(name.upper())
+    if not value:
+        fail(f"set -rd {name}=... or {name.upper()}")
+    return value
+
+
+def progress(message):
+    print(f"finish_gds: {time.time() - start:6.1f} s  {message}", flush=True)
+
+
+in_gds = setting("in_gds")
+out_gds = setting("out_gds")
+if not os.path.isfile(in_gds):
+    fail(f"no input GDS {in_gds}")
+
+# Read the routed chip
+layout = pya.Layout()
+layout.read(in_gds)
+dbu = layout.dbu
+tops = layout.top_cells()
+if len(tops) != 1:
+    fail(f"expected one top cell, found {[cell.name for cell in tops]}")
+top = tops[0]
+progress(f"read {in_gds}, top cell {top.name}")
+
+
+def um(value):
+    return int(round(value / dbu))
+
+
+def layer(number, datatype):
+    return layout.layer(number, datatype)
+
+
+# Take the die from the DEF die area, which the flow streams to 189/4
+die_shapes = list(top.shapes(layer(189, 4)).each())
+if len(die_shapes) != 1 or not die_shapes[0].is_box():
+    fail("the top cell must carry exactly one die box on 189/4")
+die = die_shapes[0].box
+progress(f"die {die.width() * dbu:.2f} x {die.height() * dbu:.2f} um")
+
+# Place the kit's seal ring on the die edge
+# The PCell adds its 25 um edge box on each side, so it is asked for the die
+# less twice that, and its EdgeSeal boundary then equals the die.
+library = pya.Library.library_by_name("SG13_dev")
+if library is None:
+    fail("no SG13_dev PCell library, run with klayout -n sg13g2 and KLAYOUT_PATH set to the kit")
+declaration = library.layout().pcell_declaration("sealring")
+defaults = declaration.params_as_hash(declaration.get_parameters())
+edge_box = float(defaults["edgeBox"].default.rstrip("u"))
+seal_w = die.width() * dbu - 2 * edge_box
+seal_h = die.height() * dbu - 2 * edge_box
+seal = layout.add_pcell_variant(library, declaration.id(), {"w": f"{seal_h}u", "l": f"{seal_w}u"})
+top.insert(pya.CellInstArray(seal, pya.Trans(die.left, die.bottom)))
+boundary = pya.Region(layout.cell(seal).begin_shapes_rec(layer(39, 4))).transformed(pya.Trans(die.left, die.bottom))
+if boundary.bbox() != die:
+    fail(f"seal ring boundary {boundary.bbox()} is not the die {die}")
+progress(f"seal ring {seal_w + 2 * edge_box:.2f} x {seal_h + 2 * edge_box:.2f} um")
+
+# Fill only inside the seal ring, clear of it by the Seal.b distance
+seal_margin = 5.0
+ring = pya.Region(top.begin_shapes_rec(layer(39, 0)))
+inner = ring.merged().holes().sized(-um(seal_margin))
+if inner.is_empty():
+    fail("the seal ring encloses nothing")
+
+# Fill layers, shapes and clearances (um)
+# Activ and GatPoly share one tile so that their fill never overlaps. Metal
+# tiles follow the platform's fill rules, with 1.0 um to other metal on
+# Metal1 to Metal5 and 4.9 um on the top metals.
+feol_pitch = (5.0, 7.0)
+feol_shapes = [((1, 22), (0.8, 0.8, 4.2, 4.2)), ((5, 22), (0.4, 5.3, 4.6, 6.7))]
+feol_clearance = 1.5
+metals = [
+    ("Metal1", 8, (2.0, 5.0), 1.2, 1.0),
+    ("Metal2", 10, (5.0, 2.0), 1.2, 1.0),
+    ("Metal3", 30, (2.0, 5.0), 1.2, 1.0),
+    ("Metal4", 50, (5.0, 2.0), 1.2, 1.0),
+    ("Metal5", 67, (2.0, 5.0), 1.2, 1.0),
+    ("TopMetal1", 126, (10.0, 5.0), 3.0, 4.9),
+    ("TopMetal2", 134, (5.0, 10.0), 3.0, 4.9),
+]
+metal_order = [number for _, number, _, _, _ in metals]
+
+# Rank each placed cell by its highest metal
+# Every cell except the router's vias is kept whole: fill stays off its
+# outline on the front end and on every metal up to its highest one, so that
+# no fill enters a standard cell, an SRAM or a pad.
+instances = {}
+for instance in top.each_inst():
+    if instance.cell_index != seal:
+        instances.setdefault(instance.cell_index, []).append(instance)
+highest = {}
+for cell_index in instances:
+    cell = layout.cell(cell_index)
+    if cell.name.startswith("VIA_"):
+        continue
+    used = [number for number in metal_order
+            if any(not cell.begin_shapes_rec(layer(number, datatype)).at_end() for datatype in (0, 2))]
+    highest[cell_index] = max(metal_order.index(number) for number in used) if used else -1
+progress(f"{sum(len(instances[index]) for index in highest)} placed cells of {len(highest)} kinds, "
+         f"{sum(len(instances[index]) for index in instances if index not in highest)} vias")
+
+
+def outlines(level, margin):
+    boxes = pya.Region()
+    for cell_index, top_metal in highest.items():
+        if top_metal >= level:
+            for instance in instances[cell_index]:
+                boxes.insert(instance.bbox())
+    return boxes.merged().sized(um(margin))
+
+
+def drawn(number, datatypes):
+    # routing, power grid and vias, without the cells kept whole
+    shapes = pya.Region()
+    for datatype in datatypes:
+        shapes_in = top.begin_shapes_rec(layer(number, datatype))
+        shapes_in.unselect_cells(list(highest))
+        shapes.insert(shapes_in)
+    return shapes
+
+
+def nofill(number):
+    return pya.Region(top.begin_shapes_rec(layer(number, 23)))
+
+
+def fill(name, region, pitch, shapes):
+    cell = layout.create_cell(f"scampi_fill_{name}")
+    for (number, datatype), (x0, y0, x1, y1) in shapes:
+        cell.shapes(layer(number, datatype)).insert(pya.Box(um(x0), um(y0), um(x1), um(y1)))
+    tile = pya.Box(0, 0, um(pitch[0]), um(pitch[1]))
+    top.fill_region(region, cell.cell_index(), tile, pya.Point(0, 0))
+    count = sum(instance.size() for instance in top.each_inst() if instance.cell_index == cell.cell_index())
+    progress(f"{name}: {count} fill tiles")
+    if count == 0:
+        fail(f"no {name} fill was placed")
+
+
+# Fill Activ and GatPoly outside every cell
+keepout = outlines(-1, feol_clearance)
+for number in (1, 5):
+    keepout += drawn(number, (0,)).sized(um(feol_clearance))
+    keepout += nofill(number).sized(um(feol_clearance))
+fill("ActivGatPoly", inner - keepout, feol_pitch, feol_shapes)
+
+# Fill each metal outside wires, vias and cells
+no_metal_fill = pya.Region(top.begin_shapes_rec(layer(160, 0)))
+for level, (name, number, size, gap, clearance) in enumerate(metals):
+    margin = clearance - gap / 2
+    keepout = drawn(number, (0, 2)).sized(um(margin))
+    keepout += outlines(level, clearance)
+    keepout += (nofill(number) + no_metal_fill).sized(um(margin))
+    pitch = (size[0] + gap, size[1] + gap)
+    box = (gap / 2, gap / 2, gap / 2 + size[0], gap / 2 + size[1])
+    fill(name, inner - keepout, pitch, [((number, 22), box)])
+
+# Write the tapeout GDS without PCell context
+options = pya.SaveLayoutOptions()
+options.write_context_info = False
+layout.write(out_gds, options)
+progress(f"wrote {out_gds}")
