@@ -34,7 +34,7 @@ define flow_script
 	  { echo "$(3): $(2) mode failed on $(1), see $(FLOW_LOGS)/$(1)_$(3)_$(2).log"; exit 1; }
 endef
 
-.PHONY: synth floorplan place place-timing cts cts-reports cts-reports-final grt route eco finish ci-flow check-floorplan check-floorplan-fault early flow-picture
+.PHONY: synth floorplan place place-timing cts cts-reports cts-reports-final grt route eco finish ci-flow check-floorplan check-floorplan-fault early flow-picture layout-picture
 
 synth:
 	@$(STAGE_STATE) synth
@@ -146,3 +146,9 @@ flow-picture:
 	openroad -no_init -exit $(FLOW_BUILD)/pictures/write_def.tcl > $(FLOW_BUILD)/pictures/write_def.log 2>&1
 	cd $(FLOW_BUILD)/pictures && klayout -zz -rd def_file=$(FLOW_BUILD)/pictures/3_place.def \
 	  -rd out=$(FLOW_BUILD)/pictures/placed.png -r $(FLOW_ROOT)/flow/picture.py
+
+# picture of the tapeout GDS
+layout-picture:
+	@mkdir -p $(FLOW_BUILD)/pictures
+	klayout -zz -rd gds=$(FLOW_RESULTS)/scampi_chip.gds -rd out=$(FLOW_BUILD)/pictures/final.png \
+	  -r $(FLOW_ROOT)/flow/picture_layout.py

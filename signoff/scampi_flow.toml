@@ -3,7 +3,7 @@
 [files]
 synth = "build/flow/results/ihp-sg13g2/scampi/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/scampi/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/scampi/base/6_final.gds"
+gds = "build/flow/results/ihp-sg13g2/scampi/base/scampi_chip.gds"
 
 # pad cells' Liberty at each corner, with the 3.3 V ring at its own corner
 [[corner]]
