@@ -173,6 +173,21 @@ for level, (name, number, size, gap, clearance) in enumerate(metals):
     box = (gap / 2, gap / 2, gap / 2 + size[0], gap / 2 + size[1])
     fill(name, inner - keepout, pitch, [((number, 22), box)])
 
+# Sign-off compares the GDS's cells with the database's, so the seal ring
+# and the fill go into the top cell as plain shapes. They are built in a
+# holder cell, flattened there in one pass and copied up.
+holder = layout.create_cell("scampi_added")
+for instance in [instance for instance in top.each_inst()
+                 if instance.cell_index == seal or instance.cell.name.startswith("scampi_fill_")]:
+    holder.insert(instance.cell_inst)
+    instance.delete()
+layout.flatten(holder.cell_index(), -1, True)
+for index in layout.layer_indexes():
+    top.shapes(index).insert(holder.shapes(index))
+holder.delete()
+layout.cleanup()
+progress(f"seal ring and fill flattened into {top.name}")
+
 # Write the tapeout GDS without PCell context
 options = pya.SaveLayoutOptions()
 options.write_context_info = False

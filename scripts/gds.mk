@@ -15,7 +15,7 @@ GDS_KLAYOUT = KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13
 .PHONY: gds-final check-tm2 check-tm2-fault
 
 gds-final:
-	@mkdir -p $(GDS_BUILD)
+	@mkdir -p $(GDS_BUILD) $(dir $(OUT_GDS))
 	@test -f $(IN_GDS) || { echo "gds-final: no routed GDS $(IN_GDS)"; exit 1; }
 	rm -f $(OUT_GDS)
 	$(GDS_KLAYOUT) -r $(GDS_ROOT)/flow/finish_gds.py \
