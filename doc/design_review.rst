@@ -103,3 +103,47 @@ Interface review
      - medium
      - The limit is 1,024/``LANES`` + 160 (672) cycles with no clear or BIST in progress.
      - ``+test=windows``
+
+Findings of the first layout pass
+---------------------------------
+
+The first pass through clock trees, routing and sign-off showed these faults in the plan or in the flow. Each is listed with the run that showed it. Figures marked as estimates rest on the kit's typical SRAM models and on parasitics estimated from placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - L1
+     - The built tree reaches the event capture flops 3.7 to 4.1 ns after ``ev_clk`` at the slow corner, about twice the plan's figure, so one or two delay cells on each event input leave hold failing by about 0.9 ns.
+     - medium
+     - The flow adds delay cells to all 18 event inputs alike until event hold is met at both corners, which takes four ``sg13g2_dlygate4sd3_1``. Setup keeps 2.45 ns.
+     - ``report_clocks`` after the tree, one corner a session
+   * - L2
+     - A counter macro is clocked behind its set's clock gate, on the gate's own subtree, so moving its clock pin up that subtree gives only 0.24 to 0.37 ns of lead.
+     - medium
+     - Each counter macro gets its own copy of its set's clock gate at its clock pin, whose clock input moves up the core tree.
+     - ``report_clocks``, SRAM leads and hold buffers at SRAM inputs
+   * - L3
+     - ``sort_clk`` leaves through its clock gate from the same tree as the sort registers and reaches its pad first, so sort output hold fails by 0.47 ns at the slow corner and 0.52 ns at the fast one. A session with both corners loaded reads -4.7 ns, because the generated clock's latency mixes the corners, and its hold repair would add about 4.7 ns to each output.
+     - medium
+     - Two delay cells behind each sort register, added by the ECO after routing. The flow's two-corner repair leaves the sort port's hold alone.
+     - ``report_clocks`` on the final chip, sign-off's slack check
+   * - L4
+     - ``rst_n`` clears the SPI handshake in ``spi_clk`` without a synchronizer, which ``spi_clk`` cannot have because it runs only during frames. A frame that starts while ``rst_n`` rises can leave the toggles unequal.
+     - low
+     - The interface requires ``rst_n`` to be high for 100 ns before a frame starts, and sign-off lists the crossing with that reason.
+     - sign-off's crossings check
+   * - L5
+     - BIST on two counter macros at a time draws 45.8 mW against the workload's 25.1 mW (estimate, placed netlist, typical corner, core supply), 1.82 times, because each macro under BIST is accessed every cycle. The counter clear draws 24.7 mW (0.98 times).
+     - medium
+     - Not fixed yet. BIST must either test one counter macro at a time at a reduced access rate or pace its accesses, so that it stays below the workload.
+     - ``make power-windows``
+   * - L6
+     - Detailed routing leaves several hundred shorts and spacing markers at the pin edges of the edge macros E2 and E3, where signal wires on Metal4 to TopMetal1 meet the macros' Metal4 supply pins and the Metal5 macro grid.
+     - medium
+     - Not fixed yet.
+     - detailed routing report, sign-off's routing check

@@ -121,6 +121,12 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
+# Detailed routing stops after eight passes. The first run cleared 31,232
+# markers to 734 by its sixth pass, with about 4% fewer each pass after the
+# third, nearly all of them at the pin edges of the edge macros E2 and E3
+# on Metal4 to TopMetal1, which more passes do not clear.
+export DETAILED_ROUTE_END_ITERATION = 8
+
 # Fill cells
 # Decap cells are left out, since the grid's own capacitance serves.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
