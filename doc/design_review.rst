@@ -6,7 +6,7 @@ The plan was reviewed before design work by working concrete cases through it: a
 Plan review
 -----------
 
-Every testbench run named in the tables passed in sign-off's bench check on commit 191b2e7. The runs on the final netlist, the power run (R6), the hold runs (R7, R8) belong to the first full layout pass and have not been run yet. The floorplan check (R9) runs in CI and passed on the placed design of commit 963c567.
+Every testbench run named in the tables passed in sign-off's bench check on commit 45dd3b3. The hold runs of R7 and R8 were made on the clock-tree database of commit 6964177, and their figures are in the clock tree run record. The power run of R6 was made on the placed netlist and is given under finding L5. The runs on the final netlist belong to the whole sign-off run, which has not been made yet. The floorplan check (R9) runs in CI and passed on the placed design of commit b4728b2.
 
 .. list-table::
    :header-rows: 1

@@ -46,3 +46,53 @@ Each row is one run that decided something. Slack is at the slow corner in ``fun
      - not run
      - die 3.306 mm square, 54.2% of the core
      - `place2.rst`
+   * - Clock trees, third run
+     - 6964177
+     - clock trees with repair
+     - +0.010 (placement wires)
+     - 0
+     - +0.040
+     - not run
+     - not run
+     - 57.6% of the core
+     - `clock_tree1.rst`
+   * - Global routing, first run (stopped in its repair)
+     - 52c5439
+     - global routing
+     - 
+     - 
+     - 
+     - 0
+     - not run
+     - 
+     - `clock_tree1.rst`
+   * - Global routing, second run
+     - 52c5439
+     - global routing, 308 diodes
+     - +0.010 (placement wires)
+     - 0
+     - +0.040
+     - 0
+     - not run
+     - 21% of the routing resources used
+     - `clock_tree1.rst`
+   * - Detailed routing, first run (stopped after six passes)
+     - 52c5439
+     - detailed routing
+     - 
+     - 
+     - 
+     - 0
+     - 734 router markers
+     - 
+     - `clock_tree1.rst`
+   * - Detailed routing, second run (eight passes)
+     - b4728b2
+     - detailed routing
+     - 
+     - 
+     - 
+     - 0
+     - 694 router markers before antenna repair
+     - 
+     - `clock_tree1.rst`

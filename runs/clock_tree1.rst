@@ -1,7 +1,7 @@
-Clock trees and global routing
-==============================
+Clock trees and routing
+=======================
 
-These runs took the placed chip of commit 963c567 through the clock trees and global routing, on commit 6964177 (flow settings of commit 52c5439 for global routing), six threads each. They decided how the SRAM clock lead, the event port delay and the sort port hold are built, and that global routing skips the flow's own repair.
+These runs took the placed chip of commit 963c567 through the clock trees and global routing, on commit 6964177 (flow settings of commit 52c5439 for global routing), six threads each. They decided how the SRAM clock lead, the event port delay and the sort port hold are built, that global routing skips the flow's own repair, and that detailed routing stops after eight passes.
 
 Clock tree runs
 ---------------
@@ -69,6 +69,22 @@ The first global routing run reached zero overflow, but its repair on global rou
    Total          4782979       1016006           21.24%             0 /  0 /  0
 
 The overflow left after the first pass (662 places after five extra iterations) lay in the band under the edge macros E2 and E3 and in the 40 um gap between them, and the router cleared it by its twenty-first iteration. Antenna repair added 308 diodes and left no violation. On the placement's wire estimates the routed database had setup slack +0.010 ns and hold slack +0.040 ns at both corners with the lockup exception.
+
+Detailed routing
+----------------
+
+The first detailed routing run used the router's default of 64 passes. It cleared 31,232 markers after its first pass to 734 after its sixth, with about 4% fewer on each pass after the third, and was stopped at that rate. Nearly every marker in its report after the fifth pass lay in the band of the edge macros E2 and E3 (y 2,600 to 2,800 um, 726 of 765 markers), on Metal4 (341), TopMetal1 (276) and Metal5 (72):
+
+.. code-block:: text
+
+   violation type: Short
+       srcs: net:u_core.u_edge2.u_edge_ram.dout\[22\] net:VSS
+       bbox = (618.1400, 2718.0950) - (618.3400, 2720.2600) on Layer Metal4
+   violation type: Short
+       srcs: net:_106675_ inst:u_core.u_edge2.u_edge_ram.u_macro
+       bbox = (679.0950, 2688.2750) - (679.1400, 2688.5650) on Layer Metal4
+
+These are signal wires to the pins along the edge macros' pin edge, which run beside the macros' own Metal4 supply pins and under the Metal5 stripes of the macro grid. More passes do not clear them, so the second run stops after eight passes (``DETAILED_ROUTE_END_ITERATION``) and leaves them for the sign-off routing check and for the next floorplan.
 
 Not checked here
 ----------------
