@@ -63,7 +63,7 @@ You need the machine's installed tools: Verilator, Icarus Verilog, Yosys with `r
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the model's self-test, the generated cases against the committed ones, `signoff` lock, design, bench and mutants, and side by side the flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), then on to detailed placement, `signoff --early` on the placed database and the floorplan check with its fault test |
+| `make ci` | the test command: the model's self-test, the generated cases against the committed ones, `signoff` lock, design, bench, mutants and coverage, and side by side the flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), then on to detailed placement, `signoff --early` on the placed database and the floorplan check with its fault test |
 | `make bench` | `signoff run signoff/scampi.toml --only lock,design,bench` |
 | `make mutants` | the same with mutants |
 | `make model-test`, `make cases` | the reference model's self-test; regenerate `tests/cases` |
