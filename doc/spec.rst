@@ -470,3 +470,28 @@ Findings that no testbench run covers are covered by these runs and checks.
      - the trial synthesis run record with ``logic_cells`` at both lane counts and the choice
 
 The findings themselves, their severity and fixes are kept in the SCAMPI-SRT design review.
+
+Checks of the final chip
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off judges the final netlist and layout. The project's own checks cover what it does not measure, and ``make signoff`` runs them after it. Each has a fault target that passes only when the check fails on a bad copy for the expected reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What passes
+   * - ``make scan-shift``
+     - The chains are traced in the netlist from each ``scan_in`` pad through the scan flops' SCD and Q pins to its ``scan_out`` pad (lockup latches add no cycle). With one 25 MHz clock on ``ev_clk``, ``rd_clk`` and ``spi_sclk`` in shift mode, a 32-bit marker shifted into each chain appears at its ``scan_out`` after exactly the traced length. The fault copy has one chain cut in the middle.
+   * - ``make xcheck``
+     - After ``rst_n`` has been low for 100 ns with every clock running, ``sort_valid``, ``sort_left``, ``sort_right``, ``sort_clk``, ``rd_valid``, ``rd_last``, the MISO pad's enable and ``scan_out`` are 0 or 1 at every nanosecond of 400 idle core cycles, in a four-state Icarus simulation. The fault copy has the ``rd_valid`` register without its reset.
+   * - ``make power-windows``
+     - The counter clear and BIST on two counter macros each draw less core power than the workload, from activity of 10 us windows of the gate-level bench at the typical corner.
+   * - ``make current-density``
+     - Every stripe, via and pad connection of VDD and VSS carries under 70% of the technology LEF's DCCURRENTDENSITY at 1.25 times sign-off's currents.
+   * - ``make check-tm2``
+     - No two TopMetal2 lines, one wider than 5 um, run side by side for over 50 um less than 5 um apart, in the tapeout GDS.
+   * - ``make check-floorplan-final``
+     - Utilization within two points of 53%, a square die and core, macro orientation, halos and pin edges, pads on their sides, balanced chains with lockups, and signals below TopMetal2, on the final database.
+
+The netlist simulations give every flop and latch output 10 ps, because with zero delay a flop on a deeper branch of the clock tree takes its neighbour's new value and bits are lost.
