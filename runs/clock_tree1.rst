@@ -86,7 +86,7 @@ The first detailed routing run used the router's default of 64 passes. It cleare
 
 These are signal wires to the pins along the edge macros' pin edge, which run beside the macros' own Metal4 supply pins and under the Metal5 stripes of the macro grid. More passes do not clear them, so the second run stops after eight passes (``DETAILED_ROUTE_END_ITERATION``) and leaves them for the sign-off routing check and for the next floorplan.
 
-The second run ended its eight passes with 694 markers. The flow's antenna repair after detailed routing then found violations and routed again after each round, up to three rounds (``MAX_REPAIR_ANTENNAS_ITER_DRT``), and each round raised the marker count where the new diodes went into the crowded pin edges:
+The second run ended its eight passes with 694 markers. The flow's antenna repair after detailed routing then found violations and routed again after each round, three rounds (``MAX_REPAIR_ANTENNAS_ITER_DRT``), and each round raised the marker count where the new diodes went into the crowded pin edges:
 
 .. list-table::
    :header-rows: 1
@@ -107,8 +107,12 @@ The second run ended its eight passes with 694 markers. The flow's antenna repai
      - 7
      - 10
      - 2,126
+   * - third antenna round and eight passes
+     - 1
+     - 
+     - 2,840
 
-The antenna repair after global routing had already added 308 diodes and left no violation on the global routes. The repair after detailed routing should therefore be left out, or given the ratio margin that the global routing repair lacks, so that it does not route the chip again.
+The routed chip has 7.29 m of signal wire and 627,744 vias, and check_antennas still finds one net over its ratio. The antenna repair after global routing had already added 308 diodes and left no violation on the global routes. The repair after detailed routing should therefore be left out, or given the ratio margin that the global routing repair lacks, so that it does not route the chip again.
 
 Not checked here
 ----------------

@@ -4,7 +4,7 @@ SCAMPI-SRT is the gating and histogram processor of a spectral cell sorter: one 
 
 ![Placed chip](runs/img/place2.png)
 
-The design is not signed off. It has been synthesized, floorplanned with its pad ring, power grid and scan chains, placed and given its clock trees, and detailed routing was still in its last antenna repair round when these figures were taken. The timing ECO, the tapeout GDS of the routed chip with seal ring and fill, and the whole sign-off run are the next steps. Layout figures below come from the flow of commit b4728b2 (the clock trees from commit 6964177, whose clock-tree scripts b4728b2 leaves unchanged), function figures from `signoff` on commit 45dd3b3, and the RTL is that of commit 191b2e7 throughout.
+The design is not signed off. It has been synthesized, floorplanned with its pad ring, power grid and scan chains, placed, given its clock trees and routed, with router markers left at the edge macros. The timing ECO, the tapeout GDS of the routed chip with seal ring and fill, and the whole sign-off run are the next steps. Layout figures below come from the flow of commit b4728b2 (the clock trees from commit 6964177, whose clock-tree scripts b4728b2 leaves unchanged), function figures from `signoff` on commit 45dd3b3, and the RTL is that of commit 191b2e7 throughout.
 
 ## RTL freeze
 
@@ -36,7 +36,7 @@ The placed and clock-tree design of commit 6964177 has 1.445 mm2 of standard cel
 | SRAM clock lead (R7) | 0.8 ns at the slow corner | 0.55 to 1.44 ns after repair, hold repair adds the rest | [clock trees](runs/clock_tree1.rst) |
 | Clock fanout | 8 at most | 8 | [clock trees](runs/clock_tree1.rst) |
 | Global routing | no overflow | 0 overflow, 21% usage | [clock trees](runs/clock_tree1.rst) |
-| Detailed routing | no marker | 694 markers after eight passes, nearly all at the edge macros' pin edges, and 2,126 after two rounds of antenna repair that each routed again (missed) | [clock trees and routing](runs/clock_tree1.rst) |
+| Detailed routing | no marker | 694 markers after eight passes, nearly all at the edge macros' pin edges, and 2,840 after three rounds of antenna repair that each routed again, with one antenna violation left (missed) | [clock trees and routing](runs/clock_tree1.rst) |
 | Power, clear and BIST windows (R6) | below the workload | clear 0.98, BIST 1.82 times the workload's 25.1 mW (estimate, placed netlist), missed | `make power-windows` on the placed netlist |
 | CI time | about 20 minutes | 25 minutes, `ci: 2 passed, 0 failed` | `.ci/run` on a clean clone of commit 963c567 |
 | IR drop | 1.6% at peak per rail | not run | |
@@ -47,7 +47,7 @@ The placed and clock-tree design of commit 6964177 has 1.445 mm2 of standard cel
 ## What is open
 
 - The routed chip has not been through the timing ECO, the tapeout GDS or the whole sign-off run. `make signoff` contains every step, but its ECO and the steps after it have not run end to end.
-- Detailed routing leaves 694 markers (2,126 once the antenna repair after it has routed again twice) at the pin edges of the edge macros E2 and E3, where signal wires on Metal4 to TopMetal1 meet the macros' Metal4 supply pins and the Metal5 macro grid (design review finding L6). The macro grid or the edge macros' placement must change.
+- Detailed routing leaves 694 markers (2,840 once the antenna repair after it has routed again three times) at the pin edges of the edge macros E2 and E3, where signal wires on Metal4 to TopMetal1 meet the macros' Metal4 supply pins and the Metal5 macro grid (design review finding L6). The macro grid or the edge macros' placement must change.
 - BIST draws 1.82 times the workload's power (finding L5). The counter clear draws 0.98 times. Both figures are estimates on the placed netlist at the typical corner.
 - Utilization is 57.6% after the clock tree against the specification's 53%, because the tree, hold repair and the event delay cells added 0.22 mm2 to a core that the trial synthesis sized. A die of 3.41 mm square gives 53%.
 - The bench's twelve runs take about 62 s together, over the 40 s that sign-off asks for, because the design simulates at about 0.4 ms of simulated time per second in Verilator (about a third of it in the latch models of the 256 clock gates). This makes gate-level simulation and mutants slow.
