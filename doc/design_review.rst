@@ -143,7 +143,7 @@ The first pass through clock trees, routing and sign-off showed these faults in 
      - Not fixed yet. BIST must either test one counter macro at a time at a reduced access rate or pace its accesses, so that it stays below the workload.
      - ``make power-windows``
    * - L6
-     - Detailed routing leaves several hundred shorts and spacing markers at the pin edges of the edge macros E2 and E3, where signal wires on Metal4 to TopMetal1 meet the macros' Metal4 supply pins and the Metal5 macro grid.
+     - Detailed routing leaves 694 shorts and spacing markers after eight passes, and 2,840 once the antenna repair has routed again three times, nearly all at the pin edges of the edge macros E2 and E3, where signal wires on Metal4 to TopMetal1 meet the macros' Metal4 supply pins and the Metal5 macro grid.
      - medium
      - Not fixed yet.
      - detailed routing report, sign-off's routing check

@@ -93,6 +93,6 @@ Each row is one run that decided something. Slack is at the slow corner in ``fun
      - 
      - 
      - 0
-     - 694 router markers before antenna repair
+     - 694 router markers before antenna repair, 2,840 after three rounds of it
      - 
      - `clock_tree1.rst`
