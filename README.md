@@ -4,7 +4,7 @@ SCAMPI-SRT is the gating and histogram processor of a spectral cell sorter: one 
 
 ![Placed chip](runs/img/place2.png)
 
-The design is not signed off. It has been synthesized, floorplanned with its pad ring, power grid and scan chains, placed, given its clock trees and routed, with router markers left at the edge macros. The timing ECO, the tapeout GDS of the routed chip with seal ring and fill, and the whole sign-off run are the next steps. Layout figures below come from the flow of commit b4728b2 (the clock trees from commit 6964177, whose clock-tree scripts b4728b2 leaves unchanged), function figures from `signoff` on commit 45dd3b3, and the RTL is that of commit 191b2e7 throughout.
+The design is not signed off. It has been synthesized, floorplanned with its pad ring, power grid and scan chains, placed, given its clock trees and routed, with router markers left at the edge macros, and its tapeout GDS with seal ring and fill has been written. The timing ECO and a whole sign-off run to its end are the next steps. A whole run on the routed chip before its ECO was started on commit 43ce44d and stopped at the session's end, and the checks that it finished are in the table. Layout figures below come from the flow of commit b4728b2 (the clock trees from commit 6964177, whose clock-tree scripts b4728b2 leaves unchanged), function figures from `signoff` on commit 45dd3b3, and the RTL is that of commit 191b2e7 throughout.
 
 ## RTL freeze
 
@@ -31,6 +31,11 @@ The placed and clock-tree design of commit 6964177 has 1.445 mm2 of standard cel
 | Utilization | 53% of the core | 57.6% after the clock tree (cells and macros over the core), missed | `check_floorplan` on the clock-tree database |
 | Die | square | 3,305.5 um square, core 2,582 um | [placement](runs/place2.rst) |
 | Setup and hold after the tree, both corners | no miss | setup +0.010 ns, hold +0.040 ns (placement wires, sort port hold excepted) | [clock trees](runs/clock_tree1.rst) |
+| Setup and hold on the routed chip, extracted, before the ECO | no miss | setup -5.443 ns slow (312 endpoints), hold -1.596 ns slow and -1.378 ns fast, sort output hold -1.142 ns (missed) | whole `signoff` run on commit 43ce44d, stopped at the session's end |
+| Slew and capacitance on the routed chip | no miss | 1,259 slew and 512 capacitance misses at the slow corner (missed) | the same run |
+| Parasitics, corners, structure, crossings, size, bench, coverage on the routed chip | pass | all pass | the same run |
+| Scan shift, final netlist | every chain shifts its length | four chains of 2,567 flops, two lockups, each marker after exactly 2,567 cycles; the fault copy fails | `make scan-shift scan-shift-fault` on commit 43ce44d |
+| No unknown control output after reset, final netlist | pass | pass; the fault copy fails | `make xcheck xcheck-fault` on commit 43ce44d |
 | Event port hold (R8) | no miss at either corner | +0.132 ns slow, +0.405 ns fast, with four delay cells on each input | [clock trees](runs/clock_tree1.rst) |
 | Sort port hold | no miss at either corner | -0.470 ns slow, -0.521 ns fast after the tree, fixed by the ECO's delay cells (not run yet) | [clock trees](runs/clock_tree1.rst) |
 | SRAM clock lead (R7) | 0.8 ns at the slow corner | 0.55 to 1.44 ns after repair, hold repair adds the rest | [clock trees](runs/clock_tree1.rst) |
@@ -42,11 +47,13 @@ The placed and clock-tree design of commit 6964177 has 1.445 mm2 of standard cel
 | IR drop | 1.6% at peak per rail | not run | |
 | Current density | under 70% of the LEF limit at 1.25 times peak | not run | |
 | DRC and LVS | no marker | not run | |
-| TopMetal2 spacing (TM2.bR) | 5 um where wider than 5 um over 50 um | passes on a GDS streamed from the placed database with seal ring and fill | `make check-tm2` on that GDS |
+| TopMetal2 spacing (TM2.bR) | 5 um where wider than 5 um over 50 um | 0 violations on the tapeout GDS of the routed chip with seal ring and fill (before the ECO); the fault case fails | `make check-tm2 check-tm2-fault` on commit 43ce44d |
 
 ## What is open
 
-- The routed chip has not been through the timing ECO, the tapeout GDS or the whole sign-off run. `make signoff` contains every step, but its ECO and the steps after it have not run end to end.
+- The routed chip has not been through the timing ECO, and no whole sign-off run has finished: the one started on the routed chip was stopped after its first fourteen checks, so gate-level simulation, mutants on this commit, power, IR drop, current density, DRC, LVS, routing and antenna checks and `runs/signoff.csv` are still to come. `make signoff` contains every step, but its ECO and the steps after it have not run end to end.
+- Global routing skipped the flow's repair to save an hour, and the routed chip shows the cost: 1,259 slew and 512 capacitance misses and setup down to -5.443 ns on extracted wires. The ECO must run `repair_design` before its timing repair, or global routing must repair again.
+- The floorplan check's scan trace on the final database stops at the delay cells that hold repair put on `scan_in`, so it reports every chain open, while the scan shift simulation passes all four chains. The trace must pass through delay cells.
 - Detailed routing leaves 694 markers (2,840 once the antenna repair after it has routed again three times) at the pin edges of the edge macros E2 and E3, where signal wires on Metal4 to TopMetal1 meet the macros' Metal4 supply pins and the Metal5 macro grid (design review finding L6). The macro grid or the edge macros' placement must change.
 - BIST draws 1.82 times the workload's power (finding L5). The counter clear draws 0.98 times. Both figures are estimates on the placed netlist at the typical corner.
 - Utilization is 57.6% after the clock tree against the specification's 53%, because the tree, hold repair and the event delay cells added 0.22 mm2 to a core that the trial synthesis sized. A die of 3.41 mm square gives 53%.
