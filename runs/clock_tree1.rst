@@ -73,6 +73,11 @@ The overflow left after the first pass (662 places after five extra iterations) 
 Detailed routing
 ----------------
 
+.. image:: img/route1.png
+   :width: 600
+
+The picture shows the tapeout GDS of the second run's routed chip (Metal4, Metal5, TopMetal1 and TopMetal2 over the macros, fill hidden), written by ``make gds-final`` and drawn by ``make layout-picture`` on commit 43ce44d.
+
 The first detailed routing run used the router's default of 64 passes. It cleared 31,232 markers after its first pass to 734 after its sixth, with about 4% fewer on each pass after the third, and was stopped at that rate. Nearly every marker in its report after the fifth pass lay in the band of the edge macros E2 and E3 (y 2,600 to 2,800 um, 726 of 765 markers), on Metal4 (341), TopMetal1 (276) and Metal5 (72):
 
 .. code-block:: text

@@ -2,7 +2,7 @@
 
 SCAMPI-SRT is the gating and histogram processor of a spectral cell sorter: one flat chip in IHP SG13G2 at 100 MHz, with 13 SRAM macros and 86 pads. It takes each event of 32 detector words from the digitizer, unmixes it through a 32x32 coefficient matrix in two multiply-accumulate lanes, scales the results to 10-bit channels, tests them against 32 hierarchical polygon gates, and sends a left, right or no-sort decision with an 8-bit tag. Sixteen histogram descriptors count each event into one of two counter sets, and the host drains the idle set through a 16-bit readout port. SPI configures the chip and starts memory BIST.
 
-![Placed chip](runs/img/place2.png)
+![Routed chip, Metal4 and above, before its ECO](runs/img/route1.png)
 
 The design is not signed off. It has been synthesized, floorplanned with its pad ring, power grid and scan chains, placed, given its clock trees and routed, with router markers left at the edge macros, and its tapeout GDS with seal ring and fill has been written. The timing ECO and a whole sign-off run to its end are the next steps. A whole run on the routed chip before its ECO was started on commit 43ce44d and stopped at the session's end, and the checks that it finished are in the table. Layout figures below come from the flow of commit b4728b2 (the clock trees from commit 6964177, whose clock-tree scripts b4728b2 leaves unchanged), function figures from `signoff` on commit 45dd3b3, and the RTL is that of commit 191b2e7 throughout.
 
