@@ -27,7 +27,7 @@ proc eco_report {when} {
   report_tns -max -digits 3
   report_worst_slack -min -digits 3
   report_tns -min -digits 3
-  puts "eco: $when: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance and [sta::max_fanout_violation_count] fanout misses"
+  puts "eco: $when: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
 }
 eco_report before
 
