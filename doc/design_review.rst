@@ -6,7 +6,7 @@ The plan was reviewed before design work by working concrete cases through it: a
 Plan review
 -----------
 
-Every testbench run named in the tables passed in sign-off's bench check on commit 45dd3b3. The hold runs of R7 and R8 were made on the clock-tree database of commit 6964177, and their figures are in the clock tree run record. The power run of R6 was made on the placed netlist and is given under finding L5. The runs on the final netlist belong to the whole sign-off run, which has not been made yet. The floorplan check (R9) runs in CI and passed on the placed design of commit b4728b2.
+Every testbench run named in the tables passed in sign-off's bench check on commit 45dd3b3. The hold runs of R7 and R8 were made on the clock-tree database of commit 6964177, and their figures are in the clock tree run record. The power run of R6 was made on the placed netlist and is given under finding L5. The runs on the final netlist of the first chip belong to the whole sign-off run of commit 3005810, recorded in the first sign-off run record. The floorplan check (R9) runs in CI and passed on the placed design of commit b4728b2.
 
 .. list-table::
    :header-rows: 1
@@ -138,12 +138,27 @@ The first pass through clock trees, routing and sign-off showed these faults in 
      - The interface requires ``rst_n`` to be high for 100 ns before a frame starts, and sign-off lists the crossing with that reason.
      - sign-off's crossings check
    * - L5
-     - BIST on two counter macros at a time draws 45.8 mW against the workload's 25.1 mW (estimate, placed netlist, typical corner, core supply), 1.82 times, because each macro under BIST is accessed every cycle. The counter clear draws 24.7 mW (0.98 times).
+     - BIST on two counter macros at a time draws 45.8 mW against the workload's 25.1 mW (estimate, placed netlist, typical corner, core supply), 1.82 times, because each macro under BIST is accessed every cycle, and 75.0 mW against 55.9 mW (1.34 times) on the final netlist of the first chip. The counter clear draws 0.98 and 0.94 times.
      - medium
-     - Not fixed yet. BIST must either test one counter macro at a time at a reduced access rate or pace its accesses, so that it stays below the workload.
+     - BIST makes one access in every four core cycles (commit ac3ffd0) and takes 184,361 cycles. On the clock-tree netlist of the second floorplan it draws 47.7 mW against the workload's 54.0 mW, 0.88 times (estimate, placement parasitics, typical corner).
      - ``make power-windows``
    * - L6
-     - Detailed routing leaves 694 shorts and spacing markers after eight passes, and 2,840 once the antenna repair has routed again three times, nearly all at the pin edges of the edge macros E2 and E3, where signal wires on Metal4 to TopMetal1 meet the macros' Metal4 supply pins and the Metal5 macro grid.
+     - Detailed routing leaves 694 shorts and spacing markers after eight passes, and 2,840 once the antenna repair has routed again three times, all over the pin side of the edge macros E2 and E3. The TopMetal1 tracks of the technology LEF stand 2.28 um apart for a layer of 1.64 um width and spacing, so wires on next tracks always break the rule, and the router puts Metal4 wires and vias between the macros' Metal4 supply pins under the Metal5 macro grid.
      - medium
-     - Not fixed yet.
+     - TopMetal1 tracks at 3.28 um, Metal4 blocked over the edge macros, antenna repair only after global routing with a 30% margin. Global routing of the second floorplan reaches 0 overflow. Detailed routing with the fix has not run.
      - detailed routing report, sign-off's routing check
+   * - L7
+     - The first chip reaches detailed routing with slew and capacitance misses on long wires, because global routing skipped the flow's repair, and its ECO cannot buffer the worst drivers on the routed database. Setup stays at -4.902 ns after the ECO.
+     - high
+     - Repair on global routing's wires (second floorplan: setup -0.743 ns on three endpoints, 57 slew misses at global routing).
+     - sign-off's slack and electrical checks
+   * - L8
+     - The ECO's setup repair, with both corners loaded, turned the sort output delay cells into ``sg13g2_buf_1`` and ``sg13g2_buf_8``, so sort output hold stays at -1.142 ns slow and -0.965 ns fast.
+     - medium
+     - The delay cells are held with ``set_dont_touch`` once inserted. Not run yet.
+     - ``report_clocks`` on the final chip, sign-off's slack check
+   * - L9
+     - A core sized from the synthesized area reaches 58.0% utilization after the tree, the repairs and the ECO, 1.29 times the cell area that the floorplan counted.
+     - medium
+     - The floorplan sizes the core for 1.30 times that area, a core of 2,704 um and a die of 3,426 um, and the floorplan check holds the final chip to 53% within 2 points.
+     - ``make check-floorplan-final``

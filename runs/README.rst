@@ -96,3 +96,43 @@ Each row is one run that decided something. Slack is at the slow corner in ``fun
      - 694 router markers before antenna repair, 2,840 after three rounds of it
      - 
      - `clock_tree1.rst`
+   * - ECO and the first whole sign-off run (``make signoff``)
+     - 3005810
+     - ECO, tapeout GDS, whole sign-off in both modes
+     - -4.902 (extracted, propagated clocks)
+     - -279.5
+     - -0.789 (fast), sort outputs -1.142
+     - 0
+     - 922 router markers after the ECO, 946 rule breaks and 169 shorts in sign-off's routing check
+     - 58.0% of the core
+     - `signoff1.rst`
+   * - Second floorplan, global routing without repair (B1)
+     - working tree of 0c072c9, RTL of 191b2e7
+     - global routing
+     - -3.395 (global routes, propagated clocks)
+     - -467.9
+     - -1.725
+     - 0
+     - not run
+     - die 3.426 mm square, 49.4% of the core placed
+     - `route2.rst`
+   * - Second floorplan, global routing with repair (B2)
+     - 0c072c9, RTL of 191b2e7
+     - global routing with repair
+     - -2.897 (global routes, propagated clocks)
+     - -171.7
+     - -1.098, -1.013 (fast)
+     - 0
+     - not run
+     - die 3.426 mm square
+     - `route2.rst`
+   * - Second floorplan, paced BIST, Metal4 blocked over the edge macros (C)
+     - bc97933
+     - global routing with repair
+     - -0.743 (global routes, propagated clocks)
+     - -0.852
+     - -0.427, -0.644 (fast)
+     - 0
+     - not run
+     - die 3.426 mm square, 19.4% of the routing resources used
+     - `route2.rst`

@@ -2,63 +2,70 @@
 
 SCAMPI-SRT is the gating and histogram processor of a spectral cell sorter: one flat chip in IHP SG13G2 at 100 MHz, with 13 SRAM macros and 86 pads. It takes each event of 32 detector words from the digitizer, unmixes it through a 32x32 coefficient matrix in two multiply-accumulate lanes, scales the results to 10-bit channels, tests them against 32 hierarchical polygon gates, and sends a left, right or no-sort decision with an 8-bit tag. Sixteen histogram descriptors count each event into one of two counter sets, and the host drains the idle set through a 16-bit readout port. SPI configures the chip and starts memory BIST.
 
-![Routed chip, Metal4 and above, before its ECO](runs/img/route1.png)
+![Routed chip after its ECO, Metal4 and above](runs/img/route2.png)
 
-The design is not signed off. It has been synthesized, floorplanned with its pad ring, power grid and scan chains, placed, given its clock trees and routed, with router markers left at the edge macros, and its tapeout GDS with seal ring and fill has been written. The timing ECO and a whole sign-off run to its end are the next steps. A whole run on the routed chip before its ECO was started on commit 43ce44d and stopped at the session's end, and the checks that it finished are in the table. Layout figures below come from the flow of commit b4728b2 (the clock trees from commit 6964177, whose clock-tree scripts b4728b2 leaves unchanged), function figures from `signoff` on commit 45dd3b3, and the RTL is that of commit 191b2e7 throughout.
+The design is not signed off. `make signoff` has run on commit 3005810 through the flow to the routed chip, sign-off's parasitics, the timing ECO and the tapeout GDS with seal ring and fill, and into the whole `signoff` run in both modes. Every check of that run has finished but DRC, whose deck was still running when the run was stopped, so the run has no verdict and `runs/signoff.csv` has not been written. The project's own checks were run on the same chip with the same make targets. The misses stand in `signoff/pending` and in the table below, and the record is [the first sign-off run](runs/signoff1.rst). That chip has the first floorplan and the RTL before BIST pacing. The tree at the head of `main` carries the fixes that the run called for: BIST pacing in the RTL, and a second floorplan with a larger die, TopMetal1 tracks at the layer's spacing, no Metal4 over the edge macros, repair on global routing's wires and one antenna repair with margin. That flow has reached global routing with the paced RTL and has not been routed in detail ([routing fixes](runs/route2.rst), run C).
 
 ## RTL freeze
 
-The RTL is frozen on the RTL of commit 191b2e7, declared at the commit that adds this section. Every later change to `rtl/` needs a reason from a report, a review or a failing test, named in its commit message. One change is already called for: the power run on the BIST window (design review finding L5, `make power-windows`) shows BIST drawing 1.82 times the workload's power, so BIST must pace its accesses or test one counter macro at a time.
+The RTL is frozen on the RTL of commit 191b2e7, declared at the commit that adds this section. Every later change to `rtl/` needs a reason from a report, a review or a failing test, named in its commit message. One change has been made since: commit ac3ffd0 paces memory BIST to one access in four core cycles, for the power run on the BIST window (design review finding L5, `make power-windows`), which gave BIST 1.82 times the workload's power on the placed netlist and 1.34 times on the final netlist of the first chip. BIST now takes 184,361 core cycles (1.84 ms).
 
-The placed and clock-tree design of commit 6964177 has 1.445 mm2 of standard cells (clock tree, hold and delay cells included) and 2.393 mm2 of macros. At the specification's 53% this needs a core of 7.24 mm2, 2.69 mm a side, and with the pad ring's 362 um on each side a die of 3.41 mm square (11.7 mm2). The die of this pass is 3.306 mm square with a 2.582 mm core, which the trial synthesis sized, so its utilization is 57.6% after the tree. The die area of 3.41 mm square is the figure for the limits.
+The placed and clock-tree design of commit 6964177 has 1.445 mm2 of standard cells (clock tree, hold and delay cells included) and 2.393 mm2 of macros. At the specification's 53% this needs a core of 7.24 mm2, 2.69 mm a side, and with the pad ring's 362 um on each side a die of 3.41 mm square (11.7 mm2). The second floorplan sizes the core for 1.30 times the cell area that the floorplan counts, the growth measured to the first routed chip: a core of 2,704 um and a die of 3,426 um square (11.74 mm2), the figure for the limits.
 
 ## Targets and results
+
+Figures marked "first chip" come from `make signoff` on commit 3005810 and its whole `signoff` run, unless the row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Lane count | `logic_cells` nearest 32,000 | 68,887 at four lanes, 64,346 at two: two lanes | [trial synthesis](runs/trial_synthesis.rst), run 1 |
-| Cells | 64,000 planned, 1.5 times that at most | 58,022 `logic_cells` at two lanes | [trial synthesis](runs/trial_synthesis.rst), run 2 |
+| Cells | 64,000 planned, 1.5 times that at most | 58,022 `logic_cells` at two lanes; size passes on the first chip | [trial synthesis](runs/trial_synthesis.rst), run 2; first chip |
 | Throughput | event time times lanes at most 1,024 cycles | 512 x 2 = 1,024 | bench `+test=workload` (`FIGURE event_cycles 512`) |
 | Sort latency | at most 1,024/LANES + 64 = 576 cycles, equal for every event | 572 in every run | bench, every sorting run |
-| Function | bench passes on RTL | 12 of 12 runs pass | `signoff --only lock,design,bench,mutants,coverage` (the CI function checks), commit 45dd3b3 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, and 18 of 20 in control logic (six survivors) | the same run |
-| Coverage | 90% of lines and branches | 99.7% of lines (1,144 of 1,148), 98.7% of branches (381 of 386) | the same run, now in CI |
-| Bench time | twelve runs under 40 s together | 62 s (missed) | the same run |
-| Gate-level bench | every run on the synthesized and the placed netlist, three random starts and all ones | 24 of 24 items pass (placed netlist of commit 963c567, before the clock tree) | `signoff --only gatesim` on a configuration that names the placed database |
-| Equivalence, RTL match, structure | pass | pass on the placed netlist of commit 963c567 | `signoff --only equiv,rtl,structure` on the placed database |
-| Crossings | every crossing listed and of its scheme | 7 of 7 items pass on the placed netlist, after listing the merged Gray pointer bits and the SPI side of `rst_n` | `signoff --only crossings` on the placed database |
+| Function | bench passes on RTL | 17 of 17 items pass, on the RTL of the first chip and on the paced-BIST RTL | first chip; `signoff --only lock,design,bench,mutants,coverage` on commit ac3ffd0's tree |
+| Mutants | 26 of 30, and 14 of 20 in control logic | pass on both RTLs, with the same six survivors | the same runs |
+| Coverage | 90% of lines and branches | pass on both RTLs (99.7% of lines and 98.7% of branches on commit 45dd3b3) | the same runs, and in CI |
+| Bench time | the bench's runs under 40 s together | 56 to 59 s with paced BIST, 62 s before (missed) | the same runs |
+| Gate-level bench | every run on the synthesized and the final netlist, three random starts and all ones | 24 of 24 items pass on the final netlist | first chip |
+| Equivalence | final netlist equal to the synthesized one | 5 of 6 items; 16 counter macro clock inputs are left unmatched behind the flow's clock gate copies (listed as a fault of the check); the own check of the copies passes and fails on its fault case | first chip; `make check-gate-copies check-gate-copies-fault` |
+| RTL match, structure, crossings, size, placement, macros, grid, constraints, exceptions, SDC, corners, parasitics | pass | all pass | first chip |
+| Power and IR drop | power on the workload, static drop within the limit | power and IR pass | first chip |
 | Early sign-off (constraints) | lock, sdc, constrained, exceptions pass | all pass | `make early`, commit b4728b2 |
-| Utilization | 53% of the core | 57.6% after the clock tree (cells and macros over the core), missed | `check_floorplan` on the clock-tree database |
-| Die | square | 3,305.5 um square, core 2,582 um | [placement](runs/place2.rst) |
-| Setup and hold after the tree, both corners | no miss | setup +0.010 ns, hold +0.040 ns (placement wires, sort port hold excepted) | [clock trees](runs/clock_tree1.rst) |
-| Setup and hold on the routed chip, extracted, before the ECO | no miss | setup -5.443 ns slow (312 endpoints), hold -1.596 ns slow and -1.378 ns fast, sort output hold -1.142 ns (missed) | whole `signoff` run on commit 43ce44d, stopped at the session's end |
-| Slew and capacitance on the routed chip | no miss | 1,259 slew and 512 capacitance misses at the slow corner (missed) | the same run |
-| Parasitics, corners, structure, crossings, size, bench, coverage on the routed chip | pass | all pass | the same run |
-| Scan shift, final netlist | every chain shifts its length | four chains of 2,567 flops, two lockups, each marker after exactly 2,567 cycles; the fault copy fails | `make scan-shift scan-shift-fault` on commit 43ce44d |
-| No unknown control output after reset, final netlist | pass | pass; the fault copy fails | `make xcheck xcheck-fault` on commit 43ce44d |
-| Event port hold (R8) | no miss at either corner | +0.132 ns slow, +0.405 ns fast, with four delay cells on each input | [clock trees](runs/clock_tree1.rst) |
-| Sort port hold | no miss at either corner | -0.470 ns slow, -0.521 ns fast after the tree, fixed by the ECO's delay cells (not run yet) | [clock trees](runs/clock_tree1.rst) |
+| Utilization | 53% of the core | 58.0% on the first chip after its ECO, 1.470 mm2 of cells (missed); 49.4% placed on the second floorplan, sized for 53% once the tree and repairs have added their cells | `check_floorplan` on the final database of the first chip; `make check-floorplan` on the second floorplan |
+| Die | square | 3,305.5 um square (first chip), 3,426.5 um square (second floorplan) | [placement](runs/place2.rst), [routing fixes](runs/route2.rst) |
+| Setup, extracted | no miss | -4.902 ns at the slow corner on 234 endpoints, after the ECO (missed) | first chip |
+| Hold, extracted | no miss | func -0.535 ns slow, -0.789 ns fast; sort outputs -1.142 ns slow and -0.965 ns fast; shift -1.875 ns slow, removal from `rst_n` -1.737 ns (missed) | first chip |
+| Slew and capacitance | no miss | 581 slew and 302 capacitance misses at the slow corner after the ECO, worst 6.73 ns and 961 fF (missed) | first chip |
+| Clocks | port registers within 0.5 ns of the mean, sharp edges | port skew 1.61 ns (`core_clk`, a counter macro's read flop) and 3.44 ns (`scan_clk`), clock slew up to 796 ps at the typical corner on 111 pins (missed) | first chip |
+| Scan shift, final netlist | every chain shifts its length | four chains of 2,567 flops, two lockups, each marker after exactly 2,567 cycles; the fault copy fails | `make scan-shift scan-shift-fault`, first chip |
+| No unknown control output after reset, final netlist | pass | pass; the fault copy fails | `make xcheck xcheck-fault`, first chip |
+| Event port hold (R8) | no miss at either corner | +0.736 ns slow, +1.079 ns fast on the final chip | `make cts-reports-final`, first chip |
+| Sort port hold | no miss at either corner | -1.142 ns slow, -0.965 ns fast on the final chip: timing repair in the ECO turned the delay cells into buffers, which the flow now prevents (missed) | the same run |
 | SRAM clock lead (R7) | 0.8 ns at the slow corner | 0.55 to 1.44 ns after repair, hold repair adds the rest | [clock trees](runs/clock_tree1.rst) |
-| Clock fanout | 8 at most | 8 | [clock trees](runs/clock_tree1.rst) |
-| Global routing | no overflow | 0 overflow, 21% usage | [clock trees](runs/clock_tree1.rst) |
-| Detailed routing | no marker | 694 markers after eight passes, nearly all at the edge macros' pin edges, and 2,840 after three rounds of antenna repair that each routed again, with one antenna violation left (missed) | [clock trees and routing](runs/clock_tree1.rst) |
-| Power, clear and BIST windows (R6) | below the workload | clear 0.98, BIST 1.82 times the workload's 25.1 mW (estimate, placed netlist), missed | `make power-windows` on the placed netlist |
-| CI time | about 20 minutes | 25 minutes, `ci: 2 passed, 0 failed` | `.ci/run` on a clean clone of commit 963c567 |
-| IR drop | 1.6% at peak per rail | not run | |
-| Current density | under 70% of the LEF limit at 1.25 times peak | not run | |
-| DRC and LVS | no marker | not run | |
-| TopMetal2 spacing (TM2.bR) | 5 um where wider than 5 um over 50 um | 0 violations on the tapeout GDS of the routed chip with seal ring and fill (before the ECO); the fault case fails | `make check-tm2 check-tm2-fault` on commit 43ce44d |
+| Clock fanout | 8 at most | 8 after the tree, 10 on one net after the ECO | [clock trees](runs/clock_tree1.rst); `make cts-reports-final`, first chip |
+| Global routing | no overflow | 0 overflow on both floorplans | [clock trees](runs/clock_tree1.rst), [routing fixes](runs/route2.rst) |
+| Detailed routing | no marker | 922 router markers after the ECO's eight passes, all over the edge macros E2 and E3; sign-off's routing check finds 946 rule breaks and 169 shorts (missed) | first chip |
+| Antennas | no violation | 134 nets that the ECO routed again (missed) | first chip |
+| LVS | every pin on its net | 25 of 26 items; 5 shorts from the router markers (missed) | first chip |
+| DRC | no marker | not known: the kit's deck had run for over 2.5 hours in flat mode, two rule groups (wells and latch-up) still open, when the run was stopped | first chip |
+| Power, clear and BIST windows (R6) | below the workload | first chip: clear 0.94, BIST 1.34 times the workload's 55.9 mW (missed); paced BIST: clear 0.94, BIST 0.88 times the workload's 54.0 mW (estimates, typical corner) | `make power-windows` on the first chip's final netlist; on the clock-tree netlist of run C in [routing fixes](runs/route2.rst) |
+| Current density | under 70% of the LEF limit at 1.25 times peak | worst 43.7% of the DC limit at 1.25 times the measured currents, over 1,520,234 segments and vias; each fault case fails | `make current-density`, first chip |
+| TopMetal2 spacing (TM2.bR) | 5 um where wider than 5 um over 50 um | 0 violations on the tapeout GDS; the fault case fails | `make check-tm2 check-tm2-fault`, first chip |
+| CI time | about 20 minutes | about 22 minutes, `ci: 2 passed, 0 failed` | `.ci/run` on a clean clone of commit e8922bd |
 
 ## What is open
 
-- The routed chip has not been through the timing ECO, and no whole sign-off run has finished: the one started on the routed chip was stopped after its first fourteen checks, so gate-level simulation, mutants on this commit, power, IR drop, current density, DRC, LVS, routing and antenna checks and `runs/signoff.csv` are still to come. `make signoff` contains every step, but its ECO and the steps after it have not run end to end.
-- Global routing skipped the flow's repair to save an hour, and the routed chip shows the cost: 1,259 slew and 512 capacitance misses and setup down to -5.443 ns on extracted wires. The ECO must run `repair_design` before its timing repair, or global routing must repair again.
-- The floorplan check's scan trace on the final database stops at the delay cells that hold repair put on `scan_in`, so it reports every chain open, while the scan shift simulation passes all four chains. The trace must pass through delay cells.
-- Detailed routing leaves 694 markers (2,840 once the antenna repair after it has routed again three times) at the pin edges of the edge macros E2 and E3, where signal wires on Metal4 to TopMetal1 meet the macros' Metal4 supply pins and the Metal5 macro grid (design review finding L6). The macro grid or the edge macros' placement must change.
-- BIST draws 1.82 times the workload's power (finding L5). The counter clear draws 0.98 times. Both figures are estimates on the placed netlist at the typical corner.
-- Utilization is 57.6% after the clock tree against the specification's 53%, because the tree, hold repair and the event delay cells added 0.22 mm2 to a core that the trial synthesis sized. A die of 3.41 mm square gives 53%.
-- The bench's twelve runs take about 62 s together, over the 40 s that sign-off asks for, because the design simulates at about 0.4 ms of simulated time per second in Verilator (about a third of it in the latch models of the 256 clock gates). This makes gate-level simulation and mutants slow.
-- Mutant survivors: the stray-word counter's saturation (needs 2^32 words), the readout reset synchronizer's test bypass (no consequence at the pins in zero-delay simulation), one bit of the BIST check pipeline cleared by a soft reset, and an inverted BIST read enable at one counter macro. For the last, the netlist that sign-off mutates leaves the counter-pair BIST enables of some macros to X-fill, so that BIST in that run does not reach every counter macro; on the RTL, inverting the read enable of the counter macros makes the bist run fail, as it must.
+- Setup misses by up to 4.9 ns on the first chip, through weak cells on long wires (an `sg13g2_xnor2_1` driving 460 fF in edge unit 1), and slew and capacitance miss on 581 and 302 pins. Global routing skipped the flow's repair, and the ECO could not buffer the worst drivers on the routed chip. The second floorplan repairs on global routing's wires, where setup read -0.743 ns on three endpoints.
+- Hold misses remain on scan connections between units and on the readout's synchronizer inputs in shift mode, where every clock is `scan_clk` and the trees' latencies differ by up to 3.4 ns. Removal from `rst_n` misses in shift mode by 1.7 ns. The shift constraints and the tree must be balanced for this.
+- Detailed routing of the first chip leaves its markers over the edge macros E2 and E3 (design review finding L6), and they make LVS find five shorts. The cause is fixed in the flow of the second floorplan, which has not been routed in detail yet.
+- The ECO has no antenna repair, and 134 nets that it routed again break the antenna rule.
+- The sort output delay cells were turned into buffers by the ECO's timing repair, so sort output hold still fails. The flow now holds them with `set_dont_touch`, which has not run yet.
+- BIST on the first chip draws 1.34 times the workload's power. With BIST paced, the estimate on the clock-tree netlist of the second floorplan is 0.88 times. The final netlist of that floorplan has not been measured.
+- Utilization of the first chip is 58.0% against 53% after its ECO, with 1.29 times the cell area that the floorplan counted. The second floorplan is sized for 53% on its final chip, which has not been built.
+- Sign-off's equivalence check finds no partner for the eight clock gate copies at the counter macros' clock pins and fails on 16 macro clock inputs, though its RTL match passes on the same netlist. This is listed as a fault of the check, and `make check-gate-copies` stands in.
+- The routing check counts the 66 pad nets as routed above TopMetal1, at their bond pads, whose pins are on TopMetal2.
+- The bench's runs take 56 to 59 s together, over the 40 s that sign-off asks for, because the design simulates at about 0.4 ms of simulated time per second in Verilator (about a third of it in the latch models of the 256 clock gates). Paced BIST lengthens the `bist` run from 4.3 to 9.1 s.
+- Mutant survivors: the stray-word counter's saturation (needs 2^32 words), the readout reset synchronizer's test bypass (no consequence at the pins in zero-delay simulation), one bit of the BIST check pipeline cleared by a soft reset, and an inverted BIST read enable at one counter macro. For the last, the netlist that sign-off mutates leaves the counter-pair BIST enables of some macros to X-fill, so that BIST in that run does not reach every counter macro; on the RTL, inverting the read enable of the counter macros makes the bist run fail, as it must. The pacing logic of BIST has not been drawn as a mutant.
 - Two survivors in the control-logic draw: the y-axis shift of address generator 6 stuck off, which no run's configuration exposed (not analysed further), and the lost reset of the parameter strobe.
 - Counter saturation at 0xFFFFFFFF and the counters' high halves are not reached by any test, since no host path preloads a counter.
 - The hand-off views other than the GDS and the netlist (LEF, Liberty, SPEF for each corner) have no make target yet.
@@ -83,7 +90,8 @@ You need the machine's installed tools: Verilator, Icarus Verilog, Yosys with `r
 | `make current-density` | supply current density at 1.25 times the measured currents against 70% of the technology LEF's limits, from sign-off's current files |
 | `make check-tm2` | TopMetal2 wide-line spacing (TM2.bR) on the tapeout GDS |
 | `make check-floorplan-final` | the floorplan check on the final database |
-| `make scan-shift-fault`, `make xcheck-fault`, `make current-density-fault`, `make check-tm2-fault` | each own check on a bad input, passing only when the check fails for the expected reason |
+| `make check-gate-copies` | each counter macro's clock gate copy against its set's own gate, on the final netlist |
+| `make scan-shift-fault`, `make xcheck-fault`, `make current-density-fault`, `make check-tm2-fault`, `make check-gate-copies-fault` | each own check on a bad input, passing only when the check fails for the expected reason |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make trial-synthesis` | synthesizes at four and two lanes and counts `logic_cells` |
 
