@@ -76,7 +76,7 @@ signoff-checks:
 	echo "signoff-checks: every check passed"
 
 check-floorplan-final:
-	FLOW_RESULTS=$(FLOW_RESULTS) CHECK_DATABASE=$(FLOW_RESULTS)/6_final.odb \
+	FLOW_RESULTS=$(FLOW_RESULTS) CHECK_DATABASE=$(FLOW_RESULTS)/6_final.odb CHECK_STAGE=final \
 	  openroad -no_init -exit $(CURDIR)/scripts/check_floorplan.tcl
 
 # continuous integration: function and layout side by side

@@ -69,6 +69,10 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
 export CORE_TARGET_UTILIZATION = 53
+# Cell area of the routed chip over the area that the floorplan hook counts
+# (synthesis, ties and scan swap): 1,446,969 against 1,140,272 um2 on the
+# chip routed from commit 43ce44d, 1.27, with some room for the ECO.
+export CORE_CELL_GROWTH = 1.30
 export IO_RING_CLEARANCE = 40
 export DONT_BUFFER_PORTS = 1
 
@@ -113,18 +117,28 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
 
-# Repair on global routing's wires is left out. At this size its slew pass
-# alone took about an hour, while the tree's repair had left setup and hold
-# met but for the scan lockup paths, and the timing ECO after detailed
-# routing works on extracted wires, which global routing reads pessimistic.
-export SKIP_INCREMENTAL_REPAIR = 1
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+# Slew, capacitance, setup and hold are repaired on global routing's wires.
+# Without it, the first routed chip came out of detailed routing with 1,294
+# slew and 543 capacitance misses and setup at -5.443 ns, weak drivers on
+# wires that placement had estimated short, and its ECO reached -3.293 ns.
+# This floorplan read -3.395 ns and 336 slew misses at global routing before
+# repair.
+export SKIP_INCREMENTAL_REPAIR = 0
+
+# Antennas are repaired once, after global routing, with a margin on the
+# ratio (flow/route_antennas.tcl), and not after detailed routing. On the
+# first routed chip each repair round after detailed routing routed again
+# and added markers: 694 became 1,410, 2,126 and 2,840 in three rounds.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_antennas.tcl
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Detailed routing stops after eight passes. The first run cleared 31,232
 # markers to 734 by its sixth pass, with about 4% fewer each pass after the
-# third, nearly all of them at the pin edges of the edge macros E2 and E3
-# on Metal4 to TopMetal1, which more passes do not clear.
+# third, nearly all of them over the pin side of the edge macros E2 and E3:
+# TopMetal1 wires 0.64 um apart on next tracks, and Metal4 wires and vias
+# between the macros' Metal4 supply pins, under the Metal5 macro grid. The
+# TopMetal1 tracks now follow its spacing, and Metal4 is blocked over the
+# macros (flow/route_layers.tcl).
 export DETAILED_ROUTE_END_ITERATION = 8
 
 # Fill cells

@@ -47,8 +47,12 @@ set tie_extra [expr {$tie_loads * $tie_area}]
 set cell_area [expr {$cell_area + $tie_extra}]
 
 # size a square core for the target utilization, on the site grid
+# The tree, the repairs and the ECO add cells after this point: the routed
+# chip had CORE_CELL_GROWTH times the cell area that is known here, and the
+# core is sized for that, so that the target holds on the final chip.
 set target [expr {$::env(CORE_TARGET_UTILIZATION) / 100.0}]
-set filled [expr {$cell_area + $scan_area + $macro_area}]
+set growth $::env(CORE_CELL_GROWTH)
+set filled [expr {$growth * ($cell_area + $scan_area) + $macro_area}]
 set side [expr {sqrt($filled / $target)}]
 foreach lib [$db getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
@@ -67,7 +71,7 @@ puts "floorplan: standard cells        [format %10.0f [expr {$cell_area - $tie_e
 puts "floorplan: $tie_loads tied pins     [format %10.0f $tie_extra] um2"
 puts "floorplan: scan swap of $flops flops [format %10.0f $scan_area] um2"
 puts "floorplan: SRAM macros           [format %10.0f $macro_area] um2"
-puts "floorplan: cells and macros      [format %10.0f $filled] um2"
+puts "floorplan: cells grown by $growth and macros [format %10.0f $filled] um2"
 puts "floorplan: core at [format %.0f $::env(CORE_TARGET_UTILIZATION)]%          [format %10.0f [expr {$filled / $target}]] um2, side [format %.1f $side] um"
 puts "floorplan: core on the site grid [format %.2f $core_w] x [format %.2f $core_h] um"
 puts "floorplan: ring margin           $::env(IO_SEALRING_OFFSET) seal + $::env(IO_BONDPAD_SIZE) bond pad + $::env(IO_LENGTH) pad + $::env(IO_RING_CLEARANCE) core ring = $margin um"

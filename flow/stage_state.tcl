@@ -31,7 +31,7 @@ set settings(floorplan) {REMOVE_ABC|FOOTPRINT|FLOORPLAN|CORE_|IO_|TRACKS|FASTROU
 set settings(place) {PLACE|GPL|SCAN|STITCH|RESIZE}
 set settings(cts) {CTS|HOLD_|SETUP_|TNS_}
 set settings(grt) {GLOBAL_ROUTE|ITER_GRT|INCREMENTAL_REPAIR}
-set settings(route) {DETAIL|ITER_DRT|FILL_CELLS}
+set settings(route) {DETAIL|ITER_DRT|POST_DRT|FILL_CELLS}
 set settings(eco) {ECO_}
 set settings(finish) {SEAL|FILL_CONFIG|FINAL|GDS|NETS_VOLTAGES}
 
@@ -90,7 +90,7 @@ proc stage_inputs {root stage} {
       set extra ""
     }
     grt {
-      set files [list $flow/route_layers.tcl]
+      set files [list $flow/route_layers.tcl $flow/route_antennas.tcl]
       set extra ""
     }
     route {

@@ -55,10 +55,19 @@ foreach inst [$block getInsts] {
     if {![$inst isPlaced]} { incr unplaced }
   }
 }
+# The target is the finished chip's. Before the tree and the repairs have
+# added their cells, the core only has to leave room for them.
+set final [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "final"}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-report utilization [expr {abs($utilization - $target) <= $tolerance}] \
-  [format "%.1f%% of the core (cells %.0f um2, macros %.0f um2, core %.0f um2), target %s%% within %.1f points" \
-    $utilization $cell_area $macro_area $core_area $target $tolerance]
+if {$final} {
+  report utilization [expr {abs($utilization - $target) <= $tolerance}] \
+    [format "%.1f%% of the core (cells %.0f um2, macros %.0f um2, core %.0f um2), target %s%% within %.1f points" \
+      $utilization $cell_area $macro_area $core_area $target $tolerance]
+} else {
+  report utilization [expr {$utilization <= $target + $tolerance}] \
+    [format "%.1f%% of the core (cells %.0f um2, macros %.0f um2, core %.0f um2) before the tree and the repairs, at most the final target %s%% plus %.1f points" \
+      $utilization $cell_area $macro_area $core_area $target $tolerance]
+}
 report placed [expr {$unplaced == 0}] "$unplaced standard cells unplaced"
 
 set die [$block getDieArea]
@@ -242,7 +251,8 @@ foreach inst [$block getInsts] {
 }
 set pairs [scampi::synchronizer_pairs $block]
 
-# the chain pins reached from a net, through buffers
+# the chain pins reached from a net, through buffers and the delay cells
+# of hold repair
 proc chain_sinks {net} {
   set sinks {}
   set pending [list $net]
@@ -259,7 +269,7 @@ proc chain_sinks {net} {
       set cell [[$inst getMaster] getName]
       if {$pin eq "SCD" || ($cell eq "sg13g2_dllrq_1" && $pin eq "D") || [string match scan_out_gate_* [$inst getName]]} {
         lappend sinks $iterm
-      } elseif {[regexp {^sg13g2_buf_} $cell]} {
+      } elseif {[regexp {^sg13g2_(buf_|dlygate)} $cell]} {
         lappend pending [[$inst findITerm X] getNet]
       }
     }
@@ -267,7 +277,8 @@ proc chain_sinks {net} {
   return $sinks
 }
 
-# whether a net reaches a pad, through the buffers that repair puts on it
+# whether a net reaches a pad, through the buffers and delay cells that
+# repair puts on it
 proc reaches {pad net} {
   set pending [list $net]
   while {[llength $pending]} {
@@ -278,7 +289,7 @@ proc reaches {pad net} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       if {$inst eq $pad} { return 1 }
-      if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} { lappend pending [[$inst findITerm X] getNet] }
+      if {[regexp {^sg13g2_(buf_|dlygate)} [[$inst getMaster] getName]]} { lappend pending [[$inst findITerm X] getNet] }
     }
   }
   return 0
