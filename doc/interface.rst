@@ -530,7 +530,7 @@ The memories keep their contents through every reset but lose them in BIST.
 Memory BIST
 -----------
 
-COMMAND.BIST runs March C- on all 13 macros through their BIST ports: the coefficient macro and the four edge macros together, then the counter macros two at a time (A0 and B0, A1 and B1, and so on), so that BIST draws no more power than the workload. It takes 10 · (1,024/``LANES`` + 4 · 1,024) + 41 core cycles (46,121). BIST_FAIL bit 0 is the coefficient macro, bits 1 to 4 the edge macros, and bits 5 to 12 the counter macros A0, B0, A1, B1, A2, B2, A3 and B3.
+COMMAND.BIST runs March C- on all 13 macros through their BIST ports: the coefficient macro and the four edge macros together, then the counter macros two at a time (A0 and B0, A1 and B1, and so on), with one access in every four core cycles, so that BIST draws no more power than the workload. It takes 4 · 10 · (1,024/``LANES`` + 4 · 1,024) + 41 core cycles (184,361, or 1.84 ms). BIST_FAIL bit 0 is the coefficient macro, bits 1 to 4 the edge macros, and bits 5 to 12 the counter macros A0, B0, A1, B1, A2, B2, A3 and B3.
 
 From the accepted start until the counter clear that follows BIST has ended, RUNNING is low whatever RUN says, and drains and swaps are refused. After BIST the counter sets are cleared, and the coefficient and edge memories must be loaded again.
 

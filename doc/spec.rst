@@ -287,11 +287,11 @@ Each macro type has its own wrapper (``sram_coef``, ``sram_edge``, ``sram_count`
 
 The kit's datasheet requires A_MEN and A_BIST_MEN to be low around each change of A_BIST_EN. The common ``sram_guard`` registers the BIST select at the macro and keeps both enables low on the edge before, at and after each change, and passes BIST accesses only once the select has been steady for three edges. It also compares the captured read data with the expected solid background and registers a fail bit.
 
-``mbist`` runs March C- (10 operations per word) through the BIST ports. It tests the coefficient macro and the four edge macros together, in 10 · 512 = 5,120 cycles, then the counter macros two at a time (A0 and B0, A1 and B1, and so on) in 4 · 10 · 1,024 = 40,960 cycles. With 41 cycles of guards around the changes of the select and of sequencing, BIST takes 10 · (1,024/``LANES`` + 4 · 1,024) + 41 = 46,121 core cycles (461 us). The order and the BIST_FAIL bits are given in the SCAMPI-SRT interface, Memory BIST.
+``mbist`` runs March C- (10 operations per word) through the BIST ports. It tests the coefficient macro and the four edge macros together, then the counter macros two at a time (A0 and B0, A1 and B1, and so on). Each read or write takes a slot of four core cycles (``BIST_PACE``), with the macro enables low in the three cycles after it, so that BIST draws less power than the workload. The coefficient and edge group takes 4 · 10 · 512 = 20,480 cycles and the counter pairs 4 · 4 · 10 · 1,024 = 163,840. With 41 cycles of guards around the changes of the select and of sequencing, BIST takes 4 · 10 · (1,024/``LANES`` + 4 · 1,024) + 41 = 184,361 core cycles (1.84 ms). The check of a read comes in the third cycle of its slot, so the shared BIST data line never carries a write value and an expected value at once. The order and the BIST_FAIL bits are given in the SCAMPI-SRT interface, Memory BIST.
 
 A BIST start is accepted only while IDLE is set and no drain is in progress. From the accepted start until the counter clear that follows BIST has ended, the BIST lock is in force. RUNNING then stays low whatever RUN says, and drains and swaps are refused. BIST leaves the memories' contents undefined, so the counter sets are cleared afterwards, and you must load the coefficients and edges again before you set RUN.
 
-After every ``rst_n`` and every core soft reset, and after BIST, the histogram unit clears both counter sets one macro at a time, 8 · 1,024 = 8,192 cycles (82 us). Clearing all eight at once would draw 8 · 110.9 pJ · 100 MHz = 89 mW of SRAM power, about 2.7 times the workload and beyond the grid's margin. One macro at a time draws 11 mW, and BIST on two counter macros 22 mW, both below the workload.
+After every ``rst_n`` and every core soft reset, and after BIST, the histogram unit clears both counter sets one macro at a time, 8 · 1,024 = 8,192 cycles (82 us). Clearing all eight at once would draw 8 · 110.9 pJ · 100 MHz = 89 mW of SRAM power, about 2.7 times the workload and beyond the grid's margin. One macro at a time draws 11 mW of SRAM power. BIST on two counter macros, each accessed in one cycle of four, draws about 5.5 mW.
 
 Resets
 ------

@@ -50,7 +50,8 @@ CORE_RESET_CYCLES = 16
 READOUT_RESET_CYCLES = 16
 DRAIN_WORDS = 2 * BINS
 
-BIST_CYCLES = 10 * (EVENT_CYCLES + 4 * 1024) + 41
+BIST_PACE = 4
+BIST_CYCLES = BIST_PACE * 10 * (EVENT_CYCLES + 4 * 1024) + 41
 
 # The last updates of an event end at the latest this many cycles after its
 # decision. It follows from the IDLE limit for an event whose first word came

@@ -34,6 +34,10 @@ module mbist
   localparam logic [1:0] CHECK_CYCLES = 2'd2;
   localparam logic [1:0] GAP_CYCLES = 2'd3;
 
+  // count the cycles of one access slot
+  localparam int PACE_BITS = $clog2(BIST_PACE);
+  localparam logic [PACE_BITS-1:0] PACE_LAST = PACE_BITS'(BIST_PACE - 1);
+
   typedef enum logic [2:0] {
     PHASE_IDLE,
     PHASE_LEAD,
@@ -84,6 +88,8 @@ module mbist
   logic [2:0] group;
   logic [2:0] element;
   logic [1:0] timer;
+  logic [PACE_BITS-1:0] pace;
+  logic reading;
   logic [MACROS-1:0] check_stage;
   logic expect_stage;
   logic gated_clk;
@@ -115,7 +121,7 @@ module mbist
     last_address = (group == 3'd0) ? 10'(COEF_WORDS - 1) : 10'(COUNT_WORDS - 1);
     address_end = current.down ? (bist_addr == 10'd0) : (bist_addr == last_address);
     march_end = 1'b0;
-    if (current.read && current.write && bist_ren) begin
+    if (current.read && current.write && reading) begin
       next_element = element;
       next_address = bist_addr;
       next_write = 1'b1;
@@ -141,6 +147,8 @@ module mbist
       group <= '0;
       element <= '0;
       timer <= '0;
+      pace <= '0;
+      reading <= 1'b0;
       bist_en <= '0;
       bist_men <= '0;
       bist_wen <= 1'b0;
@@ -155,6 +163,8 @@ module mbist
       group <= '0;
       element <= '0;
       timer <= '0;
+      pace <= '0;
+      reading <= 1'b0;
       bist_men <= '0;
       bist_wen <= 1'b0;
       bist_ren <= 1'b0;
@@ -191,6 +201,8 @@ module mbist
           if (timer == LEAD_CYCLES - 2'd1) begin
             phase <= PHASE_MARCH;
             element <= '0;
+            pace <= '0;
+            reading <= 1'b0;
             bist_men <= access_macros(group, 10'd0);
             bist_wen <= 1'b1;
             bist_ren <= 1'b0;
@@ -200,17 +212,26 @@ module mbist
         end
 
         PHASE_MARCH: begin
-          // The one data line carries the write value in write cycles and the
-          // expected value in check cycles. March C- never has both at once.
-          bist_data <= (next_write && !march_end) ? next_value : expect_stage;
-          if (march_end) begin
-            phase <= PHASE_TAIL;
-            timer <= '0;
+          pace <= (pace == PACE_LAST) ? '0 : pace + 1'b1;
+
+          // The one data line carries the write value in the cycle of a write
+          // and the expected value in the check cycle, two cycles after a read.
+          // A write takes the first cycle of its slot and a check the third, so
+          // the two never meet.
+          bist_data <= (pace == PACE_LAST && next_write && !march_end) ? next_value : expect_stage;
+
+          // Issue one access in the first cycle of each slot. The enables stay
+          // low in the other cycles, and the address and march position hold.
+          if (pace != PACE_LAST) begin
             bist_men <= '0;
             bist_wen <= 1'b0;
             bist_ren <= 1'b0;
+          end else if (march_end) begin
+            phase <= PHASE_TAIL;
+            timer <= '0;
           end else begin
             element <= next_element;
+            reading <= !next_write;
             bist_men <= access_macros(group, next_address);
             bist_wen <= next_write;
             bist_ren <= !next_write;

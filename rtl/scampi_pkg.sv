@@ -111,6 +111,11 @@ package scampi_pkg;
   // counter clear: every word of the eight counter macros, one macro at a time
   localparam int CLEAR_CYCLES = 2 * BANKS * COUNT_WORDS;
 
+  // Memory BIST makes one access in every BIST_PACE core cycles to stay within
+  // the workload's power. Keep it at 3 or more, so that the check two cycles
+  // after a read never meets a write on the shared data line.
+  localparam int BIST_PACE = 4;
+
   // histogram descriptor fields
   typedef struct packed {
     logic [4:0] gate;

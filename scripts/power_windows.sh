@@ -25,7 +25,7 @@ fail() {
 # fixed by its seed, and the SRAM enables are checked to match each phase.
 windows="workload workload 3100000 10240
 clear workload 31500 8000
-bist bist 450000 10240"
+bist bist 1000000 10240"
 
 # check the tools and inputs
 for tool in verilator openroad sha1sum; do

@@ -117,7 +117,8 @@ foreach cell [get_cells *] {
     if {$enable >= 0.9} {
       incr counters_enabled
     }
-    if {$bist >= 0.5} {
+    # BIST enables a macro in one cycle of four
+    if {$bist >= 0.2} {
       incr counters_tested
     }
   } else {

@@ -72,7 +72,7 @@ package scampi_tb_pkg;
   localparam int DRAIN_WORDS = 16384;
   localparam int CLEAR_CYCLES = 8192;
   localparam int SOFT_RESET_CYCLES = 16;
-  localparam int BIST_CYCLES = 44000;
+  localparam int BIST_CYCLES = 184361;
 
   // readable bits of each register
   localparam logic [31:0] SCALE_BITS = 32'h011F_FFFF;
