@@ -23,4 +23,9 @@ foreach port {sort_valid sort_left sort_right sort_tag[0] sort_tag[1] sort_tag[2
       -location [list [scampi::um [$box xMin]] [scampi::um [$box yMin]]]
   }
 }
-puts "sort_delay: $sort_delay_stages delay cells on each of 11 sort outputs"
+
+# Keep the delay cells as they are. In the ECO on the first routed chip, the
+# timing repair after this step turned each pair into buf_1 and buf_8, and
+# sort output hold stayed at -1.142 ns.
+set_dont_touch [get_cells sort_delay_*]
+puts "sort_delay: $sort_delay_stages delay cells on each of 11 sort outputs, held as they are"
