@@ -34,7 +34,7 @@ define flow_script
 	  { echo "$(3): $(2) mode failed on $(1), see $(FLOW_LOGS)/$(1)_$(3)_$(2).log"; exit 1; }
 endef
 
-.PHONY: synth floorplan place place-timing cts cts-reports cts-reports-final grt route eco finish ci-flow check-floorplan check-floorplan-fault early flow-picture layout-picture
+.PHONY: synth floorplan place place-timing cts cts-reports cts-reports-final grt grt-reports route eco finish ci-flow check-floorplan check-floorplan-fault early flow-picture layout-picture
 
 synth:
 	@$(STAGE_STATE) synth
@@ -72,6 +72,12 @@ cts-reports:
 	$(call flow_script,4_cts,func_fast,report_clocks,report_clocks: done)
 	$(call flow_script,4_cts,shift_slow,report_clocks,report_clocks: done)
 	@grep -h "^report_clocks:" $(FLOW_LOGS)/4_cts_report_clocks_*.log
+
+# timing on global routing's wires, one corner a session
+grt-reports:
+	$(call flow_script,5_1_grt,func_slow,report_grt,report_grt: done)
+	$(call flow_script,5_1_grt,func_fast,report_grt,report_grt: done)
+	@grep -h "^report_grt:\|^worst slack\|^tns" $(FLOW_LOGS)/5_1_grt_report_grt_*.log
 
 # the same on the final chip, with the parasitics of the sign-off run
 FINAL_PARASITICS ?= $(FLOW_ROOT)/build/signoff/scampi/parasitics
