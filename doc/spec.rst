@@ -179,7 +179,7 @@ The die is square, and cells and macros fill 53% of the core. Macros stand in R0
      - 784.48 x 336.46
      - 2.112
 
-The macros take 2.39 mm². The trial synthesis at two lanes gives about 0.97 mm² of standard cells without buffers, and the floorplan step adds about 0.19 mm² for the scan flops that replace the plain ones and for tie cells split to one a load. The core area is then (2.39 + 0.97 + 0.19) / 0.53 = 6.70 mm², a core of about 2.59 mm a side. Each further 0.1 mm² of cells widens the core by about 36 um. The die adds 360 um on each side (the 180 um pad cells, the 70 um bond pads, 70 um to the seal ring and 40 um of clearance for the core ring), which gives a die of about 3.31 mm a side. The pad ring between its corner cells is longer than the core side, and the longest pad row (east, 24 pads of 80 um) needs 1,920 um of it, so the die is not pad-limited. These core and die sizes are estimates. They leave out the buffers and repair cells that placement adds, and they are re-derived from the placed design.
+The macros take 2.39 mm². The trial synthesis at two lanes gives about 0.97 mm² of standard cells without buffers, and the floorplan step adds about 0.19 mm² for the scan flops that replace the plain ones and for tie cells split to one a load. The core area is then (2.39 + 0.97 + 0.19) / 0.53 = 6.70 mm², a core of about 2.59 mm a side. Each further 0.1 mm² of cells widens the core by about 36 um. The die adds 360 um on each side (the 180 um pad cells, the 70 um bond pads, 70 um to the seal ring and 40 um of clearance for the core ring), which gives a die of about 3.31 mm a side. The pad ring between its corner cells is longer than the core side, and the longest pad row (east, 24 pads of 80 um) needs 1,920 um of it, so the die is not pad-limited. These core and die sizes are estimates. They leave out the buffers and repair cells that placement adds, and they are re-derived from the placed design. On the first routed chip the clock trees, the repairs and the ECO brought the cells to 1.29 times the area that the floorplan step counts, and utilization to 58%. The floorplan therefore sizes the core for 1.30 times that area, which gives a core of 2,704 um and a die of 3,426 um a side for the two-lane netlist. Until the trees and repairs are built, the placed design stays below 53%.
 
 The core is divided into four regions. The figures below are for the estimated 2.59 mm core, and the macro placement step derives the positions again from the core that it is given.
 
@@ -287,11 +287,11 @@ Each macro type has its own wrapper (``sram_coef``, ``sram_edge``, ``sram_count`
 
 The kit's datasheet requires A_MEN and A_BIST_MEN to be low around each change of A_BIST_EN. The common ``sram_guard`` registers the BIST select at the macro and keeps both enables low on the edge before, at and after each change, and passes BIST accesses only once the select has been steady for three edges. It also compares the captured read data with the expected solid background and registers a fail bit.
 
-``mbist`` runs March C- (10 operations per word) through the BIST ports. It tests the coefficient macro and the four edge macros together, in 10 · 512 = 5,120 cycles, then the counter macros two at a time (A0 and B0, A1 and B1, and so on) in 4 · 10 · 1,024 = 40,960 cycles. With 41 cycles of guards around the changes of the select and of sequencing, BIST takes 10 · (1,024/``LANES`` + 4 · 1,024) + 41 = 46,121 core cycles (461 us). The order and the BIST_FAIL bits are given in the SCAMPI-SRT interface, Memory BIST.
+``mbist`` runs March C- (10 operations per word) through the BIST ports. It tests the coefficient macro and the four edge macros together, then the counter macros two at a time (A0 and B0, A1 and B1, and so on). Each read or write takes a slot of four core cycles (``BIST_PACE``), with the macro enables low in the three cycles after it, so that BIST draws less power than the workload. The coefficient and edge group takes 4 · 10 · 512 = 20,480 cycles and the counter pairs 4 · 4 · 10 · 1,024 = 163,840. With 41 cycles of guards around the changes of the select and of sequencing, BIST takes 4 · 10 · (1,024/``LANES`` + 4 · 1,024) + 41 = 184,361 core cycles (1.84 ms). The check of a read comes in the third cycle of its slot, so the shared BIST data line never carries a write value and an expected value at once. The order and the BIST_FAIL bits are given in the SCAMPI-SRT interface, Memory BIST.
 
 A BIST start is accepted only while IDLE is set and no drain is in progress. From the accepted start until the counter clear that follows BIST has ended, the BIST lock is in force. RUNNING then stays low whatever RUN says, and drains and swaps are refused. BIST leaves the memories' contents undefined, so the counter sets are cleared afterwards, and you must load the coefficients and edges again before you set RUN.
 
-After every ``rst_n`` and every core soft reset, and after BIST, the histogram unit clears both counter sets one macro at a time, 8 · 1,024 = 8,192 cycles (82 us). Clearing all eight at once would draw 8 · 110.9 pJ · 100 MHz = 89 mW of SRAM power, about 2.7 times the workload and beyond the grid's margin. One macro at a time draws 11 mW, and BIST on two counter macros 22 mW, both below the workload.
+After every ``rst_n`` and every core soft reset, and after BIST, the histogram unit clears both counter sets one macro at a time, 8 · 1,024 = 8,192 cycles (82 us). Clearing all eight at once would draw 8 · 110.9 pJ · 100 MHz = 89 mW of SRAM power, about 2.7 times the workload and beyond the grid's margin. One macro at a time draws 11 mW of SRAM power. BIST on two counter macros, each accessed in one cycle of four, draws about 5.5 mW.
 
 Resets
 ------
