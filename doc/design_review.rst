@@ -145,7 +145,7 @@ The first pass through clock trees, routing and sign-off showed these faults in 
    * - L6
      - Detailed routing leaves 694 shorts and spacing markers after eight passes, and 2,840 once the antenna repair has routed again three times, all over the pin side of the edge macros E2 and E3. The TopMetal1 tracks of the technology LEF stand 2.28 um apart for a layer of 1.64 um width and spacing, so wires on next tracks always break the rule, and the router puts Metal4 wires and vias between the macros' Metal4 supply pins under the Metal5 macro grid.
      - medium
-     - TopMetal1 tracks at 3.28 um, Metal4 blocked over the edge macros, antenna repair only after global routing with a 30% margin. Global routing of the second floorplan reaches 0 overflow. Detailed routing with the fix has not run.
+     - TopMetal1 tracks at 3.28 um, Metal4 blocked over the edge macros, antenna repair only after global routing with a 30% margin. Global routing of the second floorplan reaches 0 overflow, and its detailed routing leaves 4 markers after eight passes, none over the edge macros, and 76 antenna nets that the ECO must repair.
      - detailed routing report, sign-off's routing check
    * - L7
      - The first chip reaches detailed routing with slew and capacitance misses on long wires, because global routing skipped the flow's repair, and its ECO cannot buffer the worst drivers on the routed database. Setup stays at -4.902 ns after the ECO.

@@ -128,11 +128,11 @@ Each row is one run that decided something. Slack is at the slow corner in ``fun
      - `route2.rst`
    * - Second floorplan, paced BIST, Metal4 blocked over the edge macros (C)
      - bc97933
-     - global routing with repair
+     - detailed routing
      - -0.743 (global routes, propagated clocks)
      - -0.852
      - -0.427, -0.644 (fast)
      - 0
-     - not run
+     - 4 router markers after eight passes, 76 antenna nets
      - die 3.426 mm square, 19.4% of the routing resources used
      - `route2.rst`

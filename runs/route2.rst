@@ -123,7 +123,24 @@ Power with paced BIST
 
 On the first chip's final netlist, before pacing, the BIST window drew 29.4 mW in the macros and 75.0 mW in all (1.34 times the workload). Clock power is about half of every window (27.9 to 29.7 mW).
 
+Detailed routing of run C
+-------------------------
+
+A first start was stopped in its first pass, to keep memory for the whole sign-off run of the first chip, which needed 17 GB. The second start (``make route`` on commit bc97933's flow, six threads) took 70 minutes for its eight passes:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 30189.
+   [INFO DRT-0199]   Number of violations = 8242.
+   [INFO DRT-0199]   Number of violations = 7249.
+   [INFO DRT-0199]   Number of violations = 71.
+   [INFO DRT-0199]   Number of violations = 38.
+   [INFO DRT-0199]   Number of violations = 25.
+   [INFO ANT-0002] Found 76 net violations.
+
+The report that the router writes at the end holds 4 markers, two Metal5 spacing markers between signals and two Metal4 shorts to a supply net, near (1,792, 2,190) and (1,840, 2,190) um at the top edge of counter macro A2. None is over the edge macros, where the first chip had 694 after the same eight passes. Without a repair round after detailed routing, 76 nets break the antenna rule, although the repair after global routing with a 30% margin left none there. The ECO of this floorplan must repair antennas and route again.
+
 Not run
 -------
 
-Detailed routing of run C was started and stopped in its first pass, to keep memory for the whole sign-off run of the first chip, which needed 17 GB. The ECO, the finish and a sign-off run on the second floorplan have not been made, so its marker count, its extracted timing and its final utilization are not known.
+The ECO, the finish and a sign-off run on the second floorplan have not been made, so its extracted timing, its antenna count after repair and its final utilization are not known.

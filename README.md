@@ -4,7 +4,7 @@ SCAMPI-SRT is the gating and histogram processor of a spectral cell sorter: one 
 
 ![Routed chip after its ECO, Metal4 and above](runs/img/route2.png)
 
-The design is not signed off. `make signoff` has run on commit 3005810 through the flow to the routed chip, sign-off's parasitics, the timing ECO and the tapeout GDS with seal ring and fill, and into the whole `signoff` run in both modes. Every check of that run has finished but DRC, whose deck was still running when the run was stopped, so the run has no verdict and `runs/signoff.csv` has not been written. The project's own checks were run on the same chip with the same make targets. The misses stand in `signoff/pending` and in the table below, and the record is [the first sign-off run](runs/signoff1.rst). That chip has the first floorplan and the RTL before BIST pacing. The tree at the head of `main` carries the fixes that the run called for: BIST pacing in the RTL, and a second floorplan with a larger die, TopMetal1 tracks at the layer's spacing, no Metal4 over the edge macros, repair on global routing's wires and one antenna repair with margin. That flow has reached global routing with the paced RTL and has not been routed in detail ([routing fixes](runs/route2.rst), run C).
+The design is not signed off. `make signoff` has run on commit 3005810 through the flow to the routed chip, sign-off's parasitics, the timing ECO and the tapeout GDS with seal ring and fill, and into the whole `signoff` run in both modes. Every check of that run has finished but DRC, whose deck was still running when the run was stopped, so the run has no verdict and `runs/signoff.csv` has not been written. The project's own checks were run on the same chip with the same make targets. The misses stand in `signoff/pending` and in the table below, and the record is [the first sign-off run](runs/signoff1.rst). That chip has the first floorplan and the RTL before BIST pacing. The tree at the head of `main` carries the fixes that the run called for: BIST pacing in the RTL, and a second floorplan with a larger die, TopMetal1 tracks at the layer's spacing, no Metal4 over the edge macros, repair on global routing's wires and one antenna repair with margin. With the paced RTL, that flow has been routed in detail with 4 router markers after eight passes, against 694 on the first chip, and 76 nets over the antenna rule. Its ECO, finish and sign-off run have not been made ([routing fixes](runs/route2.rst), run C).
 
 ## RTL freeze
 
@@ -44,8 +44,8 @@ Figures marked "first chip" come from `make signoff` on commit 3005810 and its w
 | SRAM clock lead (R7) | 0.8 ns at the slow corner | 0.55 to 1.44 ns after repair, hold repair adds the rest | [clock trees](runs/clock_tree1.rst) |
 | Clock fanout | 8 at most | 8 after the tree, 10 on one net after the ECO | [clock trees](runs/clock_tree1.rst); `make cts-reports-final`, first chip |
 | Global routing | no overflow | 0 overflow on both floorplans | [clock trees](runs/clock_tree1.rst), [routing fixes](runs/route2.rst) |
-| Detailed routing | no marker | 922 router markers after the ECO's eight passes, all over the edge macros E2 and E3; sign-off's routing check finds 946 rule breaks and 169 shorts (missed) | first chip |
-| Antennas | no violation | 134 nets that the ECO routed again (missed) | first chip |
+| Detailed routing | no marker | first chip: 922 router markers after the ECO's eight passes, all over the edge macros E2 and E3, and sign-off's routing check finds 946 rule breaks and 169 shorts (missed); second floorplan: 4 markers after eight passes, before its ECO | first chip; `make route`, run C in [routing fixes](runs/route2.rst) |
+| Antennas | no violation | first chip: 134 nets that the ECO routed again (missed); second floorplan: 76 nets after detailed routing, with no repair round after it | first chip; run C |
 | LVS | every pin on its net | 25 of 26 items; 5 shorts from the router markers (missed) | first chip |
 | DRC | no marker | not known: the kit's deck had run for over 2.5 hours in flat mode, two rule groups (wells and latch-up) still open, when the run was stopped | first chip |
 | Power, clear and BIST windows (R6) | below the workload | first chip: clear 0.94, BIST 1.34 times the workload's 55.9 mW (missed); paced BIST: clear 0.94, BIST 0.88 times the workload's 54.0 mW (estimates, typical corner) | `make power-windows` on the first chip's final netlist; on the clock-tree netlist of run C in [routing fixes](runs/route2.rst) |
@@ -55,10 +55,11 @@ Figures marked "first chip" come from `make signoff` on commit 3005810 and its w
 
 ## What is open
 
+- The whole `signoff` run of the first chip has no verdict and no line in `runs/signoff.csv`: its DRC ran the kit's deck flat, and two rule groups (wells, and latch-up) had run for over 2.5 hours when the run was stopped. DRC of the chip is therefore not known.
 - Setup misses by up to 4.9 ns on the first chip, through weak cells on long wires (an `sg13g2_xnor2_1` driving 460 fF in edge unit 1), and slew and capacitance miss on 581 and 302 pins. Global routing skipped the flow's repair, and the ECO could not buffer the worst drivers on the routed chip. The second floorplan repairs on global routing's wires, where setup read -0.743 ns on three endpoints.
 - Hold misses remain on scan connections between units and on the readout's synchronizer inputs in shift mode, where every clock is `scan_clk` and the trees' latencies differ by up to 3.4 ns. Removal from `rst_n` misses in shift mode by 1.7 ns. The shift constraints and the tree must be balanced for this.
-- Detailed routing of the first chip leaves its markers over the edge macros E2 and E3 (design review finding L6), and they make LVS find five shorts. The cause is fixed in the flow of the second floorplan, which has not been routed in detail yet.
-- The ECO has no antenna repair, and 134 nets that it routed again break the antenna rule.
+- Detailed routing of the first chip leaves its markers over the edge macros E2 and E3 (design review finding L6), and they make LVS find five shorts. The second floorplan's flow, with TopMetal1 tracks at the layer's spacing and no Metal4 over the edge macros, leaves 4 markers, none there.
+- The ECO has no antenna repair, and 134 nets that it routed again break the antenna rule. On the second floorplan, 76 nets break it after detailed routing, though the repair after global routing with a 30% margin left none there. The ECO must repair antennas and route again.
 - The sort output delay cells were turned into buffers by the ECO's timing repair, so sort output hold still fails. The flow now holds them with `set_dont_touch`, which has not run yet.
 - BIST on the first chip draws 1.34 times the workload's power. With BIST paced, the estimate on the clock-tree netlist of the second floorplan is 0.88 times. The final netlist of that floorplan has not been measured.
 - Utilization of the first chip is 58.0% against 53% after its ECO, with 1.29 times the cell area that the floorplan counted. The second floorplan is sized for 53% on its final chip, which has not been built.
