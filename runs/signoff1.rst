@@ -1,7 +1,7 @@
 First sign-off run
 ==================
 
-``make signoff`` ran on commit 3005810, six threads for the flow and ``-j 6`` for ``signoff``, and was stopped while its DRC was still running. The stages up to detailed routing were kept from the first routed chip, whose inputs were unchanged in content (flow of commit b4728b2, clock trees of commit 6964177). The run took sign-off's parasitics of that chip, made the timing ECO on them, finished the chip, wrote the tapeout GDS with seal ring and fill, and ran the whole ``signoff`` with ``--record`` in both modes at the slow, typical and fast corners, then the project's own checks. The RTL is that of commit 191b2e7, before BIST pacing.
+``make signoff`` ran on commit 3005810, six threads for the flow and ``-j 6`` for ``signoff``, and took 3 hours 41 minutes in ``signoff``. The stages up to detailed routing were kept from the first routed chip, whose inputs were unchanged in content (flow of commit b4728b2, clock trees of commit 6964177). The run took sign-off's parasitics of that chip, made the timing ECO on them, finished the chip, wrote the tapeout GDS with seal ring and fill, and ran the whole ``signoff`` with ``--record`` in both modes at the slow, typical and fast corners. The project's own checks were run by hand with their make targets on the same chip, as given below. The RTL is that of commit 191b2e7, before BIST pacing.
 
 .. image:: img/route2.png
    :width: 600
@@ -9,7 +9,14 @@ First sign-off run
 Verdict
 -------
 
-The run has no verdict line. Every check finished but DRC: the kit's deck ran flat on one thread per rule group, and after 2.5 hours two groups (wells with 181 rules, and latch-up) were still open when the run was stopped. ``--record`` writes ``runs/signoff.csv`` only at the end, so there is no record line yet. The table gives the checks as the run printed them.
+.. code-block:: text
+
+   ERROR drc          2 of 3 items passed, 13255 s
+           error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out)
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL scampi (not signed off): 21 passed; failed: equiv, drc, lvs, clocks; open: routing, antenna, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+DRC found the GDS equal to the database in wires and cells, and its deck ran flat on one thread a rule group. The latch-up group had not finished at the time-out, so no marker count of the deck is known.
 
 .. list-table::
    :header-rows: 1
@@ -21,11 +28,11 @@ The run has no verdict line. Every check finished but DRC: the kit's deck ran fl
    * - open, listed in ``signoff/pending``
      - antenna, electrical, slack, routing
    * - fail
-     - clocks, lvs, equiv (a fault of the check)
-   * - not finished
-     - drc, and then goals, levels and record
+     - clocks, lvs, equiv (a fault of the check), drc (time-out)
+   * - pass, after DRC
+     - goals
    * - not applicable
-     - frozen, rebuilt
+     - frozen, rebuilt, levels, faults, record (written, not compared)
 
 Worst paths
 -----------
@@ -144,4 +151,4 @@ Own checks
    * - ``make check-gate-copies``, ``check-gate-copies-fault``
      - pass: 8 copies match their gates; the rewired copy fails
 
-The own checks in the table were run with their make targets on the chip of this run, while the whole run's DRC went on, because ``make signoff`` starts them only once ``signoff`` has ended. ``make power-windows`` ran in the same way before them. ``make check-gate-copies`` was written during the run and is part of ``make signoff`` from the next commit on.
+The own checks in the table were run with their make targets on the chip of this run while the whole run's DRC went on, because ``make signoff`` starts them only once ``signoff`` has ended, and the run was stopped after ``signoff`` ended. ``make power-windows`` ran in the same way before them. ``make check-gate-copies`` was written during the run and is part of ``make signoff`` from the next commit on.

@@ -4,7 +4,7 @@ SCAMPI-SRT is the gating and histogram processor of a spectral cell sorter: one 
 
 ![Routed chip after its ECO, Metal4 and above](runs/img/route2.png)
 
-The design is not signed off. `make signoff` has run on commit 3005810 through the flow to the routed chip, sign-off's parasitics, the timing ECO and the tapeout GDS with seal ring and fill, and into the whole `signoff` run in both modes. Every check of that run has finished but DRC, whose deck was still running when the run was stopped, so the run has no verdict and `runs/signoff.csv` has not been written. The project's own checks were run on the same chip with the same make targets. The misses stand in `signoff/pending` and in the table below, and the record is [the first sign-off run](runs/signoff1.rst). That chip has the first floorplan and the RTL before BIST pacing. The tree at the head of `main` carries the fixes that the run called for: BIST pacing in the RTL, and a second floorplan with a larger die, TopMetal1 tracks at the layer's spacing, no Metal4 over the edge macros, repair on global routing's wires and one antenna repair with margin. With the paced RTL, that flow has been routed in detail with 4 router markers after eight passes, against 694 on the first chip, and 76 nets over the antenna rule. Its ECO, finish and sign-off run have not been made ([routing fixes](runs/route2.rst), run C).
+The design is not signed off. `make signoff` has run on commit 3005810 through the flow to the routed chip, sign-off's parasitics, the timing ECO and the tapeout GDS with seal ring and fill, and the whole `signoff` run in both modes with `--record` (`runs/signoff.csv`), which ended `SIGNOFF FAIL scampi (not signed off): 21 passed; failed: equiv, drc, lvs, clocks; open: routing, antenna, slack, electrical`. Its DRC stopped at its time-out. The project's own checks were run on the same chip with the same make targets while that run went on. The misses stand in `signoff/pending` and in the table below, and the record is [the first sign-off run](runs/signoff1.rst). That chip has the first floorplan and the RTL before BIST pacing. The tree at the head of `main` carries the fixes that the run called for: BIST pacing in the RTL, and a second floorplan with a larger die, TopMetal1 tracks at the layer's spacing, no Metal4 over the edge macros, repair on global routing's wires and one antenna repair with margin. With the paced RTL, that flow has been routed in detail with 4 router markers after eight passes, against 694 on the first chip, and 76 nets over the antenna rule. Its ECO, finish and sign-off run have not been made ([routing fixes](runs/route2.rst), run C).
 
 ## RTL freeze
 
@@ -47,15 +47,15 @@ Figures marked "first chip" come from `make signoff` on commit 3005810 and its w
 | Detailed routing | no marker | first chip: 922 router markers after the ECO's eight passes, all over the edge macros E2 and E3, and sign-off's routing check finds 946 rule breaks and 169 shorts (missed); second floorplan: 4 markers after eight passes, before its ECO | first chip; `make route`, run C in [routing fixes](runs/route2.rst) |
 | Antennas | no violation | first chip: 134 nets that the ECO routed again (missed); second floorplan: 76 nets after detailed routing, with no repair round after it | first chip; run C |
 | LVS | every pin on its net | 25 of 26 items; 5 shorts from the router markers (missed) | first chip |
-| DRC | no marker | not known: the kit's deck had run for over 2.5 hours in flat mode, two rule groups (wells and latch-up) still open, when the run was stopped | first chip |
+| DRC | no marker | the GDS matches the database; the kit's deck had not finished after 180 minutes (`patience` 3) in its latch-up rule group, run flat, so the check errs and DRC is not known (missed) | first chip |
 | Power, clear and BIST windows (R6) | below the workload | first chip: clear 0.94, BIST 1.34 times the workload's 55.9 mW (missed); paced BIST: clear 0.94, BIST 0.88 times the workload's 54.0 mW (estimates, typical corner) | `make power-windows` on the first chip's final netlist; on the clock-tree netlist of run C in [routing fixes](runs/route2.rst) |
 | Current density | under 70% of the LEF limit at 1.25 times peak | worst 43.7% of the DC limit at 1.25 times the measured currents, over 1,520,234 segments and vias; each fault case fails | `make current-density`, first chip |
 | TopMetal2 spacing (TM2.bR) | 5 um where wider than 5 um over 50 um | 0 violations on the tapeout GDS; the fault case fails | `make check-tm2 check-tm2-fault`, first chip |
-| CI time | about 20 minutes | about 22 minutes, `ci: 2 passed, 0 failed` | `.ci/run` on a clean clone of commit e8922bd |
+| CI time | about 20 minutes | 17 minutes, `ci: 2 passed, 0 failed` | `.ci/run` on a clean clone of commit 7872a94 |
 
 ## What is open
 
-- The whole `signoff` run of the first chip has no verdict and no line in `runs/signoff.csv`: its DRC ran the kit's deck flat, and two rule groups (wells, and latch-up) had run for over 2.5 hours when the run was stopped. DRC of the chip is therefore not known.
+- DRC of the first chip is not known: the kit's deck runs flat, and its latch-up rule group had not finished after the 180 minutes that `patience = 3` allows. A longer time-out or a faster deck run is needed.
 - Setup misses by up to 4.9 ns on the first chip, through weak cells on long wires (an `sg13g2_xnor2_1` driving 460 fF in edge unit 1), and slew and capacitance miss on 581 and 302 pins. Global routing skipped the flow's repair, and the ECO could not buffer the worst drivers on the routed chip. The second floorplan repairs on global routing's wires, where setup read -0.743 ns on three endpoints.
 - Hold misses remain on scan connections between units and on the readout's synchronizer inputs in shift mode, where every clock is `scan_clk` and the trees' latencies differ by up to 3.4 ns. Removal from `rst_n` misses in shift mode by 1.7 ns. The shift constraints and the tree must be balanced for this.
 - Detailed routing of the first chip leaves its markers over the edge macros E2 and E3 (design review finding L6), and they make LVS find five shorts. The second floorplan's flow, with TopMetal1 tracks at the layer's spacing and no Metal4 over the edge macros, leaves 4 markers, none there.
