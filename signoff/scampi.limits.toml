@@ -154,3 +154,10 @@ max = 1024
 figure = "sort_latency_spread_cycles"
 value = "bench_max_sort_latency_cycles - bench_min_sort_latency_cycles"
 max = 0
+
+# square die with the core at 53% utilization: 1.47 mm2 of standard cells
+# on the routed chip and 2.393 mm2 of SRAM macros give a core of 2.70 mm,
+# and the pad ring adds 0.362 mm on each side
+[[goal]]
+figure = "die_area_um2"
+max = 11800000
