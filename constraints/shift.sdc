@@ -23,6 +23,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_en]
 # chains shift, clock gates are held open and the reset synchronizers bypassed
 set_case_analysis 1 [get_ports test_mode]
+# The tester holds rst_n high through shift and moves it only with the
+# clocks stopped, so its recovery and removal are timed in func alone.
+set_case_analysis 1 [get_ports rst_n]
 
 # Board
 
@@ -38,16 +41,19 @@ set_timing_derate -late 1.05 -net_delay
 
 # Scan ports
 
+# The tester changes its inputs from 5 ns to 10 ns after the rising edge.
+# The 5 ns cover the core tree's insertion delay, so that no input needs
+# hold buffers for shift alone.
 set_input_delay -clock scan_clk -max 10.0 [get_ports {scan_in[*]}]
-set_input_delay -clock scan_clk -min 0.0 [get_ports {scan_in[*]}]
+set_input_delay -clock scan_clk -min 5.0 [get_ports {scan_in[*]}]
 set_output_delay -clock scan_clk -max 10.0 [get_ports {scan_out[*]}]
 set_output_delay -clock scan_clk -min 0.0 [get_ports {scan_out[*]}]
 
 # The tester drives every other input and strobes every other output with
 # the shift clock too.
-set functional_inputs [get_ports {ev_data[*] ev_valid ev_first rd_ready spi_cs_n spi_mosi rst_n}]
+set functional_inputs [get_ports {ev_data[*] ev_valid ev_first rd_ready spi_cs_n spi_mosi}]
 set_input_delay -clock scan_clk -max 10.0 $functional_inputs
-set_input_delay -clock scan_clk -min 0.0 $functional_inputs
+set_input_delay -clock scan_clk -min 5.0 $functional_inputs
 set functional_outputs [get_ports {sort_valid sort_left sort_right sort_tag[*] rd_valid rd_last rd_data[*] spi_miso}]
 set_output_delay -clock scan_clk -max 10.0 $functional_outputs
 set_output_delay -clock scan_clk -min 0.0 $functional_outputs

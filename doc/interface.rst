@@ -6,7 +6,7 @@ SCAMPI-SRT is seen from outside through four ports: the event port on the west s
 Pins
 ----
 
-All signal pads use 3.3 V I/O cells. Inputs are ``sg13g2_IOPadIn``, outputs ``sg13g2_IOPadOut16mA``, and ``spi_miso`` is ``sg13g2_IOPadTriOut16mA``, driven only while ``spi_cs_n`` is low.
+All signal pads use 3.3 V I/O cells. Inputs are ``sg13g2_IOPadIn``, outputs ``sg13g2_IOPadOut16mA``, and ``spi_miso`` is ``sg13g2_IOPadTriOut16mA``, driven only during a frame.
 
 .. list-table::
    :header-rows: 1
@@ -183,7 +183,9 @@ SPI runs in mode 0 (clock idle low, data sampled on the rising edge) at up to 20
      - Status from the chip
      - Status from the chip
 
-For each bit *n* that the chip sends, the chip launches it on rising edge *n* − 1 and the host samples it on rising edge *n*. The chip drives 0 on ``spi_miso`` where it sends nothing. A write is complete once bit 55 has been sampled. The host may raise ``spi_cs_n`` from half a period after that edge, and the write is still carried out, but it then receives no status. The host must keep ``spi_cs_n`` high for at least 50 ns between frames.
+For each bit *n* that the chip sends, the chip launches it on rising edge *n* − 1 and the host samples it on rising edge *n*. The chip drives ``spi_miso`` from rising edge 0 until ``spi_cs_n`` rises, and drives 0 where it sends nothing. The enable comes from a register set on rising edge 0, so ``spi_miso`` is not driven when the host samples bit 0, which carries nothing. A write is complete once bit 55 has been sampled. The host may raise ``spi_cs_n`` from half a period after that edge, and the write is still carried out, but it then receives no status. The host must keep ``spi_cs_n`` high for at least 50 ns between frames.
+
+``spi_miso`` is released as soon as ``spi_cs_n`` rises, through the asynchronous clear of its enable register. The host must not sample ``spi_miso`` after raising ``spi_cs_n``, so this release is not timed against ``spi_sclk``.
 
 .. list-table::
    :header-rows: 1

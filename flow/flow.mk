@@ -64,6 +64,10 @@ place-timing:
 cts:
 	@$(STAGE_STATE) cts
 	$(ORFS) cts
+	cp $(FLOW_ROOT)/constraints/shift.sdc $(FLOW_RESULTS)/4_cts_shift.sdc
+	$(ORFS) RUN_SCRIPT=$(FLOW_ROOT)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold run
+	@grep -q "^shift_hold: done" $(FLOW_LOGS)/4_2_shift_hold.log || \
+	  { echo "shift_hold: failed, see $(FLOW_LOGS)/4_2_shift_hold.log"; exit 1; }
 	@$(STAGE_STATE) done
 	$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) cts-reports
 

@@ -75,6 +75,49 @@ foreach unit $order {
 }
 lappend chain_units $current
 
+# clock pin reached from its pad through buffers alone, with no clock gate
+proc scampi::ungated {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set cell [$driver getInst]
+    if {[string match PAD* [[$cell getMaster] getType]]} { return 1 }
+    if {![regexp {^sg13g2_(buf|clkbuf)} [[$cell getMaster] getName]]} { return 0 }
+    set net [[$cell findITerm A] getNet]
+  }
+  return 0
+}
+
+# Start each chain on an ungated flop of its first clock root, the one
+# nearest its scan_in pad. A chain's first flop is a port register of the
+# input's clock, and one behind a clock gate sat 1.6 ns from the port
+# registers' mean arrival.
+for {set k 0} {$k < $chains} {incr k} {
+  set units [lindex $chain_units $k]
+  set root [lindex $units 0 0 1]
+  lassign [[scampi::pad_of_port $block "scan_in\[$k\]"] getLocation] pad_x pad_y
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach unit $units {
+    lassign [lindex $unit 0] inst unit_root inverted x y
+    if {[llength $unit] == 1 && $unit_root eq $root && [scampi::ungated $inst]} {
+      set distance [expr {abs($x - $pad_x) + abs($y - $pad_y)}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    incr index
+  }
+  if {$best < 0} { error "scan_stitch: chain $k has no ungated flop on $root to start from" }
+  set head [lindex $units $best]
+  set units [linsert [lreplace $units $best $best] 0 $head]
+  lset chain_units $k $units
+  puts "scan_stitch: chain $k starts at [[lindex $head 0 0] getName]"
+}
+
 # pad nets at both ends
 set test_net [scampi::core_net_of_pad [scampi::pad_of_port $block test_mode]]
 set latch_master [$db findMaster sg13g2_dllrq_1]

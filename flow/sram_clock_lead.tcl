@@ -70,26 +70,18 @@ dict for {role entries} [scampi::macros $block] {
     set drivers [scampi::macro_drivers $macro]
     if {[llength $drivers] == 0} { error "sram_clock_lead: no registers found at the inputs of $name" }
 
-    # A macro behind a clock gate gets a copy of the gate of its own, placed
-    # at its clock pin, so that the set's registers stay on the gate's
-    # balanced subtree while the copy moves up the tree.
+    # A counter macro has a clock gate of its own. Place it at the macro's
+    # clock pin and move the gate up the tree, so that the set's registers
+    # stay on their own gate's balanced subtree.
     set gate [scampi::gate_above [[$macro findITerm A_CLK] getNet]]
     if {$gate ne "NULL"} {
-      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_sram"]
-      foreach pin {GATE SCE CLK} {
-        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-      }
-      set macro_net [odb::dbNet_create $block "${name}_clk"]
-      $macro_net setSigType CLOCK
-      [$copy findITerm GCLK] connect $macro_net
-      foreach pin {A_CLK A_BIST_CLK} {
-        [$macro findITerm $pin] disconnect
-        [$macro findITerm $pin] connect $macro_net
+      if {![string match *u_macro_gate* [$gate getName]]} {
+        error "sram_clock_lead: $name is clocked by [$gate getName], not by a gate of its own"
       }
       set box [[$macro findITerm A_CLK] getBBox]
-      $copy setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]
-      $copy setPlacementStatus PLACED
-      set moving [list [$copy findITerm CLK]]
+      $gate setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]
+      $gate setPlacementStatus PLACED
+      set moving [list [$gate findITerm CLK]]
     } else {
       set moving [list [$macro findITerm A_CLK] [$macro findITerm A_BIST_CLK]]
     }

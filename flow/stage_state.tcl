@@ -86,7 +86,8 @@ proc stage_inputs {root stage} {
       set extra ""
     }
     cts {
-      set files [list $flow/cts_done.tcl $flow/sram_clock_lead.tcl $flow/event_delay.tcl]
+      set files [list $flow/cts_done.tcl $flow/clock_balance.tcl $flow/sram_clock_lead.tcl $flow/event_delay.tcl \
+        $flow/shift_hold.tcl $root/constraints/shift.sdc]
       set extra ""
     }
     grt {

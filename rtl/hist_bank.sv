@@ -54,6 +54,7 @@ module hist_bank (
   logic [2:0]  bist_history [2];
   logic [1:0]  gate_enable;
   logic [1:0]  macro_clk;
+  logic [1:0]  sram_clk;
   logic [63:0] dout_a;
   logic [63:0] dout_b;
 
@@ -223,11 +224,21 @@ module hist_bank (
       .scan_en(scan_en),
       .gclk(macro_clk[s])
     );
+
+    // The macro has a gate of its own, so that the layout can clock it
+    // early without taking the set's registers along.
+    clock_gate u_macro_gate (
+      .clk(clk),
+      .enable(gate_enable[s]),
+      .scan_en(scan_en),
+      .gclk(sram_clk[s])
+    );
   end
 
   // counter macros
   sram_count u_count_a (
     .clk(macro_clk[0]),
+    .macro_clk(sram_clk[0]),
     .test_mode(test_mode),
     .men(macro_enable[0]),
     .wen(macro_write[0]),
@@ -248,6 +259,7 @@ module hist_bank (
 
   sram_count u_count_b (
     .clk(macro_clk[1]),
+    .macro_clk(sram_clk[1]),
     .test_mode(test_mode),
     .men(macro_enable[1]),
     .wen(macro_write[1]),

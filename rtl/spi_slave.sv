@@ -165,6 +165,16 @@ module spi_slave
 
   // MISO bits launch on the rising edge
   assign spi_miso = shift_out[39];
-  assign spi_miso_enable = ~spi_cs_n;
+
+  // Drive MISO from the frame's first rising edge. Taking the enable from a
+  // register keeps CS_N off the pad's enable, whose path from pin to pin did
+  // not fit in the SPI budget.
+  always_ff @(posedge spi_sclk or negedge frame_rst_n) begin
+    if (!frame_rst_n) begin
+      spi_miso_enable <= 1'b0;
+    end else begin
+      spi_miso_enable <= 1'b1;
+    end
+  end
 
 endmodule

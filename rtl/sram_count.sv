@@ -1,6 +1,7 @@
 // 1024x64 SRAM wrapper
 module sram_count (
   input  logic        clk,
+  input  logic        macro_clk,
   input  logic        test_mode,
   input  logic        men,
   input  logic        wen,
@@ -40,7 +41,7 @@ module sram_count (
   );
 
   RM_IHPSG13_1P_1024x64_c2_bm_bist u_macro (
-    .A_CLK(clk),
+    .A_CLK(macro_clk),
     .A_MEN(macro_men),
     .A_WEN(wen),
     .A_REN(ren),
@@ -49,7 +50,7 @@ module sram_count (
     .A_DLY(1'b1),
     .A_DOUT(dout),
     .A_BM(bm),
-    .A_BIST_CLK(clk),
+    .A_BIST_CLK(macro_clk),
     .A_BIST_EN(macro_bist_en),
     .A_BIST_MEN(macro_bist_men),
     .A_BIST_WEN(bist_wen),
