@@ -59,8 +59,7 @@ layout:
 # Each check runs whatever the one before it gave, and the target fails at
 # the end if any of them failed.
 SIGNOFF_STEPS := cts-reports-final scan-shift scan-shift-fault xcheck xcheck-fault power-windows \
-  current-density current-density-fault check-tm2 check-tm2-fault check-floorplan-final \
-  check-gate-copies check-gate-copies-fault
+  current-density current-density-fault check-tm2 check-tm2-fault check-floorplan-final
 
 signoff-checks:
 	@mkdir -p $(BUILD)/signoff

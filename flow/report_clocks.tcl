@@ -132,6 +132,21 @@ if {$mode eq "func"} {
   }
 }
 
+# slew at the register clock pins, against the 150 ps that sign-off allows
+# at the typical corner
+set worst_slew 0.0
+set worst_pin ""
+set over 0
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  set slew [get_property $pin slew_max]
+  if {$slew > 0.15} { incr over }
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+puts [format "report_clocks: clock pin slew up to %.3f ns (%s), %d pins over 0.150 ns" $worst_slew $worst_pin $over]
+
 # fanout of every clock net
 set worst_fanout 0
 set worst_net ""

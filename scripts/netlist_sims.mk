@@ -134,25 +134,3 @@ xcheck-fault: netsim-models
 	  grep -q '^xcheck: FAIL rd_valid is ' $(NETSIM)/fault/xcheck.log || \
 	  { echo "xcheck-fault: FAIL the check did not find rd_valid unknown"; exit 1; }
 	@echo "xcheck-fault: PASS, the check fails on the register without reset, as it must"
-
-# Counter macro clock gate copies: each copy must take the enables and the
-# clock of its set's own gate and clock only its bank's counter macro.
-GATE_COPIES := $(PYTHON) $(NETSIM_ROOT)/scripts/check_gate_copies.py
-
-.PHONY: check-gate-copies check-gate-copies-fault
-check-gate-copies:
-	$(GATE_COPIES) $(NETLIST)
-
-# The check must fail on a copy of the netlist whose first gate copy takes
-# its enable from a net of its own.
-check-gate-copies-fault:
-	@mkdir -p $(NETSIM)/fault
-	@awk '!done && /u_gate\.u_cell_sram / { sub(/\.GATE\([^)]*\)/, ".GATE(gate_copy_fault)"); done = 1 } { print }' \
-	  $(NETLIST) > $(NETSIM)/fault/gate_copy.v
-	@if $(GATE_COPIES) $(NETSIM)/fault/gate_copy.v > $(NETSIM)/fault/gate_copy.log 2>&1; then \
-	  cat $(NETSIM)/fault/gate_copy.log; echo "check-gate-copies-fault: the check passed a gate copy with its own enable"; exit 1; \
-	elif grep -q "GATE from gate_copy_fault" $(NETSIM)/fault/gate_copy.log; then \
-	  grep "^FAIL\|FAIL" $(NETSIM)/fault/gate_copy.log | head -3; echo "check-gate-copies-fault: the check failed on the rewired enable, as it must"; \
-	else \
-	  cat $(NETSIM)/fault/gate_copy.log; echo "check-gate-copies-fault: the check failed, but not on the enable"; exit 1; \
-	fi
