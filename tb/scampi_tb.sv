@@ -492,6 +492,7 @@ module scampi_tb;
     logic [71:0] incoming;
     logic sample_low;
     logic sample_high;
+    bit driven_early;
     bit floating;
     forever begin
       wait (spi_request_pending);
@@ -503,14 +504,16 @@ module scampi_tb;
       outgoing = {command, address, 48'd0};
       if (command != SPI_READ) outgoing[47:16] = data;
       incoming = '0;
+      driven_early = 0;
       floating = 0;
       frames++;
       spi_cs_n = 1'b0;
       for (int n = 0; n < 72; n++) begin
         spi_mosi = outgoing[71 - n];
 
-        // check on a few bits that the pad drives MISO, with the pull reversed
-        if (n == 0 || n == 31 || n == 55 || n == 71) begin
+        // Check with the pull reversed that MISO floats at bit 0 and is driven
+        // from bit 1 on. Its enable is a register set by rising edge 0.
+        if (n == 0 || n == 1 || n == 31 || n == 55 || n == 71) begin
           #(SPI_PERIOD / 2.0 - 1.0);
           miso_pull = 1'b0;
           #0.5;
@@ -518,7 +521,11 @@ module scampi_tb;
           miso_pull = 1'b1;
           #0.5;
           sample_high = spi_miso;
-          if (sample_low != sample_high) floating = 1;
+          if (n == 0) begin
+            if (sample_low !== 1'b0 || sample_high !== 1'b1) driven_early = 1;
+          end else if (sample_low != sample_high) begin
+            floating = 1;
+          end
         end else begin
           #(SPI_PERIOD / 2.0);
         end
@@ -534,6 +541,7 @@ module scampi_tb;
       end
       spi_cs_n = 1'b1;
       spi_mosi = 1'($urandom);
+      if (driven_early) fail($sformatf("MISO driven at bit 0 of a frame to %h", address));
       if (floating) fail($sformatf("MISO not driven during a frame to %h", address));
 
       // check that MISO floats while spi_cs_n is high
@@ -551,10 +559,10 @@ module scampi_tb;
       status = early_rise ? ANSWER_NOT_SEEN : incoming[7:0];
       if (command == SPI_READ) begin
         answer = incoming[39:8];
-        if (incoming[71:40] != 0) fail($sformatf("MISO not 0 in bits 0 to 31 of a read of %h", address));
+        if (incoming[70:40] != 0) fail($sformatf("MISO not 0 in bits 1 to 31 of a read of %h", address));
         if (status == ANSWER_NONE && answer != 0) fail($sformatf("read of %h without response returned data %h", address, answer));
       end else if (command == SPI_WRITE) begin
-        if (incoming[71:8] != 0) fail($sformatf("MISO not 0 in bits 0 to 63 of a write to %h", address));
+        if (incoming[70:8] != 0) fail($sformatf("MISO not 0 in bits 1 to 63 of a write to %h", address));
       end
       spi_answer = answer;
       spi_status = status;
@@ -1629,7 +1637,7 @@ module scampi_tb;
     reg_read_check(REG_FLAGS, value & ~(32'h1 << SWAP_REFUSED), "FLAGS after clearing SWAP_REFUSED");
     reg_write(REG_FLAGS, 32'hFFFF_FFFF);
     reg_read_check(REG_FLAGS, 32'h0, "FLAGS after clearing all");
-    note("MISO was checked floating with spi_cs_n high after every frame");
+    note("MISO was checked floating at bit 0 of every frame and with spi_cs_n high after it");
   endtask
 
   // memory windows, refusals around RUN and the IDLE limit
