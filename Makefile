@@ -37,6 +37,7 @@ include flow/flow.mk
 include scripts/netlist_sims.mk
 include scripts/power.mk
 include scripts/gds.mk
+include scripts/handoff.mk
 
 # Full build to the tapeout GDS, with the timing ECO on parasitics that
 # sign-off extracted from the chip before it, then the whole sign-off and

@@ -142,14 +142,14 @@ An event whose first word is sampled while RUNNING is set is completed normally 
 Sort port
 ---------
 
-Every accepted event gives exactly one decision. ``sort_valid`` is high for one cycle, together with ``sort_left``, ``sort_right`` and ``sort_tag``, in the cycle that ends with the rising edge ``SORT_LATENCY`` = 1,024/``LANES`` + 60 (572) cycles after the edge that sampled the event's 32nd word. The figure is the same for every event. Between decisions the four outputs are low. The outputs are launched by ``sort_clk``, which is a forwarded copy of ``ev_clk``, and are valid 4.0 ns after its rising edge at the pin.
+Every accepted event gives exactly one decision. ``sort_valid`` is high for one cycle, together with ``sort_left``, ``sort_right`` and ``sort_tag``, in the cycle that ends with the rising edge ``SORT_LATENCY`` = 1,024/``LANES`` + 60 (572) cycles after the edge that sampled the event's 32nd word. The figure is the same for every event. Between decisions the four outputs are low. The outputs are launched by ``sort_clk``, which is a forwarded copy of ``ev_clk``, and change no earlier than its rising edge at the pin and are valid 6.0 ns after it, which leaves the receiver 4.0 ns before the next edge.
 
 Decisions follow the order of the events.
 
 Readout port
 ------------
 
-The readout port is a 16-bit valid/ready stream on ``rd_clk``. A word is transferred on each rising edge at which ``rd_valid`` and ``rd_ready`` are both high. While ``rd_valid`` is high and ``rd_ready`` is low, ``rd_data`` and ``rd_last`` do not change. ``rd_ready`` may be held low for any time, and the drain then waits with no word lost. Inputs are valid from 10 ns after one edge until 2 ns after the next, and outputs are valid 8 ns after the edge.
+The readout port is a 16-bit valid/ready stream on ``rd_clk``. A word is transferred on each rising edge at which ``rd_valid`` and ``rd_ready`` are both high. While ``rd_valid`` is high and ``rd_ready`` is low, ``rd_data`` and ``rd_last`` do not change. ``rd_ready`` may be held low for any time, and the drain then waits with no word lost. Inputs are valid from 10 ns after one edge until 2 ns after the next, Outputs change no earlier than the edge and are valid 12 ns after it, which leaves the host 8 ns before the next edge.
 
 A drain sends 16,384 words: for bins 0 to 8,191 in order, the low half of the 32-bit counter and then the high half. ``rd_last`` is high on the 16,384th word only. An aborted drain stops without ``rd_last``.
 

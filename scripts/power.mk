@@ -91,3 +91,36 @@ power-windows-fault:
 	  fi; \
 	done; \
 	exit $$status
+
+# Static drop per rail at peak and at 1.25 times peak, its worst place and
+# maps, current density by layer, cut and kind of conductor, and the current
+# of each core supply pad, all read from sign-off's IR run
+SUPPLY_BUILD ?= $(POWER_ROOT)/build/supply
+SUPPLY_FIGURES = $(or $(PYTHON_EXE),python3) $(POWER_ROOT)/scripts/supply_figures.py --lef $(TECH_LEF) --cell-lef $(CELL_LEFS)
+
+.PHONY: supply-figures supply-figures-fault
+
+supply-figures:
+	@mkdir -p $(SUPPLY_BUILD)
+	$(SUPPLY_FIGURES) --ir-dir $(IR_DIR) --def $(DEF) --out $(SUPPLY_BUILD)
+
+# The figures must not come from a voltage file cut in the middle of a line.
+# The copy of the IR folder links every other file.
+SUPPLY_FAULT = $(POWER_BUILD)/fault/supply
+
+supply-figures-fault:
+	@rm -rf $(SUPPLY_FAULT) && mkdir -p $(SUPPLY_FAULT)/signoff/ir $(SUPPLY_FAULT)/out
+	@for file in $(IR_DIR)/*; do ln -s $$file $(SUPPLY_FAULT)/signoff/ir/; done
+	@for file in $(IR_DIR)/../report.json $(IR_DIR)/../activity; do ln -s $$(readlink -f $$file) $(SUPPLY_FAULT)/signoff/; done
+	@rm $(SUPPLY_FAULT)/signoff/ir/VSS.voltage.csv
+	@half=$$(( $$(wc -l < $(IR_DIR)/VSS.voltage.csv) / 2 )); \
+	  { head -n $$half $(IR_DIR)/VSS.voltage.csv; sed -n "$$((half + 1))p" $(IR_DIR)/VSS.voltage.csv | cut -c1-20; } \
+	  > $(SUPPLY_FAULT)/signoff/ir/VSS.voltage.csv
+	@if $(SUPPLY_FIGURES) --ir-dir $(SUPPLY_FAULT)/signoff/ir --def $(DEF) --out $(SUPPLY_FAULT)/out > $(SUPPLY_FAULT)/run.log 2>&1; then \
+	  cat $(SUPPLY_FAULT)/run.log; echo "supply-figures-fault: the figures were written from a cut voltage file"; exit 1; \
+	elif grep -q "^supply_figures: FAIL VSS.voltage.csv:[0-9]*: line not read" $(SUPPLY_FAULT)/run.log; then \
+	  grep "^supply_figures: FAIL" $(SUPPLY_FAULT)/run.log; echo "supply-figures-fault: the figures were refused on the cut line, as they must be"; \
+	else \
+	  cat $(SUPPLY_FAULT)/run.log; echo "supply-figures-fault: the figures failed, but not on the cut line"; exit 1; \
+	fi
+	@test ! -e $(SUPPLY_FAULT)/out/figures.rst || { echo "supply-figures-fault: figures were written"; exit 1; }

@@ -29,7 +29,7 @@ Figures marked "first chip" come from `make signoff` on commit 3005810 and its w
 | Gate-level bench | every run on the synthesized and the final netlist, three random starts and all ones | 24 of 24 items pass on the final netlist | first chip |
 | Equivalence | final netlist equal to the synthesized one | 5 of 6 items; 16 counter macro clock inputs are left unmatched behind the flow's clock gate copies (listed as a fault of the check); the own check of the copies passes and fails on its fault case | first chip; `make check-gate-copies check-gate-copies-fault` |
 | RTL match, structure, crossings, size, placement, macros, grid, constraints, exceptions, SDC, corners, parasitics | pass | all pass | first chip |
-| Power and IR drop | power on the workload, static drop within the limit | power and IR pass | first chip |
+| Power and IR drop | power on the workload, static drop within the limit | power and IR pass: 48.8 mW at the typical corner, worst drop at 1.25 times peak 0.349% on VDD and 0.366% on VSS against 2% (estimates) | first chip; `make supply-figures` on its sign-off run |
 | Early sign-off (constraints) | lock, sdc, constrained, exceptions pass | all pass | `make early`, commit b4728b2 |
 | Utilization | 53% of the core | 58.0% on the first chip after its ECO, 1.470 mm2 of cells (missed); 49.4% placed on the second floorplan, sized for 53% once the tree and repairs have added their cells | `check_floorplan` on the final database of the first chip; `make check-floorplan` on the second floorplan |
 | Die | square | 3,305.5 um square (first chip), 3,426.5 um square (second floorplan) | [placement](runs/place2.rst), [routing fixes](runs/route2.rst) |
@@ -69,12 +69,12 @@ Figures marked "first chip" come from `make signoff` on commit 3005810 and its w
 - Mutant survivors: the stray-word counter's saturation (needs 2^32 words), the readout reset synchronizer's test bypass (no consequence at the pins in zero-delay simulation), one bit of the BIST check pipeline cleared by a soft reset, and an inverted BIST read enable at one counter macro. For the last, the netlist that sign-off mutates leaves the counter-pair BIST enables of some macros to X-fill, so that BIST in that run does not reach every counter macro; on the RTL, inverting the read enable of the counter macros makes the bist run fail, as it must. The pacing logic of BIST has not been drawn as a mutant.
 - Two survivors in the control-logic draw: the y-axis shift of address generator 6 stuck off, which no run's configuration exposed (not analysed further), and the lost reset of the parameter strobe.
 - Counter saturation at 0xFFFFFFFF and the counters' high halves are not reached by any test, since no host path preloads a counter.
-- The hand-off views other than the GDS and the netlist (LEF, Liberty, SPEF for each corner) have no make target yet.
+- The hand-off views, the pinout and the supply figures have been made from the first chip only. Its three SPEF files come from one extraction that sign-off scales by corner, and the chip's timing model cannot time the sort port against `sort_clk`, whose arcs refer to the output itself.
 - The cell count is about twice the plan's estimate, because the kit has no full-adder cell; the floorplan was re-derived from the synthesized area.
 
 ## Using the repository
 
-You need the machine's installed tools: Verilator, Icarus Verilog, Yosys with `read_slang`, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), KLayout with its Python module (`$PYTHON_EXE`), the IHP SG13G2 kit (`$PDK_ROOT`), Python 3 with the standard library, and `signoff`, the installed sign-off command, which every check below calls. Make `build` a link to a folder outside the checkout if you want results kept between checkouts.
+You need the machine's installed tools: Verilator, Icarus Verilog, Yosys with `read_slang`, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), OpenSTA (`sta`), KLayout with its Python module (`$PYTHON_EXE`), the IHP SG13G2 kit (`$PDK_ROOT`), Python 3 with the standard library, and `signoff`, the installed sign-off command, which every check below calls. Make `build` a link to a folder outside the checkout if you want results kept between checkouts.
 
 | Command | What it does |
 |---|---|
@@ -94,6 +94,10 @@ You need the machine's installed tools: Verilator, Icarus Verilog, Yosys with `r
 | `make check-gate-copies` | each counter macro's clock gate copy against its set's own gate, on the final netlist |
 | `make scan-shift-fault`, `make xcheck-fault`, `make current-density-fault`, `make check-tm2-fault`, `make check-gate-copies-fault` | each own check on a bad input, passing only when the check fails for the expected reason |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make handoff` | the hand-off views in `build/handoff/views` (tapeout GDS, LEF abstract, netlists with and without supply pins, SPEF and Liberty model at each corner, SDC of each mode), each read back by OpenSTA or KLayout, with a manifest of sizes and sha256 sums; `HANDOFF_RESULTS` and `HANDOFF_PARASITICS` name the database folder and sign-off's parasitics |
+| `make pinout` | regenerates `doc/pinout.rst` from the final database, and fails on a pad on the wrong side, a missing supply pair or a pad count other than 86; give the database's commit as `PINOUT_COMMIT` |
+| `make supply-figures` | static drop per rail at peak and 1.25 times peak with its worst place and drop maps, current density by layer, cut and kind of conductor, and the current of each core supply pad, from sign-off's IR run into `build/supply` |
+| `make handoff-fault`, `make pinout-fault`, `make supply-figures-fault` | the hand-off reading, the pinout and the supply figures on bad inputs (a SPEF cut in half and an abstract without a pin, a database with two pads swapped and a VSS pad removed, a voltage file cut in a line), each passing only when they fail for the expected reason |
 | `make trial-synthesis` | synthesizes at four and two lanes and counts `logic_cells` |
 
-The specification is in `doc/spec.rst`, the ports and registers in `doc/interface.rst`, the review table in `doc/design_review.rst`, and the run records in `runs/`.
+The specification is in `doc/spec.rst`, the ports and registers in `doc/interface.rst`, the review table in `doc/design_review.rst`, the pinout in `doc/pinout.rst`, the board and bring-up notes in `doc/integration.rst`, and the run records in `runs/`.
