@@ -74,12 +74,6 @@ set_input_delay -clock spi_clk -min 0.0 [get_ports spi_cs_n]
 set_output_delay -clock spi_clk -max 22.0 [get_ports spi_miso]
 set_output_delay -clock spi_clk -min 0.0 [get_ports spi_miso]
 
-# CS_N reaches MISO only by clearing the enable and the answer register as
-# the frame ends. The host samples MISO on rising edges while CS_N is low,
-# and raises CS_N only after its last sample with SCLK idle, so no edge
-# samples that change. The release time is given in the interface instead.
-set_false_path -from [get_ports spi_cs_n] -to [get_ports spi_miso]
-
 # Scan inputs
 
 # The scan inputs rest at one level in use and reach only the scan data pins,

@@ -41,11 +41,8 @@ set_timing_derate -late 1.05 -net_delay
 
 # Scan ports
 
-# The tester changes its inputs from 5 ns to 10 ns after the rising edge.
-# The 5 ns cover the core tree's insertion delay, so that no input needs
-# hold buffers for shift alone.
 set_input_delay -clock scan_clk -max 10.0 [get_ports {scan_in[*]}]
-set_input_delay -clock scan_clk -min 5.0 [get_ports {scan_in[*]}]
+set_input_delay -clock scan_clk -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay -clock scan_clk -max 10.0 [get_ports {scan_out[*]}]
 set_output_delay -clock scan_clk -min 0.0 [get_ports {scan_out[*]}]
 
@@ -53,7 +50,7 @@ set_output_delay -clock scan_clk -min 0.0 [get_ports {scan_out[*]}]
 # the shift clock too.
 set functional_inputs [get_ports {ev_data[*] ev_valid ev_first rd_ready spi_cs_n spi_mosi}]
 set_input_delay -clock scan_clk -max 10.0 $functional_inputs
-set_input_delay -clock scan_clk -min 5.0 $functional_inputs
+set_input_delay -clock scan_clk -min 0.0 $functional_inputs
 set functional_outputs [get_ports {sort_valid sort_left sort_right sort_tag[*] rd_valid rd_last rd_data[*] spi_miso}]
 set_output_delay -clock scan_clk -max 10.0 $functional_outputs
 set_output_delay -clock scan_clk -min 0.0 $functional_outputs

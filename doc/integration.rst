@@ -183,7 +183,7 @@ The chip has four scan chains, each of 2,568 flops (2,567 on the first chip), fr
 1. Set ``test_mode`` to 1 and keep it there for the whole test. It bypasses the reset synchronizers, so that ``rst_n`` reaches every flop's reset directly, takes the SPI frame clear from ``rst_n`` instead of ``spi_cs_n``, and holds the SRAMs disabled.
 2. Keep ``rst_n`` high while you shift, because in test mode a low ``rst_n`` clears every flop at once.
 3. Set ``scan_en`` to 1 to shift. It selects the scan inputs of every flop and holds every clock gate open.
-4. Drive ``ev_clk``, ``rd_clk`` and ``spi_sclk`` with one clock of at most 25 MHz (40 ns). Change ``scan_in`` and the other inputs from 5 ns to 10 ns after each rising edge, and move ``rst_n`` only while the clock is stopped. Each ``scan_out`` is valid 30 ns after an edge and holds until the next one.
+4. Drive ``ev_clk``, ``rd_clk`` and ``spi_sclk`` with one clock of at most 25 MHz (40 ns). Change ``scan_in`` and the other inputs within 10 ns after each rising edge, and move ``rst_n`` only while the clock is stopped. Each ``scan_out`` is valid 30 ns after an edge and holds until the next one.
 5. For a capture, set ``scan_en`` to 0 with ``test_mode`` still 1 and pulse the clock.
 6. After the test, set ``test_mode`` and ``scan_en`` to 0 and reset the chip with ``rst_n``, since scan leaves every flop in an arbitrary state.
 

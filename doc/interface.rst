@@ -185,7 +185,7 @@ SPI runs in mode 0 (clock idle low, data sampled on the rising edge) at up to 20
 
 For each bit *n* that the chip sends, the chip launches it on rising edge *n* − 1 and the host samples it on rising edge *n*. The chip drives ``spi_miso`` from rising edge 0 until ``spi_cs_n`` rises, and drives 0 where it sends nothing. The enable comes from a register set on rising edge 0, so ``spi_miso`` is not driven when the host samples bit 0, which carries nothing. A write is complete once bit 55 has been sampled. The host may raise ``spi_cs_n`` from half a period after that edge, and the write is still carried out, but it then receives no status. The host must keep ``spi_cs_n`` high for at least 50 ns between frames.
 
-``spi_miso`` is released as soon as ``spi_cs_n`` rises, through the asynchronous clear of its enable register. The host must not sample ``spi_miso`` after raising ``spi_cs_n``, so this release is not timed against ``spi_sclk``.
+``spi_miso`` is released as soon as ``spi_cs_n`` rises, through the asynchronous clear of its enable register. The host must not sample ``spi_miso`` after raising ``spi_cs_n``. Static timing does not follow the clear to the pad, so no path runs from ``spi_cs_n`` to ``spi_miso``, and the release time is not given.
 
 .. list-table::
    :header-rows: 1

@@ -109,7 +109,7 @@ Clocking
 
 Setup uncertainty is 0.3 ns and hold uncertainty 50 ps on every clock. Timing is closed at the slow corner (1.08 V, 125 C, maximum RC) and for hold at the fast corner as well, with 5% OCV.
 
-There are two modes. In ``func``, the functional mode in which memory BIST also runs, ``test_mode`` and ``scan_en`` are held at 0 by case analysis. In ``shift``, both are 1, and the tester drives the three clock pads with one 25 MHz clock, so the four scan chains are synchronous. A chain passes from one functional domain to another only through a lockup latch (``sg13g2_dllrq_1`` with RESET_B tied high), and no chain ends on the first stage of a synchronizer. In ``test_mode`` the reset synchronizers are bypassed so that the tester controls every flop, and the SPI clear is taken from ``rst_n``. The tester holds ``rst_n`` high throughout shift and changes it only while the clocks are stopped, so ``rst_n`` is held at 1 by case analysis in ``shift`` and its recovery and removal are timed in ``func`` only. The tester changes every other input from 5 ns to 10 ns after the shift clock's rising edge and strobes the outputs 10 ns before the next one. The readout and SPI clock trees are delayed at their roots to the core tree's mean insertion delay, so that the three trees meet in the chains as one.
+There are two modes. In ``func``, the functional mode in which memory BIST also runs, ``test_mode`` and ``scan_en`` are held at 0 by case analysis. In ``shift``, both are 1, and the tester drives the three clock pads with one 25 MHz clock, so the four scan chains are synchronous. A chain passes from one functional domain to another only through a lockup latch (``sg13g2_dllrq_1`` with RESET_B tied high), and no chain ends on the first stage of a synchronizer. In ``test_mode`` the reset synchronizers are bypassed so that the tester controls every flop, and the SPI clear is taken from ``rst_n``. The tester holds ``rst_n`` high throughout shift and changes it only while the clocks are stopped, so ``rst_n`` is held at 1 by case analysis in ``shift`` and its recovery and removal are timed in ``func`` only. The tester changes every other input within 10 ns after the shift clock's rising edge and strobes the outputs 10 ns before the next one. The readout and SPI clock trees are delayed at their roots to the core tree's mean insertion delay, so that the three trees meet in the chains as one.
 
 ``core_clk``, ``rd_clk`` and ``spi_clk`` are asynchronous to each other. Every crossing between them is one of the following.
 

@@ -23,6 +23,8 @@ set_false_path -hold -to [get_ports {sort_valid sort_left sort_right sort_tag[*]
 source $::env(FLOW_SCRIPTS)/clock_balance.tcl
 source $::env(FLOW_SCRIPTS)/sram_clock_lead.tcl
 source $::env(FLOW_SCRIPTS)/event_delay.tcl
+source $::env(FLOW_SCRIPTS)/clock_slew.tcl
+detailed_placement
 
 # Repair setup, then hold at both corners, with scan_en and test_mode held
 # by the functional constraints.

@@ -42,12 +42,6 @@ proc scampi::lead_of {macro drivers} {
   return [expr {$sum / [llength $drivers] - [scampi::clock_arrival "[$macro getName]/A_CLK"]}]
 }
 
-proc scampi::sink_count {net} {
-  set count 0
-  foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr count } }
-  return $count
-}
-
 # clock gate whose subtree holds a net, found through the tree's buffers
 proc scampi::gate_above {net} {
   for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {

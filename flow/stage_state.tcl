@@ -87,7 +87,7 @@ proc stage_inputs {root stage} {
     }
     cts {
       set files [list $flow/cts_done.tcl $flow/clock_balance.tcl $flow/sram_clock_lead.tcl $flow/event_delay.tcl \
-        $flow/shift_hold.tcl $root/constraints/shift.sdc]
+        $flow/clock_slew.tcl $flow/shift_hold.tcl $root/constraints/shift.sdc]
       set extra ""
     }
     grt {

@@ -117,6 +117,13 @@ proc scampi::net_domain {net} {
   return $found
 }
 
+# input pins on a net
+proc scampi::sink_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr count } }
+  return $count
+}
+
 proc scampi::is_flop {inst} {
   return [regexp {^sg13g2_s?dfrbpq?_[12]$} [[$inst getMaster] getName]]
 }
