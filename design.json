@@ -66,11 +66,11 @@
     "plusargs": [
       "+test=workload",
       "+test=cases",
-      "+test=bist",
+      "+test=bist +sram_fault_bist=2",
       "+test=spi",
       "+test=windows",
       "+test=events",
-      "+test=counters",
+      "+test=counters +counter_preload=tests/cases/carry.preload.hex +counter_preload_ns=150000",
       "+test=drain",
       "+test=reset_core",
       "+test=reset_readout",

@@ -393,7 +393,7 @@ The scaling step limits the sum *u* + offset to 2\ :sup:`24` − 1, but the larg
 
 The model reads ``LANES`` from the localparam line of ``scampi_pkg``, so its timing figures follow the RTL, and its self-test derives every expected cycle count from the event time. You can set the environment variable ``SCAMPI_LANES`` to try another lane count without editing the package. The case files do not depend on the lane count.
 
-The generator writes the four directed cases (geometry, scaling, histogram and random) from a fixed seed. Each case's writes set every configuration register and both memory windows, so a case does not depend on the one before it, and leave CONTROL alone, so that you set RUN after loading. Without ``--out`` the generator writes into ``tests/cases``. You can check the model, compare a fresh set of cases with the committed one and replay them with these commands.
+The generator writes the four directed cases (geometry, scaling, histogram and random) from a fixed seed. Each case's writes set every configuration register and both memory windows, so a case does not depend on the one before it, and leave CONTROL alone, so that you set RUN after loading. It then writes the carry case, which the counters run uses: the counter macro words to load (``carry.preload.hex``), sixteen descriptors on fixed bins (``carry.cfg.hex``), four events, and set A's counters after them (``carry.hist.hex``), worked out with the model's bin mapping and saturating count. Without ``--out`` the generator writes into ``tests/cases``. You can check the model, compare a fresh set of cases with the committed one and replay them with these commands.
 
 .. code-block:: sh
 
@@ -420,8 +420,8 @@ The self-checking testbench is written from this specification and the SCAMPI-SR
    * - ``+test=cases``
      - The four directed cases, checking parameters, decisions and masks, and the counters read back by a swap and a drain.
      - interface review 1
-   * - ``+test=bist``
-     - BIST on all 13 macros, on RTL and on the final netlist, with the datasheet's enable rule asserted at every macro. Starts while running or draining are refused. RUN has no effect and drains and swaps are refused until the following clear ends. BIST_FAIL and BIST_PASS are checked.
+   * - ``+test=bist +sram_fault_bist=2``
+     - BIST on all 13 macros, on RTL and on the final netlist, with the datasheet's enable rule asserted at every macro. Starts while running or draining are refused. RUN has no effect and drains and swaps are refused until the following clear ends. BIST_FAIL and BIST_PASS are checked. Before that BIST, a faulty one runs with bit 0 of the read data stuck at 1 in the coefficient and edge macros, and must end with BIST_DONE, no BIST_PASS and BIST_FAIL 0x1F.
      - R4, interface review 3
    * - ``+test=spi``
      - Frames at 20 MHz with every status byte, and CS_N raised half a period after a write's last data bit. Requests while the core is in reset or its clock is stopped return no response, the following frames leave the holding registers alone, and no stale answer is taken.
@@ -432,11 +432,11 @@ The self-checking testbench is written from this specification and the SCAMPI-SR
    * - ``+test=events``
      - The acceptance rules and the event counters. Spacings of 511, 512 and 513 cycles from the last accepted event, every second event sorted at 256-cycle spacing, events broken by ``ev_valid`` or ``ev_first``, stray words, events while RUNNING is low, and RUN cleared during an event.
      - interface review 4
-   * - ``+test=counters``
-     - Back-to-back hits on one counter within and across events, two descriptors on one bin, swap timing against decisions and swap refusals. Saturation at 0xFFFFFFFF is reached from a counter word preloaded in the SRAM simulation model, because 2\ :sup:`32` events cannot be simulated.
+   * - ``+test=counters +counter_preload=tests/cases/carry.preload.hex +counter_preload_ns=150000``
+     - Carries, saturation and the high halves, from counters loaded by a back door (below), then back-to-back hits on one counter within and across events, two descriptors on one bin, swap timing against decisions and swap refusals.
      -
    * - ``+test=drain``
-     - Drain order and length, ``rd_last`` on the last word only, ``rd_ready`` held low for long and random stretches, DRAIN_DONE and IDLE_SET_DRAINED, drains refused during a drain, clear or BIST, and drains while events flow.
+     - Drain order and length, ``rd_last`` on the last word only, ``rd_ready`` held low for long and random stretches, DRAIN_DONE and IDLE_SET_DRAINED, drains refused during a drain, clear or BIST, and drains while events flow. The sixteen descriptors are two-dimensional on channels 0 and 1, which identity coefficient rows make the event's first two words divided by 64. Their bits are random, with at least two on the y axis, and the axes are swapped in every second one, so that every address generator shifts in several bits of both channels.
      -
    * - ``+test=reset_core``
      - The core soft reset in mid-traffic, mid-drain (``rd_valid`` low within 4 ``rd_clk`` cycles, no stale word, DRAIN_ABORTED) and mid-BIST, the clear that follows, and an access in the first cycle after the reset and after the clear.
@@ -450,6 +450,94 @@ The self-checking testbench is written from this specification and the SCAMPI-SR
    * - ``+test=reset_all +seed=N``
      - All resets alone and together at their minimum lengths, from a random state, at random offsets including each cycle of a transfer between clocks.
      -
+
+Memory models and the counter back door
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench simulates the three SRAM types with its own models in ``tb/macros``, which sign-off uses in place of the kit's models wherever it simulates the macros. Each does what the kit's behavioural model does (read, masked write, write-through with the new word at A_DOUT, and the BIST port selected by A_BIST_EN), and adds one hook that acts only under its plusarg.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Models
+     - Effect
+   * - ``+counter_preload=FILE``, ``+counter_preload_ns=T``
+     - 1024x64 counter macros
+     - At *T* ns every counter macro takes the 1,024 words of FILE (readmemh). This is a back-door load, since no host path writes a counter and 2\ :sup:`32` events cannot be simulated.
+   * - ``+sram_fault_bist=N``
+     - 512x32 coefficient and 64x64 edge macros
+     - During the *N*-th BIST of the run, counted by rises of A_BIST_EN, bit 0 of the read data is 1. The contents are not touched.
+
+In the counters run the load comes at 150 us. The descriptors of the carry case are written during the power-up clear, and the bench fails the run unless a STATUS read before the load shows the clear ended, with nothing started after it. Since all eight macros hold the same words, bin *b* starts at half *b*\ [0] (0 for bits 31 to 0) of word *b*\ [12:3] in either set. The case's targets are listed below, and 63 more words hold random values over the whole address range.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bin (bank, word, half)
+     - Start
+     - Hits an event
+     - What it shows
+   * - 0, 0x040, 0
+     - 0x0000FFFE
+     - 4
+     - hits forwarded in a row across the carry into bit 16
+   * - 0, 0x041, 1
+     - 0x00FFFFFF
+     - 1
+     - carry into bit 24
+   * - 1, 0x080, 1
+     - 0xFFFFFFFD
+     - 2
+     - saturation on a forwarded value, then hits at 0xFFFFFFFF
+   * - 1, 0x081, 0
+     - 0x7FFFFFFF
+     - 1
+     - carry through every bit into bit 31
+   * - 2, 0x0C0, 0 and 1
+     - 0x0000FFFF and 0xFFFEFFFF
+     - 2 and 1
+     - carry on the read value with a forwarded hit after it, and a carry in the other half of the same word
+   * - 3, 0x100, 0 and 1
+     - 0xFFFFFFFF and 0xFFFFFFFE
+     - 1 and 1
+     - saturated from the start, and saturating in the first of four events
+   * - 3, 0x101, 0
+     - 0x0001FFFF
+     - 1
+     - carry into bit 17
+   * - 3, 0x3FF, 1 and 3, 0x000, 0
+     - 0x3FFFFFFF and 0x8000FFFF
+     - 1 and 1
+     - carries in the last and the first word
+
+While the four events count into set A, set B is drained and must read exactly as loaded, high halves included. After a swap, set A is drained and compared with the model's ``carry.hist.hex`` and with the scoreboard. Each set is drained once more later in the run, so the counters that the drains cleared must count from zero.
+
+Mutant survivors
+~~~~~~~~~~~~~~~~
+
+The numbers are those of sign-off's default draw. These survivors cannot be caught by any test, for the reasons given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why no test reaches it
+   * - 22 (all)
+     - BIST read enable inverted at counter macro A2
+     - In the netlist that sign-off mutates, the pair select of ``group_macros`` in ``mbist`` becomes a part-select that starts at a negative index of a 2-bit constant. Verilator fills the whole select with its X value rather than only the bits out of range, so BIST in those runs does not enable every counter macro, and A2 is one that it misses. On the RTL, the same change makes the bist run fail with BIST_FAIL 0x200.
+   * - 24 (all)
+     - ``test_mode`` inverted in the readout reset synchronizer
+     - The ``rd_clk`` logic then leaves reset with ``rst_n`` instead of two ``rd_clk`` edges later, when nothing can be queued for the port. The interface leaves this timing open, and zero-delay simulation does not show the metastability that the synchronizer prevents.
+   * - 25 (all)
+     - saturation of WORDS_STRAY removed
+     - It shows only after 2\ :sup:`32` stray words, 43 s of core time, and the counter has no host write.
+   * - 109 (control)
+     - reset of ``params_strobe`` removed
+     - The flop takes the copy pulse, which is 0 in reset, at the first clock edge, and every unit that reads it is still in reset then, since ``rst_n`` is released through a two-flop synchronizer and the core soft reset lasts 16 cycles.
+
+The pacing counter of BIST in ``mbist`` has no mutant in this draw.
 
 Findings that no testbench run covers are covered by these runs and checks.
 

@@ -451,6 +451,85 @@ def random_case(generator, shared):
     return case
 
 
+# Carry case
+
+CARRY_EVENTS = 4
+
+
+def carry_bin(word, bank, half):
+    return word << 3 | bank << 1 | half
+
+
+def carry(generator):
+    """Return the counter macro words, descriptors and events of the carry case.
+
+    The testbench loads the same 1,024 words into every counter macro through
+    the macro's simulation model, since no host path writes a counter. Each
+    descriptor has no bits, so it hits its base bin, and an engine takes the
+    hits of its bank in descriptor order, so repeated bases give back-to-back
+    hits on one counter.
+    """
+    # (bin, start value, hits in each event)
+    targets = [
+        # bank 0: four hits forwarded across the carry into bit 16, a carry into bit 24
+        (carry_bin(0x040, 0, 0), 0x0000FFFE, 4),
+        (carry_bin(0x041, 0, 1), 0x00FFFFFF, 1),
+        # bank 1: two hits saturating on the forwarded value, a carry into bit 31
+        (carry_bin(0x080, 1, 1), 0xFFFFFFFD, 2),
+        (carry_bin(0x081, 1, 0), 0x7FFFFFFF, 1),
+        # bank 2: a carry on the read value and a hit forwarded after it, beside a carry in the other half
+        (carry_bin(0x0C0, 2, 0), 0x0000FFFF, 2),
+        (carry_bin(0x0C0, 2, 1), 0xFFFEFFFF, 1),
+        # bank 3: saturated from the start, saturating in the first event, carries into bits 17 and 30, word 0
+        (carry_bin(0x100, 3, 0), 0xFFFFFFFF, 1),
+        (carry_bin(0x100, 3, 1), 0xFFFFFFFE, 1),
+        (carry_bin(0x101, 3, 0), 0x0001FFFF, 1),
+        (carry_bin(0x3FF, 3, 1), 0x3FFFFFFF, 1),
+        (carry_bin(0x000, 3, 0), 0x8000FFFF, 1),
+    ]
+
+    # random words over the whole range, then the targets' halves
+    words = [0] * (model.BINS // 8)
+    for word in generator.sample(range(model.BINS // 8), 64) + [b >> 3 for b, _, _ in targets]:
+        words[word] = generator.getrandbits(64)
+    for b, value, _ in targets:
+        shift = 32 * (b & 1)
+        words[b >> 3] = words[b >> 3] & ~(model.COUNTER_MAX << shift) | value << shift
+
+    descriptors = []
+    for b, _, repeats in targets:
+        descriptors += [model.Descriptor(1, 0, 0, 0, 0, 0, 0, 0, b)] * repeats
+    assert len(descriptors) == model.DESCRIPTORS
+    events = [fill({}, generator, 0, 0xFFFF) for _ in range(CARRY_EVENTS)]
+    return words, descriptors, events
+
+
+def run_carry(generator, directory):
+    words, descriptors, events = carry(generator)
+    counters = model.preload_bins(words)
+    for _ in events:
+        model.count(counters, model.bins([0] * model.PARAMS, 0, descriptors))
+    assert counters[carry_bin(0x040, 0, 0)] == 0x0000FFFE + 4 * CARRY_EVENTS
+    assert counters[carry_bin(0x080, 1, 1)] == model.COUNTER_MAX
+
+    writes = []
+    for d, descriptor in enumerate(descriptors):
+        desc, base = model.pack_descriptor(descriptor)
+        writes += [(model.A_HIST_DESC + d, desc), (model.A_HIST_BASE + d, base)]
+
+    base = os.path.join(directory, "carry")
+    write_lines(base + ".cfg.hex", [f"{len(writes):012X}"] +
+                [f"{address:04X}{data:08X}" for address, data in writes])
+    write_lines(base + ".events.hex", [f"{len(events):04X}"] +
+                [f"{word:04X}" for event in events for word in event])
+    write_lines(base + ".preload.hex", [f"{word:016X}" for word in words])
+    write_lines(base + ".hist.hex", [f"{value:08X}" for value in counters])
+    preloaded = model.preload_bins(words)
+    changed = sum(1 for a, b in zip(preloaded, counters) if a != b)
+    print(f"carry: {sum(1 for word in words if word)} counter words preloaded, {len(events)} events, "
+          f"{changed} bins changed, {sum(1 for value in counters if value == model.COUNTER_MAX)} saturated")
+
+
 # Output
 
 def write_lines(path, lines):
@@ -520,7 +599,8 @@ def main():
         if case.name == "geometry":
             check_geometry([(d.params, d.mask) for d in decisions])
             print("geometry: outcomes of the drawn edge cases checked")
-    print(f"wrote {5 * len(builders)} files to {directory} in {time.time() - started:.1f} s")
+    run_carry(generator, directory)
+    print(f"wrote {5 * len(builders) + 4} files to {directory} in {time.time() - started:.1f} s")
     return 0
 
 

@@ -360,6 +360,15 @@ def count(counters, hits):
         counters[hit] = min(counters[hit] + 1, COUNTER_MAX)
 
 
+def preload_bins(words):
+    """Return the counters of a set whose four macros all hold these 1,024 words.
+
+    Bin b lies in bank b[2:1], word b[12:3] and half b[0], half 0 being bits
+    31 to 0 of the word, so every bank gives the same values.
+    """
+    return [(words[b >> 3] >> (32 * (b & 1))) & COUNTER_MAX for b in range(BINS)]
+
+
 def drain_words(counters):
     """Return the 16,384 readout words of a counter set, low half first."""
     words = []
@@ -1029,6 +1038,13 @@ def self_test():
     counters[5] = COUNTER_MAX - 1
     count(counters, [5, 5, 5, 6, 6])
     test.check("counter saturates", (counters[5], counters[6]), (COUNTER_MAX, 2))
+    counters[7] = 0xFFFF
+    count(counters, [7, 7])
+    test.check("counter carries into the high half", counters[7], 0x10001)
+    words = [0] * (BINS // 8)
+    words[1] = 0xFFFFFFFE_0000FFFF
+    test.check("preloaded word in every bank", [preload_bins(words)[b] for b in (8, 9, 10, 13, 16)],
+               [0xFFFF, 0xFFFFFFFE, 0xFFFF, 0xFFFFFFFE, 0])
 
     # check the chip's event rules and counter sets
     chip = Chip()

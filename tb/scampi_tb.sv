@@ -648,6 +648,18 @@ module scampi_tb;
   real swap_times[$];
   bit epoch_drained[int];
 
+  // Counter words that the counter macros' simulation model loads at
+  // preload_ns (the back door of the counters run). Each set holds them
+  // until its first drain.
+  string preload_path = "";
+  int preload_ns = 0;
+  logic [63:0] preload_words[1024];
+  logic [31:0] preloaded[BINS];
+  bit preload_live[2] = '{0, 0};
+
+  // BIST in which the coefficient and edge macro models read a stuck bit
+  int fault_bist = 0;
+
   function automatic void counters_cleared();
     accepted_events.delete();
     swap_times.delete();
@@ -686,8 +698,9 @@ module scampi_tb;
     int low;
     int high;
     int mismatches;
-    int total;
-    for (int b = 0; b < BINS; b++) expected[b] = 0;
+    longint total;
+    for (int b = 0; b < BINS; b++) expected[b] = (epoch >= 0 && preload_live[epoch % 2]) ? preloaded[b] : 0;
+    if (epoch >= 0) preload_live[epoch % 2] = 0;
     if (epoch >= 0 && !epoch_drained.exists(epoch)) begin
       foreach (accepted_events[k]) begin
         epoch_range(accepted_events[k], low, high);
@@ -708,7 +721,9 @@ module scampi_tb;
       trial = expected;
       foreach (choices[c]) begin
         if (combination[c]) begin
-          foreach (accepted_events[choices[c]].hits[h]) trial[accepted_events[choices[c]].hits[h]]++;
+          foreach (accepted_events[choices[c]].hits[h]) begin
+            if (trial[accepted_events[choices[c]].hits[h]] != 32'hFFFFFFFF) trial[accepted_events[choices[c]].hits[h]]++;
+          end
         end
       end
       mismatches = 0;
@@ -721,7 +736,7 @@ module scampi_tb;
                          combination[c] ? "this" : "the other"));
         end
         total = 0;
-        for (int b = 0; b < BINS; b++) total += int'(drained[b]);
+        for (int b = 0; b < BINS; b++) total += longint'(drained[b]);
         note($sformatf("%s: all 8,192 counters match the scoreboard (%0d counts)", what, total));
         if (epoch >= 0) epoch_drained[epoch] = 1;
         return 1;
@@ -1421,6 +1436,24 @@ module scampi_tb;
     reg_write_expect(REG_COMMAND, 32'h1 << SWAP, ANSWER_OK, "BIST lock: swap after the core soft reset during BIST");
     check_flags(32'h1 << SWAP_DONE, "BIST lock: swap after the core soft reset during BIST");
 
+    // The coefficient and edge macro models read bit 0 as 1 throughout the
+    // second BIST of the run (+sram_fault_bist=2). The counter macros have no
+    // fault, so BIST_FAIL must name exactly the five faulty macros.
+    note("BIST with a stuck read bit in the coefficient and edge macros");
+    check(fault_bist == 2, $sformatf("the bist run needs +sram_fault_bist=2 for its faulty BIST, found %0d", fault_bist));
+    reg_write_expect(REG_COMMAND, 32'h1 << BIST, ANSWER_OK, "BIST start with injected faults");
+    started = spi_bit55_time;
+    model.lose_memories();
+    reg_read(REG_STATUS, value);
+    check(value[BIST_BUSY] && !value[BIST_DONE], $sformatf("STATUS %h after the start of the faulty BIST", value));
+    wait_until(started + cycles_ns(BIST_CYCLES - 1000));
+    wait_status(BIST_BUSY, 1'b0, cycles_ns(2 * BIST_CYCLES), "BIST with injected faults");
+    wait_status(CLEARING, 1'b0, cycles_ns(3 * CLEAR_CYCLES), "clear after the faulty BIST");
+    reg_read(REG_STATUS, value);
+    check(value[IDLE] && value[BIST_DONE] && !value[BIST_PASS], $sformatf("STATUS %h after the faulty BIST, expected IDLE and BIST_DONE without BIST_PASS", value));
+    reg_read_check(REG_BIST_FAIL, 32'h0000_001F, "BIST_FAIL after the faulty BIST, coefficient and edge macros only");
+    counters_cleared();
+
     note("start BIST on all 13 macros");
     reg_write_expect(REG_COMMAND, 32'h1 << BIST, ANSWER_OK, "BIST start");
     started = spi_bit55_time;
@@ -1466,7 +1499,7 @@ module scampi_tb;
     end
     check(value[RUNNING], $sformatf("BIST lock: RUNNING not set after the clear with RUN set (STATUS %h)", value));
     check(value[BIST_DONE] && value[BIST_PASS], $sformatf("BIST_DONE and BIST_PASS not set (STATUS %h)", value));
-    reg_read_check(REG_BIST_FAIL, 32'h0, "BIST pass after a BIST stopped by the core soft reset");
+    reg_read_check(REG_BIST_FAIL, 32'h0, "BIST pass after a faulty BIST");
     check(predicted_accepted == accepted_before, "bench error: events predicted during the BIST lock");
     reg_read(REG_EVENTS_ACCEPTED, value);
     check(value == 32'(accepted_before), $sformatf("BIST lock: %0d events accepted during BIST, none expected", value - 32'(accepted_before)));
@@ -1853,10 +1886,96 @@ module scampi_tb;
     print_latency();
   endtask
 
+  // Carries and saturation, from counters that the counter macros' model
+  // loads at preload_ns. The descriptors are written during the power-up
+  // clear, and nothing touches the counter macros from the STATUS read that
+  // shows the clear ended until the load.
+  task automatic test_carry();
+    string prefix;
+    int writes;
+    int count;
+    int bad;
+    real loaded;
+    logic [31:0] model_counters[BINS];
+    event_words_t words;
+    prefix = "tests/cases/carry";
+    if (preload_path == "" || preload_ns <= 0) begin
+      fail("the counters run needs +counter_preload and +counter_preload_ns for the macro model");
+      return;
+    end
+    if (!file_exists(preload_path) || !file_exists({prefix, ".cfg.hex"}) || !file_exists({prefix, ".events.hex"})
+        || !file_exists({prefix, ".hist.hex"})) begin
+      fail("carry case: a case file is missing in tests/cases");
+      return;
+    end
+    foreach (preload_words[w]) preload_words[w] = '0;
+    foreach (case_config[k]) case_config[k] = '0;
+    foreach (case_events[k]) case_events[k] = '0;
+    $readmemh(preload_path, preload_words);
+    $readmemh({prefix, ".cfg.hex"}, case_config);
+    $readmemh({prefix, ".events.hex"}, case_events);
+    $readmemh({prefix, ".hist.hex"}, model_counters);
+
+    // bin b is half b[0] of word b[12:3] in every bank
+    for (int b = 0; b < BINS; b++) preloaded[b] = b[0] ? preload_words[b / 8][63:32] : preload_words[b / 8][31:0];
+
+    note("carry case: descriptors on fixed bins, written during the power-up clear");
+    writes = int'(case_config[0]);
+    for (int k = 1; k <= writes; k++) bulk_write(case_config[k][47:32], case_config[k][31:0]);
+    check_bulk("carry case");
+    reg_read_check(REG_STATUS, (32'h1 << IDLE) | (32'h1 << IDLE_SET_DRAINED), "carry case: STATUS before the load");
+    loaded = real'(preload_ns);
+    check(spi_bit23_time < loaded - cycles_ns(8), $sformatf("bench timing: the clear was seen ended at %0.1f us, after the load at %0.1f us",
+                                                             spi_bit23_time / 1000.0, loaded / 1000.0));
+    wait_until(loaded + cycles_ns(4));
+    preload_live = '{1, 1};
+    note($sformatf("carry case: every counter macro loaded from %s by its model", preload_path));
+
+    note("carry case: drain set B as loaded while events count into set A");
+    set_run(1);
+    drain_begin(ANSWER_OK, "carry case: set B as loaded");
+    count = int'(case_events[0]);
+    for (int e = 0; e < count; e++) begin
+      for (int i = 0; i < EVENT_WORDS; i++) words[i] = case_events[1 + EVENT_WORDS * e + i];
+      send_event(words);
+      send_idle(event_cycles - EVENT_WORDS);
+    end
+    wait_decisions();
+    set_run(0);
+    drain_finish(drain_timeout_ns, "carry case: set B as loaded");
+    bad = 0;
+    for (int b = 0; b < BINS; b++) begin
+      if (drained[b] != preloaded[b]) begin
+        bad++;
+        if (bad <= 5) fail($sformatf("carry case: set B bin %0d drained %h, loaded %h", b, drained[b], preloaded[b]));
+      end
+    end
+    preload_live[1] = 0;
+    note($sformatf("carry case: set B drained as loaded, high halves included, %0d bins differ", bad));
+    check_flags(32'h1 << DRAIN_DONE, "carry case: set B as loaded");
+
+    note("carry case: swap and drain set A after carries, saturation and forwarded hits");
+    swap_sets("carry case");
+    drain_begin(ANSWER_OK, "carry case: set A");
+    drain_finish(drain_timeout_ns, "carry case: set A");
+    bad = 0;
+    for (int b = 0; b < BINS; b++) begin
+      if (drained[b] != model_counters[b]) begin
+        bad++;
+        if (bad <= 5) fail($sformatf("carry case: set A bin %0d drained %h, model %h, loaded %h", b, drained[b], model_counters[b], preloaded[b]));
+      end
+    end
+    note($sformatf("carry case: set A against the model, %0d bins differ", bad));
+    void'(check_drained_epoch(0, "carry case: set A against the scoreboard"));
+    check_flags(32'h1 << DRAIN_DONE, "carry case: set A");
+  endtask
+
   // counter updates, swap rules and drain backpressure
   task automatic test_counters();
     int bases[16] = '{100, 100, 100, 100, 101, 101, 101, 101, 8, 16, 24, 32, 40, 48, 56, 64};
     logic [31:0] value;
+    test_carry();
+
     note("four descriptors on one counter, four on its neighbour, eight on one bank");
     load_fixed_bins(bases);
     set_run(1);
@@ -1884,23 +2003,47 @@ module scampi_tb;
     check(drain_count == 0, $sformatf("%0d words passed with rd_ready low", drain_count));
     ready_percent = 100;
     drain_finish(drain_timeout_ns, "drain under backpressure");
-    void'(check_drained_epoch(0, "drain under backpressure, no word lost, consecutive hits on one counter"));
+    void'(check_drained_epoch(current_epoch() - 1, "drain under backpressure, no word lost, consecutive hits on one counter"));
     check_flags(32'h1 << DRAIN_DONE, "drain under backpressure");
     wait (!stream_active);
     wait_decisions();
     set_run(0);
     check_event_counters("counters");
-    note("consecutive hits on one counter: set A held four hits a counter in each of the events before the swap");
+    note("consecutive hits on one counter: set B held four hits a counter in each of the events before the swap");
+
+    // Both sets were read and cleared in the carry case, and set B has been
+    // drained again above, so this drain shows set A's clear.
+    note("set A after its drain in the carry case: high halves cleared");
+    swap_sets("counters, last");
+    drain_and_check(current_epoch() - 1, "set A counts from zero after its drain in the carry case");
     print_latency();
   endtask
 
   // full drains with random backpressure
   task automatic test_drain();
-    int bases[16];
     logic [31:0] value;
-    for (int d = 0; d < 16; d++) bases[d] = int'($urandom_range(8191));
-    bases[15] = bases[14];
-    load_fixed_bins(bases);
+    logic [31:0] descriptor;
+    logic [31:0] base;
+
+    // Coefficient rows 0 and 1 are the identity, so channels 0 and 1 are
+    // the event's first two words over 64. Every descriptor is
+    // two-dimensional on them with two y bits or more, the axes swapped in
+    // the odd ones, so that each address generator shifts in several bits
+    // of both channels. The last two share a bin.
+    note("sixteen two-dimensional descriptors on channels 0 and 1, random bits and bases");
+    for (int i = 0; i < 32; i++) bulk_write(COEF_WINDOW + 16'(i), (i == 0) ? 32'h0000_4000 : (i == 1) ? 32'h4000_0000 : 32'h0);
+    bulk_write(REG_SCALE, {11'd0, 5'd6, 16'd1});
+    bulk_write(REG_SCALE + 1, {11'd0, 5'd6, 16'd1});
+    check_bulk("drain configuration");
+    for (int d = 0; d < 16; d++) begin
+      if (d < 15) begin
+        descriptor = 32'h3 | (d % 2 != 0 ? (32'd1 << 2) : (32'd1 << 7));
+        descriptor |= (32'($urandom_range(6)) << 12) | (32'($urandom_range(6, 2)) << 16);
+        base = 32'($urandom_range(8191));
+      end
+      reg_write(REG_HIST_DESC + 16'(d), descriptor);
+      reg_write(REG_HIST_BASE + 16'(d), base);
+    end
     set_run(1);
     for (int e = 0; e < 8; e++) begin
       send_event(random_words());
@@ -2366,6 +2509,9 @@ module scampi_tb;
     bench_log::test_name = test_name;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period));
+    void'($value$plusargs("counter_preload=%s", preload_path));
+    void'($value$plusargs("counter_preload_ns=%d", preload_ns));
+    void'($value$plusargs("sram_fault_bist=%d", fault_bist));
     void'($urandom(seed));
 
     // pins at rest, reset asserted from the start

@@ -22,10 +22,10 @@ Figures marked "first chip" come from `make signoff` on commit 3005810 and its w
 | Cells | 64,000 planned, 1.5 times that at most | 58,022 `logic_cells` at two lanes; size passes on the first chip | [trial synthesis](runs/trial_synthesis.rst), run 2; first chip |
 | Throughput | event time times lanes at most 1,024 cycles | 512 x 2 = 1,024 | bench `+test=workload` (`FIGURE event_cycles 512`) |
 | Sort latency | at most 1,024/LANES + 64 = 576 cycles, equal for every event | 572 in every run | bench, every sorting run |
-| Function | bench passes on RTL | 17 of 17 items pass, on the RTL of the first chip and on the paced-BIST RTL | first chip; `signoff --only lock,design,bench,mutants,coverage` on commit ac3ffd0's tree |
-| Mutants | 26 of 30, and 14 of 20 in control logic | pass on both RTLs, with the same six survivors | the same runs |
-| Coverage | 90% of lines and branches | pass on both RTLs (99.7% of lines and 98.7% of branches on commit 45dd3b3) | the same runs, and in CI |
-| Bench time | the bench's runs under 40 s together | 56 to 59 s with paced BIST, 62 s before (missed) | the same runs |
+| Function | bench passes on RTL | 17 of 17 items pass, on the RTL of the first chip and on the paced-BIST RTL, and with the carry case and the faulty BIST | first chip; `signoff --only lock,design,bench,mutants,coverage` on commit ac3ffd0's tree; `make bench` on the commit that adds the carry case |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 19 of 20, with four survivors that no test can reach (specification, Test plan) | `make mutants` on the commit that adds the carry case |
+| Coverage | 90% of lines and branches | pass on both RTLs (99.7% of lines and 98.7% of branches on commit 45dd3b3, and 99.65% and 98.7% with the carry case) | the same runs, `make coverage`, and in CI |
+| Bench time | the bench's runs under 40 s together | 59 s (`make bench`) and 57 s (within `make mutants`) with the carry case and the faulty BIST, 54 to 56 s before them (missed) | the same runs |
 | Gate-level bench | every run on the synthesized and the final netlist, three random starts and all ones | 24 of 24 items pass on the final netlist | first chip |
 | Equivalence | final netlist equal to the synthesized one | 5 of 6 items; 16 counter macro clock inputs are left unmatched behind the flow's clock gate copies (listed as a fault of the check); the own check of the copies passes and fails on its fault case | first chip; `make check-gate-copies check-gate-copies-fault` |
 | RTL match, structure, crossings, size, placement, macros, grid, constraints, exceptions, SDC, corners, parasitics | pass | all pass | first chip |
@@ -65,10 +65,9 @@ Figures marked "first chip" come from `make signoff` on commit 3005810 and its w
 - Utilization of the first chip is 58.0% against 53% after its ECO, with 1.29 times the cell area that the floorplan counted. The second floorplan is sized for 53% on its final chip, which has not been built.
 - Sign-off's equivalence check finds no partner for the eight clock gate copies at the counter macros' clock pins and fails on 16 macro clock inputs, though its RTL match passes on the same netlist. This is listed as a fault of the check, and `make check-gate-copies` stands in.
 - The routing check counts the 66 pad nets as routed above TopMetal1, at their bond pads, whose pins are on TopMetal2.
-- The bench's runs take 56 to 59 s together, over the 40 s that sign-off asks for, because the design simulates at about 0.4 ms of simulated time per second in Verilator (about a third of it in the latch models of the 256 clock gates). Paced BIST lengthens the `bist` run from 4.3 to 9.1 s.
-- Mutant survivors: the stray-word counter's saturation (needs 2^32 words), the readout reset synchronizer's test bypass (no consequence at the pins in zero-delay simulation), one bit of the BIST check pipeline cleared by a soft reset, and an inverted BIST read enable at one counter macro. For the last, the netlist that sign-off mutates leaves the counter-pair BIST enables of some macros to X-fill, so that BIST in that run does not reach every counter macro; on the RTL, inverting the read enable of the counter macros makes the bist run fail, as it must. The pacing logic of BIST has not been drawn as a mutant.
-- Two survivors in the control-logic draw: the y-axis shift of address generator 6 stuck off, which no run's configuration exposed (not analysed further), and the lost reset of the parameter strobe.
-- Counter saturation at 0xFFFFFFFF and the counters' high halves are not reached by any test, since no host path preloads a counter.
+- The bench's runs take 57 to 59 s together, over the 40 s that sign-off asks for. The design simulates at about 0.42 ms of core time per second in Verilator whatever its activity, and the twelve runs simulate 25.2 ms, of which the 4,925 SPI frames at the interface's 20 MHz, mostly configuration loads, take about 15 ms and the two whole BISTs of the `bist` run 3.7 ms. The faulty BIST added 1.9 ms of simulated time to the `bist` run and the carry case 1.2 ms to the `counters` run.
+- Four mutant survivors remain, and no test can reach them: the stray-word counter's saturation (2^32 words), the readout reset synchronizer's test bypass (no consequence at the pins in zero-delay simulation), the lost reset of the parameter strobe (cleared at the first clock edge while its readers are still in reset), and an inverted BIST read enable at counter macro A2. For the last, the netlist that sign-off mutates turns the counter-pair select of `mbist` into a part-select that starts at a negative index, which Verilator fills with X as a whole, so BIST in those runs does not reach every counter macro. On the RTL the bist run fails with this change. The pacing counter of BIST has no mutant in the draw.
+- The gate-level bench has not been run with the bench's own SRAM models, the carry case and the faulty BIST.
 - The hand-off views, the pinout and the supply figures have been made from the first chip only. Its three SPEF files come from one extraction that sign-off scales by corner, and the chip's timing model cannot time the sort port against `sort_clk`, whose arcs refer to the output itself.
 - The cell count is about twice the plan's estimate, because the kit has no full-adder cell; the floorplan was re-derived from the synthesized area.
 
