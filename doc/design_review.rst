@@ -162,3 +162,47 @@ The first pass through clock trees, routing and sign-off showed these faults in 
      - medium
      - The floorplan sizes the core for 1.30 times that area, a core of 2,704 um and a die of 3,426 um, and the floorplan check holds the final chip to 53% within 2 points.
      - ``make check-floorplan-final``
+
+Findings of closure
+-------------------
+
+These came up while the second floorplan was taken towards sign-off. The runs that show them are named in each row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Equivalence finds no partner for the clock gate copies that the layout put at each counter macro's clock pin, and fails on the 16 macro clock inputs behind them (first chip, ``make signoff`` on commit 3005810). The copies were latches added after synthesis, so the synthesized netlist has nothing to match them with.
+     - medium
+     - Each counter macro has a clock gate of its own in the RTL (``u_macro_gate``, commit ce88283), with the enable of its set's gate, and the clock script moves that gate up the tree instead of a copy. Synthesis keeps the eight gates apart. Equivalence has not been run on a chip built this way.
+     - sign-off's equiv check
+   * - C2
+     - ``spi_cs_n`` reached the MISO pad's enable through logic, and the path from pin to pin missed its 6 ns budget by 0.743 ns at global routing (run C).
+     - medium
+     - The enable comes from a register set on the frame's first rising edge and cleared by ``spi_cs_n`` high (commit ce88283), so no timed path runs from ``spi_cs_n`` to ``spi_miso``. The interface and the bench follow it: ``spi_miso`` floats at bit 0.
+     - ``make bench``, sign-off's slack check
+   * - C3
+     - In shift, ``scan_clk`` drives the core, readout and SPI trees, whose mean insertion delays were 4.0, 1.9 and 2.5 ns at the slow corner (run C), so hold missed by up to 1.875 ns between them, and removal from ``rst_n`` by 1.737 ns (first chip).
+     - high
+     - ``clock_balance.tcl`` adds buffers at the readout and SPI roots until their means meet the core's (3.913 ns, 3.913 ns and 3.876 ns on the tree of commit ce88283), ``shift_hold.tcl`` repairs hold with the shift constraints after the tree, and ``rst_n`` is held high through shift by case analysis, as the specification now says.
+     - ``make cts`` reports, sign-off's slack check in ``shift``
+   * - C4
+     - The tree leaves some registers on branch wires up to 1.3 mm long, so their clock pins see up to 0.73 ns of slew at the slow corner, 140 pins over 150 ps (tree of commit ce88283). The first chip had 111 pins over 150 ps at the typical corner.
+     - medium
+     - ``clock_slew.tcl`` moves each such register to a near leaf of its own tree or buffers it beside the register (commit 82e3c86). Tried on the tree of commit ce88283, it left 58 pins over 0.12 ns at the slow corner, the worst a counter macro's read flops behind their gate.
+     - ``report_clocks`` on each tree, sign-off's clocks check
+   * - C5
+     - The worst ``core_clk`` port register of the first chip was a counter macro's read flop, 1.609 ns after the port registers' mean. It was the first flop of a scan chain, which makes it a port register of ``scan_in``, and it sat behind the macro's clock gate.
+     - medium
+     - Each chain now starts on an ungated flop of its first clock root near its ``scan_in`` pad (commit ce88283).
+     - sign-off's clocks check
+   * - C6
+     - Shift inputs may change at the clock edge (minimum input delay 0, as sign-off requires), so hold repair in shift put 2.7 ns more behind each event input, and the event port then missed setup in ``func`` by 0.545 ns at the slow corner (tree of commit 82e3c86).
+     - medium
+     - With ``scan_en`` high every flop takes its scan input and every clock gate is open, and ``test_mode`` holds the SRAMs disabled and takes the SPI clear from ``rst_n``, so no functional input reaches a sampled pin in shift. ``shift.sdc`` leaves their hold untimed (``set_false_path -hold``) and keeps their setup bound.
+     - sign-off's exceptions and slack checks in ``shift``
