@@ -38,6 +38,7 @@ include scripts/netlist_sims.mk
 include scripts/power.mk
 include scripts/gds.mk
 include scripts/handoff.mk
+include scripts/macro_models.mk
 
 # Full build to the tapeout GDS, with the timing ECO on parasitics that
 # sign-off extracted from the chip before it, then the whole sign-off and
@@ -84,6 +85,7 @@ check-floorplan-final:
 ci-function:
 	$(MAKE) model-test
 	$(MAKE) check-cases
+	$(MAKE) macro-models macro-models-fault
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 6 --out $(BUILD)/signoff/ci-function
 
 ci-layout:

@@ -454,7 +454,7 @@ The self-checking testbench is written from this specification and the SCAMPI-SR
 Memory models and the counter back door
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The bench simulates the three SRAM types with its own models in ``tb/macros``, which sign-off uses in place of the kit's models wherever it simulates the macros. Each does what the kit's behavioural model does (read, masked write, write-through with the new word at A_DOUT, and the BIST port selected by A_BIST_EN), and adds one hook that acts only under its plusarg.
+The bench simulates the three SRAM types with its own models in ``tb/macros``, which sign-off uses in place of the kit's models wherever it simulates the macros. Each does what the kit's behavioural model does (read, masked write, write-through with the new word at A_DOUT, and the BIST port selected by A_BIST_EN), and adds one hook that acts only under its plusarg. Without those plusargs each model must give the same A_DOUT as the kit's functional model in every cycle, X bits included, and ``make macro-models`` checks this in Icarus Verilog with both models side by side under the same random stimulus on every input.
 
 .. list-table::
    :header-rows: 1

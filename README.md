@@ -92,6 +92,7 @@ You need the machine's installed tools: Verilator, Icarus Verilog, Yosys with `r
 | `make check-floorplan-final` | the floorplan check on the final database |
 | `make check-gate-copies` | each counter macro's clock gate copy against its set's own gate, on the final netlist |
 | `make scan-shift-fault`, `make xcheck-fault`, `make current-density-fault`, `make check-tm2-fault`, `make check-gate-copies-fault` | each own check on a bad input, passing only when the check fails for the expected reason |
+| `make macro-models`, `make macro-models-fault` | the bench's SRAM models in `tb/macros` against the kit's, side by side in Icarus Verilog under the same random stimulus with A_DOUT compared in every cycle, and the fault test on a copy of the edge model that ignores mask bit 7 |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make handoff` | the hand-off views in `build/handoff/views` (tapeout GDS, LEF abstract, netlists with and without supply pins, SPEF and Liberty model at each corner, SDC of each mode), each read back by OpenSTA or KLayout, with a manifest of sizes and sha256 sums; `HANDOFF_RESULTS` and `HANDOFF_PARASITICS` name the database folder and sign-off's parasitics |
 | `make pinout` | regenerates `doc/pinout.rst` from the final database, and fails on a pad on the wrong side, a missing supply pair or a pad count other than 86; give the database's commit as `PINOUT_COMMIT` |
