@@ -46,19 +46,18 @@ set_input_delay -clock scan_clk -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay -clock scan_clk -max 10.0 [get_ports {scan_out[*]}]
 set_output_delay -clock scan_clk -min 0.0 [get_ports {scan_out[*]}]
 
-# The tester drives every other input and strobes every other output with
-# the shift clock too.
+# The tester holds every other input while it shifts. With scan_en high
+# every flop takes its scan input and every clock gate is open, and
+# test_mode holds the SRAMs disabled and takes the SPI clear from rst_n, so
+# a functional input reaches nothing that is sampled in shift, only data
+# pins that the scan muxes leave unselected. These inputs are bounded as
+# asynchronous ones. Timing their hold against scan_clk would add 2.7 ns
+# behind every event input and break the event port's setup in func by
+# 0.545 ns (tree of commit 82e3c86).
 set functional_inputs [get_ports {ev_data[*] ev_valid ev_first rd_ready spi_cs_n spi_mosi}]
-set_input_delay -clock scan_clk -max 10.0 $functional_inputs
-set_input_delay -clock scan_clk -min 0.0 $functional_inputs
-
-# With scan_en high every flop takes its scan input and every clock gate is
-# open, and test_mode holds the SRAMs disabled and takes the SPI clear from
-# rst_n. A functional input then reaches nothing that is sampled in shift,
-# only data pins that the scan muxes leave unselected, so its hold is not
-# timed here. Repairing it would add 2.7 ns to every event input and break
-# the event port's setup in func by 0.545 ns (tree of commit 82e3c86).
+set_max_delay 10.0 -ignore_clock_latency -from $functional_inputs
 set_false_path -hold -from $functional_inputs
+
 set functional_outputs [get_ports {sort_valid sort_left sort_right sort_tag[*] rd_valid rd_last rd_data[*] spi_miso}]
 set_output_delay -clock scan_clk -max 10.0 $functional_outputs
 set_output_delay -clock scan_clk -min 0.0 $functional_outputs
