@@ -136,3 +136,13 @@ Each row is one run that decided something. Slack is at the slow corner in ``fun
      - 4 router markers after eight passes, 76 antenna nets
      - die 3.426 mm square, 19.4% of the routing resources used
      - `route2.rst`
+   * - Closure run D: own macro gates, registered MISO enable, shift trees balanced, clock pin slew repaired
+     - 065ca2c
+     - clock trees with repair in both modes; global routing stopped in its hold repair (GRT-0232)
+     - +0.266 (after the tree, placement wires)
+     - 0
+     - +0.079 func, +0.080 shift; -2.249 on global routing's wires before its repair
+     - not reached
+     - not run
+     - die 3.423 mm square, 49.4% of the core placed
+     - `closure1.rst`
