@@ -4,11 +4,13 @@ SCAMPI-SRT is the gating and histogram processor of a spectral cell sorter: one 
 
 ![Routed chip after its ECO, Metal4 and above](runs/img/route2.png)
 
-The design is not signed off. `make signoff` has run on commit 3005810 through the flow to the routed chip, sign-off's parasitics, the timing ECO and the tapeout GDS with seal ring and fill, and the whole `signoff` run in both modes with `--record` (`runs/signoff.csv`), which ended `SIGNOFF FAIL scampi (not signed off): 21 passed; failed: equiv, drc, lvs, clocks; open: routing, antenna, slack, electrical`. Its DRC stopped at its time-out. The project's own checks were run on the same chip with the same make targets while that run went on. The misses stand in `signoff/pending` and in the table below, and the record is [the first sign-off run](runs/signoff1.rst). That chip has the first floorplan and the RTL before BIST pacing. The tree at the head of `main` carries the fixes that the run called for: BIST pacing in the RTL, and a second floorplan with a larger die, TopMetal1 tracks at the layer's spacing, no Metal4 over the edge macros, repair on global routing's wires and one antenna repair with margin. With the paced RTL, that flow has been routed in detail with 4 router markers after eight passes, against 694 on the first chip, and 76 nets over the antenna rule. Its ECO, finish and sign-off run have not been made ([routing fixes](runs/route2.rst), run C).
+The design is not signed off. `make signoff` has run on commit 3005810 through the flow to the routed chip, sign-off's parasitics, the timing ECO and the tapeout GDS with seal ring and fill, and the whole `signoff` run in both modes with `--record` (`runs/signoff.csv`), which ended `SIGNOFF FAIL scampi (not signed off): 21 passed; failed: equiv, drc, lvs, clocks; open: routing, antenna, slack, electrical`. Its DRC stopped at its time-out. The misses stand in `signoff/pending` and in the table below, and the record is [the first sign-off run](runs/signoff1.rst). That chip has the first floorplan and older RTL, and is superseded.
+
+The head of `main` is the second floorplan with the closure changes: each counter macro has a clock gate of its own, the MISO enable comes from a register, the readout and SPI trees are delayed to the core tree's mean for shift, shift hold is repaired after the tree, each scan chain starts on an ungated flop, and clock pins on long branch wires are repaired. Its last build, run D on commit 065ca2c, met setup and hold in both modes after the tree with 0 clock pins over 150 ps at the slow corner, but global routing stopped in its hold repair with a congestion error, behind a clock subtree of edge unit 3 that the edge macros make 2.5 ns slower on global routing's wires ([closure, run D](runs/closure1.rst)). No chip of this floorplan has been routed in detail since run C ([routing fixes](runs/route2.rst)).
 
 ## RTL freeze
 
-The RTL is frozen on the RTL of commit 191b2e7, declared at the commit that adds this section. Every later change to `rtl/` needs a reason from a report, a review or a failing test, named in its commit message. One change has been made since: commit ac3ffd0 paces memory BIST to one access in four core cycles, for the power run on the BIST window (design review finding L5, `make power-windows`), which gave BIST 1.82 times the workload's power on the placed netlist and 1.34 times on the final netlist of the first chip. BIST now takes 184,361 core cycles (1.84 ms).
+The RTL is frozen on the RTL of commit 191b2e7, declared at the commit that adds this section. Every later change to `rtl/` needs a reason from a report, a review or a failing test, named in its commit message. Three changes have been made since, in two commits. Commit ac3ffd0 paces memory BIST to one access in four core cycles, for the power run on the BIST window (design review finding L5, `make power-windows`), which gave BIST 1.82 times the workload's power on the placed netlist and 1.34 times on the final netlist of the first chip. BIST now takes 184,361 core cycles (1.84 ms). Commit ce88283 gives each counter macro a clock gate of its own, because sign-off's equivalence check found no partner for the gate copies that the layout added (design review finding C1), and takes the MISO enable from a register, because the path from `spi_cs_n` through the pad enable missed its budget by 0.743 ns (finding C2).
 
 The placed and clock-tree design of commit 6964177 has 1.445 mm2 of standard cells (clock tree, hold and delay cells included) and 2.393 mm2 of macros. At the specification's 53% this needs a core of 7.24 mm2, 2.69 mm a side, and with the pad ring's 362 um on each side a die of 3.41 mm square (11.7 mm2). The second floorplan sizes the core for 1.30 times the cell area that the floorplan counts, the growth measured to the first routed chip: a core of 2,704 um and a die of 3,426 um square (11.74 mm2), the figure for the limits.
 
@@ -19,7 +21,7 @@ Figures marked "first chip" come from `make signoff` on commit 3005810 and its w
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Lane count | `logic_cells` nearest 32,000 | 68,887 at four lanes, 64,346 at two: two lanes | [trial synthesis](runs/trial_synthesis.rst), run 1 |
-| Cells | 64,000 planned, 1.5 times that at most | 58,022 `logic_cells` at two lanes; size passes on the first chip | [trial synthesis](runs/trial_synthesis.rst), run 2; first chip |
+| Cells | about 32,000 estimated in the plan; `cells` = 64,000 in the limits | 57,948 `logic_cells` at two lanes, about 1.8 times the estimate, because the kit has no full-adder cell and every adder and counter bit is built from several gates; size passed on the first chip | `make synth` in run D (commit ce88283's RTL); first chip |
 | Throughput | event time times lanes at most 1,024 cycles | 512 x 2 = 1,024 | bench `+test=workload` (`FIGURE event_cycles 512`) |
 | Sort latency | at most 1,024/LANES + 64 = 576 cycles, equal for every event | 572 in every run | bench, every sorting run |
 | Function | bench passes on RTL | 17 of 17 items pass, on the RTL of the first chip and on the paced-BIST RTL, and with the carry case and the faulty BIST | first chip; `signoff --only lock,design,bench,mutants,coverage` on commit ac3ffd0's tree; `make bench` on the commit that adds the carry case |
@@ -27,23 +29,23 @@ Figures marked "first chip" come from `make signoff` on commit 3005810 and its w
 | Coverage | 90% of lines and branches | pass on both RTLs (99.7% of lines and 98.7% of branches on commit 45dd3b3, and 99.65% and 98.7% with the carry case) | the same runs, `make coverage`, and in CI |
 | Bench time | the bench's runs under 40 s together | 59 s (`make bench`) and 57 s (within `make mutants`) with the carry case and the faulty BIST, 54 to 56 s before them (missed) | the same runs |
 | Gate-level bench | every run on the synthesized and the final netlist, three random starts and all ones | 24 of 24 items pass on the final netlist | first chip |
-| Equivalence | final netlist equal to the synthesized one | 5 of 6 items; 16 counter macro clock inputs are left unmatched behind the flow's clock gate copies (listed as a fault of the check); the own check of the copies passes and fails on its fault case | first chip; `make check-gate-copies check-gate-copies-fault` |
+| Equivalence | final netlist equal to the synthesized one | first chip: 5 of 6 items, 16 counter macro clock inputs unmatched behind the layout's gate copies; the copies are gone since commit ce88283, and equivalence has not run on a chip without them | first chip |
 | RTL match, structure, crossings, size, placement, macros, grid, constraints, exceptions, SDC, corners, parasitics | pass | all pass | first chip |
 | Power and IR drop | power on the workload, static drop within the limit | power and IR pass: 48.8 mW at the typical corner, worst drop at 1.25 times peak 0.349% on VDD and 0.366% on VSS against 2% (estimates) | first chip; `make supply-figures` on its sign-off run |
-| Early sign-off (constraints) | lock, sdc, constrained, exceptions pass | all pass | `make early`, commit b4728b2 |
+| Early sign-off (constraints) | lock, sdc, constrained, exceptions pass | all pass on the placed database of run D | `make early`, commit 065ca2c |
 | Utilization | 53% of the core | 58.0% on the first chip after its ECO, 1.470 mm2 of cells (missed); 49.4% placed on the second floorplan, sized for 53% once the tree and repairs have added their cells | `check_floorplan` on the final database of the first chip; `make check-floorplan` on the second floorplan |
 | Die | square | 3,305.5 um square (first chip), 3,426.5 um square (second floorplan) | [placement](runs/place2.rst), [routing fixes](runs/route2.rst) |
 | Setup, extracted | no miss | -4.902 ns at the slow corner on 234 endpoints, after the ECO (missed) | first chip |
 | Hold, extracted | no miss | func -0.535 ns slow, -0.789 ns fast; sort outputs -1.142 ns slow and -0.965 ns fast; shift -1.875 ns slow, removal from `rst_n` -1.737 ns (missed) | first chip |
 | Slew and capacitance | no miss | 581 slew and 302 capacitance misses at the slow corner after the ECO, worst 6.73 ns and 961 fF (missed) | first chip |
-| Clocks | port registers within 0.5 ns of the mean, sharp edges | port skew 1.61 ns (`core_clk`, a counter macro's read flop) and 3.44 ns (`scan_clk`), clock slew up to 796 ps at the typical corner on 111 pins (missed) | first chip |
-| Scan shift, final netlist | every chain shifts its length | four chains of 2,567 flops, two lockups, each marker after exactly 2,567 cycles; the fault copy fails | `make scan-shift scan-shift-fault`, first chip |
+| Clocks | port registers within 0.5 ns of the mean, sharp edges | first chip: port skew 1.61 ns (`core_clk`) and 3.44 ns (`scan_clk`), clock slew up to 796 ps at the typical corner on 111 pins (missed); run D after the tree: port registers -0.337 to +0.603 ns from their clock's mean at the slow corner (readout over 0.5), tree means 4.046, 4.098 and 3.913 ns, clock pin slew up to 0.141 ns at the slow corner (placement parasitics) | first chip; `make cts-reports`, run D |
+| Scan shift, final netlist | every chain shifts its length | first chip: four chains of 2,567 flops, two lockups, each marker after exactly 2,567 cycles; the fault copy fails. Chains have 2,568 flops since commit ce88283 | `make scan-shift scan-shift-fault`, first chip |
 | No unknown control output after reset, final netlist | pass | pass; the fault copy fails | `make xcheck xcheck-fault`, first chip |
 | Event port hold (R8) | no miss at either corner | +0.736 ns slow, +1.079 ns fast on the final chip | `make cts-reports-final`, first chip |
 | Sort port hold | no miss at either corner | -1.142 ns slow, -0.965 ns fast on the final chip: timing repair in the ECO turned the delay cells into buffers, which the flow now prevents (missed) | the same run |
 | SRAM clock lead (R7) | 0.8 ns at the slow corner | 0.55 to 1.44 ns after repair, hold repair adds the rest | [clock trees](runs/clock_tree1.rst) |
 | Clock fanout | 8 at most | 8 after the tree, 10 on one net after the ECO | [clock trees](runs/clock_tree1.rst); `make cts-reports-final`, first chip |
-| Global routing | no overflow | 0 overflow on both floorplans | [clock trees](runs/clock_tree1.rst), [routing fixes](runs/route2.rst) |
+| Global routing | no overflow | 0 overflow on both floorplans up to run C; run D stopped in global routing's hold repair (GRT-0232) | [clock trees](runs/clock_tree1.rst), [routing fixes](runs/route2.rst), [closure, run D](runs/closure1.rst) |
 | Detailed routing | no marker | first chip: 922 router markers after the ECO's eight passes, all over the edge macros E2 and E3, and sign-off's routing check finds 946 rule breaks and 169 shorts (missed); second floorplan: 4 markers after eight passes, before its ECO | first chip; `make route`, run C in [routing fixes](runs/route2.rst) |
 | Antennas | no violation | first chip: 134 nets that the ECO routed again (missed); second floorplan: 76 nets after detailed routing, with no repair round after it | first chip; run C |
 | LVS | every pin on its net | 25 of 26 items; 5 shorts from the router markers (missed) | first chip |
@@ -55,15 +57,13 @@ Figures marked "first chip" come from `make signoff` on commit 3005810 and its w
 
 ## What is open
 
-- DRC of the first chip is not known: the kit's deck runs flat, and its latch-up rule group had not finished after the 180 minutes that `patience = 3` allows. A longer time-out or a faster deck run is needed.
-- Setup misses by up to 4.9 ns on the first chip, through weak cells on long wires (an `sg13g2_xnor2_1` driving 460 fF in edge unit 1), and slew and capacitance miss on 581 and 302 pins. Global routing skipped the flow's repair, and the ECO could not buffer the worst drivers on the routed chip. The second floorplan repairs on global routing's wires, where setup read -0.743 ns on three endpoints.
-- Hold misses remain on scan connections between units and on the readout's synchronizer inputs in shift mode, where every clock is `scan_clk` and the trees' latencies differ by up to 3.4 ns. Removal from `rst_n` misses in shift mode by 1.7 ns. The shift constraints and the tree must be balanced for this.
-- Detailed routing of the first chip leaves its markers over the edge macros E2 and E3 (design review finding L6), and they make LVS find five shorts. The second floorplan's flow, with TopMetal1 tracks at the layer's spacing and no Metal4 over the edge macros, leaves 4 markers, none there.
-- The ECO has no antenna repair, and 134 nets that it routed again break the antenna rule. On the second floorplan, 76 nets break it after detailed routing, though the repair after global routing with a 30% margin left none there. The ECO must repair antennas and route again.
-- The sort output delay cells were turned into buffers by the ECO's timing repair, so sort output hold still fails. The flow now holds them with `set_dont_touch`, which has not run yet.
-- BIST on the first chip draws 1.34 times the workload's power. With BIST paced, the estimate on the clock-tree netlist of the second floorplan is 0.88 times. The final netlist of that floorplan has not been measured.
-- Utilization of the first chip is 58.0% against 53% after its ECO, with 1.29 times the cell area that the floorplan counted. The second floorplan is sized for 53% on its final chip, which has not been built.
-- Sign-off's equivalence check finds no partner for the eight clock gate copies at the counter macros' clock pins and fails on 16 macro clock inputs, though its RTL match passes on the same netlist. This is listed as a fault of the check, and `make check-gate-copies` stands in.
+- Global routing of run D stops in its hold repair with a congestion error. Edge unit 3's gated clock subtree has buffers on both sides of the row of edge macros E2 and E3, and its wires go round the macros, so it arrives 2.5 ns later on global routing's wires than the tree builder estimated, and 883 endpoints miss hold by up to 2.249 ns. The tree of the edge units must stay on one side of the macro rows or see the macros, and be judged again at global routing.
+- No chip with the closure changes has been routed in detail, so the ECO, finish, tapeout GDS, whole sign-off and the own checks on a final chip have not run on them. The first chip's misses (setup -4.902 ns, hold in both modes, slew and capacitance, routing, LVS shorts, antennas, clocks) stand in `signoff/pending`.
+- DRC of the first chip is not known: the kit's deck runs flat, and its latch-up rule group had not finished after the 180 minutes that `patience = 3` allows.
+- The ECO's antenna repair and its hold repair in both modes have been tried only on run C's routed database.
+- Sort output hold misses on the first chip, where the ECO turned the delay cells into buffers. They are held with `set_dont_touch` since, which has not reached a final chip.
+- The power on the BIST window of the paced RTL is an estimate on a clock-tree netlist (0.88 times the workload); the first chip, before pacing, drew 1.34 times.
+- Utilization of the first chip was 58.0% against 53%; the second floorplan is sized for 53% on its final chip, which has not been built.
 - The routing check counts the 66 pad nets as routed above TopMetal1, at their bond pads, whose pins are on TopMetal2.
 - The bench's runs take 57 to 59 s together, over the 40 s that sign-off asks for. The design simulates at about 0.42 ms of core time per second in Verilator whatever its activity, and the twelve runs simulate 25.2 ms, of which the 4,925 SPI frames at the interface's 20 MHz, mostly configuration loads, take about 15 ms and the two whole BISTs of the `bist` run 3.7 ms. The faulty BIST added 1.9 ms of simulated time to the `bist` run and the carry case 1.2 ms to the `counters` run.
 - Four mutant survivors remain, and no test can reach them: the stray-word counter's saturation (2^32 words), the readout reset synchronizer's test bypass (no consequence at the pins in zero-delay simulation), the lost reset of the parameter strobe (cleared at the first clock edge while its readers are still in reset), and an inverted BIST read enable at counter macro A2. For the last, the netlist that sign-off mutates turns the counter-pair select of `mbist` into a part-select that starts at a negative index, which Verilator fills with X as a whole, so BIST in those runs does not reach every counter macro. On the RTL the bist run fails with this change. The pacing counter of BIST has no mutant in the draw.
@@ -90,8 +90,7 @@ You need the machine's installed tools: Verilator, Icarus Verilog, Yosys with `r
 | `make current-density` | supply current density at 1.25 times the measured currents against 70% of the technology LEF's limits, from sign-off's current files |
 | `make check-tm2` | TopMetal2 wide-line spacing (TM2.bR) on the tapeout GDS |
 | `make check-floorplan-final` | the floorplan check on the final database |
-| `make check-gate-copies` | each counter macro's clock gate copy against its set's own gate, on the final netlist |
-| `make scan-shift-fault`, `make xcheck-fault`, `make current-density-fault`, `make check-tm2-fault`, `make check-gate-copies-fault` | each own check on a bad input, passing only when the check fails for the expected reason |
+| `make scan-shift-fault`, `make xcheck-fault`, `make current-density-fault`, `make check-tm2-fault` | each own check on a bad input, passing only when the check fails for the expected reason |
 | `make macro-models`, `make macro-models-fault` | the bench's SRAM models in `tb/macros` against the kit's, side by side in Icarus Verilog under the same random stimulus with A_DOUT compared in every cycle, and the fault test on a copy of the edge model that ignores mask bit 7 |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make handoff` | the hand-off views in `build/handoff/views` (tapeout GDS, LEF abstract, netlists with and without supply pins, SPEF and Liberty model at each corner, SDC of each mode), each read back by OpenSTA or KLayout, with a manifest of sizes and sha256 sums; `HANDOFF_RESULTS` and `HANDOFF_PARASITICS` name the database folder and sign-off's parasitics |
