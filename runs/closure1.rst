@@ -76,7 +76,36 @@ Run C met the same repair with 792 hold endpoints from -1.199 ns and passed. A g
 
 Below its clock gate, edge unit 3's tree arrives 2.5 ns later on global routing's wires. Its level-2 to level-4 nets carry 0.29 to 0.50 pF on global routing against 0.05 to 0.07 pF estimated at placement, and one of them joins buffers at (1336.8, 2638.4) and (1354.6, 2880.4) um, 242 um apart on either side of the row of macros E2 and E3. The macros block the lower metals, so the wire goes round them. The tree builder placed the subtree's buffers across the macro row without seeing it. Narrowing the project's own Metal4 blockage over the edge macros to a 60 um band at their pin side left global routing's wirelength unchanged to the micrometre (8,830,252 um), so the macros' own obstructions make the detour.
 
-The fix is for the tree of edge units 0 to 3: either keep each gated subtree on one side of the macro rows, or let the tree builder see the macros as obstructions (``clock_tree_synthesis -obstruction_aware``), and judge it again at global routing.
+The tree stage alone was then run twice more on the placed database, each time followed by a global route without repair, to see whether the tree builder can avoid this. Its default arguments and the same with ``-obstruction_aware`` gave the same tree to the picosecond, so the builder already treats the macros as obstructions for its buffers, and the wires still cross the macro rows. Mean and latest register clock arrival at the slow corner, by unit:
+
+.. list-table:: Tree stage alone, placement parasitics against global routing's
+   :header-rows: 1
+
+   * - Unit
+     - Placement: mean / latest (ns)
+     - Global routing: mean / latest (ns)
+   * - edge0
+     - 4.215 / 4.332
+     - 4.579 / 5.543
+   * - edge1
+     - 4.430 / 4.650
+     - 5.706 / 7.004
+   * - edge2
+     - 4.208 / 4.339
+     - 4.481 / 5.573
+   * - edge3
+     - 4.294 / 4.457
+     - 4.796 / 6.254
+   * - hist_ctrl
+     - 4.111 / 5.321
+     - 4.185 / 5.951
+   * - unmix
+     - 3.961 / 4.096
+     - 4.000 / 4.167
+
+Every edge unit's read flops sit at its macro's pins in the band between the two rows of edge macros, while the unit's logic lies below the lower row, so each edge unit's gated tree crosses the row of E2 and E3, through the 40 um gap between them or round its ends.
+
+The fix is for the tree of edge units 0 to 3: either a floorplan in which each edge unit's logic and its macro's pins are on the same side of every macro row, or a crossing for each gated tree that is built on purpose (a strong buffer at each side of the gap, timed on global routing's wires before the repair), judged again at global routing.
 
 Not run
 -------
