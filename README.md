@@ -57,7 +57,7 @@ Figures marked "first chip" come from `make signoff` on commit 3005810 and its w
 
 ## What is open
 
-- Global routing of run D stops in its hold repair with a congestion error. Edge unit 3's gated clock subtree has buffers on both sides of the row of edge macros E2 and E3, and its wires go round the macros, so it arrives 2.5 ns later on global routing's wires than the tree builder estimated, and 883 endpoints miss hold by up to 2.249 ns. The tree of the edge units must stay on one side of the macro rows or see the macros, and be judged again at global routing.
+- Global routing of run D stops in its hold repair with a congestion error. Edge unit 3's gated clock subtree has buffers on both sides of the row of edge macros E2 and E3, and its wires go round the macros, so it arrives 2.5 ns later on global routing's wires than the tree builder estimated, and 883 endpoints miss hold by up to 2.249 ns. Each edge unit's read flops sit between the two macro rows and its logic below them, so every edge tree crosses the row of E2 and E3; the tree builder's obstruction option does not change this. A floorplan that keeps each edge unit on one side of the rows, or a crossing built on purpose, must be judged again at global routing.
 - No chip with the closure changes has been routed in detail, so the ECO, finish, tapeout GDS, whole sign-off and the own checks on a final chip have not run on them. The first chip's misses (setup -4.902 ns, hold in both modes, slew and capacitance, routing, LVS shorts, antennas, clocks) stand in `signoff/pending`.
 - DRC of the first chip is not known: the kit's deck runs flat, and its latch-up rule group had not finished after the 180 minutes that `patience = 3` allows.
 - The ECO's antenna repair and its hold repair in both modes have been tried only on run C's routed database.
