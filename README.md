@@ -53,7 +53,7 @@ Figures marked "first chip" come from `make signoff` on commit 3005810 and its w
 | Power, clear and BIST windows (R6) | below the workload | first chip: clear 0.94, BIST 1.34 times the workload's 55.9 mW (missed); paced BIST: clear 0.94, BIST 0.88 times the workload's 54.0 mW (estimates, typical corner) | `make power-windows` on the first chip's final netlist; on the clock-tree netlist of run C in [routing fixes](runs/route2.rst) |
 | Current density | under 70% of the LEF limit at 1.25 times peak | worst 43.7% of the DC limit at 1.25 times the measured currents, over 1,520,234 segments and vias; each fault case fails | `make current-density`, first chip |
 | TopMetal2 spacing (TM2.bR) | 5 um where wider than 5 um over 50 um | 0 violations on the tapeout GDS; the fault case fails | `make check-tm2 check-tm2-fault`, first chip |
-| CI time | about 20 minutes | 17 minutes, `ci: 2 passed, 0 failed` | `.ci/run` on a clean clone of commit 7872a94 |
+| CI time | about 20 minutes | 24 minutes, `ci: 2 passed, 0 failed`, with the SRAM model check added (over the aim) | `.ci/run` on a clean clone of commit 28b8e0c |
 
 ## What is open
 
