@@ -60,7 +60,7 @@ Figures marked "first chip" come from `make signoff` on commit 3005810 and its w
 - Global routing of run D stops in its hold repair with a congestion error. Edge unit 3's gated clock subtree has buffers on both sides of the row of edge macros E2 and E3, and its wires go round the macros, so it arrives 2.5 ns later on global routing's wires than the tree builder estimated, and 883 endpoints miss hold by up to 2.249 ns. Each edge unit's read flops sit between the two macro rows and its logic below them, so every edge tree crosses the row of E2 and E3; the tree builder's obstruction option does not change this. A floorplan that keeps each edge unit on one side of the rows, or a crossing built on purpose, must be judged again at global routing.
 - No chip with the closure changes has been routed in detail, so the ECO, finish, tapeout GDS, whole sign-off and the own checks on a final chip have not run on them. The first chip's misses (setup -4.902 ns, hold in both modes, slew and capacitance, routing, LVS shorts, antennas, clocks) stand in `signoff/pending`.
 - DRC of the first chip is not known: the kit's deck runs flat, and its latch-up rule group had not finished after the 180 minutes that `patience = 3` allows.
-- The ECO's antenna repair and its hold repair in both modes have been tried only on run C's routed database.
+- The ECO in `flow/eco.tcl` still has no antenna repair and repairs hold in `func` only. An ECO with antenna repair rounds and hold repair in both modes has been tried on run C's routed database, and has not landed.
 - Sort output hold misses on the first chip, where the ECO turned the delay cells into buffers. They are held with `set_dont_touch` since, which has not reached a final chip.
 - The power on the BIST window of the paced RTL is an estimate on a clock-tree netlist (0.88 times the workload); the first chip, before pacing, drew 1.34 times.
 - Utilization of the first chip was 58.0% against 53%; the second floorplan is sized for 53% on its final chip, which has not been built.
