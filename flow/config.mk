@@ -142,8 +142,12 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export DETAILED_ROUTE_END_ITERATION = 8
 
 # Fill cells
-# Decap cells are left out, since the grid's own capacitance serves.
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# Decap cells are left out, since the grid's own capacitance serves. The
+# widest fill cell goes first. Each kit fill cell joins a piece of Activ to the
+# substrate tie of its row, and the DRC deck, run flat, slows down steeply with
+# the number of those pieces along one tie: with only the two narrow cells its
+# latch-up rules did not finish in four hours on the first chip.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # Finish
 # Static drop is analysed by sign-off, fed at the twelve core supply pads,

@@ -136,3 +136,13 @@ Each row is one run that decided something. Slack is at the slow corner in ``fun
      - 4 router markers after eight passes, 76 antenna nets
      - die 3.426 mm square, 19.4% of the routing resources used
      - `route2.rst`
+   * - DRC run time, kit's deck by rule group on the first chip's GDS, fill cells replaced widest first
+     - GDS of 3005810, ``FILL_CELLS`` of the working tree on c63165b
+     - DRC, every group
+     - 
+     - 
+     - 
+     - 
+     - 184 metal markers (back), density misses on Metal2 to Metal5, none in the other groups; slowest group 6,540 s
+     - 
+     - `drc_time.rst`

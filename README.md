@@ -47,7 +47,7 @@ Figures marked "first chip" come from `make signoff` on commit 3005810 and its w
 | Detailed routing | no marker | first chip: 922 router markers after the ECO's eight passes, all over the edge macros E2 and E3, and sign-off's routing check finds 946 rule breaks and 169 shorts (missed); second floorplan: 4 markers after eight passes, before its ECO | first chip; `make route`, run C in [routing fixes](runs/route2.rst) |
 | Antennas | no violation | first chip: 134 nets that the ECO routed again (missed); second floorplan: 76 nets after detailed routing, with no repair round after it | first chip; run C |
 | LVS | every pin on its net | 25 of 26 items; 5 shorts from the router markers (missed) | first chip |
-| DRC | no marker | the GDS matches the database; the kit's deck had not finished after 180 minutes (`patience` 3) in its latch-up rule group, run flat, so the check errs and DRC is not known (missed) | first chip |
+| DRC | no marker | the GDS matches the database; the kit's deck had not finished after 180 minutes (`patience` 3) in two of its groups, run flat, so the check errs (missed). With the widest fill cells first, every group finished within 109 minutes on the first chip's GDS; the back group finds 184 metal markers over the edge macros and density misses Metal2 to Metal5, the other groups find none (missed) | first chip; [DRC run time](runs/drc_time.rst), on sign-off's GDS with its fill cells replaced |
 | Power, clear and BIST windows (R6) | below the workload | first chip: clear 0.94, BIST 1.34 times the workload's 55.9 mW (missed); paced BIST: clear 0.94, BIST 0.88 times the workload's 54.0 mW (estimates, typical corner) | `make power-windows` on the first chip's final netlist; on the clock-tree netlist of run C in [routing fixes](runs/route2.rst) |
 | Current density | under 70% of the LEF limit at 1.25 times peak | worst 43.7% of the DC limit at 1.25 times the measured currents, over 1,520,234 segments and vias; each fault case fails | `make current-density`, first chip |
 | TopMetal2 spacing (TM2.bR) | 5 um where wider than 5 um over 50 um | 0 violations on the tapeout GDS; the fault case fails | `make check-tm2 check-tm2-fault`, first chip |
@@ -55,7 +55,7 @@ Figures marked "first chip" come from `make signoff` on commit 3005810 and its w
 
 ## What is open
 
-- DRC of the first chip is not known: the kit's deck runs flat, and its latch-up rule group had not finished after the 180 minutes that `patience = 3` allows. A longer time-out or a faster deck run is needed.
+- DRC of the first chip timed out because the kit's deck, run flat, slows down steeply with the 527,417 narrow fill cells along the rows' substrate ties. The flow now places the widest fill cells first, and on the first chip's GDS with its fill cells replaced in that way the slowest group took 109 minutes, within `patience = 3`. That run still finds 184 metal spacing markers over the edge macros, and Metal2 to Metal5 under their local density minimum in 23, 10, 5 and 7 windows of 800 um, with Metal2 also under its global minimum (26.4% against 35%). Activ and GatPoly now meet their density. The flow has not been run with the change ([DRC run time](runs/drc_time.rst)).
 - Setup misses by up to 4.9 ns on the first chip, through weak cells on long wires (an `sg13g2_xnor2_1` driving 460 fF in edge unit 1), and slew and capacitance miss on 581 and 302 pins. Global routing skipped the flow's repair, and the ECO could not buffer the worst drivers on the routed chip. The second floorplan repairs on global routing's wires, where setup read -0.743 ns on three endpoints.
 - Hold misses remain on scan connections between units and on the readout's synchronizer inputs in shift mode, where every clock is `scan_clk` and the trees' latencies differ by up to 3.4 ns. Removal from `rst_n` misses in shift mode by 1.7 ns. The shift constraints and the tree must be balanced for this.
 - Detailed routing of the first chip leaves its markers over the edge macros E2 and E3 (design review finding L6), and they make LVS find five shorts. The second floorplan's flow, with TopMetal1 tracks at the layer's spacing and no Metal4 over the edge macros, leaves 4 markers, none there.
