@@ -49,7 +49,7 @@ Figures marked "first chip" come from `make signoff` on commit 3005810 and its w
 | Detailed routing | no marker | first chip: 922 router markers after the ECO's eight passes, all over the edge macros E2 and E3, and sign-off's routing check finds 946 rule breaks and 169 shorts (missed); second floorplan: 4 markers after eight passes, before its ECO | first chip; `make route`, run C in [routing fixes](runs/route2.rst) |
 | Antennas | no violation | first chip: 134 nets that the ECO routed again (missed); second floorplan: 76 nets after detailed routing, with no repair round after it | first chip; run C |
 | LVS | every pin on its net | 25 of 26 items; 5 shorts from the router markers (missed) | first chip |
-| DRC | no marker | the GDS matches the database; the kit's deck had not finished after 180 minutes (`patience` 3) in its latch-up rule group, run flat, so the check errs and DRC is not known (missed) | first chip |
+| DRC | no marker | the GDS matches the database; the kit's deck had not finished after 180 minutes (`patience` 3) in two of its groups, run flat, so the check errs (missed). With the widest fill cells first, every group finished within 109 minutes on the first chip's GDS; the back group finds 184 metal markers over the edge macros and density misses Metal2 to Metal5, the other groups find none (missed) | first chip; [DRC run time](runs/drc_time.rst), on sign-off's GDS with its fill cells replaced |
 | Power, clear and BIST windows (R6) | below the workload | first chip: clear 0.94, BIST 1.34 times the workload's 55.9 mW (missed); paced BIST: clear 0.94, BIST 0.88 times the workload's 54.0 mW (estimates, typical corner) | `make power-windows` on the first chip's final netlist; on the clock-tree netlist of run C in [routing fixes](runs/route2.rst) |
 | Current density | under 70% of the LEF limit at 1.25 times peak | worst 43.7% of the DC limit at 1.25 times the measured currents, over 1,520,234 segments and vias; each fault case fails | `make current-density`, first chip |
 | TopMetal2 spacing (TM2.bR) | 5 um where wider than 5 um over 50 um | 0 violations on the tapeout GDS; the fault case fails | `make check-tm2 check-tm2-fault`, first chip |
@@ -59,7 +59,7 @@ Figures marked "first chip" come from `make signoff` on commit 3005810 and its w
 
 - Global routing of run D stops in its hold repair with a congestion error. Edge unit 3's gated clock subtree has buffers on both sides of the row of edge macros E2 and E3, and its wires go round the macros, so it arrives 2.5 ns later on global routing's wires than the tree builder estimated, and 883 endpoints miss hold by up to 2.249 ns. Each edge unit's read flops sit between the two macro rows and its logic below them, so every edge tree crosses the row of E2 and E3; the tree builder's obstruction option does not change this. A floorplan that keeps each edge unit on one side of the rows, or a crossing built on purpose, must be judged again at global routing.
 - No chip with the closure changes has been routed in detail, so the ECO, finish, tapeout GDS, whole sign-off and the own checks on a final chip have not run on them. The first chip's misses (setup -4.902 ns, hold in both modes, slew and capacitance, routing, LVS shorts, antennas, clocks) stand in `signoff/pending`.
-- DRC of the first chip is not known: the kit's deck runs flat, and its latch-up rule group had not finished after the 180 minutes that `patience = 3` allows.
+- DRC of the first chip timed out because the kit's deck, run flat, slows down steeply with the 527,417 narrow fill cells along the rows' substrate ties. The flow now places the widest fill cells first, and on the first chip's GDS with its fill cells replaced in that way the slowest group took 109 minutes, within `patience = 3`. That run still finds 184 metal spacing markers over the edge macros, and Metal2 to Metal5 under their local density minimum in 23, 10, 5 and 7 windows of 800 um, with Metal2 also under its global minimum (26.4% against 35%). Activ and GatPoly now meet their density. The flow has not been run with the change ([DRC run time](runs/drc_time.rst)).
 - The ECO in `flow/eco.tcl` still has no antenna repair and repairs hold in `func` only. An ECO with antenna repair rounds and hold repair in both modes has been tried on run C's routed database, and has not landed.
 - Sort output hold misses on the first chip, where the ECO turned the delay cells into buffers. They are held with `set_dont_touch` since, which has not reached a final chip.
 - The power on the BIST window of the paced RTL is an estimate on a clock-tree netlist (0.88 times the workload); the first chip, before pacing, drew 1.34 times.
