@@ -34,7 +34,7 @@ define flow_script
 	  { echo "$(3): $(2) mode failed on $(1), see $(FLOW_LOGS)/$(1)_$(3)_$(2).log"; exit 1; }
 endef
 
-.PHONY: synth floorplan place place-timing cts cts-reports cts-reports-final grt grt-reports route eco finish ci-flow check-floorplan check-floorplan-fault early flow-picture layout-picture
+.PHONY: synth floorplan place place-timing cts cts-reports cts-reports-final grt grt-reports route eco routed-reports finish ci-flow check-floorplan check-floorplan-fault early flow-picture layout-picture
 
 synth:
 	@$(STAGE_STATE) synth
@@ -111,6 +111,19 @@ eco:
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc
 	@$(STAGE_STATE) done
+
+# Timing, limits, sort delay cells and antennas on a routed database, one
+# mode and corner a session, on sign-off's parasitics if REPORT_PARASITICS
+# names them, else on the flow's own extraction. ROUTED_STAGE=5_3_fillcell
+# reports the routed chip before the ECO.
+ROUTED_STAGE ?= 5_4_eco
+ROUTED_SDC = FUNC_SCAN_SDC_FILE=$(FLOW_ROOT)/constraints/func_scan.sdc
+routed-reports:
+	$(call flow_script,$(ROUTED_STAGE),func_slow,report_routed,report_routed: done,$(ROUTED_SDC))
+	$(call flow_script,$(ROUTED_STAGE),func_fast,report_routed,report_routed: done,$(ROUTED_SDC))
+	$(call flow_script,$(ROUTED_STAGE),shift_slow,report_routed,report_routed: done,$(ROUTED_SDC))
+	$(call flow_script,$(ROUTED_STAGE),shift_fast,report_routed,report_routed: done,$(ROUTED_SDC))
+	@grep -h "^report_routed:" $(FLOW_LOGS)/$(ROUTED_STAGE)_report_routed_*.log
 
 finish:
 	@$(STAGE_STATE) finish
