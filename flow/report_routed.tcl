@@ -16,7 +16,8 @@ if {$mode eq "shift"} {
 set block [ord::get_db_block]
 
 # Take the parasitics that sign-off extracted, or else the flow's own
-# extraction of the routed wires, which is an estimate.
+# extraction of the routed wires, which is an estimate. Its file
+# (STAGE_openrcx.spef) can stand in for sign-off's in the ECO.
 if {[info exists ::env(REPORT_PARASITICS)] && $::env(REPORT_PARASITICS) ne ""} {
   set spef [glob -nocomplain $::env(REPORT_PARASITICS)/${corner}_*.spef]
   if {[llength $spef] != 1} { error "report_routed: no single $corner parasitics file in $::env(REPORT_PARASITICS)" }

@@ -136,3 +136,13 @@ Each row is one run that decided something. Slack is at the slow corner in ``fun
      - 4 router markers after eight passes, 76 antenna nets
      - die 3.426 mm square, 19.4% of the routing resources used
      - `route2.rst`
+   * - ECO of the second floorplan on run C, third run (OpenRCX parasitics, an estimate)
+     - this record's commit on c63165b, RTL of bc97933
+     - ECO with antenna repair
+     - -0.090 (extracted by OpenRCX, propagated clocks)
+     - -0.169
+     - +0.079, -0.038 (fast); shift +0.147, -0.158 (fast)
+     - 
+     - 4 router markers, 0 antenna nets
+     - 
+     - `eco2.rst`

@@ -4,7 +4,7 @@ SCAMPI-SRT is the gating and histogram processor of a spectral cell sorter: one 
 
 ![Routed chip after its ECO, Metal4 and above](runs/img/route2.png)
 
-The design is not signed off. `make signoff` has run on commit 3005810 through the flow to the routed chip, sign-off's parasitics, the timing ECO and the tapeout GDS with seal ring and fill, and the whole `signoff` run in both modes with `--record` (`runs/signoff.csv`), which ended `SIGNOFF FAIL scampi (not signed off): 21 passed; failed: equiv, drc, lvs, clocks; open: routing, antenna, slack, electrical`. Its DRC stopped at its time-out. The project's own checks were run on the same chip with the same make targets while that run went on. The misses stand in `signoff/pending` and in the table below, and the record is [the first sign-off run](runs/signoff1.rst). That chip has the first floorplan and the RTL before BIST pacing. The tree at the head of `main` carries the fixes that the run called for: BIST pacing in the RTL, and a second floorplan with a larger die, TopMetal1 tracks at the layer's spacing, no Metal4 over the edge macros, repair on global routing's wires and one antenna repair with margin. With the paced RTL, that flow has been routed in detail with 4 router markers after eight passes, against 694 on the first chip, and 76 nets over the antenna rule. Its ECO, finish and sign-off run have not been made ([routing fixes](runs/route2.rst), run C).
+The design is not signed off. `make signoff` has run on commit 3005810 through the flow to the routed chip, sign-off's parasitics, the timing ECO and the tapeout GDS with seal ring and fill, and the whole `signoff` run in both modes with `--record` (`runs/signoff.csv`), which ended `SIGNOFF FAIL scampi (not signed off): 21 passed; failed: equiv, drc, lvs, clocks; open: routing, antenna, slack, electrical`. Its DRC stopped at its time-out. The project's own checks were run on the same chip with the same make targets while that run went on. The misses stand in `signoff/pending` and in the table below, and the record is [the first sign-off run](runs/signoff1.rst). That chip has the first floorplan and the RTL before BIST pacing. The tree at the head of `main` carries the fixes that the run called for: BIST pacing in the RTL, and a second floorplan with a larger die, TopMetal1 tracks at the layer's spacing, no Metal4 over the edge macros, repair on global routing's wires and one antenna repair with margin. With the paced RTL, that flow has been routed in detail with 4 router markers after eight passes, against 694 on the first chip, and 76 nets over the antenna rule. Its ECO, which now repairs both modes and antennas, has been tried on that database with the flow's own OpenRCX extraction in place of sign-off's parasitics: setup -0.090 ns, hold -0.038 ns in func and -0.158 ns in shift at the fast corner, no antenna net and the same 4 markers (estimates, [ECO of the second floorplan](runs/eco2.rst)). Its finish and sign-off run have not been made ([routing fixes](runs/route2.rst), run C).
 
 ## RTL freeze
 
@@ -33,19 +33,19 @@ Figures marked "first chip" come from `make signoff` on commit 3005810 and its w
 | Early sign-off (constraints) | lock, sdc, constrained, exceptions pass | all pass | `make early`, commit b4728b2 |
 | Utilization | 53% of the core | 58.0% on the first chip after its ECO, 1.470 mm2 of cells (missed); 49.4% placed on the second floorplan, sized for 53% once the tree and repairs have added their cells | `check_floorplan` on the final database of the first chip; `make check-floorplan` on the second floorplan |
 | Die | square | 3,305.5 um square (first chip), 3,426.5 um square (second floorplan) | [placement](runs/place2.rst), [routing fixes](runs/route2.rst) |
-| Setup, extracted | no miss | -4.902 ns at the slow corner on 234 endpoints, after the ECO (missed) | first chip |
-| Hold, extracted | no miss | func -0.535 ns slow, -0.789 ns fast; sort outputs -1.142 ns slow and -0.965 ns fast; shift -1.875 ns slow, removal from `rst_n` -1.737 ns (missed) | first chip |
-| Slew and capacitance | no miss | 581 slew and 302 capacitance misses at the slow corner after the ECO, worst 6.73 ns and 961 fF (missed) | first chip |
+| Setup, extracted | no miss | -4.902 ns at the slow corner on 234 endpoints, after the ECO (missed); second floorplan after its ECO: -0.090 ns on 2 endpoints (OpenRCX, an estimate) | first chip; `make routed-reports` in [ECO of the second floorplan](runs/eco2.rst) |
+| Hold, extracted | no miss | func -0.535 ns slow, -0.789 ns fast; sort outputs -1.142 ns slow and -0.965 ns fast; shift -1.875 ns slow, removal from `rst_n` -1.737 ns (missed); second floorplan after its ECO: func +0.079 ns slow, -0.038 ns fast, shift +0.147 ns slow, -0.158 ns fast (OpenRCX, an estimate) | first chip; the same ECO run |
+| Slew and capacitance | no miss | 581 slew and 302 capacitance misses at the slow corner after the ECO, worst 6.73 ns and 961 fF (missed); second floorplan after its ECO: 3 and 2 at the slow corner, 1 and 2 at the fast corner, off the output pads (OpenRCX, an estimate) | first chip; the same ECO run |
 | Clocks | port registers within 0.5 ns of the mean, sharp edges | port skew 1.61 ns (`core_clk`, a counter macro's read flop) and 3.44 ns (`scan_clk`), clock slew up to 796 ps at the typical corner on 111 pins (missed) | first chip |
 | Scan shift, final netlist | every chain shifts its length | four chains of 2,567 flops, two lockups, each marker after exactly 2,567 cycles; the fault copy fails | `make scan-shift scan-shift-fault`, first chip |
 | No unknown control output after reset, final netlist | pass | pass; the fault copy fails | `make xcheck xcheck-fault`, first chip |
 | Event port hold (R8) | no miss at either corner | +0.736 ns slow, +1.079 ns fast on the final chip | `make cts-reports-final`, first chip |
-| Sort port hold | no miss at either corner | -1.142 ns slow, -0.965 ns fast on the final chip: timing repair in the ECO turned the delay cells into buffers, which the flow now prevents (missed) | the same run |
+| Sort port hold | no miss at either corner | -1.142 ns slow, -0.965 ns fast on the final chip: timing repair in the ECO turned the delay cells into buffers (missed); the second floorplan's ECO keeps its 22 delay cells, and no sort output misses hold (OpenRCX, an estimate) | the same run; the same ECO run |
 | SRAM clock lead (R7) | 0.8 ns at the slow corner | 0.55 to 1.44 ns after repair, hold repair adds the rest | [clock trees](runs/clock_tree1.rst) |
 | Clock fanout | 8 at most | 8 after the tree, 10 on one net after the ECO | [clock trees](runs/clock_tree1.rst); `make cts-reports-final`, first chip |
 | Global routing | no overflow | 0 overflow on both floorplans | [clock trees](runs/clock_tree1.rst), [routing fixes](runs/route2.rst) |
-| Detailed routing | no marker | first chip: 922 router markers after the ECO's eight passes, all over the edge macros E2 and E3, and sign-off's routing check finds 946 rule breaks and 169 shorts (missed); second floorplan: 4 markers after eight passes, before its ECO | first chip; `make route`, run C in [routing fixes](runs/route2.rst) |
-| Antennas | no violation | first chip: 134 nets that the ECO routed again (missed); second floorplan: 76 nets after detailed routing, with no repair round after it | first chip; run C |
+| Detailed routing | no marker | first chip: 922 router markers after the ECO's eight passes, all over the edge macros E2 and E3, and sign-off's routing check finds 946 rule breaks and 169 shorts (missed); second floorplan: 4 markers after eight passes, and 4 after its ECO and two antenna rounds | first chip; `make route`, run C in [routing fixes](runs/route2.rst); the same ECO run |
+| Antennas | no violation | first chip: 134 nets that the ECO routed again (missed); second floorplan: 76 nets after detailed routing, none after its ECO's two antenna rounds | first chip; run C; the same ECO run |
 | LVS | every pin on its net | 25 of 26 items; 5 shorts from the router markers (missed) | first chip |
 | DRC | no marker | the GDS matches the database; the kit's deck had not finished after 180 minutes (`patience` 3) in its latch-up rule group, run flat, so the check errs and DRC is not known (missed) | first chip |
 | Power, clear and BIST windows (R6) | below the workload | first chip: clear 0.94, BIST 1.34 times the workload's 55.9 mW (missed); paced BIST: clear 0.94, BIST 0.88 times the workload's 54.0 mW (estimates, typical corner) | `make power-windows` on the first chip's final netlist; on the clock-tree netlist of run C in [routing fixes](runs/route2.rst) |
@@ -57,10 +57,10 @@ Figures marked "first chip" come from `make signoff` on commit 3005810 and its w
 
 - DRC of the first chip is not known: the kit's deck runs flat, and its latch-up rule group had not finished after the 180 minutes that `patience = 3` allows. A longer time-out or a faster deck run is needed.
 - Setup misses by up to 4.9 ns on the first chip, through weak cells on long wires (an `sg13g2_xnor2_1` driving 460 fF in edge unit 1), and slew and capacitance miss on 581 and 302 pins. Global routing skipped the flow's repair, and the ECO could not buffer the worst drivers on the routed chip. The second floorplan repairs on global routing's wires, where setup read -0.743 ns on three endpoints.
-- Hold misses remain on scan connections between units and on the readout's synchronizer inputs in shift mode, where every clock is `scan_clk` and the trees' latencies differ by up to 3.4 ns. Removal from `rst_n` misses in shift mode by 1.7 ns. The shift constraints and the tree must be balanced for this.
+- Hold misses remain on scan connections between units and on the readout's synchronizer inputs in shift mode, where every clock is `scan_clk` and the trees' latencies differ by up to 3.4 ns. Removal from `rst_n` misses in shift mode by 1.7 ns. The ECO now repairs shift hold before the functional mode. On the second floorplan it left removal from `rst_n` 0.158 ns short at the fast corner, because the estimates of its new nets differ from their routed wires, and a second round on its own result is needed (estimates). Shift mode also times the D pins of scan flops, whose hold arcs do not depend on `SCE`, so its hold repair delays functional inputs too.
 - Detailed routing of the first chip leaves its markers over the edge macros E2 and E3 (design review finding L6), and they make LVS find five shorts. The second floorplan's flow, with TopMetal1 tracks at the layer's spacing and no Metal4 over the edge macros, leaves 4 markers, none there.
-- The ECO has no antenna repair, and 134 nets that it routed again break the antenna rule. On the second floorplan, 76 nets break it after detailed routing, though the repair after global routing with a 30% margin left none there. The ECO must repair antennas and route again.
-- The sort output delay cells were turned into buffers by the ECO's timing repair, so sort output hold still fails. The flow now holds them with `set_dont_touch`, which has not run yet.
+- On the first chip, 134 nets that the ECO routed again break the antenna rule. The ECO now repairs antennas after its detailed routing, up to three rounds, and on the second floorplan two rounds took 105 nets to none. The diodes push 21 nets of at most 8 loads over the fanout limit of 8, one of them a clock net.
+- The sort output delay cells were turned into buffers by the ECO's timing repair on the first chip, so its sort output hold fails. The flow now holds them with `set_dont_touch`, and all 22 stayed as they were in the ECO of the second floorplan.
 - BIST on the first chip draws 1.34 times the workload's power. With BIST paced, the estimate on the clock-tree netlist of the second floorplan is 0.88 times. The final netlist of that floorplan has not been measured.
 - Utilization of the first chip is 58.0% against 53% after its ECO, with 1.29 times the cell area that the floorplan counted. The second floorplan is sized for 53% on its final chip, which has not been built.
 - Sign-off's equivalence check finds no partner for the eight clock gate copies at the counter macros' clock pins and fails on 16 macro clock inputs, though its RTL match passes on the same netlist. This is listed as a fault of the check, and `make check-gate-copies` stands in.
@@ -85,6 +85,7 @@ You need the machine's installed tools: Verilator, Icarus Verilog, Yosys with `r
 | `make` or `make signoff` | the whole build from a clean checkout: the flow to the routed chip, `signoff --only parasitics` on it, the timing ECO on those parasitics, the flow's finish and the tapeout GDS with seal ring and fill (`make layout`), then the whole `signoff` run with `--record` and the project's own checks below (`make signoff-checks`); it fails if any of them fails |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the flow to each stage, restarting from the last stage whose inputs did not change in content |
 | `make gds-final` | adds the kit's seal ring and the Activ, GatPoly and metal fill to the flow's GDS |
+| `make routed-reports` | setup, hold, slew, capacitance, fanout, sort delay cells and antennas on a routed database, one mode and corner a session, on sign-off's parasitics (`REPORT_PARASITICS`) or else OpenRCX's; `ROUTED_STAGE=5_3_fillcell` reports the chip before the ECO |
 | `make cts-reports`, `make cts-reports-final` | insertion delay, skew, port register arrivals, port slack and SRAM clock leads, one corner a session, after the tree or on the final chip |
 | `make scan-shift`, `make xcheck` | scan shift simulation through every chain, and a four-state simulation in which no control output is unknown after reset, both on the final netlist in Icarus Verilog |
 | `make power-windows` | power on the counter clear and BIST windows against the workload, on the final netlist |
