@@ -156,3 +156,13 @@ Each row is one run that decided something. Slack is at the slow corner in ``fun
      - 184 metal markers (back), density misses on Metal2 to Metal5, none in the other groups; slowest group 6,540 s
      - 
      - `drc_time.rst`
+   * - ECO of the second floorplan on run C, third run (OpenRCX parasitics, an estimate)
+     - this record's commit on c63165b, RTL of bc97933
+     - ECO with antenna repair
+     - -0.090 (extracted by OpenRCX, propagated clocks)
+     - -0.169
+     - +0.079, -0.038 (fast); shift +0.147, -0.158 (fast)
+     - 
+     - 4 router markers, 0 antenna nets
+     - 
+     - `eco2.rst`

@@ -60,7 +60,7 @@ Figures marked "first chip" come from `make signoff` on commit 3005810 and its w
 - Global routing of run D stops in its hold repair with a congestion error. Edge unit 3's gated clock subtree has buffers on both sides of the row of edge macros E2 and E3, and its wires go round the macros, so it arrives 2.5 ns later on global routing's wires than the tree builder estimated, and 883 endpoints miss hold by up to 2.249 ns. Each edge unit's read flops sit between the two macro rows and its logic below them, so every edge tree crosses the row of E2 and E3; the tree builder's obstruction option does not change this. A floorplan that keeps each edge unit on one side of the rows, or a crossing built on purpose, must be judged again at global routing.
 - No chip with the closure changes has been routed in detail, so the ECO, finish, tapeout GDS, whole sign-off and the own checks on a final chip have not run on them. The first chip's misses (setup -4.902 ns, hold in both modes, slew and capacitance, routing, LVS shorts, antennas, clocks) stand in `signoff/pending`.
 - DRC of the first chip timed out because the kit's deck, run flat, slows down steeply with the 527,417 narrow fill cells along the rows' substrate ties. The flow now places the widest fill cells first, and on the first chip's GDS with its fill cells replaced in that way the slowest group took 109 minutes, within `patience = 3`. That run still finds 184 metal spacing markers over the edge macros, and Metal2 to Metal5 under their local density minimum in 23, 10, 5 and 7 windows of 800 um, with Metal2 also under its global minimum (26.4% against 35%). Activ and GatPoly now meet their density. The flow has not been run with the change ([DRC run time](runs/drc_time.rst)).
-- The ECO in `flow/eco.tcl` still has no antenna repair and repairs hold in `func` only. An ECO with antenna repair rounds and hold repair in both modes has been tried on run C's routed database, and has not landed.
+- The ECO in `flow/eco.tcl` now repairs shift hold with the shift constraints and then the functional mode, buffers drivers over their slew or capacitance limit on extracted loads, and repairs antennas in up to three rounds of diodes and detailed routing. It has run only on run C's routed database, with OpenRCX parasitics (estimates): setup -2.370 to -0.090 ns, shift hold +0.147 ns slow and -0.158 ns fast (removal from `rst_n`, before that pin was held by case analysis), antenna nets 76 to none, 4 router markers left, and 21 nets over the fanout limit of 8 through the antenna diodes ([ECO of the second floorplan](runs/eco2.rst)).
 - Sort output hold misses on the first chip, where the ECO turned the delay cells into buffers. They are held with `set_dont_touch` since, which has not reached a final chip.
 - The power on the BIST window of the paced RTL is an estimate on a clock-tree netlist (0.88 times the workload); the first chip, before pacing, drew 1.34 times.
 - Utilization of the first chip was 58.0% against 53%; the second floorplan is sized for 53% on its final chip, which has not been built.
