@@ -51,11 +51,12 @@ set_output_delay -clock scan_clk -min 0.0 [get_ports {scan_out[*]}]
 # test_mode holds the SRAMs disabled and takes the SPI clear from rst_n, so
 # a functional input reaches nothing that is sampled in shift, only data
 # pins that the scan muxes leave unselected. These inputs are bounded as
-# asynchronous ones. Timing their hold against scan_clk would add 2.7 ns
-# behind every event input and break the event port's setup in func by
-# 0.545 ns (tree of commit 82e3c86).
+# asynchronous ones, with no input delay, since the bound of one core period
+# counts from the port and would otherwise include the tester's time. Timing
+# their hold against scan_clk would add 2.7 ns behind every event input and
+# break the event port's setup in func by 0.545 ns (tree of commit 82e3c86).
 set functional_inputs [get_ports {ev_data[*] ev_valid ev_first rd_ready spi_cs_n spi_mosi}]
-set_input_delay -clock scan_clk -max 10.0 $functional_inputs
+set_input_delay -clock scan_clk -max 0.0 $functional_inputs
 set_input_delay -clock scan_clk -min 0.0 $functional_inputs
 set_max_delay 10.0 -ignore_clock_latency -from $functional_inputs
 set_false_path -hold -from $functional_inputs
