@@ -195,27 +195,37 @@ proc scampi::plan {width height sizes halo} {
   set b_x [expr {$width - $halo - $count_w}]
   set a_x [expr {$b_x - $halo - $count_w}]
 
-  # edge macros in the north-west, facing each other across the edge units
-  set edge_channel 160.0
+  # Edge macros in two rows of two, one along the north edge with its pins
+  # down and one along the south edge with its pins up, so that each edge
+  # macro faces the logic of its own edge unit with no macro row between
+  # them. Facing rows with the units' logic beside them made every edge
+  # unit's clock tree cross a row of edge macros, and global routing's wires
+  # then arrived up to 2.5 ns later than the tree builder had estimated.
+  set edge_channel 200.0
   set edge_top [expr {$height - $edge_h}]
-  set edge_low [expr {$edge_top - $edge_channel - $edge_h}]
   set edge_x1 [expr {$edge_w + $halo}]
+  set edge_east [expr {$edge_x1 + $edge_w}]
 
-  # counter rows share the height left below the edge band
-  set block_top [expr {$edge_low - $halo}]
+  # counter rows share the height between the edge channels; the spine
+  # between the middle rows' backs is at least as tall as the coefficient
+  # macro, which stands at its west end so that no line across the core
+  # meets more than two macros
+  set block_top [expr {$edge_top - $edge_channel}]
   set free [expr {$block_top - 4 * $count_h}]
-  set south_band [expr {0.40 * $free}]
-  set engine_channel [expr {0.20 * $free}]
-  set spine [expr {0.20 * $free}]
+  set spine [expr {max(0.20 * $free, $coef_h + 2 * $halo)}]
+  set south_band [expr {max(0.40 * ($free - $spine) / 0.80, $edge_h + $edge_channel)}]
+  set engine_channel [expr {($free - $spine - $south_band) / 2.0}]
   set row0 $south_band
   set row1 [expr {$row0 + $count_h + $engine_channel}]
   set row2 [expr {$row1 + $count_h + $spine}]
   set row3 [expr {$row2 + $count_h + $engine_channel}]
 
   set place [dict create]
-  dict set place coef [list 0.0 0.0 MX]
+  set coef_x [expr {$a_x - $halo - $coef_w}]
+  set coef_y [expr {$row1 + $count_h + ($spine - $coef_h) / 2.0}]
+  dict set place coef [list $coef_x $coef_y R0]
   dict set place edge [list [list 0.0 $edge_top R0] [list $edge_x1 $edge_top R0] \
-    [list 0.0 $edge_low MX] [list $edge_x1 $edge_low MX]]
+    [list 0.0 0.0 MX] [list $edge_x1 0.0 MX]]
   set a {}
   set b {}
   foreach y [list $row0 $row1 $row2 $row3] orient {MX R0 MX R0} {
@@ -229,7 +239,8 @@ proc scampi::plan {width height sizes halo} {
   dict set place channels [list \
     [list $a_x [expr {$row0 + $count_h}] $width $row1] \
     [list $a_x [expr {$row2 + $count_h}] $width $row3] \
-    [list 0.0 [expr {$edge_low + $edge_h}] [expr {$edge_x1 + $edge_w}] $edge_top]]
+    [list 0.0 $block_top $edge_east $edge_top] \
+    [list 0.0 $edge_h $edge_east [expr {$edge_h + $edge_channel}]]]
   dict set place spine [list $a_x [expr {$row1 + $count_h}] $width $row2]
   dict set place engine_channel $engine_channel
   dict set place spine_height $spine
@@ -237,10 +248,10 @@ proc scampi::plan {width height sizes halo} {
   # signal groups: event port along the west column, sort port over the
   # sort unit, readout at the spine, SPI and test over the south band
   dict set place pad_centre [dict create \
-    west [expr {($coef_h + $edge_low) / 2.0}] \
-    north [expr {($edge_x1 + $edge_w + $halo + $width) / 2.0}] \
+    west [expr {$height / 2.0}] \
+    north [expr {($edge_east + $halo + $width) / 2.0}] \
     east [expr {$row1 + $count_h + $spine / 2.0}] \
-    south [expr {($coef_w + $halo + $width) / 2.0}]]
+    south [expr {($edge_east + $halo + $width) / 2.0}]]
   return $place
 }
 
