@@ -103,6 +103,11 @@ Interface review
      - medium
      - The limit is 1,024/``LANES`` + 160 (672) cycles with no clear or BIST in progress.
      - ``+test=windows``
+   * - 6
+     - The plan's 64-bit SPI frames had no place for the answer code that the plan itself called for, so a host could not tell a refused or unanswered request from a served one.
+     - high
+     - Every frame ends with a status byte (OK, BUSY, ERROR or no response) and is 72 bits long, with write data in bits 24 to 55.
+     - ``+test=spi``
 
 Findings of the first layout pass
 ---------------------------------

@@ -142,6 +142,8 @@ Each crossing path is constrained with ``set_max_delay -ignore_clock_latency`` o
 
 The SPI port is mode 0. The host changes MOSI on the falling edge, so its input delay is referred to that edge. The chip launches each MISO bit on a rising edge and the host samples it on the next one, which leaves the chip 28 ns of the 50 ns period after the specification's 22 ns. A bit launched on the falling edge would leave only 3 ns, which an output pad driving 5 pF cannot meet. The eight dummy bits of a read give the core 8 SPI periods (400 ns, or 40 core cycles at 20 MHz) to synchronize the request, serve it and return the acknowledge.
 
+Every SPI frame is 72 bits long and ends with a status byte (OK, BUSY, ERROR or no response), with write data in bits 24 to 55 (SCAMPI-SRT interface, SPI). While an earlier request is unanswered, a frame hands nothing over and leaves the request toggle and the holding registers as they are. A frame accepts only the answer to its own request, and ``rst_n`` clears both toggles.
+
 The event port leaves the chip 3.5 ns of the period after the specification's 6.5 ns input delay. With 1.5 ns of minimum input delay, hold is met only while the capture flops' clock lags their pad paths by at most about 1.5 ns at the fast corner and 1.7 ns at the slow one. The tree cannot stay that short, so each event input carries a fixed chain of ``sg13g2_dlygate4sd3_1`` cells behind its pad, the same on all 18 inputs. The flow adds one cell to every input at a time until event hold is met at both corners. The built tree reaches the event capture flops about 3.7 to 4.1 ns after the pin at the slow corner, so the chain has four cells, and setup keeps about 2.4 ns.
 
 ``core_clk`` enters at the middle of the west side and runs to the centre of the core, from which a balanced tree reaches the flops. The SRAM clock pins are then moved to earlier branches, so that each macro is clocked ahead of the registers that drive its address, data and mask pins. The lead is sized from the hold requirement of the data and mask pins plus OCV, 0.8 ns at the slow corner, which gives about 0.35 ns at the fast one. A counter macro sits behind its set's clock gate, so it gets a copy of that gate of its own, placed at its clock pin, and the copy's clock input moves up the tree instead. Whatever hold the lead leaves is repaired with delay cells.
@@ -181,7 +183,7 @@ The die is square, and cells and macros fill 53% of the core. Macros stand in R0
 
 The macros take 2.39 mm². The trial synthesis at two lanes gives about 0.97 mm² of standard cells without buffers, and the floorplan step adds about 0.19 mm² for the scan flops that replace the plain ones and for tie cells split to one a load. The core area is then (2.39 + 0.97 + 0.19) / 0.53 = 6.70 mm², a core of about 2.59 mm a side. Each further 0.1 mm² of cells widens the core by about 36 um. The die adds 360 um on each side (the 180 um pad cells, the 70 um bond pads, 70 um to the seal ring and 40 um of clearance for the core ring), which gives a die of about 3.31 mm a side. The pad ring between its corner cells is longer than the core side, and the longest pad row (east, 24 pads of 80 um) needs 1,920 um of it, so the die is not pad-limited. These core and die sizes are estimates. They leave out the buffers and repair cells that placement adds, and they are re-derived from the placed design. On the first routed chip the clock trees, the repairs and the ECO brought the cells to 1.29 times the area that the floorplan step counts, and utilization to 58%. The floorplan therefore sizes the core for 1.30 times that area, which gives a core of 2,704 um and a die of 3,426 um a side for the two-lane netlist. Until the trees and repairs are built, the placed design stays below 53%.
 
-The core is divided into four regions. The figures below are for the estimated 2.59 mm core, and the macro placement step derives the positions again from the core that it is given.
+The core is divided into four regions. The figures below are for the 2,703 um core of the two-lane netlist, and the macro placement step derives the positions again from the core that it is given.
 
 .. list-table::
    :header-rows: 1
@@ -189,24 +191,26 @@ The core is divided into four regions. The figures below are for the estimated 2
    * - Region
      - Contents
      - Size
+   * - North strip
+     - Edge macros E0 and E1 in R0 with pins down along the north edge, and the read side of edge units 0 and 1 in the channel below them. The sort unit and sort port registers to the east.
+     - full width, 264 um tall
    * - South strip
-     - The coefficient macro (MX, pins up) in the south-west corner below the lanes. SPI, register file, BIST, reset and test control to the east of it.
-     - full width, 330 um tall
+     - Edge macros E2 and E3 in MX with pins up along the south edge, and the read side of edge units 2 and 3 in the channel above them. SPI, register file, BIST, reset and test control to the east, below set B.
+     - full width, 409 um tall below the counter block
    * - Counter block
      - The counter macros in two columns (set A west, set B east) of four rows. The bank engines in the two engine channels, the drain and the readout FIFO in the spine.
-     - 1,689 um wide, 1,969 um tall, in the east of the middle
+     - 1,649 um wide, 2,026 um tall, in the east of the middle
    * - West column
-     - The event input, lanes, scaler, parameter sets and the 16 address generators.
-     - 900 um wide, beside the counter block
-   * - North strip
-     - The edge macros in two facing rows (E0 and E1 in R0 with pins down, E2 and E3 in MX with pins up) with the edge units and gate combiner between them. The sort unit and sort port registers to the east.
-     - full width, 290 um tall
+     - The event input, lanes, scaler, parameter sets, edge units, gate combiner and the 16 address generators. The coefficient macro in R0 with pins down, at the west end of the spine's row and against the counter block's halo.
+     - 1,014 um wide, beside the counter block
 
-The counter block width is two macros (1,569 um) and three 40 um gaps. Its height is four rows of 336.46 um (1,346 um), two engine channels of 150 um, a halo of 40 um at the top and bottom, and a spine of about 243 um between the backs of the middle rows. The rows face each other in pairs across the engine channels (A3 in R0 with pins down above channel N and A2 in MX with pins up below it, and the same for A1 and A0 around channel S). The north strip holds two rows of 64.36 um, a halo of 40 um above and below, and about 81 um between the facing rows. The edge units are small enough to spread from that channel into the north-east region beside the sort unit.
+The counter block width is two macros (1,569 um) and two 40 um gaps, one between the columns and one to the east edge. Its height is four rows of 336.46 um (1,346 um), two engine channels of 204 um and a spine of 271 um between the backs of the middle rows. The rows face each other in pairs across the engine channels (A3 in R0 with pins down above channel N and A2 in MX with pins up below it, and the same for A1 and A0 around channel S). The spine is as tall as the coefficient macro and its two halos, so that the coefficient macro shares a row with no other macro.
 
-The coefficient macro stands in the south-west corner, where it faces the lanes. The 512x32 macro is 416.6 um wide, so even three macros abreast (the coefficient macro and both counter sets, 1,986 um) would leave about 600 um of the core for the four gaps, but the corner keeps it beside the lanes that it feeds. The event port registers sit within 100 um of their west pads. The scaler and the held parameter set sit in the upper west column between their two consumer groups, the edge-unit selectors to the north and the address generators on the west edge of the counter block. The held set may be copied once more for each group if placement shows the wires too long. Channels beside macros are blocked softly to the placer's density so that the pin escapes and the power grid keep their tracks.
+Each edge macro faces the logic of its own edge unit, with no macro between them. The first layout with facing rows of edge macros in the north strip placed every unit's read flops between the rows and the rest of the unit below them, so every edge unit's gated clock tree crossed a row of edge macros, and on global routing's wires one subtree arrived 2.5 ns later than the tree builder had estimated (SCAMPI-SRT design review, Findings of closure). The edge units now sit in the west column between the two strips. The held parameter set feeds all four from the middle of the column, about 1.2 mm from the edge units at either end, and the gate combiner collects their parities there.
 
-Pads are ``sg13g2_IOPadIn`` for inputs, ``sg13g2_IOPadOut16mA`` for outputs and ``sg13g2_IOPadTriOut16mA`` for ``spi_miso``. The event port is on the west side, the sort port on the north, the readout port on the east, and SPI, reset and test on the south. Each side has one I/O supply pair. The core supply pairs, one west, two north, one east and two south, are spread along their sides. Each clock pad sits in the middle of its side's group.
+The coefficient macro faces the lanes that it feeds. The event port registers sit within 100 um of their west pads, and the address generators on the west edge of the counter block. Channels beside macros are blocked softly to the placer's density so that the pin escapes and the power grid keep their tracks.
+
+Pads are ``sg13g2_IOPadIn`` for inputs, ``sg13g2_IOPadOut16mA`` for outputs and ``sg13g2_IOPadTriOut16mA`` for ``spi_miso``. The event port is on the west side, the sort port on the north, the readout port on the east, and SPI, reset and test on the south, each group centred on the logic that it serves. Each side has one I/O supply pair. The core supply pairs, one west, two north, one east and two south, are spread along their sides. Each clock pad sits in the middle of its side's group.
 
 .. list-table::
    :header-rows: 1
@@ -240,7 +244,7 @@ Pads are ``sg13g2_IOPadIn`` for inputs, ``sg13g2_IOPadOut16mA`` for outputs and 
 Datapath pipeline
 -----------------
 
-An event occupies the lanes for exactly one event time of 1,024/``LANES`` = 512 cycles from its first word. The lanes run coefficient rows in the outer loop. In row group *g* (0 to 15), lane *l* computes *y*\ :sub:`2g+l` += *M*\ :sub:`2g+l,i` · *x*\ :sub:`i` for *i* = 0 to 31, and the coefficient word at address 32\ *g* + *i* holds the two coefficients of that step, *M*\ :sub:`2g,i` in bits 15 to 0 and *M*\ :sub:`2g+1,i` in bits 31 to 16. Group 0 takes the words as they arrive, and groups 1 to 15 read them back from the event buffer, so the next event can start its first word one event time after this one. The sum is exact and is shifted right by 14 at the end (SCAMPI-SRT interface, Datapath). Its largest magnitude is 32 · 32,768 · 65,535 / 2\ :sup:`14` = 4,194,240, which fits in 24 bits.
+An event occupies the lanes for exactly one event time of 1,024/``LANES`` = 512 cycles from its first word. The minimum spacing between events is measured from the first word of the last accepted event, and an event that comes too early is dropped without restarting it (SCAMPI-SRT interface, Event port). The lanes run coefficient rows in the outer loop. In row group *g* (0 to 15), lane *l* computes *y*\ :sub:`2g+l` += *M*\ :sub:`2g+l,i` · *x*\ :sub:`i` for *i* = 0 to 31, and the coefficient word at address 32\ *g* + *i* holds the two coefficients of that step, *M*\ :sub:`2g,i` in bits 15 to 0 and *M*\ :sub:`2g+1,i` in bits 31 to 16. Group 0 takes the words as they arrive, and groups 1 to 15 read them back from the event buffer, so the next event can start its first word one event time after this one. The sum is exact and is shifted right by 14 at the end (SCAMPI-SRT interface, Datapath). Its largest magnitude is 32 · 32,768 · 65,535 / 2\ :sup:`14` = 4,194,240, which fits in 24 bits.
 
 The following table counts cycles from the edge that samples an event's last word at the pins, at two lanes. Cycle *n* ends with the *n*-th rising edge after that one, and each step is given by the cycle in which its result is held.
 
@@ -272,7 +276,7 @@ The lanes finish at cycle 486 and the edge scan takes 64 cycles, so the remainin
 
 The held set must stay unchanged for one event time. The next event's first two parameters reach the staging copy in cycles 523 and 524, 28 cycles after this event's held set is loaded and while its edge scan still reads the set (until cycle 561), and only the copy into the held set at ``PARAMS_CYCLE`` replaces it.
 
-Each edge word holds two 11-bit vertices. The crossing test compares two products of 12-bit signed factors, (*p*\ :sub:`x` − *x*\ :sub:`0`)(*y*\ :sub:`1` − *y*\ :sub:`0`) against (*p*\ :sub:`y` − *y*\ :sub:`0`)(*x*\ :sub:`1` − *x*\ :sub:`0`), without a division (SCAMPI-SRT interface, Gates). Each edge unit reads one edge word a cycle and accumulates one parity bit per gate, so a scan takes 64 cycles.
+Each edge word holds two vertices in 11-bit fields, each coordinate from 0 to 1,024, so that a gate from 0 to 1,024 on both axes contains every channel. The crossing test compares two products of 12-bit signed factors, (*p*\ :sub:`x` − *x*\ :sub:`0`)(*y*\ :sub:`1` − *y*\ :sub:`0`) against (*p*\ :sub:`y` − *y*\ :sub:`0`)(*x*\ :sub:`1` − *x*\ :sub:`0`), without a division (SCAMPI-SRT interface, Gates). Each edge unit reads one edge word a cycle and accumulates one parity bit per gate, so a scan takes 64 cycles.
 
 The sixteen address generators take the held set one parameter a cycle over a shared bus and then shift their offsets in together, so every bin is ready 51 cycles after ``PARAMS_CYCLE``, well before the gate mask. The mask then qualifies each descriptor's hit. Bin *b* lies in bank *b*\ [2:1], word *b*\ [12:3] and half *b*\ [0], so each bank holds 2,048 bins. Each ``hist_bank`` engine serves bank *i* of set A and bank *i* of set B and sits at their pins. It updates the active set by read, forward, saturating 32-bit increment and write, one update every two cycles. The read data is captured at the macro pins, and the increment is a one-cycle loop (read data, forward mux, 32-bit increment) of 3 to 4 ns. When two hits in a row meet one counter, the engine forwards the value in flight instead of the stale read. Sixteen hits on one bank take 32 cycles, far inside the event time.
 
@@ -344,25 +348,6 @@ Every stripe, via and pad connection must carry under 70% of its DCCURRENTDENSIT
    * - TopVia2
      - 10 mA a cut
      - 7 mA a cut
-
-Corrections to the plan
------------------------
-
-The plan was corrected in the following points. Each is binding in the SCAMPI-SRT interface.
-
-**Vertices of 11 bits and products of 12-bit factors.** The plan held vertices of 10 bits (0 to 1,023) and compared 11x11 products. With a strict crossing rule, a point in channel 1,023 is never left of an edge at x = 1,023 and never below a vertex at y = 1,023, so no polygon can contain both end channels. Vertices now run from 0 to 1,024 in 11-bit fields, and their differences with the point need 12-bit signed factors. A gate from 0 to 1,024 on both axes contains every channel (SCAMPI-SRT interface, Gates).
-
-**The SPI status byte and 72-bit frames.** The plan's 64-bit frames had no place for the answer code that the plan itself called for, so a host could not tell a refused or unanswered request from a served one. Every frame now ends with a status byte (OK, BUSY, ERROR or no response), which makes it 72 bits long, and write data moves to bits 24 to 55 (SCAMPI-SRT interface, SPI).
-
-**The SPI handshake rules.** After one unanswered request (core in reset or without a clock), a plain toggle handshake could accept the stale answer of the earlier request as its own, or overwrite the holding registers while the core reads them and serve a torn command. Now a frame hands nothing over while an earlier request is unanswered, and leaves the toggle and the holding registers as they are. It accepts only the answer to its own request, and ``rst_n`` clears both toggles.
-
-**Event spacing from the last accepted event.** The plan did not say whether a dropped event restarts the minimum spacing. If it did, a stream at half the event time (256-cycle spacing) would drop every event after the first, because each early event would push the next one early too, and sorting would stop entirely. The spacing is measured from the first word of the last accepted event, so at 256-cycle spacing every second event is sorted (SCAMPI-SRT interface, Event port).
-
-**The BIST lock.** The plan checked for IDLE only when BIST started, so RUN, a drain, a swap or a soft reset could break in while it ran. The BIST lock now makes RUN ineffective and refuses drains and swaps from the accepted start until the following clear has ended, and a core soft reset stops BIST safely before its clear.
-
-**The IDLE limit.** The plan's 1,024/``LANES`` + 100 cycles (612) after RUN falls is shorter than the pipeline needs. The last accepted event decides 602 cycles after RUN falls, and its sixteen hits on one bank end near 634. The limit is now 1,024/``LANES`` + 160 (672) cycles with no clear or BIST in progress, derived under Datapath pipeline.
-
-Two figures that the plan left open are fixed here. The sort latency is 1,024/``LANES`` + 60 = 572 cycles, inside the specification's 576, and the held set is valid from ``PARAMS_CYCLE`` = 1,024/``LANES`` − 17 = 495, the cycle after the copy.
 
 Reference model
 ---------------
