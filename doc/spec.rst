@@ -201,14 +201,14 @@ The core is divided into four regions. The figures below are for the 2,703 um co
      - The counter macros in two columns (set A west, set B east) of four rows. The bank engines in the two engine channels, the drain and the readout FIFO in the spine.
      - 1,649 um wide, 2,026 um tall, in the east of the middle
    * - West column
-     - The event input, lanes, scaler, parameter sets, edge units, gate combiner and the 16 address generators. The coefficient macro in R0 with pins down, at the west end of the spine's row and against the counter block's halo.
+     - The event input, lanes, scaler, parameter sets, edge units, gate combiner and the 16 address generators. The coefficient macro in R0 with pins down, on the west edge in the spine's row.
      - 1,014 um wide, beside the counter block
 
 The counter block width is two macros (1,569 um) and two 40 um gaps, one between the columns and one to the east edge. Its height is four rows of 336.46 um (1,346 um), two engine channels of 204 um and a spine of 271 um between the backs of the middle rows. The rows face each other in pairs across the engine channels (A3 in R0 with pins down above channel N and A2 in MX with pins up below it, and the same for A1 and A0 around channel S). The spine is as tall as the coefficient macro and its two halos, so that the coefficient macro shares a row with no other macro.
 
 Each edge macro faces the logic of its own edge unit, with no macro between them. The first layout with facing rows of edge macros in the north strip placed every unit's read flops between the rows and the rest of the unit below them, so every edge unit's gated clock tree crossed a row of edge macros, and on global routing's wires one subtree arrived 2.5 ns later than the tree builder had estimated (SCAMPI-SRT design review, Findings of closure). The edge units now sit in the west column between the two strips. The held parameter set feeds all four from the middle of the column, about 1.2 mm from the edge units at either end, and the gate combiner collects their parities there.
 
-The coefficient macro faces the lanes that it feeds. The event port registers sit within 100 um of their west pads, and the address generators on the west edge of the counter block. Channels beside macros are blocked softly to the placer's density so that the pin escapes and the power grid keep their tracks.
+The coefficient macro faces the lanes that it feeds. It stands on the west edge and not at the spine's west end, where it would leave the traffic into the spine a gap of 40 um. The event port registers sit within 100 um of their west pads, and the address generators on the west edge of the counter block. Channels beside macros are blocked softly to the placer's density so that the pin escapes and the power grid keep their tracks.
 
 Pads are ``sg13g2_IOPadIn`` for inputs, ``sg13g2_IOPadOut16mA`` for outputs and ``sg13g2_IOPadTriOut16mA`` for ``spi_miso``. The event port is on the west side, the sort port on the north, the readout port on the east, and SPI, reset and test on the south, each group centred on the logic that it serves. Each side has one I/O supply pair. The core supply pairs, one west, two north, one east and two south, are spread along their sides. Each clock pad sits in the middle of its side's group.
 

@@ -206,10 +206,12 @@ proc scampi::plan {width height sizes halo} {
   set edge_x1 [expr {$edge_w + $halo}]
   set edge_east [expr {$edge_x1 + $edge_w}]
 
-  # counter rows share the height between the edge channels; the spine
+  # Counter rows share the height between the edge channels. The spine
   # between the middle rows' backs is at least as tall as the coefficient
-  # macro, which stands at its west end so that no line across the core
-  # meets more than two macros
+  # macro and its halos, and the macro stands on the west edge in the
+  # spine's row, so that no line across the core meets more than two macros.
+  # At the spine's west end, against the counter block, it left a 40 um
+  # gap for the traffic into the spine, and global routing overflowed there.
   set block_top [expr {$edge_top - $edge_channel}]
   set free [expr {$block_top - 4 * $count_h}]
   set spine [expr {max(0.20 * $free, $coef_h + 2 * $halo)}]
@@ -221,7 +223,7 @@ proc scampi::plan {width height sizes halo} {
   set row3 [expr {$row2 + $count_h + $engine_channel}]
 
   set place [dict create]
-  set coef_x [expr {$a_x - $halo - $coef_w}]
+  set coef_x 0.0
   set coef_y [expr {$row1 + $count_h + ($spine - $coef_h) / 2.0}]
   dict set place coef [list $coef_x $coef_y R0]
   dict set place edge [list [list 0.0 $edge_top R0] [list $edge_x1 $edge_top R0] \
