@@ -84,20 +84,43 @@ if inner.is_empty():
 
 # Fill layers, shapes and clearances (um)
 # Activ and GatPoly share one tile so that their fill never overlaps. Metal
-# tiles follow the platform's fill rules, with 1.0 um to other metal on
-# Metal1 to Metal5 and 4.9 um on the top metals.
+# tiles have the platform's sizes and spacing, with 1.0 um to other metal on
+# Metal1 to Metal5 and 4.9 um on the top metals. Each tile lies along its
+# layer's routing direction (Metal1 horizontal), so that it fits between
+# parallel wires.
 feol_pitch = (5.0, 7.0)
 feol_shapes = [((1, 22), (0.8, 0.8, 4.2, 4.2)), ((5, 22), (0.4, 5.3, 4.6, 6.7))]
 feol_clearance = 1.5
 metals = [
-    ("Metal1", 8, (2.0, 5.0), 1.2, 1.0),
-    ("Metal2", 10, (5.0, 2.0), 1.2, 1.0),
-    ("Metal3", 30, (2.0, 5.0), 1.2, 1.0),
-    ("Metal4", 50, (5.0, 2.0), 1.2, 1.0),
-    ("Metal5", 67, (2.0, 5.0), 1.2, 1.0),
-    ("TopMetal1", 126, (10.0, 5.0), 3.0, 4.9),
-    ("TopMetal2", 134, (5.0, 10.0), 3.0, 4.9),
+    ("Metal1", 8, (5.0, 2.0), 1.2, 1.0),
+    ("Metal2", 10, (2.0, 5.0), 1.2, 1.0),
+    ("Metal3", 30, (5.0, 2.0), 1.2, 1.0),
+    ("Metal4", 50, (2.0, 5.0), 1.2, 1.0),
+    ("Metal5", 67, (5.0, 2.0), 1.2, 1.0),
+    ("TopMetal1", 126, (5.0, 10.0), 3.0, 4.9),
+    ("TopMetal2", 134, (10.0, 5.0), 3.0, 4.9),
 ]
+
+# Gap fill on Metal1 to Metal5 (um)
+# Few gaps between wires in the logic are wide enough for a tile and its
+# clearance, so the tiles leave the logic almost bare. The gaps get pieces
+# cut from the free area itself, at the kit's filler limits: width 1.0 to 5.0
+# (MFil.a1, MFil.a2), 0.42 to other filler (MFil.b) and to metal (MFil.c).
+gap_width = 1.0
+gap_piece = 5.0
+gap_space = 0.42
+gap_clearance = 0.42
+
+# Each bin of 20 by 20 squares (108.4 um) gets only the pieces that bring
+# wires, tiles and pieces to the layer's target share of its area that may
+# take fill. The rest of the pieces are left out, so that no layer comes near
+# its maximum of 60% over the chip (Mn.k) and the density stays even.
+# Metal2 aims higher, because the pad ring, which takes no fill, carries
+# little Metal2, and the chip as a whole needs 35% (M2.j).
+gap_bin = 20
+gap_targets = {"Metal1": 0.40, "Metal2": 0.50, "Metal3": 0.40, "Metal4": 0.40, "Metal5": 0.40}
+gap_dither = [[0, 8, 2, 10], [12, 4, 14, 6], [3, 11, 1, 9], [15, 7, 13, 5]]
+
 metal_order = [number for _, number, _, _, _ in metals]
 
 # Rank each placed cell by its highest metal
@@ -153,6 +176,61 @@ def fill(name, region, pitch, shapes):
     progress(f"{name}: {count} fill tiles")
     if count == 0:
         fail(f"no {name} fill was placed")
+    return cell
+
+
+def fill_gaps(name, number, region, tiles, metal, fillable):
+    # Find what each bin lacks of the target
+    target = gap_targets[name]
+    size = um((gap_piece + gap_space) * gap_bin)
+    columns = (die.width() + size - 1) // size
+    rows = (die.height() + size - 1) // size
+    step = pya.Vector(size, size)
+    covered = (metal & fillable).rasterize(die.p1, step, columns, rows)
+    room = fillable.merged().rasterize(die.p1, step, columns, rows)
+    lacking = [[target * room[row][column] - covered[row][column] for column in range(columns)]
+               for row in range(rows)]
+    bins = pya.Region()
+    for row in range(rows):
+        for column in range(columns):
+            if lacking[row][column] > 0:
+                corner = die.p1 + pya.Vector(column * size, row * size)
+                bins.insert(pya.Box(corner, corner + step))
+
+    # Cut the region into squares of 5 um, 0.42 um apart
+    pitch = um(gap_piece + gap_space)
+    lattice = pya.Region()
+    for x in range(die.left + pitch, die.right, pitch):
+        lattice.insert(pya.Box(x - um(gap_space), die.bottom, x, die.top))
+    for y in range(die.bottom + pitch, die.top, pitch):
+        lattice.insert(pya.Box(die.left, y - um(gap_space), die.right, y))
+    free = (region & bins) - lattice - tiles.sized(um(gap_space))
+
+    # Keep the parts that are at least 1 um wide
+    half = um(gap_width / 2)
+    pieces = free.sized(-half).sized(half)
+
+    # Drop the few pieces that this leaves with a diagonal neck or a notch
+    markers = pieces.width_check(um(gap_width)).polygons()
+    markers += pieces.space_check(
+        um(gap_space), zero_distance_mode=pya.ZeroDistanceMode.IncludeZeroDistanceWhenTouching).polygons()
+    pieces -= pieces.interacting(markers)
+
+    # Take what each bin lacks, spread over its squares by an ordered dither
+    offered = pieces.rasterize(die.p1, step, columns, rows)
+    chosen = pya.Region()
+    for piece in pieces.each():
+        corner = piece.bbox().p1 - die.p1
+        row, column = corner.y // size, corner.x // size
+        threshold = (gap_dither[corner.y // pitch % 4][corner.x // pitch % 4] + 0.5) / 16
+        if threshold * offered[row][column] < lacking[row][column]:
+            chosen.insert(piece)
+
+    cell = layout.create_cell(f"scampi_fill_{name}_gaps")
+    cell.shapes(layer(number, 22)).insert(chosen)
+    top.insert(pya.CellInstArray(cell.cell_index(), pya.Trans()))
+    progress(f"{name}: {chosen.count()} of {pieces.count()} gap pieces in {bins.count()} bins under "
+             f"{target:.0%}, {chosen.area() * dbu * dbu / 1e6:.3f} mm2")
 
 
 # Fill Activ and GatPoly outside every cell
@@ -165,13 +243,24 @@ fill("ActivGatPoly", inner - keepout, feol_pitch, feol_shapes)
 # Fill each metal outside wires, vias and cells
 no_metal_fill = pya.Region(top.begin_shapes_rec(layer(160, 0)))
 for level, (name, number, size, gap, clearance) in enumerate(metals):
+    wires = drawn(number, (0, 2))
+    cells = outlines(level, clearance)
+    blocked = nofill(number) + no_metal_fill
     margin = clearance - gap / 2
-    keepout = drawn(number, (0, 2)).sized(um(margin))
-    keepout += outlines(level, clearance)
-    keepout += (nofill(number) + no_metal_fill).sized(um(margin))
+    keepout = wires.sized(um(margin)) + cells + blocked.sized(um(margin))
     pitch = (size[0] + gap, size[1] + gap)
     box = (gap / 2, gap / 2, gap / 2 + size[0], gap / 2 + size[1])
-    fill(name, inner - keepout, pitch, [((number, 22), box)])
+    cell = fill(name, inner - keepout, pitch, [((number, 22), box)])
+    if name not in gap_targets:
+        continue
+
+    # Fill the gaps that the tiles leave
+    placed = top.begin_shapes_rec(layer(number, 22))
+    placed.unselect_all_cells()
+    placed.select_cells([cell.cell_index()])
+    tiles = pya.Region(placed)
+    keepout = wires.sized(um(gap_clearance)) + cells + blocked.sized(um(gap_clearance))
+    fill_gaps(name, number, inner - keepout, tiles, wires + tiles, inner - cells)
 
 # Sign-off compares the GDS's cells with the database's, so the seal ring
 # and the fill go into the top cell as plain shapes. They are built in a

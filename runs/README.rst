@@ -166,3 +166,13 @@ Each row is one run that decided something. Slack is at the slow corner in ``fun
      - 4 router markers, 0 antenna nets
      - 
      - `eco2.rst`
+   * - Metal fill, tiles along the routing and gap pieces to a target, kit's density deck on the first chip's GDS
+     - GDS of 3005810 before ``finish_gds.py``, ``finish_gds.py`` of the working tree on f31cee4
+     - tapeout GDS, density and filler rules
+     - 
+     - 
+     - 
+     - 
+     - Metal1 to Metal5 meet their global and window densities (Metal2 37.90%, before 26.42%); 0 filler markers; Activ and GatPoly under their minimum with the narrow fill cells
+     - 
+     - `metal_fill.rst`
