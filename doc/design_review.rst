@@ -211,3 +211,8 @@ These came up while the second floorplan was taken towards sign-off. The runs th
      - medium
      - With ``scan_en`` high every flop takes its scan input and every clock gate is open, and ``test_mode`` holds the SRAMs disabled and takes the SPI clear from ``rst_n``, so no functional input reaches a sampled pin in shift. ``shift.sdc`` leaves their hold untimed (``set_false_path -hold``) and keeps their setup bound.
      - sign-off's exceptions and slack checks in ``shift``
+   * - C7
+     - The four edge macros stood in two facing rows in the north strip. Each edge unit's read flops sat between the rows and the rest of the unit below them, so every gated edge tree crossed the row of E2 and E3. On global routing's wires one subtree arrived 2.5 ns later than the tree builder had estimated, and hold repair at global routing stopped with a congestion error (run D).
+     - high
+     - E0 and E1 stand in R0 along the north edge and E2 and E3 in MX along the south edge, each facing its own unit with no macro between (commit 21d375f). The coefficient macro moves to the west edge in the spine's row, so that no line across the core meets more than two macros (commit 061f866).
+     - ``make grt`` and ``make grt-reports``, runs E and F (run record "Closure, runs E and F")

@@ -55,7 +55,7 @@ The eight counter macros' own gates moved two to nine levels up the tree, and ev
      - not repaired
      - +0.080
 
-Before the tree was run again, ``shift.sdc`` gave the functional inputs a hold check against ``scan_clk``. Hold repair in shift then put 2.7 ns more behind each event input, and the event port missed setup in ``func`` by 0.545 ns at the slow corner. Cutting only their hold was refused by early sign-off (``fail port_hold: 20 ports are timed against a clock for setup, with hold cut``). The inputs are now bounded as asynchronous ones in shift, with the reason in the constraints, and the early checks pass. After run D, the project's own CI check found the event and SPI input flops unconstrained in shift with the bound alone, so the inputs keep their input delays as well (set_max_delay overrides them for setup, and hold stays cut); early sign-off and the CI check then pass on run D's placed database. Run D's tree was built before that change, which leaves the shift timing of its paths as it was.
+Before the tree was run again, ``shift.sdc`` gave the functional inputs a hold check against ``scan_clk``. Hold repair in shift then put 2.7 ns more behind each event input, and the event port missed setup in ``func`` by 0.545 ns at the slow corner. Cutting only their hold was refused by early sign-off (``fail port_hold: 20 ports are timed against a clock for setup, with hold cut``). The inputs are now bounded as asynchronous ones in shift, with the reason in the constraints, and the early checks pass. After run D, the project's own CI check found the event and SPI input flops unconstrained in shift with the bound alone, so the inputs keep their input delays as well, with hold cut; early sign-off and the CI check then pass on run D's placed database. The bound counts the input delay of 10 ns, though, so no path from these inputs could meet it (-4.867 ns in shift on the next placement), and the input delay is 0 since commit c030aff (run record "Closure, runs E and F"). Run D's tree was built before that change, which leaves the shift timing of its paths as it was.
 
 Global routing
 --------------

@@ -106,7 +106,7 @@ The worst setup path runs from an edge unit register through an ``sg13g2_xnor2_1
                                         20.7586   data arrival time
                                         -4.9017   slack (VIOLATED)
 
-The ECO could not buffer that driver (``RSZ-0075 makeBufferedNet failed for driver _127752_/Y``), and the same kind of net gives the 581 slew and 302 capacitance misses at the slow corner. Global routing skipped the flow's repair on this chip. The second floorplan repairs on global routing's wires instead, where its setup read -0.743 ns on three endpoints (run C in ``route2.rst``).
+The ECO could not buffer that driver (``RSZ-0075 makeBufferedNet failed for driver _127752_/Y``), and the same kind of net gives the 581 slew and 302 capacitance misses at the slow corner. Global routing skipped the flow's repair on this chip. The second floorplan repairs on global routing's wires instead, where its setup read -0.743 ns on three endpoints (run C, run record "Routing fixes and the ECO").
 
 In shift mode all clocks are ``scan_clk``, so the functional paths between trees of different latency are timed against each other, and the removal checks from ``rst_n`` see the tree's spread of up to 3.4 ns (the ``scan_clk`` port skew). The sort output hold is unchanged from before the ECO, because the ECO's setup repair turned each pair of delay cells into ``sg13g2_buf_1`` and ``sg13g2_buf_8``. The flow now holds those cells with ``set_dont_touch``.
 
