@@ -65,13 +65,8 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=cases",
-      "+test=bist +sram_fault_bist=2",
-      "+test=spi",
-      "+test=windows",
-      "+test=events",
+      "+test=bist,spi,drain,cases,windows,events +sram_fault_bist=2",
       "+test=counters +counter_preload=tests/cases/carry.preload.hex +counter_preload_ns=150000",
-      "+test=drain",
       "+test=reset_core",
       "+test=reset_readout",
       "+test=reset_chip",

@@ -406,50 +406,85 @@ The generator writes the four directed cases (geometry, scaling, histogram and r
 Test plan
 ---------
 
-The self-checking testbench is written from this specification and the SCAMPI-SRT interface. It compares every decision, gate mask and counter with the reference model. Each run is selected with a plusarg.
+The self-checking testbench is written from this specification and the SCAMPI-SRT interface. It compares every decision, gate mask and counter with the reference model. A test is selected with ``+test=NAME``, and ``+test=NAME,NAME`` runs several tests in turn in one simulation, each from the state that the one before it left. A test that ends on a drain leaves the drain running behind the next test, and its checks are made once the last word is in. A test that follows another writes the registers it relies on and disables the rules that the earlier test left enabled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - What it covers
+     - Findings covered
+   * - ``workload``
+     - Events back to back every event time with random data, every gate, rule and descriptor enabled, and swaps and drains streaming on the readout port. Every mask, decision and hit is checked. The test prints the FIGURE lines of lane count, event cycles and sort latency, and its run gives the activity for the power run.
+     - R1
+   * - ``cases``
+     - The four directed cases, checking parameters, decisions and masks, and the counters read back by a swap and a drain.
+     - interface review 1
+   * - ``bist``
+     - BIST on all 13 macros, on RTL and on the final netlist, with the datasheet's enable rule asserted at every macro. Starts while running or draining are refused. RUN has no effect and drains and swaps are refused until the following clear ends. BIST_FAIL and BIST_PASS are checked. Before that BIST, a faulty one runs with bit 0 of the read data stuck at 1 in the coefficient and edge macros (``+sram_fault_bist=2``), and must end with BIST_DONE, no BIST_PASS and BIST_FAIL 0x1F. After BIST the idle set is drained and must read zero. The tests after it in its run load the memories again and decide their events on them.
+     - R4, interface review 3
+   * - ``spi``
+     - Frames at 20 MHz with every status byte, and CS_N raised half a period after a write's last data bit. Requests while the core is in reset or its clock is stopped return no response, the following frames leave the holding registers alone, and no stale answer is taken. When the test follows ``bist``, its register and unknown-request checks are made during the faulty BIST.
+     - R2, interface review 2
+   * - ``windows``
+     - Window reads and writes while running and in each cycle after RUN falls, which are answered BUSY and flagged until IDLE, while the events in flight still decide correctly. IDLE must rise within 672 cycles of RUN falling with sixteen hits on one bank in flight.
+     - R3, interface review 5
+   * - ``events``
+     - The acceptance rules and the event counters. Spacings of 511, 512 and 513 cycles from the last accepted event, every second event sorted at 256-cycle spacing, events broken by ``ev_valid`` or ``ev_first``, stray words, events while RUNNING is low, and RUN cleared during an event.
+     - interface review 4
+   * - ``counters``
+     - Carries, saturation and the high halves, from counters loaded by a back door (below), then back-to-back hits on one counter within and across events, two descriptors on one bin, swap timing against decisions and swap refusals.
+     -
+   * - ``drain``
+     - Drain order and length, ``rd_last`` on the last word only, ``rd_ready`` held low for long and random stretches, DRAIN_DONE and IDLE_SET_DRAINED, drains refused during a drain, clear or BIST, and drains while events flow. The sixteen descriptors are two-dimensional on channels 0 and 1, which identity coefficient rows make the event's first two words divided by 64. Their bits are random, with at least two on the y axis, and the axes are swapped in every second one, so that every address generator shifts in several bits of both channels. The set is drained with ``rd_ready`` high 60% of cycles and then again at 85%, when it must read zero.
+     -
+   * - ``reset_core``
+     - The core soft reset in mid-traffic, mid-drain (``rd_valid`` low within 4 ``rd_clk`` cycles, no stale word, DRAIN_ABORTED) and mid-BIST, the clear that follows, and an access in the first cycle after the reset and after the clear.
+     - R5, interface review 3
+   * - ``reset_readout``
+     - The readout soft reset mid-drain, with and without back-pressure and in each cycle of a FIFO transfer. The idle set counts as not drained afterwards, and a new drain is requested in the first cycle after.
+     - R5
+   * - ``reset_chip``
+     - ``rst_n`` of 100 ns in mid-traffic, during SPI frames (in every cycle of a read's acknowledge), drains and BIST. Every register returns to its reset value, no transfer is accepted during the reset, and an access follows in the first cycle after.
+     - R2, interface review 2
+   * - ``reset_all +seed=N``
+     - All resets alone and together at their minimum lengths, from a random state, at random offsets including each cycle of a transfer between clocks.
+     -
+
+Sign-off runs the bench seven times. The simulated times are the bench's own, and the wall times are the mean of two runs of ``signoff run signoff/scampi.toml --only bench -j 4`` on the commit that chains the tests into these runs (parent f31cee4), taken while other jobs kept about four of the machine's 15 cores busy.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - What it covers
-     - Findings covered
+     - Simulated
+     - Wall time
    * - ``+test=workload``
-     - Events back to back every event time with random data, every gate, rule and descriptor enabled, and swaps and drains streaming on the readout port. Every mask, decision and hit is checked. The run prints the FIGURE lines of lane count, event cycles and sort latency, and gives the activity for the power run.
-     - R1
-   * - ``+test=cases``
-     - The four directed cases, checking parameters, decisions and masks, and the counters read back by a swap and a drain.
-     - interface review 1
-   * - ``+test=bist +sram_fault_bist=2``
-     - BIST on all 13 macros, on RTL and on the final netlist, with the datasheet's enable rule asserted at every macro. Starts while running or draining are refused. RUN has no effect and drains and swaps are refused until the following clear ends. BIST_FAIL and BIST_PASS are checked. Before that BIST, a faulty one runs with bit 0 of the read data stuck at 1 in the coefficient and edge macros, and must end with BIST_DONE, no BIST_PASS and BIST_FAIL 0x1F.
-     - R4, interface review 3
-   * - ``+test=spi``
-     - Frames at 20 MHz with every status byte, and CS_N raised half a period after a write's last data bit. Requests while the core is in reset or its clock is stopped return no response, the following frames leave the holding registers alone, and no stale answer is taken.
-     - R2, interface review 2
-   * - ``+test=windows``
-     - Window reads and writes while running and in each cycle after RUN falls, which are answered BUSY and flagged until IDLE, while the events in flight still decide correctly. IDLE must rise within 672 cycles of RUN falling with sixteen hits on one bank in flight.
-     - R3, interface review 5
-   * - ``+test=events``
-     - The acceptance rules and the event counters. Spacings of 511, 512 and 513 cycles from the last accepted event, every second event sorted at 256-cycle spacing, events broken by ``ev_valid`` or ``ev_first``, stray words, events while RUNNING is low, and RUN cleared during an event.
-     - interface review 4
+     - 4.04 ms
+     - 10.2 s
+   * - ``+test=bist,spi,drain,cases,windows,events +sram_fault_bist=2``
+     - 11.56 ms
+     - 30.6 s
    * - ``+test=counters +counter_preload=tests/cases/carry.preload.hex +counter_preload_ns=150000``
-     - Carries, saturation and the high halves, from counters loaded by a back door (below), then back-to-back hits on one counter within and across events, two descriptors on one bin, swap timing against decisions and swap refusals.
-     -
-   * - ``+test=drain``
-     - Drain order and length, ``rd_last`` on the last word only, ``rd_ready`` held low for long and random stretches, DRAIN_DONE and IDLE_SET_DRAINED, drains refused during a drain, clear or BIST, and drains while events flow. The sixteen descriptors are two-dimensional on channels 0 and 1, which identity coefficient rows make the event's first two words divided by 64. Their bits are random, with at least two on the y axis, and the axes are swapped in every second one, so that every address generator shifts in several bits of both channels.
-     -
+     - 1.68 ms
+     - 3.9 s
    * - ``+test=reset_core``
-     - The core soft reset in mid-traffic, mid-drain (``rd_valid`` low within 4 ``rd_clk`` cycles, no stale word, DRAIN_ABORTED) and mid-BIST, the clear that follows, and an access in the first cycle after the reset and after the clear.
-     - R5, interface review 3
+     - 0.82 ms
+     - 2.3 s
    * - ``+test=reset_readout``
-     - The readout soft reset mid-drain, with and without back-pressure and in each cycle of a FIFO transfer. The idle set counts as not drained afterwards, and a new drain is requested in the first cycle after.
-     - R5
+     - 1.13 ms
+     - 2.9 s
    * - ``+test=reset_chip``
-     - ``rst_n`` of 100 ns in mid-traffic, during SPI frames (in every cycle of a read's acknowledge), drains and BIST. Every register returns to its reset value, no transfer is accepted during the reset, and an access follows in the first cycle after.
-     - R2, interface review 2
-   * - ``+test=reset_all +seed=N``
-     - All resets alone and together at their minimum lengths, from a random state, at random offsets including each cycle of a transfer between clocks.
-     -
+     - 1.50 ms
+     - 4.0 s
+   * - ``+test=reset_all +seed=7``
+     - 1.15 ms
+     - 3.3 s
+   * - All runs
+     - 21.88 ms
+     - 57.1 s
+
+The order of the second run is chosen so that the slow parts overlap. The register checks of ``spi`` are made while the faulty BIST runs, the two drains of ``drain`` run while the geometry case loads, the last case's drain runs while ``windows`` writes its windows, and the drain of ``windows`` runs behind ``events``. The cases load both memories whole after BIST, so no separate reload follows it. ``workload`` runs alone, because sign-off takes the activity for power from its whole run.
 
 Memory models and the counter back door
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -526,7 +561,7 @@ The numbers are those of sign-off's default draw. These survivors cannot be caug
      - Why no test reaches it
    * - 22 (all)
      - BIST read enable inverted at counter macro A2
-     - In the netlist that sign-off mutates, the pair select of ``group_macros`` in ``mbist`` becomes a part-select that starts at a negative index of a 2-bit constant. Verilator fills the whole select with its X value rather than only the bits out of range, so BIST in those runs does not enable every counter macro, and A2 is one that it misses. On the RTL, the same change makes the bist run fail with BIST_FAIL 0x200.
+     - In the netlist that sign-off mutates, the pair select of ``group_macros`` in ``mbist`` becomes a part-select that starts at a negative index of a 2-bit constant. Verilator fills the whole select with its X value rather than only the bits out of range, so BIST in those runs does not enable every counter macro, and A2 is one that it misses. On the RTL, the same change makes the run with the ``bist`` test fail with BIST_FAIL 0x200.
    * - 24 (all)
      - ``test_mode`` inverted in the readout reset synchronizer
      - The ``rd_clk`` logic then leaves reset with ``rst_n`` instead of two ``rd_clk`` edges later, when nothing can be queued for the port. The interface leaves this timing open, and zero-delay simulation does not show the metastability that the synchronizer prevents.

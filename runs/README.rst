@@ -166,3 +166,13 @@ Each row is one run that decided something. Slack is at the slow corner in ``fun
      - 4 router markers, 0 antenna nets
      - 
      - `eco2.rst`
+   * - Bench time, seven runs in place of twelve, against f31cee4 under the same load
+     - this record's commit on f31cee4
+     - RTL bench, coverage and mutants; the runs take 57.1 s for 21.9 ms simulated, against 75.8 s for 25.2 ms
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `bench_time.rst`

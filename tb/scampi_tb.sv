@@ -200,7 +200,10 @@ module scampi_tb;
     end
   end
 
-  // background stream of random events at stream_spacing cycles
+  // Background stream of random events at stream_spacing cycles. Tests wait
+  // for its progress on one event rather than each on its own expression,
+  // because Verilator evaluates every distinct wait of the bench in each step.
+  event stream_progress;
   bit stream_stop = 0;
   bit stream_active = 0;
   int stream_spacing = 256;
@@ -218,14 +221,16 @@ module scampi_tb;
       send_event(random_words());
       stream_first_times.push_back(last_first_sample);
       stream_sent++;
+      -> stream_progress;
       send_idle(spacing - EVENT_WORDS);
     end
     stream_active = 0;
+    -> stream_progress;
   endtask
 
   task automatic stop_stream();
     stream_stop = 1;
-    wait (!stream_active);
+    while (stream_active) @(stream_progress);
   endtask
 
   // Event port monitor and acceptance rules
@@ -422,6 +427,9 @@ module scampi_tb;
   logic read_last;
   logic [15:0] read_data;
 
+  // each word taken into drain_data
+  event drain_progress;
+
   // sample the outputs and change rd_ready on the falling edge
   always @(negedge rd_clk) begin
     read_valid <= rd_valid;
@@ -440,6 +448,7 @@ module scampi_tb;
         drain_data[drain_count] = read_data;
         drain_last[drain_count] = read_last;
         drain_count++;
+        -> drain_progress;
       end
     end
     hold_valid = read_valid;
@@ -635,11 +644,38 @@ module scampi_tb;
     end
   endtask
 
+  // Drains that run behind later steps of the run. A test queues a drain with
+  // the checks to make when it ends, and the steps after it keep the readout
+  // port, swaps and DRAIN_DONE clear of it until finish_drains() has run.
+  localparam int JOB_SET = 0;
+  localparam int JOB_BACKPRESSURE = 1;
+  localparam int JOB_CASE = 2;
+  localparam int JOB_CARRY = 3;
+
+  typedef struct {
+    int kind;
+    int ready;
+    int epoch;
+    string what;
+  } drain_job_t;
+
+  drain_job_t drain_jobs[$];
+  drain_job_t job;
+  bit job_active = 0;
+  bit job_checking = 0;
+  bit job_busy_checked = 0;
+  real job_start = 0.0;
+
   // read FLAGS, check the bits named in expected_set are set, and clear them
   task automatic check_flags(logic [31:0] expected_set, string what);
     logic [31:0] value;
     reg_read(REG_FLAGS, value);
     if ((value & expected_set) != expected_set) fail($sformatf("%s: FLAGS %h, expected bits %h set", what, value, expected_set));
+
+    // A drain that ran behind other steps clears only its own bits, and those
+    // steps leave DRAIN_DONE set for it, so that each sees the flags it checks.
+    if (job_checking) value &= expected_set;
+    else if (job_active && !expected_set[DRAIN_DONE]) value[DRAIN_DONE] = 1'b0;
     reg_write(REG_FLAGS, value);
   endtask
 
@@ -817,14 +853,59 @@ module scampi_tb;
 
   real drain_timeout_ns;
 
-  task automatic drain_and_check(int epoch, string what);
+  // checks of a drain that has begun
+  task automatic drain_check_set(int epoch, string what);
     logic [31:0] value;
-    drain_begin(ANSWER_OK, what);
     drain_finish(drain_timeout_ns, what);
     void'(check_drained_epoch(epoch, what));
     reg_read(REG_STATUS, value);
     check(!value[DRAIN_BUSY] && value[IDLE_SET_DRAINED], $sformatf("%s: STATUS %h after the drain, expected DRAIN_BUSY clear and IDLE_SET_DRAINED set", what, value));
     check_flags(32'h1 << DRAIN_DONE, what);
+  endtask
+
+  task automatic drain_and_check(int epoch, string what);
+    drain_begin(ANSWER_OK, what);
+    drain_check_set(epoch, what);
+  endtask
+
+  task automatic check_drain_busy();
+    logic [31:0] value;
+    reg_read(REG_STATUS, value);
+    check(value[DRAIN_BUSY] && !value[IDLE_SET_DRAINED], $sformatf("STATUS %h during a drain", value));
+  endtask
+
+  task automatic queue_drain(int kind, int ready, int epoch, string what);
+    drain_job_t next;
+    next.kind = kind;
+    next.ready = ready;
+    next.epoch = epoch;
+    next.what = what;
+    drain_jobs.push_back(next);
+  endtask
+
+  task automatic start_drain_job();
+    job = drain_jobs.pop_front();
+    job_active = 1;
+    job_busy_checked = 0;
+    ready_percent = job.ready;
+    drain_begin(ANSWER_OK, job.what);
+    job_start = $realtime;
+  endtask
+
+  // Make the checks of the running drain once its words are in, or at once
+  // when wait_end is set, then start the next queued one.
+  task automatic service_drains(bit wait_end = 0);
+    if (job_active && job.kind == JOB_BACKPRESSURE && !job_busy_checked && (wait_end || $realtime >= job_start + 20000.0)) begin
+      wait_until(job_start + 20000.0);
+      check_drain_busy();
+      job_busy_checked = 1;
+    end
+    if (job_active && (wait_end || drain_count >= DRAIN_WORDS)) finish_drain_job();
+    if (!job_active && drain_jobs.size() > 0) start_drain_job();
+  endtask
+
+  task automatic finish_drains();
+    while (job_active || drain_jobs.size() > 0) service_drains(1);
   endtask
 
   // swap sets and wait until the swap has taken effect
@@ -917,13 +998,6 @@ module scampi_tb;
   task automatic write_edge(int unit, int index, logic [63:0] word);
     bulk_write(EDGE_WINDOW + 16'(128 * unit + 2 * index), word[31:0]);
     bulk_write(EDGE_WINDOW + 16'(128 * unit + 2 * index + 1), word[63:32]);
-  endtask
-
-  // mark every edge word invalid by its upper half alone
-  task automatic clear_edges();
-    for (int unit = 0; unit < 4; unit++) begin
-      for (int e = 0; e < 64; e++) bulk_write(EDGE_WINDOW + 16'(128 * unit + 2 * e + 1), 32'h0);
-    end
   endtask
 
   // verilator lint_off UNUSEDSIGNAL
@@ -1063,6 +1137,17 @@ module scampi_tb;
     end
   endtask
 
+  // write a configuration register unless the shadow holds the value already
+  task automatic config_write(logic [15:0] address, logic [31:0] data);
+    bit known;
+    if (model.expected_read(address, known) != data || !known) reg_write(address, data);
+  endtask
+
+  // disable the rules that an earlier test of the run left enabled
+  task automatic rules_off();
+    for (int r = 0; r < RULES; r++) config_write(REG_RULE_CONTROL + 16'(r), 32'h0);
+  endtask
+
   // Check the event counters against the acceptance rules
   task automatic check_event_counters(string what);
     logic [31:0] value;
@@ -1121,9 +1206,12 @@ module scampi_tb;
     quiet_until = 1.0e18;
   endfunction
 
+  real rst_release = 0.0;
+
   task automatic pulse_rst_n(real length_ns);
     real fall;
     fall = $realtime;
+    rst_release = fall + length_ns;
     rst_n = 1'b0;
     core_reset_started(fall, fall);
     readout_reset_started(fall + rd_period);
@@ -1207,7 +1295,7 @@ module scampi_tb;
     fork
       event_stream(150);
     join_none
-    wait (stream_sent >= 8);
+    while (stream_sent < 8) @(stream_progress);
     note("swap the sets while events flow");
     swap_sets("workload swap");
     note("drain set A while events flow, and read back the configuration meanwhile");
@@ -1229,7 +1317,7 @@ module scampi_tb;
     drain_finish(drain_timeout_ns, "workload drain of set B");
     void'(check_drained_epoch(1, "workload drain of set B"));
     check_flags(32'h1 << DRAIN_DONE, "workload drain of set B");
-    wait (!stream_active);
+    while (stream_active) @(stream_progress);
     wait_decisions();
     set_run(0);
     check(decisions_seen == 150, $sformatf("R1 held parameter set: %0d decisions for 150 events", decisions_seen));
@@ -1292,11 +1380,31 @@ module scampi_tb;
     drained_case = "";
   endtask
 
+  task automatic finish_drain_job();
+    logic [31:0] value;
+    job_checking = 1;
+    case (job.kind)
+      JOB_CASE: finish_case_drain();
+      JOB_CARRY: finish_carry_drain();
+      JOB_BACKPRESSURE: begin
+        drain_finish(drain_timeout_ns * 3.0, job.what);
+        void'(check_drained_epoch(job.epoch, job.what));
+        reg_read(REG_STATUS, value);
+        check(!value[DRAIN_BUSY] && value[IDLE_SET_DRAINED], $sformatf("STATUS %h after a drain", value));
+        check_flags(32'h1 << DRAIN_DONE, job.what);
+      end
+      default: drain_check_set(job.epoch, job.what);
+    endcase
+    job_checking = 0;
+    job_active = 0;
+    ready_percent = 100;
+  endtask
+
   // One case of the reference model. Its writes set every configuration
   // register, every coefficient and the valid half of every edge word, so a
   // case needs no reset before it; a write that repeats the value already
-  // held is skipped. Its counters go to a set
-  // that was drained, and that set is drained while the next case loads.
+  // held is skipped. Its counters go to a set that was drained, and that set
+  // is drained while the next case or the next test loads.
   task automatic run_case(string name);
     string prefix;
     int writes;
@@ -1331,6 +1439,7 @@ module scampi_tb;
 
     skipped = 0;
     for (int k = 1; k <= writes; k++) begin
+      if (k % 16 == 0) service_drains();
       address = case_config[k][47:32];
       data = case_config[k][31:0];
       known_value = model.expected_read(address, known);
@@ -1340,8 +1449,9 @@ module scampi_tb;
     end
     check_bulk({"case ", name});
     note($sformatf("case %s: configuration written, %0d writes skipped as unchanged", name, skipped));
-    finish_case_drain();
 
+    // Count into the active set while the drain of the idle one goes on.
+    service_drains();
     set_run(1);
     first_event = accepted_events.size();
     for (int e = 0; e < count; e++) begin
@@ -1375,17 +1485,19 @@ module scampi_tb;
     note($sformatf("case %s: scoreboard channels, masks and decisions against the model, %0d differences", name, bad));
 
     // swap to a drained set and drain this case's set
+    finish_drains();
     $readmemh({prefix, ".hist.hex"}, case_hist_drained);
     drained_case = name;
     drained_epoch = current_epoch();
     swap_sets({"case ", name});
-    drain_begin(ANSWER_OK, {"case ", name});
+    queue_drain(JOB_CASE, 100, drained_epoch, {"case ", name});
+    service_drains();
   endtask
 
+  // The last case's drain is left to the next test of the run, or to the end.
   task automatic test_cases();
     string names[4] = '{"geometry", "histogram", "scaling", "random"};
     foreach (names[n]) run_case(names[n]);
-    finish_case_drain();
     note("end channels: the geometry case holds the full square with channels 0 and 1,023 on both axes");
     print_latency();
   endtask
@@ -1395,7 +1507,6 @@ module scampi_tb;
     logic [31:0] value;
     real started;
     int accepted_before;
-    logic signed [15:0] matrix[32][32];
     note("the datasheet rule on A_BIST_EN is not visible at the pins and is asserted at the macros elsewhere");
 
     note("BIST start refused while running");
@@ -1440,12 +1551,21 @@ module scampi_tb;
     // second BIST of the run (+sram_fault_bist=2). The counter macros have no
     // fault, so BIST_FAIL must name exactly the five faulty macros.
     note("BIST with a stuck read bit in the coefficient and edge macros");
-    check(fault_bist == 2, $sformatf("the bist run needs +sram_fault_bist=2 for its faulty BIST, found %0d", fault_bist));
+    check(fault_bist == 2, $sformatf("the bist test needs +sram_fault_bist=2 for its faulty BIST, found %0d", fault_bist));
     reg_write_expect(REG_COMMAND, 32'h1 << BIST, ANSWER_OK, "BIST start with injected faults");
     started = spi_bit55_time;
     model.lose_memories();
     reg_read(REG_STATUS, value);
     check(value[BIST_BUSY] && !value[BIST_DONE], $sformatf("STATUS %h after the start of the faulty BIST", value));
+
+    // Make the register tests of the spi test here, since they need neither
+    // the memories nor the ports. They end about 700 us into the run, before
+    // the BIST window of make power-windows, which begins at 1,000 us.
+    if (later_test("spi")) begin
+      bench_log::test_name = "spi";
+      test_spi_registers();
+      bench_log::test_name = "bist";
+    end
     wait_until(started + cycles_ns(BIST_CYCLES - 1000));
     wait_status(BIST_BUSY, 1'b0, cycles_ns(2 * BIST_CYCLES), "BIST with injected faults");
     wait_status(CLEARING, 1'b0, cycles_ns(3 * CLEAR_CYCLES), "clear after the faulty BIST");
@@ -1510,50 +1630,30 @@ module scampi_tb;
     predicted_early = int'(value);
     reg_read(REG_EVENTS_BROKEN, value);
     predicted_broken = int'(value);
-    stray_known = 0;
+    reg_read(REG_WORDS_STRAY, value);
+    predicted_stray = int'(value);
+    stray_known = 1;
     counters_cleared();
     set_run(0);
 
-    // Drain the idle set while the memories are reloaded, which the windows
-    // allow during a drain, to show that the clear after BIST emptied it.
+    // The later tests of the run load the memories they use, and the cases
+    // load both windows whole. Drain the idle set behind them to show that
+    // the clear after BIST emptied it.
     reg_read(REG_STATUS, value);
-    if (!value[IDLE_SET_DRAINED]) note("set B does not count as drained after the clear that follows BIST");
-    drain_begin(ANSWER_OK, "set B after BIST");
-
-    // Reload the edges and coefficient rows 0 and 1, which is all that gate 0
-    // and the descriptor read.
-    note("reload the coefficients and edges after BIST");
-    for (int j = 0; j < 32; j++) begin
-      for (int i = 0; i < 32; i++) matrix[j][i] = (i == j) ? 16'sd16384 : 16'sd0;
-    end
-    for (int i = 0; i < 32; i++) bulk_write(COEF_WINDOW + 16'(i), {matrix[1][i], matrix[0][i]});
-    clear_edges();
-    write_edge(0, 0, make_edge(0, 0, 512, 1024, 0, 0, 1));
-    write_edge(1, 0, make_edge(512, 1024, 1024, 0, 0, 0, 1));
-    write_edge(2, 0, make_edge(1024, 0, 0, 0, 0, 0, 1));
-    bulk_write(REG_SCALE, {11'd0, 5'd6, 16'd1});
-    bulk_write(REG_SCALE + 16'd1, {11'd0, 5'd6, 16'd1});
-    bulk_write(REG_RULE_REQUIRE, 32'h1);
-    bulk_write(REG_RULE_CONTROL, 32'h0000_2A01);
-    bulk_write(REG_HIST_DESC, {12'd0, 4'd0, 4'd5, 5'd1, 5'd0, 1'b1, 1'b1});
-    check_bulk("reload after BIST");
-    set_run(1);
-    for (int e = 0; e < 12; e++) begin
-      send_event(random_words());
-      send_idle(event_cycles - EVENT_WORDS);
-    end
-    wait_decisions();
-    set_run(0);
-
-    drain_finish(drain_timeout_ns, "set B after BIST");
-    void'(check_drained_epoch(-1, "set B after BIST, all zero after the clear"));
-    check_flags(32'h1 << DRAIN_DONE, "set B after BIST");
-    check_event_counters("events after BIST");
-    print_latency();
+    if (!value[IDLE_SET_DRAINED]) note("the idle set does not count as drained after the clear that follows BIST");
+    queue_drain(JOB_SET, 100, -1, "idle set after BIST, all zero after the clear");
   endtask
 
   // SPI framing, handshake and register rules
+  bit spi_registers_done = 0;
+
   task automatic test_spi();
+    if (!spi_registers_done) test_spi_registers();
+    test_spi_handshake();
+  endtask
+
+  // register access, unused bits and answers to unknown requests
+  task automatic test_spi_registers();
     logic [31:0] value;
     logic [7:0] status;
     logic [15:0] unknown_addresses[11] = '{16'h0006, 16'h0007, 16'h000C, 16'h00FF, 16'h0178, 16'h01A0, 16'h0FFF, 16'h1200, 16'h2200, 16'h3000, 16'hFFFF};
@@ -1591,6 +1691,25 @@ module scampi_tb;
       model.write(REG_RULE_REQUIRE + 16'(k), written);
       reg_read_check(REG_RULE_REQUIRE + 16'(k), written, "R2 write with CS_N raised early");
     end
+
+    note("unknown commands and addresses give ERROR");
+    foreach (unknown_commands[c]) begin
+      spi_frame(unknown_commands[c], REG_ID, 32'h0, 0, value, status);
+      check(status == ANSWER_ERROR, $sformatf("command %h answered %h, expected ERROR", unknown_commands[c], status));
+    end
+    foreach (unknown_addresses[a]) begin
+      reg_read_status(unknown_addresses[a], value, status);
+      check(status == ANSWER_ERROR, $sformatf("read of unknown address %h answered %h", unknown_addresses[a], status));
+      reg_write_status(unknown_addresses[a], 32'hFFFF_FFFF, status);
+      check(status == ANSWER_ERROR, $sformatf("write to unknown address %h answered %h", unknown_addresses[a], status));
+    end
+    spi_registers_done = 1;
+  endtask
+
+  // stale answers, requests with ev_clk stopped, COMMAND and FLAGS rules
+  task automatic test_spi_handshake();
+    logic [31:0] value;
+    logic [7:0] status;
 
     note("SPI stale answer: reads with ev_clk stopped");
     reg_write(REG_RULE_VETO, 32'h1234_5678);
@@ -1637,17 +1756,7 @@ module scampi_tb;
     model.write(REG_RULE_VETO + 2, 32'h0BAD_F00D);
     reg_read_check(REG_RULE_VETO + 2, 32'h0BAD_F00D, "write after unknown odd commands ended before bit 55");
 
-    note("unknown commands and addresses give ERROR");
-    foreach (unknown_commands[c]) begin
-      spi_frame(unknown_commands[c], REG_ID, 32'h0, 0, value, status);
-      check(status == ANSWER_ERROR, $sformatf("command %h answered %h, expected ERROR", unknown_commands[c], status));
-    end
-    foreach (unknown_addresses[a]) begin
-      reg_read_status(unknown_addresses[a], value, status);
-      check(status == ANSWER_ERROR, $sformatf("read of unknown address %h answered %h", unknown_addresses[a], status));
-      reg_write_status(unknown_addresses[a], 32'hFFFF_FFFF, status);
-      check(status == ANSWER_ERROR, $sformatf("write to unknown address %h answered %h", unknown_addresses[a], status));
-    end
+    note("COMMAND with two bits gives ERROR");
     reg_write_expect(REG_COMMAND, (32'h1 << SWAP) | (32'h1 << DRAIN), ANSWER_ERROR, "COMMAND with two bits");
     reg_read(REG_STATUS, value);
     check(!value[DRAIN_BUSY] && !value[SWAP_PENDING] && !value[ACTIVE_SET], $sformatf("COMMAND with two bits was carried out (STATUS %h)", value));
@@ -1684,9 +1793,11 @@ module scampi_tb;
     logic [15:0] window_addresses[16];
     bit unused_known;
 
-    // The rules stay disabled, so the decisions do not depend on the memories,
-    // and only the window words that the run touches are written.
+    // The rules are disabled, so the decisions do not depend on the memories,
+    // and only the window words that the test touches are written.
     note("sixteen descriptors on bank 1 of distinct words, window words written and read back while IDLE");
+    service_drains();
+    rules_off();
     for (int d = 0; d < 16; d++) bases[d] = 8 * (100 + 7 * d) + 2 + (d % 2);
     load_fixed_bins(bases);
     for (int k = 0; k < 16; k++) begin
@@ -1713,7 +1824,7 @@ module scampi_tb;
     // Clear RUN three cycles after an event's first word with CS_N raised
     // early, so that the next frame follows as soon as the interface allows.
     for (int round = 0; round < 3; round++) begin
-      wait (stream_first_times.size() > 0);
+      while (stream_first_times.size() == 0) @(stream_progress);
       target = stream_first_times[$] + cycles_ns(3 * event_cycles + 3);
       wait_until(target - 2775.0);
       spi_frame(SPI_WRITE, REG_CONTROL, 32'h0, 1, value, status);
@@ -1735,7 +1846,7 @@ module scampi_tb;
         reg_read(REG_STATUS, value);
         check(value[IDLE], $sformatf("IDLE limit: IDLE not set %0.0f cycles after the RUN write (STATUS %h)", (spi_bit23_time - run_fall) / period, value));
       end
-      wait (!stream_active);
+      while (stream_active) @(stream_progress);
       wait_status(IDLE, 1'b1, 20000.0, "IDLE after RUN falls");
       reg_read_check(REG_CONTROL, 32'h0, "CONTROL after RUN written with CS_N raised early");
       if (round < 2) begin
@@ -1754,8 +1865,10 @@ module scampi_tb;
       reg_read_check(address, model.expected_read(address, unused_known), "window after refusals");
     end
     check_event_counters("windows");
+    finish_drains();
     swap_sets("windows");
-    drain_and_check(0, "windows, sixteen hits on one bank");
+    queue_drain(JOB_SET, 100, current_epoch() - 1, "windows, sixteen hits on one bank");
+    service_drains();
     print_latency();
   endtask
 
@@ -1763,10 +1876,17 @@ module scampi_tb;
   task automatic test_events();
     real start;
     logic [31:0] value;
+    int first;
     // The rule needs no gate, so the edge window is left unloaded, and every
     // accepted event is sorted right with its tag. Gain alone fixes channel 1
     // at 1,023 and channel 2 at 0 for the two-dimensional descriptors.
     note("one rule without gates, descriptors on fixed bins and on channels 1 and 2");
+    service_drains();
+    first = accepted_events.size();
+    rules_off();
+    config_write(REG_RULE_REQUIRE, 32'h0);
+    config_write(REG_RULE_VETO, 32'h0);
+    config_write(REG_SCALE + 2, 32'h0);
     reg_write(REG_SCALE + 1, {16'd0, 16'hFFFF});
     reg_write(REG_OFFSET + 1, 32'h007F_FFFF);
     reg_write(REG_RULE_CONTROL, 32'h0000_5A03);
@@ -1780,7 +1900,7 @@ module scampi_tb;
       send_idle(event_cycles - EVENT_WORDS);
     end
     wait_decisions();
-    foreach (accepted_events[k]) begin
+    for (int k = first; k < accepted_events.size(); k++) begin
       check(accepted_events[k].channels[19:10] == 1023 && accepted_events[k].channels[29:20] == 0,
             "bench setup does not give channels 1,023 and 0");
       check(accepted_events[k].right && accepted_events[k].tag == 8'h5A, "scoreboard does not sort right with tag 5A");
@@ -1886,6 +2006,9 @@ module scampi_tb;
     print_latency();
   endtask
 
+  // counters that the model gives for the carry case's set A
+  logic [31:0] carry_counters[BINS];
+
   // Carries and saturation, from counters that the counter macros' model
   // loads at preload_ns. The descriptors are written during the power-up
   // clear, and nothing touches the counter macros from the STATUS read that
@@ -1896,7 +2019,6 @@ module scampi_tb;
     int count;
     int bad;
     real loaded;
-    logic [31:0] model_counters[BINS];
     event_words_t words;
     prefix = "tests/cases/carry";
     if (preload_path == "" || preload_ns <= 0) begin
@@ -1914,7 +2036,7 @@ module scampi_tb;
     $readmemh(preload_path, preload_words);
     $readmemh({prefix, ".cfg.hex"}, case_config);
     $readmemh({prefix, ".events.hex"}, case_events);
-    $readmemh({prefix, ".hist.hex"}, model_counters);
+    $readmemh({prefix, ".hist.hex"}, carry_counters);
 
     // bin b is half b[0] of word b[12:3] in every bank
     for (int b = 0; b < BINS; b++) preloaded[b] = b[0] ? preload_words[b / 8][63:32] : preload_words[b / 8][31:0];
@@ -1956,13 +2078,19 @@ module scampi_tb;
 
     note("carry case: swap and drain set A after carries, saturation and forwarded hits");
     swap_sets("carry case");
-    drain_begin(ANSWER_OK, "carry case: set A");
+    queue_drain(JOB_CARRY, 100, 0, "carry case: set A");
+    service_drains();
+  endtask
+
+  // compare the carry case's set A with the model once its drain has ended
+  task automatic finish_carry_drain();
+    int bad;
     drain_finish(drain_timeout_ns, "carry case: set A");
     bad = 0;
     for (int b = 0; b < BINS; b++) begin
-      if (drained[b] != model_counters[b]) begin
+      if (drained[b] != carry_counters[b]) begin
         bad++;
-        if (bad <= 5) fail($sformatf("carry case: set A bin %0d drained %h, model %h, loaded %h", b, drained[b], model_counters[b], preloaded[b]));
+        if (bad <= 5) fail($sformatf("carry case: set A bin %0d drained %h, model %h, loaded %h", b, drained[b], carry_counters[b], preloaded[b]));
       end
     end
     note($sformatf("carry case: set A against the model, %0d bins differ", bad));
@@ -1978,13 +2106,14 @@ module scampi_tb;
 
     note("four descriptors on one counter, four on its neighbour, eight on one bank");
     load_fixed_bins(bases);
+    finish_drains();
     set_run(1);
     fork
       event_stream(24);
     join_none
 
     note("swap during an event's updates");
-    wait (stream_first_times.size() >= 6);
+    while (stream_first_times.size() < 6) @(stream_progress);
     wait_until(stream_first_times[5] + cycles_ns(EVENT_WORDS - 1 + sort_latency + 3) - 2775.0);
     swap_sets("swap during updates");
     reg_write_expect(REG_COMMAND, 32'h1 << SWAP, ANSWER_BUSY, "swap with the idle set undrained");
@@ -2005,7 +2134,7 @@ module scampi_tb;
     drain_finish(drain_timeout_ns, "drain under backpressure");
     void'(check_drained_epoch(current_epoch() - 1, "drain under backpressure, no word lost, consecutive hits on one counter"));
     check_flags(32'h1 << DRAIN_DONE, "drain under backpressure");
-    wait (!stream_active);
+    while (stream_active) @(stream_progress);
     wait_decisions();
     set_run(0);
     check_event_counters("counters");
@@ -2021,7 +2150,6 @@ module scampi_tb;
 
   // full drains with random backpressure
   task automatic test_drain();
-    logic [31:0] value;
     logic [31:0] descriptor;
     logic [31:0] base;
 
@@ -2031,6 +2159,8 @@ module scampi_tb;
     // the odd ones, so that each address generator shifts in several bits
     // of both channels. The last two share a bin.
     note("sixteen two-dimensional descriptors on channels 0 and 1, random bits and bases");
+    service_drains();
+    rules_off();
     for (int i = 0; i < 32; i++) bulk_write(COEF_WINDOW + 16'(i), (i == 0) ? 32'h0000_4000 : (i == 1) ? 32'h4000_0000 : 32'h0);
     bulk_write(REG_SCALE, {11'd0, 5'd6, 16'd1});
     bulk_write(REG_SCALE + 1, {11'd0, 5'd6, 16'd1});
@@ -2051,23 +2181,14 @@ module scampi_tb;
     end
     wait_decisions();
     set_run(0);
+    finish_drains();
     swap_sets("drain");
-    note("drain set A with rd_ready high 60% of cycles");
-    ready_percent = 60;
-    drain_begin(ANSWER_OK, "drain at 60%");
-    #(20000.0);
-    reg_read(REG_STATUS, value);
-    check(value[DRAIN_BUSY] && !value[IDLE_SET_DRAINED], $sformatf("STATUS %h during a drain", value));
-    drain_finish(drain_timeout_ns * 3.0, "drain at 60%");
-    void'(check_drained_epoch(0, "drain at 60%"));
-    reg_read(REG_STATUS, value);
-    check(!value[DRAIN_BUSY] && value[IDLE_SET_DRAINED], $sformatf("STATUS %h after a drain", value));
-    check_flags(32'h1 << DRAIN_DONE, "drain at 60%");
 
-    note("drain the same set again: all zero");
-    ready_percent = 85;
-    drain_and_check(0, "second drain of set A");
-    ready_percent = 100;
+    // The two drains run behind the next test of the run, or at its end.
+    note("drain the set with rd_ready high 60% of cycles, then drain it again at 85%: all zero");
+    queue_drain(JOB_BACKPRESSURE, 60, current_epoch() - 1, "drain at 60%");
+    queue_drain(JOB_SET, 85, current_epoch() - 1, "second drain of the same set");
+    service_drains();
     print_latency();
   endtask
 
@@ -2081,10 +2202,10 @@ module scampi_tb;
     fork
       event_stream(-1);
     join_none
-    wait (stream_sent >= 3);
+    while (stream_sent < 3) @(stream_progress);
     swap_sets("traffic");
     drain_begin(ANSWER_OK, "traffic drain");
-    wait (drain_count >= words_before);
+    while (drain_count < words_before) @(drain_progress);
   endtask
 
   // events at 32-cycle spacing across the end of the counter clear
@@ -2143,17 +2264,22 @@ module scampi_tb;
 
     note("first event as soon as RUNNING allows");
     capture_first_event(t55 + cycles_ns(SOFT_RESET_CYCLES + CLEAR_CYCLES), t55 + 8 * SPI_PERIOD + cycles_ns(SOFT_RESET_CYCLES + CLEAR_CYCLES + EVENT_WORDS + 4), "core reset");
+
+    // read the configuration back while the next events flow
+    fork
+      event_stream(20);
+    join_none
     check_config_kept("configuration kept by the core soft reset");
     reg_read(REG_STATUS, value);
     check(value == ((32'h1 << RUNNING) | (32'h1 << IDLE_SET_DRAINED)), $sformatf("STATUS %h after the clear, expected RUNNING and IDLE_SET_DRAINED", value));
-    event_stream(20);
+    while (stream_active) @(stream_progress);
     wait_decisions();
     set_run(0);
     check_event_counters("after the core soft reset");
     note("first drain after the reset: set A holds only events after it");
     swap_sets("after the core soft reset");
     drain_and_check(0, "set A holds only events after the core soft reset");
-    note("the core soft reset during BIST is checked in the bist run");
+    note("the core soft reset during BIST is checked by the bist test");
     print_latency();
   endtask
 
@@ -2218,6 +2344,7 @@ module scampi_tb;
     logic [7:0] status;
     real fall;
     logic [31:0] written;
+    bit config_read;
     note("rst_n with events flowing, a drain streaming and a read in progress");
     start_traffic(2000);
     fork
@@ -2239,13 +2366,21 @@ module scampi_tb;
     check(value[CLEARING] && !value[RUNNING] && !value[DRAIN_BUSY], $sformatf("STATUS %h after rst_n", value));
     reg_read_check(REG_FLAGS, 32'h0, "FLAGS after rst_n");
     reg_read_check(REG_EVENTS_ACCEPTED, 32'h0, "EVENTS_ACCEPTED after rst_n");
-    wait (!stream_active);
+    while (stream_active) @(stream_progress);
 
+    // read the configuration back during the clear, which the capture waits out
     note("first event after rst_n as soon as RUNNING allows");
+    config_read = 0;
+    fork
+      begin
+        check_config_kept("configuration at reset values after rst_n");
+        config_read = 1;
+      end
+    join_none
     capture_first_event(fall + 100.0 + cycles_ns(CLEAR_CYCLES), fall + 100.0 + cycles_ns(CLEAR_CYCLES + 4 + EVENT_WORDS + 4), "rst_n");
+    while (!config_read) #(period);
     reg_read(REG_STATUS, value);
     check(value == ((32'h1 << RUNNING) | (32'h1 << IDLE_SET_DRAINED)), $sformatf("STATUS %h after the clear", value));
-    check_config_kept("configuration at reset values after rst_n");
     set_run(0);
     begin
       int bases[16];
@@ -2269,7 +2404,7 @@ module scampi_tb;
     #(100.0);
     reg_read_status(REG_RULE_VETO + 16'd2, value, status);
     check(status == ANSWER_NONE && value == 0, $sformatf("SPI stale answer: read during rst_n answered %h with %h", status, value));
-    wait (rst_n);
+    wait_until(rst_release);
     reg_read_check(REG_RULE_VETO + 16'd2, 32'h0, "first read after a long rst_n");
 
     note("SPI stale answer: rst_n of 100 ns in each cycle of a read's handshake");
@@ -2382,6 +2517,7 @@ module scampi_tb;
   task automatic finish_run();
     power_up_clear(REG_STATUS);
     wait_decisions();
+    finish_drains();
     foreach (pending[k]) begin
       if (!pending[k].optional) fail($sformatf("event %0d never decided", pending[k].number));
     end
@@ -2391,116 +2527,155 @@ module scampi_tb;
     $finish;
   endtask
 
-  // Each run is its own process, which keeps every generated routine small
-  bit tests_start = 0;
-  bit tests_done = 0;
+  // A run is one test or several in turn (+test=bist,spi), each starting from
+  // the state that the one before it left.
+  string test_list[$];
+  int test_index = 0;
+  int test_go = 0;
 
-  function automatic bit known_test(string name);
+  function automatic int test_number(string name);
     string names[12] = '{"workload", "cases", "bist", "spi", "windows", "events", "counters", "drain",
                          "reset_core", "reset_readout", "reset_chip", "reset_all"};
-    foreach (names[n]) if (names[n] == name) return 1;
+    foreach (names[n]) if (names[n] == name) return n + 1;
     return 0;
   endfunction
 
+  function automatic void split_tests(string names);
+    int from;
+    string name;
+    from = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == ",") begin
+        name = names.substr(from, i - 1);
+        from = i + 1;
+        if (test_number(name) == 0) fail($sformatf("unknown test %s", name));
+        else if (test_listed(test_number(name))) fail($sformatf("test %s given twice", name));
+        else test_list.push_back(name);
+      end
+    end
+  endfunction
+
+  function automatic bit test_listed(int number);
+    foreach (test_list[t]) if (test_number(test_list[t]) == number) return 1;
+    return 0;
+  endfunction
+
+  function automatic bit later_test(string name);
+    for (int t = test_index + 1; t < test_list.size(); t++) if (test_list[t] == name) return 1;
+    return 0;
+  endfunction
+
+  // Each test is a process of its own, which keeps every generated routine
+  // small. All of them wait on the one change of test_go and a test that the
+  // run does not list ends at once, because Verilator evaluates every
+  // distinct wait of the bench, and every process waiting on one, in each
+  // step of the whole simulation.
   initial begin
-    wait (tests_start);
-    if (test_name == "workload") begin
+    @(test_go);
+    if (test_listed(1)) begin
+      while (test_go != 1) @(test_go);
       test_workload();
-      tests_done = 1;
+      test_go = 0;
     end
   end
 
   initial begin
-    wait (tests_start);
-    if (test_name == "cases") begin
+    @(test_go);
+    if (test_listed(2)) begin
+      while (test_go != 2) @(test_go);
       test_cases();
-      tests_done = 1;
+      test_go = 0;
     end
   end
 
   initial begin
-    wait (tests_start);
-    if (test_name == "bist") begin
+    @(test_go);
+    if (test_listed(3)) begin
+      while (test_go != 3) @(test_go);
       test_bist();
-      tests_done = 1;
+      test_go = 0;
     end
   end
 
   initial begin
-    wait (tests_start);
-    if (test_name == "spi") begin
+    @(test_go);
+    if (test_listed(4)) begin
+      while (test_go != 4) @(test_go);
       test_spi();
-      tests_done = 1;
+      test_go = 0;
     end
   end
 
   initial begin
-    wait (tests_start);
-    if (test_name == "windows") begin
+    @(test_go);
+    if (test_listed(5)) begin
+      while (test_go != 5) @(test_go);
       test_windows();
-      tests_done = 1;
+      test_go = 0;
     end
   end
 
   initial begin
-    wait (tests_start);
-    if (test_name == "events") begin
+    @(test_go);
+    if (test_listed(6)) begin
+      while (test_go != 6) @(test_go);
       test_events();
-      tests_done = 1;
+      test_go = 0;
     end
   end
 
   initial begin
-    wait (tests_start);
-    if (test_name == "counters") begin
+    @(test_go);
+    if (test_listed(7)) begin
+      while (test_go != 7) @(test_go);
       test_counters();
-      tests_done = 1;
+      test_go = 0;
     end
   end
 
   initial begin
-    wait (tests_start);
-    if (test_name == "drain") begin
+    @(test_go);
+    if (test_listed(8)) begin
+      while (test_go != 8) @(test_go);
       test_drain();
-      tests_done = 1;
+      test_go = 0;
     end
   end
 
   initial begin
-    wait (tests_start);
-    if (test_name == "reset_core") begin
+    @(test_go);
+    if (test_listed(9)) begin
+      while (test_go != 9) @(test_go);
       test_reset_core();
-      tests_done = 1;
+      test_go = 0;
     end
   end
 
   initial begin
-    wait (tests_start);
-    if (test_name == "reset_readout") begin
+    @(test_go);
+    if (test_listed(10)) begin
+      while (test_go != 10) @(test_go);
       test_reset_readout();
-      tests_done = 1;
+      test_go = 0;
     end
   end
 
   initial begin
-    wait (tests_start);
-    if (test_name == "reset_chip") begin
+    @(test_go);
+    if (test_listed(11)) begin
+      while (test_go != 11) @(test_go);
       test_reset_chip();
-      tests_done = 1;
+      test_go = 0;
     end
   end
 
   initial begin
-    wait (tests_start);
-    if (test_name == "reset_all") begin
+    @(test_go);
+    if (test_listed(12)) begin
+      while (test_go != 12) @(test_go);
       test_reset_all();
-      tests_done = 1;
+      test_go = 0;
     end
-  end
-
-  initial begin
-    wait (tests_start);
-    if (!known_test(test_name)) tests_done = 1;
   end
 
   initial begin
@@ -2562,9 +2737,15 @@ module scampi_tb;
     power_up_pending = 1;
     stream_spacing = event_cycles;
 
-    if (!known_test(test_name)) fail($sformatf("unknown test %s", test_name));
-    tests_start = 1;
-    wait (tests_done);
+    split_tests(test_name);
+
+    // run the tests in turn
+    foreach (test_list[t]) begin
+      test_index = t;
+      bench_log::test_name = test_list[t];
+      test_go = test_number(test_list[t]);
+      while (test_go != 0) @(test_go);
+    end
     finish_run();
   end
 

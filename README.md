@@ -27,7 +27,7 @@ Figures marked "first chip" come from `make signoff` on commit 3005810 and its w
 | Function | bench passes on RTL | 17 of 17 items pass, on the RTL of the first chip and on the paced-BIST RTL, and with the carry case and the faulty BIST | first chip; `signoff --only lock,design,bench,mutants,coverage` on commit ac3ffd0's tree; `make bench` on the commit that adds the carry case |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 19 of 20, with four survivors that no test can reach (specification, Test plan) | `make mutants` on the commit that adds the carry case |
 | Coverage | 90% of lines and branches | pass on both RTLs (99.7% of lines and 98.7% of branches on commit 45dd3b3, and 99.65% and 98.7% with the carry case) | the same runs, `make coverage`, and in CI |
-| Bench time | the bench's runs under 40 s together | 59 s (`make bench`) and 57 s (within `make mutants`) with the carry case and the faulty BIST, 54 to 56 s before them (missed) | the same runs |
+| Bench time | the bench's runs under 40 s together | 57.1 s for the seven runs (21.9 ms simulated), against 75.8 s for the twelve runs of commit f31cee4 (25.2 ms) measured in turn under the same load from other jobs; about 48 s where the twelve took 59 s (estimate from instruction counts, missed) | `signoff run signoff/scampi.toml --only bench -j 4`, twice on the commit that chains the tests (parent f31cee4) and twice on f31cee4; [bench time](runs/bench_time.rst) |
 | Gate-level bench | every run on the synthesized and the final netlist, three random starts and all ones | 24 of 24 items pass on the final netlist | first chip |
 | Equivalence | final netlist equal to the synthesized one | first chip: 5 of 6 items, 16 counter macro clock inputs unmatched behind the layout's gate copies; the copies are gone since commit ce88283, and equivalence has not run on a chip without them | first chip |
 | RTL match, structure, crossings, size, placement, macros, grid, constraints, exceptions, SDC, corners, parasitics | pass | all pass | first chip |
@@ -65,8 +65,8 @@ Figures marked "first chip" come from `make signoff` on commit 3005810 and its w
 - The power on the BIST window of the paced RTL is an estimate on a clock-tree netlist (0.88 times the workload); the first chip, before pacing, drew 1.34 times.
 - Utilization of the first chip was 58.0% against 53%; the second floorplan is sized for 53% on its final chip, which has not been built.
 - The routing check counts the 66 pad nets as routed above TopMetal1, at their bond pads, whose pins are on TopMetal2.
-- The bench's runs take 57 to 59 s together, over the 40 s that sign-off asks for. The design simulates at about 0.42 ms of core time per second in Verilator whatever its activity, and the twelve runs simulate 25.2 ms, of which the 4,925 SPI frames at the interface's 20 MHz, mostly configuration loads, take about 15 ms and the two whole BISTs of the `bist` run 3.7 ms. The faulty BIST added 1.9 ms of simulated time to the `bist` run and the carry case 1.2 ms to the `counters` run.
-- Four mutant survivors remain, and no test can reach them: the stray-word counter's saturation (2^32 words), the readout reset synchronizer's test bypass (no consequence at the pins in zero-delay simulation), the lost reset of the parameter strobe (cleared at the first clock edge while its readers are still in reset), and an inverted BIST read enable at counter macro A2. For the last, the netlist that sign-off mutates turns the counter-pair select of `mbist` into a part-select that starts at a negative index, which Verilator fills with X as a whole, so BIST in those runs does not reach every counter macro. On the RTL the bist run fails with this change. The pacing counter of BIST has no mutant in the draw.
+- The bench's runs take 57 s together under load from other jobs, where the runs before the change took 76 s, and about 48 s where those took 59 s (an estimate from instruction counts), over the 40 s that sign-off asks for. Verilator steps the design at about 0.45 ms of core time per second whatever its activity, and the seven runs simulate 21.9 ms. Of that, the workload run takes 4.0 ms, 3.0 ms of it its own configuration load, and stays alone because sign-off takes the activity for power from its whole run. The two whole BISTs take 3.7 ms, the four cases 4.9 ms of configuration writes, because each configures the chip whole, and the four reset runs 4.6 ms. With a power window on the workload's events, the workload could count on the random case's configuration in the second run and save 1.5 to 3 ms more (estimate). See [bench time](runs/bench_time.rst).
+- Four mutant survivors remain, and no test can reach them: the stray-word counter's saturation (2^32 words), the readout reset synchronizer's test bypass (no consequence at the pins in zero-delay simulation), the lost reset of the parameter strobe (cleared at the first clock edge while its readers are still in reset), and an inverted BIST read enable at counter macro A2. For the last, the netlist that sign-off mutates turns the counter-pair select of `mbist` into a part-select that starts at a negative index, which Verilator fills with X as a whole, so BIST in those runs does not reach every counter macro. On the RTL the run with the bist test fails with this change. The pacing counter of BIST has no mutant in the draw.
 - The gate-level bench has not been run with the bench's own SRAM models, the carry case and the faulty BIST.
 - The hand-off views, the pinout and the supply figures have been made from the first chip only. Its three SPEF files come from one extraction that sign-off scales by corner, and the chip's timing model cannot time the sort port against `sort_clk`, whose arcs refer to the output itself.
 - The cell count is about twice the plan's estimate, because the kit has no full-adder cell; the floorplan was re-derived from the synthesized area.
