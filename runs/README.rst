@@ -169,6 +169,9 @@ Each row is one run that decided something. Slack is at the slow corner in ``fun
    * - Metal fill, tiles along the routing and gap pieces to a target, kit's density deck on the first chip's GDS
      - GDS of 3005810 before ``finish_gds.py``, ``finish_gds.py`` of the working tree on f31cee4
      - tapeout GDS, density and filler rules
+   * - Bench time, seven runs in place of twelve, against f31cee4 under the same load
+     - this record's commit on f31cee4
+     - RTL bench, coverage and mutants; the runs take 57.1 s for 21.9 ms simulated, against 75.8 s for 25.2 ms
      - 
      - 
      - 
@@ -176,3 +179,6 @@ Each row is one run that decided something. Slack is at the slow corner in ``fun
      - Metal1 to Metal5 meet their global and window densities (Metal2 37.90%, before 26.42%); 0 filler markers; Activ and GatPoly under their minimum with the narrow fill cells
      - 
      - `metal_fill.rst`
+     - 
+     - 
+     - `bench_time.rst`
