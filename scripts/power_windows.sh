@@ -98,7 +98,9 @@ if [ "${POWER_SIMULATE:-1}" = 1 ]; then
   simulate() {
     local name=$1 run=$2 start=$3 length=$4
     rm -f "$windows_dir/$name.saif" "$windows_dir/$name.dump.saif"
-    (cd "$root" && nice -n 5 "$simulator" +verilator+seed+1 +test=$run +period_ns=10 \
+    # The bist test's second BIST asks for the fault plusarg, which the kit's
+    # models used here ignore; the window closes long before that BIST ends.
+    (cd "$root" && nice -n 5 "$simulator" +verilator+seed+1 +test=$run +sram_fault_bist=2 +period_ns=10 \
       +window_start_ns=$start +window_ns=$length +dump_file="$windows_dir/$name.dump.saif") \
       > "$windows_dir/$name.sim.log" 2>&1 || return
 

@@ -1906,9 +1906,10 @@ module scampi_tb;
       check(accepted_events[k].right && accepted_events[k].tag == 8'h5A, "scoreboard does not sort right with tag 5A");
     end
 
-    note("event spacing with drops: 255, 256 and 257 cycles from the last accepted event");
+    note($sformatf("event spacing with drops: %0d, %0d and %0d cycles from the last accepted event",
+                   event_cycles - 1, event_cycles, event_cycles + 1));
     send_event(random_words());
-    send_idle(255 - EVENT_WORDS);
+    send_idle(event_cycles - 1 - EVENT_WORDS);
     send_event(random_words());
     send_idle(event_cycles - EVENT_WORDS);
     send_event(random_words());
@@ -1952,10 +1953,10 @@ module scampi_tb;
     send_stray(1);
     send_idle(event_cycles);
 
-    note("event spacing with drops: events at 128-cycle spacing, every second one sorted");
+    note($sformatf("event spacing with drops: events at %0d-cycle spacing, every second one sorted", event_cycles / 2));
     for (int e = 0; e < 16; e++) begin
       send_event(random_words());
-      send_idle(128 - EVENT_WORDS);
+      send_idle(event_cycles / 2 - EVENT_WORDS);
     end
     send_idle(event_cycles);
 
