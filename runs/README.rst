@@ -182,3 +182,23 @@ Each row is one run that decided something. Slack is at the slow corner in ``fun
      - 
      - 
      - `bench_time.rst`
+   * - Closure run E: edge macros split between the north and south edges, coefficient macro at the spine's west end
+     - 21d375f
+     - global routing, stopped while it overflowed
+     - +0.488 (placement)
+     - 0
+     - +0.074 after the tree
+     - 3,364 after 25 passes, rising
+     - not run
+     - die 3.423 mm square
+     - `closure2.rst`
+   * - Closure run F: coefficient macro on the west edge in the spine's row
+     - 061f866
+     - global routing and its repair
+     - -0.372 (global routing's wires)
+     - -1.927
+     - -1.462 at the sort outputs, before their delay cells
+     - 0
+     - not run
+     - die 3.423 mm square
+     - `closure2.rst`

@@ -25,3 +25,77 @@ The tree stage gave these figures at the slow corner, on placement parasitics:
    report_clocks: clock pin slew up to 0.121 ns (u_core.u_edge2.u_edge_ram.u_macro/A_CLK), 0 pins over 0.150 ns
 
 Global routing did not converge. Its overflow fell from 13,256 after five passes to 2,777 after 15 and rose again to 3,364 after 25, and the run was stopped there. About 60% of the overflow lay in and beside the spine's west end (x 1,200 to 1,600 um, y 1,600 to 2,000 um), where the traffic from the west column into the spine had only the 40 um gap between the coefficient macro and the counter block. Run F moves the macro to the west edge of the core in the same row.
+
+Run F: the coefficient macro on the west edge
+---------------------------------------------
+
+Run F (commit 061f866) keeps the split edge rows and puts the coefficient macro on the west edge of the core in the spine's row, with its pins down towards the lanes. The spine's west end is then open to the west column.
+
+.. image:: img/closure2.png
+   :width: 480
+
+.. list-table:: Runs D and F, slow corner
+   :header-rows: 1
+
+   * - Figure
+     - Run D
+     - Run F
+   * - Placement, func setup (ns)
+     - +0.241
+     - +0.334
+   * - Placement, shift setup (ns)
+     - +16.784
+     - +5.709
+   * - Tree means, core / readout / SPI (ns)
+     - 4.046 / 4.098 / 3.913
+     - 4.176 / 4.297 / 4.189
+   * - Port registers from their clock's mean (ns)
+     - -0.337 to +0.603 (readout)
+     - -0.141 to +0.327 (core_clk), -0.098 to +0.484 (spi_clk)
+   * - Clock pin slew
+     - up to 0.141 ns, 0 pins over 0.150 ns
+     - up to 0.214 ns, 3 pins over 0.150 ns (edge macro clock pins)
+   * - After the tree and repair, func setup / hold (ns)
+     - +0.266 / +0.079
+     - +0.027 / +0.077
+   * - Shift hold after ``shift_hold.tcl`` (ns)
+     - +0.080
+     - +0.080
+   * - Global routing overflow
+     - 0
+     - 0 (21.05% of the resources used)
+   * - Global routing's repair, hold before (ns)
+     - -2.249 on 883 endpoints, stopped (GRT-0232)
+     - -0.745 on 916 endpoints, -0.204 on one endpoint after
+   * - ``make grt-reports``, func setup / hold (ns)
+     - not reached
+     - -0.372 on 11 endpoints / -1.462, at the sort outputs alone
+
+The shift setup of run D was read with the older bound, before the functional inputs took input delays. In run F the global router needed two rounds of 30 passes. It ended with 0 overflow after it took the non-default rule off one clock net (``GRT-0273 Disabled NDR (to reduce congestion) for net: u_core.u_regfile.g_scale[0].u_offset.gated_clk``). The last overflow sat at the spine's west end and beside the coefficient macro's east edge. Antenna repair found 636 nets, put 674 jumpers on 476 of them and then 387 diodes.
+
+The hold misses in ``make grt-reports`` at the slow corner are the 11 sort outputs, whose delay cells the ECO adds (``sort_delay.tcl``). The setup misses are on the counter banks' macro write and write value registers, the register file's ancestor masks and the SPI shift register, all within 0.372 ns. The core tree's skew is 3.152 ns at the slow corner (insertion 3.130 to 6.282 ns), against the means above, and hold repair after the tree put in 1,078 buffers.
+
+Detailed routing of run F
+-------------------------
+
+Detailed routing ran with ``make route`` at eight threads, beside the CI runs of commits c930803 and 3c14135. Its markers after each pass:
+
+::
+
+   [INFO DRT-0195] Start 0th optimization iteration.     Number of violations = 34292.
+   [INFO DRT-0195] Start 1st optimization iteration.     Number of violations = 8600.
+   [INFO DRT-0195] Start 3rd optimization iteration.     Number of violations = 517.
+   [INFO DRT-0195] Start 5th optimization iteration.     Number of violations = 80.
+   [INFO DRT-0195] Start 6th guides tiles iteration.     Number of violations = 63.
+   [INFO DRT-0195] Start 7th guides tiles iteration.     Number of violations = 63.
+   [INFO DRT-0195] Start 8th stubborn tiles iteration.   Number of violations = 5.
+   Elapsed time: 1:50:31[h:]min:sec. CPU time: user 41942.27 sys 105.69 (634%). Peak memory: 6682048KB.
+
+.. image:: img/closure2_routed.png
+   :width: 480
+
+Of the 80 markers after the fifth pass, 58 are on Metal2 and 4 on Metal3, in three crowded spots of the west column among the register file's gated scale and ancestor registers (near x 875 to 1,030 um, y 1,370 to 1,435 um, and x 620 to 710 um, y 2,185 um). The other 16 are shorts on Metal4 and Metal5 at the pin edge of counter macros A0 and B0 (y 1,102 to 1,108 um), between signal nets and VDD, where the macros' Metal4 supply pins meet the Metal5 macro grid. This is the kind of marker that the edge macros showed on the first chip and that blocking Metal4 over them removed; the counter macros keep Metal4 because nets that cross them would otherwise go round.
+
+The eighth pass left 5 markers: one Metal3 spacing marker at the gated scale register of channel 24 (945.5, 1,435.2 um), and four at the pin edge of A0 and B0, among them a Metal4 short between a signal net and VSS at (1,871.9, 1,104.0 um). The ECO routes its own nets again with the same eight passes, and the markers that it leaves decide whether the counter macros' pin edges need a Metal4 keep-out strip like the edge macros' one.
+
+Sign-off's parasitics of the routed chip (``signoff run signoff/scampi.toml --only parasitics``, 184 s) then fed the ECO of ``make layout``.

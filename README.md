@@ -2,11 +2,11 @@
 
 SCAMPI-SRT is the gating and histogram processor of a spectral cell sorter: one flat chip in IHP SG13G2 at 100 MHz, with 13 SRAM macros and 86 pads. It takes each event of 32 detector words from the digitizer, unmixes it through a 32x32 coefficient matrix in two multiply-accumulate lanes, scales the results to 10-bit channels, tests them against 32 hierarchical polygon gates, and sends a left, right or no-sort decision with an 8-bit tag. Sixteen histogram descriptors count each event into one of two counter sets, and the host drains the idle set through a 16-bit readout port. SPI configures the chip and starts memory BIST.
 
-![Routed chip after its ECO, Metal4 and above](runs/img/route2.png)
+![Run F after detailed routing, before its ECO](runs/img/closure2_routed.png)
 
 The design is not signed off. `make signoff` has run on commit 3005810 through the flow to the routed chip, sign-off's parasitics, the timing ECO and the tapeout GDS with seal ring and fill, and the whole `signoff` run in both modes with `--record` (`runs/signoff.csv`), which ended `SIGNOFF FAIL scampi (not signed off): 21 passed; failed: equiv, drc, lvs, clocks; open: routing, antenna, slack, electrical`. Its DRC stopped at its time-out. The misses stand in `signoff/pending` and in the table below, and the record is [the first sign-off run](runs/signoff1.rst). That chip has the first floorplan and older RTL, and is superseded.
 
-The head of `main` is the second floorplan with the closure changes: each counter macro has a clock gate of its own, the MISO enable comes from a register, the readout and SPI trees are delayed to the core tree's mean for shift, shift hold is repaired after the tree, each scan chain starts on an ungated flop, and clock pins on long branch wires are repaired. Since run F (commit 061f866) the edge macros stand in two rows along the north and south edges, each facing its own edge unit, and the coefficient macro on the west edge in the spine's row ([closure, runs E and F](runs/closure2.rst)). Run F reached global routing with 0 overflow, setup -0.372 ns on 11 endpoints and hold misses only at the sort outputs, whose delay cells the ECO adds.
+The head of `main` is the second floorplan with the closure changes: each counter macro has a clock gate of its own, the MISO enable comes from a register, the readout and SPI trees are delayed to the core tree's mean for shift, shift hold is repaired after the tree, each scan chain starts on an ungated flop, and clock pins on long branch wires are repaired. Since run F (commit 061f866) the edge macros stand in two rows along the north and south edges, each facing its own edge unit, and the coefficient macro on the west edge in the spine's row ([closure, runs E and F](runs/closure2.rst)). Run F reached global routing with 0 overflow, setup -0.372 ns on 11 endpoints and hold misses only at the sort outputs, whose delay cells the ECO adds, and detailed routing left 5 markers after eight passes. Its ECO, finish and tapeout GDS had not finished when these figures were written, so no chip of this floorplan has been through the whole sign-off.
 
 ## RTL freeze
 
@@ -25,16 +25,16 @@ Figures marked "first chip" come from `make signoff` on commit 3005810 and its w
 | Throughput | event time times lanes at most 1,024 cycles | 512 x 2 = 1,024 | bench `+test=workload` (`FIGURE event_cycles 512`) |
 | Sort latency | at most 1,024/LANES + 64 = 576 cycles, equal for every event | 572 in every run | bench, every sorting run |
 | Function | bench passes on RTL | 17 of 17 items pass, on the RTL of the first chip and on the paced-BIST RTL, and with the carry case and the faulty BIST | first chip; `signoff --only lock,design,bench,mutants,coverage` on commit ac3ffd0's tree; `make bench` on the commit that adds the carry case |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 18 of 20, with four survivors that no test can reach (specification, Test plan) and a fifth, a drain clock gate enable stuck at 1, that changes no output and whose proof did not finish in sign-off's time under load | CI on commit c930803 (`signoff --only lock,design,bench,mutants,coverage`); `make mutants` on the commit that chains the bench tests |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 18 of 20, with four survivors that no test can reach (specification, Test plan) and a fifth, a drain clock gate enable stuck at 1, that changes no output and whose proof did not finish in sign-off's time under load | CI on commits c930803 and 3c14135 (`signoff --only lock,design,bench,mutants,coverage`); `make mutants` on the commit that chains the bench tests |
 | Coverage | 90% of lines and branches | pass on both RTLs (99.7% of lines and 98.7% of branches on commit 45dd3b3, and 99.65% and 98.7% with the carry case) | the same runs, `make coverage`, and in CI |
-| Bench time | the bench's runs under 40 s together | 57.1 s for the seven runs (21.9 ms simulated), against 75.8 s for the twelve runs of commit f31cee4 (25.2 ms) measured in turn under the same load from other jobs; about 48 s where the twelve took 59 s (estimate from instruction counts, missed) | `signoff run signoff/scampi.toml --only bench -j 4`, twice on the commit that chains the tests (parent f31cee4) and twice on f31cee4; [bench time](runs/bench_time.rst) |
+| Bench time | the bench's runs under 40 s together | 57.1 s for the seven runs (21.9 ms simulated), against 75.8 s for the twelve runs of commit f31cee4 (25.2 ms) measured in turn under the same load from other jobs; about 48 s where the twelve took 59 s (estimate from instruction counts); 58 s in CI on commit 3c14135 with the spacing fix, beside detailed routing (missed) | `signoff run signoff/scampi.toml --only bench -j 4`, twice on the commit that chains the tests (parent f31cee4) and twice on f31cee4; [bench time](runs/bench_time.rst) |
 | Gate-level bench | every run on the synthesized and the final netlist, three random starts and all ones | 24 of 24 items pass on the final netlist | first chip |
 | Equivalence | final netlist equal to the synthesized one | first chip: 5 of 6 items, 16 counter macro clock inputs unmatched behind the layout's gate copies; the copies are gone since commit ce88283, and equivalence has not run on a chip without them | first chip |
 | RTL match, structure, crossings, size, placement, macros, grid, constraints, exceptions, SDC, corners, parasitics | pass | all pass | first chip |
 | Power and IR drop | power on the workload, static drop within the limit | power and IR pass: 48.8 mW at the typical corner, worst drop at 1.25 times peak 0.349% on VDD and 0.366% on VSS against 2% (estimates) | first chip; `make supply-figures` on its sign-off run |
 | Early sign-off (constraints) | lock, sdc, constrained, exceptions pass | all pass on the placed database of run D | `make early`, commit 065ca2c |
-| Utilization | 53% of the core | 58.0% on the first chip after its ECO, 1.470 mm2 of cells (missed); 49.4% placed on the second floorplan, sized for 53% once the tree and repairs have added their cells | `check_floorplan` on the final database of the first chip; `make check-floorplan` on the second floorplan |
-| Die | square | 3,305.5 um square (first chip), 3,426.5 um square (second floorplan) | [placement](runs/place2.rst), [routing fixes](runs/route2.rst) |
+| Utilization | 53% of the core | 58.0% on the first chip after its ECO, 1.470 mm2 of cells (missed); 49.4% placed on the second floorplan, sized for 53% once the tree and repairs have added their cells; run F after detailed routing, before its ECO: 53% (3.862 mm2 of cells and macros, the flow's own report) | `check_floorplan` on the final database of the first chip; `make check-floorplan` on the second floorplan; `make route`, run F |
+| Die | square | 3,305.5 um square (first chip), 3,426.5 um square (second floorplan, run C), 3,422.9 um square (runs D to F) | [placement](runs/place2.rst), [routing fixes](runs/route2.rst), [closure, runs E and F](runs/closure2.rst) |
 | Setup, extracted | no miss | -4.902 ns at the slow corner on 234 endpoints, after the ECO (missed) | first chip |
 | Hold, extracted | no miss | func -0.535 ns slow, -0.789 ns fast; sort outputs -1.142 ns slow and -0.965 ns fast; shift -1.875 ns slow, removal from `rst_n` -1.737 ns (missed) | first chip |
 | Slew and capacitance | no miss | 581 slew and 302 capacitance misses at the slow corner after the ECO, worst 6.73 ns and 961 fF (missed) | first chip |
@@ -46,7 +46,7 @@ Figures marked "first chip" come from `make signoff` on commit 3005810 and its w
 | SRAM clock lead (R7) | 0.8 ns at the slow corner | 0.55 to 1.44 ns after repair, hold repair adds the rest | [clock trees](runs/clock_tree1.rst) |
 | Clock fanout | 8 at most | 8 after the tree, 10 on one net after the ECO | [clock trees](runs/clock_tree1.rst); `make cts-reports-final`, first chip |
 | Global routing | no overflow | 0 overflow on both floorplans up to run C; run D stopped in global routing's hold repair (GRT-0232); run E did not converge (3,364 after 25 passes) with the coefficient macro at the spine's mouth; run F: 0 overflow, 21.05% of the routing resources used | [clock trees](runs/clock_tree1.rst), [routing fixes](runs/route2.rst), [closure, run D](runs/closure1.rst), [closure, runs E and F](runs/closure2.rst) |
-| Detailed routing | no marker | first chip: 922 router markers after the ECO's eight passes, all over the edge macros E2 and E3, and sign-off's routing check finds 946 rule breaks and 169 shorts (missed); second floorplan: 4 markers after eight passes, before its ECO | first chip; `make route`, run C in [routing fixes](runs/route2.rst) |
+| Detailed routing | no marker | first chip: 922 router markers after the ECO's eight passes, all over the edge macros E2 and E3, and sign-off's routing check finds 946 rule breaks and 169 shorts (missed); second floorplan: 4 markers after eight passes, before its ECO; run F: 5 markers after eight passes | first chip; `make route`, run C in [routing fixes](runs/route2.rst); `make route`, run F in [closure, runs E and F](runs/closure2.rst) |
 | Antennas | no violation | first chip: 134 nets that the ECO routed again (missed); second floorplan: 76 nets after detailed routing, with no repair round after it | first chip; run C |
 | LVS | every pin on its net | 25 of 26 items; 5 shorts from the router markers (missed) | first chip |
 | DRC | no marker | the GDS matches the database; the kit's deck had not finished after 180 minutes (`patience` 3) in two of its groups, run flat, so the check errs (missed). With the widest fill cells first, every group finished within 109 minutes on the first chip's GDS; the back group finds 184 metal markers over the edge macros, the other groups find none. The metal fill of commit 7c234d0 brings Metal1 to Metal5 within their global and local density rules on the same chip (Metal2 37.90% against 35%, worst 800 um window 29.22% against 25%), and the kit's filler rules find no marker (missed) | first chip; [DRC run time](runs/drc_time.rst) and [metal fill](runs/metal_fill.rst), on sign-off's GDS of the first chip |
@@ -57,7 +57,7 @@ Figures marked "first chip" come from `make signoff` on commit 3005810 and its w
 
 ## What is open
 
-- No chip with the closure changes has been routed in detail, so the ECO, finish, tapeout GDS, whole sign-off and the own checks on a final chip have not run on them. The first chip's misses (setup -4.902 ns, hold in both modes, slew and capacitance, routing, LVS shorts, antennas, clocks) stand in `signoff/pending`.
+- Run F is routed in detail with 5 markers, four of them on Metal4 and Metal5 at the pin edge of counter macros A0 and B0, one a short to VSS. Its ECO, finish, tapeout GDS, whole sign-off and the own checks on its final chip have not completed, so the closure changes have not been judged by sign-off. The first chip's misses (setup -4.902 ns, hold in both modes, slew and capacitance, routing, LVS shorts, antennas, clocks) stand in `signoff/pending`.
 - DRC of the first chip timed out because the kit's deck, run flat, slows down steeply with the 527,417 narrow fill cells along the rows' substrate ties. The flow now places the widest fill cells first, and on the first chip's GDS with its fill cells replaced in that way the slowest group took 109 minutes, within `patience = 3`. That run still finds 184 metal spacing markers over the edge macros ([DRC run time](runs/drc_time.rst)). The metal fill now puts pieces into the gaps between wires, 0.42 um from them, and meets the density rules on the first chip's GDS ([metal fill](runs/metal_fill.rst)). Sign-off's parasitics come from the database without fill, so the coupling of those pieces is not in the timing. Neither change has reached a sign-off DRC run.
 - The ECO in `flow/eco.tcl` now repairs shift hold with the shift constraints and then the functional mode, buffers drivers over their slew or capacitance limit on extracted loads, and repairs antennas in up to three rounds of diodes and detailed routing. It has run only on run C's routed database, with OpenRCX parasitics (estimates): setup -2.370 to -0.090 ns, shift hold +0.147 ns slow and -0.158 ns fast (removal from `rst_n`, before that pin was held by case analysis), antenna nets 76 to none, 4 router markers left, and 21 nets over the fanout limit of 8 through the antenna diodes ([ECO of the second floorplan](runs/eco2.rst)).
 - Sort output hold misses on the first chip, where the ECO turned the delay cells into buffers. They are held with `set_dont_touch` since, which has not reached a final chip.
@@ -65,7 +65,7 @@ Figures marked "first chip" come from `make signoff` on commit 3005810 and its w
 - Utilization of the first chip was 58.0% against 53%; the second floorplan is sized for 53% on its final chip, which has not been built.
 - The routing check counts the 66 pad nets as routed above TopMetal1, at their bond pads, whose pins are on TopMetal2.
 - The bench's runs take 57 s together under load from other jobs, where the runs before the change took 76 s, and about 48 s where those took 59 s (an estimate from instruction counts), over the 40 s that sign-off asks for. Verilator steps the design at about 0.45 ms of core time per second whatever its activity, and the seven runs simulate 21.9 ms. Of that, the workload run takes 4.0 ms, 3.0 ms of it its own configuration load, and stays alone because sign-off takes the activity for power from its whole run. The two whole BISTs take 3.7 ms, the four cases 4.9 ms of configuration writes, because each configures the chip whole, and the four reset runs 4.6 ms. With a power window on the workload's events, the workload could count on the random case's configuration in the second run and save 1.5 to 3 ms more (estimate). See [bench time](runs/bench_time.rst).
-- Four mutant survivors remain that no test can reach: the stray-word counter's saturation (2^32 words), the readout reset synchronizer's test bypass (no consequence at the pins in zero-delay simulation), the lost reset of the parameter strobe (cleared at the first clock edge while its readers are still in reset), and an inverted BIST read enable at counter macro A2. For the last, the netlist that sign-off mutates turns the counter-pair select of `mbist` into a part-select that starts at a negative index, which Verilator fills with X as a whole, so BIST in those runs does not reach every counter macro. On the RTL the run with the bist test fails with this change. The pacing counter of BIST has no mutant in the draw. A fifth, survivor 105 (the drain clock gate's enable `drain_busy | drain_start` stuck at 1), changes no output, so no simulation can catch it. Sign-off replaced it as proved in a run at low load, and left it a survivor when its proof ran out of time at a load of 13 to 20 (CI on commit c930803, and the bench change's final runs).
+- Four mutant survivors remain that no test can reach: the stray-word counter's saturation (2^32 words), the readout reset synchronizer's test bypass (no consequence at the pins in zero-delay simulation), the lost reset of the parameter strobe (cleared at the first clock edge while its readers are still in reset), and an inverted BIST read enable at counter macro A2. For the last, the netlist that sign-off mutates turns the counter-pair select of `mbist` into a part-select that starts at a negative index, which Verilator fills with X as a whole, so BIST in those runs does not reach every counter macro. On the RTL the run with the bist test fails with this change. The pacing counter of BIST has no mutant in the draw. A fifth, survivor 105 (the drain clock gate's enable `drain_busy | drain_start` stuck at 1), changes no output, so no simulation can catch it. Sign-off replaced it as proved in a run at low load, and left it a survivor when its proof ran out of time at a load of 13 to 20 (CI on commits c930803 and 3c14135, and the bench change's final runs).
 - The gate-level bench has not been run with the bench's own SRAM models, the carry case and the faulty BIST.
 - The hand-off views, the pinout and the supply figures have been made from the first chip only. Its three SPEF files come from one extraction that sign-off scales by corner, and the chip's timing model cannot time the sort port against `sort_clk`, whose arcs refer to the output itself.
 - The cell count is about twice the plan's estimate, because the kit has no full-adder cell; the floorplan was re-derived from the synthesized area.
