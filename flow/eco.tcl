@@ -139,9 +139,12 @@ foreach inst [$block getInsts] {
 if {[llength $shift_cells]} { set_dont_touch [get_cells $shift_cells] }
 puts "eco: [llength $shift_cells] cells added in shift mode, held during the functional repair"
 
-# Switch to the functional constraints
+# Switch to the functional constraints. The shift bound and hold cut on
+# the functional inputs must go as well: left in place, the bound of 10 ns
+# met the SPI inputs' 22 ns input delay in func and read -21.454 ns.
 delete_clock -all
-unset_case_analysis [get_ports {scan_en test_mode}]
+unset_path_exceptions -from [get_ports {ev_data[*] ev_valid ev_first rd_ready spi_cs_n spi_mosi}]
+unset_case_analysis [get_ports {scan_en test_mode rst_n}]
 read_sdc $::env(FUNC_SDC_FILE)
 read_sdc $::env(FUNC_SCAN_SDC_FILE)
 set_false_path -hold -to [get_ports {sort_valid sort_left sort_right sort_tag[*]}]
