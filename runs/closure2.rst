@@ -99,3 +99,21 @@ Of the 80 markers after the fifth pass, 58 are on Metal2 and 4 on Metal3, in thr
 The eighth pass left 5 markers: one Metal3 spacing marker at the gated scale register of channel 24 (945.5, 1,435.2 um), and four at the pin edge of A0 and B0, among them a Metal4 short between a signal net and VSS at (1,871.9, 1,104.0 um). The ECO routes its own nets again with the same eight passes, and the markers that it leaves decide whether the counter macros' pin edges need a Metal4 keep-out strip like the edge macros' one.
 
 Sign-off's parasitics of the routed chip (``signoff run signoff/scampi.toml --only parasitics``, 184 s) then fed the ECO of ``make layout``.
+
+Run F before its ECO, extracted
+-------------------------------
+
+``make routed-reports ROUTED_STAGE=5_3_fillcell`` with sign-off's parasitics of the routed chip (an OpenSTA session for each mode and corner):
+
+::
+
+   report_routed: func slow setup -3.652 ns at 459 endpoints, hold -2.507 ns at 34 endpoints
+   report_routed: func slow 1062 slew and 365 capacitance misses off the pads (35 and 31 at pad pins), 22 fanout misses
+   report_routed: func fast setup 2.695 ns at 0 endpoints, hold -1.720 ns at 505 endpoints
+   report_routed: shift slow setup 4.264 ns at 0 endpoints, hold -0.283 ns at 18 endpoints
+   report_routed: 0 sort delay cells (), 0 of them held as they are
+   report_routed: 63 nets over the antenna rule
+
+The extracted wires read far worse than global routing's: 1,062 slew and 365 capacitance misses at the slow corner where ``make grt-reports`` found 103 and 52, and setup 3.3 ns lower. The ECO buffers the drivers of such nets on their extracted loads, and in shift it cleared them (445 drivers buffered, 0 slew and capacitance misses and hold +0.195 ns slow, +0.050 ns fast, on the extracted parasitics with estimates for new nets). Why the routed wires load these drivers so much more than global routing estimated has not been looked into, and no stage before the ECO repairs them.
+
+The ECO was then stopped. After its shift repair it switched to the functional constraints in the same session, but the shift bound on the functional inputs and the case analysis on ``rst_n`` stayed in force, and func setup read -21.454 ns at the slow corner, where the SPI inputs' 22 ns input delay met the 10 ns bound. Commit 0351bfe removes both before the functional repair, and a test session on the same database then timed ``spi_mosi`` against ``spi_clk`` again. The ECO has not been run with that change, so the finish, the tapeout GDS, the whole sign-off and the own checks on run F's chip are still to come.

@@ -6,7 +6,7 @@ SCAMPI-SRT is the gating and histogram processor of a spectral cell sorter: one 
 
 The design is not signed off. `make signoff` has run on commit 3005810 through the flow to the routed chip, sign-off's parasitics, the timing ECO and the tapeout GDS with seal ring and fill, and the whole `signoff` run in both modes with `--record` (`runs/signoff.csv`), which ended `SIGNOFF FAIL scampi (not signed off): 21 passed; failed: equiv, drc, lvs, clocks; open: routing, antenna, slack, electrical`. Its DRC stopped at its time-out. The misses stand in `signoff/pending` and in the table below, and the record is [the first sign-off run](runs/signoff1.rst). That chip has the first floorplan and older RTL, and is superseded.
 
-The head of `main` is the second floorplan with the closure changes: each counter macro has a clock gate of its own, the MISO enable comes from a register, the readout and SPI trees are delayed to the core tree's mean for shift, shift hold is repaired after the tree, each scan chain starts on an ungated flop, and clock pins on long branch wires are repaired. Since run F (commit 061f866) the edge macros stand in two rows along the north and south edges, each facing its own edge unit, and the coefficient macro on the west edge in the spine's row ([closure, runs E and F](runs/closure2.rst)). Run F reached global routing with 0 overflow, setup -0.372 ns on 11 endpoints and hold misses only at the sort outputs, whose delay cells the ECO adds, and detailed routing left 5 markers after eight passes. Its ECO, finish and tapeout GDS had not finished when these figures were written, so no chip of this floorplan has been through the whole sign-off.
+The head of `main` is the second floorplan with the closure changes: each counter macro has a clock gate of its own, the MISO enable comes from a register, the readout and SPI trees are delayed to the core tree's mean for shift, shift hold is repaired after the tree, each scan chain starts on an ungated flop, and clock pins on long branch wires are repaired. Since run F (commit 061f866) the edge macros stand in two rows along the north and south edges, each facing its own edge unit, and the coefficient macro on the west edge in the spine's row ([closure, runs E and F](runs/closure2.rst)). Run F reached global routing with 0 overflow, setup -0.372 ns on 11 endpoints and hold misses only at the sort outputs, whose delay cells the ECO adds, and detailed routing left 5 markers after eight passes. On sign-off's parasitics the routed chip reads setup -3.652 ns on 459 endpoints and 1,062 slew misses at the slow corner, before its ECO. The ECO was stopped, because it kept the shift constraints' bound on the functional inputs when it switched to the functional mode; commit 0351bfe removes it, and the ECO, finish, tapeout GDS and whole sign-off of run F have not run since, so no chip of this floorplan has been through the whole sign-off.
 
 ## RTL freeze
 
@@ -59,10 +59,15 @@ Figures marked "first chip" come from `make signoff` on commit 3005810 and its w
 
 - Run F is routed in detail with 5 markers, four of them on Metal4 and Metal5 at the pin edge of counter macros A0 and B0, one a short to VSS. Its ECO, finish, tapeout GDS, whole sign-off and the own checks on its final chip have not completed, so the closure changes have not been judged by sign-off. The first chip's misses (setup -4.902 ns, hold in both modes, slew and capacitance, routing, LVS shorts, antennas, clocks) stand in `signoff/pending`.
 - DRC of the first chip timed out because the kit's deck, run flat, slows down steeply with the 527,417 narrow fill cells along the rows' substrate ties. The flow now places the widest fill cells first, and on the first chip's GDS with its fill cells replaced in that way the slowest group took 109 minutes, within `patience = 3`. That run still finds 184 metal spacing markers over the edge macros ([DRC run time](runs/drc_time.rst)). The metal fill now puts pieces into the gaps between wires, 0.42 um from them, and meets the density rules on the first chip's GDS ([metal fill](runs/metal_fill.rst)). Sign-off's parasitics come from the database without fill, so the coupling of those pieces is not in the timing. Neither change has reached a sign-off DRC run.
-- The ECO in `flow/eco.tcl` now repairs shift hold with the shift constraints and then the functional mode, buffers drivers over their slew or capacitance limit on extracted loads, and repairs antennas in up to three rounds of diodes and detailed routing. It has run only on run C's routed database, with OpenRCX parasitics (estimates): setup -2.370 to -0.090 ns, shift hold +0.147 ns slow and -0.158 ns fast (removal from `rst_n`, before that pin was held by case analysis), antenna nets 76 to none, 4 router markers left, and 21 nets over the fanout limit of 8 through the antenna diodes ([ECO of the second floorplan](runs/eco2.rst)).
+- The ECO in `flow/eco.tcl` now repairs shift hold with the shift constraints and then the functional mode, buffers drivers over their slew or capacitance limit on extracted loads, and repairs antennas in up to three rounds of diodes and detailed routing. It has run only on run C's routed database, with OpenRCX parasitics (estimates): setup -2.370 to -0.090 ns, shift hold +0.147 ns slow and -0.158 ns fast (removal from `rst_n`, before that pin was held by case analysis), antenna nets 76 to none, 4 router markers left, and 21 nets over the fanout limit of 8 through the antenna diodes ([ECO of the second floorplan](runs/eco2.rst)). On run F it kept the shift bound on the functional inputs and the case analysis on `rst_n` after switching to the functional mode, and func setup read -21.454 ns; commit 0351bfe removes both, which a test session confirmed, and the ECO has not run since.
 - Sort output hold misses on the first chip, where the ECO turned the delay cells into buffers. They are held with `set_dont_touch` since, which has not reached a final chip.
 - The power on the BIST window of the paced RTL is an estimate on a clock-tree netlist (0.88 times the workload); the first chip, before pacing, drew 1.34 times.
 - Utilization of the first chip was 58.0% against 53%; the second floorplan is sized for 53% on its final chip, which has not been built.
+- The routed wires of run F load 1,062 drivers past their slew limit at the slow corner on sign-off's parasitics, where global routing's wires showed 103, and setup falls from -0.372 to -3.652 ns. Only the ECO buffers them, though no stage after global routing should leave such nets to the ECO alone, and the cause of the difference has not been looked into.
+- The core tree of run F has 3.152 ns of skew at the slow corner (insertion 3.130 to 6.282 ns), and hold repair after the tree added 1,078 buffers. Three edge macro clock pins see up to 0.214 ns of slew at the slow corner, not yet read at the typical corner that the limit names.
+- The four markers at the pin edge of counter macros A0 and B0 (Metal4 and Metal5, one short to VSS) may need a Metal4 keep-out strip along the counter macros' pin edges, as the edge macros have over their whole area, if the ECO's routing leaves them.
+- `make power-windows` ran its BIST window without the fault plusarg that the bist test asks for since the faulty BIST was added, so the bench stopped at 274 us, before the window. The script now passes it, and has not run since.
+- The gap fill lies 0.42 um from signal wires, and sign-off's parasitics come from the database without fill, so its coupling is not in the timing.
 - The routing check counts the 66 pad nets as routed above TopMetal1, at their bond pads, whose pins are on TopMetal2.
 - The bench's runs take 57 s together under load from other jobs, where the runs before the change took 76 s, and about 48 s where those took 59 s (an estimate from instruction counts), over the 40 s that sign-off asks for. Verilator steps the design at about 0.45 ms of core time per second whatever its activity, and the seven runs simulate 21.9 ms. Of that, the workload run takes 4.0 ms, 3.0 ms of it its own configuration load, and stays alone because sign-off takes the activity for power from its whole run. The two whole BISTs take 3.7 ms, the four cases 4.9 ms of configuration writes, because each configures the chip whole, and the four reset runs 4.6 ms. With a power window on the workload's events, the workload could count on the random case's configuration in the second run and save 1.5 to 3 ms more (estimate). See [bench time](runs/bench_time.rst).
 - Four mutant survivors remain that no test can reach: the stray-word counter's saturation (2^32 words), the readout reset synchronizer's test bypass (no consequence at the pins in zero-delay simulation), the lost reset of the parameter strobe (cleared at the first clock edge while its readers are still in reset), and an inverted BIST read enable at counter macro A2. For the last, the netlist that sign-off mutates turns the counter-pair select of `mbist` into a part-select that starts at a negative index, which Verilator fills with X as a whole, so BIST in those runs does not reach every counter macro. On the RTL the run with the bist test fails with this change. The pacing counter of BIST has no mutant in the draw. A fifth, survivor 105 (the drain clock gate's enable `drain_busy | drain_start` stuck at 1), changes no output, so no simulation can catch it. Sign-off replaced it as proved in a run at low load, and left it a survivor when its proof ran out of time at a load of 13 to 20 (CI on commits c930803 and 3c14135, and the bench change's final runs).
