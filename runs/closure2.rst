@@ -116,4 +116,13 @@ Run F before its ECO, extracted
 
 The extracted wires read far worse than global routing's: 1,062 slew and 365 capacitance misses at the slow corner where ``make grt-reports`` found 103 and 52, and setup 3.3 ns lower. The ECO buffers the drivers of such nets on their extracted loads, and in shift it cleared them (445 drivers buffered, 0 slew and capacitance misses and hold +0.195 ns slow, +0.050 ns fast, on the extracted parasitics with estimates for new nets). Why the routed wires load these drivers so much more than global routing estimated has not been looked into, and no stage before the ECO repairs them.
 
-The ECO was then stopped. After its shift repair it switched to the functional constraints in the same session, but the shift bound on the functional inputs and the case analysis on ``rst_n`` stayed in force, and func setup read -21.454 ns at the slow corner, where the SPI inputs' 22 ns input delay met the 10 ns bound. Commit 0351bfe removes both before the functional repair, and a test session on the same database then timed ``spi_mosi`` against ``spi_clk`` again. The ECO has not been run with that change, so the finish, the tapeout GDS, the whole sign-off and the own checks on run F's chip are still to come.
+The ECO was then stopped. After its shift repair it switched to the functional constraints in the same session, but the shift bound on the functional inputs and the case analysis on ``rst_n`` stayed in force, and func setup read -21.454 ns at the slow corner, where the SPI inputs' 22 ns input delay met the 10 ns bound. Commit 0351bfe removes both before the functional repair, and a test session on the same database then timed ``spi_mosi`` against ``spi_clk`` again. The ECO was started again with that change (``make eco`` at six threads). It now reads func setup at -2.390 ns on 330 endpoints before its functional repair, as expected from the routed chip. Its shift repair gave the same figures as before. The functional setup repair then stopped after twelve passes, at -1.663 ns:
+
+::
+
+   eco: func, before, slow: setup -2.390 ns, hold -0.232 ns, 0 slew and 2 capacitance misses off the pads
+   eco: func, before, fast: setup 2.695 ns, hold -0.287 ns, 0 slew and 0 capacitance misses off the pads
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+   Error: eco.tcl, 158 GRT-0703
+
+The incremental global routing that the ECO keeps open found a net whose routed segments no longer reach one of its pins. Run F's global routing put 674 jumpers on 476 nets in its antenna repair, which run C's ECO did not meet; whether a jumpered net is the one has not been checked. The finish, the tapeout GDS, the whole sign-off and the own checks on run F's chip are still to come.

@@ -6,7 +6,7 @@ SCAMPI-SRT is the gating and histogram processor of a spectral cell sorter: one 
 
 The design is not signed off. `make signoff` has run on commit 3005810 through the flow to the routed chip, sign-off's parasitics, the timing ECO and the tapeout GDS with seal ring and fill, and the whole `signoff` run in both modes with `--record` (`runs/signoff.csv`), which ended `SIGNOFF FAIL scampi (not signed off): 21 passed; failed: equiv, drc, lvs, clocks; open: routing, antenna, slack, electrical`. Its DRC stopped at its time-out. The misses stand in `signoff/pending` and in the table below, and the record is [the first sign-off run](runs/signoff1.rst). That chip has the first floorplan and older RTL, and is superseded.
 
-The head of `main` is the second floorplan with the closure changes: each counter macro has a clock gate of its own, the MISO enable comes from a register, the readout and SPI trees are delayed to the core tree's mean for shift, shift hold is repaired after the tree, each scan chain starts on an ungated flop, and clock pins on long branch wires are repaired. Since run F (commit 061f866) the edge macros stand in two rows along the north and south edges, each facing its own edge unit, and the coefficient macro on the west edge in the spine's row ([closure, runs E and F](runs/closure2.rst)). Run F reached global routing with 0 overflow, setup -0.372 ns on 11 endpoints and hold misses only at the sort outputs, whose delay cells the ECO adds, and detailed routing left 5 markers after eight passes. On sign-off's parasitics the routed chip reads setup -3.652 ns on 459 endpoints and 1,062 slew misses at the slow corner, before its ECO. The ECO was stopped, because it kept the shift constraints' bound on the functional inputs when it switched to the functional mode; commit 0351bfe removes it, and the ECO, finish, tapeout GDS and whole sign-off of run F have not run since, so no chip of this floorplan has been through the whole sign-off.
+The head of `main` is the second floorplan with the closure changes: each counter macro has a clock gate of its own, the MISO enable comes from a register, the readout and SPI trees are delayed to the core tree's mean for shift, shift hold is repaired after the tree, each scan chain starts on an ungated flop, and clock pins on long branch wires are repaired. Since run F (commit 061f866) the edge macros stand in two rows along the north and south edges, each facing its own edge unit, and the coefficient macro on the west edge in the spine's row ([closure, runs E and F](runs/closure2.rst)). Run F reached global routing with 0 overflow, setup -0.372 ns on 11 endpoints and hold misses only at the sort outputs, whose delay cells the ECO adds, and detailed routing left 5 markers after eight passes. On sign-off's parasitics the routed chip reads setup -3.652 ns on 459 endpoints and 1,062 slew misses at the slow corner, before its ECO. The ECO was stopped, because it kept the shift constraints' bound on the functional inputs when it switched to the functional mode; commit 0351bfe removes it. Run again, the ECO read func setup at -2.390 ns before its functional repair, and that repair stopped with GRT-0703 (a routed net whose segments no longer reach a pin). The finish, tapeout GDS and whole sign-off of run F have not run, so no chip of this floorplan has been through the whole sign-off.
 
 ## RTL freeze
 
@@ -59,7 +59,7 @@ Figures marked "first chip" come from `make signoff` on commit 3005810 and its w
 
 - Run F is routed in detail with 5 markers, four of them on Metal4 and Metal5 at the pin edge of counter macros A0 and B0, one a short to VSS. Its ECO, finish, tapeout GDS, whole sign-off and the own checks on its final chip have not completed, so the closure changes have not been judged by sign-off. The first chip's misses (setup -4.902 ns, hold in both modes, slew and capacitance, routing, LVS shorts, antennas, clocks) stand in `signoff/pending`.
 - DRC of the first chip timed out because the kit's deck, run flat, slows down steeply with the 527,417 narrow fill cells along the rows' substrate ties. The flow now places the widest fill cells first, and on the first chip's GDS with its fill cells replaced in that way the slowest group took 109 minutes, within `patience = 3`. That run still finds 184 metal spacing markers over the edge macros ([DRC run time](runs/drc_time.rst)). The metal fill now puts pieces into the gaps between wires, 0.42 um from them, and meets the density rules on the first chip's GDS ([metal fill](runs/metal_fill.rst)). Sign-off's parasitics come from the database without fill, so the coupling of those pieces is not in the timing. Neither change has reached a sign-off DRC run.
-- The ECO in `flow/eco.tcl` now repairs shift hold with the shift constraints and then the functional mode, buffers drivers over their slew or capacitance limit on extracted loads, and repairs antennas in up to three rounds of diodes and detailed routing. It has run only on run C's routed database, with OpenRCX parasitics (estimates): setup -2.370 to -0.090 ns, shift hold +0.147 ns slow and -0.158 ns fast (removal from `rst_n`, before that pin was held by case analysis), antenna nets 76 to none, 4 router markers left, and 21 nets over the fanout limit of 8 through the antenna diodes ([ECO of the second floorplan](runs/eco2.rst)). On run F it kept the shift bound on the functional inputs and the case analysis on `rst_n` after switching to the functional mode, and func setup read -21.454 ns; commit 0351bfe removes both, which a test session confirmed, and the ECO has not run since.
+- The ECO in `flow/eco.tcl` now repairs shift hold with the shift constraints and then the functional mode, buffers drivers over their slew or capacitance limit on extracted loads, and repairs antennas in up to three rounds of diodes and detailed routing. It has run only on run C's routed database, with OpenRCX parasitics (estimates): setup -2.370 to -0.090 ns, shift hold +0.147 ns slow and -0.158 ns fast (removal from `rst_n`, before that pin was held by case analysis), antenna nets 76 to none, 4 router markers left, and 21 nets over the fanout limit of 8 through the antenna diodes ([ECO of the second floorplan](runs/eco2.rst)). On run F it kept the shift bound on the functional inputs and the case analysis on `rst_n` after switching to the functional mode, and func setup read -21.454 ns; commit 0351bfe removes both, which a test session and the ECO's own report then confirmed (func setup -2.390 ns before repair). The functional setup repair then stopped with GRT-0703 in the incremental global routing, on a net whose routed segments no longer reach one of its pins; run F's global routing had put 674 antenna jumpers on 476 nets, and whether one of those is the cause has not been checked.
 - Sort output hold misses on the first chip, where the ECO turned the delay cells into buffers. They are held with `set_dont_touch` since, which has not reached a final chip.
 - The power on the BIST window of the paced RTL is an estimate on a clock-tree netlist (0.88 times the workload); the first chip, before pacing, drew 1.34 times.
 - Utilization of the first chip was 58.0% against 53%; the second floorplan is sized for 53% on its final chip, which has not been built.
