@@ -25,9 +25,9 @@ Figures marked "first chip" come from `make signoff` on commit 3005810 and its w
 | Throughput | event time times lanes at most 1,024 cycles | 512 x 2 = 1,024 | bench `+test=workload` (`FIGURE event_cycles 512`) |
 | Sort latency | at most 1,024/LANES + 64 = 576 cycles, equal for every event | 572 in every run | bench, every sorting run |
 | Function | bench passes on RTL | 17 of 17 items pass, on the RTL of the first chip and on the paced-BIST RTL, and with the carry case and the faulty BIST | first chip; `signoff --only lock,design,bench,mutants,coverage` on commit ac3ffd0's tree; `make bench` on the commit that adds the carry case |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 18 of 20, with four survivors that no test can reach (specification, Test plan) and a fifth, a drain clock gate enable stuck at 1, that changes no output and whose proof did not finish in sign-off's time under load | CI on commits c930803 and 3c14135 (`signoff --only lock,design,bench,mutants,coverage`); `make mutants` on the commit that chains the bench tests |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 19 of 20, with four survivors that no test can reach (specification, Test plan); under load a fifth, a drain clock gate enable stuck at 1 that changes no output, survived where its proof did not finish in time (18 of 20) | CI on commit 88b8632; CI on commits c930803 and 3c14135 for the fifth |
 | Coverage | 90% of lines and branches | pass on both RTLs (99.7% of lines and 98.7% of branches on commit 45dd3b3, and 99.65% and 98.7% with the carry case) | the same runs, `make coverage`, and in CI |
-| Bench time | the bench's runs under 40 s together | 57.1 s for the seven runs (21.9 ms simulated), against 75.8 s for the twelve runs of commit f31cee4 (25.2 ms) measured in turn under the same load from other jobs; about 48 s where the twelve took 59 s (estimate from instruction counts); 58 s in CI on commit 3c14135 with the spacing fix, beside detailed routing (missed) | `signoff run signoff/scampi.toml --only bench -j 4`, twice on the commit that chains the tests (parent f31cee4) and twice on f31cee4; [bench time](runs/bench_time.rst) |
+| Bench time | the bench's runs under 40 s together | 57.1 s for the seven runs (21.9 ms simulated), against 75.8 s for the twelve runs of commit f31cee4 (25.2 ms) measured in turn under the same load from other jobs; about 48 s where the twelve took 59 s (estimate from instruction counts); 58 s in CI on commit 3c14135 beside detailed routing, and 54 s in CI on commit 88b8632 (missed) | `signoff run signoff/scampi.toml --only bench -j 4`, twice on the commit that chains the tests (parent f31cee4) and twice on f31cee4; [bench time](runs/bench_time.rst) |
 | Gate-level bench | every run on the synthesized and the final netlist, three random starts and all ones | 24 of 24 items pass on the final netlist | first chip |
 | Equivalence | final netlist equal to the synthesized one | first chip: 5 of 6 items, 16 counter macro clock inputs unmatched behind the layout's gate copies; the copies are gone since commit ce88283, and equivalence has not run on a chip without them | first chip |
 | RTL match, structure, crossings, size, placement, macros, grid, constraints, exceptions, SDC, corners, parasitics | pass | all pass | first chip |
@@ -53,7 +53,7 @@ Figures marked "first chip" come from `make signoff` on commit 3005810 and its w
 | Power, clear and BIST windows (R6) | below the workload | first chip: clear 0.94, BIST 1.34 times the workload's 55.9 mW (missed); paced BIST: clear 0.94, BIST 0.88 times the workload's 54.0 mW (estimates, typical corner) | `make power-windows` on the first chip's final netlist; on the clock-tree netlist of run C in [routing fixes](runs/route2.rst) |
 | Current density | under 70% of the LEF limit at 1.25 times peak | worst 43.7% of the DC limit at 1.25 times the measured currents, over 1,520,234 segments and vias; each fault case fails | `make current-density`, first chip |
 | TopMetal2 spacing (TM2.bR) | 5 um where wider than 5 um over 50 um | 0 violations on the tapeout GDS; the fault case fails | `make check-tm2 check-tm2-fault`, first chip |
-| CI time | about 20 minutes | 24 minutes, `ci: 2 passed, 0 failed`, with the SRAM model check added (over the aim) | `.ci/run` on a clean clone of commit 28b8e0c |
+| CI time | about 20 minutes | 18 minutes, `ci: 2 passed, 0 failed` (bench runs 54 s, mutants 822 s within it) | `.ci/run` on a clean clone of commit 88b8632 |
 
 ## What is open
 
@@ -70,7 +70,7 @@ Figures marked "first chip" come from `make signoff` on commit 3005810 and its w
 - The gap fill lies 0.42 um from signal wires, and sign-off's parasitics come from the database without fill, so its coupling is not in the timing.
 - The routing check counts the 66 pad nets as routed above TopMetal1, at their bond pads, whose pins are on TopMetal2.
 - The bench's runs take 57 s together under load from other jobs, where the runs before the change took 76 s, and about 48 s where those took 59 s (an estimate from instruction counts), over the 40 s that sign-off asks for. Verilator steps the design at about 0.45 ms of core time per second whatever its activity, and the seven runs simulate 21.9 ms. Of that, the workload run takes 4.0 ms, 3.0 ms of it its own configuration load, and stays alone because sign-off takes the activity for power from its whole run. The two whole BISTs take 3.7 ms, the four cases 4.9 ms of configuration writes, because each configures the chip whole, and the four reset runs 4.6 ms. With a power window on the workload's events, the workload could count on the random case's configuration in the second run and save 1.5 to 3 ms more (estimate). See [bench time](runs/bench_time.rst).
-- Four mutant survivors remain that no test can reach: the stray-word counter's saturation (2^32 words), the readout reset synchronizer's test bypass (no consequence at the pins in zero-delay simulation), the lost reset of the parameter strobe (cleared at the first clock edge while its readers are still in reset), and an inverted BIST read enable at counter macro A2. For the last, the netlist that sign-off mutates turns the counter-pair select of `mbist` into a part-select that starts at a negative index, which Verilator fills with X as a whole, so BIST in those runs does not reach every counter macro. On the RTL the run with the bist test fails with this change. The pacing counter of BIST has no mutant in the draw. A fifth, survivor 105 (the drain clock gate's enable `drain_busy | drain_start` stuck at 1), changes no output, so no simulation can catch it. Sign-off replaced it as proved in a run at low load, and left it a survivor when its proof ran out of time at a load of 13 to 20 (CI on commits c930803 and 3c14135, and the bench change's final runs).
+- Four mutant survivors remain that no test can reach: the stray-word counter's saturation (2^32 words), the readout reset synchronizer's test bypass (no consequence at the pins in zero-delay simulation), the lost reset of the parameter strobe (cleared at the first clock edge while its readers are still in reset), and an inverted BIST read enable at counter macro A2. For the last, the netlist that sign-off mutates turns the counter-pair select of `mbist` into a part-select that starts at a negative index, which Verilator fills with X as a whole, so BIST in those runs does not reach every counter macro. On the RTL the run with the bist test fails with this change. The pacing counter of BIST has no mutant in the draw. A fifth, survivor 105 (the drain clock gate's enable `drain_busy | drain_start` stuck at 1), changes no output, so no simulation can catch it. Sign-off replaced it as proved in a run at low load, and left it a survivor when its proof ran out of time at a load of 13 to 20 (CI on commits c930803 and 3c14135, and the bench change's final runs). CI on commit 88b8632 replaced it as proved again.
 - The gate-level bench has not been run with the bench's own SRAM models, the carry case and the faulty BIST.
 - The hand-off views, the pinout and the supply figures have been made from the first chip only. Its three SPEF files come from one extraction that sign-off scales by corner, and the chip's timing model cannot time the sort port against `sort_clk`, whose arcs refer to the output itself.
 - The cell count is about twice the plan's estimate, because the kit has no full-adder cell; the floorplan was re-derived from the synthesized area.
