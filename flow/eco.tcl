@@ -155,9 +155,16 @@ eco_report "func, before"
 eco_buffer_drivers
 repair_design -verbose
 source $::env(FLOW_SCRIPTS)/sort_delay.tcl
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
+# No buffer removal: on the routed database, removing a buffer merges the
+# global routes of its two nets, and where a routed net's segments do not
+# reach the buffer's pin the router stops with GRT-0703. With removal
+# skipped, the same repair on run F went from -2.390 to -0.043 ns.
+repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffer_removal -verbose
+# The shift cells are free again for hold repair, which only adds delay:
+# held, they leave a driver whose loads are all held without a load to
+# buffer, and insert_buffer stops with RSZ-3009.
 if {[llength $shift_cells]} { unset_dont_touch [get_cells $shift_cells] }
+repair_timing -hold -hold_margin 0.05 -verbose
 eco_report "func, after repair"
 
 # Hold every placed cell that the record holds with the same master, so that
