@@ -34,7 +34,7 @@ define flow_script
 	  { echo "$(3): $(2) mode failed on $(1), see $(FLOW_LOGS)/$(1)_$(3)_$(2).log"; exit 1; }
 endef
 
-.PHONY: synth floorplan place place-timing cts cts-reports cts-reports-final grt grt-reports route eco routed-reports finish ci-flow check-floorplan check-floorplan-fault early flow-picture layout-picture
+.PHONY: synth floorplan place place-timing cts cts-reports cts-reports-final grt grt-reports route eco eco-connect routed-reports finish ci-flow check-floorplan check-floorplan-fault early flow-picture layout-picture
 
 synth:
 	@$(STAGE_STATE) synth
@@ -112,9 +112,18 @@ eco:
 	@$(STAGE_STATE) eco
 	$(ORFS) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  FUNC_SCAN_SDC_FILE=$(FLOW_ROOT)/constraints/func_scan.sdc run
+	$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) eco-connect
+	@$(STAGE_STATE) done
+
+# Supply pins of the ECO's held cells, then the ECO's database in place of
+# the routed one
+eco-connect:
+	$(ORFS) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_connect.tcl RUN_LOG_NAME_STEM=5_5_eco_connect run
+	@grep -q "^eco_connect: done" $(FLOW_LOGS)/5_5_eco_connect.log || \
+	  { echo "eco_connect: failed, see $(FLOW_LOGS)/5_5_eco_connect.log"; exit 1; }
+	@grep "^eco_connect:" $(FLOW_LOGS)/5_5_eco_connect.log
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc
-	@$(STAGE_STATE) done
 
 # Timing, limits, sort delay cells and antennas on a routed database, one
 # mode and corner a session, on sign-off's parasitics if REPORT_PARASITICS

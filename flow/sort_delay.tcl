@@ -24,6 +24,11 @@ foreach port {sort_valid sort_left sort_right sort_tag[0] sort_tag[1] sort_tag[2
   }
 }
 
+# Join the new cells to the supplies before they are held: global_connect
+# leaves a held cell's pins alone, and on run F's chip sign-off's grid check
+# found the 44 supply pins of these cells on no net.
+global_connect
+
 # Keep the delay cells as they are. In the ECO on the first routed chip, the
 # timing repair after this step turned each pair into buf_1 and buf_8, and
 # sort output hold stayed at -1.142 ns.

@@ -100,7 +100,7 @@ proc stage_inputs {root stage} {
     }
     eco {
       # the ECO times the routed chip on parasitics that sign-off extracted
-      set files [list $flow/eco.tcl $flow/sort_delay.tcl $root/constraints/func_scan.sdc $root/constraints/shift.sdc]
+      set files [list $flow/eco.tcl $flow/eco_connect.tcl $flow/sort_delay.tcl $root/constraints/func_scan.sdc $root/constraints/shift.sdc]
       set extra ""
       foreach corner {SLOW FAST} {
         set name ECO_SPEF_$corner
