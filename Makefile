@@ -47,7 +47,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT := $(BUILD)/signoff/scampi
 ECO_PARASITICS_OUT := $(BUILD)/signoff/eco-parasitics
 
-.PHONY: signoff layout signoff-checks
+.PHONY: signoff layout signoff-checks check-floorplan-final check-floorplan-final-fault
 
 signoff: layout
 	$(MAKE) --no-print-directory signoff-checks
@@ -61,7 +61,7 @@ layout:
 # Each check runs whatever the one before it gave, and the target fails at
 # the end if any of them failed.
 SIGNOFF_STEPS := cts-reports-final scan-shift scan-shift-fault xcheck xcheck-fault power-windows \
-  current-density current-density-fault check-tm2 check-tm2-fault check-floorplan-final
+  current-density current-density-fault check-tm2 check-tm2-fault check-floorplan-final check-floorplan-final-fault
 
 signoff-checks:
 	@mkdir -p $(BUILD)/signoff
@@ -80,6 +80,22 @@ signoff-checks:
 check-floorplan-final:
 	FLOW_RESULTS=$(FLOW_RESULTS) CHECK_DATABASE=$(FLOW_RESULTS)/6_final.odb CHECK_STAGE=final \
 	  openroad -no_init -exit $(CURDIR)/scripts/check_floorplan.tcl
+
+# The final check must fail on a copy of the final database with one signal
+# net given a path on TopMetal2.
+FINAL_FAULT := $(BUILD)/flow/fault
+check-floorplan-final-fault:
+	@mkdir -p $(FINAL_FAULT)
+	CHECK_SOURCE_DATABASE=$(FLOW_RESULTS)/6_final.odb CHECK_FAULT_DATABASE=$(FINAL_FAULT)/topmetal2.odb \
+	  openroad -no_init -exit $(CURDIR)/scripts/topmetal2_fault.tcl
+	@if FLOW_RESULTS=$(FLOW_RESULTS) CHECK_DATABASE=$(FINAL_FAULT)/topmetal2.odb CHECK_STAGE=final \
+	    openroad -no_init -exit $(CURDIR)/scripts/check_floorplan.tcl > $(FINAL_FAULT)/topmetal2_check.log 2>&1; then \
+	  cat $(FINAL_FAULT)/topmetal2_check.log; echo "check-floorplan-final-fault: the check passed a signal path on TopMetal2"; exit 1; \
+	elif grep -q "^FAIL power_only_top: 1 signal" $(FINAL_FAULT)/topmetal2_check.log; then \
+	  grep "^FAIL" $(FINAL_FAULT)/topmetal2_check.log; echo "check-floorplan-final-fault: the check failed on the TopMetal2 path, as it must"; \
+	else \
+	  cat $(FINAL_FAULT)/topmetal2_check.log; echo "check-floorplan-final-fault: the check failed, but not on the TopMetal2 path"; exit 1; \
+	fi
 
 # continuous integration: function and layout side by side
 ci-function:

@@ -40,7 +40,10 @@ netsim-models:
 # the kit's model of every SRAM in a netlist
 netsim_srams = $(addprefix $(KIT_SRAM)/,$(addsuffix .v,$(sort $(shell grep -o 'RM_IHPSG13_[A-Za-z0-9_]*' $(1) 2>/dev/null))))
 
-# Compile a testbench with a netlist: top, netlist, output.
+# Compile a testbench with a netlist: top, netlist, output. The SRAM models
+# are those of NETLIST, because make expands a recipe before it runs it, and
+# a fault copy of the netlist does not exist yet at that point; each fault
+# copy holds the same SRAMs.
 # Every flop and latch output gets 10 ps. With zero delay, a flop whose
 # clock passes more buffers than its neighbour's samples the neighbour's new
 # value in the same time step, and bits are lost along the clock tree.
@@ -51,7 +54,7 @@ define netsim_compile
 	@$(IVERILOG) -g2012 -DFUNCTIONAL '-DCELL_Q_DELAY=#0.01' -s $(1) -o $(3) \
 	  $(NETSIM_ROOT)/tb/$(1).sv $(2) $(NETSIM)/models/cells.v $(KIT_CELLS)/sg13g2_udp.v \
 	  $(NETSIM)/models/io_cells.v $(wildcard $(NETSIM_ROOT)/tb/models/*.v) \
-	  $(KIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(call netsim_srams,$(2)) > $(3).log 2>&1 || \
+	  $(KIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(call netsim_srams,$(NETLIST)) > $(3).log 2>&1 || \
 	  { cat $(3).log; echo "netsim: FAIL $(1) does not compile with $(2)"; exit 1; }
 endef
 
