@@ -82,11 +82,10 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "outside pin, asserted at once and released through a reset synchronizer in each clock"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in test mode the reset synchronizers are bypassed and the tester drives rst_n with the shift clock"
+# Shift mode has no entry: sign-off searches no crossings in a mode that only
+# shifts the scan chains, and an entry that matches nothing fails. In test
+# mode the reset synchronizers are bypassed and the tester drives rst_n with
+# the shift clock (SCAMPI-SRT interface, Resets).
 
 [[crossing]]
 scheme = "synchroniser"
