@@ -6,6 +6,8 @@ export PLATFORM = ihp-sg13g2
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow
+# wire and via RC matched to sign-off's extraction, for every stage's estimates
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/set_rc.tcl
 
 # Sources
 # The package can be replaced by a copy with another lane count, and the

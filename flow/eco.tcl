@@ -12,7 +12,7 @@ source $::env(FLOW_SCRIPTS)/util.tcl
 # back out of it. Clocks, port delays and case analysis can.
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set ::clock_tree_built 1

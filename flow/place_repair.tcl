@@ -1,7 +1,7 @@
 # Setup repair after global placement
 
-# Estimate the wires from the placement with the platform's layer RC.
-source $::env(PLATFORM_DIR)/setRC.tcl
+# Estimate the wires from the placement with the flow's RC (flow/set_rc.tcl).
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 puts "place_repair: before repair"
 report_worst_slack -max -digits 3

@@ -28,7 +28,7 @@ set outputs(finish) {6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.sdc 6_final.v
 # settings of each stage, as lines of the flow settings
 set settings(synth) {SCAMPI_|VERILOG|LANES|SYNTH|ABC_AREA|DONT_USE|_LIBS|_LEFS|SRAM|MACRO =|MACRO$|CORNERS|LIB_FILES|SDC_FILE}
 set settings(floorplan) {REMOVE_ABC|FOOTPRINT|FLOORPLAN|CORE_|IO_|TRACKS|FASTROUTE|HALO|MACRO_|TAPCELL|PDN|ROUTING_LAYER|BUFFER_PORTS}
-set settings(place) {PLACE|GPL|SCAN|STITCH|RESIZE}
+set settings(place) {PLACE|GPL|SCAN|STITCH|RESIZE|LAYER_PARASITICS}
 set settings(cts) {CTS|HOLD_|SETUP_|TNS_}
 set settings(grt) {GLOBAL_ROUTE|ITER_GRT|INCREMENTAL_REPAIR}
 set settings(route) {DETAIL|ITER_DRT|POST_DRT|FILL_CELLS}
@@ -82,7 +82,7 @@ proc stage_inputs {root stage} {
       set extra ""
     }
     place {
-      set files [list $flow/global_place_done.tcl $flow/scan_stitch.tcl $flow/place_repair.tcl $flow/util.tcl]
+      set files [list $flow/global_place_done.tcl $flow/scan_stitch.tcl $flow/place_repair.tcl $flow/util.tcl $flow/set_rc.tcl]
       set extra ""
     }
     cts {

@@ -302,7 +302,7 @@ proc scampi::load_mode {database sdc {corners {slow fast}}} {
   utl::teeStringBegin
   read_sdc $sdc
   set text [utl::teeStringEnd]
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::env(LAYER_PARASITICS_FILE)
   estimate_parasitics -placement
   set warnings {}
   foreach line [split $text "\n"] {
