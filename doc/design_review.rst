@@ -231,3 +231,8 @@ These came up while the second floorplan was taken towards sign-off. The runs th
      - medium
      - The functional inputs have no input delay in shift (commit c030aff), and the ECO removes the shift exceptions and the case analysis on ``rst_n`` before its functional repair (commit 0351bfe).
      - ``make early`` and ``make place-timing`` (run F, shift setup +5.709 ns); a test session on run F's routed database
+   * - C11
+     - The flow's estimates read the platform's wire and via RC, which lie below what sign-off extracts from this chip. On run F's routed chip sign-off's typical wire capacitance was 1.152 times what the platform's layer values give for the same routed lengths, 1.29 times at the slow corner, and each single cut has 20 ohm against the platform's 2. Global routing showed 103 slew misses and setup -0.372 ns, and the extracted chip 1,062 and -3.652 ns.
+     - high
+     - ``flow/set_rc.tcl`` (commit 400194a) gives every stage the platform's capacitance scaled by the measured ratio for each corner, the kit's sheet resistance for each routing layer and sign-off's cut resistances.
+     - run G, from placement (in progress)
