@@ -184,8 +184,8 @@ These came up while the second floorplan was taken towards sign-off. The runs th
    * - C1
      - Equivalence finds no partner for the clock gate copies that the layout put at each counter macro's clock pin, and fails on the 16 macro clock inputs behind them (first chip, ``make signoff`` on commit 3005810). The copies were latches added after synthesis, so the synthesized netlist has nothing to match them with.
      - medium
-     - Each counter macro has a clock gate of its own in the RTL (``u_macro_gate``, commit ce88283), with the enable of its set's gate, and the clock script moves that gate up the tree instead of a copy. Synthesis keeps the eight gates apart. Equivalence has not been run on a chip built this way.
-     - sign-off's equiv check
+     - Each counter macro has a clock gate of its own in the RTL (``u_macro_gate``, commit ce88283), with the enable of its set's gate, and the clock script moves that gate up the tree instead of a copy. Synthesis keeps the eight gates apart.
+     - sign-off's equiv check: 6 of 6 items pass on run F's final chip
    * - C2
      - ``spi_cs_n`` reached the MISO pad's enable through logic, and the path from pin to pin missed its 6 ns budget by 0.743 ns at global routing (run C).
      - medium
@@ -195,17 +195,17 @@ These came up while the second floorplan was taken towards sign-off. The runs th
      - In shift, ``scan_clk`` drives the core, readout and SPI trees, whose mean insertion delays were 4.0, 1.9 and 2.5 ns at the slow corner (run C), so hold missed by up to 1.875 ns between them, and removal from ``rst_n`` by 1.737 ns (first chip).
      - high
      - ``clock_balance.tcl`` adds buffers at the readout and SPI roots until their means meet the core's (3.913 ns, 3.913 ns and 3.876 ns on the tree of commit ce88283), ``shift_hold.tcl`` repairs hold with the shift constraints after the tree, and ``rst_n`` is held high through shift by case analysis, as the specification now says.
-     - ``make cts`` reports, sign-off's slack check in ``shift``
+     - ``make cts`` reports, sign-off's slack check in ``shift``: on run F's final chip shift hold passes at the slow corner and misses by 0.001 ns at the fast corner on one endpoint, and ``scan_clk`` port skew passes
    * - C4
      - The tree leaves some registers on branch wires up to 1.3 mm long, so their clock pins see up to 0.73 ns of slew at the slow corner, 140 pins over 150 ps (tree of commit ce88283). The first chip had 111 pins over 150 ps at the typical corner.
      - medium
      - ``clock_slew.tcl`` moves each such register to a near leaf of its own tree or buffers it beside the register (commit 82e3c86). Tried on the tree of commit ce88283, it left 58 pins over 0.12 ns at the slow corner, the worst a counter macro's read flops behind their gate.
-     - ``report_clocks`` on each tree, sign-off's clocks check
+     - ``report_clocks`` on each tree, sign-off's clocks check: on run F's final chip 5 pins over 150 ps at the typical corner, worst 183 ps (open)
    * - C5
      - The worst ``core_clk`` port register of the first chip was a counter macro's read flop, 1.609 ns after the port registers' mean. It was the first flop of a scan chain, which makes it a port register of ``scan_in``, and it sat behind the macro's clock gate.
      - medium
      - Each chain now starts on an ungated flop of its first clock root near its ``scan_in`` pad (commit ce88283).
-     - sign-off's clocks check
+     - sign-off's clocks check: on run F's final chip the worst ``core_clk`` port register is ``u_hist_bank1.modify_half``, 1.137 ns after the mean at the slow corner (open)
    * - C6
      - Shift inputs may change at the clock edge (minimum input delay 0, as sign-off requires), so hold repair in shift put 2.7 ns more behind each event input, and the event port then missed setup in ``func`` by 0.545 ns at the slow corner (tree of commit 82e3c86).
      - medium
@@ -235,4 +235,19 @@ These came up while the second floorplan was taken towards sign-off. The runs th
      - The flow's estimates read the platform's wire and via RC, which lie below what sign-off extracts from this chip. On run F's routed chip sign-off's typical wire capacitance was 1.152 times what the platform's layer values give for the same routed lengths, 1.29 times at the slow corner, and each single cut has 20 ohm against the platform's 2. Global routing showed 103 slew misses and setup -0.372 ns, and the extracted chip 1,062 and -3.652 ns.
      - high
      - ``flow/set_rc.tcl`` (commit 400194a) gives every stage the platform's capacitance scaled by the measured ratio for each corner, the kit's sheet resistance for each routing layer and sign-off's cut resistances.
-     - run G, from placement (in progress)
+     - run G from placement to global routing (setup +0.051 ns after global routing's own repair, -0.782 ns in a session of its own), detailed routing in progress (run record "Closure, run F's ECO, finish and sign-off")
+   * - C12
+     - The forwarded ``sort_clk`` leaves its clock gate on a branch of its own, 1.36 ns after the sort registers' clock at the fast corner on run F's final chip, so the two delay cells behind each sort register leave sort output hold at -1.151 to -1.256 ns at every corner.
+     - high
+     - Open: the gate has to hang on the sort registers' leaf of the tree, so that the forwarded clock and the data leave together, and the delay cells then cover the pads' difference.
+     - sign-off's slack check (output hold), run F
+   * - C13
+     - The core reset leaves its synchronizer through two hold delay cells and a tree of weak buffers from placement, one ``sg13g2_buf_1`` driving 604 fF; recovery misses by 1.781 ns on 686 registers at the slow corner on run F's final chip.
+     - high
+     - Open: the reset net needs a buffer tree of its own before the tree stage, and the hold delay cells on it belong after the tree's fanout, not before it.
+     - sign-off's slack check (recovery), run F
+   * - C14
+     - On the routed database, the ECO's setup repair stopped with GRT-0703 when it removed a buffer, and its hold repair with RSZ-3009 at a driver whose loads were all held. The sort delay cells, held with ``set_dont_touch``, kept their supply pins on no net, because ``global_connect`` leaves held cells alone (sign-off's grid check on run F).
+     - medium
+     - The setup repair skips buffer removal and the shift cells are freed before the functional hold repair (commit 67f6800); the delay cells are joined to the supplies before they are held, and ``make eco-connect`` does the same on an ECO database (commit 1c36ef3).
+     - ``make eco`` on run F; sign-off's grid check on run F (11 of 11 items)
