@@ -3,7 +3,7 @@ SCAMPI-SRT integration notes
 
 SCAMPI-SRT sits on the sorter's board beside the digitizer FPGA. The FPGA sends each event on the west side with its 100 MHz sample clock, the sort decisions leave on the north side with a forwarded copy of that clock, the host drains the histograms through the readout port on the east side, and the host configures the chip over SPI on the south side. These notes tell you what the board must provide and how you bring the chip up. The pads, their places and supplies are listed in the SCAMPI-SRT pinout, and the behaviour at the ports and the register map are specified in the SCAMPI-SRT interface.
 
-The design is not signed off, and the chip that the figures below come from (the first routed chip, built by ``make signoff`` on commit 3005810) has been superseded by the second floorplan. Where a miss of that chip matters on the board, it is noted under Limits of the first chip.
+The design is not signed off. The figures below come from run F, the second floorplan's final chip, and its whole sign-off run on commit 87e4801 (run record "Closure, run F's ECO, finish and sign-off"), unless a figure names another run. Where a miss of that chip matters on the board, it is noted under Limits of run F's chip.
 
 Supplies
 --------
@@ -187,7 +187,7 @@ The chip has four scan chains, each of 2,568 flops (2,567 on the first chip), fr
 5. For a capture, set ``scan_en`` to 0 with ``test_mode`` still 1 and pulse the clock.
 6. After the test, set ``test_mode`` and ``scan_en`` to 0 and reset the chip with ``rst_n``, since scan leaves every flop in an arbitrary state.
 
-Only shift is constrained and signed off. Capture has no constraints of its own, so run it at a slow clock. The SRAMs are not covered by scan, and memory BIST tests them. ``make scan-shift`` shows on the final netlist of the first chip that each chain delivers a marker after exactly 2,567 cycles.
+Only shift is constrained and signed off. Capture has no constraints of its own, so run it at a slow clock. The SRAMs are not covered by scan, and memory BIST tests them. ``make scan-shift`` shows on the final netlist of run F that each chain delivers a marker after exactly 2,568 cycles.
 
 Power and supply currents
 -------------------------
@@ -315,15 +315,15 @@ Note these limits of the views:
 - The VDD and VSS pins of the abstract carry the ring and the grid straps as well as the bond pads. Power enters only at the bond pads.
 - The bond pads are in both netlists as ``bondpad_70x70`` instances, which OpenSTA links as black boxes.
 - In the timing model, the arcs of the sort outputs refer to ``ev_clk``, and the arcs of ``sort_clk`` refer to ``sort_clk`` itself, which OpenSTA warns about and leaves out. The model therefore cannot time the sort port against ``sort_clk``. Use the output delays above for that port.
-- The model is written in func mode only, and it keeps the first chip's timing misses.
+- The model is written in func mode only, and it keeps run F's timing misses.
 
-Limits of the first chip
-------------------------
+Limits of run F's chip
+----------------------
 
-The first chip misses several of the specification's targets, and these are seen at the board. The README and the first sign-off run record list all of them.
+Run F misses several of the specification's targets, and these are seen at the board. The README and the run record list all of them.
 
-- The sort outputs change up to 1.14 ns before ``sort_clk`` rises at its pin (slow corner, 0.96 ns at the fast corner), because the ECO turned their delay cells into buffers. A receiver with any hold requirement misses.
-- Setup misses by up to 4.9 ns at the slow corner inside edge unit 1, so the chip is not timed for 100 MHz at that corner.
-- In shift mode, hold misses by up to 1.87 ns between clock trees and removal from ``rst_n`` by 1.74 ns, so shifting at 25 MHz is not assured.
-- ``spi_miso`` is enabled directly by ``spi_cs_n`` low on that chip, not from the first rising edge of ``spi_sclk``.
-- BIST draws 1.34 times the workload's power on that chip, before it was paced.
+- The sort outputs change up to 1.26 ns before ``sort_clk`` rises at its pin (1.21 ns at the slow corner, 1.15 ns at the fast), because the forwarded clock leaves its gate later than the sort registers' clock. A receiver with any hold requirement misses.
+- Setup misses by up to 1.70 ns at the slow corner in the counter banks, and recovery from the core reset by up to 1.78 ns, so the chip is not timed for 100 MHz at that corner.
+- In shift mode, hold misses by 0.001 ns at the fast corner on one endpoint, and passes at the slow corner.
+- The power on the counter clear and BIST windows has not been measured on this chip (``make power-windows`` failed to place its workload window); BIST paced to one access in four cycles came to 0.88 times the workload on the clock-tree netlist of run C (estimate).
+- One Metal1 piece of the supply grid carries 73.7% of its DC current limit at 1.25 times the workload's peak, against 70%.

@@ -169,9 +169,6 @@ Each row is one run that decided something. Slack is at the slow corner in ``fun
    * - Metal fill, tiles along the routing and gap pieces to a target, kit's density deck on the first chip's GDS
      - GDS of 3005810 before ``finish_gds.py``, ``finish_gds.py`` of the working tree on f31cee4
      - tapeout GDS, density and filler rules
-   * - Bench time, seven runs in place of twelve, against f31cee4 under the same load
-     - this record's commit on f31cee4
-     - RTL bench, coverage and mutants; the runs take 57.1 s for 21.9 ms simulated, against 75.8 s for 25.2 ms
      - 
      - 
      - 
@@ -179,6 +176,13 @@ Each row is one run that decided something. Slack is at the slow corner in ``fun
      - Metal1 to Metal5 meet their global and window densities (Metal2 37.90%, before 26.42%); 0 filler markers; Activ and GatPoly under their minimum with the narrow fill cells
      - 
      - `metal_fill.rst`
+   * - Bench time, seven runs in place of twelve, against f31cee4 under the same load
+     - this record's commit on f31cee4
+     - RTL bench, coverage and mutants; the runs take 57.1 s for 21.9 ms simulated, against 75.8 s for 25.2 ms
+     - 
+     - 
+     - 
+     - 
      - 
      - 
      - `bench_time.rst`
@@ -202,3 +206,23 @@ Each row is one run that decided something. Slack is at the slow corner in ``fun
      - not run
      - die 3.423 mm square
      - `closure2.rst`
+   * - Run F's ECO, finish and whole sign-off
+     - flow of 061f866, ECO of 67f6800, supply step of 1c36ef3; sign-off on 87e4801
+     - tapeout GDS and whole sign-off, extracted
+     - -1.702 (slow, sign-off); recovery -1.781
+     - -94.7
+     - -1.207 at the sort outputs (slow), -1.256 (typical)
+     - 0 (run F)
+     - 0 router markers, no rule break or short; DRC_ROW
+     - 53.3% of the core, die 3.423 mm square
+     - `closure3.rst`
+   * - Run G: wire and via RC matched to sign-off's extraction
+     - 400194a
+     - detailed routing, ECO in progress
+     - -0.782 (global routing's wires, own session); +0.051 after global routing's repair
+     - -11.393
+     - -0.253 at the sort outputs, before their delay cells
+     - 0
+     - 13 router markers after eight passes, 12 at the pin edge of counter macros A0 and B0
+     - 
+     - `closure3.rst`

@@ -229,5 +229,10 @@ Run G is ``make synth floorplan place cts grt`` and then ``make route`` on commi
    * - ``make grt-reports``, fast
      - setup +2.737 ns, hold -1.260 ns
      - setup +2.676 ns, hold -0.339 ns on 12 endpoints (sort outputs and one more)
+   * - Detailed routing, eight passes
+     - 5 markers, 1:50:31
+     - 13 markers, 1:26:38, 12 of them shorts and spacing on Metal4 and Metal5 at the pin edge of counter macros A0 and B0 (y 1,103 to 1,108 um), one on Metal2 at (1101.5, 1073.4) um; 71 antenna nets
 
-Global routing's own repair ended at +0.051 ns with both corners loaded, and the report session, one corner at a time, reads -0.782 ns on the same database. Its worst path starts at a counter macro's read flop ``u_hist_bank1.u_count_a.dout_q[34]``, an ``sg13g2_sdfrbpq_1`` that drives 341 fF with a slew of 2.147 ns, and its launch clock arrives 1.51 ns after the capture clock (4.981 against 3.471 ns): the core tree's skew is on that path. Run G went on to detailed routing with those figures, against the rule of starting it within about 0.1 ns, because the ECO on sign-off's parasitics repaired 2.3 ns on run F and because a routed database of the measured RC is what the next ECO needs; the choice is listed here as a departure.
+Global routing's own repair ended at +0.051 ns with both corners loaded, and the report session, one corner at a time, reads -0.782 ns on the same database. Its worst path starts at a counter macro's read flop ``u_hist_bank1.u_count_a.dout_q[34]``, an ``sg13g2_sdfrbpq_1`` that drives 341 fF with a slew of 2.147 ns, and its launch clock arrives 1.51 ns after the capture clock (4.981 against 3.471 ns): the core tree's skew is on that path. Run G went on to detailed routing with those figures (``make route`` at six threads, beside run F's sign-off and CI), against the rule of starting it within about 0.1 ns, because the ECO on sign-off's parasitics repaired 2.3 ns on run F and because a routed database of the measured RC is what the next ECO needs; the choice is listed here as a departure.
+
+``make layout`` then took run G on through its finish, sign-off's parasitics of the routed chip, the ECO and the tapeout GDS, in the same build folder. Its figures and its sign-off belong to the next record.
