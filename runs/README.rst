@@ -218,7 +218,7 @@ Each row is one run that decided something. Slack is at the slow corner in ``fun
      - `closure3.rst`
    * - Run G: wire and via RC matched to sign-off's extraction
      - 400194a
-     - detailed routing, ECO in progress
+     - ECO (func setup -1.442 ns on sign-off's parasitics before it, -0.875 ns on its estimates after it)
      - -0.782 (global routing's wires, own session); +0.051 after global routing's repair
      - -11.393
      - -0.253 at the sort outputs, before their delay cells

@@ -235,4 +235,21 @@ Run G is ``make synth floorplan place cts grt`` and then ``make route`` on commi
 
 Global routing's own repair ended at +0.051 ns with both corners loaded, and the report session, one corner at a time, reads -0.782 ns on the same database. Its worst path starts at a counter macro's read flop ``u_hist_bank1.u_count_a.dout_q[34]``, an ``sg13g2_sdfrbpq_1`` that drives 341 fF with a slew of 2.147 ns, and its launch clock arrives 1.51 ns after the capture clock (4.981 against 3.471 ns): the core tree's skew is on that path. Run G went on to detailed routing with those figures (``make route`` at six threads, beside run F's sign-off and CI), against the rule of starting it within about 0.1 ns, because the ECO on sign-off's parasitics repaired 2.3 ns on run F and because a routed database of the measured RC is what the next ECO needs; the choice is listed here as a departure.
 
-``make layout`` then took run G on through its finish, sign-off's parasitics of the routed chip, the ECO and the tapeout GDS, in the same build folder. Its figures and its sign-off belong to the next record.
+``make layout FLOW_THREADS=6 SIGNOFF_JOBS=4`` then took run G on through its finish, sign-off's parasitics of the routed chip and the ECO, in the same build folder, on commit e5bf40b's flow (the ECO fixes above included):
+
+::
+
+   eco: shift, before, slow: setup 4.766 ns, hold 0.022 ns, 137 slew and 50 capacitance misses off the pads
+   eco: 70 drivers buffered on their extracted loads
+   eco: shift, after repair, slow: setup 4.766 ns, hold 0.053 ns, 5 slew and 0 capacitance misses off the pads
+   eco: shift, after repair, fast: setup 8.013 ns, hold 0.051 ns, 5 slew and 0 capacitance misses off the pads
+   eco: func, before, slow: setup -1.442 ns, hold 0.083 ns, 5 slew and 2 capacitance misses off the pads
+   eco: func, after repair, slow: setup -0.875 ns, hold 0.111 ns, 5 slew and 0 capacitance misses off the pads
+   eco: func, after repair: 11 setup and 0 hold endpoints, 0 fanout misses
+   eco: 270 nets to route again, 84343 cells held in place
+   eco: 0 router markers
+   eco: antenna round 1: 4 nets over the antenna rule
+   eco: antenna round 2: 0 nets over the antenna rule
+   eco_connect: 0 supply pins on no net before, 0 after, 22 held cells released and held again
+
+On sign-off's parasitics of its routed chip, before the ECO, run G had 137 slew and 50 capacitance misses at the slow corner where run F had 1,062 and 361, and func setup -1.442 ns on 20 endpoints where run F had -2.390 ns on 330: the measured RC let the stages before the ECO repair the chip that was built. The ECO then routed 270 nets again (run F: 2,754), and ended at -0.875 ns on 11 endpoints on its estimates. The supply step found no open pin, as expected with the fixed ``sort_delay.tcl``. The 13 markers of its detailed routing went in the ECO's routing. Its finish, tapeout GDS and sign-off belong to the next record.
