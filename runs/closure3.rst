@@ -252,4 +252,8 @@ Global routing's own repair ended at +0.051 ns with both corners loaded, and the
    eco: antenna round 2: 0 nets over the antenna rule
    eco_connect: 0 supply pins on no net before, 0 after, 22 held cells released and held again
 
-On sign-off's parasitics of its routed chip, before the ECO, run G had 137 slew and 50 capacitance misses at the slow corner where run F had 1,062 and 361, and func setup -1.442 ns on 20 endpoints where run F had -2.390 ns on 330: the measured RC let the stages before the ECO repair the chip that was built. The ECO then routed 270 nets again (run F: 2,754), and ended at -0.875 ns on 11 endpoints on its estimates. The supply step found no open pin, as expected with the fixed ``sort_delay.tcl``. The 13 markers of its detailed routing went in the ECO's routing. Its finish, tapeout GDS and sign-off belong to the next record.
+On sign-off's parasitics of its routed chip, before the ECO, run G had 137 slew and 50 capacitance misses at the slow corner where run F had 1,062 and 361, and func setup -1.442 ns on 20 endpoints where run F had -2.390 ns on 330: the measured RC let the stages before the ECO repair the chip that was built. The ECO then routed 270 nets again (run F: 2,754), and ended at -0.875 ns on 11 endpoints on its estimates. The supply step found no open pin, as expected with the fixed ``sort_delay.tcl``. The 13 markers of its detailed routing went in the ECO's routing. ``make finish gds-final`` within the same target wrote its tapeout GDS (388 s for the GDS). Its sign-off belongs to the next record.
+
+.. image:: img/closure3_run_g.png
+   :width: 400
+   :alt: Run G's tapeout GDS after its ECO
