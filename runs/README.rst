@@ -213,7 +213,7 @@ Each row is one run that decided something. Slack is at the slow corner in ``fun
      - -94.7
      - -1.207 at the sort outputs (slow), -1.256 (typical)
      - 0 (run F)
-     - 0 router markers, no rule break or short; DRC_ROW
+     - 0 router markers, no rule break or short; DRC clean
      - 53.3% of the core, die 3.423 mm square
      - `closure3.rst`
    * - Run G: wire and via RC matched to sign-off's extraction

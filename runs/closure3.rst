@@ -69,7 +69,15 @@ Whole sign-off of run F
 
 ``signoff run signoff/scampi.toml -j 10 --out build/signoff/scampi --record`` on commit 87e4801, beside run G's detailed routing and CI, from 16:06 machine time.
 
-SIGNOFF_VERDICT
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 11574 s
+           fail pending/*: nothing fails under the pending row scampi:drc: remove the row
+           note: not counted: 1043 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL scampi (not signed off): 23 passed; failed: drc; open: routing, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+DRC failed only on its pending row, which had nothing left to fail: every rule group of the kit's deck, density included, finished within the time-out and found no counted marker. The row is removed since. The run's figures are in ``runs/signoff.csv`` (power 49.3 mW, die 11.716 mm2, cell area 1.492 mm2, setup slack -1.781 ns, hold slack -1.256 ns).
 
 .. list-table:: Sign-off of run F after its ECO, against the first chip
    :header-rows: 1
@@ -112,10 +120,10 @@ SIGNOFF_VERDICT
      - core_clk port skew 1.137 ns slow (2 of 33 port registers), scan_clk passes, clock slew 183 ps on 5 pins (typical)
    * - lvs
      - 5 shorts
-     - LVS_RESULT
+     - not known: the extraction with the kit's magic rules stopped at sign-off's 60-minute time-out while it wrote the top cell (``magic had not finished after 60 minutes``); the same extraction run alone afterwards, on a copy of sign-off's GDS and script, finished in 3,611 s
    * - drc
      - not finished after 180 minutes
-     - DRC_RESULT
+     - pass: no counted marker in any rule group (the slowest, extra0, took about 145 minutes from 16:54); 1,043 Pad.fR markers at the bond pads noted and not counted; the first chip's back group had 184 metal markers over the edge macros
    * - bench, gatesim, mutants, coverage, power, ir, macros, placement, size, structure, rtl, corners, parasitics, constrained, exceptions, sdc
      - pass
      - pass (bench 12 of 12, gatesim 14 of 14, mutants with survivors 22, 24, 25 and 109)
@@ -152,9 +160,9 @@ Run by hand with their make targets on the same database, GDS and sign-off's par
    * - ``make current-density``
      - fail: one Metal1 piece 0.26 um wide at (1336.13, 2037.76) um carries 0.153 mA, 73.7% of its DC limit at 1.25 times peak; the next is 53.9%, and every other layer and cut is at most 6.0%; ``make current-density-fault`` passes
    * - ``make power-windows``
-     - POWER_WINDOWS_RESULT
+     - fail: the gate-level workload run printed nothing after 3.9 us, and its window at 3,100 us held no decision, no readout word and no SPI frame, so the check refused it (``power_windows: FAIL workload: the window misses the events or the readout stream``). The same wrapper built on the RTL with the same plusargs sends its events from 3,034 us and has 2 decisions and 512 readout words in that window. Sign-off's gate-level runs of the same netlist pass, so the fault lies in the power bench's build, which had not run since the bench's tests came to wait on one shared variable (commit c183f8b); it has not been found
    * - ``make supply-figures``
-     - SUPPLY_RESULT
+     - not run: it reads sign-off's report, which the run writes at its end. Sign-off's IR check passed, with a worst static drop of 5.14 mV (0.43%) on VDD and 3.31 mV (0.28%) on VSS in its own logs
    * - ``make handoff``, ``make handoff-fault``
      - every view read back (GDS, LEF, both netlists, SPEF and Liberty at three corners, two SDC files); the cut SPEF and the LEF without a pin fail
    * - ``make pinout``, ``make pinout-fault``

@@ -4,7 +4,7 @@ SCAMPI-SRT is the gating and histogram processor of a spectral cell sorter: one 
 
 ![Run F's tapeout GDS after its ECO](runs/img/closure3_final.png)
 
-**The design is not signed off, and release 1.0 has not been made.** The figures below come from run F, the second floorplan taken to a tapeout GDS: its flow up to detailed routing is that of commit 061f866, its timing ECO that of commit 67f6800, and the supply step of its ECO database that of commit 1c36ef3. The whole `signoff` run on that chip, `signoff run signoff/scampi.toml -j 10 --record` on commit 87e4801, ended `SIGNOFF_LINE` ([closure, run F's ECO, finish and sign-off](runs/closure3.rst)). Compared with the first chip, equivalence, antennas and the routing rules now pass, LVS_SHORT, setup misses by 1.702 ns where it missed by 4.902, and shift hold passes. What still misses is listed in `signoff/pending` and under "What is open": setup and recovery at the slow corner, sort output hold, 50 slew and 12 capacitance misses, `core_clk` port skew, clock slew on 5 pins, DRC_SHORT, and one Metal1 piece of the supply grid at 73.7% of its current limit. `make signoff` from a clean checkout of the present `main` would run the ECO again, which has not been done with the supply fix of commit 1c36ef3.
+**The design is not signed off, and release 1.0 has not been made.** The figures below come from run F, the second floorplan taken to a tapeout GDS: its flow up to detailed routing is that of commit 061f866, its timing ECO that of commit 67f6800, and the supply step of its ECO database that of commit 1c36ef3. The whole `signoff` run on that chip, `signoff run signoff/scampi.toml -j 10 --record` on commit 87e4801, ended `SIGNOFF FAIL scampi (not signed off): 23 passed; failed: drc; open: routing, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record`, where drc failed only on its pending row, which had nothing left to fail ([closure, run F's ECO, finish and sign-off](runs/closure3.rst)). Compared with the first chip, equivalence, antennas, DRC and the routing rules now pass, LVS is not known (its extraction ran into its time-out), setup misses by 1.702 ns where it missed by 4.902, and shift hold passes at the slow corner and misses by 0.001 ns at the fast. What still misses is listed in `signoff/pending` and under "What is open": setup and recovery at the slow corner, sort output hold, 50 slew and 12 capacitance misses, `core_clk` port skew, clock slew on 5 pins, LVS, the power windows, and one Metal1 piece of the supply grid at 73.7% of its current limit. `make signoff` from a clean checkout of the present `main` builds with the measured wire and via RC of commit 400194a, as run G did, and so does not rebuild run F; run G's ECO ran with the supply fix of commit 1c36ef3 and left no open supply pin, and its sign-off is to come.
 
 The first chip (first floorplan, commit 3005810) is superseded; its record is [the first sign-off run](runs/signoff1.rst).
 
@@ -31,7 +31,7 @@ Figures marked "run F" come from run F's final chip and the whole `signoff` run 
 | Gate-level bench, memory BIST on the final netlist | every run on the synthesized and the final netlist, three random starts and all ones | 14 of 14 items pass, the bist run among them: memory BIST through all 13 SRAMs, started from SPI, passes on the final netlist | run F (gatesim) |
 | Equivalence | final netlist equal to the synthesized one | 6 of 6 items pass; the first chip failed on the layout's clock gate copies | run F |
 | RTL match, structure, crossings, size, placement, macros, grid, constraints, exceptions, SDC, corners, parasitics, antennas | pass | all pass | run F |
-| Power and IR drop | power on the workload, static drop within the limit | POWER_IR_CELL | run F |
+| Power and IR drop | power on the workload, static drop within 1.6% | power and IR pass: worst static drop 5.14 mV (0.43%) on VDD and 3.31 mV (0.28%) on VSS in sign-off's IR logs (typical corner, workload activity without cell delays: estimates) | run F |
 | Early sign-off (constraints) | lock, sdc, constrained, exceptions pass | all pass on the placed database of run D | `make early`, commit 065ca2c |
 | Utilization | 53% of the core | 53.3% (cells 1.492 mm2, macros 2.393 mm2, core 7.295 mm2); the first chip had 58.0% | `make check-floorplan-final`, run F |
 | Die | square, at most 11.8 mm2 | 3,422.88 um square, 11.72 mm2 | run F |
@@ -47,8 +47,8 @@ Figures marked "run F" come from run F's final chip and the whole `signoff` run 
 | Detailed routing | no marker | run F: 0 router markers after its ECO, no rule break and no short in sign-off's routing check; only the check's `top_layer` item fails, on the 66 port pins over the bond pads, and stands as `tool:` (first chip: 946 rule breaks and 169 shorts) | run F |
 | Signals above TopMetal1 | none | 0 signal paths and vias on TopMetal2 in 84,951 routed signal nets; the fault copy with one TopMetal2 path fails | `make check-floorplan-final check-floorplan-final-fault`, run F |
 | Antennas | no violation | pass; the ECO went from 204 nets to 15 and to none in two rounds of diodes | run F |
-| LVS | every pin on its net | LVS_CELL | run F |
-| DRC | no marker | DRC_CELL | run F |
+| LVS | every pin on its net | not known on run F: sign-off's extraction with the kit's magic rules stopped at its 60-minute time-out while it wrote the top cell; the same extraction, run alone afterwards on sign-off's own GDS, finished in 3,611 s (60.2 minutes), so `patience = 2` is now set; the first chip had 5 shorts (missed) | run F |
+| DRC | no marker | no counted marker in any of the kit's rule groups, density included, in 11,574 s of the run; 1,043 Pad.fR markers where the kit's bond pads meet their I/O cells are noted and not counted; the first chip's DRC had timed out | run F |
 | Power, clear and BIST windows (R6) | below the workload | not measured on run F: in the gate-level power bench the workload run printed nothing after 3.9 us and its window at 3,100 us held no decision and no readout word, so the check failed on that window; the RTL build of the same wrapper sends its events from 3,034 us. The first chip gave clear 0.94 and BIST 1.34 times the workload's 55.9 mW, and paced BIST 0.88 times on run C's clock-tree netlist (estimates) (missed) | `make power-windows`, run F |
 | Current density | under 70% of the LEF limit at 1.25 times peak | one Metal1 piece 0.26 um wide at (1336.13, 2037.76) um at 73.7%, the next 53.9%, every other layer and cut at most 6.0%; the fault cases fail (missed) | `make current-density current-density-fault`, run F |
 | TopMetal2 spacing (TM2.bR) | 5 um where wider than 5 um over 50 um | 0 violations on the tapeout GDS; the fault case fails | `make check-tm2 check-tm2-fault`, run F |
@@ -64,10 +64,9 @@ Figures marked "run F" come from run F's final chip and the whole `signoff` run 
 - **Clocks.** `core_clk` port skew 1.137 ns at the slow corner on 2 of 33 port registers (`u_hist_bank1.modify_half`), and clock pin slew up to 183 ps at the typical corner on 5 pins.
 - **Electrical.** 50 slew and 12 capacitance misses at the slow corner, on nets that the ECO made or routed again and on the BIST fail flag of counter macro B0 (657.9 fF).
 - **Power windows.** `make power-windows` fails on run F's final netlist: its gate-level workload run stops printing after 3.9 us, so the workload window holds no event, while the RTL build of the same wrapper and the sign-off's gate-level runs of the same netlist pass. The cause has not been found; the bench's tests wait on one shared variable since the bench change of commit c183f8b, and the power bench had not run since.
-- **Current density.** One Metal1 piece of the supply grid, 0.26 um wide at (1336.13, 2037.76) um, carries 73.7% of its DC limit at 1.25 times peak; the cause has not been looked into.
-- LVS_OPEN
-- DRC_OPEN
-- **Run G** (commit 400194a, the measured wire and via RC in every stage) has been through its ECO in its own build folder; its finish, tapeout GDS and sign-off are to come. On sign-off's parasitics of its routed chip it had 137 slew and 50 capacitance misses and func setup -1.442 ns on 20 endpoints before its ECO, where run F had 1,062, 361 and -2.390 ns on 330, and the ECO ended at -0.875 ns on 11 endpoints on its estimates. Its core tree has the same skew as run F's (2.983 ns at the slow corner after the tree), and it keeps the sort clock gate and the reset tree of run F.
+- **Current density.** One Metal1 piece of the supply grid, 0.26 um wide at (1336.13, 2037.76) um, carries 73.7% of its DC limit at 1.25 times peak. It lies 31 um from the clock tree buffer `clkbuf_2_2_0_core_ev_clk`, where VDD also drops most (5.140 mV, `make supply-figures`), which points at the core tree's trunk buffers drawing through one rail; that has not been confirmed.
+- **LVS** of run F is not known: its extraction needs just over sign-off's 60 minutes (3,611 s measured alone), and the comparison has not run. `signoff/scampi.toml` now sets `patience = 2`, which doubles every time-out, the DRC deck's 180 minutes included.
+- **Run G** (commit 400194a, the measured wire and via RC in every stage) has been through its ECO, finish and tapeout GDS in its own build folder; its sign-off is to come. On sign-off's parasitics of its routed chip it had 137 slew and 50 capacitance misses and func setup -1.442 ns on 20 endpoints before its ECO, where run F had 1,062, 361 and -2.390 ns on 330, and the ECO ended at -0.875 ns on 11 endpoints on its estimates. Its core tree has the same skew as run F's (2.983 ns at the slow corner after the tree), and it keeps the sort clock gate and the reset tree of run F.
 - **The ECO and the supply step.** `make signoff` from a clean checkout runs the ECO with the fixed `sort_delay.tcl`, which has not been run; run F's ECO database had its supply pins joined by `make eco-connect` instead.
 - **Release 1.0** has not been made. The release run (`signoff run signoff/scampi.toml --release`) compares its figures with the record that run F's sign-off wrote, and needs a whole run of its own after it.
 - **Routing check, `tool:`**: the command counts the 66 port pins over the bond pads as signal routing on TopMetal2. The own check `power_only_top` stands in: no signal wire above TopMetal1 in the database.
