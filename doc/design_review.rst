@@ -220,12 +220,12 @@ These came up while the second floorplan was taken towards sign-off. The runs th
      - The kit's DRC deck, run flat, had not finished two of its rule groups after 180 minutes on the first chip. Its 527,417 narrow fill cells butt Activ against each row's substrate tie, so the deck merged row-long polygons of up to 19,524 vertices and tested every piece against them (DRC run time record).
      - high
      - The flow places the widest fill cells first (commit 13b7d51). On the first chip's GDS with its fill cells replaced so, every group finished within 109 minutes.
-     - sign-off's drc check, not yet run on a chip built so
+     - sign-off's drc check on run F's chip: every rule group finished, the slowest in about 145 minutes, with no counted marker
    * - C9
      - The metal fill tiles left the logic almost bare, because the free area there lies in strips 1 to 4 um wide between wires. Metal2 missed its global density (26.42% against 35%) and Metal2 to Metal5 their local density in 45 windows of 800 um on the first chip (metal fill record).
      - medium
      - Tiles lie along each layer's routing direction, and a second pass cuts pieces from the free area at the kit's filler limits, to a target share per bin (commit 7c234d0). The kit's density deck then finds no Metal1 to Metal5 marker on the first chip's GDS.
-     - sign-off's drc check with the density rules, not yet run on a chip built so
+     - sign-off's drc check with the density rules on run F's chip: no marker
    * - C10
      - In shift, the bound of 10 ns on the functional inputs counted their input delay of 10 ns, so no path from them could meet it (-4.867 ns on 71 endpoints at placement, run E). In the ECO, the same bound stayed in force after the switch to the functional mode and read -21.454 ns on the SPI inputs (run F).
      - medium

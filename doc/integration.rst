@@ -192,7 +192,7 @@ Only shift is constrained and signed off. Capture has no constraints of its own,
 Power and supply currents
 -------------------------
 
-All figures in this section are estimates for the first chip, which is superseded. They come from sign-off's power and IR checks of ``make signoff`` on commit 3005810, at the typical corner with extracted parasitics and with the activity of the testbench's ``+test=workload`` run (seed 1): events back to back every 512 cycles, every gate and descriptor enabled, random detector data and the readout streaming. The activity comes from a simulation without cell delays, so glitch power is left out. The drop and the supply pad currents are read from sign-off's IR run by ``make supply-figures``, and the pad currents leave out the pads' own current.
+All figures in this section are estimates for run F. They come from sign-off's power and IR checks of the whole run on commit 87e4801, at the typical corner with extracted parasitics and with the activity of the testbench's ``+test=workload`` run (seed 1): events back to back every 512 cycles, every gate and descriptor enabled, random detector data and the readout streaming. The activity comes from a simulation without cell delays, so glitch power is left out. The drop and the supply pad currents are read from sign-off's IR run by ``make supply-figures``, and the pad currents leave out the pads' own current.
 
 .. list-table::
    :header-rows: 1
@@ -201,83 +201,72 @@ All figures in this section are estimates for the first chip, which is supersede
      - At peak
      - At 1.25 times peak
    * - Chip power (sign-off's power check)
-     - 48.8 mW
-     - 61.0 mW
+     - 49.3 mW
+     - 61.6 mW
    * - Core power through VDD and VSS
-     - 41.5 mW (34.6 mA)
-     - 51.9 mW (43.2 mA)
+     - 42.0 mW (35.0 mA)
+     - 52.5 mW (43.8 mA)
    * - Pad cells
      - 7.3 mW
      - 9.1 mW
    * - Static drop on VDD, worst
-     - 3.35 mV (0.279%)
-     - 4.19 mV (0.349%)
+     - 5.14 mV (0.428%)
+     - 6.43 mV (0.535%)
    * - Static rise on VSS, worst
-     - 3.51 mV (0.292%)
-     - 4.39 mV (0.366%)
+     - 3.31 mV (0.276%)
+     - 4.13 mV (0.344%)
    * - Worst current density (Metal1)
-     - 35.0% of the LEF limit
-     - 43.7% of the LEF limit
+     - 59.0% of the LEF limit
+     - 73.7% of the LEF limit
 
-The specification allows 2% of static drop per rail and 70% of the DC current limit at 1.25 times peak. The worst VDD drop is at a clock buffer at (1247.3, 2612.5) um and the worst VSS rise at (1243.9, 1474.6) um, both on the east edge of the west column next to the counter block. ``make power-windows`` measured 55.9 mW for a 10 us window of the same workload on the final netlist, BIST at 1.34 times that and the counter clear at 0.94 times (first chip, before BIST was paced). With BIST paced to one access in four cycles, BIST came to 0.88 times the workload on the clock-tree netlist of the second floorplan (estimate).
+The specification allows 2% of static drop per rail and 70% of the DC current limit at 1.25 times peak, so the drop meets it and the current density does not, on one Metal1 piece 0.26 um wide at (1336.13, 2037.76) um. The worst VDD drop is at the clock tree buffer ``clkbuf_2_2_0_core_ev_clk`` at (1367.76, 2037.93) um and the worst VSS rise at ``clkbuf_2_2_3_core_ev_clk`` at (1367.76, 1512.39) um, both in the west column next to the counter block. ``make power-windows`` has not given figures for this chip (see Limits of run F's chip).
+
+Current of each core supply pad, by its I/O cell (the pinout gives the pad numbers):
 
 .. list-table::
    :header-rows: 1
 
-   * - Pad
-     - Supply
+   * - I/O cell
      - Current at peak (mA)
      - At 1.25 times peak (mA)
-   * - 7
-     - VSS, west
-     - 15.33
-     - 19.16
-   * - 16
-     - VDD, west
-     - 14.50
-     - 18.13
-   * - 61
-     - VSS, east
-     - 12.03
-     - 15.03
-   * - 52
-     - VDD, east
-     - 11.26
-     - 14.08
-   * - 85
-     - VDD, north
-     - 3.15
-     - 3.93
-   * - 40
-     - VSS, south
-     - 2.94
-     - 3.67
-   * - 25
-     - VDD, south
-     - 2.24
-     - 2.81
-   * - 29
-     - VSS, south
-     - 2.10
-     - 2.62
-   * - 83
-     - VDD, north
+   * - ``u_pad_vss_west``
+     - 15.98
+     - 19.97
+   * - ``u_pad_vdd_west``
+     - 13.98
+     - 17.48
+   * - ``u_pad_vdd_east``
+     - 12.85
+     - 16.06
+   * - ``u_pad_vss_east``
+     - 12.16
+     - 15.20
+   * - ``u_pad_vdd_north_0``
+     - 2.92
+     - 3.65
+   * - ``u_pad_vdd_south_0``
+     - 2.23
+     - 2.78
+   * - ``u_pad_vss_south_0``
+     - 2.11
+     - 2.63
+   * - ``u_pad_vss_south_1``
+     - 1.98
+     - 2.48
+   * - ``u_pad_vdd_north_1``
      - 1.84
      - 2.30
-   * - 34
-     - VDD, south
+   * - ``u_pad_vss_north_1``
+     - 1.49
+     - 1.87
+   * - ``u_pad_vss_north_0``
+     - 1.27
      - 1.58
-     - 1.98
-   * - 78
-     - VSS, north
-     - 1.21
-     - 1.51
-   * - 84
-     - VSS, north
-     - 0.97
-     - 1.21
+   * - ``u_pad_vdd_south_1``
+     - 1.16
+     - 1.45
 
-The west and east pads carry about three quarters of the core current. They meet the ends of the 10 um TopMetal2 straps, which run east to west, while the north and south pads feed the 6 um TopMetal1 straps. Sign-off's power figure does not split the pad cells' power between the 1.2 V and 3.3 V supplies, and the IR check does not analyse IOVDD and IOVSS.
+The west and east pads carry 77% of the VDD current and 80% of the VSS current. They meet the ends of the 10 um TopMetal2 straps, which run east to west, while the north and south pads feed the 6 um TopMetal1 straps. Sign-off's power figure does not split the pad cells' power between the 1.2 V and 3.3 V supplies, and the IR check does not analyse IOVDD and IOVSS.
 
 Views for chip integration
 --------------------------

@@ -162,7 +162,7 @@ Run by hand with their make targets on the same database, GDS and sign-off's par
    * - ``make power-windows``
      - fail: the gate-level workload run printed nothing after 3.9 us, and its window at 3,100 us held no decision, no readout word and no SPI frame, so the check refused it (``power_windows: FAIL workload: the window misses the events or the readout stream``). The same wrapper built on the RTL with the same plusargs sends its events from 3,034 us and has 2 decisions and 512 readout words in that window. Sign-off's gate-level runs of the same netlist pass, so the fault lies in the power bench's build, which had not run since the bench's tests came to wait on one shared variable (commit c183f8b); it has not been found
    * - ``make supply-figures``
-     - not run: it reads sign-off's report, which the run writes at its end. Sign-off's IR check passed, with a worst static drop of 5.14 mV (0.43%) on VDD and 3.31 mV (0.28%) on VSS in its own logs
+     - pass, after the run had written its report: core power 42.0 mW (35.0 mA); worst static drop at 1.25 times peak 6.43 mV (0.535%) on VDD and 4.13 mV (0.344%) on VSS, against 2%; the same worst Metal1 piece at 73.7%; west and east pads 12.2 to 16.0 mA each at peak
    * - ``make handoff``, ``make handoff-fault``
      - every view read back (GDS, LEF, both netlists, SPEF and Liberty at three corners, two SDC files); the cut SPEF and the LEF without a pin fail
    * - ``make pinout``, ``make pinout-fault``

@@ -31,7 +31,7 @@ Figures marked "run F" come from run F's final chip and the whole `signoff` run 
 | Gate-level bench, memory BIST on the final netlist | every run on the synthesized and the final netlist, three random starts and all ones | 14 of 14 items pass, the bist run among them: memory BIST through all 13 SRAMs, started from SPI, passes on the final netlist | run F (gatesim) |
 | Equivalence | final netlist equal to the synthesized one | 6 of 6 items pass; the first chip failed on the layout's clock gate copies | run F |
 | RTL match, structure, crossings, size, placement, macros, grid, constraints, exceptions, SDC, corners, parasitics, antennas | pass | all pass | run F |
-| Power and IR drop | power on the workload, static drop within 1.6% | power and IR pass: worst static drop 5.14 mV (0.43%) on VDD and 3.31 mV (0.28%) on VSS in sign-off's IR logs (typical corner, workload activity without cell delays: estimates) | run F |
+| Power and IR drop | power on the workload, static drop within the limit | power and IR pass: 49.3 mW at the typical corner; worst static drop at 1.25 times peak 0.535% on VDD and 0.344% on VSS against 2% (estimates: typical corner, activity without cell delays) | run F; `make supply-figures` on its sign-off run |
 | Early sign-off (constraints) | lock, sdc, constrained, exceptions pass | all pass on the placed database of run D | `make early`, commit 065ca2c |
 | Utilization | 53% of the core | 53.3% (cells 1.492 mm2, macros 2.393 mm2, core 7.295 mm2); the first chip had 58.0% | `make check-floorplan-final`, run F |
 | Die | square, at most 11.8 mm2 | 3,422.88 um square, 11.72 mm2 | run F |
