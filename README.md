@@ -67,7 +67,7 @@ Figures marked "run F" come from run F's final chip and the whole `signoff` run 
 - **Current density.** One Metal1 piece of the supply grid, 0.26 um wide at (1336.13, 2037.76) um, carries 73.7% of its DC limit at 1.25 times peak. It lies 31 um from the clock tree buffer `clkbuf_2_2_0_core_ev_clk`, where VDD also drops most (5.140 mV, `make supply-figures`), which points at the core tree's trunk buffers drawing through one rail; that has not been confirmed.
 - **LVS** of run F is not known: its extraction needs just over sign-off's 60 minutes (3,611 s measured alone), and the comparison has not run. `signoff/scampi.toml` now sets `patience = 2`, which doubles every time-out, the DRC deck's 180 minutes included.
 - **Run G** (commit 400194a, the measured wire and via RC in every stage) has been through its ECO, finish and tapeout GDS in its own build folder; its sign-off is to come. On sign-off's parasitics of its routed chip it had 137 slew and 50 capacitance misses and func setup -1.442 ns on 20 endpoints before its ECO, where run F had 1,062, 361 and -2.390 ns on 330, and the ECO ended at -0.875 ns on 11 endpoints on its estimates. Its core tree has the same skew as run F's (2.983 ns at the slow corner after the tree), and it keeps the sort clock gate and the reset tree of run F.
-- **The ECO and the supply step.** `make signoff` from a clean checkout runs the ECO with the fixed `sort_delay.tcl`, which has not been run; run F's ECO database had its supply pins joined by `make eco-connect` instead.
+- **The ECO and the supply step.** Run F's ECO database had its supply pins joined by `make eco-connect` after its ECO; `make eco` with the fixed `sort_delay.tcl` has run on run G only, where the supply step found no open pin.
 - **Release 1.0** has not been made. The release run (`signoff run signoff/scampi.toml --release`) compares its figures with the record that run F's sign-off wrote, and needs a whole run of its own after it.
 - **Routing check, `tool:`**: the command counts the 66 port pins over the bond pads as signal routing on TopMetal2. The own check `power_only_top` stands in: no signal wire above TopMetal1 in the database.
 - The bench's runs take 54 to 57 s together against the 40 s that sign-off asks for ([bench time](runs/bench_time.rst)).
