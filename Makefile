@@ -54,7 +54,7 @@ signoff: layout
 
 layout:
 	$(MAKE) --no-print-directory synth floorplan place cts grt route finish
-	signoff run $(SIGNOFF_CONFIG) --only parasitics -j $(SIGNOFF_JOBS) --out $(ECO_PARASITICS_OUT) || true
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --only parasitics -j $(SIGNOFF_JOBS) --out $(ECO_PARASITICS_OUT) || true
 	$(MAKE) --no-print-directory eco ECO_PARASITICS=$(CURDIR)/$(ECO_PARASITICS_OUT)/parasitics
 	$(MAKE) --no-print-directory finish gds-final
 
@@ -66,7 +66,7 @@ SIGNOFF_STEPS := cts-reports-final scan-shift scan-shift-fault xcheck xcheck-fau
 signoff-checks:
 	@mkdir -p $(BUILD)/signoff
 	@set +e; failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) --record; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) --record; \
 	[ $$? -eq 0 ] || failed="$$failed signoff"; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff-checks: $$step"; \

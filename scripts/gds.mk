@@ -2,8 +2,8 @@
 
 GDS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 GDS_BUILD ?= $(GDS_ROOT)/build/gds
-IN_GDS ?= build/flow/results/ihp-sg13g2/scampi/base/6_final.gds
-OUT_GDS ?= build/flow/results/ihp-sg13g2/scampi/base/scampi_chip.gds
+IN_GDS ?= build/flow/results/ihp-sg13g2/scampi/$(or $(FLOW_VARIANT),base)/6_final.gds
+OUT_GDS ?= build/flow/results/ihp-sg13g2/scampi/$(or $(FLOW_VARIANT),base)/scampi_chip.gds
 TM2_GDS ?= $(OUT_GDS)
 GDS_PYTHON = $(or $(PYTHON_EXE),python3)
 
