@@ -114,14 +114,12 @@ def read_macros(paths):
             if macro is None:
                 if keyword == "MACRO":
                     macro = words[1]
-                    macros[macro] = {"size": (0.0, 0.0), "pins": {}, "class": ""}
+                    macros[macro] = {"size": (0.0, 0.0), "pins": {}}
                 continue
             if keyword == "END" and len(words) > 1 and words[1] == macro:
                 macro = None
             elif keyword == "SIZE":
                 macros[macro]["size"] = (float(words[1]), float(words[3]))
-            elif keyword == "CLASS" and pin is None and len(words) > 1:
-                macros[macro]["class"] = words[1].upper()
             elif keyword == "PIN" and pin is None:
                 pin = words[1]
                 macros[macro]["pins"][pin] = []
@@ -244,7 +242,7 @@ def parse_points(tokens, position, last):
 def read_def(path, nets, layers, fixed_vias, macros):
     units = None
     vias = dict(fixed_vias)
-    shapes = {net: {"wires": [], "vias": [], "cells": []} for net in nets}
+    shapes = {net: {"wires": [], "vias": []} for net in nets}
     components = {}
     connections = {net: [] for net in nets}
     section = None
@@ -280,9 +278,7 @@ def read_def(path, nets, layers, fixed_vias, macros):
     if units is None:
         raise CheckError("%s: no UNITS DISTANCE MICRONS" % path)
 
-    # Add the supply pins of the cells on each net, since the solver divides
-    # them too. Pads and macros join the grid; the standard cells' own pin
-    # metal is kept apart and reported, not judged.
+    # add the supply pins of the cells on each net, since the solver divides them too
     for net in nets:
         wildcards = {pin for instance, pin in connections[net] if instance == "*"}
         named = {(instance, pin) for instance, pin in connections[net] if instance not in ("*", "PIN")}
@@ -291,9 +287,8 @@ def read_def(path, nets, layers, fixed_vias, macros):
                 continue
             for pin, rects in macros[master]["pins"].items():
                 if pin in wildcards or (instance, pin) in named:
-                    kind = "cells" if macros[master]["class"] == "CORE" else "wires"
                     for layer, rect in rects:
-                        shapes[net][kind].append((layer,) + place_rect(rect, (x, y), orient, macros[master]["size"]))
+                        shapes[net]["wires"].append((layer,) + place_rect(rect, (x, y), orient, macros[master]["size"]))
     for net in nets:
         if not shapes[net]["wires"]:
             raise CheckError("%s: no special wiring for %s" % (path, net))
@@ -370,16 +365,12 @@ def buckets(x0, y0, x1, y1):
             yield i, j
 
 
-def index_rects(rects, wires):
-    for layer, x0, y0, x1, y1 in rects:
+def index_shapes(shapes, vias):
+    wires = {}
+    for layer, x0, y0, x1, y1 in shapes["wires"]:
         rect = (x0, y0, x1, y1)
         for key in buckets(*rect):
             wires.setdefault((layer, key), []).append(rect)
-
-
-def index_shapes(shapes, vias):
-    wires = {}
-    index_rects(shapes["wires"], wires)
     # The metal of each via lands on its two layers, which the solver also
     # divides into segments.
     placed = {}
@@ -390,11 +381,7 @@ def index_shapes(shapes, vias):
             placed.setdefault(key, []).append((box, via))
             for layer in via["layers"]:
                 wires.setdefault((layer, key), []).append(box)
-
-    # the same with the standard cells' pins, for segments that end in them
-    with_cells = {key: list(rects) for key, rects in wires.items()}
-    index_rects(shapes["cells"], with_cells)
-    return wires, with_cells, placed
+    return wires, placed
 
 
 def inside(rect, x, y):
@@ -484,9 +471,8 @@ def record(summary, ratio, net, layer, size, x, y, current):
 
 
 def check_net(net, ir_dir, layers, shapes, vias, summary):
-    wires, with_cells, placed = index_shapes(shapes, vias)
-    say("%s: %d wires and %d vias in the layout, %d pin shapes of standard cells"
-        % (net, len(shapes["wires"]), len(shapes["vias"]), len(shapes["cells"])))
+    wires, placed = index_shapes(shapes, vias)
+    say("%s: %d wires and %d vias in the layout" % (net, len(shapes["wires"]), len(shapes["vias"])))
 
     # read the pins, which carry no current but must all parse
     pins = 0
@@ -528,20 +514,10 @@ def check_net(net, ir_dir, layers, shapes, vias, summary):
                 raise CheckError("%s: layer %s has no DCCURRENTDENSITY" % (place, lower))
             width = wire_width(wires, lower, x0, y0, x1, y1)
             if width is None:
-                # A segment that ends in a standard cell's pin runs in the
-                # cell's own metal, where the solver puts the cell's whole
-                # current into one node.
-                width = wire_width(with_cells, lower, x0, y0, x1, y1)
-                if width is None:
-                    raise CheckError("%s: no %s wire of %s holds the segment (%.3f, %.3f) to (%.3f, %.3f)"
-                                     % (place, lower, net, x0, y0, x1, y1))
-                ratio = LOAD_FACTOR * current * 1000.0 / (limit * width)
-                entry = (ratio, net, lower, "%.2f um wide" % width, (x0 + x1) / 2, (y0 + y1) / 2, current)
-                summary["cells"] = max(summary["cells"], entry) if summary["cells"] else entry
-                summary["cell_segments"] += 1
-            else:
-                ratio = LOAD_FACTOR * current * 1000.0 / (limit * width)
-                record(summary, ratio, net, lower, "%.2f um wide" % width, (x0 + x1) / 2, (y0 + y1) / 2, current)
+                raise CheckError("%s: no %s wire of %s holds the segment (%.3f, %.3f) to (%.3f, %.3f)"
+                                 % (place, lower, net, x0, y0, x1, y1))
+            ratio = LOAD_FACTOR * current * 1000.0 / (limit * width)
+            record(summary, ratio, net, lower, "%.2f um wide" % width, (x0 + x1) / 2, (y0 + y1) / 2, current)
         else:
             via = via_cuts(placed, lower, upper, x0, y0, x1, y1)
             if via is None:
@@ -578,12 +554,10 @@ def main():
         macros = read_macros(arguments.cell_lef)
         say("%d cells, pads and macros in %d cell LEF files" % (len(macros), len(arguments.cell_lef)))
         shapes, vias = read_def(arguments.def_file, set(arguments.nets), layers, fixed_vias, macros)
-        summary = {"worst": [], "keep": arguments.worst, "layers": {}, "over": 0, "cells": None, "cell_segments": 0}
+        summary = {"worst": [], "keep": arguments.worst, "layers": {}, "over": 0}
         total = 0
         for net in arguments.nets:
             total += check_net(net, arguments.ir_dir, layers, shapes[net], vias, summary)
-        if not summary["worst"]:
-            raise CheckError("no segment of the grid, pads or macros was judged")
     except (CheckError, OSError) as error:
         say("FAIL %s" % error)
         return 1
@@ -596,16 +570,10 @@ def main():
     for layer in order:
         if layer in summary["layers"]:
             say("layer %s: worst %.1f%%" % (layer, summary["layers"][layer] * 100.0))
-    if summary["cells"]:
-        ratio, net, layer, size, x, y, current = summary["cells"]
-        say("note: %d segments end in standard cells' own pins and are not judged; the worst, %s %s %s at (%.2f, %.2f) um,"
-            " carries %.3f mA, %.1f%% of the limit at %.2f times"
-            % (summary["cell_segments"], net, layer, size, x, y, current * 1000.0, ratio * 100.0, LOAD_FACTOR))
-    judged = total - summary["cell_segments"]
     if summary["over"]:
-        say("FAIL %d of %d segments and vias at or above %.0f%% of the DC limit" % (summary["over"], judged, RATIO_LIMIT * 100))
+        say("FAIL %d of %d segments and vias at or above %.0f%% of the DC limit" % (summary["over"], total, RATIO_LIMIT * 100))
         return 1
-    say("PASS %d segments and vias, worst %.1f%% of the DC limit, below %.0f%%" % (judged, worst[0][0] * 100, RATIO_LIMIT * 100))
+    say("PASS %d segments and vias, worst %.1f%% of the DC limit, below %.0f%%" % (total, worst[0][0] * 100, RATIO_LIMIT * 100))
     return 0
 
 

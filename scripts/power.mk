@@ -30,28 +30,19 @@ current-density:
 
 # The check must fail on the committed case, whose one Metal5 segment is
 # overloaded, and on copies with an unreadable line and with a segment on a
-# layer without a limit. With that segment relieved it must pass. An
-# overloaded segment into a standard cell's own pin must be noted and pass,
-# and the same segment into a pad's pin must fail.
+# layer without a limit. With that segment relieved it must pass.
 current-density-fault:
 	@rm -rf $(DENSITY_FAULT) && mkdir -p $(DENSITY_FAULT)
-	@for variant in relieved unreadable limitless cellpin padpin; do cp -r $(DENSITY_CASE) $(DENSITY_FAULT)/$$variant; done
-	@for variant in relieved cellpin padpin; do sed -i 's/,0\.002500$$/,0.002000/' $(DENSITY_FAULT)/$$variant/VDD.current.csv; done
-	@for variant in cellpin:TESTCELL padpin:TESTPAD; do \
-	  name=$${variant%%:*}; master=$${variant#*:}; \
-	  sed -i "s/^SPECIALNETS/COMPONENTS 1 ;\n    - cell_a $$master + PLACED ( 4000 10000 ) N ;\nEND COMPONENTS\nSPECIALNETS/" $(DENSITY_FAULT)/$$name/layout.def; \
-	  echo "Metal1,5.000,10.000,Metal1,5.000,10.900,0.000300" >> $(DENSITY_FAULT)/$$name/VDD.current.csv; \
-	done
+	@for variant in relieved unreadable limitless; do cp -r $(DENSITY_CASE) $(DENSITY_FAULT)/$$variant; done
+	@sed -i 's/,0\.002500$$/,0.002000/' $(DENSITY_FAULT)/relieved/VDD.current.csv
 	@sed -i '4s/,0\.000250$$/,0.000250 A/' $(DENSITY_FAULT)/unreadable/VDD.current.csv
 	@echo "GatPoly,1.000,10.000,GatPoly,2.000,10.000,0.000010" >> $(DENSITY_FAULT)/limitless/VSS.current.csv
 	@status=0; \
-	for variant in overload:"FAIL 1 of 18 segments" relieved:PASS unreadable:"line not read" limitless:"GatPoly has no DCCURRENTDENSITY" \
-	    cellpin:"note: 1 segments end in standard cells' own pins" padpin:"FAIL 1 of 19 segments"; do \
+	for variant in overload:"FAIL 1 of 18 segments" relieved:PASS unreadable:"line not read" limitless:"GatPoly has no DCCURRENTDENSITY"; do \
 	  name=$${variant%%:*}; expected=$${variant#*:}; \
 	  if [ $$name = overload ]; then folder=$(DENSITY_CASE); else folder=$(DENSITY_FAULT)/$$name; fi; \
-	  $(CURRENT_DENSITY) --ir-dir $$folder --def $$folder/layout.def --cell-lef $(DENSITY_CASE)/cells.lef > $(DENSITY_FAULT)/$$name.log 2>&1; result=$$?; \
-	  if [ $$name = relieved ] || [ $$name = cellpin ]; then wanted=0; else wanted=1; fi; \
-	  if [ $$name = cellpin ] && ! grep -q "^current_density: PASS" $(DENSITY_FAULT)/$$name.log; then result=1; fi; \
+	  $(CURRENT_DENSITY) --ir-dir $$folder --def $$folder/layout.def > $(DENSITY_FAULT)/$$name.log 2>&1; result=$$?; \
+	  if [ $$name = relieved ]; then wanted=0; else wanted=1; fi; \
 	  if [ $$result -eq $$wanted ] && grep -q "^current_density: .*$$expected" $(DENSITY_FAULT)/$$name.log; then \
 	    echo "current-density-fault: $$name: exit $$result, $$(grep -m1 "$$expected" $(DENSITY_FAULT)/$$name.log), as it must"; \
 	  else \
