@@ -41,21 +41,39 @@ include scripts/handoff.mk
 include scripts/macro_models.mk
 
 # Full build to the tapeout GDS, with the timing ECO on parasitics that
-# sign-off extracted from the chip before it, then the whole sign-off and
-# the project's own checks
+# sign-off extracted from the chip before it and the final ECO on those of
+# the chip after it, then the whole sign-off and the project's own checks
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT := $(BUILD)/signoff/scampi
 ECO_PARASITICS_OUT := $(BUILD)/signoff/eco-parasitics
+ECO_FINAL_PARASITICS_OUT := $(BUILD)/signoff/eco-final-parasitics
 
 .PHONY: signoff layout signoff-checks check-floorplan-final check-floorplan-final-fault
 
 signoff: layout
 	$(MAKE) --no-print-directory signoff-checks
 
+# Extract an ECO's parasitics from the finished chip only when the database
+# that the ECO starts from has changed. In a build that is already complete
+# the finished chip is the ECO's result, whose parasitics would start the
+# ECO again.
+define eco_parasitics
+	@sum=$$(sha256sum $(FLOW_RESULTS)/$(2) | cut -c1-64); \
+	if [ -d $(1)/parasitics ] && [ "$$(cat $(1)/source.sha 2> /dev/null)" = "$$sum" ]; then \
+	  echo "layout: parasitics in $(1) come from this $(2), kept"; \
+	else \
+	  signoff run $(SIGNOFF_CONFIG) --only parasitics -j $(SIGNOFF_JOBS) --out $(1) || true; \
+	  echo "$$sum" > $(1)/source.sha; \
+	fi
+endef
+
 layout:
 	$(MAKE) --no-print-directory synth floorplan place cts grt route finish
-	signoff run $(SIGNOFF_CONFIG) --only parasitics -j $(SIGNOFF_JOBS) --out $(ECO_PARASITICS_OUT) || true
+	$(call eco_parasitics,$(ECO_PARASITICS_OUT),5_3_fillcell.odb)
 	$(MAKE) --no-print-directory eco ECO_PARASITICS=$(CURDIR)/$(ECO_PARASITICS_OUT)/parasitics
+	$(MAKE) --no-print-directory finish gds-final
+	$(call eco_parasitics,$(ECO_FINAL_PARASITICS_OUT),5_4_eco.odb)
+	$(MAKE) --no-print-directory eco-final ECO_FINAL_PARASITICS=$(CURDIR)/$(ECO_FINAL_PARASITICS_OUT)/parasitics
 	$(MAKE) --no-print-directory finish gds-final
 
 # Each check runs whatever the one before it gave, and the target fails at

@@ -34,7 +34,7 @@ define flow_script
 	  { echo "$(3): $(2) mode failed on $(1), see $(FLOW_LOGS)/$(1)_$(3)_$(2).log"; exit 1; }
 endef
 
-.PHONY: synth floorplan place place-timing cts cts-reports cts-reports-final grt grt-reports route eco eco-connect routed-reports finish ci-flow check-floorplan check-floorplan-fault early flow-picture layout-picture
+.PHONY: synth floorplan place place-timing cts cts-reports cts-reports-final grt grt-reports route eco eco-connect eco-final routed-reports finish ci-flow check-floorplan check-floorplan-fault early flow-picture layout-picture
 
 synth:
 	@$(STAGE_STATE) synth
@@ -124,6 +124,22 @@ eco-connect:
 	@grep "^eco_connect:" $(FLOW_LOGS)/5_5_eco_connect.log
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc
+
+# Final ECO on the timing ECO's database, on the parasitics that sign-off
+# extracted from the chip after it, then its database in place of the
+# routed one
+export ECO_FINAL_PARASITICS ?= $(FLOW_ROOT)/build/signoff/eco-final-parasitics/parasitics
+
+eco-final:
+	@$(STAGE_STATE) ecofinal
+	$(ORFS) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_final.tcl RUN_LOG_NAME_STEM=5_6_eco_final \
+	  FUNC_SCAN_SDC_FILE=$(FLOW_ROOT)/constraints/func_scan.sdc run
+	@grep -q "^eco_final: done" $(FLOW_LOGS)/5_6_eco_final.log || \
+	  { echo "eco_final: failed, see $(FLOW_LOGS)/5_6_eco_final.log"; exit 1; }
+	@grep "^eco_final:" $(FLOW_LOGS)/5_6_eco_final.log
+	cp $(FLOW_RESULTS)/5_6_eco_final.odb $(FLOW_RESULTS)/5_route.odb
+	cp $(FLOW_RESULTS)/5_6_eco_final.sdc $(FLOW_RESULTS)/5_route.sdc
+	@$(STAGE_STATE) done
 
 # Timing, limits, sort delay cells and antennas on a routed database, one
 # mode and corner a session, on sign-off's parasitics if REPORT_PARASITICS

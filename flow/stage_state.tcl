@@ -10,7 +10,7 @@ set results $build/results/ihp-sg13g2/scampi/$variant
 set state $build/state/$variant
 file mkdir $state $results
 
-set stages {synth floorplan place cts grt route eco finish}
+set stages {synth floorplan place cts grt route eco ecofinal finish}
 
 # results of each stage, in build order
 set outputs(synth) {clock_period.txt 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc}
@@ -22,6 +22,7 @@ set outputs(cts) {4_1_tree.odb 4_1_cts.odb 4_cts.odb 4_cts.sdc}
 set outputs(grt) {5_1_grt.odb 5_1_grt.sdc route.guide}
 set outputs(route) {5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc}
 set outputs(eco) {5_4_eco.odb 5_4_eco.sdc}
+set outputs(ecofinal) {5_6_eco_final.odb 5_6_eco_final.sdc}
 set outputs(finish) {6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.sdc 6_final.v 6_final.def 6_final.spef
   6_1_merged.gds 6_final.gds}
 
@@ -33,6 +34,7 @@ set settings(cts) {CTS|HOLD_|SETUP_|TNS_}
 set settings(grt) {GLOBAL_ROUTE|ITER_GRT|INCREMENTAL_REPAIR}
 set settings(route) {DETAIL|ITER_DRT|POST_DRT|FILL_CELLS}
 set settings(eco) {ECO_}
+set settings(ecofinal) {ECO_FINAL}
 set settings(finish) {SEAL|FILL_CONFIG|FINAL|GDS|NETS_VOLTAGES}
 
 # source files of the design, as the flow settings give them
@@ -105,6 +107,16 @@ proc stage_inputs {root stage} {
       foreach corner {SLOW FAST} {
         set name ECO_SPEF_$corner
         if {[info exists ::env($name)]} { append extra "$name [file_digest $::env($name)]\n" }
+      }
+    }
+    ecofinal {
+      # the final ECO times the chip after the timing ECO on its extraction
+      set files [list $flow/eco_final.tcl $root/constraints/func_scan.sdc]
+      set extra ""
+      if {[info exists ::env(ECO_FINAL_PARASITICS)]} {
+        foreach spef [lsort [glob -nocomplain $::env(ECO_FINAL_PARASITICS)/*.spef]] {
+          append extra "[file tail $spef] [file_digest $spef]\n"
+        }
       }
     }
     finish {

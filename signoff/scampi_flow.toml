@@ -1,9 +1,13 @@
 # SCAMPI-SRT implementation settings
 
+# the flow variant whose chip is judged (signoff run ... -D variant=NAME)
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/scampi/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/scampi/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/scampi/base/scampi_chip.gds"
+synth = "build/flow/results/ihp-sg13g2/scampi/$variant/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/scampi/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/scampi/$variant/scampi_chip.gds"
 
 # pad cells' Liberty at each corner, with the 3.3 V ring at its own corner
 [[corner]]

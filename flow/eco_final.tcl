@@ -1,0 +1,259 @@
+# Final ECO on the routed chip
+
+# The misses that sign-off's extraction still shows after the timing ECO
+# are mended one by one on the ECO's database, with sign-off's parasitics of
+# that chip at all three corners: register clock pins over the clock slew
+# limit, long data nets over their slew or capacitance limits, and hold.
+# Only new cells move, and only their nets are routed again.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_SCRIPTS)/util.tcl
+set ::clock_tree_built 1
+set corners {slow typ fast}
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) { read_liberty -corner $corner $lib }
+}
+read_db $::env(RESULTS_DIR)/5_4_eco.odb
+source $::env(LAYER_PARASITICS_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+read_sdc $::env(FUNC_SDC_FILE)
+read_sdc $::env(FUNC_SCAN_SDC_FILE)
+
+# Leave the sort outputs to sign-off, which loads one corner at a time. With
+# several loaded, the forwarded clock's latency mixes them: on run G's chip
+# this session read sort output setup at -0.99 ns at the slow corner, where
+# sign-off finds every sort output met.
+set_false_path -to [get_ports {sort_valid sort_left sort_right sort_tag[*]}]
+
+# sign-off's parasitics for every net that exists, estimates for new ones
+foreach corner $corners {
+  set spef [glob -nocomplain $::env(ECO_FINAL_PARASITICS)/${corner}_*.spef]
+  if {[llength $spef] != 1} { error "eco_final: no single $corner parasitics file in $::env(ECO_FINAL_PARASITICS)" }
+  read_spef -corner $corner $spef
+}
+est::set_parasitics_src placement
+
+# pins that report_check_types lists for one check, pads left out, since
+# the output pads carry the board load beyond their own Liberty limits
+proc final_violators {check corner} {
+  utl::redirectStringBegin
+  report_check_types $check -violators -no_line_splits -scenes $corner
+  set pins {}
+  foreach line [split [utl::redirectStringEnd] "\n"] {
+    if {![regexp {^(\S+)\s.*VIOLATED} $line -> name]} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [string match PAD* [[[$iterm getInst] getMaster] getType]]} continue
+    lappend pins [list $pin $iterm]
+  }
+  return $pins
+}
+
+# register clock pins over a slew at the slow corner, which pin properties
+# give with every corner loaded
+proc final_clock_pins {limit} {
+  set pins {}
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set slew [get_property $pin slew_max_rise]
+    if {$slew ne "INF" && $slew > $limit} { lappend pins $pin }
+  }
+  return $pins
+}
+
+proc final_report {when} {
+  foreach corner $::corners {
+    set setup [expr {[sta::worst_slack_scene $corner max] * 1e9}]
+    set hold [expr {[sta::worst_slack_scene $corner min] * 1e9}]
+    set slew [llength [final_violators -max_slew $corner]]
+    set capacitance [llength [final_violators -max_capacitance $corner]]
+    puts [format "eco_final: %s, %s: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance misses off the pads" \
+      $when $corner $setup $hold $slew $capacitance]
+  }
+  puts [format "eco_final: %s: %d register clock pins over 0.140 ns at the slow corner" $when [llength [final_clock_pins 0.140]]]
+}
+
+proc final_record {} {
+  set record [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set record [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $record
+}
+
+set before [final_record]
+final_report "before"
+remove_fillers
+global_route -start_incremental
+
+# Give each register whose clock pin is over 140 ps at the slow corner a
+# buffer of its own beside it. Sign-off's limit is 150 ps at the typical
+# corner, and on run G's chip the slow corner's clock pin slews were 1.22 to
+# 1.62 times the typical ones, so this takes in every pin that sign-off
+# finds over its limit, and some below it.
+set count 0
+foreach pin [final_clock_pins 0.140] {
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] -location [list [scampi::um $x] [scampi::um $y]] \
+    -buffer_name eco_clock -net_name eco_clocked
+  incr count
+}
+puts "eco_final: $count register clock pins given a buffer of their own"
+
+# Split each long data net over its limits: the loads that miss are grouped
+# within 400 um, and each group gets a buffer halfway between the driver and
+# the group, off the macros, so that no buffer drives the whole route.
+set clock_nets [dict create]
+foreach net [sta::find_all_clk_nets] { dict set clock_nets [$net getName] 1 }
+set missing [dict create]
+foreach corner $corners {
+  foreach check {-max_slew -max_capacitance} {
+    foreach entry [final_violators $check $corner] {
+      lassign $entry pin iterm
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [dict exists $clock_nets [$net getName]] || ![$iterm isInputSignal]} continue
+      dict set missing [$net getName] [get_full_name $pin] $entry
+    }
+  }
+}
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} { lappend macro_boxes [$inst getBBox] }
+}
+proc final_off_macros {x y dx dy boxes} {
+  for {set step 0} {$step < 100} {incr step} {
+    set inside 0
+    foreach box $boxes {
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { set inside 1; break }
+    }
+    if {!$inside} break
+    set x [expr {$x + $dx}]
+    set y [expr {$y + $dy}]
+  }
+  return [list $x $y]
+}
+set split 0
+dict for {name loads} $missing {
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[$driver getInst] isDoNotTouch]} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+
+  # group the loads that miss
+  set groups {}
+  dict for {key entry} $loads {
+    lassign $entry pin iterm
+    lassign [$iterm getAvgXY] found x y
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] gx gy members
+      if {abs($x - $gx) + abs($y - $gy) < [scampi::dbu 400]} {
+        lappend members $pin
+        set count [llength $members]
+        lset groups $index [list [expr {($gx * ($count - 1) + $x) / $count}] [expr {($gy * ($count - 1) + $y) / $count}] $members]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} { lappend groups [list $x $y [list $pin]] }
+  }
+
+  # one buffer for each group, halfway to it and off the macros
+  foreach group $groups {
+    lassign $group gx gy members
+    set x [expr {($driver_x + $gx) / 2}]
+    set y [expr {($driver_y + $gy) / 2}]
+    set length [expr {max(1.0, abs($driver_x - $gx) + abs($driver_y - $gy))}]
+    set dx [expr {int(($driver_x - $gx) / $length * [scampi::dbu 20])}]
+    set dy [expr {int(($driver_y - $gy) / $length * [scampi::dbu 20])}]
+    lassign [final_off_macros $x $y $dx $dy $macro_boxes] x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $members -location [list [scampi::um $x] [scampi::um $y]] \
+      -buffer_name eco_split -net_name eco_split
+    incr split
+  }
+  puts "eco_final: net $name split into [llength $groups] branches for [dict size $loads] loads over their limits"
+}
+puts "eco_final: $split branch buffers on [dict size $missing] nets"
+
+# Repair hold at the three corners, then setup, without buffer removal,
+# which stops the incremental global route on a routed database (GRT-0703).
+repair_timing -hold -hold_margin 0.03 -verbose
+repair_timing -setup -setup_margin 0.0 -skip_buffer_removal -verbose
+final_report "after repair"
+
+# Put only new and resized cells in place.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# Route again the nets of every new, resized or moved cell.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+}
+puts "eco_final: [dict size $touched] nets to route again"
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+
+proc final_route {} {
+  set report $::env(REPORTS_DIR)/5_6_eco_final_drc.rpt
+  detailed_route -output_drc $report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  set handle [open $report]
+  set markers [regexp -all -line {^violation type} [read $handle]]
+  close $handle
+  puts "eco_final: $markers router markers"
+}
+final_route
+
+# Repair antennas on the rerouted nets with diodes alone, every other cell
+# held, in up to three rounds.
+set antenna_nets [check_antennas]
+for {set round 1} {$antenna_nets > 0 && $round <= 3} {incr round} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED; lappend locked $inst }
+  }
+  repair_antennas -ratio_margin 30 -diode_only
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+  final_route
+  set antenna_nets [check_antennas]
+  puts "eco_final: antenna round $round: $antenna_nets nets over the antenna rule"
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_6_eco_final_antennas.log
+
+# Fill, and join every cell to the supplies, held ones included.
+filler_placement $::env(FILL_CELLS)
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} { lappend held $inst; $inst setDoNotTouch 0 }
+}
+global_connect
+foreach inst $held { $inst setDoNotTouch 1 }
+check_placement
+
+final_report "after, on the parasitics from before and estimates for new nets"
+orfs_write_db $::env(RESULTS_DIR)/5_6_eco_final.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_6_eco_final.sdc
+puts "eco_final: done"
