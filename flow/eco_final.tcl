@@ -170,7 +170,7 @@ dict for {name loads} $missing {
     set dy [expr {int(($driver_y - $gy) / $length * [scampi::dbu 20])}]
     lassign [final_off_macros $x $y $dx $dy $macro_boxes] x y
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $members -location [list [scampi::um $x] [scampi::um $y]] \
-      -buffer_name eco_split -net_name eco_split
+      -buffer_name eco_split -net_name eco_branch
     incr split
   }
   puts "eco_final: net $name split into [llength $groups] branches for [dict size $loads] loads over their limits"
@@ -179,7 +179,9 @@ puts "eco_final: $split branch buffers on [dict size $missing] nets"
 
 # Repair hold at the three corners, then setup, without buffer removal,
 # which stops the incremental global route on a routed database (GRT-0703).
-repair_timing -hold -hold_margin 0.03 -verbose
+# With a margin of 0.03 ns the repair read +0.033 ns on its estimates, and
+# sign-off found the same endpoint at -0.009 ns once the chip was routed.
+repair_timing -hold -hold_margin 0.08 -verbose
 repair_timing -setup -setup_margin 0.0 -skip_buffer_removal -verbose
 final_report "after repair"
 
