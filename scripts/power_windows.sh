@@ -145,6 +145,16 @@ while read -r name run start length; do
     status=1
     continue
   fi
+  # Reject a window that measures the idle chip. Before any test starts the
+  # bench prints two notes of its own (periods and lanes), and every test
+  # prints one when it begins.
+  notes=$(sed -n '/^power_window: open/q; /^\[[a-z_]*\] /p' "$log" | wc -l)
+  if [ "$notes" -lt 3 ]; then
+    grep "BENCH\|power_window\|^\[" "$log" | head -n 10
+    echo "power_windows: FAIL $name: the test printed nothing before the window opened, so it never started, see $log"
+    status=1
+    continue
+  fi
   read -r cycles decisions words frames <<< "$(echo "$traffic" | awk '{print $3, $5, $7, $9}')"
   echo "power_windows: $name: $cycles core cycles, $decisions decisions, $words readout words, $frames SPI frames, $errors bench errors"
   expected=$((length / 10))
