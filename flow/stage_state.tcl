@@ -127,7 +127,12 @@ proc stage_inputs {root stage} {
   }
   set text "$extra\n[config_lines $root $::settings($stage)]\n"
   if {[info exists ::env(FLOW_OVERRIDES)]} { append text "overrides $::env(FLOW_OVERRIDES)\n" }
-  foreach path $files { append text "== $path\n[file_text $path]\n" }
+  # Name each file from the project's root, so that a checkout elsewhere
+  # keeps the stages of a build folder that it is given.
+  foreach path $files {
+    set name [expr {[string first $root/ $path] == 0 ? [string range $path [string length $root/] end] : $path}]
+    append text "== $name\n[file_text $path]\n"
+  }
   return $text
 }
 
