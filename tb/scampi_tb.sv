@@ -2745,6 +2745,11 @@ module scampi_tb;
       test_index = t;
       bench_log::test_name = test_list[t];
       test_go = test_number(test_list[t]);
+      // Yield before waiting on test_go. Verilator 5.046 drops the wake-up of
+      // the waiting tests when the writer waits on test_go in the same step,
+      // as in the gate-level build, where that trigger sits in the upper half
+      // of its word.
+      #0;
       while (test_go != 0) @(test_go);
     end
     finish_run();
