@@ -195,17 +195,17 @@ These came up while the second floorplan was taken towards sign-off. The runs th
      - In shift, ``scan_clk`` drives the core, readout and SPI trees, whose mean insertion delays were 4.0, 1.9 and 2.5 ns at the slow corner (run C), so hold missed by up to 1.875 ns between them, and removal from ``rst_n`` by 1.737 ns (first chip).
      - high
      - ``clock_balance.tcl`` adds buffers at the readout and SPI roots until their means meet the core's (3.913 ns, 3.913 ns and 3.876 ns on the tree of commit ce88283), ``shift_hold.tcl`` repairs hold with the shift constraints after the tree, and ``rst_n`` is held high through shift by case analysis, as the specification now says.
-     - ``make cts`` reports, sign-off's slack check in ``shift``: on run F's final chip shift hold passes at the slow corner and misses by 0.001 ns at the fast corner on one endpoint, and ``scan_clk`` port skew passes
+     - ``make cts`` reports, sign-off's slack check in ``shift``: on run G3's final chip shift hold passes at both corners (+0.056 ns slow, +0.001 ns fast) and ``scan_clk`` port skew passes; run F missed shift hold by 0.001 ns at the fast corner
    * - C4
      - The tree leaves some registers on branch wires up to 1.3 mm long, so their clock pins see up to 0.73 ns of slew at the slow corner, 140 pins over 150 ps (tree of commit ce88283). The first chip had 111 pins over 150 ps at the typical corner.
      - medium
      - ``clock_slew.tcl`` moves each such register to a near leaf of its own tree or buffers it beside the register (commit 82e3c86). Tried on the tree of commit ce88283, it left 58 pins over 0.12 ns at the slow corner, the worst a counter macro's read flops behind their gate.
-     - ``report_clocks`` on each tree, sign-off's clocks check: on run F's final chip 5 pins over 150 ps at the typical corner, worst 183 ps (open)
+     - ``report_clocks`` on each tree, sign-off's clocks check: on run G3's final chip no pin over 150 ps at the typical corner, after the final ECO gave 21 register clock pins a buffer each (commit 681a3f9); run F had 5 pins, worst 183 ps
    * - C5
      - The worst ``core_clk`` port register of the first chip was a counter macro's read flop, 1.609 ns after the port registers' mean. It was the first flop of a scan chain, which makes it a port register of ``scan_in``, and it sat behind the macro's clock gate.
      - medium
      - Each chain now starts on an ungated flop of its first clock root near its ``scan_in`` pad (commit ce88283).
-     - sign-off's clocks check: on run F's final chip the worst ``core_clk`` port register is ``u_hist_bank1.modify_half``, 1.137 ns after the mean at the slow corner (open)
+     - sign-off's clocks check: port skew passes on run G3's final chip; on run F the worst ``core_clk`` port register was ``u_hist_bank1.modify_half``, 1.137 ns after the mean at the slow corner
    * - C6
      - Shift inputs may change at the clock edge (minimum input delay 0, as sign-off requires), so hold repair in shift put 2.7 ns more behind each event input, and the event port then missed setup in ``func`` by 0.545 ns at the slow corner (tree of commit 82e3c86).
      - medium
@@ -239,15 +239,30 @@ These came up while the second floorplan was taken towards sign-off. The runs th
    * - C12
      - The forwarded ``sort_clk`` leaves its clock gate on a branch of its own, 1.36 ns after the sort registers' clock at the fast corner on run F's final chip, so the two delay cells behind each sort register leave sort output hold at -1.151 to -1.256 ns at every corner.
      - high
-     - Open: the gate has to hang on the sort registers' leaf of the tree, so that the forwarded clock and the data leave together, and the delay cells then cover the pads' difference.
-     - sign-off's slack check (output hold), run F
+     - Open at its cause: the gate has to hang on the sort registers' leaf of the tree, so that the forwarded clock and the data leave together, and the delay cells then cover the pads' difference. A script that moves the gate onto that leaf after the tree ran once on run G's tree (run H, stopped before it was timed). On run G the tree happens to bring the gate's leaf to the sort registers' time (1.434 against 1.465 ns at the fast corner).
+     - sign-off's slack check on run G: sort output hold passes at every corner, by +0.076 ns at the fast corner (run record "Closure, run G's sign-off and its final ECO")
    * - C13
      - The core reset leaves its synchronizer through two hold delay cells and a tree of weak buffers from placement, one ``sg13g2_buf_1`` driving 604 fF; recovery misses by 1.781 ns on 686 registers at the slow corner on run F's final chip.
      - high
-     - Open: the reset net needs a buffer tree of its own before the tree stage, and the hold delay cells on it belong after the tree's fanout, not before it.
-     - sign-off's slack check (recovery), run F
+     - With the measured RC (C11) the placement's repair sized the reset net's buffers for the loads that the chip has, and recovery passes on run G by 1.725 ns at the slow corner. The reset net still has no buffer tree of its own.
+     - sign-off's slack check (recovery) on run G
    * - C14
      - On the routed database, the ECO's setup repair stopped with GRT-0703 when it removed a buffer, and its hold repair with RSZ-3009 at a driver whose loads were all held. The sort delay cells, held with ``set_dont_touch``, kept their supply pins on no net, because ``global_connect`` leaves held cells alone (sign-off's grid check on run F).
      - medium
      - The setup repair skips buffer removal and the shift cells are freed before the functional hold repair (commit 67f6800); the delay cells are joined to the supplies before they are held, and ``make eco-connect`` does the same on an ECO database (commit 1c36ef3).
      - ``make eco`` on run F; sign-off's grid check on run F (11 of 11 items)
+   * - C15
+     - With both corners loaded, the forwarded ``sort_clk`` mixes their latencies for setup as well as for hold. Run G's ECO read its last 11 setup misses at -0.875 ns, and they were the 11 sort outputs, which sign-off, one corner at a time, finds met by 2.840 ns; a session with three corners read ``sort_valid`` at -0.99 ns.
+     - medium
+     - The final ECO leaves the sort outputs to sign-off for setup and hold (``flow/eco_final.tcl``, commit c1003f3). The timing ECO still repairs their setup with both corners loaded.
+     - the final ECO's report against sign-off's on run G: +0.188 ns in both
+   * - C16
+     - After the timing ECO, sign-off still found one hold endpoint at -0.009 ns, one net of 2.7 mm with five loads over their slew limit, and nine register clock pins over 150 ps at the typical corner (run G). The first final ECO named its branch buffers and their nets alike, and sign-off then found two nets without parasitics; its hold margin of 0.03 ns left the same endpoint at -0.009 ns once routed (run G2).
+     - medium
+     - ``make eco-final`` mends each class on the routed database with sign-off's parasitics of the chip: a buffer beside each register clock pin over 140 ps at the slow corner, branch buffers halfway to each group of failing loads, and hold repair with a 0.08 ns margin; nets and buffers have names of their own (commit 681a3f9).
+     - sign-off's whole run on run G3: parasitics, electrical, slack (hold +0.001 ns at the fast corner) and clocks pass
+   * - C17
+     - The gate-level power bench measures no test. In the Verilator build of the power wrapper on the final netlist the bench's test processes never start, so each window holds the idle chip; the RTL build of the same wrapper with the same options runs them (runs F and G).
+     - medium
+     - The cause is the Verilator release on the machine: for a trigger in the upper half of a 64-bit trigger word, the generated code tests the wrong bit when a process suspends, and the bench's dispatcher wrote ``test_go`` and waited on it in the same step, so the tests' wake-up was lost. The dispatcher now yields once before it waits (commit 50669da), and ``make power-windows`` fails when a test has printed nothing before its window opens (commit e5d3c31).
+     - ``make power-windows`` on run G3: all three windows with their traffic, clear 0.95 and BIST 0.88 times the workload's power (estimates)

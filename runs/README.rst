@@ -226,3 +226,33 @@ Each row is one run that decided something. Slack is at the slow corner in ``fun
      - 13 router markers after eight passes, 12 at the pin edge of counter macros A0 and B0
      - 
      - `closure3.rst`
+   * - Run G's sign-off
+     - flow of 400194a, ECO of e5bf40b; sign-off on 12c6d8d
+     - whole sign-off, killed by the out-of-memory killer in its DRC and LVS steps
+     - +0.188 (slow, sign-off); recovery +1.725
+     - 0
+     - -0.009 on one endpoint (fast); sort outputs +0.076 (fast)
+     - 0
+     - 0 router markers; DRC and LVS not finished
+     - 53.0% of the core, die 3.423 mm square
+     - `closure4.rst`
+   * - Run H: gated subtrees moved up the tree, sort clock gate on the sort registers' leaf
+     - working tree on 12c6d8d
+     - clock tree, stopped in its repair
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `closure4.rst`
+   * - Run G2: run G with the final ECO, names shared by nets and buffers
+     - c1003f3
+     - final ECO, finish and partial sign-off
+     - +0.191 (slow, sign-off)
+     - 0
+     - -0.009 on the same endpoint (fast)
+     - 0
+     - 0 router markers; two nets without parasitics in sign-off
+     - 
+     - `closure4.rst`
