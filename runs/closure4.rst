@@ -165,3 +165,4 @@ Not run or not finished
 - Run G's DRC, LVS, faults and record: its sign-off run was killed (above). Memory was the cause: the sign-off process had reached 17 GB, its DRC groups and LVS extraction about 15 GB more, and the ECO session 8 GB. The later runs kept their own sessions beside sign-off small.
 - The timing ECO was not run again: run G3 keeps run G's timing ECO of commit e5bf40b, and ``make eco`` still repairs sort output setup with two corners loaded.
 - ``make signoff`` from a clean checkout.
+- ``flow/eco_final.tcl`` repeats the timing ECO's steps after its edits (legalisation of new cells, rerouting of the changed nets, antenna rounds). Folding both into one file changes the timing ECO's stage inputs and so rebuilds that stage, which waits for the next change to it.
