@@ -108,11 +108,14 @@ ECO_PARASITICS ?= $(FLOW_ROOT)/build/signoff/eco-parasitics/parasitics
 export ECO_SPEF_SLOW ?= $(ECO_PARASITICS)/slow_1p08V_125C.spef
 export ECO_SPEF_FAST ?= $(ECO_PARASITICS)/fast_1p32V_m40C.spef
 
+# Stage state removes an ECO's database when its inputs change, so a
+# database that is still there is the ECO's kept result.
 eco:
 	@$(STAGE_STATE) eco
-	$(ORFS) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  FUNC_SCAN_SDC_FILE=$(FLOW_ROOT)/constraints/func_scan.sdc run
-	$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) eco-connect
+	@if [ -f $(FLOW_RESULTS)/5_4_eco.odb ]; then echo "eco: 5_4_eco.odb kept"; else \
+	  $(ORFS) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    FUNC_SCAN_SDC_FILE=$(FLOW_ROOT)/constraints/func_scan.sdc run && \
+	  $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) eco-connect; fi
 	@$(STAGE_STATE) done
 
 # Supply pins of the ECO's held cells, then the ECO's database in place of
@@ -132,13 +135,14 @@ export ECO_FINAL_PARASITICS ?= $(FLOW_ROOT)/build/signoff/eco-final-parasitics/p
 
 eco-final:
 	@$(STAGE_STATE) ecofinal
-	$(ORFS) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_final.tcl RUN_LOG_NAME_STEM=5_6_eco_final \
-	  FUNC_SCAN_SDC_FILE=$(FLOW_ROOT)/constraints/func_scan.sdc run
-	@grep -q "^eco_final: done" $(FLOW_LOGS)/5_6_eco_final.log || \
-	  { echo "eco_final: failed, see $(FLOW_LOGS)/5_6_eco_final.log"; exit 1; }
-	@grep "^eco_final:" $(FLOW_LOGS)/5_6_eco_final.log
-	cp $(FLOW_RESULTS)/5_6_eco_final.odb $(FLOW_RESULTS)/5_route.odb
-	cp $(FLOW_RESULTS)/5_6_eco_final.sdc $(FLOW_RESULTS)/5_route.sdc
+	@if [ -f $(FLOW_RESULTS)/5_6_eco_final.odb ]; then echo "eco_final: 5_6_eco_final.odb kept"; else \
+	  $(ORFS) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_final.tcl RUN_LOG_NAME_STEM=5_6_eco_final \
+	    FUNC_SCAN_SDC_FILE=$(FLOW_ROOT)/constraints/func_scan.sdc run && \
+	  { grep -q "^eco_final: done" $(FLOW_LOGS)/5_6_eco_final.log || \
+	    { echo "eco_final: failed, see $(FLOW_LOGS)/5_6_eco_final.log"; exit 1; }; } && \
+	  grep "^eco_final:" $(FLOW_LOGS)/5_6_eco_final.log && \
+	  cp $(FLOW_RESULTS)/5_6_eco_final.odb $(FLOW_RESULTS)/5_route.odb && \
+	  cp $(FLOW_RESULTS)/5_6_eco_final.sdc $(FLOW_RESULTS)/5_route.sdc; fi
 	@$(STAGE_STATE) done
 
 # Timing, limits, sort delay cells and antennas on a routed database, one
