@@ -3,7 +3,7 @@ SCAMPI-SRT integration notes
 
 SCAMPI-SRT sits on the sorter's board beside the digitizer FPGA. The FPGA sends each event on the west side with its 100 MHz sample clock, the sort decisions leave on the north side with a forwarded copy of that clock, the host drains the histograms through the readout port on the east side, and the host configures the chip over SPI on the south side. These notes tell you what the board must provide and how you bring the chip up. The pads, their places and supplies are listed in the SCAMPI-SRT pinout, and the behaviour at the ports and the register map are specified in the SCAMPI-SRT interface.
 
-The design is not signed off. The figures below come from run F, the second floorplan's final chip, and its whole sign-off run on commit 87e4801 (run record "Closure, run F's ECO, finish and sign-off"), unless a figure names another run. Where a miss of that chip matters on the board, it is noted under Limits of run F's chip.
+The design is not signed off: the whole sign-off run on run G3 had not ended when these notes were written (its last DRC rule group was still running), and release 1.0 has not been made. The figures below come from run G3, the second floorplan's final chip after its final ECO, and its whole sign-off run on commit 2db5479 (run record "Closure, run G's sign-off and its final ECO"), unless a figure names another run. Where a limit of that chip matters on the board, it is noted under Limits of run G3's chip.
 
 Supplies
 --------
@@ -187,12 +187,12 @@ The chip has four scan chains, each of 2,568 flops (2,567 on the first chip), fr
 5. For a capture, set ``scan_en`` to 0 with ``test_mode`` still 1 and pulse the clock.
 6. After the test, set ``test_mode`` and ``scan_en`` to 0 and reset the chip with ``rst_n``, since scan leaves every flop in an arbitrary state.
 
-Only shift is constrained and signed off. Capture has no constraints of its own, so run it at a slow clock. The SRAMs are not covered by scan, and memory BIST tests them. ``make scan-shift`` shows on the final netlist of run F that each chain delivers a marker after exactly 2,568 cycles.
+Only shift is constrained and signed off. Capture has no constraints of its own, so run it at a slow clock. The SRAMs are not covered by scan, and memory BIST tests them. ``make scan-shift`` shows on the final netlist of run G3 that each chain delivers a marker after exactly 2,568 cycles.
 
 Power and supply currents
 -------------------------
 
-All figures in this section are estimates for run F. They come from sign-off's power and IR checks of the whole run on commit 87e4801, at the typical corner with extracted parasitics and with the activity of the testbench's ``+test=workload`` run (seed 1): events back to back every 512 cycles, every gate and descriptor enabled, random detector data and the readout streaming. The activity comes from a simulation without cell delays, so glitch power is left out. The drop and the supply pad currents are read from sign-off's IR run by ``make supply-figures``, and the pad currents leave out the pads' own current.
+All figures in this section are estimates for run F, except where run G3 is named. They come from sign-off's power and IR checks of the whole run on commit 87e4801, at the typical corner with extracted parasitics and with the activity of the testbench's ``+test=workload`` run (seed 1): events back to back every 512 cycles, every gate and descriptor enabled, random detector data and the readout streaming. The activity comes from a simulation without cell delays, so glitch power is left out. The drop and the supply pad currents are read from sign-off's IR run by ``make supply-figures``, and the pad currents leave out the pads' own current.
 
 .. list-table::
    :header-rows: 1
@@ -219,7 +219,7 @@ All figures in this section are estimates for run F. They come from sign-off's p
      - 59.0% of the LEF limit
      - 73.7% of the LEF limit
 
-The specification allows 2% of static drop per rail and 70% of the DC current limit at 1.25 times peak, so the drop meets it and the current density does not, on one Metal1 piece 0.26 um wide at (1336.13, 2037.76) um. The worst VDD drop is at the clock tree buffer ``clkbuf_2_2_0_core_ev_clk`` at (1367.76, 2037.93) um and the worst VSS rise at ``clkbuf_2_2_3_core_ev_clk`` at (1367.76, 1512.39) um, both in the west column next to the counter block. ``make power-windows`` has not given figures for this chip (see Limits of run F's chip).
+The specification allows 2% of static drop per rail and 70% of the DC current limit at 1.25 times peak, so the drop meets it and the current density does not, on one Metal1 piece 0.26 um wide at (1336.13, 2037.76) um. The worst VDD drop is at the clock tree buffer ``clkbuf_2_2_0_core_ev_clk`` at (1367.76, 2037.93) um and the worst VSS rise at ``clkbuf_2_2_3_core_ev_clk`` at (1367.76, 1512.39) um, both in the west column next to the counter block. On run G3, ``make power-windows`` gives 55.1 mW of core power in the workload window, 52.1 mW (0.95 times) for the counter clear and 48.5 mW (0.88 times) for BIST, and ``make current-density`` a worst of 40.4% of the DC limit at 1.25 times peak, inside a standard cell's own VDD pin (estimates).
 
 Current of each core supply pad, by its I/O cell (the pinout gives the pad numbers):
 
@@ -304,15 +304,13 @@ Note these limits of the views:
 - The VDD and VSS pins of the abstract carry the ring and the grid straps as well as the bond pads. Power enters only at the bond pads.
 - The bond pads are in both netlists as ``bondpad_70x70`` instances, which OpenSTA links as black boxes.
 - In the timing model, the arcs of the sort outputs refer to ``ev_clk``, and the arcs of ``sort_clk`` refer to ``sort_clk`` itself, which OpenSTA warns about and leaves out. The model therefore cannot time the sort port against ``sort_clk``. Use the output delays above for that port.
-- The model is written in func mode only, and it keeps run F's timing misses.
+- The model is written in func mode only.
 
-Limits of run F's chip
-----------------------
+Limits of run G3's chip
+-----------------------
 
-Run F misses several of the specification's targets, and these are seen at the board. The README and the run record list all of them.
+Run G3 meets the specification's timing at every corner in both modes, with little to spare in places that a board designer should know. The README and the run record list everything that is open.
 
-- The sort outputs change up to 1.26 ns before ``sort_clk`` rises at its pin (1.21 ns at the slow corner, 1.15 ns at the fast), because the forwarded clock leaves its gate later than the sort registers' clock. A receiver with any hold requirement misses.
-- Setup misses by up to 1.70 ns at the slow corner in the counter banks, and recovery from the core reset by up to 1.78 ns, so the chip is not timed for 100 MHz at that corner.
-- In shift mode, hold misses by 0.001 ns at the fast corner on one endpoint, and passes at the slow corner.
-- The power on the counter clear and BIST windows has not been measured on this chip (``make power-windows`` failed to place its workload window); BIST paced to one access in four cycles came to 0.88 times the workload on the clock-tree netlist of run C (estimate).
-- One Metal1 piece of the supply grid carries 73.7% of its DC current limit at 1.25 times the workload's peak, against 70%.
+- At the fast corner the sort outputs are held only 0.076 ns longer than the output delays above require (0.284 ns typical, 0.764 ns slow). Skew between the traces of ``sort_clk`` and the sort outputs eats into that, so keep those traces matched.
+- Hold inside the chip is met by 0.001 ns at the fast corner, on one register pair of edge unit E1.
+- The chip power, drop and pad currents under Power and supply currents are still those of run F. Run G3's own sign-off IR check gives 0.32% of static drop on VDD and 0.28% on VSS at the workload's peak.

@@ -113,6 +113,52 @@ With the higher margin the repair counted 99 endpoints under it, and its detaile
    :width: 400
    :alt: Run G3's tapeout GDS
 
+Whole sign-off of run G3
+------------------------
+
+``signoff run signoff/scampi.toml -j 10 --out build/signoff/scampi --record`` on commit 2db5479, from 22:29 machine time, with run G3 as the build folder's base variant. Its verdict was not in when this record was written (01:50): DRC's extra0 group was still running. Every other check had reported:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 400 s
+   PASS  clocks       16 of 16 items passed, 713 s
+   PASS  gatesim      14 of 14 items passed, 1610 s
+   OPEN  routing      5 of 6 items passed, 1834 s
+   PASS  lvs          27 of 27 items passed, 5798 s
+
+.. list-table:: Sign-off of run G3, against run G
+   :header-rows: 1
+
+   * - Check
+     - Run G (commit 12c6d8d)
+     - Run G3 (commit 2db5479)
+   * - slack
+     - hold -0.009 ns at the fast corner on one endpoint
+     - pass, 36 of 36: setup +0.192 ns slow (func), hold +0.001 ns fast (func and shift, ``u_edge1.u_edge_ram.dout_q[13]`` to ``u_edge1.select_y0[2]``), recovery +1.729 ns, sort output hold +0.076 ns fast
+   * - electrical
+     - 5 slew misses at the slow corner
+     - pass, 19 of 19
+   * - clocks
+     - clock pin slew up to 213.69 ps on 9 pins (typical)
+     - pass, 16 of 16
+   * - parasitics
+     - pass
+     - pass, 3 of 3
+   * - lvs
+     - not finished (run killed)
+     - pass, 27 of 27, in 5,798 s of the run; the SRAMs, pads, bond pads and fillers are black boxes
+   * - drc
+     - not finished (run killed)
+     - not finished when this record was written: every rule group but extra0 done, with no marker (density included) other than the back group's 1,043 Pad.fR markers at the bond pads, which the check noted and did not count on run F; extra0 still running after 2 h 45 min, where it took about 145 minutes on run F
+   * - routing
+     - ``top_layer`` only (``tool:``)
+     - the same
+   * - bench, gatesim, mutants, equiv, power, ir and the rest
+     - pass
+     - pass (bench 12 of 12 in 50 s, gatesim 14 of 14 in 1,610 s, equiv 6 of 6, mutants with survivors 22, 24, 25 and 109, ir 0.32% on VDD and 0.28% on VSS)
+
+The hold margin of run G3 is thin: the final ECO's repair read +0.080 ns at the fast corner on its estimates, and sign-off's extraction of the routed chip +0.001 ns, on register pairs of edge unit E1 joined by a wire alone. The placement estimates that the ECO uses for new and changed nets read these short nets about 0.07 ns slower than the extraction.
+
 Own checks on run G and run G3
 ------------------------------
 
