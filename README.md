@@ -64,7 +64,7 @@ Figures marked "run G3" come from run G3's final chip and the whole `signoff` ru
 - **SRAM clock lead (R7).** Four of the 13 macros lead their driving registers by 0.369 to 0.734 ns against the 0.8 ns target at the slow corner. Hold at every macro pin passes in sign-off.
 - **Timing ECO estimates.** The timing ECO, with both corners loaded, still repairs sort output setup that sign-off does not see as failing (design review C15); the final ECO leaves the sort outputs to sign-off.
 - **The reset net** has no buffer tree of its own; recovery passes by 1.729 ns on run G3 with the buffers of placement's repair.
-- **Release 1.0** has not been made. The release run (`signoff run signoff/scampi.toml --release`) compares its figures with the record of run G3's sign-off in `runs/signoff.csv`, and needs a whole run of its own after it.
+- **Release 1.0** has not been made. The release run (`signoff run signoff/scampi.toml --release`) compares its figures with the record that run G3's sign-off writes to `runs/signoff.csv` when it ends, and needs a whole run of its own after it.
 - **Routing check, `tool:`**: the command counts the 66 port pins over the bond pads as signal routing on TopMetal2, tried again with signoff 1.6d on run G with the same result. The own check `power_only_top` stands in: no signal wire above TopMetal1 in the database.
 - The bench's runs take 49 to 50 s together against the 40 s that sign-off asks for ([bench time](runs/bench_time.rst)).
 - The bench's tests depend on their order when several run in one simulation: `+test=spi,windows`, `windows,spi` and `reset_core,spi` fail on the RTL (for example `windows: SWAP answered 02`), while every test passes alone and in the orders that sign-off's bench runs.
