@@ -193,7 +193,7 @@ The gate-level power bench
 
 ``make power-windows`` had failed on run F on its workload window, and passed its clear and BIST windows only because those windows ask for no traffic. On run G the same happened. The logs show why: in every window the test's own notes are missing, so no test ran at all and each window measured the idle chip. Built on the RTL with the same options, the wrapper runs its tests.
 
-The cause lies in the Verilator release on the machine (5.046). Before a process suspends on ``@(test_go)``, the generated code tests whether ``test_go`` changed and wakes the processes that already wait on it, but for a trigger in the upper half of a 64-bit trigger word it tests the wrong bit. In the gate-level build the kit's flops bring 10,274 triggers of their own ahead of the bench's, and ``test_go`` lands at bit 42 of word 165; the generated test reads bit 10. The bench's dispatcher writes ``test_go`` and then waits on it in the same step, so its own suspension records the new value and drops the wake-up, and the twelve test processes wait for good. A debugger on the gate-level build showed that helper called 13 times in a whole run (twelve tests at time 0, the dispatcher at 3.9 us), a build with the one mask corrected by hand ran the workload test, and a 35-line module with 40 triggers ahead of its own shows the same fault without the netlist. Commit 50669da adds a ``#0`` between the dispatcher's write and its wait, so that the normal trigger evaluation sees the change first. With it the gate-level build ran all three windows with their traffic (clear: 800 cycles, 3 SPI frames; workload: 1,024 cycles, 2 decisions, 512 readout words, 2 SPI frames; BIST: the bist test's notes up to its stuck-bit run), with 0 bench errors, and ``make bench`` passed 12 of 12. Commit e5d3c31 makes the check fail when a test has printed nothing before its window opens; on run F's windows it then fails all three, where it had passed two.
+The cause lies in the Verilator release on the machine (5.046). Before a process suspends on ``@(test_go)``, the generated code tests whether ``test_go`` changed and wakes the processes that already wait on it, but for a trigger in the upper half of a 64-bit trigger word it tests the wrong bit. In the gate-level build the kit's flops bring 10,274 triggers of their own ahead of the bench's, and ``test_go`` lands at bit 42 of word 165; the generated test reads bit 10. The bench's dispatcher writes ``test_go`` and then waits on it in the same step, so its own suspension records the new value and drops the wake-up, and the twelve test processes wait for good. A debugger on the gate-level build showed that generated function called 13 times in a whole run (twelve tests at time 0, the dispatcher at 3.9 us), a build with the one mask corrected by hand ran the workload test, and a 35-line module with 40 triggers ahead of its own shows the same fault without the netlist. Commit 50669da adds a ``#0`` between the dispatcher's write and its wait, so that the normal trigger evaluation sees the change first. With it the gate-level build ran all three windows with their traffic (clear: 800 cycles, 3 SPI frames; workload: 1,024 cycles, 2 decisions, 512 readout words, 2 SPI frames; BIST: the bist test's notes up to its stuck-bit run), with 0 bench errors, and ``make bench`` passed 12 of 12. Commit e5d3c31 makes the check fail when a test has printed nothing before its window opens; on run F's windows it then fails all three, where it had passed two.
 
 Current density
 ---------------
