@@ -256,3 +256,13 @@ Each row is one run that decided something. Slack is at the slow corner in ``fun
      - 0 router markers; two nets without parasitics in sign-off
      - 
      - `closure4.rst`
+   * - Run G3: run G with the final ECO of commit 681a3f9
+     - ECO of 681a3f9; sign-off on 2db5479
+     - tapeout GDS and whole sign-off: SIGNOFF OPEN, only routing's ``tool:`` row open
+     - +0.192 (slow, sign-off); recovery +1.729
+     - 0
+     - +0.001 (fast); sort outputs +0.076 (fast)
+     - 0
+     - 0 router markers, no rule break or short; DRC clean; LVS pass
+     - 53.0% of the core, die 3.423 mm square
+     - `closure4.rst`

@@ -116,7 +116,14 @@ With the higher margin the repair counted 99 endpoints under it, and its detaile
 Whole sign-off of run G3
 ------------------------
 
-``signoff run signoff/scampi.toml -j 10 --out build/signoff/scampi --record`` on commit 2db5479, from 22:29 machine time, with run G3 as the build folder's base variant. Its verdict was not in when this record was written (01:50): DRC's extra0 group was still running. Every other check had reported:
+``signoff run signoff/scampi.toml -j 10 --out build/signoff/scampi --record`` on commit 2db5479, from 22:29 machine time, with run G3 as the build folder's base variant. It ended at 01:58, after 3 h 29 min:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 12434 s
+   SIGNOFF OPEN scampi (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
+
+Every check passed except routing, which stands on its ``tool:`` row. The run's figures are in ``runs/signoff.csv`` (power 48.6 mW, cell area 1.475 mm2, setup slack +0.192 ns, hold slack +0.001 ns). Some of its lines:
 
 .. code-block:: text
 
@@ -149,7 +156,7 @@ Whole sign-off of run G3
      - pass, 27 of 27, in 5,798 s of the run; the SRAMs, pads, bond pads and fillers are black boxes
    * - drc
      - not finished (run killed)
-     - not finished when this record was written: every rule group but extra0 done, with no marker (density included) other than the back group's 1,043 Pad.fR markers at the bond pads, which the check noted and did not count on run F; extra0 still running after 2 h 45 min, where it took about 145 minutes on run F
+     - pass, 3 of 3 items in 12,434 s: no counted marker, density included; 1,043 Pad.fR markers at the bond pads noted and not counted
    * - routing
      - ``top_layer`` only (``tool:``)
      - the same

@@ -4,7 +4,7 @@ SCAMPI-SRT is the gating and histogram processor of a spectral cell sorter: one 
 
 ![Run G3's tapeout GDS](runs/img/closure4_g3.png)
 
-**The design is not signed off, and release 1.0 has not been made.** The figures below come from run G3: the second floorplan built with the measured wire and via RC of commit 400194a up to detailed routing, its timing ECO on the flow of commit e5bf40b, and the final ECO of commit 681a3f9 on sign-off's parasitics of that chip. The whole `signoff` run on run G3, `signoff run signoff/scampi.toml -j 10 --record` on commit 2db5479, had not ended when this was written: every check except DRC had reported, and each passed apart from routing, whose only failing item stands as `tool:` in `signoff/pending`; LVS passed (27 of 27), and DRC had finished all of its rule groups but one, extra0, with no marker other than the Pad.fR markers at the bond pads that it does not count, while extra0 was still running after 2 h 45 min ([closure, run G's sign-off and its final ECO](runs/closure4.rst)). So the verdict of that run, its `runs/signoff.csv` and the release run are still to come; `runs/signoff.csv` holds run F's record. Compared with run F, setup, recovery, hold, the sort outputs, slew and capacitance, clocks and LVS now pass. Later commits change the bench's test dispatch (a yield that the Verilator build of the gate-level power bench needs), how the flow's stage digests name their files, how `make eco` and `make eco-final` keep a kept database, and the documents; `make signoff` from a clean checkout of `main` rebuilds run G3's flow, but it has not been run from a clean checkout.
+**The design is not signed off, and release 1.0 has not been made.** The figures below come from run G3: the second floorplan built with the measured wire and via RC of commit 400194a up to detailed routing, its timing ECO on the flow of commit e5bf40b, and the final ECO of commit 681a3f9 on sign-off's parasitics of that chip. The whole `signoff` run on run G3, `signoff run signoff/scampi.toml -j 10 --record` on commit 2db5479, ended `SIGNOFF OPEN scampi (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record` ([closure, run G's sign-off and its final ECO](runs/closure4.rst)): every check passes, DRC and LVS included, except routing, whose only failing item counts the port pins over the bond pads as TopMetal2 routing and stands as `tool:` in `signoff/pending`. `runs/signoff.csv` is that run's record. Release 1.0 needs the release run, a whole run after the record, which has not been made. Later commits change the bench's test dispatch (a yield that the Verilator build of the gate-level power bench needs), how the flow's stage digests name their files, how `make eco` and `make eco-final` keep a kept database, and the documents; `make signoff` from a clean checkout of `main` rebuilds run G3's flow, but it has not been run from a clean checkout.
 
 The first chip (first floorplan, commit 3005810) and run F (commit 87e4801) are superseded; their records are [the first sign-off run](runs/signoff1.rst) and [closure, run F's ECO, finish and sign-off](runs/closure3.rst).
 
@@ -31,7 +31,7 @@ Figures marked "run G3" come from run G3's final chip and the whole `signoff` ru
 | Gate-level bench, memory BIST on the final netlist | every run on the synthesized and the final netlist, three random starts and all ones | 14 of 14 items pass, the bist run among them: memory BIST through all 13 SRAMs, started from SPI, passes on the final netlist | run G3 (gatesim) |
 | Equivalence | final netlist equal to the synthesized one | 6 of 6 items pass | run G3 |
 | RTL match, structure, crossings, size, placement, macros, grid, constraints, exceptions, SDC, corners, parasitics, antennas | pass | all pass (grid 11 of 11, crossings 6 of 6, macros 15 of 15, constrained 19 of 19, SDC 24 of 24, corners 12 of 12, parasitics 3 of 3) | run G3 |
-| Power and IR drop | power on the workload, static drop within the limit | power and IR pass: worst static drop 0.32% on VDD and 0.28% on VSS at the workload's peak, against the limit (sign-off's IR check, estimates: typical corner, activity without cell delays); run F's sign-off gave 49.3 mW for the chip | run G3 |
+| Power and IR drop | power on the workload, static drop within the limit | power and IR pass: 48.6 mW at the typical corner; worst static drop 0.32% on VDD and 0.28% on VSS at the workload's peak, against the limit (sign-off's IR check, estimates: typical corner, activity without cell delays); run F's sign-off gave 49.3 mW for the chip | run G3 |
 | Early sign-off (constraints) | lock, sdc, constrained, exceptions pass | all pass on the placed database of run D | `make early`, commit 065ca2c |
 | Utilization | 53% of the core | 53.0% (cells 1.475 mm2, macros 2.393 mm2, core 7.295 mm2) | `make check-floorplan-final`, run G3 |
 | Die | square, at most 11.8 mm2 | 3,422.88 um square, 11.72 mm2 | run G3 |
@@ -48,7 +48,7 @@ Figures marked "run G3" come from run G3's final chip and the whole `signoff` ru
 | Signals above TopMetal1 | none | 0 signal paths and vias on TopMetal2 in 84,174 routed signal nets; the fault copy with one TopMetal2 path fails | `make check-floorplan-final check-floorplan-final-fault`, run G3 |
 | Antennas | no violation | pass | run G3 |
 | LVS | every pin on its net | pass, 27 of 27 items, with the kit's magic extraction in 5,798 s of the run (`patience = 2`); the SRAMs, pads, bond pads and fillers are black boxes; run F's extraction had timed out | run G3 |
-| DRC | no marker | not finished: every rule group of the kit's deck but extra0 finished with no counted marker, density included, and the back group's 1,043 markers are all Pad.fR at the bond pads, which the check noted and did not count on run F; extra0 was still running after 2 h 45 min when this was written (run F: every group clean, extra0 about 145 minutes) | run G3 |
+| DRC | no marker | pass, 3 of 3 items in 12,434 s of the run: no counted marker in any rule group, density included; 1,043 Pad.fR markers where the kit's bond pads meet their I/O cells are noted and not counted | run G3 |
 | Power, clear and BIST windows (R6) | below the workload | pass: core power 55.1 mW in the workload window, counter clear 52.1 mW (0.95 times) and BIST 48.5 mW (0.88 times), 62.5, 59.4 and 55.7 mW with the pads (estimates: typical corner, the flow's own parasitics, activity without cell delays); on runs F and G the gate-level bench had run no test in its windows (design review C17) | `make power-windows`, run G3 |
 | Current density | under 70% of the LEF limit at 1.25 times peak | pass: worst 40.4% of the DC limit at 1.25 times peak, in a standard cell's own VDD pin (Metal1, 0.26 um, at (1335.09, 2029.55) um); the grid, vias and pad connections at most 26.6% on run G; the fault cases fail | `make current-density current-density-fault`, run G3 |
 | TopMetal2 spacing (TM2.bR) | 5 um where wider than 5 um over 50 um | 0 violations on the tapeout GDS; the fault case fails | `make check-tm2 check-tm2-fault`, run G3 |
@@ -58,13 +58,13 @@ Figures marked "run G3" come from run G3's final chip and the whole `signoff` ru
 
 ## What is open
 
-- **Sign-off of run G3 not ended.** Its last DRC rule group (extra0) was still running when these figures were written, so the run's verdict, its record in `runs/signoff.csv` (which still holds run F's) and the release run that compares with it are to come. Every other check of that run has reported: all pass except routing's `tool:` row.
+- **Sign-off** of run G3 is OPEN, not PASS: only the routing check's `tool:` row is open (below).
 - **Thin hold margins.** Run G3 meets hold at the fast corner by 0.001 ns, on a read flop of edge unit E1 that drives a select register through a wire alone. The final ECO repaired hold with a 0.08 ns margin on its estimates, which read such short nets about 0.07 ns slower than sign-off's extraction.
 - **Clock tree structure.** The core tree spans 2.180 to 5.130 ns at the slow corner (2.950 ns of skew), because the tree builder balances the gated branches against the free ones only coarsely. On run G's tree the histogram banks' set gates carried their registers up to 1.4 ns after the tree's mean. A step that moves late gates up the tree, and one that hangs the sort clock gate on the sort registers' leaf (design review C12), ran once on run G's tree in run H, which was stopped before it was timed; neither is in the flow.
 - **SRAM clock lead (R7).** Four of the 13 macros lead their driving registers by 0.369 to 0.734 ns against the 0.8 ns target at the slow corner. Hold at every macro pin passes in sign-off.
 - **Timing ECO estimates.** The timing ECO, with both corners loaded, still repairs sort output setup that sign-off does not see as failing (design review C15); the final ECO leaves the sort outputs to sign-off.
 - **The reset net** has no buffer tree of its own; recovery passes by 1.729 ns on run G3 with the buffers of placement's repair.
-- **Release 1.0** has not been made. The release run (`signoff run signoff/scampi.toml --release`) compares its figures with the record that run G3's sign-off writes to `runs/signoff.csv` when it ends, and needs a whole run of its own after it.
+- **Release 1.0** has not been made. The release run (`signoff run signoff/scampi.toml --release`) compares its figures with run G3's record in `runs/signoff.csv`, and needs a whole run of its own, which has not been made.
 - **Routing check, `tool:`**: the command counts the 66 port pins over the bond pads as signal routing on TopMetal2, tried again with signoff 1.6d on run G with the same result. The own check `power_only_top` stands in: no signal wire above TopMetal1 in the database.
 - The bench's runs take 49 to 50 s together against the 40 s that sign-off asks for ([bench time](runs/bench_time.rst)).
 - The bench's tests depend on their order when several run in one simulation: `+test=spi,windows`, `windows,spi` and `reset_core,spi` fail on the RTL (for example `windows: SWAP answered 02`), while every test passes alone and in the orders that sign-off's bench runs.
