@@ -192,7 +192,7 @@ Only shift is constrained and signed off. Capture has no constraints of its own,
 Power and supply currents
 -------------------------
 
-All figures in this section are estimates for run F, except where run G3 is named. They come from sign-off's power and IR checks of the whole run on commit 87e4801, at the typical corner with extracted parasitics and with the activity of the testbench's ``+test=workload`` run (seed 1): events back to back every 512 cycles, every gate and descriptor enabled, random detector data and the readout streaming. The activity comes from a simulation without cell delays, so glitch power is left out. The drop and the supply pad currents are read from sign-off's IR run by ``make supply-figures``, and the pad currents leave out the pads' own current.
+All figures in this section are estimates for run G3. They come from sign-off's power and IR checks of the whole run on commit 2db5479, at the typical corner with extracted parasitics and with the activity of the testbench's ``+test=workload`` run (seed 1): events back to back every 512 cycles, every gate and descriptor enabled, random detector data and the readout streaming. The activity comes from a simulation without cell delays, so glitch power is left out. The drop, the current density and the supply pad currents are read from sign-off's IR run by ``make supply-figures`` (on run G3's database and that run's IR folder), and the pad currents leave out the pads' own current.
 
 .. list-table::
    :header-rows: 1
@@ -201,25 +201,38 @@ All figures in this section are estimates for run F, except where run G3 is name
      - At peak
      - At 1.25 times peak
    * - Chip power (sign-off's power check)
-     - 49.3 mW
-     - 61.6 mW
+     - 48.6 mW
+     - 60.8 mW
    * - Core power through VDD and VSS
-     - 42.0 mW (35.0 mA)
-     - 52.5 mW (43.8 mA)
+     - 41.4 mW (34.5 mA)
+     - 51.8 mW (43.1 mA)
    * - Pad cells
-     - 7.3 mW
-     - 9.1 mW
+     - 7.2 mW
+     - 9.0 mW
    * - Static drop on VDD, worst
-     - 5.14 mV (0.428%)
-     - 6.43 mV (0.535%)
+     - 3.89 mV (0.324%)
+     - 4.86 mV (0.405%)
    * - Static rise on VSS, worst
-     - 3.31 mV (0.276%)
-     - 4.13 mV (0.344%)
-   * - Worst current density (Metal1)
-     - 59.0% of the LEF limit
-     - 73.7% of the LEF limit
+     - 3.39 mV (0.283%)
+     - 4.24 mV (0.354%)
+   * - Worst current density (Metal1, a standard cell's own VDD pin)
+     - 32.3% of the LEF limit
+     - 40.4% of the LEF limit
+   * - Worst current density from Via1 to TopMetal2 (stripes, vias and pad connections)
+     - 4.6% of the LEF limit
+     - 5.8% of the LEF limit
 
-The specification allows 2% of static drop per rail and 70% of the DC current limit at 1.25 times peak, so the drop meets it and the current density does not, on one Metal1 piece 0.26 um wide at (1336.13, 2037.76) um. The worst VDD drop is at the clock tree buffer ``clkbuf_2_2_0_core_ev_clk`` at (1367.76, 2037.93) um and the worst VSS rise at ``clkbuf_2_2_3_core_ev_clk`` at (1367.76, 1512.39) um, both in the west column next to the counter block. On run G3, ``make power-windows`` gives 55.1 mW of core power in the workload window, 52.1 mW (0.95 times) for the counter clear and 48.5 mW (0.88 times) for BIST, and ``make current-density`` a worst of 40.4% of the DC limit at 1.25 times peak, inside a standard cell's own VDD pin (estimates).
+The specification allows 2% of static drop per rail and 70% of the DC current limit at 1.25 times peak, and both are met. The worst VDD drop is at the clock tree buffer ``clkbuf_7_96_0_core_ev_clk_regs`` at (1359.60, 2030.37) um and the worst VSS rise at ``clkbuf_4_3_1_core_ev_clk`` at (1367.76, 1073.91) um, both in the west column next to the counter block. The worst current density is in a Metal1 piece 0.26 um wide at (1335.09, 2029.55) um, inside a cell's own pin, where the solver puts the cell's current into one node; on run G the Metal1 rails alone read at most 26.6%. From Via1 up, the worst are the Metal3, Metal4 and Metal5 connections of the east VDD pad (5.8%), the TopMetal1 strap ends at the west VSS pad (4.3%) and the Metal4 stripes (2.5%). ``make power-windows`` gives 55.1 mW of core power in the workload window, 52.1 mW (0.95 times) for the counter clear and 48.5 mW (0.88 times) for BIST (estimates, with the flow's own parasitics).
+
+.. figure:: ../runs/img/supply_g3_vdd.png
+   :width: 60%
+
+   Static VDD drop of run G3 at peak, in 20 um bins, with the worst place as a black square (drawn by ``make supply-figures``).
+
+.. figure:: ../runs/img/supply_g3_vss.png
+   :width: 60%
+
+   Static VSS rise of run G3 at peak, drawn the same way.
 
 Current of each core supply pad, by its I/O cell (the pinout gives the pad numbers):
 
@@ -230,41 +243,41 @@ Current of each core supply pad, by its I/O cell (the pinout gives the pad numbe
      - Current at peak (mA)
      - At 1.25 times peak (mA)
    * - ``u_pad_vss_west``
-     - 15.98
-     - 19.97
+     - 15.82
+     - 19.78
    * - ``u_pad_vdd_west``
-     - 13.98
-     - 17.48
+     - 13.83
+     - 17.28
    * - ``u_pad_vdd_east``
-     - 12.85
-     - 16.06
+     - 12.62
+     - 15.77
    * - ``u_pad_vss_east``
-     - 12.16
-     - 15.20
+     - 11.92
+     - 14.90
    * - ``u_pad_vdd_north_0``
-     - 2.92
-     - 3.65
+     - 2.90
+     - 3.62
    * - ``u_pad_vdd_south_0``
-     - 2.23
-     - 2.78
+     - 2.19
+     - 2.73
    * - ``u_pad_vss_south_0``
-     - 2.11
-     - 2.63
+     - 2.06
+     - 2.58
    * - ``u_pad_vss_south_1``
-     - 1.98
-     - 2.48
+     - 1.94
+     - 2.42
    * - ``u_pad_vdd_north_1``
-     - 1.84
-     - 2.30
+     - 1.81
+     - 2.26
    * - ``u_pad_vss_north_1``
-     - 1.49
-     - 1.87
+     - 1.47
+     - 1.84
    * - ``u_pad_vss_north_0``
-     - 1.27
-     - 1.58
+     - 1.26
+     - 1.57
    * - ``u_pad_vdd_south_1``
-     - 1.16
-     - 1.45
+     - 1.14
+     - 1.42
 
 The west and east pads carry 77% of the VDD current and 80% of the VSS current. They meet the ends of the 10 um TopMetal2 straps, which run east to west, while the north and south pads feed the 6 um TopMetal1 straps. Sign-off's power figure does not split the pad cells' power between the 1.2 V and 3.3 V supplies, and the IR check does not analyse IOVDD and IOVSS.
 
@@ -292,7 +305,7 @@ Views for chip integration
      - sign-off's parasitics of the slow (maximum RC), typical and fast (minimum RC) corners
      - OpenSTA: no error, and every driver of a net with a load annotated
    * - ``scampi_chip_<corner>.lib``
-     - timing model of the chip in func mode from ``write_timing_model``, one OpenROAD session per corner
+     - timing model of the chip in func mode from ``write_timing_model``, one OpenROAD session per corner, from the func constraints without their ``set_driving_cell`` line
      - OpenSTA: a pin for every port and timing arcs
    * - ``scampi_chip_func.sdc``, ``scampi_chip_shift.sdc``
      - the constraints of each mode as sign-off reads them, with the clock trees marked as built
@@ -305,6 +318,7 @@ Note these limits of the views:
 - The bond pads are in both netlists as ``bondpad_70x70`` instances, which OpenSTA links as black boxes.
 - In the timing model, the arcs of the sort outputs refer to ``ev_clk``, and the arcs of ``sort_clk`` refer to ``sort_clk`` itself, which OpenSTA warns about and leaves out. The model therefore cannot time the sort port against ``sort_clk``. Use the output delays above for that port.
 - The model is written in func mode only.
+- The model is written without the constraints' driving cell on the inputs, because ``write_timing_model`` would count that cell's delay into every arc from the pin, the clock pins' latency too. Its arcs are scalar values for a sharp edge at the pin: on run G3 at the fast corner, the clock tree paths from a rising ``ev_clk`` take 0.821 ns at the shortest and 2.161 ns at the longest (0.918 and 2.278 ns with the driving cell counted), and ``ev_first`` needs 0.074 ns of hold after a rising ``ev_clk`` (0.093 ns with it). Allow for the board's edge rates on top.
 
 Limits of run G3's chip
 -----------------------
@@ -313,4 +327,3 @@ Run G3 meets the specification's timing at every corner in both modes, with litt
 
 - At the fast corner the sort outputs are held only 0.076 ns longer than the output delays above require (0.284 ns typical, 0.764 ns slow). Skew between the traces of ``sort_clk`` and the sort outputs eats into that, so keep those traces matched.
 - Hold inside the chip is met by 0.001 ns at the fast corner, on one register pair of edge unit E1.
-- The chip power, drop and pad currents under Power and supply currents are still those of run F. Run G3's own sign-off IR check gives 0.32% of static drop on VDD and 0.28% on VSS at the workload's peak.

@@ -50,7 +50,7 @@ handoff-views:
 	  { tail -20 $(HANDOFF_LOGS)/views.log; echo "handoff: FAIL the abstract and netlists, see $(HANDOFF_LOGS)/views.log"; exit 1; }
 	@for corner in $(HANDOFF_CORNERS); do \
 	  echo "handoff: timing model at $$corner"; \
-	  HANDOFF_DATABASE=$(HANDOFF_RESULTS)/6_final.odb HANDOFF_VIEWS=$(HANDOFF_VIEWS) HANDOFF_CORNER=$$corner \
+	  HANDOFF_DATABASE=$(HANDOFF_RESULTS)/6_final.odb HANDOFF_VIEWS=$(HANDOFF_VIEWS) HANDOFF_LOGS=$(HANDOFF_LOGS) HANDOFF_CORNER=$$corner \
 	    openroad -no_init -threads $(HANDOFF_THREADS) -exit $(HANDOFF_ROOT)/scripts/handoff_model.tcl \
 	    > $(HANDOFF_LOGS)/model_$$corner.log 2>&1; status=$$?; \
 	  grep "^handoff_model:\|^worst slack" $(HANDOFF_LOGS)/model_$$corner.log; \
