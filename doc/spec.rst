@@ -409,7 +409,7 @@ The self-checking testbench is written from this specification and the SCAMPI-SR
      - BIST on all 13 macros, on RTL and on the final netlist, with the datasheet's enable rule asserted at every macro. Starts while running or draining are refused. RUN has no effect and drains and swaps are refused until the following clear ends. BIST_FAIL and BIST_PASS are checked. Before that BIST, a faulty one runs with bit 0 of the read data stuck at 1 in the coefficient and edge macros (``+sram_fault_bist=2``), and must end with BIST_DONE, no BIST_PASS and BIST_FAIL 0x1F. After BIST the idle set is drained and must read zero. The tests after it in its run load the memories again and decide their events on them.
      - R4, interface review 3
    * - ``spi``
-     - Frames at 20 MHz with every status byte, and CS_N raised half a period after a write's last data bit. Requests while the core is in reset or its clock is stopped return no response, the following frames leave the holding registers alone, and no stale answer is taken. When the test follows ``bist``, its register and unknown-request checks are made during the faulty BIST.
+     - Frames at 20 MHz with every status byte, and CS_N raised half a period after a write's last data bit. Requests while the core is in reset or its clock is stopped return no response, the following frames leave the holding registers alone, and no stale answer is taken. When the test follows ``bist``, its register and unknown-request checks are made during the faulty BIST. It ends the drains that earlier tests left running before it swaps the sets, and leaves a drain of the set that its swap makes idle running behind the next test.
      - R2, interface review 2
    * - ``windows``
      - Window reads and writes while running and in each cycle after RUN falls, which are answered BUSY and flagged until IDLE, while the events in flight still decide correctly. IDLE must rise within 672 cycles of RUN falling with sixteen hits on one bank in flight.
@@ -436,7 +436,7 @@ The self-checking testbench is written from this specification and the SCAMPI-SR
      - All resets alone and together at their minimum lengths, from a random state, at random offsets including each cycle of a transfer between clocks.
      -
 
-Sign-off runs the bench seven times. The simulated times are the bench's own, and the wall times are the mean of two runs of ``signoff run signoff/scampi.toml --only bench -j 4`` on the commit that chains the tests into these runs (parent f31cee4), taken while other jobs kept about four of the machine's 15 cores busy.
+Sign-off runs the bench seven times. The simulated times are the bench's own. The wall times are the mean of two runs of ``signoff run signoff/scampi.toml --only bench -j 4`` on the commit that chains the tests into these runs (parent f31cee4), taken while other jobs kept about four of the machine's 15 cores busy, when the second run simulated 11.56 ms, before ``spi`` drained the set that its swap leaves idle.
 
 .. list-table::
    :header-rows: 1
@@ -448,7 +448,7 @@ Sign-off runs the bench seven times. The simulated times are the bench's own, an
      - 4.04 ms
      - 10.2 s
    * - ``+test=bist,spi,drain,cases,windows,events +sram_fault_bist=2``
-     - 11.56 ms
+     - 11.92 ms
      - 30.6 s
    * - ``+test=counters +counter_preload=tests/cases/carry.preload.hex +counter_preload_ns=150000``
      - 1.68 ms
@@ -466,7 +466,7 @@ Sign-off runs the bench seven times. The simulated times are the bench's own, an
      - 1.15 ms
      - 3.3 s
    * - All runs
-     - 21.88 ms
+     - 22.22 ms
      - 57.1 s
 
 The order of the second run is chosen so that the slow parts overlap. The register checks of ``spi`` are made while the faulty BIST runs, the two drains of ``drain`` run while the geometry case loads, the last case's drain runs while ``windows`` writes its windows, and the drain of ``windows`` runs behind ``events``. The cases load both memories whole after BIST, so no separate reload follows it. ``workload`` runs alone, because sign-off takes the activity for power from its whole run.

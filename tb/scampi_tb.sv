@@ -1756,10 +1756,15 @@ module scampi_tb;
     model.write(REG_RULE_VETO + 2, 32'h0BAD_F00D);
     reg_read_check(REG_RULE_VETO + 2, 32'h0BAD_F00D, "write after unknown odd commands ended before bit 55");
 
+    // Finish the drains that earlier tests of the run left behind, because
+    // the checks below read DRAIN_BUSY, swap the sets and clear every flag.
+    finish_drains();
+
     note("COMMAND with two bits gives ERROR");
     reg_write_expect(REG_COMMAND, (32'h1 << SWAP) | (32'h1 << DRAIN), ANSWER_ERROR, "COMMAND with two bits");
     reg_read(REG_STATUS, value);
-    check(!value[DRAIN_BUSY] && !value[SWAP_PENDING] && !value[ACTIVE_SET], $sformatf("COMMAND with two bits was carried out (STATUS %h)", value));
+    check(!value[DRAIN_BUSY] && !value[SWAP_PENDING] && value[ACTIVE_SET] == (current_epoch() % 2 == 1),
+          $sformatf("COMMAND with two bits was carried out (STATUS %h)", value));
 
     note("write 1 to clear FLAGS");
     reg_write(REG_COMMAND, 32'h1 << SWAP);
@@ -1779,6 +1784,11 @@ module scampi_tb;
     reg_read_check(REG_FLAGS, value & ~(32'h1 << SWAP_REFUSED), "FLAGS after clearing SWAP_REFUSED");
     reg_write(REG_FLAGS, 32'hFFFF_FFFF);
     reg_read_check(REG_FLAGS, 32'h0, "FLAGS after clearing all");
+
+    // Drain the set that the swap left idle behind the next test, as every
+    // other test that swaps does, so that the next swap of the run is accepted.
+    queue_drain(JOB_SET, 100, current_epoch() - 1, "spi, idle set after the swap");
+    service_drains();
     note("MISO was checked floating at bit 0 of every frame and with spi_cs_n high after it");
   endtask
 
