@@ -266,3 +266,8 @@ These came up while the second floorplan was taken towards sign-off. The runs th
      - medium
      - The cause is the Verilator release on the machine: for a trigger in the upper half of a 64-bit trigger word, the generated code tests the wrong bit when a process suspends, and the bench's dispatcher wrote ``test_go`` and waited on it in the same step, so the tests' wake-up was lost. The dispatcher now yields once before it waits (commit 50669da), and ``make power-windows`` fails when a test has printed nothing before its window opens (commit e5d3c31).
      - ``make power-windows`` on run G3: all three windows with their traffic, clear 0.95 and BIST 0.88 times the workload's power (estimates)
+   * - C18
+     - The bench's ``spi`` test assumed the chip's power-up counter sets. Run after a test that swapped, it expected set A active and failed. Run first, its swap left the idle set undrained, so the next test's swap was refused (``windows: SWAP answered 02``), and ``windows`` then drained the other set and checked none of its 13 events (0 counts). ``+test=spi,windows``, ``windows,spi`` and ``reset_core,spi`` failed on the RTL, and six more orders with ``spi`` did too. The chip answered as the interface specifies in every case.
+     - medium
+     - ``spi`` ends the drains that earlier tests left running before it swaps, expects ACTIVE_SET from the bench's own count of swaps, and leaves a drain of the set that its swap makes idle running behind the next test (commit 97c457c). No check is weakened.
+     - the three orders and six more pass on the RTL, every test passes alone, and sign-off's seven runs pass; in ``spi,windows`` the windows drain now checks 208 counts; an inverted ACTIVE_SET expectation, a missing SWAP_DONE and a wrong drain epoch each fail in those runs (scratch copies of the bench, not committed)

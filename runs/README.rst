@@ -266,3 +266,13 @@ Each row is one run that decided something. Slack is at the slow corner in ``fun
      - 0 router markers, no rule break or short; DRC clean; LVS pass
      - 53.0% of the core, die 3.423 mm square
      - `closure4.rst`
+   * - Release run on run G3
+     - 97c457c
+     - ``signoff --release``: SIGNOFF FAIL on the routing check's ``tool:`` item alone, 29 passed
+     - +0.192 (slow, sign-off); recovery +1.729
+     - 0
+     - +0.001 (fast); sort outputs +0.076 (fast)
+     - 0
+     - 0 router markers; DRC clean; LVS pass
+     - 53.0% of the core, die 3.423 mm square
+     - `release1.rst`

@@ -1,0 +1,42 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 97c457c. Its chip is run G3: the second floorplan, 3,422.88 um square, built with the measured wire and via RC, its timing ECO and its final ECO on sign-off's parasitics. The tapeout GDS carries the kit's seal ring and the project's fill.
+
+The chip is not signed off. The release run, ``signoff run signoff/scampi.toml --release`` on that commit, ended ``SIGNOFF FAIL scampi (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults``. Every check passed except the routing check, whose one failing item counts the 66 port pins over the bond pads as signal routing on TopMetal2. That item is listed in ``signoff/pending`` with a ``tool:`` reason, and the release bars allow nothing pending. The project's own check finds no signal wire or via on TopMetal2 in the routed database.
+
+Figures of the release run on run G3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup, slow corner, func
+     - +0.192 ns
+   * - Hold, fast corner, func and shift
+     - +0.001 ns
+   * - Sort output hold, fast corner
+     - +0.076 ns
+   * - Recovery, slow corner
+     - +1.729 ns
+   * - Power at the typical corner, workload
+     - 48.6 mW (estimate)
+   * - Static drop, VDD and VSS, at peak
+     - 0.32% and 0.28% (estimates)
+   * - DRC and LVS
+     - no counted marker; every pin on its net
+   * - Utilization of the core
+     - 53.0%
+
+What you should know before you use the chip:
+
+- Hold inside the chip is met by 0.001 ns at the fast corner, and the sort outputs are held 0.076 ns beyond their output delays there. Keep the traces of ``sort_clk`` and the sort outputs matched.
+- Four of the 13 SRAMs lead their driving registers by less than the 0.8 ns that the design review asks for at the slow corner. Hold at every macro pin passes.
+- Power, drop and current density are estimates at the typical corner, from a simulation without cell delays.
+- Views for chip integration come from ``make handoff`` on the release's database. None of them is in the repository.
+
+The README lists every open item, and the run record "Release 1.0" gives the release run, the bench fix that went in ahead of it, and what was not run.

@@ -4,7 +4,7 @@ SCAMPI-SRT is the gating and histogram processor of a spectral cell sorter: one 
 
 ![Run G3's tapeout GDS](runs/img/closure4_g3.png)
 
-**The design is not signed off, and release 1.0 has not been made.** The figures below come from run G3: the second floorplan built with the measured wire and via RC of commit 400194a up to detailed routing, its timing ECO on the flow of commit e5bf40b, and the final ECO of commit 681a3f9 on sign-off's parasitics of that chip. The whole `signoff` run on run G3, `signoff run signoff/scampi.toml -j 10 --record` on commit 2db5479, ended `SIGNOFF OPEN scampi (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record` ([closure, run G's sign-off and its final ECO](runs/closure4.rst)): every check passes, DRC and LVS included, except routing, whose only failing item counts the port pins over the bond pads as TopMetal2 routing and stands as `tool:` in `signoff/pending`. `runs/signoff.csv` is that run's record. Release 1.0 needs the release run, a whole run after the record, which has not been made. Later commits change the bench's test dispatch (a yield that the Verilator build of the gate-level power bench needs), how the flow's stage digests name their files, how `make eco` and `make eco-final` keep a kept database, and the documents; `make signoff` from a clean checkout of `main` rebuilds run G3's flow, but it has not been run from a clean checkout.
+**Release 1.0 is commit 97c457c, and the chip is not signed off.** The release run, `signoff run signoff/scampi.toml --release -j 10` on that commit, ended `SIGNOFF FAIL scampi (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults` ([release 1.0](runs/release1.rst), [release notes](doc/release.rst)). Every check passes, DRC and LVS included, except the routing check, whose one failing item counts the 66 port pins over the bond pads as signal routing on TopMetal2. That item stands in `signoff/pending` with a `tool:` reason, and the release bars, which allow nothing open, fail it. The project's own check finds no signal wire or via on TopMetal2 (below). The chip is run G3: the second floorplan built with the measured wire and via RC of commit 400194a up to detailed routing, its timing ECO on the flow of commit e5bf40b, and the final ECO of commit 681a3f9 on sign-off's parasitics of that chip. The whole `signoff` run on run G3, with `--record` on commit 2db5479, ended `SIGNOFF OPEN scampi (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record` ([closure, run G's sign-off and its final ECO](runs/closure4.rst)), and `runs/signoff.csv` is that run's record. Commit 97c457c differs from commit 2db5479 in the bench's `spi` test (design review C18), the hand-off timing model and the documents. The flow's stage digests computed from a clean checkout equal those stored in run G3's build folder for every stage, but `make signoff` has not been run from an empty build folder on this flow. Commits after 97c457c change documents and the wording of the `tool:` row only.
 
 The first chip (first floorplan, commit 3005810) and run F (commit 87e4801) are superseded; their records are [the first sign-off run](runs/signoff1.rst) and [closure, run F's ECO, finish and sign-off](runs/closure3.rst).
 
@@ -16,7 +16,7 @@ The placed and clock-tree design of commit 6964177 has 1.445 mm2 of standard cel
 
 ## Targets and results
 
-Figures marked "run G3" come from run G3's final chip and the whole `signoff` run of commit 2db5479 on it ([closure, run G's sign-off and its final ECO](runs/closure4.rst)), or from the own checks named in the row on that chip. "Run F" is the whole sign-off of commit 87e4801 on run F.
+Figures marked "release" come from the release run on commit 97c457c, and figures marked "run G3" from the whole `signoff` run of commit 2db5479 on the same chip ([closure, run G's sign-off and its final ECO](runs/closure4.rst)) or from the own checks named in the row on that chip. The two runs gave the same slack, power and drop. "Run F" is the whole sign-off of commit 87e4801 on run F.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -24,14 +24,14 @@ Figures marked "run G3" come from run G3's final chip and the whole `signoff` ru
 | Cells | about 32,000 estimated in the plan; `cells` = 64,000 in the limits | 57,948 `logic_cells` at two lanes, about 1.8 times the estimate, because the kit has no full-adder cell and every adder and counter bit is built from several gates; size passes | `make synth` in run D (commit ce88283's RTL); run G3 |
 | Throughput | event time times lanes at most 1,024 cycles | 512 x 2 = 1,024 | bench `+test=workload` (`FIGURE event_cycles 512`) |
 | Sort latency | at most 1,024/LANES + 64 = 576 cycles, equal for every event | 572 in every run | bench, every sorting run |
-| Function | bench passes on RTL | 12 of 12 items pass, the carry case and the faulty BIST included | run G3; `make bench` on commit 50669da |
-| Mutants | 26 of 30, and 14 of 20 in control logic | pass, with survivors 22, 24, 25 and 109, which no test can reach (specification, Test plan); under load a fifth, a drain clock gate enable stuck at 1 that changes no output, survived in two earlier CI runs where its proof did not finish in time | run G3 |
+| Function | bench passes on RTL | 12 of 12 items pass, the carry case and the faulty BIST included; `+test=spi,windows`, `windows,spi` and `reset_core,spi` pass since commit 97c457c | release; run G3 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | pass, with survivors 22, 24, 25 and 109, which no test can reach (specification, Test plan); in the release run a fifth, 105 (a drain clock gate enable stuck at 1 that changes no output), survived because its proof was stopped at its CPU limit with an empty log, as in two earlier CI runs; run G3's run proved it equivalent | release; run G3 |
 | Coverage | 90% of lines and branches | pass | run G3 |
-| Bench time | the bench's runs under 40 s together | 50 s in run G3's sign-off, 49 s in `make bench` on commit 50669da (missed) | run G3; [bench time](runs/bench_time.rst) |
+| Bench time | the bench's runs under 40 s together | 65 s in the release run beside a CI run, 50 s in run G3's sign-off, 49 s in `make bench` on commit 50669da (missed) | release; run G3; [bench time](runs/bench_time.rst) |
 | Gate-level bench, memory BIST on the final netlist | every run on the synthesized and the final netlist, three random starts and all ones | 14 of 14 items pass, the bist run among them: memory BIST through all 13 SRAMs, started from SPI, passes on the final netlist | run G3 (gatesim) |
 | Equivalence | final netlist equal to the synthesized one | 6 of 6 items pass | run G3 |
 | RTL match, structure, crossings, size, placement, macros, grid, constraints, exceptions, SDC, corners, parasitics, antennas | pass | all pass (grid 11 of 11, crossings 6 of 6, macros 15 of 15, constrained 19 of 19, SDC 24 of 24, corners 12 of 12, parasitics 3 of 3) | run G3 |
-| Power and IR drop | power on the workload, static drop within the limit | power and IR pass: 48.6 mW at the typical corner; worst static drop 0.32% on VDD and 0.28% on VSS at the workload's peak, against the limit (sign-off's IR check, estimates: typical corner, activity without cell delays); run F's sign-off gave 49.3 mW for the chip | run G3 |
+| Power and IR drop | power on the workload, static drop within the limit | power and IR pass: 48.6 mW at the typical corner; worst static drop 0.32% on VDD and 0.28% on VSS at the workload's peak, 0.405% and 0.354% at 1.25 times peak, against 2% (sign-off's IR check and `make supply-figures`, estimates: typical corner, activity without cell delays); drop maps in the integration notes | release; run G3 |
 | Early sign-off (constraints) | lock, sdc, constrained, exceptions pass | all pass on the placed database of run D | `make early`, commit 065ca2c |
 | Utilization | 53% of the core | 53.0% (cells 1.475 mm2, macros 2.393 mm2, core 7.295 mm2) | `make check-floorplan-final`, run G3 |
 | Die | square, at most 11.8 mm2 | 3,422.88 um square, 11.72 mm2 | run G3 |
@@ -52,28 +52,27 @@ Figures marked "run G3" come from run G3's final chip and the whole `signoff` ru
 | Power, clear and BIST windows (R6) | below the workload | pass: core power 55.1 mW in the workload window, counter clear 52.1 mW (0.95 times) and BIST 48.5 mW (0.88 times), 62.5, 59.4 and 55.7 mW with the pads (estimates: typical corner, the flow's own parasitics, activity without cell delays); on runs F and G the gate-level bench had run no test in its windows (design review C17) | `make power-windows`, run G3 |
 | Current density | under 70% of the LEF limit at 1.25 times peak | pass: worst 40.4% of the DC limit at 1.25 times peak, in a standard cell's own VDD pin (Metal1, 0.26 um, at (1335.09, 2029.55) um); the grid, vias and pad connections at most 26.6% on run G; the fault cases fail | `make current-density current-density-fault`, run G3 |
 | TopMetal2 spacing (TM2.bR) | 5 um where wider than 5 um over 50 um | 0 violations on the tapeout GDS; the fault case fails | `make check-tm2 check-tm2-fault`, run G3 |
-| Hand-off views | each view read back | built from run G3's database and sign-off's parasitics and read back: tapeout GDS, LEF abstract, netlists with and without supply pins, SPEF and Liberty model at three corners, SDC of both modes (12 views); the cut SPEF and the abstract without a pin fail (`make handoff-fault`) | `make handoff handoff-fault`, run G3 |
+| Hand-off views | each view read back | built from run G3's database and sign-off's parasitics and read back: tapeout GDS, LEF abstract, netlists with and without supply pins, SPEF and Liberty model at three corners (one session a corner, without the constraints' driving cell), SDC of both modes (12 views); the cut SPEF and the abstract without a pin fail (`make handoff-fault`) | `make handoff handoff-fault` on commit 743d8b7, run G3 |
 | Pinout | 86 pads, each on its interface's side, a supply pair on each side | pass, `doc/pinout.rst` from run G3's database | `make pinout`, run G3 |
-| CI time | about 20 minutes | 27 minutes, `ci: 2 passed, 0 failed`, beside run G3's sign-off | `.ci/run` on a clean clone of commit f315887 |
+| CI time | about 20 minutes | 32 minutes, `ci: 2 passed, 0 failed`, beside the release run | `.ci/run` on a clean clone of commit 97c457c |
 
 ## What is open
 
-- **Sign-off** of run G3 is OPEN, not PASS: only the routing check's `tool:` row is open (below).
+- **Sign-off.** The release run ended `SIGNOFF FAIL scampi (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults`, and run G3's whole run OPEN: only the routing check's `tool:` row is open (below).
 - **Thin hold margins.** Run G3 meets hold at the fast corner by 0.001 ns, on a read flop of edge unit E1 that drives a select register through a wire alone. The final ECO repaired hold with a 0.08 ns margin on its estimates, which read such short nets about 0.07 ns slower than sign-off's extraction.
 - **Clock tree structure.** The core tree spans 2.180 to 5.130 ns at the slow corner (2.950 ns of skew), because the tree builder balances the gated branches against the free ones only coarsely. On run G's tree the histogram banks' set gates carried their registers up to 1.4 ns after the tree's mean. A step that moves late gates up the tree, and one that hangs the sort clock gate on the sort registers' leaf (design review C12), ran once on run G's tree in run H, which was stopped before it was timed; neither is in the flow.
 - **SRAM clock lead (R7).** Four of the 13 macros lead their driving registers by 0.369 to 0.734 ns against the 0.8 ns target at the slow corner. Hold at every macro pin passes in sign-off.
 - **Timing ECO estimates.** The timing ECO, with both corners loaded, still repairs sort output setup that sign-off does not see as failing (design review C15); the final ECO leaves the sort outputs to sign-off.
 - **The reset net** has no buffer tree of its own; recovery passes by 1.729 ns on run G3 with the buffers of placement's repair.
-- **Release 1.0** has not been made. The release run (`signoff run signoff/scampi.toml --release`) compares its figures with run G3's record in `runs/signoff.csv`, and needs a whole run of its own, which has not been made.
-- **Routing check, `tool:`**: the command counts the 66 port pins over the bond pads as signal routing on TopMetal2, tried again with signoff 1.6d on run G with the same result. The own check `power_only_top` stands in: no signal wire above TopMetal1 in the database.
-- The bench's runs take 49 to 50 s together against the 40 s that sign-off asks for ([bench time](runs/bench_time.rst)).
-- The bench's tests depend on their order when several run in one simulation: `+test=spi,windows`, `windows,spi` and `reset_core,spi` fail on the RTL (for example `windows: SWAP answered 02`), while every test passes alone and in the orders that sign-off's bench runs.
+- **Routing check, `tool:`**: the command counts the 66 port pins over the bond pads as signal routing on TopMetal2, tried again with signoff 1.6d on run G and on run G3 with the same result. The own check `power_only_top` stands in: no signal wire above TopMetal1 in the database.
+- The bench's runs take 49 to 65 s together against the 40 s that sign-off asks for ([bench time](runs/bench_time.rst)).
+- The reset tests assume the chip's power-up state, so they must run first in their simulation. After another test they fail: `+test=spi,reset_core`, `windows,reset_readout` and `drain,reset_chip` end on the watchdog, and `cases,reset_all +seed=7` with 14 errors. Sign-off runs each of them alone. The order dependence of `spi` is fixed (design review C18).
 - Four mutant survivors remain that no test can reach: the stray-word counter's saturation (2^32 words), the readout reset synchronizer's test bypass (no consequence at the pins in zero-delay simulation), the lost reset of the parameter strobe (cleared at the first clock edge while its readers are still in reset), and an inverted BIST read enable at counter macro A2 (the netlist that sign-off mutates turns the counter-pair select of `mbist` into a part-select that starts at a negative index, which Verilator fills with X as a whole; on the RTL the bist test fails with this change). The pacing counter of BIST has no mutant in the draw. Survivor 105 (the drain clock gate's enable stuck at 1) changes no output; under load its proof ran out of time in two CI runs.
 - The Verilator release on this machine drops a process's wake-up when its trigger lies in the upper half of a 64-bit trigger word and the writer waits on the same variable in the same step. The bench yields once before its dispatcher waits (commit 50669da); seven other waits of the bench sit in the same half-word of the gate-level build and have no such writer, but the hazard is not checked by any test.
 - The gap fill lies 0.42 um from signal wires, and sign-off's parasitics come from the database without fill, so its coupling is not in the timing.
 - The three SPEF files of the hand-off come from one extraction that sign-off scales by corner, and the chip's timing model cannot time the sort port against `sort_clk`, whose arcs refer to the output itself.
 - The cell count is about twice the plan's estimate, because the kit has no full-adder cell; the floorplan was re-derived from the synthesized area.
-- `make signoff` has not been run from a clean checkout since the first chip. Run G3 was built stage by stage in one build folder, in flow variants, with the same scripts.
+- `make signoff` has not been run from an empty build folder since the first chip. Run G3 was built stage by stage in one build folder, in flow variants; the stage digests of clean checkouts of commits 1b61516 and 97c457c equal the ones that folder stores for every stage.
 
 ## Using the repository
 
@@ -105,4 +104,4 @@ You need the machine's installed tools: Verilator, Icarus Verilog, Yosys with `r
 | `make handoff-fault`, `make pinout-fault`, `make supply-figures-fault` | the hand-off reading, the pinout and the supply figures on bad inputs (a SPEF cut in half and an abstract without a pin, a database with two pads swapped and a VSS pad removed, a voltage file cut in a line), each passing only when they fail for the expected reason |
 | `make trial-synthesis` | synthesizes at four and two lanes and counts `logic_cells` |
 
-The specification is in `doc/spec.rst`, the ports and registers in `doc/interface.rst`, the review table in `doc/design_review.rst`, the pinout in `doc/pinout.rst`, the board and bring-up notes in `doc/integration.rst`, and the run records in `runs/`.
+The specification is in `doc/spec.rst`, the ports and registers in `doc/interface.rst`, the review table in `doc/design_review.rst`, the pinout in `doc/pinout.rst`, the board and bring-up notes in `doc/integration.rst`, the release notes in `doc/release.rst`, and the run records in `runs/`.
