@@ -15,7 +15,8 @@ FLOW_LOGS = $(FLOW_BUILD)/logs/ihp-sg13g2/scampi/$(FLOW_VARIANT)
 # clock gate again, so the list is given on the command line.
 FLOW_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*
 
-# Every run uses the same six threads, so that results repeat.
+# Every run uses the same six threads, so that results repeat, but for the
+# final ECO below.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
 	WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=$(FLOW_VARIANT) \
@@ -133,10 +134,14 @@ eco-connect:
 # routed one
 export ECO_FINAL_PARASITICS ?= $(FLOW_ROOT)/build/signoff/eco-final-parasitics/parasitics
 
+# The release chip's final ECO ran at eight threads, and its detailed routing
+# repeats only at the same count.
+ECO_FINAL_THREADS ?= 8
+
 eco-final:
 	@$(STAGE_STATE) ecofinal
 	@if [ -f $(FLOW_RESULTS)/5_6_eco_final.odb ]; then echo "eco_final: 5_6_eco_final.odb kept"; else \
-	  $(ORFS) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_final.tcl RUN_LOG_NAME_STEM=5_6_eco_final \
+	  $(ORFS) NUM_CORES=$(ECO_FINAL_THREADS) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_final.tcl RUN_LOG_NAME_STEM=5_6_eco_final \
 	    FUNC_SCAN_SDC_FILE=$(FLOW_ROOT)/constraints/func_scan.sdc run && \
 	  { grep -q "^eco_final: done" $(FLOW_LOGS)/5_6_eco_final.log || \
 	    { echo "eco_final: failed, see $(FLOW_LOGS)/5_6_eco_final.log"; exit 1; }; } && \

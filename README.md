@@ -87,7 +87,7 @@ You need the machine's installed tools: Verilator, Icarus Verilog, Yosys with `r
 | `make` or `make signoff` | the whole build from a clean checkout: the flow to the routed chip, `signoff --only parasitics` on it, the timing ECO on those parasitics, the flow's finish, `signoff --only parasitics` on that chip, the final ECO on those, the finish again and the tapeout GDS with seal ring and fill (`make layout`), then the whole `signoff` run with `--record` and the project's own checks below (`make signoff-checks`); it fails if any of them fails |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the flow to each stage, restarting from the last stage whose inputs did not change in content |
 | `make eco-connect` | joins the supply pins of the ECO's held cells on the ECO's database and puts it in place of the routed one; `make eco` ends with it |
-| `make eco-final` | the final ECO on the timing ECO's database, with sign-off's parasitics of the chip after it (`ECO_FINAL_PARASITICS`): a buffer beside each register clock pin over 140 ps at the slow corner, branch buffers on long nets over their limits, hold and setup repair, and the routing of the changed nets |
+| `make eco-final` | the final ECO on the timing ECO's database, with sign-off's parasitics of the chip after it (`ECO_FINAL_PARASITICS`): a buffer beside each register clock pin over 140 ps at the slow corner, branch buffers on long nets over their limits, hold and setup repair, and the routing of the changed nets, at eight threads as on run G3 (every other stage runs at six) |
 | `make gds-final` | adds the kit's seal ring and the Activ, GatPoly and metal fill to the flow's GDS |
 | `make cts-reports`, `make cts-reports-final` | insertion delay, skew, port register arrivals, port slack and SRAM clock leads, one corner a session, after the tree or on the final chip |
 | `make scan-shift`, `make xcheck` | scan shift simulation through every chain, and a four-state simulation in which no control output is unknown after reset, both on the final netlist in Icarus Verilog |
