@@ -391,7 +391,7 @@ The generator writes the four directed cases (geometry, scaling, histogram and r
 Test plan
 ---------
 
-The self-checking testbench is written from this specification and the SCAMPI-SRT interface. It compares every decision, gate mask and counter with the reference model. A test is selected with ``+test=NAME``, and ``+test=NAME,NAME`` runs several tests in turn in one simulation, each from the state that the one before it left. A test that ends on a drain leaves the drain running behind the next test, and its checks are made once the last word is in. A test that follows another writes the registers it relies on and disables the rules that the earlier test left enabled. The reset tests (``reset_core``, ``reset_readout``, ``reset_chip``, ``reset_all``) start from the power-up state, so each runs first in its simulation.
+The self-checking testbench is written from this specification and the SCAMPI-SRT interface. It compares every decision, gate mask and counter with the reference model. A test is selected with ``+test=NAME``, and ``+test=NAME,NAME`` runs several tests in turn in one simulation, each from the state that the one before it left. A test that ends on a drain leaves the drain running behind the next test, and its checks are made once the last word is in. A test that follows another writes the registers it relies on and disables the rules that the earlier test left enabled. A reset test (``reset_core``, ``reset_readout``, ``reset_chip`` or ``reset_all``) also finishes the drains that the earlier test left running and clears RUN before its traffic starts, so it may follow any other test.
 
 .. list-table::
    :header-rows: 1

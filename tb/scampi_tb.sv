@@ -2203,6 +2203,20 @@ module scampi_tb;
     print_latency();
   endtask
 
+  // Settle what an earlier test of the run left behind. Its queued drains are
+  // finished with their checks, because the reset would abort them and the
+  // swap of the traffic would be refused while one runs.
+  task automatic settle_earlier_test();
+    if (job_active || drain_jobs.size() > 0) note("finish the drains that the earlier test left running");
+    finish_drains();
+    rules_off();
+    if (monitor_running) set_run(0);
+  endtask
+
+  function automatic string set_name(int epoch);
+    return epoch % 2 == 0 ? "A" : "B";
+  endfunction
+
   // light traffic for the reset runs: fixed bins, no rules
   task automatic start_traffic(int words_before);
     int bases[16];
@@ -2249,9 +2263,10 @@ module scampi_tb;
     int received;
     int unsigned aborted_definite[BINS];
     int unsigned aborted_possible[BINS];
+    settle_earlier_test();
     note("core soft reset with events flowing, a drain streaming and SPI frames in progress");
     start_traffic(3000);
-    set_contents(0, aborted_definite, aborted_possible);
+    set_contents(current_epoch() - 1, aborted_definite, aborted_possible);
     reg_write(REG_CONTROL, (32'h1 << RUN) | (32'h1 << CORE_RESET));
     t55 = spi_bit55_time;
     core_reset_started(t55, t55 + 8 * SPI_PERIOD + cycles_ns(SOFT_RESET_CYCLES));
@@ -2299,10 +2314,13 @@ module scampi_tb;
     real t55;
     int received;
     int lost;
+    int aborted_epoch;
     int unsigned definite[BINS];
     int unsigned possible[BINS];
+    settle_earlier_test();
     note("readout soft reset with events flowing, a drain streaming and SPI frames in progress");
     start_traffic(5000);
+    aborted_epoch = current_epoch() - 1;
     reg_write(REG_CONTROL, (32'h1 << RUN) | (32'h1 << READOUT_RESET));
     t55 = spi_bit55_time;
     readout_reset_started(t55 + 8 * SPI_PERIOD + 4 * rd_period + rd_period);
@@ -2316,7 +2334,7 @@ module scampi_tb;
       if (drain_last[w]) fail("rd_last in the aborted drain");
     end
     check_flags(32'h1 << DRAIN_ABORTED, "drain aborted by the readout soft reset");
-    set_contents(0, definite, possible);
+    set_contents(aborted_epoch, definite, possible);
     check_prefix(received, definite, possible, "words before the readout soft reset");
     reg_write_expect(REG_COMMAND, 32'h1 << SWAP, ANSWER_BUSY, "swap after an aborted drain");
     check_flags(32'h1 << SWAP_REFUSED, "swap after an aborted drain");
@@ -2339,13 +2357,13 @@ module scampi_tb;
     end
     note($sformatf("%0d counters were in flight at the abort", lost));
     check_flags(32'h1 << DRAIN_DONE, "drain after the readout reset");
-    epoch_drained[0] = 1;
+    epoch_drained[aborted_epoch] = 1;
     stop_stream();
     wait_decisions();
     set_run(0);
     check_event_counters("events through the readout soft reset");
     swap_sets("after the readout reset");
-    drain_and_check(1, "set B after the readout reset");
+    drain_and_check(current_epoch() - 1, {"set ", set_name(current_epoch() - 1), " after the readout reset"});
     print_latency();
   endtask
 
@@ -2356,6 +2374,7 @@ module scampi_tb;
     real fall;
     logic [31:0] written;
     bit config_read;
+    settle_earlier_test();
     note("rst_n with events flowing, a drain streaming and a read in progress");
     start_traffic(2000);
     fork
@@ -2443,6 +2462,7 @@ module scampi_tb;
     logic [31:0] value;
     logic [7:0] status;
     int state;
+    settle_earlier_test();
     state = int'($urandom_range(3));
     note($sformatf("random start state %0d from seed %0d", state, seed));
     if (state == 0 || state == 1) begin
