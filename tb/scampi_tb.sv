@@ -311,7 +311,10 @@ module scampi_tb;
     end else if (ignore_words > 0) begin
       ignore_words--;
       if (ignoring_stopped) stray_known = 0;
-    end else if (!capture_mode) begin
+    end else begin
+      // Count stray words in a capture window too. The chip counts them
+      // whether or not it runs, and the port stays valid on the last word
+      // after the capture stream stops.
       predicted_stray++;
     end
   endfunction
