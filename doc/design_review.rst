@@ -271,3 +271,8 @@ These came up while the second floorplan was taken towards sign-off. The runs th
      - medium
      - ``spi`` ends the drains that earlier tests left running before it swaps, expects ACTIVE_SET from the bench's own count of swaps, and leaves a drain of the set that its swap makes idle running behind the next test (commit 97c457c). No check is weakened.
      - the three orders and six more pass on the RTL, every test passes alone, and sign-off's seven runs pass; in ``spi,windows`` the windows drain now checks 208 counts; an inverted ACTIVE_SET expectation, a missing SWAP_DONE and a wrong drain epoch each fail in those runs (scratch copies of the bench, not committed)
+   * - C19
+     - The reset tests assumed the chip's power-up state. After another test in the same simulation, 33 of 48 orders failed on the RTL: the earlier test's queued drains made the reset test's swap and drain refused and its words arrive outside any drain the bench knew (watchdog), rules left enabled by ``spi`` needed gates that the unloaded edge memory lacks, ``reset_core`` and ``reset_readout`` checked the aborted drain against set A's epoch, and the event port monitor stopped predicting stray words in a capture window, although the chip counts them there too. The chip answered as the interface specifies in every case.
+     - medium
+     - Each reset test first finishes the drains that the earlier test left running, with their checks, disables the earlier test's rules and clears RUN, and takes the epochs of the sets it drains from the bench's own swap count. The monitor predicts stray words in capture windows too. No check is weakened.
+     - the 48 orders of a reset test after each other test, each reset test alone, ``reset_all`` after each test with seeds 1 to 14, and three longer chains pass on the RTL; sign-off's bench, mutants (survivors 22, 24, 25 and 109) and coverage pass on the changed bench

@@ -4,7 +4,7 @@ SCAMPI-SRT is the gating and histogram processor of a spectral cell sorter: one 
 
 ![Run G3's tapeout GDS](runs/img/closure4_g3.png)
 
-**Release 1.0 is commit 97c457c, and the chip is not signed off.** The release run, `signoff run signoff/scampi.toml --release -j 10` on that commit, ended `SIGNOFF FAIL scampi (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults` ([release 1.0](runs/release1.rst), [release notes](doc/release.rst)). Every check passes, DRC and LVS included, except the routing check, whose one failing item counts the 66 port pins over the bond pads as signal routing on TopMetal2. That item stands in `signoff/pending` with a `tool:` reason, and the release bars, which allow nothing open, fail it. The project's own check finds no signal wire or via on TopMetal2 (below). The chip is run G3: the second floorplan built with the measured wire and via RC of commit 400194a up to detailed routing, its timing ECO on the flow of commit e5bf40b, and the final ECO of commit 681a3f9 on sign-off's parasitics of that chip. The whole `signoff` run on run G3, with `--record` on commit 2db5479, ended `SIGNOFF OPEN scampi (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record` ([closure, run G's sign-off and its final ECO](runs/closure4.rst)), and `runs/signoff.csv` is that run's record. Commit 97c457c differs from commit 2db5479 in the bench's `spi` test (design review C18), the hand-off timing model and the documents. The flow's stage digests computed from a clean checkout equal those stored in run G3's build folder for every stage, but `make signoff` has not been run from an empty build folder on this flow. Commits after 97c457c change documents and the wording of the `tool:` row only.
+**Release 1.0 is commit 97c457c, and the chip is not signed off.** The release run, `signoff run signoff/scampi.toml --release -j 10` on that commit, ended `SIGNOFF FAIL scampi (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults` ([release 1.0](runs/release1.rst), [release notes](doc/release.rst)). Every check passes, DRC and LVS included, except the routing check, whose one failing item counts the 66 port pins over the bond pads as signal routing on TopMetal2. That item stands in `signoff/pending` with a `tool:` reason, and the release bars, which allow nothing open, fail it. The project's own check finds no signal wire or via on TopMetal2 (below). The chip is run G3: the second floorplan built with the measured wire and via RC of commit 400194a up to detailed routing, its timing ECO on the flow of commit e5bf40b, and the final ECO of commit 681a3f9 on sign-off's parasitics of that chip. The whole `signoff` run on run G3, with `--record` on commit 2db5479, ended `SIGNOFF OPEN scampi (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record` ([closure, run G's sign-off and its final ECO](runs/closure4.rst)), and `runs/signoff.csv` is that run's record. Commit 97c457c differs from commit 2db5479 in the bench's `spi` test (design review C18), the hand-off timing model and the documents. The flow's stage digests computed from a clean checkout equal those stored in run G3's build folder for every stage, but `make signoff` has not been run from an empty build folder on this flow. Commits after 97c457c change the documents, the wording of the `tool:` row, the final ECO's thread count (eight, as run G3's ran) and the reset tests of the bench, which now pass after any other test (design review C19).
 
 The first chip (first floorplan, commit 3005810) and run F (commit 87e4801) are superseded; their records are [the first sign-off run](runs/signoff1.rst) and [closure, run F's ECO, finish and sign-off](runs/closure3.rst).
 
@@ -24,7 +24,7 @@ Figures marked "release" come from the release run on commit 97c457c, and figure
 | Cells | about 32,000 estimated in the plan; `cells` = 64,000 in the limits | 57,948 `logic_cells` at two lanes, about 1.8 times the estimate, because the kit has no full-adder cell and every adder and counter bit is built from several gates; size passes | `make synth` in run D (commit ce88283's RTL); run G3 |
 | Throughput | event time times lanes at most 1,024 cycles | 512 x 2 = 1,024 | bench `+test=workload` (`FIGURE event_cycles 512`) |
 | Sort latency | at most 1,024/LANES + 64 = 576 cycles, equal for every event | 572 in every run | bench, every sorting run |
-| Function | bench passes on RTL | 12 of 12 items pass, the carry case and the faulty BIST included; `+test=spi,windows`, `windows,spi` and `reset_core,spi` pass since commit 97c457c | release; run G3 |
+| Function | bench passes on RTL | 12 of 12 items pass, the carry case and the faulty BIST included; `+test=spi,windows`, `windows,spi` and `reset_core,spi` pass since commit 97c457c, and each reset test after any other test since commit 2027f7e (48 orders) | release; run G3 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | pass, with survivors 22, 24, 25 and 109, which no test can reach (specification, Test plan); in the release run a fifth, 105 (a drain clock gate enable stuck at 1 that changes no output), survived because its proof was stopped at its CPU limit with an empty log, as in two earlier CI runs; run G3's run proved it equivalent | release; run G3 |
 | Coverage | 90% of lines and branches | pass | run G3 |
 | Bench time | the bench's runs under 40 s together | 65 s in the release run beside a CI run, 50 s in run G3's sign-off, 49 s in `make bench` on commit 50669da (missed) | release; run G3; [bench time](runs/bench_time.rst) |
@@ -66,7 +66,6 @@ Figures marked "release" come from the release run on commit 97c457c, and figure
 - **The reset net** has no buffer tree of its own; recovery passes by 1.729 ns on run G3 with the buffers of placement's repair.
 - **Routing check, `tool:`**: the command counts the 66 port pins over the bond pads as signal routing on TopMetal2, tried again with signoff 1.6d on run G and on run G3 with the same result. The own check `power_only_top` stands in: no signal wire above TopMetal1 in the database.
 - The bench's runs take 49 to 65 s together against the 40 s that sign-off asks for ([bench time](runs/bench_time.rst)).
-- The reset tests assume the chip's power-up state, so they must run first in their simulation. After another test they fail: `+test=spi,reset_core`, `windows,reset_readout` and `drain,reset_chip` end on the watchdog, and `cases,reset_all +seed=7` with 14 errors. Sign-off runs each of them alone. The order dependence of `spi` is fixed (design review C18).
 - Four mutant survivors remain that no test can reach: the stray-word counter's saturation (2^32 words), the readout reset synchronizer's test bypass (no consequence at the pins in zero-delay simulation), the lost reset of the parameter strobe (cleared at the first clock edge while its readers are still in reset), and an inverted BIST read enable at counter macro A2 (the netlist that sign-off mutates turns the counter-pair select of `mbist` into a part-select that starts at a negative index, which Verilator fills with X as a whole; on the RTL the bist test fails with this change). The pacing counter of BIST has no mutant in the draw. Survivor 105 (the drain clock gate's enable stuck at 1) changes no output; under load its proof ran out of time in two CI runs.
 - The Verilator release on this machine drops a process's wake-up when its trigger lies in the upper half of a 64-bit trigger word and the writer waits on the same variable in the same step. The bench yields once before its dispatcher waits (commit 50669da); seven other waits of the bench sit in the same half-word of the gate-level build and have no such writer, but the hazard is not checked by any test.
 - The gap fill lies 0.42 um from signal wires, and sign-off's parasitics come from the database without fill, so its coupling is not in the timing.
