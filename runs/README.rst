@@ -276,3 +276,13 @@ Each row is one run that decided something. Slack is at the slow corner in ``fun
      - 0 router markers; DRC clean; LVS pass
      - 53.0% of the core, die 3.423 mm square
      - `release1.rst`
+   * - Rebuild of run G3 from an empty build folder
+     - 9b2cc56, then f3db852
+     - ``make signoff`` to the tapeout GDS and the whole sign-off run; SIGNOFF OPEN, only routing's ``tool:`` row open
+     - +0.192 (slow, sign-off)
+     - 0
+     - +0.001 (fast)
+     - 0
+     - 0 router markers; DRC clean; LVS pass
+     - 53.0% of the core; final database equal to run G3's
+     - `rebuild1.rst`

@@ -4,7 +4,7 @@ SCAMPI-SRT is the gating and histogram processor of a spectral cell sorter: one 
 
 ![Run G3's tapeout GDS](runs/img/closure4_g3.png)
 
-**Release 1.0 is commit 97c457c, and the chip is not signed off.** The release run, `signoff run signoff/scampi.toml --release -j 10` on that commit, ended `SIGNOFF FAIL scampi (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults` ([release 1.0](runs/release1.rst), [release notes](doc/release.rst)). Every check passes, DRC and LVS included, except the routing check, whose one failing item counts the 66 port pins over the bond pads as signal routing on TopMetal2. That item stands in `signoff/pending` with a `tool:` reason, and the release bars, which allow nothing open, fail it. The project's own check finds no signal wire or via on TopMetal2 (below). The chip is run G3: the second floorplan built with the measured wire and via RC of commit 400194a up to detailed routing, its timing ECO on the flow of commit e5bf40b, and the final ECO of commit 681a3f9 on sign-off's parasitics of that chip. The whole `signoff` run on run G3, with `--record` on commit 2db5479, ended `SIGNOFF OPEN scampi (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record` ([closure, run G's sign-off and its final ECO](runs/closure4.rst)), and `runs/signoff.csv` is that run's record. Commit 97c457c differs from commit 2db5479 in the bench's `spi` test (design review C18), the hand-off timing model and the documents. The flow's stage digests computed from a clean checkout equal those stored in run G3's build folder for every stage, but `make signoff` has not been run from an empty build folder on this flow. Commits after 97c457c change the documents, the wording of the `tool:` row, the final ECO's thread count (eight, as run G3's ran) and the reset tests of the bench, which now pass after any other test (design review C19).
+**Release 1.0 is commit 97c457c, and the chip is not signed off.** The release run, `signoff run signoff/scampi.toml --release -j 10` on that commit, ended `SIGNOFF FAIL scampi (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults` ([release 1.0](runs/release1.rst), [release notes](doc/release.rst)). Every check passes, DRC and LVS included, except the routing check, whose one failing item counts the 66 port pins over the bond pads as signal routing on TopMetal2. That item stands in `signoff/pending` with a `tool:` reason, and the release bars, which allow nothing open, fail it. The project's own check finds no signal wire or via on TopMetal2 (below). The chip is run G3: the second floorplan built with the measured wire and via RC of commit 400194a up to detailed routing, its timing ECO on the flow of commit e5bf40b, and the final ECO of commit 681a3f9 on sign-off's parasitics of that chip. The whole `signoff` run on run G3, with `--record` on commit 2db5479, ended `SIGNOFF OPEN scampi (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record` ([closure, run G's sign-off and its final ECO](runs/closure4.rst)), and `runs/signoff.csv` is that run's record. Commit 97c457c differs from commit 2db5479 in the bench's `spi` test (design review C18), the hand-off timing model and the documents. `make signoff` from an empty build folder on a clean checkout (commit f3db852) rebuilt run G3: every figure recorded for runs G and G3, from synthesis through both ECOs to the floorplan check, came out the same, and its final database is run G3's byte for byte (the sha256 that the pinout page gives). Its whole `signoff` run ended `SIGNOFF OPEN scampi (not signed off): 28 passed; open: routing`, as run G3's had, with DRC and LVS passing and the same record, and its own checks passed, so `make signoff` ended without error at 11:59 after 6 h 18 min ([rebuild from an empty build folder](runs/rebuild1.rst)). Commits after 97c457c change the documents, the wording of the `tool:` row, the final ECO's thread count (eight, as run G3's ran) and the reset tests of the bench, which now pass after any other test (design review C19).
 
 The first chip (first floorplan, commit 3005810) and run F (commit 87e4801) are superseded; their records are [the first sign-off run](runs/signoff1.rst) and [closure, run F's ECO, finish and sign-off](runs/closure3.rst).
 
@@ -27,7 +27,7 @@ Figures marked "release" come from the release run on commit 97c457c, and figure
 | Function | bench passes on RTL | 12 of 12 items pass, the carry case and the faulty BIST included; `+test=spi,windows`, `windows,spi` and `reset_core,spi` pass since commit 97c457c, and each reset test after any other test since commit 2027f7e (48 orders) | release; run G3 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | pass, with survivors 22, 24, 25 and 109, which no test can reach (specification, Test plan); in the release run a fifth, 105 (a drain clock gate enable stuck at 1 that changes no output), survived because its proof was stopped at its CPU limit with an empty log, as in two earlier CI runs; run G3's run proved it equivalent | release; run G3 |
 | Coverage | 90% of lines and branches | pass | run G3 |
-| Bench time | the bench's runs under 40 s together | 65 s in the release run beside a CI run, 50 s in run G3's sign-off, 49 s in `make bench` on commit 50669da (missed) | release; run G3; [bench time](runs/bench_time.rst) |
+| Bench time | the bench's runs under 40 s together | 38.7 s and 47 s in two `make bench` runs on commit df553aa beside one routing run (met in the first), 65 s in the release run beside a CI run, 50 s in run G3's sign-off (missed) | `make bench`, commit df553aa; release; run G3; [bench time](runs/bench_time.rst) |
 | Gate-level bench, memory BIST on the final netlist | every run on the synthesized and the final netlist, three random starts and all ones | 14 of 14 items pass, the bist run among them: memory BIST through all 13 SRAMs, started from SPI, passes on the final netlist | run G3 (gatesim) |
 | Equivalence | final netlist equal to the synthesized one | 6 of 6 items pass | run G3 |
 | RTL match, structure, crossings, size, placement, macros, grid, constraints, exceptions, SDC, corners, parasitics, antennas | pass | all pass (grid 11 of 11, crossings 6 of 6, macros 15 of 15, constrained 19 of 19, SDC 24 of 24, corners 12 of 12, parasitics 3 of 3) | run G3 |
@@ -54,7 +54,8 @@ Figures marked "release" come from the release run on commit 97c457c, and figure
 | TopMetal2 spacing (TM2.bR) | 5 um where wider than 5 um over 50 um | 0 violations on the tapeout GDS; the fault case fails | `make check-tm2 check-tm2-fault`, run G3 |
 | Hand-off views | each view read back | built from run G3's database and sign-off's parasitics and read back: tapeout GDS, LEF abstract, netlists with and without supply pins, SPEF and Liberty model at three corners (one session a corner, without the constraints' driving cell), SDC of both modes (12 views); the cut SPEF and the abstract without a pin fail (`make handoff-fault`) | `make handoff handoff-fault` on commit 743d8b7, run G3 |
 | Pinout | 86 pads, each on its interface's side, a supply pair on each side | pass, `doc/pinout.rst` from run G3's database | `make pinout`, run G3 |
-| CI time | about 20 minutes | 32 minutes, `ci: 2 passed, 0 failed`, beside the release run | `.ci/run` on a clean clone of commit 97c457c |
+| CI time | about 20 minutes | 16 and 17 minutes, `ci: 2 passed, 0 failed`, the second beside the rebuild's routing; 32 minutes beside the release run | `.ci/run` on clean clones of commits 9b2cc56 and df553aa; commit 97c457c |
+| Rebuild | `make signoff` from an empty build folder gives the same chip | every figure recorded for runs G and G3 repeated, from synthesis to the final ECO, the floorplan check and the own checks, and the final database is run G3's byte for byte; its sign-off OPEN on the routing `tool:` row alone, DRC 3 of 3 and LVS 27 of 27 | [rebuild from an empty build folder](runs/rebuild1.rst), commit f3db852 |
 
 ## What is open
 
@@ -64,14 +65,13 @@ Figures marked "release" come from the release run on commit 97c457c, and figure
 - **SRAM clock lead (R7).** Four of the 13 macros lead their driving registers by 0.369 to 0.734 ns against the 0.8 ns target at the slow corner. Hold at every macro pin passes in sign-off.
 - **Timing ECO estimates.** The timing ECO, with both corners loaded, still repairs sort output setup that sign-off does not see as failing (design review C15); the final ECO leaves the sort outputs to sign-off.
 - **The reset net** has no buffer tree of its own; recovery passes by 1.729 ns on run G3 with the buffers of placement's repair.
-- **Routing check, `tool:`**: the command counts the 66 port pins over the bond pads as signal routing on TopMetal2, tried again with signoff 1.6d on run G and on run G3 with the same result. The own check `power_only_top` stands in: no signal wire above TopMetal1 in the database.
-- The bench's runs take 49 to 65 s together against the 40 s that sign-off asks for ([bench time](runs/bench_time.rst)).
+- **Routing check, `tool:`**: the command counts the 66 port pins over the bond pads as signal routing on TopMetal2, tried again with signoff 1.6d on run G, on run G3 and on its rebuild from an empty build folder with the same result. The own check `power_only_top` stands in: no signal wire above TopMetal1 in the database.
+- The bench's runs take 38.7 to 65 s together against the 40 s that sign-off asks for, with the machine's load ([bench time](runs/bench_time.rst)). They met it in one of two `make bench` runs on commit df553aa, each beside one routing run of six threads, and missed it in every sign-off run.
 - Four mutant survivors remain that no test can reach: the stray-word counter's saturation (2^32 words), the readout reset synchronizer's test bypass (no consequence at the pins in zero-delay simulation), the lost reset of the parameter strobe (cleared at the first clock edge while its readers are still in reset), and an inverted BIST read enable at counter macro A2 (the netlist that sign-off mutates turns the counter-pair select of `mbist` into a part-select that starts at a negative index, which Verilator fills with X as a whole; on the RTL the bist test fails with this change). The pacing counter of BIST has no mutant in the draw. Survivor 105 (the drain clock gate's enable stuck at 1) changes no output; under load its proof ran out of time in two CI runs.
 - The Verilator release on this machine drops a process's wake-up when its trigger lies in the upper half of a 64-bit trigger word and the writer waits on the same variable in the same step. The bench yields once before its dispatcher waits (commit 50669da); seven other waits of the bench sit in the same half-word of the gate-level build and have no such writer, but the hazard is not checked by any test.
 - The gap fill lies 0.42 um from signal wires, and sign-off's parasitics come from the database without fill, so its coupling is not in the timing.
 - The three SPEF files of the hand-off come from one extraction that sign-off scales by corner, and the chip's timing model cannot time the sort port against `sort_clk`, whose arcs refer to the output itself.
 - The cell count is about twice the plan's estimate, because the kit has no full-adder cell; the floorplan was re-derived from the synthesized area.
-- `make signoff` has not been run from an empty build folder since the first chip. Run G3 was built stage by stage in one build folder, in flow variants; the stage digests of clean checkouts of commits 1b61516 and 97c457c equal the ones that folder stores for every stage.
 
 ## Using the repository
 
