@@ -3,7 +3,7 @@ SCAMPI-SRT integration notes
 
 SCAMPI-SRT sits on the sorter's board beside the digitizer FPGA. The FPGA sends each event on the west side with its 100 MHz sample clock, the sort decisions leave on the north side with a forwarded copy of that clock, the host drains the histograms through the readout port on the east side, and the host configures the chip over SPI on the south side. These notes tell you what the board must provide and how you bring the chip up. The pads, their places and supplies are listed in the SCAMPI-SRT pinout, and the behaviour at the ports and the register map are specified in the SCAMPI-SRT interface.
 
-These notes describe release 1.0 (commit 97c457c), whose chip is run G3, the second floorplan's final chip after its final ECO. The chip is not signed off. Every check passes except the routing check's item on the port pins over the bond pads, which the sign-off command counts as routing, so the release run ended SIGNOFF FAIL and run G3's whole sign-off run SIGNOFF OPEN. The figures below come from run G3 and its whole sign-off run on commit 2db5479 (run record "Closure, run G's sign-off and its final ECO"), unless a figure names another run. Where a limit of that chip matters on the board, it is noted under Limits of run G3's chip.
+These notes describe release 1.0 (commit f4509e0), whose chip is run G3, the second floorplan's final chip after its final ECO. The chip is not signed off. Every check passes except the routing check's item on the port pins over the bond pads, which the sign-off command counts as routing, so the release run ended SIGNOFF FAIL and run G3's whole sign-off run SIGNOFF OPEN. The figures below come from run G3 and its whole sign-off run on commit 2db5479 (run record "Closure, run G's sign-off and its final ECO"), unless a figure names another run; the sign-off run of ``make signoff`` on commit f4509e0 and ``make supply-figures`` on its IR folder gave the same figures (run record "Release 1.0: make signoff and the release run on one commit"). Where a limit of that chip matters on the board, it is noted under Limits of run G3's chip.
 
 Supplies
 --------

@@ -266,7 +266,7 @@ Each row is one run that decided something. Slack is at the slow corner in ``fun
      - 0 router markers, no rule break or short; DRC clean; LVS pass
      - 53.0% of the core, die 3.423 mm square
      - `closure4.rst`
-   * - Release run on run G3
+   * - First release run on run G3
      - 97c457c
      - ``signoff --release``: SIGNOFF FAIL on the routing check's ``tool:`` item alone, 29 passed
      - +0.192 (slow, sign-off); recovery +1.729
@@ -286,3 +286,13 @@ Each row is one run that decided something. Slack is at the slow corner in ``fun
      - 0 router markers; DRC clean; LVS pass
      - 53.0% of the core; final database equal to run G3's
      - `rebuild1.rst`
+   * - Release 1.0: ``make signoff`` and the release run
+     - f4509e0
+     - ``make signoff`` on the rebuild's folder, every stage kept: SIGNOFF OPEN, only routing's ``tool:`` row open, every own check passed; ``signoff --release``: SIGNOFF FAIL on the routing check's ``tool:`` item alone, 29 passed
+     - +0.192 (slow, sign-off); recovery +1.729
+     - 0
+     - +0.001 (fast); sort outputs +0.076 (fast)
+     - 0
+     - 0 router markers; DRC clean; LVS pass
+     - 53.0% of the core; final database equal to run G3's
+     - `release1_signoff.rst`

@@ -42,7 +42,7 @@ The run
      - ``runs/img/closure4_g3.png``
      - the same file, byte for byte
 
-Every figure that the records give for run G and run G3 came out the same. The final database is run G3's, byte for byte: its sha256 is the one that the pinout page gives for run G3's ``6_final.odb`` (``7d9f16c6...``). No other digest of run G3's files was kept. These are the rebuild's, for the next one:
+Every figure that the records give for run G and run G3 came out the same. The final database is run G3's, byte for byte: its sha256 is the one that the pinout page gives for run G3's ``6_final.odb`` (``7d9f16c6...``). No other digest of run G3's files was kept. These are the rebuild's, for the next one. The GDS digest cannot be compared between two writes, because a GDS file carries the time at which it was written in its library and cell headers; ``make signoff`` of commit f4509e0 on this build wrote the same database with a GDS of another digest (record "Release 1.0: make signoff and the release run on one commit"):
 
 .. code-block:: text
 

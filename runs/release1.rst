@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is run G3, the second floorplan's final chip after its final ECO (record "Closure, run G's sign-off and its final ECO"), with the bench, documents and hand-off scripts of commit 97c457c. This record covers the release run of ``signoff`` on that chip, the bench fix that went in ahead of it, the hand-off model, the supply figures and what a clean checkout reproduces.
+Release 1.0 is run G3, the second floorplan's final chip after its final ECO (record "Closure, run G's sign-off and its final ECO"), with the bench, documents and hand-off scripts of commit 97c457c. This record covers the release run of ``signoff`` on that chip, the bench fix that went in ahead of it, the hand-off model, the supply figures and what a clean checkout reproduces. The release mark has since moved to commit f4509e0, whose ``make signoff`` and release run are in the record "Release 1.0: make signoff and the release run on one commit"; this record keeps the first release run.
 
 The release run
 ---------------
