@@ -99,20 +99,20 @@ check-floorplan-final:
 	FLOW_RESULTS=$(FLOW_RESULTS) CHECK_DATABASE=$(FLOW_RESULTS)/6_final.odb CHECK_STAGE=final \
 	  openroad -no_init -exit $(CURDIR)/scripts/check_floorplan.tcl
 
-# The final check must fail on a copy of the final database with one signal
-# net given a path on TopMetal2.
+# The final check must fail on a copy of the final database with one macro
+# turned to R90.
 FINAL_FAULT := $(BUILD)/flow/fault
 check-floorplan-final-fault:
 	@mkdir -p $(FINAL_FAULT)
-	CHECK_SOURCE_DATABASE=$(FLOW_RESULTS)/6_final.odb CHECK_FAULT_DATABASE=$(FINAL_FAULT)/topmetal2.odb \
-	  openroad -no_init -exit $(CURDIR)/scripts/topmetal2_fault.tcl
-	@if FLOW_RESULTS=$(FLOW_RESULTS) CHECK_DATABASE=$(FINAL_FAULT)/topmetal2.odb CHECK_STAGE=final \
-	    openroad -no_init -exit $(CURDIR)/scripts/check_floorplan.tcl > $(FINAL_FAULT)/topmetal2_check.log 2>&1; then \
-	  cat $(FINAL_FAULT)/topmetal2_check.log; echo "check-floorplan-final-fault: the check passed a signal path on TopMetal2"; exit 1; \
-	elif grep -q "^FAIL power_only_top: 1 signal" $(FINAL_FAULT)/topmetal2_check.log; then \
-	  grep "^FAIL" $(FINAL_FAULT)/topmetal2_check.log; echo "check-floorplan-final-fault: the check failed on the TopMetal2 path, as it must"; \
+	FLOW_RESULTS=$(FLOW_RESULTS) FAULT_SOURCE=$(FLOW_RESULTS)/6_final.odb FAULT_DATABASE=$(FINAL_FAULT)/final_rotated.odb \
+	  FLOW_SCRIPTS=$(CURDIR)/flow openroad -no_init -exit $(CURDIR)/flow/rotate_macro.tcl
+	@if FLOW_RESULTS=$(FLOW_RESULTS) CHECK_DATABASE=$(FINAL_FAULT)/final_rotated.odb CHECK_STAGE=final \
+	    openroad -no_init -exit $(CURDIR)/scripts/check_floorplan.tcl > $(FINAL_FAULT)/final_rotated_check.log 2>&1; then \
+	  cat $(FINAL_FAULT)/final_rotated_check.log; echo "check-floorplan-final-fault: the check passed a macro turned to R90"; exit 1; \
+	elif grep -q "^FAIL orientation" $(FINAL_FAULT)/final_rotated_check.log; then \
+	  grep "^FAIL" $(FINAL_FAULT)/final_rotated_check.log; echo "check-floorplan-final-fault: the check failed on the turned macro, as it must"; \
 	else \
-	  cat $(FINAL_FAULT)/topmetal2_check.log; echo "check-floorplan-final-fault: the check failed, but not on the TopMetal2 path"; exit 1; \
+	  cat $(FINAL_FAULT)/final_rotated_check.log; echo "check-floorplan-final-fault: the check failed, but not on the orientation"; exit 1; \
 	fi
 
 # continuous integration: function and layout side by side

@@ -122,4 +122,56 @@ connect_by_abutment
 set bond_y [expr {-1.0 * $::env(IO_BONDPAD_SIZE)}]
 place_bondpad -bond $::env(IO_BONDPAD_NAME) [get_cells -filter "ref_name =~ sg13g2_IOPad*" *] -offset "5.0 $bond_y"
 
+# Each signal port pin on TopMetal1 of its bond pad's stack. The bond pad's
+# pad pin has the same 70 um box on Metal2 to TopMetal2, and the
+# specification's layer rule keeps TopMetal2 for power: the pin that
+# place_bondpad drew on TopMetal2 is drawn again on the pad's TopMetal1 shape.
+set tech [ord::get_db_tech]
+set pin_layer [$tech findLayer TopMetal1]
+set moved 0
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] in {POWER GROUND} || [$net getSigType] in {POWER GROUND}} continue
+  incr signal_ports
+  set bond {}
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $::env(IO_BONDPAD_NAME)} { lappend bond $iterm }
+  }
+  if {[llength $bond] != 1} { error "pads: port [$bterm getName] has [llength $bond] bond pads" }
+  set bond [lindex $bond 0]
+  set inst [$bond getInst]
+  set master [$inst getMaster]
+  set shapes {}
+  foreach mpin [[$bond getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box getTechLayer] ne $pin_layer} continue
+      # the pin covers the whole pad, so it lies on the instance's outline
+      # in any orientation
+      if {[$box xMin] != 0 || [$box yMin] != 0 || [$box xMax] != [$master getWidth] || [$box yMax] != [$master getHeight]} {
+        error "pads: [$master getName] pin shape on TopMetal1 is not the pad's outline"
+      }
+      set outline [$inst getBBox]
+      lappend shapes [list [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]]
+    }
+  }
+  if {[llength $shapes] != 1} { error "pads: bond pad [$inst getName] has [llength $shapes] pin shapes on TopMetal1" }
+  lassign [lindex $shapes 0] x0 y0 x1 y1
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box xMin] != $x0 || [$box yMin] != $y0 || [$box xMax] != $x1 || [$box yMax] != $y1} {
+        error "pads: port [$bterm getName] pin ([$box xMin] [$box yMin] [$box xMax] [$box yMax]) is not its bond pad's box ($x0 $y0 $x1 $y1)"
+      }
+    }
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $pin_layer $x0 $y0 $x1 $y1
+  $bpin setPlacementStatus "FIRM"
+  incr moved
+}
+if {$moved != $signal_ports || $moved == 0} { error "pads: $moved of $signal_ports signal port pins drawn on TopMetal1" }
+puts "pads: $moved signal port pins on TopMetal1 over their bond pads"
+
+
 remove_io_rows

@@ -365,37 +365,8 @@ set top [setting $settings MAX_ROUTING_LAYER]
 report routing_layers [expr {$bottom in $layers && $top in $layers && $top eq "TopMetal1"}] \
   "signals on $bottom to $top, allowed Metal1 to TopMetal1"
 
-set tech [ord::get_db_tech]
-set top_metal2 [$tech findLayer TopMetal2]
-# Walk each signal net's routed wire and count the paths that run on
-# TopMetal2 and the vias that reach it.
-set decoder [odb::dbWireDecoder]
-proc topmetal2_shapes {decoder wire top_metal2} {
-  $decoder begin $wire
-  set count 0
-  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
-      if {[$decoder getLayer] eq $top_metal2} { incr count }
-    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
-      if {[[[$decoder getTechVia] getTopLayer] getName] eq [$top_metal2 getName]} { incr count }
-    } elseif {$op == $odb::dbWireDecoder_VIA} {
-      if {[[[$decoder getVia] getTopLayer] getName] eq [$top_metal2 getName]} { incr count }
-    }
-  }
-  return $count
-}
-set signal_wires 0
-set routed_nets 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  incr routed_nets
-  incr signal_wires [topmetal2_shapes $decoder $wire $top_metal2]
-}
-report power_only_top [expr {$signal_wires == 0}] "$signal_wires signal paths and vias on TopMetal2, in $routed_nets routed signal nets"
-
 # TopMetal2 lines wider than 5 um that run side by side for over 50 um stand 5 um apart
+set top_metal2 [[ord::get_db_tech] findLayer TopMetal2]
 set wide {}
 foreach net [$block getNets] {
   if {![$net isSpecial]} continue

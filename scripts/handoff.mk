@@ -80,16 +80,19 @@ handoff-read:
 	[ $$failed -eq 0 ]
 
 # The reading must fail on a copy of the views whose slow corner SPEF is cut
-# in half, and on one whose abstract has lost a pin. Only the files of the
-# two copies that change are written; the others are linked.
+# in half, on one whose abstract has lost a pin, and on one whose GDS has a
+# signal port labelled on TopMetal2. Only the files of the three copies that
+# change are written; the others are linked.
 HANDOFF_FAULT = $(HANDOFF_BUILD)/fault
 
 handoff-fault:
 	@test -f $(HANDOFF_BUILD)/views/manifest.txt || { echo "handoff-fault: FAIL no views, run make handoff first"; exit 1; }
-	@rm -rf $(HANDOFF_FAULT) && mkdir -p $(HANDOFF_FAULT)/spef $(HANDOFF_FAULT)/lef
-	@for variant in spef lef; do for file in $(HANDOFF_BUILD)/views/*; do \
+	@rm -rf $(HANDOFF_FAULT) && mkdir -p $(HANDOFF_FAULT)/spef $(HANDOFF_FAULT)/lef $(HANDOFF_FAULT)/label
+	@for variant in spef lef label; do for file in $(HANDOFF_BUILD)/views/*; do \
 	  ln -s $$file $(HANDOFF_FAULT)/$$variant/; done; done
-	@rm $(HANDOFF_FAULT)/spef/scampi_chip_slow_1p08V_125C.spef $(HANDOFF_FAULT)/lef/scampi_chip.lef
+	@rm $(HANDOFF_FAULT)/spef/scampi_chip_slow_1p08V_125C.spef $(HANDOFF_FAULT)/lef/scampi_chip.lef $(HANDOFF_FAULT)/label/scampi_chip.gds
+	@$(HANDOFF_PYTHON) $(HANDOFF_ROOT)/scripts/handoff_label_fault.py --gds $(HANDOFF_BUILD)/views/scampi_chip.gds \
+	  --port ev_clk --out $(HANDOFF_FAULT)/label/scampi_chip.gds
 	@spef=$(HANDOFF_BUILD)/views/scampi_chip_slow_1p08V_125C.spef; \
 	  head -c $$(( $$(stat -c %s $$spef) / 2 )) $$spef > $(HANDOFF_FAULT)/spef/scampi_chip_slow_1p08V_125C.spef
 	@awk '/^  PIN rd_ready$$/ { skip = 1 } !skip { print } /^  END rd_ready$$/ { skip = 0 }' \
@@ -112,6 +115,15 @@ handoff-fault:
 	  grep "^handoff_read: FAIL" $(HANDOFF_FAULT)/lef.log; echo "handoff-fault: lef: the reading failed on the missing pin, as it must"; \
 	else \
 	  cat $(HANDOFF_FAULT)/lef.log; echo "handoff-fault: lef: the reading failed, but not on the missing pin"; status=1; \
+	fi; \
+	$(HANDOFF_PYTHON) $(HANDOFF_ROOT)/scripts/handoff_read_layout.py --gds $(HANDOFF_FAULT)/label/scampi_chip.gds \
+	  --lef $(HANDOFF_FAULT)/label/scampi_chip.lef --netlist $(HANDOFF_FAULT)/label/scampi_chip.pg.v > $(HANDOFF_FAULT)/label.log 2>&1; \
+	if grep -q "^handoff_read: PASS" $(HANDOFF_FAULT)/label.log; then \
+	  echo "handoff-fault: label: the reading passed a port labelled on TopMetal2"; status=1; \
+	elif grep -q "^handoff_read: FAIL GDS: port ev_clk is labelled on 134/25" $(HANDOFF_FAULT)/label.log; then \
+	  grep "^handoff_read: FAIL" $(HANDOFF_FAULT)/label.log; echo "handoff-fault: label: the reading failed on the TopMetal2 label, as it must"; \
+	else \
+	  cat $(HANDOFF_FAULT)/label.log; echo "handoff-fault: label: the reading failed, but not on the TopMetal2 label"; status=1; \
 	fi; \
 	exit $$status
 

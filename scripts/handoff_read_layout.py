@@ -12,6 +12,10 @@ EDGE_SEAL_BOUNDARY = (39, 4)
 FILL = {"Activ": (1, 22), "GatPoly": (5, 22), "Metal1": (8, 22), "Metal2": (10, 22), "Metal3": (30, 22),
         "Metal4": (50, 22), "Metal5": (67, 22), "TopMetal1": (126, 22), "TopMetal2": (134, 22)}
 BLOCKED_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+# pin shapes and their labels, by the kit's layer map
+TOPMETAL1_PIN, TOPMETAL1_LABEL, TOPMETAL2_LABEL = (126, 2), (126, 25), (134, 25)
+SUPPLY_PORTS = {"VDD", "VSS", "IOVDD", "IOVSS"}
+BOND_PAD = "bondpad_70x70"
 
 
 def say(message):
@@ -41,7 +45,48 @@ def netlist_ports(path):
     return ports
 
 
-def read_gds(path):
+def port_labels(layout, top, ports):
+    # every signal port's label sits on TopMetal1, over a TopMetal1 pin shape
+    # inside a bond pad; the specification keeps TopMetal2 for power
+    pads = [inst.dbbox() for inst in top.each_inst() if inst.cell.name == BOND_PAD]
+    if not pads:
+        fail("GDS: no %s in the top cell" % BOND_PAD)
+    pin_index = layout.find_layer(*TOPMETAL1_PIN)
+    pins = db.Region() if pin_index is None else db.Region(top.shapes(pin_index))
+    labels = {}
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        for shape in top.shapes(index).each():
+            if shape.is_text():
+                labels.setdefault(shape.text_string, []).append(((info.layer, info.datatype), shape.text_pos))
+    signals = sorted(ports - SUPPLY_PORTS)
+    on_pads = 0
+    for name in signals:
+        found = labels.get(name, [])
+        if not found:
+            fail("GDS: port %s has no label" % name)
+        for layer, position in found:
+            if layer != TOPMETAL1_LABEL:
+                fail("GDS: port %s is labelled on %d/%d, not on TopMetal1 %d/%d" % ((name,) + layer + TOPMETAL1_LABEL))
+            point = db.DPoint(position.x * layout.dbu, position.y * layout.dbu)
+            if not any(pad.contains(point) for pad in pads):
+                fail("GDS: port %s label at %s is over no bond pad" % (name, point))
+            spot = db.Box(position.x - 1, position.y - 1, position.x + 1, position.y + 1)
+            if pins.interacting(db.Region(spot)).is_empty():
+                fail("GDS: port %s label at %s is on no TopMetal1 pin shape" % (name, point))
+            on_pads += 1
+    supplies = sorted(SUPPLY_PORTS & ports)
+    missing = [name for name in supplies if name not in labels]
+    if missing:
+        fail("GDS: supply ports %s have no label" % missing)
+    supply_labels = sum(len(labels[name]) for name in supplies)
+    supply_layers = sorted({"%d/%d" % layer for name in supplies for layer, _ in labels[name]})
+    say("GDS: %d signal ports with %d labels, each on TopMetal1 %d/%d over a TopMetal1 pin inside one of %d bond pads; "
+        "%d supply ports with %d labels on %s" % (len(signals), on_pads, TOPMETAL1_LABEL[0], TOPMETAL1_LABEL[1], len(pads),
+                                              len(supplies), supply_labels, ", ".join(supply_layers)))
+
+
+def read_gds(path, ports):
     layout = db.Layout()
     try:
         layout.read(path)
@@ -71,6 +116,7 @@ def read_gds(path):
         fail("GDS: no fill on %s" % ", ".join(empty))
     say("GDS %s: top %s, %.2f x %.2f um, seal ring on the die edge, %d fill shapes from Activ to TopMetal2"
         % (path, TOP, die.width(), die.height(), sum(counts.values())))
+    port_labels(layout, top, ports)
     return die
 
 
@@ -104,7 +150,7 @@ def read_lef(path, die, ports):
             for shape in cell.shapes(index).each():
                 if shape.is_text():
                     names.add(shape.text_string)
-                    bond_pads += info.name == "TopMetal2.LABEL"
+                    bond_pads += info.name == "TopMetal1.LABEL"
     if names != ports:
         fail("LEF: pins %s missing, %s extra, against the netlist"
              % (sorted(ports - names)[:5], sorted(names - ports)[:5]))
@@ -114,7 +160,7 @@ def read_lef(path, die, ports):
                if layout.find_layer(db.LayerInfo(name + ".OBS")) is not None]
     if blocked != BLOCKED_LAYERS:
         fail("LEF: no obstruction on %s" % sorted(set(BLOCKED_LAYERS) - set(blocked)))
-    say("LEF %s: macro %s, outline %.2f x %.2f um, %d pins on %d bond pad labels, obstructions on %s"
+    say("LEF %s: macro %s, outline %.2f x %.2f um, %d pins, %d of them labelled on TopMetal1, obstructions on %s"
         % (path, TOP, size.width(), size.height(), len(names), bond_pads, ", ".join(blocked)))
 
 
@@ -125,7 +171,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="netlist with supply pins")
     arguments = parser.parse_args()
     ports = netlist_ports(arguments.netlist)
-    die = read_gds(arguments.gds)
+    die = read_gds(arguments.gds, ports)
     read_lef(arguments.lef, die, ports)
     say("PASS GDS and LEF")
 

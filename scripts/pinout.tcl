@@ -94,9 +94,23 @@ foreach inst [$block getInsts] {
       error_found "$signal: pad $name is on the $side side, and its interface on the $wanted side"
     }
   }
+  # the layer of the port pin over this bond pad
+  set bterm [$block findBTerm $signal]
+  set layer ""
+  if {$bterm ne "NULL"} {
+    foreach pin [$bterm getBPins] {
+      lassign [centre [$pin getBBox]] pin_x pin_y
+      if {abs($pin_x - $x) <= 0.5 && abs($pin_y - $y) <= 0.5} {
+        set layer [[[lindex [$pin getBoxes] 0] getTechLayer] getName]
+      }
+    }
+  }
+  if {$layer eq ""} {
+    error_found "$signal: no port pin on bond pad [$bond getName]"
+  }
   set along [expr {$side in {west east} ? $y : $x}]
   lappend pads [dict create name $name cell $cell side $side x $x y $y along $along \
-    signal $signal direction $direction drive $drive]
+    signal $signal direction $direction drive $drive layer $layer]
 }
 
 # every signal port has exactly one pad
@@ -167,15 +181,23 @@ set die_size [regsub {^(\d)(\d{3})} [format %.2f [um [$die xMax]]] {\1,\2}]
 puts $out [format "The die is %s um square, and each bond pad is %.0f um square. Coordinates are the centres of the bond pads in um, from the lower left corner of the die, which is also the origin of the GDS. Pad 1 is the top pad of the west side, and the pads are numbered anticlockwise as seen from above, so the west side runs down, the south side to the right, the east side up and the north side to the left. Every signal pad is served by the I/O supply pair of its side, and the four I/O pairs are joined through the pad ring." \
   $die_size $bond_size]
 puts $out ""
+set layers [dict create signal {} supply {}]
+foreach pad $numbered {
+  set kind [expr {[dict get $pad direction] in {power ground} ? "supply" : "signal"}]
+  dict set layers $kind [lsort -unique [concat [dict get $layers $kind] [list [dict get $pad layer]]]]
+}
+puts $out [format "The pin layer is the layer of the port pin over the bond pad: %s for the signal pads and %s for the supply pads. The bond pad cell has its pin on Metal2 to TopMetal2, each over the same %.0f um square, and its passivation opening over it, so a pin on any of these layers is the same pad to the bond wire. Signal ports stand on TopMetal1 because the specification keeps TopMetal2 for power." \
+  [join [dict get $layers signal] ", "] [join [dict get $layers supply] ", "] $bond_size]
+puts $out ""
 puts $out ".. csv-table::"
-puts $out "   :header: \"Pad\", \"Signal\", \"Side\", \"x (um)\", \"y (um)\", \"I/O cell\", \"Direction\", \"Drive\", \"Supply pair\""
-puts $out "   :widths: 5, 12, 7, 9, 9, 22, 14, 7, 18"
+puts $out "   :header: \"Pad\", \"Signal\", \"Side\", \"x (um)\", \"y (um)\", \"Pin layer\", \"I/O cell\", \"Direction\", \"Drive\", \"Supply pair\""
+puts $out "   :widths: 5, 12, 7, 9, 9, 10, 22, 14, 7, 18"
 puts $out ""
 foreach pad $numbered {
   set number [dict get $pad number]
   set pair [expr {[dict exists $pair_of $number] ? [dict get $pair_of $number] : [dict get $pair_of [dict get $pad side]]}]
-  puts $out [format {   %d, "%s", %s, %.1f, %.1f, "%s", %s, "%s", "%s"} $number [dict get $pad signal] [dict get $pad side] \
-    [dict get $pad x] [dict get $pad y] [dict get $pad cell] [dict get $pad direction] [dict get $pad drive] $pair]
+  puts $out [format {   %d, "%s", %s, %.1f, %.1f, %s, "%s", %s, "%s", "%s"} $number [dict get $pad signal] [dict get $pad side] \
+    [dict get $pad x] [dict get $pad y] [dict get $pad layer] [dict get $pad cell] [dict get $pad direction] [dict get $pad drive] $pair]
 }
 close $out
 file rename -force $::env(PINOUT_OUT).new $::env(PINOUT_OUT)
