@@ -241,6 +241,8 @@ Pads are ``sg13g2_IOPadIn`` for inputs, ``sg13g2_IOPadOut16mA`` for outputs and 
      - 1
      - 21
 
+Each pad cell has a 70 um bond pad just outside its outer edge, between it and the seal ring, and the chip's port pins lie on the bond pads. The bond pad cell has one pin, drawn over the same 70 x 70 um on Metal2, Metal3, Metal4, Metal5, TopMetal1 and TopMetal2, under one passivation opening, so a port pin on any of these layers is the same pad to the bond wire. Each signal port pin is drawn on the bond pad's TopMetal1 shape, and the supply ports' pins on TopMetal2, because TopMetal2 carries power only (see Power grid). The database, its abstract and the labels of the tapeout GDS then follow that rule as the wiring does. The pad ring script draws these pins, finding each signal port's bond pad through the port's net, and stops if a port has no bond pad or a pin other than that pad's box.
+
 Datapath pipeline
 -----------------
 
@@ -600,6 +602,6 @@ Sign-off judges the final netlist and layout. The project's own checks cover wha
    * - ``make check-tm2``
      - No two TopMetal2 lines, one wider than 5 um, run side by side for over 50 um less than 5 um apart, in the tapeout GDS.
    * - ``make check-floorplan-final``
-     - Utilization within two points of 53%, a square die and core, macro orientation, halos and pin edges, pads on their sides, balanced chains with lockups, and signals below TopMetal2, on the final database.
+     - Utilization within two points of 53%, a square die and core, macro orientation, halos and pin edges, pads on their sides, balanced chains with lockups, and signal routing layers of Metal1 to TopMetal1, on the final database. The fault copy has one macro turned to R90. Sign-off's routing check judges that no signal wire or port pin lies above TopMetal1.
 
 The netlist simulations give every flop and latch output 10 ps, because with zero delay a flop on a deeper branch of the clock tree takes its neighbour's new value and bits are lost.

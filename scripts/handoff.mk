@@ -85,6 +85,18 @@ handoff-read:
 # change are written; the others are linked.
 HANDOFF_FAULT = $(HANDOFF_BUILD)/fault
 
+# Judge one fault case from its log: the reading must fail, with the wanted
+# line. Arguments: case, the bad input, the wanted line, what it must fail on.
+define handoff_judge
+if grep -q "^handoff_read: PASS" $(HANDOFF_FAULT)/$(1).log; then \
+	  echo "handoff-fault: $(1): the reading passed $(2)"; status=1; \
+	elif grep -q "$(3)" $(HANDOFF_FAULT)/$(1).log; then \
+	  grep "^handoff_read: FAIL" $(HANDOFF_FAULT)/$(1).log; echo "handoff-fault: $(1): the reading failed on $(4), as it must"; \
+	else \
+	  tail -5 $(HANDOFF_FAULT)/$(1).log; echo "handoff-fault: $(1): the reading failed, but not on $(4)"; status=1; \
+	fi
+endef
+
 handoff-fault:
 	@test -f $(HANDOFF_BUILD)/views/manifest.txt || { echo "handoff-fault: FAIL no views, run make handoff first"; exit 1; }
 	@rm -rf $(HANDOFF_FAULT) && mkdir -p $(HANDOFF_FAULT)/spef $(HANDOFF_FAULT)/lef $(HANDOFF_FAULT)/label
@@ -100,31 +112,13 @@ handoff-fault:
 	@status=0; \
 	HANDOFF_VIEWS=$(HANDOFF_FAULT)/spef HANDOFF_CORNER=slow_1p08V_125C HANDOFF_MODE=func \
 	  sta -no_init -exit $(HANDOFF_ROOT)/scripts/handoff_read_timing.tcl > $(HANDOFF_FAULT)/spef.log 2>&1; \
-	if grep -q "^handoff_read: PASS" $(HANDOFF_FAULT)/spef.log; then \
-	  echo "handoff-fault: spef: the reading passed a SPEF cut in half"; status=1; \
-	elif grep -q "^handoff_read: FAIL slow_1p08V_125C func: SPEF" $(HANDOFF_FAULT)/spef.log; then \
-	  grep "^handoff_read: FAIL" $(HANDOFF_FAULT)/spef.log; echo "handoff-fault: spef: the reading failed on the cut SPEF, as it must"; \
-	else \
-	  tail -5 $(HANDOFF_FAULT)/spef.log; echo "handoff-fault: spef: the reading failed, but not on the SPEF"; status=1; \
-	fi; \
+	$(call handoff_judge,spef,a SPEF cut in half,^handoff_read: FAIL slow_1p08V_125C func: SPEF,the cut SPEF); \
 	$(HANDOFF_PYTHON) $(HANDOFF_ROOT)/scripts/handoff_read_layout.py --gds $(HANDOFF_FAULT)/lef/scampi_chip.gds \
 	  --lef $(HANDOFF_FAULT)/lef/scampi_chip.lef --netlist $(HANDOFF_FAULT)/lef/scampi_chip.pg.v > $(HANDOFF_FAULT)/lef.log 2>&1; \
-	if grep -q "^handoff_read: PASS" $(HANDOFF_FAULT)/lef.log; then \
-	  echo "handoff-fault: lef: the reading passed an abstract without rd_ready"; status=1; \
-	elif grep -q "^handoff_read: FAIL LEF: pins \['rd_ready'\] missing" $(HANDOFF_FAULT)/lef.log; then \
-	  grep "^handoff_read: FAIL" $(HANDOFF_FAULT)/lef.log; echo "handoff-fault: lef: the reading failed on the missing pin, as it must"; \
-	else \
-	  cat $(HANDOFF_FAULT)/lef.log; echo "handoff-fault: lef: the reading failed, but not on the missing pin"; status=1; \
-	fi; \
+	$(call handoff_judge,lef,an abstract without rd_ready,^handoff_read: FAIL LEF: pins \['rd_ready'\] missing,the missing pin); \
 	$(HANDOFF_PYTHON) $(HANDOFF_ROOT)/scripts/handoff_read_layout.py --gds $(HANDOFF_FAULT)/label/scampi_chip.gds \
 	  --lef $(HANDOFF_FAULT)/label/scampi_chip.lef --netlist $(HANDOFF_FAULT)/label/scampi_chip.pg.v > $(HANDOFF_FAULT)/label.log 2>&1; \
-	if grep -q "^handoff_read: PASS" $(HANDOFF_FAULT)/label.log; then \
-	  echo "handoff-fault: label: the reading passed a port labelled on TopMetal2"; status=1; \
-	elif grep -q "^handoff_read: FAIL GDS: port ev_clk is labelled on 134/25" $(HANDOFF_FAULT)/label.log; then \
-	  grep "^handoff_read: FAIL" $(HANDOFF_FAULT)/label.log; echo "handoff-fault: label: the reading failed on the TopMetal2 label, as it must"; \
-	else \
-	  cat $(HANDOFF_FAULT)/label.log; echo "handoff-fault: label: the reading failed, but not on the TopMetal2 label"; status=1; \
-	fi; \
+	$(call handoff_judge,label,a port labelled on TopMetal2,^handoff_read: FAIL GDS: port ev_clk is labelled on 134/25,the TopMetal2 label); \
 	exit $$status
 
 # Pinout table

@@ -99,9 +99,11 @@ foreach inst [$block getInsts] {
   set layer ""
   if {$bterm ne "NULL"} {
     foreach pin [$bterm getBPins] {
-      lassign [centre [$pin getBBox]] pin_x pin_y
-      if {abs($pin_x - $x) <= 0.5 && abs($pin_y - $y) <= 0.5} {
-        set layer [[[lindex [$pin getBoxes] 0] getTechLayer] getName]
+      foreach box [$pin getBoxes] {
+        lassign [centre $box] pin_x pin_y
+        if {abs($pin_x - $x) <= 0.5 && abs($pin_y - $y) <= 0.5} {
+          set layer [[$box getTechLayer] getName]
+        }
       }
     }
   }
