@@ -3,7 +3,7 @@ SCAMPI-SRT integration notes
 
 SCAMPI-SRT sits on the sorter's board beside the digitizer FPGA. The FPGA sends each event on the west side with its 100 MHz sample clock, the sort decisions leave on the north side with a forwarded copy of that clock, the host drains the histograms through the readout port on the east side, and the host configures the chip over SPI on the south side. These notes tell you what the board must provide and how you bring the chip up. The pads, their places and supplies are listed in the SCAMPI-SRT pinout, and the behaviour at the ports and the register map are specified in the SCAMPI-SRT interface.
 
-These notes describe release 1.0 (commit f4509e0), whose chip is run G3, the second floorplan's final chip after its final ECO. The chip is not signed off. Every check passes except the routing check's item on the port pins over the bond pads, which the sign-off command counts as routing, so the release run ended SIGNOFF FAIL and run G3's whole sign-off run SIGNOFF OPEN. The figures below come from run G3 and its whole sign-off run on commit 2db5479 (run record "Closure, run G's sign-off and its final ECO"), unless a figure names another run; the sign-off run of ``make signoff`` on commit f4509e0 and ``make supply-figures`` on its IR folder gave the same figures (run record "Release 1.0: make signoff and the release run on one commit"). Where a limit of that chip matters on the board, it is noted under Limits of run G3's chip.
+These notes describe release 1.1 (commit e6cdbde), whose chip is run G4: run G3, the second floorplan's final chip after its final ECO, with its signal port pins drawn on the bond pads' TopMetal1 shapes. The chip is signed off (run record "Release 1.1: signal port pins on TopMetal1"). Run G4's netlist and constraints are run G3's byte for byte, and the bond pads and their coordinates are unchanged, so the figures below come from run G3 and its whole sign-off run on commit 2db5479 (run record "Closure, run G's sign-off and its final ECO"), unless a figure names another run; the sign-off runs of ``make signoff`` on commits f4509e0 and e6cdbde and ``make supply-figures`` on the IR folder of the first gave the same figures. Where a limit of that chip matters on the board, it is noted under Limits of run G3's chip.
 
 Supplies
 --------
@@ -294,9 +294,9 @@ Views for chip integration
      - Read back by
    * - ``scampi_chip.gds``
      - the tapeout GDS with the kit's seal ring and the fill
-     - KLayout: one top cell, the seal ring on the die edge, fill on every layer from Activ to TopMetal2
+     - KLayout: one top cell, the seal ring on the die edge, fill on every layer from Activ to TopMetal2, each signal port labelled on TopMetal1 (126/25) over a TopMetal1 pin inside its bond pad
    * - ``scampi_chip.lef``
-     - abstract from ``write_abstract_lef``: outline, a pin on each bond pad, and every routing layer blocked inside the seal ring
+     - abstract from ``write_abstract_lef``: outline, a pin on each bond pad (TopMetal1 for the signal ports, TopMetal2 for the supplies), and every routing layer blocked inside the seal ring
      - KLayout: outline equal to the GDS, a pin for every port of the netlist, obstructions on Metal1 to TopMetal2
    * - ``scampi_chip.v``, ``scampi_chip.pg.v``
      - the final netlist without and with supply pins, the second with the supply pads

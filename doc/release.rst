@@ -1,12 +1,28 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 is commit e6cdbde, and the chip is signed off. Its chip is run G4: run G3's flow, stage for stage, with each of the 66 signal port pins drawn on the TopMetal1 shape of its bond pad instead of on TopMetal2. The specification keeps TopMetal2 for power, and sign-off's routing check counts port pins as well as wires; release 1.0 failed that one item.
+
+``make signoff`` from an empty build folder on a clean checkout of commit e6cdbde ended without error: its whole ``signoff`` run ended ``SIGNOFF PASS scampi: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``, and every own check passed. The release run, ``signoff run signoff/scampi.toml --release`` on a copy of the build that it left, ended ``SIGNOFF PASS scampi: 30 passed; not applicable: frozen, rebuilt, levels, faults`` (run record "Release 1.1: signal port pins on TopMetal1").
+
+What changed for you:
+
+- The bond pads, their openings, the pad cells and the pinout's coordinates are those of release 1.0. The bond wire lands on the same pad.
+- In the database, the LEF abstract and the GDS labels, each signal port's pin is on TopMetal1 (label layer 126/25) over its bond pad, and each supply port's pin on TopMetal2 as before. ``doc/pinout.rst`` gives each pad's pin layer. A tool that looks for the signal labels on TopMetal2 must now look on TopMetal1.
+- The netlist, the constraints and the timing are release 1.0's: ``6_final.v`` and ``6_final.sdc`` are run G3's byte for byte, and the figures of release 1.0 below hold for release 1.1: the record that the whole run wrote equals release 1.0's line for line, and the release run's record check passed on it.
+- The final database's sha256 is d13137f890df2f8e2d5142e3d4761bda3719eb4c904baf5c86a2a956cba832e7. ``make signoff`` from an empty build folder on commit e6cdbde rebuilds it.
+
+The cautions of release 1.0 below still apply: hold at the fast corner is met by 0.001 ns, four SRAMs lead their driving registers by less than 0.8 ns, and power, drop and current density are estimates.
+
 Release 1.0
 -----------
 
 Release 1.0 is commit f4509e0. Its chip is run G3: the second floorplan, 3,422.88 um square, built with the measured wire and via RC, its timing ECO and its final ECO on sign-off's parasitics. The tapeout GDS carries the kit's seal ring and the project's fill.
 
-The chip is not signed off. ``make signoff`` on commit f4509e0 ended without error: its whole ``signoff`` run ended ``SIGNOFF OPEN scampi (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record``, and every own check passed. The release run, ``signoff run signoff/scampi.toml --release`` on a copy of the build that it left, ended ``SIGNOFF FAIL scampi (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults``. Every check passed except the routing check, whose one failing item counts the 66 port pins over the bond pads as signal routing on TopMetal2. That item is listed in ``signoff/pending`` with a ``tool:`` reason, and the release bars allow nothing pending. The project's own check finds no signal wire or via on TopMetal2 in the routed database.
+The chip is not signed off. ``make signoff`` on commit f4509e0 ended without error: its whole ``signoff`` run ended ``SIGNOFF OPEN scampi (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record``, and every own check passed. The release run, ``signoff run signoff/scampi.toml --release`` on a copy of the build that it left, ended ``SIGNOFF FAIL scampi (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults``. Every check passed except the routing check, whose one failing item counts the 66 port pins over the bond pads as signal routing on TopMetal2. That item is listed in ``signoff/pending`` with a ``tool:`` reason, and the release bars allow nothing pending. The project's own check finds no signal wire or via on TopMetal2 in the routed database. The item was the design's, since the check counts port pins as the specification's layer rule does; release 1.1 draws those pins on TopMetal1.
 
 Release 1.0 was first marked on commit 97c457c, with a release run on run G3's build folder that ended the same way. No ``make signoff`` was run on that commit, and its final ECO ran at six threads where run G3's ran at eight, so it would not rebuild run G3. The mark now stands on commit f4509e0, whose ``make signoff`` rebuilds run G3 and is the run that these notes give (run record "Release 1.0: make signoff and the release run on one commit").
 

@@ -296,3 +296,13 @@ Each row is one run that decided something. Slack is at the slow corner in ``fun
      - 0 router markers; DRC clean; LVS pass
      - 53.0% of the core; final database equal to run G3's
      - `release1_signoff.rst`
+   * - Release 1.1: signal port pins on TopMetal1 (run G4), ``make signoff`` from an empty build folder and the release run
+     - e6cdbde
+     - ``make signoff`` to the tapeout GDS, the whole sign-off run and the own checks: SIGNOFF PASS, 29 passed, every own check passed; ``signoff --release``: SIGNOFF PASS, 30 passed; routing 6 of 6 (run G3: ``top_layer`` failed on the 66 port pins)
+     - +0.192 (slow, sign-off); recovery +1.729
+     - 0
+     - +0.001 (fast); sort outputs +0.076 (fast)
+     - 0
+     - 0 router markers; DRC clean; LVS pass
+     - 53.0% of the core; netlist and constraints run G3's, DEF differs in the 66 pins' layer
+     - `release11.rst`

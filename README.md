@@ -2,11 +2,11 @@
 
 SCAMPI-SRT is the gating and histogram processor of a spectral cell sorter: one flat chip in IHP SG13G2 at 100 MHz, with 13 SRAM macros and 86 pads. It takes each event of 32 detector words from the digitizer, unmixes it through a 32x32 coefficient matrix in two multiply-accumulate lanes, scales the results to 10-bit channels, tests them against 32 hierarchical polygon gates, and sends a left, right or no-sort decision with an 8-bit tag. Sixteen histogram descriptors count each event into one of two counter sets, and the host drains the idle set through a 16-bit readout port. SPI configures the chip and starts memory BIST.
 
-![Run G3's tapeout GDS](runs/img/closure4_g3.png)
+![Run G4's tapeout GDS](runs/img/release11.png)
 
-**Release 1.0 is commit f4509e0, and the chip is not signed off.** `make signoff` on that commit ended without error: its whole `signoff` run with `--record` ended `SIGNOFF OPEN scampi (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record`, and every own check passed. The release run, `signoff run signoff/scampi.toml --release -j 12` on a copy of the build that it left, ended `SIGNOFF FAIL scampi (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults` ([release 1.0: make signoff and the release run on one commit](runs/release1_signoff.rst), [release notes](doc/release.rst)). Every check passes, DRC and LVS included, except the routing check, whose one failing item counts the 66 port pins over the bond pads as signal routing on TopMetal2. That item stands in `signoff/pending` with a `tool:` reason; the whole run leaves it open, and the release bars, which allow nothing open, fail it. The project's own check finds no signal wire or via on TopMetal2 (below). The chip is run G3: the second floorplan built with the measured wire and via RC of commit 400194a up to detailed routing, its timing ECO on the flow of commit e5bf40b, and the final ECO of commit 681a3f9 on sign-off's parasitics of that chip. `make signoff` from an empty build folder on a clean checkout (commit f3db852) rebuilt run G3 byte for byte, from synthesis through both ECOs ([rebuild from an empty build folder](runs/rebuild1.rst)), and commit f4509e0 differs from commit f3db852 only in the bench's reset tests (design review C19), the wording of the `tool:` row and the documents, so its `make signoff` kept every stage of that build by digest and ran the sign-off and the own checks again. Its final database is run G3's (the sha256 that the pinout page gives), and `runs/signoff.csv` is the record of run G3's whole run (commit 2db5479, [closure, run G's sign-off and its final ECO](runs/closure4.rst)), which this run repeated line for line. Release 1.0 was first marked on commit 97c457c, whose release run used run G3's build folder without a `make signoff` of its own ([release 1.0](runs/release1.rst)); the mark moved to commit f4509e0, whose `make signoff` is the one that this page gives. Commits after f4509e0 change the documents alone.
+**Release 1.1 is commit e6cdbde, and the chip is signed off.** `make signoff` from an empty build folder on a clean checkout of that commit rebuilt the chip in 2 h 24 min and ended with exit status 0: its whole `signoff` run with `--record` ended `SIGNOFF PASS scampi: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and every own check passed. The release run, `signoff run signoff/scampi.toml --release` on a copy of the build that it left, ended `SIGNOFF PASS scampi: 30 passed; not applicable: frozen, rebuilt, levels, faults` ([release 1.1: signal port pins on TopMetal1](runs/release11.rst), [release notes](doc/release.rst)). The chip is run G4: run G3's flow, stage for stage, with each of the 66 signal port pins drawn on the TopMetal1 shape of its bond pad rather than on TopMetal2, since the specification keeps TopMetal2 for power. The bond pad, its opening and the pad cells are as before. Every stage log of the build matches run G3's rebuild apart from those 66 pins, `6_final.v` and `6_final.sdc` are run G3's byte for byte, and `6_final.def` differs from run G3's only in the 66 pins' layer. The sign-off figures are run G3's, and `runs/signoff.csv` is still run G3's record (commit 2db5479, [closure, run G's sign-off and its final ECO](runs/closure4.rst)), which the whole run and the release run of commit e6cdbde repeated. Commits after e6cdbde change the documents, the generated pinout, the pinout script's handling of supply pins and the hand-off fault recipe, and nothing that `make signoff` runs.
 
-The first chip (first floorplan, commit 3005810) and run F (commit 87e4801) are superseded; their records are [the first sign-off run](runs/signoff1.rst) and [closure, run F's ECO, finish and sign-off](runs/closure3.rst).
+Release 1.0 (commit f4509e0, run G3) ended SIGNOFF OPEN in the whole run and SIGNOFF FAIL in the release run, on the routing check's `top_layer` item alone, which found the signal port pins on TopMetal2 ([release 1.0: make signoff and the release run on one commit](runs/release1_signoff.rst)). The first chip (first floorplan, commit 3005810) and run F (commit 87e4801) are superseded; their records are [the first sign-off run](runs/signoff1.rst) and [closure, run F's ECO, finish and sign-off](runs/closure3.rst).
 
 ## RTL freeze
 
@@ -16,7 +16,7 @@ The placed and clock-tree design of commit 6964177 has 1.445 mm2 of standard cel
 
 ## Targets and results
 
-Figures marked "release" come from `make signoff` and the release run on commit f4509e0, and figures marked "run G3" from the whole `signoff` run of commit 2db5479 on the same chip ([closure, run G's sign-off and its final ECO](runs/closure4.rst)) or from the own checks named in the row on that chip. The runs gave the same slack, power and drop. "Run F" is the whole sign-off of commit 87e4801 on run F.
+Figures marked "release" come from `make signoff` from an empty build folder and the release run on commit e6cdbde (run G4), and figures marked "run G3" from the whole `signoff` run of commit 2db5479 on run G3 ([closure, run G's sign-off and its final ECO](runs/closure4.rst)) or from the own checks named in the row on that chip. Run G4 is run G3 with its signal port pins on TopMetal1; its netlist and constraints are run G3's, and the runs gave the same slack, power and drop. "Run F" is the whole sign-off of commit 87e4801 on run F.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -25,9 +25,9 @@ Figures marked "release" come from `make signoff` and the release run on commit 
 | Throughput | event time times lanes at most 1,024 cycles | 512 x 2 = 1,024 | bench `+test=workload` (`FIGURE event_cycles 512`) |
 | Sort latency | at most 1,024/LANES + 64 = 576 cycles, equal for every event | 572 in every run | bench, every sorting run |
 | Function | bench passes on RTL | 12 of 12 items pass, the carry case and the faulty BIST included; `+test=spi,windows`, `windows,spi` and `reset_core,spi` pass since commit 97c457c, and each reset test after any other test since commit 2027f7e (48 orders) | release; run G3 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | pass, with survivors 22, 24, 25 and 109, which no test can reach (specification, Test plan); the sign-off run of `make signoff` and the release run on commit f4509e0 proved 105 (a drain clock gate enable stuck at 1 that changes no output) equivalent, as run G3's run did; in the first release run, on commit 97c457c beside a CI run, 105 survived because its proof was stopped at its CPU limit with an empty log, as in two earlier CI runs | release; run G3 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | pass, with survivors 22, 24, 25 and 109, which no test can reach (specification, Test plan); the sign-off run of `make signoff` and the release run on commit e6cdbde, as on commit f4509e0, proved 105 (a drain clock gate enable stuck at 1 that changes no output) equivalent, as run G3's run did; in the first release run, on commit 97c457c beside a CI run, 105 survived because its proof was stopped at its CPU limit with an empty log, as in two earlier CI runs | release; run G3 |
 | Coverage | 90% of lines and branches | pass | run G3 |
-| Bench time | the bench's runs under 40 s together | 38.7 s and 47 s in two `make bench` runs on commit df553aa beside one routing run (met in the first), 52 s in the sign-off run of `make signoff` and 47 s in the release run on commit f4509e0, 65 s in the first release run beside a CI run, 50 s in run G3's sign-off (missed) | `make bench`, commit df553aa; release; run G3; [bench time](runs/bench_time.rst) |
+| Bench time | the bench's runs under 40 s together | 27.8 s in the sign-off run of `make signoff` and 28.9 s in the release run on commit e6cdbde (met, the first with no other run beside it, the second beside the own checks); 38.7 s and 47 s in two `make bench` runs on commit df553aa beside one routing run (met in the first), 52 s in the sign-off run of `make signoff` and 47 s in the release run on commit f4509e0, 65 s in the first release run beside a CI run, 50 s in run G3's sign-off (missed) | release; `make bench`, commit df553aa; run G3; [bench time](runs/bench_time.rst) |
 | Gate-level bench, memory BIST on the final netlist | every run on the synthesized and the final netlist, three random starts and all ones | 14 of 14 items pass, the bist run among them: memory BIST through all 13 SRAMs, started from SPI, passes on the final netlist | run G3 (gatesim) |
 | Equivalence | final netlist equal to the synthesized one | 6 of 6 items pass | run G3 |
 | RTL match, structure, crossings, size, placement, macros, grid, constraints, exceptions, SDC, corners, parasitics, antennas | pass | all pass (grid 11 of 11, crossings 6 of 6, macros 15 of 15, constrained 19 of 19, SDC 24 of 24, corners 12 of 12, parasitics 3 of 3) | run G3 |
@@ -44,29 +44,29 @@ Figures marked "release" come from `make signoff` and the release run on commit 
 | Event port hold (R8) | no miss at either corner | +0.932 ns slow, +1.145 ns fast | `make cts-reports-final`, run G3 |
 | SRAM clock lead (R7) | 0.8 ns at the slow corner | +0.369 to +1.440 ns at the slow corner: four of the 13 macros lead their driving registers by less than 0.8 ns, and hold at every macro pin passes in sign-off | `make cts-reports-final`, run G3 |
 | Global routing | no overflow | run G: 0 overflow, 19.86% | [closure, run F's ECO](runs/closure3.rst) |
-| Detailed routing | no marker | run G3: 0 router markers after the final ECO; sign-off's routing check finds no rule break and no short; only its `top_layer` item fails, on the 66 port pins over the bond pads, and stands as `tool:` | run G3 |
-| Signals above TopMetal1 | none | 0 signal paths and vias on TopMetal2 in 84,174 routed signal nets; the fault copy with one TopMetal2 path fails | `make check-floorplan-final check-floorplan-final-fault`, run G3 |
+| Detailed routing | no marker | 0 router markers after the final ECO; sign-off's routing check passes, 6 of 6 items: no rule break, no short, no net or port pin above TopMetal1, no net above TopMetal2. Run G3 failed `top_layer` on its 66 signal port pins on TopMetal2 | release (run G4); run G3 |
+| Signals above TopMetal1 | none; TopMetal2 carries power only | sign-off's routing check, `top_layer`: 0 nets above TopMetal1, wires and port pins counted; its shape list has the 66 signal ports on TopMetal1 and the 4 supply ports on TopMetal2. Every signal port's GDS label is on TopMetal1 over a TopMetal1 pin inside its bond pad (`make handoff`); the copy with `ev_clk` labelled on TopMetal2 fails (`make handoff-fault`) | release (run G4); `make handoff handoff-fault` on commit 2502280 |
 | Antennas | no violation | pass | run G3 |
 | LVS | every pin on its net | pass, 27 of 27 items, with the kit's magic extraction in 5,798 s of the run (`patience = 2`); the SRAMs, pads, bond pads and fillers are black boxes; run F's extraction had timed out | run G3 |
 | DRC | no marker | pass, 3 of 3 items in 12,434 s of the run: no counted marker in any rule group, density included; 1,043 Pad.fR markers where the kit's bond pads meet their I/O cells are noted and not counted | run G3 |
 | Power, clear and BIST windows (R6) | below the workload | pass: core power 55.1 mW in the workload window, counter clear 52.1 mW (0.95 times) and BIST 48.5 mW (0.88 times), 62.5, 59.4 and 55.7 mW with the pads (estimates: typical corner, the flow's own parasitics, activity without cell delays); on runs F and G the gate-level bench had run no test in its windows (design review C17) | `make power-windows`, run G3 |
 | Current density | under 70% of the LEF limit at 1.25 times peak | pass: worst 40.4% of the DC limit at 1.25 times peak, in a standard cell's own VDD pin (Metal1, 0.26 um, at (1335.09, 2029.55) um); the grid, vias and pad connections at most 26.6% on run G; the fault cases fail | `make current-density current-density-fault`, run G3 |
 | TopMetal2 spacing (TM2.bR) | 5 um where wider than 5 um over 50 um | 0 violations on the tapeout GDS; the fault case fails | `make check-tm2 check-tm2-fault`, run G3 |
-| Hand-off views | each view read back | built from run G3's database and sign-off's parasitics and read back: tapeout GDS, LEF abstract, netlists with and without supply pins, SPEF and Liberty model at three corners (one session a corner, without the constraints' driving cell), SDC of both modes (12 views); the cut SPEF and the abstract without a pin fail (`make handoff-fault`) | `make handoff handoff-fault` on commit 743d8b7, run G3; again on commit f4509e0 with the parasitics of its release run, the same 12 views read back (release) |
-| Pinout | 86 pads, each on its interface's side, a supply pair on each side | pass, `doc/pinout.rst` from run G3's database | `make pinout`, run G3; written again byte for byte on commit f4509e0 (release) |
+| Hand-off views | each view read back | built from run G4's database and the whole run's parasitics and read back: tapeout GDS (every signal port labelled on TopMetal1 over its bond pad), LEF abstract, netlists with and without supply pins, SPEF and Liberty model at three corners (one session a corner, without the constraints' driving cell), SDC of both modes (12 views); the cut SPEF, the abstract without a pin and the GDS with a port labelled on TopMetal2 fail (`make handoff-fault`) | `make handoff handoff-fault` on commit 2502280, run G4 (release) |
+| Pinout | 86 pads, each on its interface's side, a supply pair on each side | pass, `doc/pinout.rst` from run G4's database, with each port pin's layer: TopMetal1 for the 66 signal pads, TopMetal2 for the 20 supply pads; the coordinates are run G3's | `make pinout pinout-fault`, run G4 (release) |
 | CI time | about 20 minutes | 16 and 17 minutes, `ci: 2 passed, 0 failed`, the second beside the rebuild's routing; 32 minutes beside the release run | `.ci/run` on clean clones of commits 9b2cc56 and df553aa; commit 97c457c |
-| Rebuild | `make signoff` from an empty build folder gives the same chip | every figure recorded for runs G and G3 repeated, from synthesis to the final ECO, the floorplan check and the own checks, and the final database is run G3's byte for byte; its sign-off OPEN on the routing `tool:` row alone, DRC 3 of 3 and LVS 27 of 27 | [rebuild from an empty build folder](runs/rebuild1.rst), commit f3db852 |
+| Rebuild | `make signoff` from an empty build folder gives the same chip | commit e6cdbde (release 1.1): every stage log equal to the rebuild of run G3 apart from the 66 port pins' layer, `6_final.v` and `6_final.sdc` run G3's byte for byte, sign-off PASS; commit f3db852: every figure recorded for runs G and G3 repeated, from synthesis to the final ECO, the floorplan check and the own checks, and the final database run G3's byte for byte, its sign-off OPEN on the routing `tool:` row alone | [release 1.1](runs/release11.rst), commit e6cdbde; [rebuild from an empty build folder](runs/rebuild1.rst), commit f3db852 |
 
 ## What is open
 
-- **Sign-off.** The release run on commit f4509e0 ended `SIGNOFF FAIL scampi (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults`, and the whole run of its `make signoff` OPEN, as run G3's had: only the routing check's `tool:` row is open (below).
+The chip is signed off. These items stay open or are known weaknesses:
+
 - **Thin hold margins.** Run G3 meets hold at the fast corner by 0.001 ns, on a read flop of edge unit E1 that drives a select register through a wire alone. The final ECO repaired hold with a 0.08 ns margin on its estimates, which read such short nets about 0.07 ns slower than sign-off's extraction.
 - **Clock tree structure.** The core tree spans 2.180 to 5.130 ns at the slow corner (2.950 ns of skew), because the tree builder balances the gated branches against the free ones only coarsely. On run G's tree the histogram banks' set gates carried their registers up to 1.4 ns after the tree's mean. A step that moves late gates up the tree, and one that hangs the sort clock gate on the sort registers' leaf (design review C12), ran once on run G's tree in run H, which was stopped before it was timed; neither is in the flow.
 - **SRAM clock lead (R7).** Four of the 13 macros lead their driving registers by 0.369 to 0.734 ns against the 0.8 ns target at the slow corner. Hold at every macro pin passes in sign-off.
 - **Timing ECO estimates.** The timing ECO, with both corners loaded, still repairs sort output setup that sign-off does not see as failing (design review C15); the final ECO leaves the sort outputs to sign-off.
 - **The reset net** has no buffer tree of its own; recovery passes by 1.729 ns on run G3 with the buffers of placement's repair.
-- **Routing check, `tool:`**: the command counts the 66 port pins over the bond pads as signal routing on TopMetal2, tried again with signoff 1.6d on run G, on run G3, on its rebuild from an empty build folder and in `make signoff` and the release run of commit f4509e0, with the same result. The own check `power_only_top` stands in: no signal wire above TopMetal1 in the database.
-- The bench's runs take 38.7 to 65 s together against the 40 s that sign-off asks for, with the machine's load ([bench time](runs/bench_time.rst)). They met it in one of two `make bench` runs on commit df553aa, each beside one routing run of six threads, and missed it in every sign-off run (52 s and 47 s in those of commit f4509e0).
+- The bench's runs take 27.8 to 65 s together against the 40 s that sign-off asks for, with the machine's load ([bench time](runs/bench_time.rst)). They met it in both sign-off runs of commit e6cdbde (27.8 s and 28.9 s), with no other sign-off or flow run beside the bench, and in one of two `make bench` runs on commit df553aa, and missed it in the other and in every earlier sign-off run (52 s and 47 s in those of commit f4509e0), each with other runs beside it.
 - Four mutant survivors remain that no test can reach: the stray-word counter's saturation (2^32 words), the readout reset synchronizer's test bypass (no consequence at the pins in zero-delay simulation), the lost reset of the parameter strobe (cleared at the first clock edge while its readers are still in reset), and an inverted BIST read enable at counter macro A2 (the netlist that sign-off mutates turns the counter-pair select of `mbist` into a part-select that starts at a negative index, which Verilator fills with X as a whole; on the RTL the bist test fails with this change). The pacing counter of BIST has no mutant in the draw. Survivor 105 (the drain clock gate's enable stuck at 1) changes no output; under load its proof ran out of time in two CI runs and in the first release run.
 - The Verilator release on this machine drops a process's wake-up when its trigger lies in the upper half of a 64-bit trigger word and the writer waits on the same variable in the same step. The bench yields once before its dispatcher waits (commit 50669da); seven other waits of the bench sit in the same half-word of the gate-level build and have no such writer, but the hazard is not checked by any test.
 - The gap fill lies 0.42 um from signal wires, and sign-off's parasitics come from the database without fill, so its coupling is not in the timing.
@@ -94,14 +94,14 @@ You need the machine's installed tools: Verilator, Icarus Verilog, Yosys with `r
 | `make power-windows` | power on the counter clear and BIST windows against the workload, on the final netlist |
 | `make current-density` | supply current density at 1.25 times the measured currents against 70% of the technology LEF's limits, from sign-off's current files |
 | `make check-tm2` | TopMetal2 wide-line spacing (TM2.bR) on the tapeout GDS |
-| `make check-floorplan-final`, `make check-floorplan-final-fault` | the floorplan check on the final database, signals above TopMetal1 included, and the same check on a copy with one signal path on TopMetal2, which must fail |
+| `make check-floorplan-final`, `make check-floorplan-final-fault` | the floorplan check on the final database (signal routing layers of Metal1 to TopMetal1, TopMetal2 spacing of the grid among its items), and the same check on a copy with one macro turned to R90, which must fail |
 | `make scan-shift-fault`, `make xcheck-fault`, `make current-density-fault`, `make check-tm2-fault` | each own check on a bad input, passing only when the check fails for the expected reason |
 | `make macro-models`, `make macro-models-fault` | the bench's SRAM models in `tb/macros` against the kit's, side by side in Icarus Verilog under the same random stimulus with A_DOUT compared in every cycle, and the fault test on a copy of the edge model that ignores mask bit 7 |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make handoff` | the hand-off views in `build/handoff/views` (tapeout GDS, LEF abstract, netlists with and without supply pins, SPEF and Liberty model at each corner, SDC of each mode), each read back by OpenSTA or KLayout, with a manifest of sizes and sha256 sums; `HANDOFF_RESULTS` and `HANDOFF_PARASITICS` name the database folder and sign-off's parasitics |
+| `make handoff` | the hand-off views in `build/handoff/views` (tapeout GDS, LEF abstract, netlists with and without supply pins, SPEF and Liberty model at each corner, SDC of each mode), each read back by OpenSTA or KLayout (the GDS's port labels among them: each signal port on TopMetal1 over its bond pad), with a manifest of sizes and sha256 sums; `HANDOFF_RESULTS` and `HANDOFF_PARASITICS` name the database folder and sign-off's parasitics |
 | `make pinout` | regenerates `doc/pinout.rst` from the final database, and fails on a pad on the wrong side, a missing supply pair or a pad count other than 86; give the database's commit as `PINOUT_COMMIT` |
 | `make supply-figures` | static drop per rail at peak and 1.25 times peak with its worst place and drop maps, current density by layer, cut and kind of conductor, and the current of each core supply pad, from sign-off's IR run into `build/supply` |
-| `make handoff-fault`, `make pinout-fault`, `make supply-figures-fault` | the hand-off reading, the pinout and the supply figures on bad inputs (a SPEF cut in half and an abstract without a pin, a database with two pads swapped and a VSS pad removed, a voltage file cut in a line), each passing only when they fail for the expected reason |
+| `make handoff-fault`, `make pinout-fault`, `make supply-figures-fault` | the hand-off reading, the pinout and the supply figures on bad inputs (a SPEF cut in half, an abstract without a pin and a GDS with a signal port labelled on TopMetal2, a database with two pads swapped and a VSS pad removed, a voltage file cut in a line), each passing only when they fail for the expected reason |
 | `make trial-synthesis` | synthesizes at four and two lanes and counts `logic_cells` |
 
 The specification is in `doc/spec.rst`, the ports and registers in `doc/interface.rst`, the review table in `doc/design_review.rst`, the pinout in `doc/pinout.rst`, the board and bring-up notes in `doc/integration.rst`, the release notes in `doc/release.rst`, and the run records in `runs/`.
