@@ -57,6 +57,6 @@ What you should know before you use the chip:
 - Power, drop and current density are estimates at the typical corner, from a simulation without cell delays.
 - Views for chip integration come from ``make handoff`` on the release's database. None of them is in the repository.
 
-You can rebuild the chip from the repository alone. ``make signoff`` from an empty build folder on commit f3db852 or later, whose final ECO runs at the eight threads of run G3's, writes a final database equal to run G3's byte for byte (``6_final.odb``, sha256 7d9f16c63157e1ed8e322c79c6cc3a2deb7456f8a38d8fc5e2eebc8b12555d5f), as the run record "Rebuild from an empty build folder" shows. Commit f4509e0 differs from commit f3db852 in the bench's reset tests, the wording of the pending routing row and the documents, and in nothing else that the flow reads. The tapeout GDS's own sha256 differs at each write, because the file carries the time at which it was written.
+You can rebuild the chip from the repository alone. ``make signoff`` from an empty build folder on a commit from f3db852, whose final ECO runs at the eight threads of run G3's, up to the last before e6cdbde (which draws the port pins on TopMetal1), writes a final database equal to run G3's byte for byte (``6_final.odb``, sha256 7d9f16c63157e1ed8e322c79c6cc3a2deb7456f8a38d8fc5e2eebc8b12555d5f), as the run record "Rebuild from an empty build folder" shows. Commit f4509e0 differs from commit f3db852 in the bench's reset tests, the wording of the pending routing row and the documents, and in nothing else that the flow reads. The tapeout GDS's own sha256 differs at each write, because the file carries the time at which it was written.
 
 The README lists every open item, the run record "Release 1.0: make signoff and the release run on one commit" gives the runs of this release, and the run record "Release 1.0" the first release run, the bench fix that went in ahead of it, and what was not run then.
