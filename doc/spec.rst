@@ -144,13 +144,50 @@ The SPI port is mode 0. The host changes MOSI on the falling edge, so its input 
 
 Every SPI frame is 72 bits long and ends with a status byte (OK, BUSY, ERROR or no response), with write data in bits 24 to 55 (SCAMPI-SRT interface, SPI). While an earlier request is unanswered, a frame hands nothing over and leaves the request toggle and the holding registers as they are. A frame accepts only the answer to its own request, and ``rst_n`` clears both toggles.
 
-The event port leaves the chip 3.5 ns of the period after the specification's 6.5 ns input delay. With 1.5 ns of minimum input delay, hold is met only while the capture flops' clock lags their pad paths by at most about 1.5 ns at the fast corner and 1.7 ns at the slow one. The tree cannot stay that short, so each event input carries a fixed chain of ``sg13g2_dlygate4sd3_1`` cells behind its pad, the same on all 18 inputs. The flow adds one cell to every input at a time until event hold is met at both corners. The built tree reaches the event capture flops about 3.7 to 4.1 ns after the pin at the slow corner, so the chain has four cells, and setup keeps about 2.4 ns.
+Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``. They gate the configuration registers, the edge units between scans, the drain engine, the idle bank and BIST, and each gate that serves flops in the core soft reset's scope is held open while that reset is asserted.
 
-``core_clk`` enters at the middle of the west side and runs to the centre of the core, from which a balanced tree reaches the flops. The SRAM clock pins are then moved to earlier branches, so that each macro is clocked ahead of the registers that drive its address, data and mask pins. The lead is sized from the hold requirement of the data and mask pins plus OCV, 0.8 ns at the slow corner, which gives about 0.35 ns at the fast one. A counter macro sits behind its set's clock gate, so it gets a copy of that gate of its own, placed at its clock pin, and the copy's clock input moves up the tree instead. Whatever hold the lead leaves is repaired with delay cells.
+Clock tree
+~~~~~~~~~~
 
-The sort registers launch on the same tree that forwards ``sort_clk`` through its clock gate, and the clock reaches its pad first. Each sort output therefore carries two delay cells behind its register, added after routing, because a timing session with both corners loaded mixes the forwarded clock's latency and cannot judge this hold. ``report_clocks`` judges it one corner at a time.
+The core tree is planned for the die of 3,423 um and its core of 2,704 um a side, with ``sg13g2_buf_16`` repeaters on the thin metals. The figures in this section are for the slow corner unless a corner is named, and come from the tree built on release 1.1's placement with the flow's placement estimates. They are therefore estimates, and the targets at the end of the section are judged on the extracted chip.
 
-Port registers stay within 300 ps of their clock's mean arrival, which sign-off checks. Every clock net respects the Liberty fanout limit of 8. Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``. They gate the configuration registers, the edge units between scans, the drain engine, the idle bank and BIST, and each gate that serves flops in the core soft reset's scope is held open while that reset is asserted.
+``core_clk`` enters at the ``ev_clk`` pad in the middle of the west side. The pad's input cell takes 0.57 ns. A trunk of repeaters, one about every 300 um, carries the clock 1.5 mm east to the core's centre, which it reaches 1.35 ns after the pin. At 100 um between repeaters, as on the earlier chips, each repeater drove too little wire to pay for its own delay, and the trunk took 1.39 ns to the centre and the tree 21 levels below it. At 300 um a repeater drives about 90 fF of wire, and the slew at the next one stays under 0.1 ns.
+
+From the centre the tree builder makes two H-trees. The register tree reaches the 2,831 registers that no clock gate serves, in leaves of at most eight registers within 50 um, each driven by an ``sg13g2_buf_8``. The gate tree reaches the 251 clock gates and the five SRAMs that have no gate of their own, in clusters of at most four within 100 um. Below each gate the tree builder makes a small tree of the gate's own at the gate. The register tree reaches its registers about 3.15 ns after the pin. The gate tree reaches the gates earlier, but a gate's own tree adds 0.3 to 0.9 ns to it, by the size and spread of the gate's registers, so that gated registers arrive from 3.0 to 4.5 ns. The tree builder does not balance these against each other, and the balancing step of the flow does.
+
+The balancing step sets the target at the arrival that three quarters of the core registers reach, 3.37 ns. It first delays the register tree at its root by whole repeaters, until its registers' mean arrival meets the target. It then takes the clock gates, each judged by its registers' mean arrival, or by its latest register where that is more than 0.2 ns late. A gate more than 0.1 ns late is hung from the nearest earlier branch of the gate tree that leaves early enough and has room under the fanout limit, through a tap repeater beside that branch's driver and one more for each 600 um of wire, so that the branches above keep their load. A gate more than 0.1 ns early gets an ``sg13g2_buf_4`` ahead of its clock input, one more each round, and is not moved again. The leaf buffers are then taken in the same way, except that only a leaf more than 0.2 ns late is moved, once, since each move loads the branches above it and makes their other registers late. Finally each register that is still more than 0.2 ns from the target moves to a leaf of its own gate's tree, or of the register tree, within 150 um, whose registers arrive nearer the target. On release 1.1's placement the tree builder alone left the core registers from 2.95 to 4.49 ns, and the balancing brought them to 3.17 to 3.67 ns with 852 tap and delay buffers (placement estimates).
+
+The eight counter macros each have a clock gate of their own (``u_macro_gate``). The SRAM step takes each macro in turn and moves its gate, or its clock pins, up the gate tree one branch at a time until the macro's clock leads the mean clock of the registers that drive its address, data and mask pins by 1.0 ns. That lead covers the 1.07 ns of hold that A_DIN and A_BM need less the driving registers' 0.4 ns of clock-to-output, with OCV (design review R7), and leaves 0.2 ns for the difference between the placement's estimates and the extracted chip, where the lead must be at least 0.8 ns. At the fast corner the same branches give a lead of about 0.35 ns, which the faster macro needs.
+
+The event port has 3.5 ns of window (valid from 6.5 ns after one edge to 1.5 ns after the next) against ``core_clk`` at its pin, and the capture registers are clocked at the target, about 3.4 ns after the pin. Each event input passes its pad's input cell (about 0.6 ns) and then a fixed chain of ``sg13g2_dlygate4sd3_1`` cells (0.6 to 0.7 ns each), the same on all 18 inputs. Hold at the slow corner needs 1.5 ns + 0.6 ns + the chain to exceed 3.4 ns + the hold time + 50 ps of uncertainty, so the chain must give at least about 1.4 ns, which three cells give with about 0.5 ns to spare. Setup needs 6.5 ns + 0.6 ns + the chain + the setup time + 0.3 ns to stay within 10 ns + 3.4 ns, so up to eight cells would fit, and three leave about 3 ns. At the fast corner the tree and the cells both take about 0.45 times as long, the capture clock lags the pin by about 1.5 ns, and three cells leave about 1 ns of hold. Slow hold binds the window, so the flow adds one cell to every input at a time until event hold is met at both corners with 0.1 ns to spare, while setup keeps at least 1 ns (design review R8).
+
+The forwarded ``sort_clk`` leaves the core through its own clock gate (``u_sort_clock``), whose enable is tied high. The gate is hung on the net that clocks the sort unit's gate and placed beside it, near the sort registers and the ``sort_clk`` pad, so that the forwarded clock and the sort registers' clock leave the same branch together. The sort registers then launch one small gated tree (about 0.3 ns) after the forwarded clock leaves its gate, and both pass the same kind of output pad. The two delay cells behind each sort register, added after routing, cover the difference between the pads' loads and keep hold with margin, since a session with both corners loaded cannot judge the forwarded clock. ``report_clocks`` judges the sort port one corner at a time.
+
+In ``shift`` the tester drives ``ev_clk``, ``rd_clk`` and ``spi_sclk`` with one clock, so the readout and SPI trees meet the core tree in the scan chains. Their trees are far shorter (43 and 164 registers), so repeaters are added at their roots until each tree's mean arrival is within one repeater of the core registers' target. The shift constraints then repair hold across the three trees after the tree is built. Port registers stay within 300 ps of their clock's mean arrival, which sign-off checks, and every clock net keeps the Liberty fanout limit of 8.
+
+These are the tree's targets on the extracted chip, measured by ``make cts-reports-final`` and by sign-off at both corners and in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - ``core_clk`` skew over the register clock pins, slow corner, SRAMs outside it
+     - at most 0.5 ns
+   * - ``core_clk`` insertion delay at every register clock pin
+     - at most 3.5 ns slow, 1.6 ns fast
+   * - SRAM clock lead over the driving registers' mean, slow corner
+     - at least 0.8 ns on every macro
+   * - event port hold
+     - met at both corners
+   * - smallest hold slack, every corner and mode
+     - at least +0.050 ns
+   * - readout and SPI trees' mean arrival against the core's, both corners
+     - within 0.15 ns, with scan hold met
+   * - clock pin slew and clock net fanout
+     - at most 150 ps at the typical corner, fanout 8
+
+The skew target follows from the steps above. The balancing leaves each gate's mean within 0.1 ns of the target and each register within 0.2 ns of it, and the extracted chip differs from the estimates by up to about 0.1 ns, which gives 0.5 ns. The insertion target is the pad, the trunk and nine levels of about 0.2 ns each, about 3.2 ns at the leaves, with the balancing's delays on top. At the fast corner a skew of 0.5 ns becomes about 0.23 ns, which hold repair covers on the shortest paths (a register driving a register through a wire alone, about 0.2 ns of clock-to-output).
 
 Floorplan
 ---------

@@ -21,18 +21,6 @@ proc scampi::slow_clock_pins {limit} {
   return $pins
 }
 
-# gate or pad at the top of a clock net, through the tree's buffers
-proc scampi::tree_top {net} {
-  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { return "NULL" }
-    set inst [$driver getInst]
-    if {![regexp {^sg13g2_buf} [[$inst getMaster] getName]]} { return $inst }
-    set net [[$inst findITerm A] getNet]
-  }
-  return "NULL"
-}
-
 estimate_parasitics -placement
 set slow_pins [scampi::slow_clock_pins $clock_slew_limit]
 puts "clock_slew: [llength $slow_pins] clock pins over $clock_slew_limit ns"

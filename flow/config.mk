@@ -103,12 +103,20 @@ export SCAN_CHAINS = 4
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 
 # Clock tree
-# Liberty allows a fanout of 8, the tree included. Timing repair after the
-# tree runs in the flow's own hook, once the constraints are read again with
-# propagated clocks and the SRAM and event port steps are done.
+# Liberty allows a fanout of 8, the tree included. Repeaters stand 300 um
+# apart on the trunk and branches, leaves of eight registers are driven by
+# sg13g2_buf_8, and the clock gates and SRAMs are clustered four within
+# 100 um. Dummy loads are left out, since the balancing step after the tree
+# sets the branches' delays. The synchronized resets get trees of their own
+# before the clock tree, and timing repair after the tree runs in the flow's
+# own hook, once the tree is balanced and the SRAM, sort clock and event
+# port steps are done.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/reset_tree.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_done.tcl
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+  -distance_between_buffers 300 -dont_use_dummy_load -root_buf sg13g2_buf_16 \
+  -buf_list {sg13g2_buf_8 sg13g2_buf_16} -sink_clustering_buffer sg13g2_buf_8 \
+  -macro_clustering_size 4 -macro_clustering_max_diameter 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.08
 export SETUP_SLACK_MARGIN = 0.05

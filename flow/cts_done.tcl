@@ -20,6 +20,8 @@ report_worst_slack -min -digits 3
 # sort output. This exception stays in the flow's constraints only.
 set_false_path -hold -to [get_ports {sort_valid sort_left sort_right sort_tag[*]}]
 
+source $::env(FLOW_SCRIPTS)/tree_balance.tcl
+source $::env(FLOW_SCRIPTS)/sort_clock.tcl
 source $::env(FLOW_SCRIPTS)/clock_balance.tcl
 source $::env(FLOW_SCRIPTS)/sram_clock_lead.tcl
 source $::env(FLOW_SCRIPTS)/event_delay.tcl

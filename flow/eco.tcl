@@ -147,7 +147,8 @@ unset_path_exceptions -from [get_ports {ev_data[*] ev_valid ev_first rd_ready sp
 unset_case_analysis [get_ports {scan_en test_mode rst_n}]
 read_sdc $::env(FUNC_SDC_FILE)
 read_sdc $::env(FUNC_SCAN_SDC_FILE)
-set_false_path -hold -to [get_ports {sort_valid sort_left sort_right sort_tag[*]}]
+
+source $::env(FLOW_SCRIPTS)/sort_port.tcl
 eco_report "func, before"
 
 # Slew and capacitance first, since timing repair is only as good as the

@@ -15,16 +15,24 @@ foreach corner $corners {
 }
 read_db $::env(RESULTS_DIR)/5_4_eco.odb
 source $::env(LAYER_PARASITICS_FILE)
+
+# Estimate new and changed nets with the wire resistance that sign-off
+# extracts on the routed chip. Against each net's Steiner length, run G4's
+# extraction gives about 1.3 ohm/um on signal nets over 150 um and 1.4 ohm/um
+# on clock nets, where the stage-wide 2.07 and 2.49 ohm/um are means that the
+# vias of short nets raise. On long nets those doubled the wire delay that
+# the hold repair saw.
+foreach corner $corners {
+  set scale [dict get $scampi_rc::scale $corner]
+  set_wire_rc -signal -corner $corner -resistance 1.3E-03 -capacitance [expr {$scampi_rc::signal_c * $scale}]
+  set_wire_rc -clock -corner $corner -resistance 1.4E-03 -capacitance [expr {$scampi_rc::clock_c * $scale}]
+}
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 read_sdc $::env(FUNC_SDC_FILE)
 read_sdc $::env(FUNC_SCAN_SDC_FILE)
 
-# Leave the sort outputs to sign-off, which loads one corner at a time. With
-# several loaded, the forwarded clock's latency mixes them: on run G's chip
-# this session read sort output setup at -0.99 ns at the slow corner, where
-# sign-off finds every sort output met.
-set_false_path -to [get_ports {sort_valid sort_left sort_right sort_tag[*]}]
+source $::env(FLOW_SCRIPTS)/sort_port.tcl
 
 # sign-off's parasitics for every net that exists, estimates for new ones
 foreach corner $corners {
@@ -33,6 +41,37 @@ foreach corner $corners {
   read_spef -corner $corner $spef
 }
 est::set_parasitics_src placement
+
+# pins of every net, to tell which nets still match the extraction
+proc final_pins {net} {
+  return [lsort [lmap pin [get_pins -quiet -of_objects $net] {get_full_name $pin}]]
+}
+set extracted_pins [dict create]
+foreach net [get_nets *] { dict set extracted_pins [get_full_name $net] [final_pins $net] }
+
+# Read sign-off's parasitics again and estimate only the nets whose pins
+# differ from the extraction. The repair drops the extracted parasitics of
+# every net that it tries a move on, even one that it undoes, and such a net
+# then stays on its estimate. On run G4's chip 21 nets, most of them read
+# data of edge unit E1, read 1.2 to 2.1 times their extracted capacitance,
+# and hold read +0.080 ns where the restored view reads +0.003 ns. The
+# warnings are muted, since a changed net names pins that the file does not
+# hold for it.
+proc final_restore_parasitics {} {
+  suppress_message STA 1651
+  foreach corner $::corners {
+    read_spef -corner $corner [glob $::env(ECO_FINAL_PARASITICS)/${corner}_*.spef]
+  }
+  unsuppress_message STA 1651
+  set estimated 0
+  foreach net [get_nets *] {
+    set name [get_full_name $net]
+    if {[dict exists $::extracted_pins $name] && [dict get $::extracted_pins $name] eq [final_pins $net]} continue
+    est::estimate_parasitic_net $net
+    incr estimated
+  }
+  puts "eco_final: sign-off's parasitics read again, $estimated new or changed nets estimated"
+}
 
 # pins that report_check_types lists for one check, pads left out, since
 # the output pads carry the board load beyond their own Liberty limits
@@ -181,9 +220,16 @@ puts "eco_final: $split branch buffers on [dict size $missing] nets"
 # which stops the incremental global route on a routed database (GRT-0703).
 # With a margin of 0.03 ns the repair read +0.033 ns on its estimates, and
 # sign-off found the same endpoint at -0.009 ns once the chip was routed.
-repair_timing -hold -hold_margin 0.08 -verbose
-repair_timing -setup -setup_margin 0.0 -skip_buffer_removal -verbose
-final_report "after repair"
+# Each round ends on the extraction again, and the next one repairs what the
+# estimates had hidden, until a round changes no cell.
+for {set round 1} {$round <= 3} {incr round} {
+  set cells [final_record]
+  repair_timing -hold -hold_margin 0.08 -verbose
+  repair_timing -setup -setup_margin 0.0 -skip_buffer_removal -verbose
+  final_restore_parasitics
+  final_report "after repair round $round"
+  if {[final_record] eq $cells} break
+}
 
 # Put only new and resized cells in place.
 set locked {}

@@ -3,9 +3,10 @@
 # The macros' data and mask pins need up to 1.07 ns of hold at the slow
 # corner, and the registers that drive them give about 0.4 ns of
 # clock-to-output, so each macro's clock is taken from an earlier branch of
-# the tree until it leads those registers by the rest plus OCV. The lead
+# the tree until it leads those registers by the rest plus OCV, 0.8 ns on
+# the extracted chip, with 0.2 ns more here for the estimates. The lead
 # scales with the tree, to about 0.35 ns at the fast corner.
-set sram_lead_ns 0.8
+set sram_lead_ns 1.0
 set block [ord::get_db_block]
 
 # clock arrival of a pin at the slow corner
@@ -14,12 +15,15 @@ proc scampi::clock_arrival {pin_name} {
 }
 
 # clock pins of the registers whose outputs reach a macro's inputs through
-# buffers alone
+# buffers alone, the enables included, as the clock report counts them. On
+# run G3 the step judged the data, mask and address pins alone, and edge
+# macro E1 led those registers by 1.071 ns while the clock report found
+# 0.369 ns over every register that drives it.
 proc scampi::macro_drivers {macro} {
   set drivers {}
   foreach iterm [$macro getITerms] {
     if {![$iterm isInputSignal]} continue
-    if {![regexp {^A_(BIST_)?(DIN|BM|ADDR)} [[$iterm getMTerm] getName]]} continue
+    if {![regexp {^A_(BIST_)?(DIN|BM|ADDR|WEN|REN|MEN)} [[$iterm getMTerm] getName]]} continue
     set net [$iterm getNet]
     for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
       set driver [$net getFirstOutput]
@@ -40,20 +44,6 @@ proc scampi::lead_of {macro drivers} {
   set sum 0.0
   foreach pin $drivers { set sum [expr {$sum + [scampi::clock_arrival $pin]}] }
   return [expr {$sum / [llength $drivers] - [scampi::clock_arrival "[$macro getName]/A_CLK"]}]
-}
-
-# clock gate whose subtree holds a net, found through the tree's buffers
-proc scampi::gate_above {net} {
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { return "NULL" }
-    set inst [$driver getInst]
-    set cell [[$inst getMaster] getName]
-    if {$cell eq "sg13g2_slgcp_1"} { return $inst }
-    if {![regexp {^sg13g2_buf} $cell]} { return "NULL" }
-    set net [[$inst findITerm A] getNet]
-  }
-  return "NULL"
 }
 
 # Take one macro at a time, so that each is timed with the ones before it

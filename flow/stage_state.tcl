@@ -61,7 +61,9 @@ proc file_text {path} {
 
 proc config_lines {root pattern} {
   set kept {}
-  foreach line [split [file_text $root/flow/config.mk] "\n"] {
+  # a setting continued over several lines counts as one line
+  set text [string map [list "\\\n" " "] [file_text $root/flow/config.mk]]
+  foreach line [split $text "\n"] {
     if {[regexp {^\s*#} $line]} continue
     if {[regexp $pattern $line]} { lappend kept $line }
   }
@@ -88,7 +90,8 @@ proc stage_inputs {root stage} {
       set extra ""
     }
     cts {
-      set files [list $flow/cts_done.tcl $flow/clock_balance.tcl $flow/sram_clock_lead.tcl $flow/event_delay.tcl \
+      set files [list $flow/reset_tree.tcl $flow/cts_done.tcl $flow/tree_balance.tcl $flow/sort_clock.tcl \
+        $flow/clock_balance.tcl $flow/sram_clock_lead.tcl $flow/event_delay.tcl \
         $flow/clock_slew.tcl $flow/shift_hold.tcl $root/constraints/shift.sdc]
       set extra ""
     }
@@ -102,7 +105,7 @@ proc stage_inputs {root stage} {
     }
     eco {
       # the ECO times the routed chip on parasitics that sign-off extracted
-      set files [list $flow/eco.tcl $flow/eco_connect.tcl $flow/sort_delay.tcl $root/constraints/func_scan.sdc $root/constraints/shift.sdc]
+      set files [list $flow/eco.tcl $flow/eco_connect.tcl $flow/sort_delay.tcl $flow/sort_port.tcl $root/constraints/func_scan.sdc $root/constraints/shift.sdc]
       set extra ""
       foreach corner {SLOW FAST} {
         set name ECO_SPEF_$corner
@@ -111,7 +114,7 @@ proc stage_inputs {root stage} {
     }
     ecofinal {
       # the final ECO times the chip after the timing ECO on its extraction
-      set files [list $flow/eco_final.tcl $root/constraints/func_scan.sdc]
+      set files [list $flow/eco_final.tcl $flow/sort_port.tcl $root/constraints/func_scan.sdc]
       set extra ""
       if {[info exists ::env(ECO_FINAL_PARASITICS)]} {
         foreach spef [lsort [glob -nocomplain $::env(ECO_FINAL_PARASITICS)/*.spef]] {

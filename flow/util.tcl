@@ -117,6 +117,47 @@ proc scampi::net_domain {net} {
   return $found
 }
 
+# clock gate whose subtree holds a net, found through the tree's buffers
+proc scampi::gate_above {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "NULL" }
+    set inst [$driver getInst]
+    set cell [[$inst getMaster] getName]
+    if {$cell eq "sg13g2_slgcp_1"} { return $inst }
+    if {![regexp {^sg13g2_buf} $cell]} { return "NULL" }
+    set net [[$inst findITerm A] getNet]
+  }
+  return "NULL"
+}
+
+# gate or pad at the top of a clock net, through the tree's buffers
+proc scampi::tree_top {net} {
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "NULL" }
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_buf} [[$inst getMaster] getName]]} { return $inst }
+    set net [[$inst findITerm A] getNet]
+  }
+  return "NULL"
+}
+
+# Remove the buffers above a net that drive nothing.
+proc scampi::remove_unloaded {net} {
+  while {[scampi::sink_count $net] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set buffer [$driver getInst]
+    if {![regexp {^sg13g2_buf} [[$buffer getMaster] getName]]} break
+    set next [[$buffer findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
 # input pins on a net
 proc scampi::sink_count {net} {
   set count 0
