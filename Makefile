@@ -39,6 +39,7 @@ include scripts/power.mk
 include scripts/gds.mk
 include scripts/handoff.mk
 include scripts/macro_models.mk
+include scripts/sort_port.mk
 
 # Full build to the tapeout GDS, with the timing ECO on parasitics that
 # sign-off extracted from the chip before it and the final ECO on those of

@@ -149,21 +149,21 @@ Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with the t
 Clock tree
 ~~~~~~~~~~
 
-The core tree is planned for the die of 3,423 um and its core of 2,704 um a side, with ``sg13g2_buf_16`` repeaters on the thin metals. The figures in this section are for the slow corner unless a corner is named, and come from the tree built on release 1.1's placement with the flow's placement estimates. They are therefore estimates, and the targets at the end of the section are judged on the extracted chip.
+The core tree is planned for the die of 3,423 um (3,422.88 um as placed) and its core of 2,704 um a side, with ``sg13g2_buf_16`` repeaters on the thin metals. The figures in this section are for the slow corner unless a corner is named, and come from the tree built on release 1.1's placement with the flow's placement estimates. They are therefore estimates, and the targets at the end of the section are judged on the extracted chip.
 
-``core_clk`` enters at the ``ev_clk`` pad in the middle of the west side. The pad's input cell takes 0.57 ns. A trunk of repeaters, one about every 300 um, carries the clock 1.5 mm east to the core's centre, which it reaches 1.35 ns after the pin. At 100 um between repeaters, as on the earlier chips, each repeater drove too little wire to pay for its own delay, and the trunk took 1.39 ns to the centre and the tree 21 levels below it. At 300 um a repeater drives about 90 fF of wire, and the slew at the next one stays under 0.1 ns.
+``core_clk`` enters at the ``ev_clk`` pad in the middle of the west side. A rising edge reaches the pad's core pin 0.57 ns after the pin, through the board's driver and the pad's input cell, whose own rise delay is 0.13 to 0.22 ns. A trunk of repeaters, one about every 300 um, carries the clock 1.5 mm east to the core's centre, which it reaches 1.35 ns after the pin. At 100 um between repeaters, as on the earlier chips, each repeater drove too little wire to pay for its own delay, and the trunk took 1.39 ns to the centre and the tree 21 levels below it. At 300 um a repeater drives about 90 fF of wire, and the slew at the next one stays under 0.1 ns.
 
 From the centre the tree builder makes two H-trees. The register tree reaches the 2,831 registers that no clock gate serves, in leaves of at most eight registers within 50 um, each driven by an ``sg13g2_buf_8``. The gate tree reaches the 251 clock gates and the five SRAMs that have no gate of their own, in clusters of at most four within 100 um. Below each gate the tree builder makes a small tree of the gate's own at the gate. The register tree reaches its registers about 3.15 ns after the pin. The gate tree reaches the gates earlier, but a gate's own tree adds 0.3 to 0.9 ns to it, by the size and spread of the gate's registers, so that gated registers arrive from 3.0 to 4.5 ns. The tree builder does not balance these against each other, and the balancing step of the flow does.
 
-The balancing step sets the target at the arrival that three quarters of the core registers reach, 3.37 ns. It first delays the register tree at its root by whole repeaters, until its registers' mean arrival meets the target. It then takes the clock gates, each judged by its registers' mean arrival, or by its latest register where that is more than 0.2 ns late. A gate more than 0.1 ns late is hung from the nearest earlier branch of the gate tree that leaves early enough and has room under the fanout limit, through a tap repeater beside that branch's driver and one more for each 600 um of wire, so that the branches above keep their load. A gate more than 0.1 ns early gets an ``sg13g2_buf_4`` ahead of its clock input, one more each round, and is not moved again. The leaf buffers are then taken in the same way, except that only a leaf more than 0.2 ns late is moved, once, since each move loads the branches above it and makes their other registers late. Finally each register that is still more than 0.2 ns from the target moves to a leaf of its own gate's tree, or of the register tree, within 150 um, whose registers arrive nearer the target. On release 1.1's placement the tree builder alone left the core registers from 2.95 to 4.49 ns, and the balancing brought them to 3.17 to 3.67 ns with 852 tap and delay buffers (placement estimates).
+The balancing step sets the target at the arrival that three quarters of the core registers reach, 3.37 ns. It first delays the register tree at its root by whole repeaters, until its registers' mean arrival meets the target. It then takes the clock gates, each judged by its registers' mean arrival, or by its latest register where that is more than 0.15 ns late. A gate more than 0.1 ns late is hung from the nearest earlier branch of the gate tree that leaves early enough and has room under the fanout limit, through a tap repeater beside that branch's driver and one more for each 600 um of wire, so that the branches above keep their load. A gate more than 0.1 ns early gets an ``sg13g2_buf_4`` ahead of its clock input, one more each round, and is not moved again. The leaf buffers are then taken in the same way, except that only a leaf more than 0.2 ns late is moved, once, since each move loads the branches above it and makes their other registers late. Finally each register that is still more than 0.15 ns from the target moves to a leaf within 150 um that hangs below the same gate, or, for a register that no gate serves, to another leaf of the register tree, whose registers arrive nearer the target. No register changes its gate. A gate that no branch with room can bring within the window stays late and is listed in the step's log. On release 1.1's placement the tree builder alone left the core registers from 2.95 to 4.49 ns, and the balancing brought them to 3.17 to 3.67 ns with 852 tap and delay buffers (placement estimates).
 
-The eight counter macros each have a clock gate of their own (``u_macro_gate``). The SRAM step takes each macro in turn and moves its gate, or its clock pins, up the gate tree one branch at a time until the macro's clock leads the mean clock of the registers that drive its address, data and mask pins by 1.0 ns. That lead covers the 1.07 ns of hold that A_DIN and A_BM need less the driving registers' 0.4 ns of clock-to-output, with OCV (design review R7), and leaves 0.2 ns for the difference between the placement's estimates and the extracted chip, where the lead must be at least 0.8 ns. At the fast corner the same branches give a lead of about 0.35 ns, which the faster macro needs.
+The SRAM step runs after the balancing and the sort clock step. The eight counter macros each have a clock gate of their own (``u_macro_gate``), and the step takes each macro in turn and moves its gate, or its clock pins, up the gate tree one branch at a time until the macro's clock leads the mean clock of every register that drives its address, data, mask and enable pins by 1.0 ns. That lead covers the 1.02 to 1.07 ns of hold that A_DIN and A_BM need less the driving registers' 0.34 to 0.37 ns of clock-to-output, with OCV (design review R7), and leaves 0.2 ns for the difference between the placement's estimates and the extracted chip, where the lead must be at least 0.8 ns. At the fast corner the same branches give a lead of about 0.5 ns. The lead is a mean, so a driving register that arrives early, and the fast corner's thinner margin on A_DIN and A_BM, can still leave a pin short, and hold repair then adds delay cells at that pin, which the clock report counts for each macro. The flops that capture each macro's read data at A_DOUT stay on their set's own gate, on the register side, so the read path gains the lead.
 
-The event port has 3.5 ns of window (valid from 6.5 ns after one edge to 1.5 ns after the next) against ``core_clk`` at its pin, and the capture registers are clocked at the target, about 3.4 ns after the pin. Each event input passes its pad's input cell (about 0.6 ns) and then a fixed chain of ``sg13g2_dlygate4sd3_1`` cells (0.6 to 0.7 ns each), the same on all 18 inputs. Hold at the slow corner needs 1.5 ns + 0.6 ns + the chain to exceed 3.4 ns + the hold time + 50 ps of uncertainty, so the chain must give at least about 1.4 ns, which three cells give with about 0.5 ns to spare. Setup needs 6.5 ns + 0.6 ns + the chain + the setup time + 0.3 ns to stay within 10 ns + 3.4 ns, so up to eight cells would fit, and three leave about 3 ns. At the fast corner the tree and the cells both take about 0.45 times as long, the capture clock lags the pin by about 1.5 ns, and three cells leave about 1 ns of hold. Slow hold binds the window, so the flow adds one cell to every input at a time until event hold is met at both corners with 0.1 ns to spare, while setup keeps at least 1 ns (design review R8).
+The event port has 3.5 ns of window (valid from 6.5 ns after one edge to 1.5 ns after the next) against ``core_clk`` at its pin, and the capture registers are clocked at the target, about 3.4 ns after the pin. Each event input passes its pad's input cell and then a fixed chain of ``sg13g2_dlygate4sd3_1`` cells (0.58 to 0.69 ns each), the same on all 18 inputs. The pad's input cell is fast to rise (0.13 ns) and slow to fall (0.68 to 0.82 ns), so a rising input binds hold and a falling one binds setup. With 5% OCV on the whole capture latency, which has no common point with an input, hold at the slow corner needs 1.5 ns + 0.95 times the pad and the chain to exceed 1.05 times 3.4 ns + the hold time (-0.24 ns) + 50 ps of uncertainty. Three cells miss that by about 0.02 ns, and four meet it by about 0.5 ns, with setup about 2.5 ns. The setup rule of 1 ns stops the chain at six cells. At the fast corner the tree takes about 0.52 times as long as at the slow one and the cells 0.45 times, the capture clock lags the pin by about 1.75 ns, and four cells leave about 0.7 ns of hold. Slow hold binds the window, so the flow adds one cell to every input at a time until event hold is met at both corners with 0.1 ns to spare, while setup keeps at least 1 ns (design review R8), and the chain is expected to have four cells.
 
-The forwarded ``sort_clk`` leaves the core through its own clock gate (``u_sort_clock``), whose enable is tied high. The gate is hung on the net that clocks the sort unit's gate and placed beside it, near the sort registers and the ``sort_clk`` pad, so that the forwarded clock and the sort registers' clock leave the same branch together. The sort registers then launch one small gated tree (about 0.3 ns) after the forwarded clock leaves its gate, and both pass the same kind of output pad. The two delay cells behind each sort register, added after routing, cover the difference between the pads' loads and keep hold with margin, since a session with both corners loaded cannot judge the forwarded clock. ``report_clocks`` judges the sort port one corner at a time.
+The forwarded ``sort_clk`` leaves the core through its own clock gate (``u_sort_clock``), whose enable is tied high. The eleven sort registers have no gate of their own and sit on a few leaves of the register tree near the north pads. The forwarded clock's gate is hung on the one of those leaves that lies nearest the ``sort_clk`` pad and placed beside its buffer, so that the forwarded clock and the sort registers' clock leave the same branch together, and both pass the same kind of output pad. The sort registers then launch about one clock-to-output (0.35 ns) after the forwarded clock leaves its gate (0.24 ns), within the 0.15 ns that the balancing allows between their leaves. The two delay cells behind each sort register, added after routing, cover the difference between the pads' loads and keep hold with margin. With several corners loaded, a timing session gives the generated ``sort_clk`` one source latency for all of them (the latest for hold, the earliest for setup), so the flow's ECO sessions time the sort port by data checks from the ``sort_clk`` pin instead, which follow ``core_clk`` to that pin in each corner and read the same slack as a session of one corner. The flow's clock report (``make cts-reports``) and sign-off judge the sort port one corner at a time. Because the sort clock step runs after the balancing, the forwarded clock's gate follows the sort registers' leaf wherever the balancing left it. Each sort output drives the board's 5 pF, as ``sort_clk`` does.
 
-In ``shift`` the tester drives ``ev_clk``, ``rd_clk`` and ``spi_sclk`` with one clock, so the readout and SPI trees meet the core tree in the scan chains. Their trees are far shorter (43 and 164 registers), so repeaters are added at their roots until each tree's mean arrival is within one repeater of the core registers' target. The shift constraints then repair hold across the three trees after the tree is built. Port registers stay within 300 ps of their clock's mean arrival, which sign-off checks, and every clock net keeps the Liberty fanout limit of 8.
+In ``shift`` the tester drives ``ev_clk``, ``rd_clk`` and ``spi_sclk`` with one clock, so the readout and SPI trees meet the core tree in the scan chains. Their trees are far shorter (43 and 164 registers), so repeaters are added at their roots until each tree's mean arrival at the slow corner is within one repeater of the core registers' mean. A chain crosses between the trees only through a lockup latch held by the launching clock, which gives about half a shift period of margin either way. The other paths between the trees carry no data in shift, but they are timed, and with 5% OCV on two trees that share no common point they miss hold at the fast corner by up to about 0.2 ns, which the shift hold repair after the tree covers. The root repeaters also delay the readout port's input registers, and the functional hold repair after the tree covers ``rd_ready``. Port registers stay within 300 ps of their clock's mean arrival, which sign-off checks, and every clock net keeps the Liberty fanout limit of 8.
 
 These are the tree's targets on the extracted chip, measured by ``make cts-reports-final`` and by sign-off at both corners and in both modes.
 
@@ -175,10 +175,12 @@ These are the tree's targets on the extracted chip, measured by ``make cts-repor
    * - ``core_clk`` skew over the register clock pins, slow corner, SRAMs outside it
      - at most 0.5 ns
    * - ``core_clk`` insertion delay at every register clock pin
-     - at most 3.5 ns slow, 1.6 ns fast
+     - at most 3.7 ns slow, 1.95 ns fast
    * - SRAM clock lead over the driving registers' mean, slow corner
      - at least 0.8 ns on every macro
    * - event port hold
+     - met at both corners
+   * - sort port setup and hold
      - met at both corners
    * - smallest hold slack, every corner and mode
      - at least +0.050 ns
@@ -187,7 +189,7 @@ These are the tree's targets on the extracted chip, measured by ``make cts-repor
    * - clock pin slew and clock net fanout
      - at most 150 ps at the typical corner, fanout 8
 
-The skew target follows from the steps above. The balancing leaves each gate's mean within 0.1 ns of the target and each register within 0.2 ns of it, and the extracted chip differs from the estimates by up to about 0.1 ns, which gives 0.5 ns. The insertion target is the pad, the trunk and nine levels of about 0.2 ns each, about 3.2 ns at the leaves, with the balancing's delays on top. At the fast corner a skew of 0.5 ns becomes about 0.23 ns, which hold repair covers on the shortest paths (a register driving a register through a wire alone, about 0.2 ns of clock-to-output).
+The skew target follows from the steps above. The balancing leaves each register within 0.15 ns of the target on the estimates, and each register's extracted arrival may differ from its estimate by up to about 0.1 ns, which gives 0.3 + 2 x 0.1 = 0.5 ns. The insertion target is the target arrival with the same 0.15 + 0.1 ns above it, 3.7 ns at the slow corner, and about 1.95 ns at the fast one, where the tree's buffers take 0.51 to 0.55 times as long. Hold repair works at both corners. With 0.5 ns of skew and OCV on the uncommon branches, the shortest paths (a register driving a register through a wire alone, 0.34 ns of clock-to-output at the slow corner and 0.16 ns at the fast one) miss hold by up to about 0.2 ns before repair at either corner.
 
 Floorplan
 ---------
@@ -341,7 +343,7 @@ Resets
 
 The chip has four resets, whose scope and minimum length are given in the SCAMPI-SRT interface, Resets. This section explains how each is built and why its length is enough.
 
-``rst_n`` clears every flop of the chip asynchronously, configuration and the SPI handshake included, and each clock domain releases it through its own two-flop reset synchronizer. Because the assertion needs no clock, the length only has to cover the pad, the reset tree across the die and the synchronizers' recovery. The specification's 100 ns covers these with a wide margin, and spans ten core cycles and five readout cycles. While ``rst_n`` is low no SPI frame is answered, and both toggles of the SPI handshake are cleared, so no stale answer survives it.
+``rst_n`` clears every flop of the chip asynchronously, configuration and the SPI handshake included, and each clock domain releases it through its own two-flop reset synchronizer. Because the assertion needs no clock, the length only has to cover the pad, the reset tree across the die and the synchronizers' recovery. Each synchronized reset (``core_clk`` and ``rd_clk``) drives its RESET_B pins through a buffer tree of its own, which the flow builds on the placed chip before the clock tree: the sinks are split into groups of at most eight, each group gets a buffer at its centre, sized for its load, and wires over 500 um get repeaters. The SPI side has no synchronizer, and its flops take ``spi_cs_n`` or ``rst_n`` directly. The specification's 100 ns covers these with a wide margin, and spans ten core cycles and five readout cycles. While ``rst_n`` is low no SPI frame is answered, and both toggles of the SPI handshake are cleared, so no stale answer survives it.
 
 The core soft reset (CONTROL.CORE_RESET) is synchronous in ``core_clk``. It clears the event input, lanes, scaler, gating, sort, histogram engines, drain, BIST and event counters, and through the readout reset path the readout FIFO and port. The register file and the SPI handshake are outside its scope, so SPI requests are answered during it. Every clock gate in its scope is held open while it is asserted, because a flop behind a closed gate would miss a synchronous reset. The chip times it at 16 core cycles (160 ns), which is eight ``rd_clk`` cycles at 50 MHz. That covers the two ``rd_clk`` edges of the readout reset synchronizer and the synchronizer back to the FIFO's write side, and holds the readout side in reset for several more cycles, so ``rd_valid`` falls within the specification's 4 ``rd_clk`` cycles and no word of an aborted drain transfers after that. A soft reset during BIST stops it, with the enables low around the change of A_BIST_EN, before the counter clear begins.
 

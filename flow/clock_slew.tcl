@@ -12,6 +12,8 @@ set clock_slew_limit 0.12
 set clock_slew_reach [scampi::dbu 150.0]
 set block [ord::get_db_block]
 set ::scampi_clock_slew_nets {}
+if {![info exists ::scampi_clock_slew_pass]} { set ::scampi_clock_slew_pass 0 }
+incr ::scampi_clock_slew_pass
 
 proc scampi::slow_clock_pins {limit} {
   set pins {}
@@ -60,8 +62,8 @@ foreach pin $slow_pins {
     }
   }
   if {$best eq "NULL"} {
-    set buffer [odb::dbInst_create $block $clock_slew_master "clock_slew_$buffered"]
-    set best [odb::dbNet_create $block "clock_slew_net_$buffered"]
+    set buffer [odb::dbInst_create $block $clock_slew_master "clock_slew_${::scampi_clock_slew_pass}_$buffered"]
+    set best [odb::dbNet_create $block "clock_slew_net_${::scampi_clock_slew_pass}_$buffered"]
     $best setSigType CLOCK
     [$buffer findITerm A] connect $old
     [$buffer findITerm X] connect $best

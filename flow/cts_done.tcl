@@ -20,6 +20,9 @@ report_worst_slack -min -digits 3
 # sort output. This exception stays in the flow's constraints only.
 set_false_path -hold -to [get_ports {sort_valid sort_left sort_right sort_tag[*]}]
 
+# Mend the clock pin slew before the balancing, which then takes the slew
+# buffers into account, and once more at the end for what the moves left.
+source $::env(FLOW_SCRIPTS)/clock_slew.tcl
 source $::env(FLOW_SCRIPTS)/tree_balance.tcl
 source $::env(FLOW_SCRIPTS)/sort_clock.tcl
 source $::env(FLOW_SCRIPTS)/clock_balance.tcl

@@ -35,7 +35,7 @@ define flow_script
 	  { echo "$(3): $(2) mode failed on $(1), see $(FLOW_LOGS)/$(1)_$(3)_$(2).log"; exit 1; }
 endef
 
-.PHONY: synth floorplan place place-timing cts cts-reports cts-reports-final grt grt-reports route eco eco-connect eco-final routed-reports finish ci-flow check-floorplan check-floorplan-fault early flow-picture layout-picture
+.PHONY: synth floorplan place place-timing tree-trial cts cts-reports cts-reports-final grt grt-reports route eco eco-connect eco-final routed-reports finish ci-flow check-floorplan check-floorplan-fault early flow-picture layout-picture
 
 synth:
 	@$(STAGE_STATE) synth
@@ -77,6 +77,19 @@ cts-reports:
 	$(call flow_script,4_cts,func_fast,report_clocks,report_clocks: done)
 	$(call flow_script,4_cts,shift_slow,report_clocks,report_clocks: done)
 	@grep -h "^report_clocks:" $(FLOW_LOGS)/4_cts_report_clocks_*.log
+
+# Tree builder trial on the placed chip, with the given settings (the flow's
+# CTS_ARGS when none are given), balanced or not, without the rest of the
+# tree stage
+TREE_TRIAL_ARGS ?=
+TREE_TRIAL_BALANCE ?= 1
+TREE_TRIAL_NAME ?= trial
+tree-trial:
+	$(ORFS) RUN_SCRIPT=$(FLOW_ROOT)/flow/tree_trial.tcl RUN_LOG_NAME_STEM=3_place_tree_$(TREE_TRIAL_NAME) \
+	  TREE_TRIAL_ARGS='$(TREE_TRIAL_ARGS)' TREE_TRIAL_BALANCE=$(TREE_TRIAL_BALANCE) run
+	@grep -q "^tree_trial: done" $(FLOW_LOGS)/3_place_tree_$(TREE_TRIAL_NAME).log || \
+	  { echo "tree_trial: failed, see $(FLOW_LOGS)/3_place_tree_$(TREE_TRIAL_NAME).log"; exit 1; }
+	@grep "^tree_trial:" $(FLOW_LOGS)/3_place_tree_$(TREE_TRIAL_NAME).log
 
 # timing on global routing's wires, one corner a session
 grt-reports:

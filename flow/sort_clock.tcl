@@ -2,9 +2,10 @@
 
 # The forwarded sort_clk leaves through a clock gate of its own, which the
 # tree builder hangs on whatever branch of the gate tree is near it. It is
-# moved onto the net that clocks the sort registers' own gate, or their
-# leaf where they have no gate, and beside that gate or leaf buffer, so that
-# the forwarded clock and the sort registers' clock leave the same branch.
+# moved onto the net that clocks the sort registers' own gate, or onto one
+# of their leaves where they have none, and beside that gate or leaf buffer,
+# so that the forwarded clock and the sort registers' clock leave the same
+# branch.
 set block [ord::get_db_block]
 
 # gate that drives the sort_clk pad
@@ -35,18 +36,34 @@ foreach port {sort_valid sort_left sort_right sort_tag[0] sort_tag[1] sort_tag[2
 }
 if {[llength $registers] != 11} { error "sort_clock: found [llength $registers] sort registers, expected 11" }
 
-# the branch above the sort registers: their gate's clock net, or their leaf
+# the branch above the sort registers: their gate's clock net, or else the
+# leaf with room that lies nearest the sort_clk pad
+set box [[$pad findITerm c2p] getBBox]
+set pad_x [expr {([$box xMin] + [$box xMax]) / 2}]
+set pad_y [expr {([$box yMin] + [$box yMax]) / 2}]
 set leaves [lsort -unique [lmap inst $registers {[[$inst findITerm CLK] getNet] getName}]]
-set leaf [$block findNet [lindex $leaves 0]]
-set register_gate [scampi::gate_above $leaf]
+set register_gate [scampi::gate_above [$block findNet [lindex $leaves 0]]]
+set branch "NULL"
 if {$register_gate ne "NULL"} {
   set anchor $register_gate
   set branch [[$register_gate findITerm CLK] getNet]
+  if {[scampi::sink_count $branch] >= 8} { set branch "NULL" }
 } else {
-  set anchor [[$leaf getFirstOutput] getInst]
-  set branch $leaf
+  set best_distance 1e12
+  foreach name $leaves {
+    set leaf [$block findNet $name]
+    if {[scampi::sink_count $leaf] >= 8} continue
+    set buffer [[$leaf getFirstOutput] getInst]
+    lassign [$buffer getLocation] x y
+    set distance [expr {abs($x - $pad_x) + abs($y - $pad_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set branch $leaf
+      set anchor $buffer
+    }
+  }
 }
-if {[scampi::sink_count $branch] >= 8} { error "sort_clock: [$branch getName] has no room for the sort clock gate" }
+if {$branch eq "NULL"} { error "sort_clock: no branch above the sort registers has room for the sort clock gate" }
 
 # Move the gate onto that branch and beside its anchor.
 set clock [$sort_gate findITerm CLK]

@@ -7,6 +7,9 @@
 # the extracted chip, with 0.2 ns more here for the estimates. The lead
 # scales with the tree, to about 0.35 ns at the fast corner.
 set sram_lead_ns 1.0
+set sram_reach [scampi::dbu 600.0]
+set sram_tap_master [[ord::get_db] findMaster sg13g2_buf_8]
+set sram_taps 0
 set block [ord::get_db_block]
 
 # clock arrival of a pin at the slow corner
@@ -73,7 +76,8 @@ dict for {role entries} [scampi::macros $block] {
     set lead [scampi::lead_of $macro $drivers]
     set steps 0
 
-    # move up the tree one buffer at a time
+    # Move up the tree one buffer at a time, and where the branch above is
+    # full, through a tap repeater to the nearest earlier branch with room.
     set reason "lead reached"
     while {$lead < $sram_lead_ns} {
       set driver [[[lindex $moving 0] getNet] getFirstOutput]
@@ -81,7 +85,15 @@ dict for {role entries} [scampi::macros $block] {
       set buffer [$driver getInst]
       if {![regexp {^sg13g2_buf} [[$buffer getMaster] getName]]} { set reason "root reached"; break }
       set parent [[$buffer findITerm A] getNet]
-      if {[scampi::sink_count $parent] + [llength $moving] > 8} { set reason "fanout limit"; break }
+      if {[scampi::sink_count $parent] + [llength $moving] > 8} {
+        set pin [get_pins "[[[lindex $moving 0] getInst] getName]/[[[lindex $moving 0] getMTerm] getName]"]
+        set wanted [expr {[get_property $pin arrival_max_rise] - ($sram_lead_ns - $lead)}]
+        set reason [scampi::hang_earlier $block $moving $wanted $sram_reach $sram_tap_master 0.25 sram_taps sram_tap]
+        if {$reason eq "moved"} { set reason "tapped past the fanout limit" }
+        estimate_parasitics -placement
+        set lead [scampi::lead_of $macro $drivers]
+        break
+      }
       foreach iterm $moving {
         $iterm disconnect
         $iterm connect $parent

@@ -12,7 +12,7 @@ set balance_reach [scampi::dbu 600.0]
 set balance_rounds 12
 set balance_move_rounds 3
 set balance_quantile 0.75
-set balance_window 0.2
+set balance_window 0.15
 set balance_delay_master [[ord::get_db] findMaster sg13g2_buf_4]
 set scampi::tap_master [[ord::get_db] findMaster sg13g2_buf_8]
 set scampi::tap_delay 0.25
@@ -59,73 +59,6 @@ proc scampi::mean_of {pins} {
   set sum 0.0
   foreach pin $pins { set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}] }
   return [expr {$sum / [llength $pins]}]
-}
-
-# Hang a node's clock input on the nearest net above it, through the tree's
-# buffers, whose driver leaves early enough and has room under the fanout
-# limit. The node is joined to that net through a tap buffer beside the
-# net's driver, and through one more buffer for each further reach of wire,
-# so that the branches above keep their load. The buffers left without a
-# load are removed.
-proc scampi::hang_earlier {block iterm wanted reach master tap_delay index_name} {
-  upvar 1 $index_name index
-  set net [$iterm getNet]
-  lassign [[$iterm getInst] getLocation] x y
-  set parent $net
-  set found 0
-  for {set depth 0} {$depth < 30} {incr depth} {
-    set driver [$parent getFirstOutput]
-    if {$driver eq "NULL"} break
-    set buffer [$driver getInst]
-    if {![regexp {^sg13g2_buf} [[$buffer getMaster] getName]]} break
-    set parent [[$buffer findITerm A] getNet]
-    set above [$parent getFirstOutput]
-    if {$above eq "NULL"} break
-    if {[scampi::sink_count $parent] >= 8} continue
-    lassign [[$above getInst] getLocation] px py
-    set taps [expr {1 + int((abs($px - $x) + abs($py - $y)) / $reach)}]
-    set pin "[[$above getInst] getName]/[[$above getMTerm] getName]"
-    if {[get_property [get_pins $pin] arrival_max_rise] + $taps * $tap_delay <= $wanted} {
-      set found 1
-      break
-    }
-  }
-  if {!$found} { return "top of its tree" }
-
-  # taps from the net's driver towards the node
-  $iterm disconnect
-  set feed $parent
-  for {set tap 0} {$tap < $taps} {incr tap} {
-    set buffer [odb::dbInst_create $block $master "tree_tap_$index"]
-    set tapped [odb::dbNet_create $block "tree_tap_net_$index"]
-    incr index
-    $tapped setSigType CLOCK
-    set fraction [expr {double($tap) / $taps}]
-    $buffer setLocation [expr {int($px + ($x - $px) * $fraction)}] [expr {int($py + ($y - $py) * $fraction)}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm X] connect $tapped
-    set feed $tapped
-  }
-  $iterm connect $feed
-
-  scampi::remove_unloaded $net
-  return "moved"
-}
-
-# Put a buffer between a node's clock input and its net, beside the node.
-proc scampi::delay_node {block iterm master index} {
-  set net [$iterm getNet]
-  set buffer [odb::dbInst_create $block $master "tree_delay_$index"]
-  set delayed [odb::dbNet_create $block "tree_delay_net_$index"]
-  $delayed setSigType CLOCK
-  lassign [[$iterm getInst] getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  $iterm disconnect
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $delayed
-  $iterm connect $delayed
 }
 
 # core clock gates and their registers; the counter macros' gates are left
@@ -232,7 +165,7 @@ proc scampi::balance_node {block iterm pins target step reach master index_name 
     if {[info exists settled_nodes($key)]} { set move_above $step }
     if {$move_above <= 0 || $offset <= $move_above} { return "held late" }
     set pin [get_pins $key]
-    return [scampi::hang_earlier $block $iterm [expr {[get_property $pin arrival_max_rise] - $offset}] \
+    return [scampi::hang_earlier $block [list $iterm] [expr {[get_property $pin arrival_max_rise] - $offset}] \
       $reach $scampi::tap_master $scampi::tap_delay index]
   }
   if {$offset < -$step} {
@@ -285,7 +218,7 @@ puts [format "tree_balance: leaves delayed, %s" [scampi::spread_line $all]]
 # its own gate or of the free tree, whose registers arrive near the target
 # and which has room under the fanout limit.
 set register_reach [scampi::dbu 150.0]
-set register_window 0.2
+set register_window 0.15
 set leaves [dict create]
 dict for {buffer pins} [scampi::leaf_buffers $block] {
   set net [[$buffer findITerm X] getNet]

@@ -158,6 +158,73 @@ proc scampi::remove_unloaded {net} {
   }
 }
 
+# Hang a node's clock inputs, all on one net, on the nearest net above it,
+# through the tree's buffers, whose driver leaves early enough and has room
+# under the fanout limit. The node is joined to that net through a tap
+# buffer beside the net's driver, and through one more buffer for each
+# further reach of wire, so that the branches above keep their load. The
+# buffers left without a load are removed.
+proc scampi::hang_earlier {block iterms wanted reach master tap_delay index_name {prefix tree_tap}} {
+  upvar 1 $index_name index
+  set net [[lindex $iterms 0] getNet]
+  lassign [[[lindex $iterms 0] getInst] getLocation] x y
+  set parent $net
+  set found 0
+  for {set depth 0} {$depth < 30} {incr depth} {
+    set driver [$parent getFirstOutput]
+    if {$driver eq "NULL"} break
+    set buffer [$driver getInst]
+    if {![regexp {^sg13g2_buf} [[$buffer getMaster] getName]]} break
+    set parent [[$buffer findITerm A] getNet]
+    set above [$parent getFirstOutput]
+    if {$above eq "NULL"} break
+    if {[scampi::sink_count $parent] + [llength $iterms] > 8} continue
+    lassign [[$above getInst] getLocation] px py
+    set taps [expr {1 + int((abs($px - $x) + abs($py - $y)) / $reach)}]
+    set pin "[[$above getInst] getName]/[[$above getMTerm] getName]"
+    if {[get_property [get_pins $pin] arrival_max_rise] + $taps * $tap_delay <= $wanted} {
+      set found 1
+      break
+    }
+  }
+  if {!$found} { return "top of its tree" }
+
+  # taps from the net's driver towards the node
+  foreach iterm $iterms { $iterm disconnect }
+  set feed $parent
+  for {set tap 0} {$tap < $taps} {incr tap} {
+    set buffer [odb::dbInst_create $block $master "${prefix}_$index"]
+    set tapped [odb::dbNet_create $block "${prefix}_net_$index"]
+    incr index
+    $tapped setSigType CLOCK
+    set fraction [expr {double($tap) / $taps}]
+    $buffer setLocation [expr {int($px + ($x - $px) * $fraction)}] [expr {int($py + ($y - $py) * $fraction)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $tapped
+    set feed $tapped
+  }
+  foreach iterm $iterms { $iterm connect $feed }
+
+  scampi::remove_unloaded $net
+  return "moved"
+}
+
+# Put a buffer between a node's clock input and its net, beside the node.
+proc scampi::delay_node {block iterm master index} {
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block $master "tree_delay_$index"]
+  set delayed [odb::dbNet_create $block "tree_delay_net_$index"]
+  $delayed setSigType CLOCK
+  lassign [[$iterm getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $iterm disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $delayed
+  $iterm connect $delayed
+}
+
 # input pins on a net
 proc scampi::sink_count {net} {
   set count 0
