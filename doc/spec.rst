@@ -157,7 +157,7 @@ From the centre the tree builder makes two H-trees. The register tree reaches th
 
 The balancing step sets the target at the arrival that three quarters of the core registers reach, 3.37 ns. It first delays the register tree at its root by whole repeaters, until its registers' mean arrival meets the target. It then takes the clock gates, each judged by its registers' mean arrival, or by its latest register where that is more than 0.15 ns late. A gate more than 0.1 ns late is hung from the nearest earlier branch of the gate tree that leaves early enough and has room under the fanout limit, through a tap repeater beside that branch's driver and one more for each 600 um of wire, so that the branches above keep their load. A gate more than 0.1 ns early gets an ``sg13g2_buf_4`` ahead of its clock input, one more each round, and is not moved again. The leaf buffers are then taken in the same way, except that only a leaf more than 0.2 ns late is moved, once, since each move loads the branches above it and makes their other registers late. Finally each register that is still more than 0.15 ns from the target moves to a leaf within 150 um that hangs below the same gate, or, for a register that no gate serves, to another leaf of the register tree, whose registers arrive nearer the target. No register changes its gate. A gate that no branch with room can bring within the window stays late and is listed in the step's log. On release 1.1's placement the tree builder alone left the core registers from 2.95 to 4.49 ns, and the balancing brought them to 3.17 to 3.67 ns with 852 tap and delay buffers (placement estimates).
 
-The SRAM step runs after the balancing and the sort clock step. The eight counter macros each have a clock gate of their own (``u_macro_gate``), and the step takes each macro in turn and moves its gate, or its clock pins, up the gate tree one branch at a time until the macro's clock leads the mean clock of every register that drives its address, data, mask and enable pins by 1.0 ns. That lead covers the 1.02 to 1.07 ns of hold that A_DIN and A_BM need less the driving registers' 0.34 to 0.37 ns of clock-to-output, with OCV (design review R7), and leaves 0.2 ns for the difference between the placement's estimates and the extracted chip, where the lead must be at least 0.8 ns. At the fast corner the same branches give a lead of about 0.5 ns. The lead is a mean, so a driving register that arrives early, and the fast corner's thinner margin on A_DIN and A_BM, can still leave a pin short, and hold repair then adds delay cells at that pin, which the clock report counts for each macro. The flops that capture each macro's read data at A_DOUT stay on their set's own gate, on the register side, so the read path gains the lead.
+The SRAM step runs after the balancing and the sort clock step. The eight counter macros each have a clock gate of their own (``u_macro_gate``), and the step takes each macro in turn and hangs its gate, or its clock pins, on an earlier branch through tap repeaters, as the balancing does, until the macro's clock leads the mean clock of every register that drives its address, data, mask and enable pins by 1.0 ns. That lead covers the 1.02 to 1.07 ns of hold that A_DIN and A_BM need less the driving registers' 0.34 to 0.37 ns of clock-to-output, with OCV (design review R7), and leaves 0.2 ns for the difference between the placement's estimates and the extracted chip, where the lead must be at least 0.8 ns. At the fast corner the same branches give a lead of about 0.5 ns. The lead is a mean, so a driving register that arrives early, and the fast corner's thinner margin on A_DIN and A_BM, can still leave a pin short, and hold repair then adds delay cells at that pin, which the clock report counts for each macro. The flops that capture each macro's read data at A_DOUT stay on their set's own gate, on the register side, so the read path gains the lead.
 
 The event port has 3.5 ns of window (valid from 6.5 ns after one edge to 1.5 ns after the next) against ``core_clk`` at its pin, and the capture registers are clocked at the target, about 3.4 ns after the pin. Each event input passes its pad's input cell and then a fixed chain of ``sg13g2_dlygate4sd3_1`` cells (0.58 to 0.69 ns each), the same on all 18 inputs. The pad's input cell is fast to rise (0.13 ns) and slow to fall (0.68 to 0.82 ns), so a rising input binds hold and a falling one binds setup. With 5% OCV on the whole capture latency, which has no common point with an input, hold at the slow corner needs 1.5 ns + 0.95 times the pad and the chain to exceed 1.05 times 3.4 ns + the hold time (-0.24 ns) + 50 ps of uncertainty. Three cells miss that by about 0.02 ns, and four meet it by about 0.5 ns, with setup about 2.5 ns. The setup rule of 1 ns stops the chain at six cells. At the fast corner the tree takes about 0.52 times as long as at the slow one and the cells 0.45 times, the capture clock lags the pin by about 1.75 ns, and four cells leave about 0.7 ns of hold. Slow hold binds the window, so the flow adds one cell to every input at a time until event hold is met at both corners with 0.1 ns to spare, while setup keeps at least 1 ns (design review R8), and the chain is expected to have four cells.
 

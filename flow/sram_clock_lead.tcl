@@ -76,33 +76,22 @@ dict for {role entries} [scampi::macros $block] {
     set lead [scampi::lead_of $macro $drivers]
     set steps 0
 
-    # Move up the tree one buffer at a time, and where the branch above is
-    # full, through a tap repeater to the nearest earlier branch with room.
+    # Hang the macro's clock on an earlier branch through tap repeaters, and
+    # again from there while it still falls short. Moving the clock pins
+    # straight onto the upper branches put up to a millimetre of wire on
+    # them and made the whole tree 0.7 ns later (run J).
     set reason "lead reached"
-    while {$lead < $sram_lead_ns} {
-      set driver [[[lindex $moving 0] getNet] getFirstOutput]
-      if {$driver eq "NULL"} { set reason "no driver"; break }
-      set buffer [$driver getInst]
-      if {![regexp {^sg13g2_buf} [[$buffer getMaster] getName]]} { set reason "root reached"; break }
-      set parent [[$buffer findITerm A] getNet]
-      if {[scampi::sink_count $parent] + [llength $moving] > 8} {
-        set pin [get_pins "[[[lindex $moving 0] getInst] getName]/[[[lindex $moving 0] getMTerm] getName]"]
-        set wanted [expr {[get_property $pin arrival_max_rise] - ($sram_lead_ns - $lead)}]
-        set reason [scampi::hang_earlier $block $moving $wanted $sram_reach $sram_tap_master 0.25 sram_taps sram_tap]
-        if {$reason eq "moved"} { set reason "tapped past the fanout limit" }
-        estimate_parasitics -placement
-        set lead [scampi::lead_of $macro $drivers]
-        break
-      }
-      foreach iterm $moving {
-        $iterm disconnect
-        $iterm connect $parent
-      }
+    set pin [get_pins "[[[lindex $moving 0] getInst] getName]/[[[lindex $moving 0] getMTerm] getName]"]
+    while {$lead < $sram_lead_ns && $steps < 3} {
+      set wanted [expr {[get_property $pin arrival_max_rise] - ($sram_lead_ns - $lead)}]
+      set reason [scampi::hang_earlier $block $moving $wanted $sram_reach $sram_tap_master 0.25 sram_taps sram_tap]
+      if {$reason ne "moved"} break
       estimate_parasitics -placement
       set lead [scampi::lead_of $macro $drivers]
       incr steps
+      set reason [expr {$lead < $sram_lead_ns ? "short" : "lead reached"}]
     }
-    puts [format "sram_clock_lead: %s %d levels up, lead %.3f ns over %d registers (%s)" \
+    puts [format "sram_clock_lead: %s %d taps, lead %.3f ns over %d registers (%s)" \
       $name $steps $lead [llength $drivers] $reason]
   }
 }
