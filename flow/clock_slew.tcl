@@ -15,9 +15,12 @@ set ::scampi_clock_slew_nets {}
 if {![info exists ::scampi_clock_slew_pass]} { set ::scampi_clock_slew_pass 0 }
 incr ::scampi_clock_slew_pass
 
+# SRAM clock pins are left to the SRAM step, since moving one to a nearer
+# leaf takes away its lead (run J2).
 proc scampi::slow_clock_pins {limit} {
   set pins {}
   foreach pin [all_registers -clock_pins -edge_triggered] {
+    if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
     if {[get_property $pin slew_max] > $limit} { lappend pins $pin }
   }
   return $pins

@@ -7,8 +7,8 @@
 # the extracted chip, with 0.2 ns more here for the estimates. The lead
 # scales with the tree, to about 0.35 ns at the fast corner.
 set sram_lead_ns 1.0
-set sram_reach [scampi::dbu 600.0]
-set sram_tap_master [[ord::get_db] findMaster sg13g2_buf_8]
+set sram_reach [scampi::dbu 400.0]
+set sram_tap_master [[ord::get_db] findMaster sg13g2_buf_16]
 set sram_taps 0
 set block [ord::get_db_block]
 
@@ -84,8 +84,8 @@ dict for {role entries} [scampi::macros $block] {
     set pin [get_pins "[[[lindex $moving 0] getInst] getName]/[[[lindex $moving 0] getMTerm] getName]"]
     while {$lead < $sram_lead_ns && $steps < 3} {
       set wanted [expr {[get_property $pin arrival_max_rise] - ($sram_lead_ns - $lead)}]
-      set reason [scampi::hang_earlier $block $moving $wanted $sram_reach $sram_tap_master 0.25 sram_taps sram_tap]
-      if {$reason ne "moved"} break
+      set reason [scampi::hang_earlier $block $moving $wanted $sram_reach $sram_tap_master 0.15 sram_taps sram_tap]
+      if {$reason ni {moved "moved short"}} break
       estimate_parasitics -placement
       set lead [scampi::lead_of $macro $drivers]
       incr steps

@@ -15,7 +15,7 @@ set balance_quantile 0.75
 set balance_window 0.15
 set balance_delay_master [[ord::get_db] findMaster sg13g2_buf_4]
 set scampi::tap_master [[ord::get_db] findMaster sg13g2_buf_8]
-set scampi::tap_delay 0.25
+set scampi::tap_delay 0.15
 set block [ord::get_db_block]
 
 # core registers below a clock net, through buffers, as far as the next gate
@@ -59,6 +59,55 @@ proc scampi::mean_of {pins} {
   set sum 0.0
   foreach pin $pins { set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}] }
   return [expr {$sum / [llength $pins]}]
+}
+
+# Split each clock net that the tree builder gave more than eight sinks
+# (32 on the drain gate's root on run J) into groups of eight around a
+# buffer each, by location.
+proc scampi::split_group {sinks} {
+  if {[llength $sinks] <= 8} { return [list $sinks] }
+  set xs [lmap sink $sinks {lindex [[$sink getInst] getLocation] 0}]
+  set ys [lmap sink $sinks {lindex [[$sink getInst] getLocation] 1}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -command [list apply {{index a b} {
+    expr {[lindex [[$a getInst] getLocation] $index] - [lindex [[$b getInst] getLocation] $index]}
+  }} $index] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [scampi::split_group [lrange $sorted 0 [expr {$half - 1}]]] [scampi::split_group [lrange $sorted $half end]]]
+}
+set split_master [[ord::get_db] findMaster sg13g2_buf_16]
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [scampi::sink_count $net] <= 8} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^sg13g2_buf} [[[$driver getInst] getMaster] getName]]} continue
+  set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  foreach group [scampi::split_group $sinks] {
+    set buffer [odb::dbInst_create $block $split_master "tree_split_$split"]
+    set grouped [odb::dbNet_create $block "tree_split_net_$split"]
+    incr split
+    $grouped setSigType CLOCK
+    set sx 0
+    set sy 0
+    foreach sink $group {
+      lassign [[$sink getInst] getLocation] x y
+      incr sx $x
+      incr sy $y
+      $sink disconnect
+      $sink connect $grouped
+    }
+    $buffer setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $grouped
+  }
+  if {[scampi::sink_count $net] > 8} { error "tree_balance: [$net getName] keeps [scampi::sink_count $net] sinks after the split" }
+}
+puts "tree_balance: $split buffers split the clock nets over eight sinks"
+if {$split > 0} {
+  global_connect
+  detailed_placement
 }
 
 # core clock gates and their registers; the counter macros' gates are left
@@ -190,27 +239,27 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
   detailed_placement
   estimate_parasitics -placement
   puts "tree_balance: gate round $round, $results"
-  if {![dict exists $results moved] && ![dict exists $results delayed] && ![dict exists $results undelayed] && $round >= $balance_move_rounds} break
+  if {[llength [dict filter $results key moved* delayed undelayed]] == 0 && $round >= $balance_move_rounds} break
 }
 puts [format "tree_balance: gates balanced, %s" [scampi::spread_line $all]]
 
 
 # Delay the leaves whose registers arrive early. Only the leaves that are
-# far late are moved up, once, since each move loads the branches above it
-# and makes their other registers late.
-set leaf_move_above 0.2
+# more than the window late are moved, in the first two rounds, since each
+# move loads the branch that it joins.
+set leaf_move_above 0.15
 for {set round 0} {$round < $balance_rounds} {incr round} {
   set results [dict create]
   dict for {buffer pins} [scampi::leaf_buffers $block] {
     dict incr results [scampi::balance_node $block [$buffer findITerm A] $pins $target \
       $balance_step $balance_reach $balance_delay_master added \
-      [expr {$round == 0 ? $leaf_move_above : 0}]]
+      [expr {$round < 2 ? $leaf_move_above : 0}]]
   }
   global_connect
   detailed_placement
   estimate_parasitics -placement
   puts "tree_balance: leaf round $round, $results"
-  if {$round > 0 && ![dict exists $results delayed] && ![dict exists $results undelayed]} break
+  if {$round > 1 && [llength [dict filter $results key moved* delayed undelayed]] == 0} break
 }
 puts [format "tree_balance: leaves delayed, %s" [scampi::spread_line $all]]
 

@@ -158,36 +158,66 @@ proc scampi::remove_unloaded {net} {
   }
 }
 
-# Hang a node's clock inputs, all on one net, on the nearest net above it,
-# through the tree's buffers, whose driver leaves early enough and has room
-# under the fanout limit. The node is joined to that net through a tap
-# buffer beside the net's driver, and through one more buffer for each
-# further reach of wire, so that the branches above keep their load. The
-# buffers left without a load are removed.
+# Hang a node's clock inputs, all on one net, on the branch of the same tree
+# (below the same gate, or below the pad) whose driver leaves late enough
+# to need the fewest delays and still early enough for the node, and which
+# has room under the fanout limit. The node is joined to that branch through
+# a tap buffer beside the branch's driver, and through one more buffer for
+# each further reach of wire, so that the branches above keep their load.
+# The taps' delay is taken as 0.15 ns each and 0.2 ns/mm of wire, as the
+# taps of run J2 gave. The buffers left without a load are removed.
+# Where no branch is early enough, the earliest one is taken, as long as it
+# gains more than 0.1 ns.
 proc scampi::hang_earlier {block iterms wanted reach master tap_delay index_name {prefix tree_tap}} {
   upvar 1 $index_name index
+  set iterm [lindex $iterms 0]
+  set now [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+  set earliest 1e9
   set net [[lindex $iterms 0] getNet]
   lassign [[[lindex $iterms 0] getInst] getLocation] x y
-  set parent $net
-  set found 0
-  for {set depth 0} {$depth < 30} {incr depth} {
-    set driver [$parent getFirstOutput]
-    if {$driver eq "NULL"} break
-    set buffer [$driver getInst]
-    if {![regexp {^sg13g2_buf} [[$buffer getMaster] getName]]} break
-    set parent [[$buffer findITerm A] getNet]
-    set above [$parent getFirstOutput]
-    if {$above eq "NULL"} break
-    if {[scampi::sink_count $parent] + [llength $iterms] > 8} continue
-    lassign [[$above getInst] getLocation] px py
-    set taps [expr {1 + int((abs($px - $x) + abs($py - $y)) / $reach)}]
-    set pin "[[$above getInst] getName]/[[$above getMTerm] getName]"
-    if {[get_property [get_pins $pin] arrival_max_rise] + $taps * $tap_delay <= $wanted} {
-      set found 1
-      break
-    }
+  set top [scampi::tree_top $net]
+  set own {}
+  foreach iterm $iterms {
+    set output [[$iterm getInst] findITerm X]
+    if {$output ne "NULL"} { lappend own [$output getNet] }
   }
-  if {!$found} { return "top of its tree" }
+  set found 0
+  set best_arrival -1e9
+  foreach candidate [$block getNets] {
+    if {[$candidate getSigType] ne "CLOCK" || $candidate in $own} continue
+    set driver [$candidate getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set buffer [$driver getInst]
+    if {![regexp {^sg13g2_buf} [[$buffer getMaster] getName]]} continue
+    if {$candidate eq $net} continue
+    if {[scampi::sink_count $candidate] + [llength $iterms] > 8} continue
+    lassign [$buffer getLocation] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    set count [expr {1 + int($distance / $reach)}]
+    set arrival [get_property [get_pins "[$buffer getName]/X"] arrival_max_rise]
+    set arrival [expr {$arrival + $count * $tap_delay + 0.2e-3 * [scampi::um $distance]}]
+    if {$arrival > $wanted} {
+      if {$found || $arrival >= $earliest || $arrival > $now - 0.1} continue
+      if {[scampi::tree_top $candidate] ne $top} continue
+      set earliest $arrival
+      set fallback [list $candidate $count $bx $by]
+      continue
+    }
+    if {$arrival <= $best_arrival} continue
+    if {[scampi::tree_top $candidate] ne $top} continue
+    set found 1
+    set best_arrival $arrival
+    set parent $candidate
+    set taps $count
+    set px $bx
+    set py $by
+  }
+  set result "moved"
+  if {!$found} {
+    if {![info exists fallback]} { return "no branch early enough" }
+    lassign $fallback parent taps px py
+    set result "moved short"
+  }
 
   # taps from the net's driver towards the node
   foreach iterm $iterms { $iterm disconnect }
@@ -207,7 +237,7 @@ proc scampi::hang_earlier {block iterms wanted reach master tap_delay index_name
   foreach iterm $iterms { $iterm connect $feed }
 
   scampi::remove_unloaded $net
-  return "moved"
+  return $result
 }
 
 # Put a buffer between a node's clock input and its net, beside the node.

@@ -1,0 +1,150 @@
+Clock tree rebuilt
+==================
+
+These runs rebuilt the core clock tree on release 1.1's placement (the placed database of commit e6cdbde, which every run here reproduced byte for byte), to the plan in the specification's clocking section. Every figure is at the slow corner on the placement's estimates unless a corner or the extracted chip is named. The release 1.1 chip (run G4) is the reference: on the extracted chip its core tree reached the registers from 2.180 to 5.130 ns at the slow corner (skew 2.950 ns, SRAMs included) and from 0.985 to 2.392 ns at the fast one, with 3,633 ``sg13g2_buf_16`` in the tree and a clock power of 27.5 mW in sign-off's power check.
+
+Why the tree was late and uneven
+--------------------------------
+
+The tree builder made one register tree over the 2,831 ungated registers and one tree over the 251 clock gates and the SRAMs, with a repeater every 100 um. The register tree had 20 to 21 levels and an average sink wire of 3.2 mm, so that a repeater's own delay, about 0.15 ns for very little wire, made up most of the 4.2 ns. The gate tree clustered the gates four at a time over up to 1,569 um, and its leaves reached gates up to 900 um away. Below each gate the tree builder built a small tree of the gate's own at the gate, and nothing balanced the gated registers against the free ones. A trace of one of the latest registers on release 1.1's placement with the new repeater spacing (trial ``m1`` below):
+
+.. code-block:: text
+
+   sg13g2_buf_16 clkbuf_4_7_0_core_ev_clk       fo  2 at  1527, 1306 arr 2.377
+   sg13g2_buf_16 wire36976                      fo  5 at  1814, 1405 arr 2.586
+   sg13g2_slgcp_1 u_hist_bank1.g_set[1].u_gate  fo  1 at  2316, 1485 arr 3.306
+   sg13g2_buf_16 clkbuf_0_..._g_set[1]...gclk   fo  2 at  2226, 1485 arr 3.510
+   sg13g2_buf_16 clkbuf_4_12__f_...gclk         fo  5 at  2238, 1308 arr 4.028
+
+The gate tree's leaf drives five gates spread over 600 um, and the gate's own tree adds 0.7 ns below it.
+
+Tree builder settings
+---------------------
+
+Each trial built the tree alone on the placed chip (``make tree-trial``, the flow's tree builder and ``flow/tree_trial.tcl``; the first trials ran the same commands from a scratch copy of that script). Registers are the 10,065 core registers; the SRAM clock pins are left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Settings
+     - Registers (ns)
+     - Free registers (ns)
+     - Clock buffers
+   * - base
+     - release 1.1's: repeaters 100 um apart, leaves of 8
+     - 3.656 to 5.598
+     - 3.999 to 4.648
+     - 3,633 ``buf_16``
+   * - d250
+     - repeaters 250 um apart
+     - 3.021 to 4.671
+     - 3.055 to 3.756
+     - 2,985 ``buf_16``
+   * - d400
+     - repeaters 400 um apart
+     - 2.860 to 4.615
+     - 2.860 to 3.601
+     - 2,862 ``buf_16``
+   * - bl250, nd250
+     - d250 with level balancing, or without dummy loads
+     - as d250
+     - as d250
+     - as d250
+   * - s4
+     - 300 um, ``buf_4`` leaves, no dummy loads
+     - 2.976 to 5.242
+     - 2.976 to 3.616
+     - 2,003 ``buf_16``, 999 ``buf_4``
+   * - s8
+     - 300 um, ``buf_8`` leaves, no dummy loads
+     - 2.983 to 4.945
+     - 2.983 to 3.576
+     - 2,003 ``buf_16``, 999 ``buf_8``
+   * - m1
+     - s8 with gates and SRAMs clustered four within 100 um
+     - 2.945 to 4.493
+     - 2.945 to 3.539
+     - 2,003 ``buf_16``, 1,006 ``buf_8``
+   * - m2, m4
+     - m1 with eight within 150 um or 50 um
+     - 2.945 to 4.725, 2.933 to 4.544
+     - 2.945 to 3.538
+     - as m1
+   * - m5, m6
+     - m1 without the long-wire repair, or without obstruction awareness
+     - 3.189 to 4.739, 2.947 to 4.507
+     - 3.189 to 3.782, 2.947 to 3.462
+     - as m1
+
+At 300 um a repeater pays for its delay with wire, and the trunk reaches the core's centre 1.35 ns after the pin against 1.39 ns at 100 um with far fewer levels below it. Leaves of ``sg13g2_buf_8`` cost nothing in spread against ``buf_16`` and take 30% less buffer area, while ``buf_4`` leaves made the gated registers later. Neither level balancing nor leaving out the dummy loads changed the tree. The flow takes m1's settings (``CTS_ARGS``). The tree builder alone still leaves 1.55 ns between the registers, almost all of it in the gated registers, which is why the flow balances the tree after it.
+
+Balancing attempts
+------------------
+
+Each attempt ran the balancing step on trial m1's tree in a session of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Rule
+     - Registers after (ns)
+     - Why it was changed
+   * - 1
+     - target at the free registers' mean; a late gate moves straight onto the net above its driver
+     - not finished
+     - 120 of 251 gates were held by full branches or by the 600 um reach, and the rounds stalled
+   * - 2
+     - target at the median; the free tree delayed at its root; early gates delayed, and a delayed gate not moved again
+     - 2.927 to 4.766
+     - moves and delays chased each other, and every move put up to 600 um of wire on an upper branch, which made the registers below it late
+   * - 3
+     - as 2, with a tap repeater at the branch's driver for every move
+     - stopped
+     - still unstable once many gates had moved
+   * - 4
+     - gates hung on the nearest free leaf, then moved up the register tree
+     - 3.035 to 4.655
+     - the branches early enough lay too far from the gates
+   * - 5
+     - target at three quarters of the registers, moves only in the first three rounds, a delayed node not moved again, leaves moved and delayed
+     - 2.916 to 4.390
+     - the leaves' moves loaded the branches above them
+   * - 6
+     - as 5 with leaves only delayed, detailed placement every round, and registers still far from the target moved to a nearby leaf
+     - 3.208 to 3.936
+     - gates that had been delayed turned late and could not be mended
+   * - 7
+     - as 6, a delayed node that turns late loses its delay once, and leaves more than 0.2 ns late moved once
+     - 3.235 to 3.866
+     - a gate whose registers spread far was judged by its mean alone
+   * - 8
+     - as 7, a gate also judged by its latest register
+     - 3.172 to 3.674 (0.502 ns), 852 tap and delay buffers
+     - taken into the flow (commit c5a6172)
+
+Run J
+-----
+
+Run J is the flow of commit c5a6172 (``make synth floorplan place cts grt grt-reports``, six threads) from release 1.1's synthesis, with the reset trees, attempt 8's balancing, the sort clock step, the SRAM step and the tree stage's repair. The balancing left the registers from 3.065 to 3.714 ns (mean 3.404 ns), but the finished tree stage read them from 3.237 to 4.628 ns, every group about 0.7 ns later:
+
+.. code-block:: text
+
+   tree_balance: after, 10065 registers from 3.065 to 3.714 ns, mean 3.404 ns, 931 tap and delay buffers
+   sram_clock_lead: u_core.u_hist_ctrl.u_hist_bank0.u_count_b.u_macro 8 levels up, lead 1.170 ns over 58 registers (lead reached)
+   sram_clock_lead: u_core.u_hist_ctrl.u_hist_bank3.u_count_b.u_macro 1 levels up, lead 0.060 ns over 58 registers (fanout limit)
+   clock_slew: 480 clock pins over 0.12 ns
+   clock_slew: 118 registers moved to a nearer leaf, 362 buffered, 41 clock pins still over 0.12 ns
+   report_clocks: core_clk tree, 10078 sinks, insertion 2.835 to 4.628 ns, mean 4.115 ns, skew 1.793 ns
+
+The SRAM step had moved the counter macros' gates straight onto branches up to eight levels up, which put up to a millimetre of wire on the upper branches of the gate tree and made everything below them late, and four macros stopped at the fanout limit with leads of 0.06 to 0.65 ns. The slew step then buffered 362 register clock pins after the balancing. The tree builder had also given the drain gate's root net 32 sinks, against the Liberty limit of 8. Global routing reached no overflow, and on its wires the worst setup slack was -0.530 ns at the slow corner (7 endpoints) and hold misses stood on the sort outputs, which get their delay cells only after routing.
+
+What changed after run J
+------------------------
+
+- The slew step runs before the balancing as well as after it, and leaves the SRAM clock pins to the SRAM step (commits 5e6b7cf and later).
+- The SRAM step hangs each macro through tap repeaters (``sg13g2_buf_16``, one every 400 um) and never straight onto an upper branch (commit 710409e).
+- A late node is hung on the branch of its own tree, below the same gate or below the pad, that needs the fewest delays, found over every branch of that tree rather than only those above it, with the taps' delay taken as 0.15 ns each and 0.2 ns/mm of wire, as run J2's taps measured (0.17 ns at 100 um to 0.36 ns at 800 um). Where no branch is early enough, the earliest that gains more than 0.1 ns is taken.
+- Clock nets with more than eight sinks are split around a buffer for each eight.
+- Gates and registers are balanced to within 0.15 ns of the target, as the plan's skew budget takes them (design review T4).
