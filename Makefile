@@ -79,7 +79,7 @@ layout:
 
 # Each check runs whatever the one before it gave, and the target fails at
 # the end if any of them failed.
-SIGNOFF_STEPS := cts-reports-final scan-shift scan-shift-fault xcheck xcheck-fault power-windows \
+SIGNOFF_STEPS := cts-reports-final sort-port-check sort-port-check-fault scan-shift scan-shift-fault xcheck xcheck-fault power-windows \
   current-density current-density-fault check-tm2 check-tm2-fault check-floorplan-final check-floorplan-final-fault
 
 signoff-checks:

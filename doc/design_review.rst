@@ -240,12 +240,12 @@ These came up while the second floorplan was taken towards sign-off. The runs th
      - The forwarded ``sort_clk`` leaves its clock gate on a branch of its own, 1.36 ns after the sort registers' clock at the fast corner on run F's final chip, so the two delay cells behind each sort register leave sort output hold at -1.151 to -1.256 ns at every corner.
      - high
      - Open at its cause: the gate has to hang on the sort registers' leaf of the tree, so that the forwarded clock and the data leave together, and the delay cells then cover the pads' difference. A script that moves the gate onto that leaf after the tree ran once on run G's tree (run H, stopped before it was timed). On run G the tree happens to bring the gate's leaf to the sort registers' time (1.434 against 1.465 ns at the fast corner).
-     - sign-off's slack check on run G: sort output hold passes at every corner, by +0.076 ns at the fast corner (run record "Closure, run G's sign-off and its final ECO")
+     - sign-off's slack check on run G: sort output hold passes at every corner, by +0.076 ns at the fast corner (run record "Closure, run G's sign-off and its final ECO"). Since commit 5e6b7cf the tree stage's sort clock step hangs the gate on the sort registers' leaf nearest the ``sort_clk`` pad after the balancing (review finding T10), and the final chip's sign-off is still to run
    * - C13
      - The core reset leaves its synchronizer through two hold delay cells and a tree of weak buffers from placement, one ``sg13g2_buf_1`` driving 604 fF; recovery misses by 1.781 ns on 686 registers at the slow corner on run F's final chip.
      - high
-     - With the measured RC (C11) the placement's repair sized the reset net's buffers for the loads that the chip has, and recovery passes on run G by 1.725 ns at the slow corner. The reset net still has no buffer tree of its own.
-     - sign-off's slack check (recovery) on run G
+     - With the measured RC (C11) the placement's repair sized the reset net's buffers for the loads that the chip has, and recovery passes on run G by 1.725 ns at the slow corner. The reset net still has no buffer tree of its own. Since commit c5a6172 each synchronized reset (``core_clk`` and ``rd_clk``) gets a buffer tree of its own before the clock tree (``flow/reset_tree.tcl``), which finds the nets by structure from the synchronizers through the test mux: on release 1.1's placement 668 and 12 buffers, fanout 8, worst slew 0.249 and 0.263 ns, and recovery +4.796 ns slow and removal +1.211 ns fast with ideal clocks, against +2.761 and +0.567 ns before (estimates).
+     - sign-off's slack check (recovery) on run G; run J3's tree stage; the final chip's sign-off is still to run
    * - C14
      - On the routed database, the ECO's setup repair stopped with GRT-0703 when it removed a buffer, and its hold repair with RSZ-3009 at a driver whose loads were all held. The sort delay cells, held with ``set_dont_touch``, kept their supply pins on no net, because ``global_connect`` leaves held cells alone (sign-off's grid check on run F).
      - medium
@@ -254,8 +254,8 @@ These came up while the second floorplan was taken towards sign-off. The runs th
    * - C15
      - With both corners loaded, the forwarded ``sort_clk`` mixes their latencies for setup as well as for hold. Run G's ECO read its last 11 setup misses at -0.875 ns, and they were the 11 sort outputs, which sign-off, one corner at a time, finds met by 2.840 ns; a session with three corners read ``sort_valid`` at -0.99 ns.
      - medium
-     - The final ECO leaves the sort outputs to sign-off for setup and hold (``flow/eco_final.tcl``, commit c1003f3). The timing ECO still repairs their setup with both corners loaded.
-     - the final ECO's report against sign-off's on run G: +0.188 ns in both
+     - The final ECO leaves the sort outputs to sign-off for setup and hold (``flow/eco_final.tcl``, commit c1003f3). The timing ECO still repairs their setup with both corners loaded. Fixed at its cause since commit c5a6172: with several corners loaded the tool gives the generated ``sort_clk`` one source latency for all of them, the latest for hold and the earliest for setup, so both ECOs delete it and time the sort port by data checks from the ``sort_clk`` pin (``flow/sort_port.tcl``), which follow ``core_clk`` to that pin in each corner.
+     - the final ECO's report against sign-off's on run G: +0.188 ns in both; ``make sort-port-check`` on run G4's final chip: 66 slacks at three corners in one session equal to those of one-corner sessions (worst difference 0.0000 ns), and its fault target finds all 66 off by up to 4.212 ns without the data checks
    * - C16
      - After the timing ECO, sign-off still found one hold endpoint at -0.009 ns, one net of 2.7 mm with five loads over their slew limit, and nine register clock pins over 150 ps at the typical corner (run G). The first final ECO named its branch buffers and their nets alike, and sign-off then found two nets without parasitics; its hold margin of 0.03 ns left the same endpoint at -0.009 ns once routed (run G2).
      - medium
@@ -276,3 +276,87 @@ These came up while the second floorplan was taken towards sign-off. The runs th
      - medium
      - Each reset test first finishes the drains that the earlier test left running, with their checks, disables the earlier test's rules and clears RUN, and takes the epochs of the sets it drains from the bench's own swap count. The monitor predicts stray words in capture windows too. No check is weakened.
      - the 48 orders of a reset test after each other test, each reset test alone, ``reset_all`` after each test with seeds 1 to 14, and three longer chains pass on the RTL; sign-off's bench, mutants (survivors 22, 24, 25 and 109) and coverage pass on the changed bench
+
+Clock tree plan review
+----------------------
+
+The clock tree plan in the specification's clocking section was reviewed before the tree was built, by working concrete cases through it with the kit's Liberty tables: the event port's capture window at both corners, a gated histogram bank far from the root, a counter macro with its driving registers, and scan shift across the three trees. Fourteen findings were shown, each with its failing case, and the plan was corrected. Run J is the flow of commit c5a6172 through the tree stage and global routing on release 1.1's placement (run record "Clock tree rebuilt"); runs J2 and later are recorded there too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The event port's hold budget took about 0.6 ns for the pad's input cell on both edges. The cell rises in 0.13 ns and falls in 0.68 to 0.82 ns at the slow corner, so with OCV on the whole capture latency a rising input with three delay cells missed hold by 0.02 ns, and by 0.34 ns at a capture register 300 ps after the mean.
+     - high
+     - The plan budgets each edge with OCV and expects four cells (hold about +0.5 ns, setup about +2.5 ns). The flow still adds one cell at a time until hold is met at both corners with 0.1 ns to spare.
+     - run J3's tree stage (``make cts-reports``, run record "Clock tree rebuilt"): four delay cells on each event input, event port hold +0.133 ns slow and +0.656 ns fast, setup +2.699 ns; the extracted chip's figures are still to come
+   * - T2
+     - The insertion targets (3.5 ns slow, 1.6 ns fast) were below what the plan's own balancing allows (target 3.37 ns + 0.2 ns + 0.1 ns of extraction), and the fast figure scaled the tree by the delay cell's 0.45 where the tree's buffers take 0.51 to 0.55 times their slow delay.
+     - high
+     - The targets are the balancing's target with its window and the extraction allowance above it: 3.7 ns slow and 1.95 ns fast, with the fast figure from the buffers' own ratio.
+     - run J3's tree stage (``make cts-reports``, run record "Clock tree rebuilt"): core registers at most 3.731 ns slow and 1.852 ns fast on the estimates
+   * - T3
+     - The last balancing step could move a gated register to a leaf of the free tree, which would take it off its clock gate and change the function.
+     - high
+     - A register moves only to a leaf below the same gate, and a free register only to another free leaf. The step has done so since it was written; the plan's wording is corrected.
+     - ``flow/tree_balance.tcl`` (leaves grouped by the gate or pad above them); sign-off's equivalence check on the final chip
+   * - T4
+     - The skew derivation counted the extraction error once, where it applies to each register: a window of plus or minus 0.2 ns gives up to 0.6 ns, and with OCV the shortest register-to-register paths miss hold before repair at both corners, not only at the fast one.
+     - medium
+     - The balancing window is 0.15 ns, which with 0.1 ns of extraction error on each side gives 0.5 ns. The plan states that hold repair works at both corners.
+     - run J3's tree stage (``make cts-reports``, run record "Clock tree rebuilt"): core registers from 3.262 to 3.731 ns slow (0.469 ns) and 1.492 to 1.852 ns fast (0.360 ns) on the estimates
+   * - T5
+     - Hanging a late gate one branch up gains little, since a tap repeater costs about as much as the level it skips, and a gate whose near branches are full has no fallback.
+     - medium
+     - The search counts the taps' delay (0.25 ns each) and goes as far up as needed. A gate that no branch can bring within the window is listed in the step's log and its registers stay late. Cloning a gate was not taken, since the synthesized netlist would have no partner for the copy (design review C1).
+     - the balancing's log in run J3: every gate within the window after its sixth round
+   * - T6
+     - The SRAM lead of 0.8 ns is a mean over the driving registers, so an early driver leaves A_DIN and A_BM short of hold at the slow corner, and the plan's 0.35 ns at the fast corner gives +0.013 ns against a floor of +0.050 ns.
+     - medium
+     - The step aims at 1.0 ns over every driving register, enables included, and hold repair adds delay cells where a pin is still short, which the clock report counts for each macro. The fast lead is about 0.5 ns.
+     - run J3's tree stage (``make cts-reports``, run record "Clock tree rebuilt"): leads of 0.795 to 1.330 ns slow and 0.392 to 0.683 ns fast, 1 hold buffer at the macros' inputs in all, against 225 on release 1.1's tree stage; the four set B macros at the east edge stay at 0.795 to 0.832 ns, because no branch within reach leaves early enough
+   * - T7
+     - The SRAM step moved the clock pins straight onto higher branches without taps, its order against the balancing was not stated, and the read capture flops' clock was not named.
+     - medium
+     - The step runs after the balancing and hangs each macro through tap repeaters. Run J showed the fault: moved straight up as far as eight levels, the counter macros' gates made the whole tree 0.7 ns later. The capture flops stay on their set's gate.
+     - run J, which shows the fault, and run J3, whose tree stage keeps every lead from the SRAM step to the clock report (0.795 to 1.330 ns at the slow corner; run record "Clock tree rebuilt")
+   * - T8
+     - The readout and SPI trees were balanced at the slow corner only. With OCV on two trees that share no common point, the paths between them miss hold at the fast corner by up to about 0.2 ns in ``shift``, and the specification has no capture mode.
+     - medium
+     - The shift hold repair after the tree covers those paths, and the chains cross between trees only through lockup latches held by the launching clock. A capture mode is not added, since sign-off's limits name the modes ``func`` and ``shift``.
+     - ``flow/shift_hold.tcl`` after the tree; sign-off's slack check in ``shift`` on the final chip, still to run
+   * - T9
+     - The ``rd_clk`` root delay makes ``rd_ready``, valid until 2 ns after the edge, miss hold in ``func`` by about 1.2 ns at the slow corner unless it is repaired, and ``scan_in`` with no minimum input delay misses hold in ``shift``.
+     - medium
+     - The functional hold repair after the tree covers ``rd_ready``, and the shift hold repair covers ``scan_in``, as on every earlier chip.
+     - the tree stage's hold repair; sign-off's slack check on the final chip, still to run
+   * - T10
+     - The sort port's forwarded clock gate was said to hang on the sort unit's gate, the check was named by a command that only lists clocks, and the table had no sort port row.
+     - medium
+     - The sort registers have no gate, so the sort clock gate hangs on their leaf nearest the ``sort_clk`` pad, after the balancing. The flow's clock report and sign-off time the port at each corner, and the table has a sort port row.
+     - run J3's tree stage (``make cts-reports``, run record "Clock tree rebuilt"): sort port registers within -0.098 to +0.104 ns of the core mean; its hold before the delay cells -1.234 ns slow and -0.770 ns fast, since the step hung the gate on a slew buffer's leaf 0.4 ns after the registers' own (listed as open in the run record)
+   * - T11
+     - The lockup latch works only if it is held by the launching domain's clock, which the plan did not say.
+     - low
+     - The scan stitch step clocks each lockup latch from the launching chain's clock, and the plan says so.
+     - ``flow/scan_stitch.tcl``; ``make scan-shift`` on the final chip
+   * - T12
+     - The 0.57 ns given for the ``ev_clk`` pad matches neither edge of the pad's input cell.
+     - low
+     - It is the rising arrival at the pad's core pin with the board's driver, and the plan says so.
+     - the flow's timing reports of the tree stage
+   * - T13
+     - The clock pin slew limit of 150 ps holds at the typical corner, which is about 0.23 ns at the slow one, while the budgets assume about 0.1 ns.
+     - low
+     - The flow keeps register clock pins under 0.12 ns at the slow corner on its estimates, before and after the balancing, and the final ECO buffers every one over 140 ps on sign-off's parasitics.
+     - sign-off's clocks check on the final chip
+   * - T14
+     - The die side reads 3,423, 3,424 and 3,426 um in different places.
+     - low
+     - The floorplan section's 3,426 um is its estimate, and the chip as placed is 3,422.88 um, which the tree plan now gives.
+     - the floorplan check on the final chip

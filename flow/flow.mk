@@ -35,7 +35,7 @@ define flow_script
 	  { echo "$(3): $(2) mode failed on $(1), see $(FLOW_LOGS)/$(1)_$(3)_$(2).log"; exit 1; }
 endef
 
-.PHONY: synth floorplan place place-timing tree-trial cts cts-reports cts-reports-final grt grt-reports route eco eco-connect eco-final routed-reports finish ci-flow check-floorplan check-floorplan-fault early flow-picture layout-picture
+.PHONY: synth floorplan place place-timing tree-trial tree-power cts cts-reports cts-reports-final grt grt-reports route eco eco-connect eco-final routed-reports finish ci-flow check-floorplan check-floorplan-fault early flow-picture layout-picture
 
 synth:
 	@$(STAGE_STATE) synth
@@ -90,6 +90,13 @@ tree-trial:
 	@grep -q "^tree_trial: done" $(FLOW_LOGS)/3_place_tree_$(TREE_TRIAL_NAME).log || \
 	  { echo "tree_trial: failed, see $(FLOW_LOGS)/3_place_tree_$(TREE_TRIAL_NAME).log"; exit 1; }
 	@grep "^tree_trial:" $(FLOW_LOGS)/3_place_tree_$(TREE_TRIAL_NAME).log
+
+# power by group on the tree stage's database, to compare trees
+tree-power:
+	$(ORFS) FLOW_REPORT_STAGE=4_cts RUN_SCRIPT=$(FLOW_ROOT)/flow/tree_power.tcl RUN_LOG_NAME_STEM=4_cts_tree_power run
+	@grep -q "^tree_power: done" $(FLOW_LOGS)/4_cts_tree_power.log || \
+	  { echo "tree_power: failed, see $(FLOW_LOGS)/4_cts_tree_power.log"; exit 1; }
+	@grep -A9 "^Group" $(FLOW_LOGS)/4_cts_tree_power.log
 
 # timing on global routing's wires, one corner a session
 grt-reports:

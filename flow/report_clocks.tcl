@@ -51,6 +51,18 @@ foreach clock [get_clocks *] {
     $name $count $low $high $mean [expr {$high - $low}]]
 }
 
+# the core registers alone, since the SRAMs lead them by plan
+if {$mode eq "func"} {
+  set registers {}
+  foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
+    if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    lappend registers $pin
+  }
+  lassign [scampi::spread $registers] count low high mean
+  puts [format "report_clocks: core_clk registers, %d sinks, insertion %.3f to %.3f ns, mean %.3f ns, skew %.3f ns (SRAMs left out)" \
+    $count $low $high $mean [expr {$high - $low}]]
+}
+
 # port registers against their clock's mean arrival: the capture registers
 # of an input and the launch registers of an output
 proc scampi::port_registers {ports direction} {

@@ -306,3 +306,43 @@ Each row is one run that decided something. Slack is at the slow corner in ``fun
      - 0 router markers; DRC clean; LVS pass
      - 53.0% of the core; netlist and constraints run G3's, DEF differs in the 66 pins' layer
      - `release11.rst`
+   * - Clock tree trials on release 1.1's placement (tree builder settings and eight balancing attempts)
+     - c5a6172 and scratch copies before it
+     - tree only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - core registers 3.172 to 3.674 ns slow with the balancing, 2.945 to 4.493 ns without (estimates)
+     - `clock_tree2.rst`
+   * - Run J: the rebuilt tree, tree stage and global routing
+     - c5a6172
+     - global routing
+     - -0.530 (slow, global routing's wires, one corner)
+     - -1.010
+     - -2.338 (slow, sort outputs before their delay cells)
+     - 0
+     - not run
+     - core registers 3.237 to 4.628 ns slow after the tree stage (estimates): the SRAM step loaded the upper branches
+     - `clock_tree2.rst`
+   * - Run J2: slew step before the balancing, SRAM taps
+     - 710409e
+     - global routing
+     - -0.759 (slow, global routing's wires, one corner)
+     - -1.191
+     - -1.014 (slow)
+     - 0
+     - not run
+     - SRAM leads down to -0.225 ns after the second slew step
+     - `clock_tree2.rst`
+   * - Run J3: whole-tree branch search, wide nets split
+     - 6579439
+     - tree stage; global routing and later stages running
+     - +0.060 (tree stage, both corners)
+     - 0
+     - +0.080
+     - 
+     - 
+     - core registers 3.262 to 3.731 ns slow (0.469 ns) and 1.492 to 1.852 ns fast (0.360 ns), SRAM leads 0.795 to 1.330 ns (estimates)
+     - `clock_tree2.rst`

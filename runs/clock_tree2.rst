@@ -148,3 +148,68 @@ What changed after run J
 - A late node is hung on the branch of its own tree, below the same gate or below the pad, that needs the fewest delays, found over every branch of that tree rather than only those above it, with the taps' delay taken as 0.15 ns each and 0.2 ns/mm of wire, as run J2's taps measured (0.17 ns at 100 um to 0.36 ns at 800 um). Where no branch is early enough, the earliest that gains more than 0.1 ns is taken.
 - Clock nets with more than eight sinks are split around a buffer for each eight.
 - Gates and registers are balanced to within 0.15 ns of the target, as the plan's skew budget takes them (design review T4).
+
+Run J2
+------
+
+Run J2 is the flow of commit 710409e through the tree stage and global routing, with the slew step before the balancing and the SRAM step's taps. Its balancing left the registers from 3.269 to 3.948 ns, and its tree stage, after the repair, from 2.312 to 4.091 ns with the SRAMs. After the repair the clock report read the coefficient macro and edge macro E1 at leads of -0.055 and -0.225 ns, where the SRAM step had left them at 1.145 and 1.089 ns. The second slew step, which then still took the SRAM clock pins, is the only later step that moves clock pins, and with the SRAM pins left out of it in run J3 the same macros kept their leads (E1 1.114 ns after the SRAM step, 1.128 ns in the report). The four counter macros of set B, at the east edge, found no branch early enough (leads -0.020 to 0.267 ns on the step's own count). Global routing reached no overflow, with setup at -0.759 ns on 2 endpoints at the slow corner on its wires.
+
+The taps of run J2 gave the delay model that the next run uses: from a tap's input to its sink, 0.17 ns for 100 um of wire, 0.20 ns for 200 to 400 um, 0.26 ns for 400 to 600 um and 0.31 to 0.36 ns beyond (134 tree taps and 34 SRAM taps, slow corner).
+
+Run J3
+------
+
+Run J3 is the flow of commit 6579439 (``make layout``, six threads) from release 1.1's synthesis. Its balancing searched every branch of a node's own tree, split the drain gate's root of 32 sinks with 8 buffers, and left the core registers from 3.290 to 3.631 ns with 1,349 tap and delay buffers. The tree stage's report after the repair, one corner a session on the placement's estimates:
+
+.. code-block:: text
+
+   report_clocks: func mode, slow corner, 4_cts.odb
+   report_clocks: core_clk registers, 10065 sinks, insertion 3.262 to 3.731 ns, mean 3.449 ns, skew 0.469 ns (SRAMs left out)
+   report_clocks: event port hold slack 0.133 ns
+   report_clocks: u_core.u_hist_ctrl.u_hist_bank3.u_count_b.u_macro clock 2.730 ns, 186 driving registers at 3.525 ns mean, lead 0.795 ns, 0 hold buffers at its inputs
+   report_clocks: largest clock net fanout 8 (clknet_0_core_spi_sclk_regs)
+   report_clocks: func mode, fast corner, 4_cts.odb
+   report_clocks: core_clk registers, 10065 sinks, insertion 1.492 to 1.852 ns, mean 1.675 ns, skew 0.360 ns (SRAMs left out)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (tree stage, estimates)
+     - Release 1.1's tree stage
+     - Run J3's tree stage
+   * - core registers, slow corner
+     - 3.120 to 6.103 ns with the SRAMs (skew 2.983 ns)
+     - 3.262 to 3.731 ns (skew 0.469 ns), SRAMs from 2.130 ns
+   * - core registers, fast corner
+     - 1.498 to 3.080 ns with the SRAMs (skew 1.582 ns)
+     - 1.492 to 1.852 ns (skew 0.360 ns)
+   * - SRAM lead, slow corner
+     - 0.247 to 1.357 ns, 225 hold buffers at the macros' inputs
+     - 0.795 to 1.330 ns, 1 hold buffer
+   * - SRAM lead, fast corner
+     - 0.061 to 0.671 ns
+     - 0.392 to 0.683 ns
+   * - event port hold, slow and fast
+     - +0.459 and +0.708 ns, four delay cells
+     - +0.133 and +0.656 ns, four delay cells
+   * - sort port hold before its delay cells, slow and fast
+     - -0.749 and -0.674 ns
+     - -1.234 and -0.770 ns
+   * - readout and SPI trees' mean, slow corner
+     - 4.276 and 4.183 ns against the core's 4.240 ns
+     - 3.511 and 3.446 ns against 3.448 ns
+   * - largest clock net fanout
+     - 8
+     - 8
+   * - clock group power, typical corner, default activities (``make tree-power``)
+     - 53.0 mW
+     - 47.0 mW
+
+The clock group power is an estimate for comparing the trees: every gated branch toggles at the full clock rate, and the wires are the placement's estimates. Sign-off's ``clock_power_mw`` on the workload is 27.5 mW for release 1.1 and is still to be measured on the new chip.
+
+The four set B counter macros at the east edge keep leads of 0.795 to 0.832 ns against the step's 1.0 ns. They stand up to 2.5 mm from the ``ev_clk`` pad, and no branch within reach of them leaves early enough, so the floorplan sets this figure: the core tree reaches the east edge about 2.2 ns after the pin at the earliest, and with the registers at about 3.45 ns a lead of 1.0 ns needs 2.45 ns at the macro after its taps. A second trunk from the pad along the spine to the east edge, or the counter block nearer the west, would remove it. The sort clock gate was hung on a slew buffer's leaf, the nearest to the ``sort_clk`` pad, which leaves the forwarded clock about 0.4 ns after the sort registers' own leaves, and the sort port's hold before its delay cells reads 0.485 ns worse than on release 1.1's tree stage at the slow corner. The step should prefer the earliest of the sort registers' leaves. This is not yet changed, because run J3 was still routing.
+
+Not run yet
+-----------
+
+Run J3's routing, ECOs and finish were still running when this record was written. Nothing here has been extracted, and sign-off has not been run on any chip of these runs.

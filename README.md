@@ -4,7 +4,9 @@ SCAMPI-SRT is the gating and histogram processor of a spectral cell sorter: one 
 
 ![Run G4's tapeout GDS](runs/img/release11.png)
 
-**Release 1.1 is commit e6cdbde, and the chip is signed off.** `make signoff` from an empty build folder on a clean checkout of that commit rebuilt the chip in 2 h 24 min and ended with exit status 0: its whole `signoff` run with `--record` ended `SIGNOFF PASS scampi: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and every own check passed. The release run, `signoff run signoff/scampi.toml --release` on a copy of the build that it left, ended `SIGNOFF PASS scampi: 30 passed; not applicable: frozen, rebuilt, levels, faults` ([release 1.1: signal port pins on TopMetal1](runs/release11.rst), [release notes](doc/release.rst)). The chip is run G4: run G3's flow, stage for stage, with each of the 66 signal port pins drawn on the TopMetal1 shape of its bond pad rather than on TopMetal2, since the specification keeps TopMetal2 for power. The bond pad, its opening and the pad cells are as before. Every stage log of the build matches run G3's rebuild apart from those 66 pins, `6_final.v` and `6_final.sdc` are run G3's byte for byte, and `6_final.def` differs from run G3's only in the 66 pins' layer. The sign-off figures are run G3's, and `runs/signoff.csv` is still run G3's record (commit 2db5479, [closure, run G's sign-off and its final ECO](runs/closure4.rst)), which the whole run and the release run of commit e6cdbde repeated. Commits after e6cdbde change the documents, the generated pinout, the pinout script's handling of supply pins and the hand-off fault recipe, and nothing that `make signoff` runs.
+**Release 1.1 is commit e6cdbde, and the chip is signed off.** `make signoff` from an empty build folder on a clean checkout of that commit rebuilt the chip in 2 h 24 min and ended with exit status 0: its whole `signoff` run with `--record` ended `SIGNOFF PASS scampi: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and every own check passed. The release run, `signoff run signoff/scampi.toml --release` on a copy of the build that it left, ended `SIGNOFF PASS scampi: 30 passed; not applicable: frozen, rebuilt, levels, faults` ([release 1.1: signal port pins on TopMetal1](runs/release11.rst), [release notes](doc/release.rst)). The chip is run G4: run G3's flow, stage for stage, with each of the 66 signal port pins drawn on the TopMetal1 shape of its bond pad rather than on TopMetal2, since the specification keeps TopMetal2 for power. The bond pad, its opening and the pad cells are as before. Every stage log of the build matches run G3's rebuild apart from those 66 pins, `6_final.v` and `6_final.sdc` are run G3's byte for byte, and `6_final.def` differs from run G3's only in the 66 pins' layer. The sign-off figures are run G3's, and `runs/signoff.csv` is still run G3's record (commit 2db5479, [closure, run G's sign-off and its final ECO](runs/closure4.rst)), which the whole run and the release run of commit e6cdbde repeated. Commits e6cdbde to b73365f changed only the documents, the generated pinout, the pinout script's handling of supply pins and the hand-off fault recipe.
+
+**The clock tree is being rebuilt for release 1.2 on main, and main's chip is not signed off.** From commit c5a6172 the flow builds the tree that the specification's clocking section plans: repeaters 300 um apart, leaves of eight registers on `sg13g2_buf_8`, a balancing step that hangs late gates and leaves from earlier branches through tap repeaters and delays early ones, SRAM leads through taps, the sort clock gate on the sort registers' leaf, a buffer tree for each synchronized reset, and ECOs that time the sort port by data checks. Run J3 (commit 6579439) reached the tree stage with the core registers from 3.262 to 3.731 ns at the slow corner (0.469 ns) and 1.492 to 1.852 ns at the fast one, on the placement's estimates, against 3.120 to 6.103 ns on release 1.1's tree stage; its routing, ECOs and sign-off have not finished ([clock tree rebuilt](runs/clock_tree2.rst)). The table below is release 1.1's, and release 1.1 stays buildable from its own checkout of commit e6cdbde.
 
 Release 1.0 (commit f4509e0, run G3) ended SIGNOFF OPEN in the whole run and SIGNOFF FAIL in the release run, on the routing check's `top_layer` item alone, which found the signal port pins on TopMetal2 ([release 1.0: make signoff and the release run on one commit](runs/release1_signoff.rst)). The first chip (first floorplan, commit 3005810) and run F (commit 87e4801) are superseded; their records are [the first sign-off run](runs/signoff1.rst) and [closure, run F's ECO, finish and sign-off](runs/closure3.rst).
 
@@ -59,13 +61,14 @@ Figures marked "release" come from `make signoff` from an empty build folder and
 
 ## What is open
 
-The chip is signed off. These items stay open or are known weaknesses:
+Release 1.1 is signed off; main's rebuilt tree is not yet. These items stay open or are known weaknesses:
 
-- **Thin hold margins.** Run G3 meets hold at the fast corner by 0.001 ns, on a read flop of edge unit E1 that drives a select register through a wire alone. The final ECO repaired hold with a 0.08 ns margin on its estimates, which read such short nets about 0.07 ns slower than sign-off's extraction.
-- **Clock tree structure.** The core tree spans 2.180 to 5.130 ns at the slow corner (2.950 ns of skew), because the tree builder balances the gated branches against the free ones only coarsely. On run G's tree the histogram banks' set gates carried their registers up to 1.4 ns after the tree's mean. A step that moves late gates up the tree, and one that hangs the sort clock gate on the sort registers' leaf (design review C12), ran once on run G's tree in run H, which was stopped before it was timed; neither is in the flow.
-- **SRAM clock lead (R7).** Four of the 13 macros lead their driving registers by 0.369 to 0.734 ns against the 0.8 ns target at the slow corner. Hold at every macro pin passes in sign-off.
-- **Timing ECO estimates.** The timing ECO, with both corners loaded, still repairs sort output setup that sign-off does not see as failing (design review C15); the final ECO leaves the sort outputs to sign-off.
-- **The reset net** has no buffer tree of its own; recovery passes by 1.729 ns on run G3 with the buffers of placement's repair.
+- **Release 1.2 is not built.** The rebuilt tree (run J3, commit 6579439) has not yet been routed to a finished chip, extracted or signed off, so none of the tree's targets (skew at most 0.5 ns and insertion at most 3.7 ns slow on the extracted chip, SRAM lead at least 0.8 ns, smallest hold slack at least +0.050 ns, clock power below release 1.1's 27.5 mW) is measured yet. On run J3's tree stage the estimates give 0.469 ns of skew, insertion up to 3.731 ns, leads of 0.795 to 1.330 ns and a clock group power of 47.0 mW against 53.0 mW for release 1.1's tree (`make tree-power`, default activities).
+- **Thin hold margins.** Release 1.1 meets hold at the fast corner by 0.001 ns, on a read flop of edge unit E1 that drives a select register through a wire alone. The cause is found: the final ECO's repair dropped the extracted parasitics of every net that it tried a move on and then read such nets on placement estimates, up to 2.1 times their extracted capacitance. The final ECO now reads sign-off's parasitics again after each repair round; that version has not yet run on a routed chip.
+- **SRAM lead at the east edge (R7).** The four counter macros of set B lead their driving registers by 0.795 to 0.832 ns on run J3's tree stage against the step's 1.0 ns, because they stand up to 2.5 mm from the `ev_clk` pad and no branch within reach of them leaves early enough. A second trunk along the spine to the east edge would remove it. Release 1.1 has four macros at 0.369 to 0.734 ns; hold at every macro pin passes in its sign-off.
+- **Sort clock gate.** On run J3 the step hung the forwarded clock's gate on the sort registers' leaf nearest the `sort_clk` pad, which was a slew buffer's leaf about 0.4 ns after the others, so the sort port's hold before its delay cells reads -1.234 ns slow and -0.770 ns fast (release 1.1's tree stage: -0.749 and -0.674 ns). The step should take the earliest of the sort registers' leaves. The ECOs now time the sort port properly and can repair it.
+- **Timing ECO estimates (C15)** are fixed at their cause: both ECOs time the sort port by data checks from the `sort_clk` pin, which `make sort-port-check` finds equal to one-corner sessions on release 1.1's chip. The new timing ECO has not yet run on a routed chip.
+- **Reset trees** are built for both synchronized resets since commit c5a6172 (recovery +4.796 ns slow and removal +1.211 ns fast with ideal clocks on release 1.1's placement, estimates); recovery and removal on the extracted chip are still to be measured. Release 1.1 has none, with recovery met by 1.729 ns.
 - The bench's runs take 27.8 to 65 s together against the 40 s that sign-off asks for, with the machine's load ([bench time](runs/bench_time.rst)). They met it in both sign-off runs of commit e6cdbde (27.8 s and 28.9 s), with no other sign-off or flow run beside the bench, and in one of two `make bench` runs on commit df553aa, and missed it in the other and in every earlier sign-off run (52 s and 47 s in those of commit f4509e0), each with other runs beside it.
 - Four mutant survivors remain that no test can reach: the stray-word counter's saturation (2^32 words), the readout reset synchronizer's test bypass (no consequence at the pins in zero-delay simulation), the lost reset of the parameter strobe (cleared at the first clock edge while its readers are still in reset), and an inverted BIST read enable at counter macro A2 (the netlist that sign-off mutates turns the counter-pair select of `mbist` into a part-select that starts at a negative index, which Verilator fills with X as a whole; on the RTL the bist test fails with this change). The pacing counter of BIST has no mutant in the draw. Survivor 105 (the drain clock gate's enable stuck at 1) changes no output; under load its proof ran out of time in two CI runs and in the first release run.
 - The Verilator release on this machine drops a process's wake-up when its trigger lies in the upper half of a 64-bit trigger word and the writer waits on the same variable in the same step. The bench yields once before its dispatcher waits (commit 50669da); seven other waits of the bench sit in the same half-word of the gate-level build and have no such writer, but the hazard is not checked by any test.
@@ -89,7 +92,9 @@ You need the machine's installed tools: Verilator, Icarus Verilog, Yosys with `r
 | `make eco-connect` | joins the supply pins of the ECO's held cells on the ECO's database and puts it in place of the routed one; `make eco` ends with it |
 | `make eco-final` | the final ECO on the timing ECO's database, with sign-off's parasitics of the chip after it (`ECO_FINAL_PARASITICS`): a buffer beside each register clock pin over 140 ps at the slow corner, branch buffers on long nets over their limits, hold and setup repair, and the routing of the changed nets, at eight threads as on run G3 (every other stage runs at six) |
 | `make gds-final` | adds the kit's seal ring and the Activ, GatPoly and metal fill to the flow's GDS |
-| `make cts-reports`, `make cts-reports-final` | insertion delay, skew, port register arrivals, port slack and SRAM clock leads, one corner a session, after the tree or on the final chip |
+| `make cts-reports`, `make cts-reports-final` | insertion delay and skew (over every clock pin, and over the core registers with the SRAMs left out), port register arrivals, port slack and SRAM clock leads, one corner a session, after the tree or on the final chip |
+| `make tree-trial` | builds the core tree on the placed chip alone with the flow's tree builder settings (or `TREE_TRIAL_ARGS`), balances it unless `TREE_TRIAL_BALANCE=0`, and reports the registers' arrivals and the clock buffers |
+| `make sort-port-check`, `make sort-port-check-fault` | the sort port's setup and hold slack at three corners in one session with the ECOs' data checks (`flow/sort_port.tcl`), against sessions of one corner each, within 5 ps; the fault target runs the same session without the data checks and passes only when the comparison fails |
 | `make scan-shift`, `make xcheck` | scan shift simulation through every chain, and a four-state simulation in which no control output is unknown after reset, both on the final netlist in Icarus Verilog |
 | `make power-windows` | power on the counter clear and BIST windows against the workload, on the final netlist |
 | `make current-density` | supply current density at 1.25 times the measured currents against 70% of the technology LEF's limits, from sign-off's current files |
