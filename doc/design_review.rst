@@ -339,7 +339,7 @@ The clock tree plan in the specification's clocking section was reviewed before 
      - The sort port's forwarded clock gate was said to hang on the sort unit's gate, the check was named by a command that only lists clocks, and the table had no sort port row.
      - medium
      - The sort registers have no gate, so the sort clock gate hangs on their leaf nearest the ``sort_clk`` pad, after the balancing. The flow's clock report and sign-off time the port at each corner, and the table has a sort port row.
-     - run J3's tree stage (``make cts-reports``, run record "Clock tree rebuilt"): sort port registers within -0.098 to +0.104 ns of the core mean; its hold before the delay cells -1.234 ns slow and -0.770 ns fast, since the step hung the gate on a slew buffer's leaf 0.4 ns after the registers' own (listed as open in the run record)
+     - run J3's tree stage (``make cts-reports``, run record "Clock tree rebuilt"): sort port registers within -0.098 to +0.104 ns of the core mean; the gate's clock input arrives with the sort registers' (3.496 ns against 3.349 to 3.551 ns slow), and the port's hold before its delay cells reads -1.234 ns slow and -0.770 ns fast, because the gate takes 0.524 ns into its wire to the pad against the registers' 0.35 ns of clock-to-output; the timing ECO's repair of the port on the routed chip is still to run
    * - T11
      - The lockup latch works only if it is held by the launching domain's clock, which the plan did not say.
      - low

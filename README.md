@@ -66,7 +66,7 @@ Release 1.1 is signed off; main's rebuilt tree is not yet. These items stay open
 - **Release 1.2 is not built.** The rebuilt tree (run J3, commit 6579439) has not yet been routed to a finished chip, extracted or signed off, so none of the tree's targets (skew at most 0.5 ns and insertion at most 3.7 ns slow on the extracted chip, SRAM lead at least 0.8 ns, smallest hold slack at least +0.050 ns, clock power below release 1.1's 27.5 mW) is measured yet. On run J3's tree stage the estimates give 0.469 ns of skew, insertion up to 3.731 ns, leads of 0.795 to 1.330 ns and a clock group power of 47.0 mW against 53.0 mW for release 1.1's tree (`make tree-power`, default activities).
 - **Thin hold margins.** Release 1.1 meets hold at the fast corner by 0.001 ns, on a read flop of edge unit E1 that drives a select register through a wire alone. The cause is found: the final ECO's repair dropped the extracted parasitics of every net that it tried a move on and then read such nets on placement estimates, up to 2.1 times their extracted capacitance. The final ECO now reads sign-off's parasitics again after each repair round; that version has not yet run on a routed chip.
 - **SRAM lead at the east edge (R7).** The four counter macros of set B lead their driving registers by 0.795 to 0.832 ns on run J3's tree stage against the step's 1.0 ns, because they stand up to 2.5 mm from the `ev_clk` pad and no branch within reach of them leaves early enough. A second trunk along the spine to the east edge would remove it. Release 1.1 has four macros at 0.369 to 0.734 ns; hold at every macro pin passes in its sign-off.
-- **Sort clock gate.** On run J3 the step hung the forwarded clock's gate on the sort registers' leaf nearest the `sort_clk` pad, which was a slew buffer's leaf about 0.4 ns after the others, so the sort port's hold before its delay cells reads -1.234 ns slow and -0.770 ns fast (release 1.1's tree stage: -0.749 and -0.674 ns). The step should take the earliest of the sort registers' leaves. The ECOs now time the sort port properly and can repair it.
+- **Sort port hold.** On run J3 the forwarded clock's gate hangs on the sort registers' leaf nearest the `sort_clk` pad, and its clock input arrives with theirs (3.496 ns against 3.349 to 3.551 ns at the slow corner). The gate then takes 0.524 ns into its wire to the pad against the registers' clock-to-output of about 0.35 ns, and the pad rises more slowly than it falls, so the port's hold before its delay cells reads -1.234 ns slow and -0.770 ns fast (release 1.1's tree stage: -0.749 and -0.674 ns, with the gate on a gate tree leaf ahead of the registers). The two delay cells give about 1.2 ns slow and 0.55 ns fast, which leaves the fast corner short unless the timing ECO, which now times the port at each corner, repairs it; that is not yet run.
 - **Timing ECO estimates (C15)** are fixed at their cause: both ECOs time the sort port by data checks from the `sort_clk` pin, which `make sort-port-check` finds equal to one-corner sessions on release 1.1's chip. The new timing ECO has not yet run on a routed chip.
 - **Reset trees** are built for both synchronized resets since commit c5a6172 (recovery +4.796 ns slow and removal +1.211 ns fast with ideal clocks on release 1.1's placement, estimates); recovery and removal on the extracted chip are still to be measured. Release 1.1 has none, with recovery met by 1.729 ns.
 - The bench's runs take 27.8 to 65 s together against the 40 s that sign-off asks for, with the machine's load ([bench time](runs/bench_time.rst)). They met it in both sign-off runs of commit e6cdbde (27.8 s and 28.9 s), with no other sign-off or flow run beside the bench, and in one of two `make bench` runs on commit df553aa, and missed it in the other and in every earlier sign-off run (52 s and 47 s in those of commit f4509e0), each with other runs beside it.
