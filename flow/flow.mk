@@ -35,7 +35,7 @@ define flow_script
 	  { echo "$(3): $(2) mode failed on $(1), see $(FLOW_LOGS)/$(1)_$(3)_$(2).log"; exit 1; }
 endef
 
-.PHONY: synth floorplan place place-timing tree-trial tree-power cts cts-reports cts-reports-final grt grt-reports route eco eco-connect eco-final routed-reports finish ci-flow check-floorplan check-floorplan-fault early flow-picture layout-picture
+.PHONY: synth floorplan place place-timing tree-trial tree-power tree-map cts cts-reports cts-reports-final grt grt-reports route eco eco-connect eco-final routed-reports finish ci-flow check-floorplan check-floorplan-fault early flow-picture layout-picture
 
 synth:
 	@$(STAGE_STATE) synth
@@ -97,6 +97,19 @@ tree-power:
 	@grep -q "^tree_power: done" $(FLOW_LOGS)/4_cts_tree_power.log || \
 	  { echo "tree_power: failed, see $(FLOW_LOGS)/4_cts_tree_power.log"; exit 1; }
 	@grep -A9 "^Group" $(FLOW_LOGS)/4_cts_tree_power.log
+
+# map of the core registers' clock arrival at the slow corner, blue early
+# and red late, on a stage's database (the tree stage by default)
+TREE_MAP_STAGE ?= 4_cts
+TREE_MAP_RANGE ?= 2.9 4.1
+tree-map:
+	@mkdir -p $(FLOW_BUILD)/pictures
+	$(ORFS) FLOW_REPORT_STAGE=$(TREE_MAP_STAGE) TREE_MAP_DATA=$(FLOW_BUILD)/pictures/$(TREE_MAP_STAGE)_tree_map.txt \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/tree_map.tcl RUN_LOG_NAME_STEM=$(TREE_MAP_STAGE)_tree_map run
+	@grep -q "^tree_map: done" $(FLOW_LOGS)/$(TREE_MAP_STAGE)_tree_map.log || \
+	  { echo "tree_map: failed, see $(FLOW_LOGS)/$(TREE_MAP_STAGE)_tree_map.log"; exit 1; }
+	$(or $(PYTHON_EXE),python3) $(FLOW_ROOT)/flow/tree_map.py $(FLOW_BUILD)/pictures/$(TREE_MAP_STAGE)_tree_map.txt \
+	  $(FLOW_BUILD)/pictures/$(TREE_MAP_STAGE)_tree_map.png $(TREE_MAP_RANGE)
 
 # timing on global routing's wires, one corner a session
 grt-reports:

@@ -205,6 +205,14 @@ Run J3 is the flow of commit 6579439 (``make layout``, six threads) from release
      - 53.0 mW
      - 47.0 mW
 
+.. image:: img/tree_release11.png
+   :width: 340
+
+.. image:: img/tree_j3.png
+   :width: 340
+
+The maps show each core register's clock arrival at the slow corner on the tree stage's database, from blue at 3.0 ns through green at 4.0 ns to red at 5.0 ns and later, with the SRAMs in grey: release 1.1's tree stage first and run J3's second (``make tree-map TREE_MAP_RANGE="3.0 5.0"`` on each, placement estimates). On release 1.1's tree most registers arrive after 4.5 ns and the edge units' gated trees spread over 1.5 ns; on run J3's every register lies between 3.26 and 3.73 ns.
+
 The clock group power is an estimate for comparing the trees: every gated branch toggles at the full clock rate, and the wires are the placement's estimates. Sign-off's ``clock_power_mw`` on the workload is 27.5 mW for release 1.1 and is still to be measured on the new chip.
 
 The four set B counter macros at the east edge keep leads of 0.795 to 0.832 ns against the step's 1.0 ns. They stand up to 2.5 mm from the ``ev_clk`` pad, and no branch within reach of them leaves early enough, so the floorplan sets this figure: the core tree reaches the east edge about 2.2 ns after the pin at the earliest, and with the registers at about 3.45 ns a lead of 1.0 ns needs 2.45 ns at the macro after its taps. A second trunk from the pad along the spine to the east edge, or the counter block nearer the west, would remove it. The sort clock gate hangs on the sort registers' leaf nearest the ``sort_clk`` pad (a slew buffer's leaf), and its clock input arrives with the sort registers' clocks (3.496 ns against 3.349 to 3.551 ns). The gate takes 0.524 ns into its wire to the pad, against about 0.35 ns of clock-to-output at the registers, and the pad rises more slowly than it falls, so the sort port's hold before its delay cells reads -1.234 ns slow and -0.770 ns fast, 0.485 and 0.096 ns worse than on release 1.1's tree stage, where the gate hung on a gate tree leaf ahead of the registers. The two delay cells that the timing ECO adds give about 1.2 ns slow and 0.55 ns fast, so the fast corner needs the ECO's hold repair, which now times the port at each corner.

@@ -94,6 +94,7 @@ You need the machine's installed tools: Verilator, Icarus Verilog, Yosys with `r
 | `make gds-final` | adds the kit's seal ring and the Activ, GatPoly and metal fill to the flow's GDS |
 | `make cts-reports`, `make cts-reports-final` | insertion delay and skew (over every clock pin, and over the core registers with the SRAMs left out), port register arrivals, port slack and SRAM clock leads, one corner a session, after the tree or on the final chip |
 | `make tree-trial` | builds the core tree on the placed chip alone with the flow's tree builder settings (or `TREE_TRIAL_ARGS`), balances it unless `TREE_TRIAL_BALANCE=0`, and reports the registers' arrivals and the clock buffers |
+| `make tree-power`, `make tree-map` | the tree stage's power by group at the typical corner with the tool's default activities, to compare trees (an estimate), and a map of the core registers' clock arrival at the slow corner in `build/flow/pictures` (`TREE_MAP_STAGE`, `TREE_MAP_RANGE`) |
 | `make sort-port-check`, `make sort-port-check-fault` | the sort port's setup and hold slack at three corners in one session with the ECOs' data checks (`flow/sort_port.tcl`), against sessions of one corner each, within 5 ps; the fault target runs the same session without the data checks and passes only when the comparison fails |
 | `make scan-shift`, `make xcheck` | scan shift simulation through every chain, and a four-state simulation in which no control output is unknown after reset, both on the final netlist in Icarus Verilog |
 | `make power-windows` | power on the counter clear and BIST windows against the workload, on the final netlist |
