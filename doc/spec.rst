@@ -155,13 +155,13 @@ The core tree is planned for the die of 3,423 um (3,422.88 um as placed) and its
 
 From the centre the tree builder makes two H-trees. The register tree reaches the 2,831 registers that no clock gate serves, in leaves of at most eight registers within 50 um, each driven by an ``sg13g2_buf_8``. The gate tree reaches the 251 clock gates and the five SRAMs that have no gate of their own, in clusters of at most four within 100 um. Below each gate the tree builder makes a small tree of the gate's own at the gate. The register tree reaches its registers about 3.15 ns after the pin. The gate tree reaches the gates earlier, but a gate's own tree adds 0.3 to 0.9 ns to it, by the size and spread of the gate's registers, so that gated registers arrive from 3.0 to 4.5 ns. The tree builder does not balance these against each other, and the balancing step of the flow does.
 
-The balancing step sets the target at the arrival that three quarters of the core registers reach, 3.37 ns. It first delays the register tree at its root by whole repeaters, until its registers' mean arrival meets the target. It then takes the clock gates, each judged by its registers' mean arrival, or by its latest register where that is more than 0.15 ns late. A gate more than 0.1 ns late is hung from the nearest earlier branch of the gate tree that leaves early enough and has room under the fanout limit, through a tap repeater beside that branch's driver and one more for each 600 um of wire, so that the branches above keep their load. A gate more than 0.1 ns early gets an ``sg13g2_buf_4`` ahead of its clock input, one more each round, and is not moved again. The leaf buffers are then taken in the same way, except that only a leaf more than 0.2 ns late is moved, once, since each move loads the branches above it and makes their other registers late. Finally each register that is still more than 0.15 ns from the target moves to a leaf within 150 um that hangs below the same gate, or, for a register that no gate serves, to another leaf of the register tree, whose registers arrive nearer the target. No register changes its gate. A gate that no branch with room can bring within the window stays late and is listed in the step's log. On release 1.1's placement the tree builder alone left the core registers from 2.95 to 4.49 ns, and the balancing brought them to 3.17 to 3.67 ns with 852 tap and delay buffers (placement estimates).
+Before the balancing, clock nets that the tree builder gave more than eight sinks are split around a buffer for each eight, and the slew step moves each register whose clock pin is over 0.12 ns to a nearer leaf of its own tree, or buffers it, so that the balancing sees those buffers. The balancing step then sets the target at the arrival that three quarters of the core registers reach, 3.39 ns. It first delays the register tree at its root by whole repeaters, until its registers' mean arrival meets the target. It then takes the clock gates, each judged by its registers' mean arrival, or by its latest register where that is more than 0.15 ns late. A gate more than 0.1 ns late is hung from the branch of the core tree that needs the fewest delays after it and still leaves early enough, found over every branch with room under the fanout limit, through a tap repeater beside that branch's driver and one more for each 600 um of wire, so that the branches above keep their load. The taps are counted at 0.15 ns each and 0.2 ns/mm of wire, as measured on the taps of an earlier tree, and where no branch is early enough the earliest that gains more than 0.1 ns is taken. A gate more than 0.1 ns early gets an ``sg13g2_buf_4`` ahead of its clock input, one more each round, and is not moved again, while a delayed gate that turns out late loses its last delay buffer, once. The leaf buffers are then taken in the same way within their own gate's tree, except that a leaf is moved only in the first two rounds and only when it is more than 0.15 ns late, since each move loads the branch that it joins. Finally each register that is still more than 0.15 ns from the target moves to a leaf within 150 um that hangs below the same gate, or, for a register that no gate serves, to another leaf of the register tree, whose registers arrive nearer the target. No register changes its gate. On release 1.1's placement the tree builder alone left the core registers from 2.91 to 4.48 ns, and the balancing brought them to 3.29 to 3.63 ns with 1,349 tap and delay buffers (run J3, placement estimates). A slew step at the end mends what the moves left.
 
-The SRAM step runs after the balancing and the sort clock step. The eight counter macros each have a clock gate of their own (``u_macro_gate``), and the step takes each macro in turn and hangs its gate, or its clock pins, on an earlier branch through tap repeaters, as the balancing does, until the macro's clock leads the mean clock of every register that drives its address, data, mask and enable pins by 1.0 ns. That lead covers the 1.02 to 1.07 ns of hold that A_DIN and A_BM need less the driving registers' 0.34 to 0.37 ns of clock-to-output, with OCV (design review R7), and leaves 0.2 ns for the difference between the placement's estimates and the extracted chip, where the lead must be at least 0.8 ns. At the fast corner the same branches give a lead of about 0.5 ns. The lead is a mean, so a driving register that arrives early, and the fast corner's thinner margin on A_DIN and A_BM, can still leave a pin short, and hold repair then adds delay cells at that pin, which the clock report counts for each macro. The flops that capture each macro's read data at A_DOUT stay on their set's own gate, on the register side, so the read path gains the lead.
+The SRAM step runs after the balancing and the sort clock step. The eight counter macros each have a clock gate of their own (``u_macro_gate``), and the step takes each macro in turn and hangs its gate, or its clock pins, on an earlier branch through tap repeaters, as the balancing does, until the macro's clock leads the mean clock of every register that drives its address, data, mask and enable pins by 1.0 ns. That lead covers the 1.02 to 1.07 ns of hold that A_DIN and A_BM need less the driving registers' 0.34 to 0.37 ns of clock-to-output, with OCV (design review R7), and leaves 0.2 ns for the difference between the placement's estimates and the extracted chip, where the lead must be at least 0.8 ns. The taps are ``sg13g2_buf_16``, one every 400 um, so that the macro's clock pin keeps a sharp edge, and the slew step leaves the SRAM clock pins alone. At the fast corner the same branches give a lead of about 0.4 to 0.7 ns. The four counter macros of set B stand at the east edge, up to 2.5 mm from the ``ev_clk`` pad, where no branch leaves early enough for a lead of 1.0 ns after the taps, and they reach about 0.8 ns. The lead is a mean, so a driving register that arrives early, and the fast corner's thinner margin on A_DIN and A_BM, can still leave a pin short, and hold repair then adds delay cells at that pin, which the clock report counts for each macro. The flops that capture each macro's read data at A_DOUT stay on their set's own gate, on the register side, so the read path gains the lead.
 
 The event port has 3.5 ns of window (valid from 6.5 ns after one edge to 1.5 ns after the next) against ``core_clk`` at its pin, and the capture registers are clocked at the target, about 3.4 ns after the pin. Each event input passes its pad's input cell and then a fixed chain of ``sg13g2_dlygate4sd3_1`` cells (0.58 to 0.69 ns each), the same on all 18 inputs. The pad's input cell is fast to rise (0.13 ns) and slow to fall (0.68 to 0.82 ns), so a rising input binds hold and a falling one binds setup. With 5% OCV on the whole capture latency, which has no common point with an input, hold at the slow corner needs 1.5 ns + 0.95 times the pad and the chain to exceed 1.05 times 3.4 ns + the hold time (-0.24 ns) + 50 ps of uncertainty. Three cells miss that by about 0.02 ns, and four meet it by about 0.5 ns, with setup about 2.5 ns. The setup rule of 1 ns stops the chain at six cells. At the fast corner the tree takes about 0.52 times as long as at the slow one and the cells 0.45 times, the capture clock lags the pin by about 1.75 ns, and four cells leave about 0.7 ns of hold. Slow hold binds the window, so the flow adds one cell to every input at a time until event hold is met at both corners with 0.1 ns to spare, while setup keeps at least 1 ns (design review R8), and the chain is expected to have four cells.
 
-The forwarded ``sort_clk`` leaves the core through its own clock gate (``u_sort_clock``), whose enable is tied high. The eleven sort registers have no gate of their own and sit on a few leaves of the register tree near the north pads. The forwarded clock's gate is hung on the one of those leaves that lies nearest the ``sort_clk`` pad and placed beside its buffer, so that the forwarded clock and the sort registers' clock leave the same branch together, and both pass the same kind of output pad. The sort registers then launch about one clock-to-output (0.35 ns) after the forwarded clock leaves its gate (0.24 ns), within the 0.15 ns that the balancing allows between their leaves. The two delay cells behind each sort register, added after routing, cover the difference between the pads' loads and keep hold with margin. With several corners loaded, a timing session gives the generated ``sort_clk`` one source latency for all of them (the latest for hold, the earliest for setup), so the flow's ECO sessions time the sort port by data checks from the ``sort_clk`` pin instead, which follow ``core_clk`` to that pin in each corner and read the same slack as a session of one corner. The flow's clock report (``make cts-reports``) and sign-off judge the sort port one corner at a time. Because the sort clock step runs after the balancing, the forwarded clock's gate follows the sort registers' leaf wherever the balancing left it. Each sort output drives the board's 5 pF, as ``sort_clk`` does.
+The forwarded ``sort_clk`` leaves the core through its own clock gate (``u_sort_clock``), whose enable is tied high. The eleven sort registers have no gate of their own and sit on a few leaves of the register tree near the north pads. The forwarded clock's gate is hung on the one of those leaves that lies nearest the ``sort_clk`` pad and placed beside its buffer, so that the gate's clock input arrives with the sort registers' clocks, and both pass the same kind of output pad. The gate then takes about 0.5 ns into its wire to the pad against the registers' 0.35 ns of clock-to-output, and the pad rises more slowly than it falls, so the data reach the pins about 1.2 ns before the forwarded clock at the slow corner and 0.8 ns at the fast one. The two delay cells behind each sort register, added after routing, give about 1.2 and 0.55 ns, and the timing ECO's hold repair adds what the fast corner still lacks. With several corners loaded, a timing session gives the generated ``sort_clk`` one source latency for all of them (the latest for hold, the earliest for setup), so the flow's ECO sessions time the sort port by data checks from the ``sort_clk`` pin instead, which follow ``core_clk`` to that pin in each corner and read the same slack as a session of one corner. The flow's clock report (``make cts-reports``) and sign-off judge the sort port one corner at a time. Because the sort clock step runs after the balancing, the forwarded clock's gate follows the sort registers' leaf wherever the balancing left it. Each sort output drives the board's 5 pF, as ``sort_clk`` does.
 
 In ``shift`` the tester drives ``ev_clk``, ``rd_clk`` and ``spi_sclk`` with one clock, so the readout and SPI trees meet the core tree in the scan chains. Their trees are far shorter (43 and 164 registers), so repeaters are added at their roots until each tree's mean arrival at the slow corner is within one repeater of the core registers' mean. A chain crosses between the trees only through a lockup latch held by the launching clock, which gives about half a shift period of margin either way. The other paths between the trees carry no data in shift, but they are timed, and with 5% OCV on two trees that share no common point they miss hold at the fast corner by up to about 0.2 ns, which the shift hold repair after the tree covers. The root repeaters also delay the readout port's input registers, and the functional hold repair after the tree covers ``rd_ready``. Port registers stay within 300 ps of their clock's mean arrival, which sign-off checks, and every clock net keeps the Liberty fanout limit of 8.
 
