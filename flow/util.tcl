@@ -158,10 +158,9 @@ proc scampi::remove_unloaded {net} {
   }
 }
 
-# Hang a node's clock inputs, all on one net, on the branch of the same tree
-# (below the same gate, or below the pad) whose driver leaves late enough
-# to need the fewest delays and still early enough for the node, and which
-# has room under the fanout limit. The node is joined to that branch through
+# Hang a node's clock inputs, all on one net, on a branch of the same tree
+# (below the same gate, or below the pad) whose driver leaves early enough
+# for the node and which has room under the fanout limit. The node is joined to that branch through
 # a tap buffer beside the branch's driver, and through one more buffer for
 # each further reach of wire, so that the branches above keep their load.
 # The taps' delay is taken as 0.15 ns each and 0.2 ns/mm of wire, as the
@@ -203,9 +202,17 @@ proc scampi::hang_earlier {block iterms wanted reach master tap_delay index_name
       set fallback [list $candidate $count $bx $by]
       continue
     }
-    if {$arrival <= $best_arrival} continue
+    # Of the branches early enough, take the nearest one that needs at most
+    # 0.3 ns of delay after it, or else the latest. Taking the latest alone
+    # led taps from one far branch to many gates along one path, and global
+    # routing overflowed where they met (run J3).
+    set near [expr {$arrival >= $wanted - 0.3}]
+    if {$found && !(($near && !$best_near) || ($near && $best_near && $distance < $best_distance) ||
+                    (!$near && !$best_near && $arrival > $best_arrival))} continue
     if {[scampi::tree_top $candidate] ne $top} continue
     set found 1
+    set best_near $near
+    set best_distance $distance
     set best_arrival $arrival
     set parent $candidate
     set taps $count
