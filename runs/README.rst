@@ -338,11 +338,11 @@ Each row is one run that decided something. Slack is at the slow corner in ``fun
      - `clock_tree2.rst`
    * - Run J3: whole-tree branch search, wide nets split
      - 6579439
-     - tree stage; global routing and later stages running
+     - global routing, stopped with 4 overflows on the balancing's tap nets
      - +0.060 (tree stage, both corners)
      - 0
      - +0.080
-     - 
-     - 
+     - 4
+     - not run
      - core registers 3.262 to 3.731 ns slow (0.469 ns) and 1.492 to 1.852 ns fast (0.360 ns), SRAM leads 0.795 to 1.330 ns (estimates)
      - `clock_tree2.rst`

@@ -217,7 +217,21 @@ The clock group power is an estimate for comparing the trees: every gated branch
 
 The four set B counter macros at the east edge keep leads of 0.795 to 0.832 ns against the step's 1.0 ns. They stand up to 2.5 mm from the ``ev_clk`` pad, and no branch within reach of them leaves early enough, so the floorplan sets this figure: the core tree reaches the east edge about 2.2 ns after the pin at the earliest, and with the registers at about 3.45 ns a lead of 1.0 ns needs 2.45 ns at the macro after its taps. A second trunk from the pad along the spine to the east edge, or the counter block nearer the west, would remove it. The sort clock gate hangs on the sort registers' leaf nearest the ``sort_clk`` pad (a slew buffer's leaf), and its clock input arrives with the sort registers' clocks (3.496 ns against 3.349 to 3.551 ns). The gate takes 0.524 ns into its wire to the pad, against about 0.35 ns of clock-to-output at the registers, and the pad rises more slowly than it falls, so the sort port's hold before its delay cells reads -1.234 ns slow and -0.770 ns fast, 0.485 and 0.096 ns worse than on release 1.1's tree stage, where the gate hung on a gate tree leaf ahead of the registers. The two delay cells that the timing ECO adds give about 1.2 ns slow and 0.55 ns fast, so the fast corner needs the ECO's hold repair, which now times the port at each corner.
 
+Run J3's global routing ended with 4 overflows after the repair on its wires, and the flow stopped there (GRT-0116):
+
+.. code-block:: text
+
+   Metal4         1407936        288174           20.47%             0 /  1 /  2
+   Metal5         1966878        307912           15.65%             1 /  0 /  1
+   Total          5187418       1169954           22.55%             1 /  2 /  4
+   violation type: Horizontal congestion
+       srcs: net:tree_tap_net_389 ... net:tree_tap_net_1013 net:tree_tap_net_988 net:tree_tap_net_972 ...
+       comment: capacity:22 usage:23 overflow:1
+       bbox = (770.4000, 1886.4000) - (777.6000, 1893.6000) on Layer -
+
+Three of the four places lie among the regfile's gated trees west of the core's centre, on the tap nets of the balancing. The search took, for each late node, the latest branch that was still early enough, wherever it stood, so that taps from one far branch ran to many gates along the same path. Commit f871902 takes the nearest branch that leaves at most 0.3 ns to delay after it, and the latest one only where none is that near.
+
 Not run yet
 -----------
 
-Run J3's routing, ECOs and finish were still running when this record was written. Nothing here has been extracted, and sign-off has not been run on any chip of these runs.
+Nothing here has been routed in detail, extracted or signed off.
