@@ -348,11 +348,11 @@ Each row is one run that decided something. Slack is at the slow corner in ``fun
      - `clock_tree2.rst`
    * - Run J4: nearest early branch for the balancing's taps
      - f871902
-     - global routing; detailed routing started
+     - detailed routing, before the ECOs
      - -0.845 (slow, global routing's wires, one corner)
      - -4.169
      - -0.975 (slow, sort outputs before their delay cells)
      - 0
-     - not run
+     - 17 router markers, 60 antenna nets
      - core registers 3.266 to 3.939 ns slow (0.673 ns) and 1.503 to 1.996 ns fast (0.493 ns) at the tree stage, SRAM leads 0.768 to 1.340 ns (estimates)
      - `clock_tree2.rst`

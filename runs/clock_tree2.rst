@@ -236,11 +236,11 @@ Run J4
 
 Run J4 is the flow of commit f871902 (``make synth floorplan place cts grt grt-reports``) on run J3's build folder, whose synthesis it kept. Taking the nearest early branch gave shorter taps (1,165 tap and delay buffers against 1,349) and a wider spread: the tree stage's report after the repair reads the core registers from 3.266 to 3.939 ns at the slow corner (0.673 ns) and 1.503 to 1.996 ns at the fast one (0.493 ns), against run J3's 0.469 and 0.360 ns. Only 29 registers lie more than 0.25 ns after the mean, 24 of them on five neighbouring leaves of the free tree (``clknet_leaf_551`` to ``555_core_ev_clk_regs``), so a few late leaves set the skew. The SRAM leads are 0.768 to 1.340 ns at the slow corner and 0.353 to 0.689 ns at the fast one, with 1 hold buffer at the macros' inputs, event port hold +0.132 ns slow and +0.647 ns fast, and sort port hold before its delay cells -0.918 ns slow and -0.608 ns fast.
 
-Global routing reached no overflow (``Total 5187418 1127109 21.73% 0 / 0 / 0``) and added 373 diodes. On its wires, one corner a session (``make grt-reports``), setup read -0.845 ns on 15 endpoints at the slow corner, the worst a path from ``u_sort_unit.sort_valid`` to ``u_regfile.answer_status[1]`` and then the counter read paths of bank 1 (``dout_q[51]`` to ``write_value``, -0.522 ns), with 113 slew and 52 capacitance misses. Hold read -0.975 ns at the slow corner and -0.577 ns at the fast one, on the 11 sort outputs, whose delay cells the timing ECO adds, and on three scan data pins (-0.238 ns). Run G, the last chip routed on release 1.1's tree, read -0.782 ns of setup on its global routing wires in a session of its own (design review C11), which the ECOs then closed. Run J4's routing was started from this database and its ECOs were not run.
+Global routing reached no overflow (``Total 5187418 1127109 21.73% 0 / 0 / 0``) and added 373 diodes. On its wires, one corner a session (``make grt-reports``), setup read -0.845 ns on 15 endpoints at the slow corner, the worst a path from ``u_sort_unit.sort_valid`` to ``u_regfile.answer_status[1]`` and then the counter read paths of bank 1 (``dout_q[51]`` to ``write_value``, -0.522 ns), with 113 slew and 52 capacitance misses. Hold read -0.975 ns at the slow corner and -0.577 ns at the fast one, on the 11 sort outputs, whose delay cells the timing ECO adds, and on three scan data pins (-0.238 ns). Run G, the last chip routed on release 1.1's tree, read -0.782 ns of setup on its global routing wires in a session of its own (design review C11), which the ECOs then closed. Run J4's detailed routing (``make route``, 41 minutes at six threads) ended its eight passes with 17 router markers and 60 nets over their antenna ratio, which the timing ECO repairs, against 13 markers and 71 nets on release 1.1's routing, with 7.91 m of signal wire against 7.34 m. Its ECOs and finish were not run.
 
 A trial of the balancing on run J4's bare tree with the search also kept off leaf nets and off the nets of other nodes' taps and delays, since the balancing may still delay those (one of the late leaves of run J4 hung below another leaf that was delayed afterwards), left the registers from 3.170 to 3.846 ns (0.676 ns) after the SRAM and slew steps, and the set B counter macros' leads at 0.621 to 0.803 ns. It was no better and was not taken (session of ``flow/tree_balance.tcl`` and the later clock steps on run J4's ``4_1_tree.odb``, scratch copy of ``flow/util.tcl``).
 
 Not run yet
 -----------
 
-Nothing here has been routed in detail, extracted or signed off.
+Nothing here has been extracted or signed off, and run J4's routed chip has not been through the ECOs.

@@ -6,7 +6,7 @@ SCAMPI-SRT is the gating and histogram processor of a spectral cell sorter: one 
 
 **Release 1.1 is commit e6cdbde, and the chip is signed off.** `make signoff` from an empty build folder on a clean checkout of that commit rebuilt the chip in 2 h 24 min and ended with exit status 0: its whole `signoff` run with `--record` ended `SIGNOFF PASS scampi: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and every own check passed. The release run, `signoff run signoff/scampi.toml --release` on a copy of the build that it left, ended `SIGNOFF PASS scampi: 30 passed; not applicable: frozen, rebuilt, levels, faults` ([release 1.1: signal port pins on TopMetal1](runs/release11.rst), [release notes](doc/release.rst)). The chip is run G4: run G3's flow, stage for stage, with each of the 66 signal port pins drawn on the TopMetal1 shape of its bond pad rather than on TopMetal2, since the specification keeps TopMetal2 for power. The bond pad, its opening and the pad cells are as before. Every stage log of the build matches run G3's rebuild apart from those 66 pins, `6_final.v` and `6_final.sdc` are run G3's byte for byte, and `6_final.def` differs from run G3's only in the 66 pins' layer. The sign-off figures are run G3's, and `runs/signoff.csv` is still run G3's record (commit 2db5479, [closure, run G's sign-off and its final ECO](runs/closure4.rst)), which the whole run and the release run of commit e6cdbde repeated. Commits e6cdbde to b73365f changed only the documents, the generated pinout, the pinout script's handling of supply pins and the hand-off fault recipe.
 
-**The clock tree is being rebuilt for release 1.2 on main, and main's chip is not signed off.** From commit c5a6172 the flow builds the tree that the specification's clocking section plans: repeaters 300 um apart, leaves of eight registers on `sg13g2_buf_8`, a balancing step that hangs late gates and leaves from earlier branches through tap repeaters and delays early ones, SRAM leads through taps, the sort clock gate on the sort registers' leaf, a buffer tree for each synchronized reset, and ECOs that time the sort port by data checks. Run J3 (commit 6579439) reached the tree stage with the core registers from 3.262 to 3.731 ns at the slow corner (0.469 ns) and 1.492 to 1.852 ns at the fast one, on the placement's estimates, against 3.120 to 6.103 ns on release 1.1's tree stage; its global routing stopped with 4 overflows where the balancing's tap nets met. Run J4 (commit f871902) takes the nearest early branch for each tap, and its global routing reached no overflow, at the cost of a wider tree stage spread (3.266 to 3.939 ns slow, 0.673 ns, set by 29 registers on a few late free leaves). No chip with the new tree has been routed in detail, extracted or signed off ([clock tree rebuilt](runs/clock_tree2.rst)). The table below is release 1.1's, and release 1.1 stays buildable from its own checkout of commit e6cdbde.
+**The clock tree is being rebuilt for release 1.2 on main, and main's chip is not signed off.** From commit c5a6172 the flow builds the tree that the specification's clocking section plans: repeaters 300 um apart, leaves of eight registers on `sg13g2_buf_8`, a balancing step that hangs late gates and leaves from earlier branches through tap repeaters and delays early ones, SRAM leads through taps, the sort clock gate on the sort registers' leaf, a buffer tree for each synchronized reset, and ECOs that time the sort port by data checks. Run J3 (commit 6579439) reached the tree stage with the core registers from 3.262 to 3.731 ns at the slow corner (0.469 ns) and 1.492 to 1.852 ns at the fast one, on the placement's estimates, against 3.120 to 6.103 ns on release 1.1's tree stage; its global routing stopped with 4 overflows where the balancing's tap nets met. Run J4 (commit f871902) takes the nearest early branch for each tap, and its global routing reached no overflow, at the cost of a wider tree stage spread (3.266 to 3.939 ns slow, 0.673 ns, set by 29 registers on a few late free leaves). Its detailed routing ended with 17 router markers and 60 antenna nets for the ECOs (release 1.1: 13 and 71); no chip with the new tree has been through the ECOs, extracted or signed off ([clock tree rebuilt](runs/clock_tree2.rst)). The table below is release 1.1's, and release 1.1 stays buildable from its own checkout of commit e6cdbde.
 
 Release 1.0 (commit f4509e0, run G3) ended SIGNOFF OPEN in the whole run and SIGNOFF FAIL in the release run, on the routing check's `top_layer` item alone, which found the signal port pins on TopMetal2 ([release 1.0: make signoff and the release run on one commit](runs/release1_signoff.rst)). The first chip (first floorplan, commit 3005810) and run F (commit 87e4801) are superseded; their records are [the first sign-off run](runs/signoff1.rst) and [closure, run F's ECO, finish and sign-off](runs/closure3.rst).
 
