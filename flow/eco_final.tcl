@@ -216,6 +216,52 @@ dict for {name loads} $missing {
 }
 puts "eco_final: $split branch buffers on [dict size $missing] nets"
 
+# Sort outputs under the hold margin get another delay cell ahead of their
+# pad. The hold repair cannot add delay on these paths: every load between a
+# sort register and its pad is one of the two delay cells of
+# flow/sort_delay.tcl, held as they are, or the pad itself. On run J4's chip
+# it left sort_left at -0.029 ns at the fast corner in every round
+# (RSZ-0064), with two more outputs below zero. A cell is added only while
+# the output's setup slack at every corner stays over a nanosecond, which a
+# delay cell's 0.6 ns or so at the slow corner cannot use up, and an output
+# gets two at most.
+set sort_outputs {sort_valid sort_left sort_right sort_tag[0] sort_tag[1] sort_tag[2] sort_tag[3]
+                  sort_tag[4] sort_tag[5] sort_tag[6] sort_tag[7]}
+proc final_port_slack {port side} {
+  set worst ""
+  foreach corner $::corners {
+    set path [find_timing_paths -to [get_ports $port] -path_delay $side -scene $corner]
+    if {[llength $path] == 0} { error "eco_final: no $side path to $port at the $corner corner" }
+    set slack [get_property $path slack]
+    if {![string is double -strict $slack]} { error "eco_final: $port has slack $slack ($side, $corner)" }
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+proc final_sort_hold {margin} {
+  set added 0
+  foreach port $::sort_outputs {
+    set hold [final_port_slack $port min]
+    set setup [final_port_slack $port max]
+    set stem [string map {[ _ ] ""} $port]
+    set held [llength [get_cells -quiet sort_hold_${stem}*]]
+    puts [format "eco_final: sort output %s: hold %.3f ns, setup %.3f ns, %d added delay cells" $port $hold $setup $held]
+    if {$hold >= $margin} continue
+    if {$held >= 2 || $setup < 1.0} {
+      puts "eco_final: sort output $port left under the hold margin"
+      continue
+    }
+    set pad [scampi::pad_of_port [ord::get_db_block] $port]
+    set box [[$pad findITerm c2p] getBBox]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [list [get_pins [$pad getName]/c2p]] \
+      -buffer_name sort_hold_${stem}_$held -net_name sort_held_${stem}_$held \
+      -location [list [scampi::um [$box xMin]] [scampi::um [$box yMin]]]
+    set_dont_touch [get_cells sort_hold_${stem}_${held}*]
+    incr added
+  }
+  return $added
+}
+
 # Repair hold at the three corners, then setup, without buffer removal,
 # which stops the incremental global route on a routed database (GRT-0703).
 # With a margin of 0.03 ns the repair read +0.033 ns on its estimates, and
@@ -227,6 +273,10 @@ for {set round 1} {$round <= 3} {incr round} {
   repair_timing -hold -hold_margin 0.08 -verbose
   repair_timing -setup -setup_margin 0.0 -skip_buffer_removal -verbose
   final_restore_parasitics
+  if {[final_sort_hold 0.08] > 0} {
+    final_restore_parasitics
+    final_sort_hold 0.08
+  }
   final_report "after repair round $round"
   if {[final_record] eq $cells} break
 }
