@@ -281,6 +281,60 @@ for {set round 1} {$round <= 3} {incr round} {
   if {[final_record] eq $cells} break
 }
 
+# Endpoints that the repair leaves under the margin on sign-off's
+# parasitics get a delay cell at their pin. The repair drops the extracted
+# parasitics of each net that it tries a move on, reads such a net on its
+# estimate, which on short nets is slower than the extraction, and so takes
+# the endpoint as mended: on run J4's chip it changed no cell in its second
+# round and read +0.080 ns at edge unit E3's select_y1[3] register, which
+# sign-off's parasitics put at +0.015 ns at the fast corner. A cell goes in
+# only where setup keeps over 1.0 ns at every corner; on run J4's chip the
+# 17 endpoints patched kept 5.5 ns or more.
+proc final_worst_slack {pin side} {
+  set worst ""
+  foreach corner $::corners {
+    set path [find_timing_paths -to $pin -path_delay $side -scenes $corner]
+    if {[llength $path] == 0} continue
+    set slack [get_property $path slack]
+    if {![string is double -strict $slack]} { error "eco_final: [get_full_name $pin] has slack $slack ($side, $corner)" }
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+proc final_hold_patch {margin} {
+  set pins [dict create]
+  foreach corner $::corners {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      if {[get_property $pin is_port]} continue
+      dict set pins [get_full_name $pin] $pin
+    }
+  }
+  set added 0
+  dict for {name pin} $pins {
+    set hold [final_worst_slack $pin min]
+    set setup [final_worst_slack $pin max]
+    if {$hold eq "" || $hold >= $margin} continue
+    if {$setup eq "" || $setup < 1.0} {
+      puts [format "eco_final: hold %.3f ns at %s left, setup %s ns" $hold $name $setup]
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [list $pin] -location [list [scampi::um $x] [scampi::um $y]] \
+      -buffer_name eco_hold -net_name eco_held
+    puts [format "eco_final: hold %.3f ns at %s, setup %.3f ns: a delay cell at the pin" $hold $name $setup]
+    incr added
+  }
+  puts "eco_final: $added delay cells at endpoints under the hold margin"
+  return $added
+}
+for {set round 1} {$round <= 2} {incr round} {
+  if {[final_hold_patch 0.08] == 0} break
+  final_restore_parasitics
+  final_report "after hold patch $round"
+}
+
 # Put only new and resized cells in place.
 set locked {}
 foreach inst [$block getInsts] {
