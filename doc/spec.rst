@@ -161,7 +161,7 @@ The SRAM step runs after the balancing and the sort clock step. The eight counte
 
 The event port has 3.5 ns of window (valid from 6.5 ns after one edge to 1.5 ns after the next) against ``core_clk`` at its pin, and the capture registers are clocked at the target, about 3.4 ns after the pin. Each event input passes its pad's input cell and then a fixed chain of ``sg13g2_dlygate4sd3_1`` cells (0.58 to 0.69 ns each), the same on all 18 inputs. The pad's input cell is fast to rise (0.13 ns) and slow to fall (0.68 to 0.82 ns), so a rising input binds hold and a falling one binds setup. With 5% OCV on the whole capture latency, which has no common point with an input, hold at the slow corner needs 1.5 ns + 0.95 times the pad and the chain to exceed 1.05 times 3.4 ns + the hold time (-0.24 ns) + 50 ps of uncertainty. Three cells miss that by about 0.02 ns, and four meet it by about 0.5 ns, with setup about 2.5 ns. The setup rule of 1 ns stops the chain at six cells. At the fast corner the tree takes about 0.52 times as long as at the slow one and the cells 0.45 times, the capture clock lags the pin by about 1.75 ns, and four cells leave about 0.7 ns of hold. Slow hold binds the window, so the flow adds one cell to every input at a time until event hold is met at both corners with 0.1 ns to spare, while setup keeps at least 1 ns (design review R8), and the chain is expected to have four cells.
 
-The forwarded ``sort_clk`` leaves the core through its own clock gate (``u_sort_clock``), whose enable is tied high. The eleven sort registers have no gate of their own and sit on a few leaves of the register tree near the north pads. The forwarded clock's gate is hung on the one of those leaves that lies nearest the ``sort_clk`` pad and placed beside its buffer, so that the gate's clock input arrives with the sort registers' clocks, and both pass the same kind of output pad. The gate then takes about 0.5 ns into its wire to the pad against the registers' 0.35 ns of clock-to-output, and the pad rises more slowly than it falls, so the data reach the pins about 1.2 ns before the forwarded clock at the slow corner and 0.8 ns at the fast one. The two delay cells behind each sort register, added after routing, give about 1.2 and 0.55 ns, and the timing ECO's hold repair adds what the fast corner still lacks. With several corners loaded, a timing session gives the generated ``sort_clk`` one source latency for all of them (the latest for hold, the earliest for setup), so the flow's ECO sessions time the sort port by data checks from the ``sort_clk`` pin instead, which follow ``core_clk`` to that pin in each corner and read the same slack as a session of one corner. The flow's clock report (``make cts-reports``) and sign-off judge the sort port one corner at a time. Because the sort clock step runs after the balancing, the forwarded clock's gate follows the sort registers' leaf wherever the balancing left it. Each sort output drives the board's 5 pF, as ``sort_clk`` does.
+The forwarded ``sort_clk`` leaves the core through its own clock gate (``u_sort_clock``), whose enable is tied high. The eleven sort registers have no gate of their own and sit on a few leaves of the register tree near the north pads. The forwarded clock's gate is hung on the one of those leaves that lies nearest the ``sort_clk`` pad and placed beside its buffer, so that the gate's clock input arrives with the sort registers' clocks, and both pass the same kind of output pad. The gate then takes about 0.5 ns into its wire to the pad against the registers' 0.35 ns of clock-to-output, and the pad rises more slowly than it falls, so the data reach the pins about 1.2 ns before the forwarded clock at the slow corner and 0.8 ns at the fast one. The two delay cells behind each sort register, added after routing, give about 1.2 and 0.55 ns. The timing repair cannot add to them, since every load between a sort register and its pad is one of these held cells or the pad itself, so the final ECO puts one more delay cell ahead of the pad of each output whose hold slack is still under 0.08 ns at any corner, two at most, while the output's setup slack keeps over 1.0 ns. With several corners loaded, a timing session gives the generated ``sort_clk`` one source latency for all of them (the latest for hold, the earliest for setup), so the flow's ECO sessions time the sort port by data checks from the ``sort_clk`` pin instead, which follow ``core_clk`` to that pin in each corner and read the same slack as a session of one corner. The flow's clock report (``make cts-reports``) and sign-off judge the sort port one corner at a time. Because the sort clock step runs after the balancing, the forwarded clock's gate follows the sort registers' leaf wherever the balancing left it. Each sort output drives the board's 5 pF, as ``sort_clk`` does.
 
 In ``shift`` the tester drives ``ev_clk``, ``rd_clk`` and ``spi_sclk`` with one clock, so the readout and SPI trees meet the core tree in the scan chains. Their trees are far shorter (43 and 164 registers), so repeaters are added at their roots until each tree's mean arrival at the slow corner is within one repeater of the core registers' mean. A chain crosses between the trees only through a lockup latch held by the launching clock, which gives about half a shift period of margin either way. The other paths between the trees carry no data in shift, but they are timed, and with 5% OCV on two trees that share no common point they miss hold at the fast corner by up to about 0.2 ns, which the shift hold repair after the tree covers. The root repeaters also delay the readout port's input registers, and the functional hold repair after the tree covers ``rd_ready``. Port registers stay within 300 ps of their clock's mean arrival, which sign-off checks, and every clock net keeps the Liberty fanout limit of 8.
 
@@ -189,7 +189,7 @@ These are the tree's targets on the extracted chip, measured by ``make cts-repor
    * - clock pin slew and clock net fanout
      - at most 150 ps at the typical corner, fanout 8
 
-The skew target follows from the steps above. The balancing leaves each register within 0.15 ns of the target on the estimates, and each register's extracted arrival may differ from its estimate by up to about 0.1 ns, which gives 0.3 + 2 x 0.1 = 0.5 ns. The insertion target is the target arrival with the same 0.15 + 0.1 ns above it, 3.7 ns at the slow corner, and about 1.95 ns at the fast one, where the tree's buffers take 0.51 to 0.55 times as long. Hold repair works at both corners. With 0.5 ns of skew and OCV on the uncommon branches, the shortest paths (a register driving a register through a wire alone, 0.34 ns of clock-to-output at the slow corner and 0.16 ns at the fast one) miss hold by up to about 0.2 ns before repair at either corner.
+The skew target follows from the steps above. The balancing leaves each register within 0.15 ns of the target on the estimates, and each register's extracted arrival may differ from its estimate by up to about 0.1 ns, which gives 0.3 + 2 x 0.1 = 0.5 ns. The insertion target is the target arrival with the same 0.15 + 0.1 ns above it, 3.7 ns at the slow corner, and about 1.95 ns at the fast one, where the tree's buffers take 0.51 to 0.55 times as long. Hold repair works at both corners. With 0.5 ns of skew and OCV on the uncommon branches, the shortest paths (a register driving a register through a wire alone, 0.34 ns of clock-to-output at the slow corner and 0.16 ns at the fast one) miss hold by up to about 0.2 ns before repair at either corner. The final ECO, which times the chip on sign-off's parasitics, puts a delay cell at each endpoint that the repair leaves under its margin of 0.08 ns, where the endpoint's setup slack keeps over 1.0 ns at every corner, since the repair reads a net that it has tried a move on by its placement estimate and can take such an endpoint as mended.
 
 Floorplan
 ---------
