@@ -216,6 +216,39 @@ dict for {name loads} $missing {
 }
 puts "eco_final: $split branch buffers on [dict size $missing] nets"
 
+# Drivers over their capacitance limit get the next stronger cell of their
+# kind. The split above takes loads over the slew limit, which are input
+# pins, and a miss at a driver's output is left to this step: on run J4's
+# chip two sg13g2_buf_1 fanout buffers drove 0.31 and 0.32 pF against their
+# limit of 0.30 pF at the slow corner.
+proc final_stronger_cell {master} {
+  if {![regexp {^(.*)_(\d+)$} $master -> stem size]} { return "" }
+  foreach larger {2 4 8 16} {
+    if {$larger <= $size} continue
+    if {[llength [get_lib_cells -quiet */${stem}_$larger]] > 0} { return ${stem}_$larger }
+  }
+  return ""
+}
+set resized [dict create]
+foreach corner $corners {
+  foreach entry [final_violators -max_capacitance $corner] {
+    lassign $entry pin iterm
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[dict exists $resized [$inst getName]]} continue
+    set master [[$inst getMaster] getName]
+    set stronger [final_stronger_cell $master]
+    if {[$inst isDoNotTouch] || $stronger eq ""} {
+      puts "eco_final: [$inst getName] ($master) left over its capacitance limit at the $corner corner"
+      continue
+    }
+    replace_cell [get_cells [$inst getName]] $stronger
+    dict set resized [$inst getName] $stronger
+    puts "eco_final: [$inst getName] from $master to $stronger, over its capacitance limit at the $corner corner"
+  }
+}
+puts "eco_final: [dict size $resized] drivers over their capacitance limit resized"
+
 # Sort outputs under the hold margin get another delay cell ahead of their
 # pad. The hold repair cannot add delay on these paths: every load between a
 # sort register and its pad is one of the two delay cells of
