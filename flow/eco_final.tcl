@@ -216,6 +216,41 @@ dict for {name loads} $missing {
 }
 puts "eco_final: $split branch buffers on [dict size $missing] nets"
 
+# A pad's core-side output over the slew or capacitance limit gets a strong
+# buffer beside it, which takes over the whole net, antenna diodes
+# included. The checks above leave pad pins out. On run J4's chip the
+# scan_en pad's input cell drove three fanout buffers, one of them 1.3 mm
+# away, and the 12 diodes that the router had put on that wire, and its
+# p2c pin read a slew of 1.305 ns at the slow corner against 1.2 ns.
+proc final_pad_outputs {check corner} {
+  utl::redirectStringBegin
+  report_check_types $check -violators -no_line_splits -scenes $corner
+  set names {}
+  foreach line [split [utl::redirectStringEnd] "\n"] {
+    if {[regexp {^(\S+)/p2c\s.*VIOLATED} $line -> name]} { lappend names $name }
+  }
+  return $names
+}
+set pad_outputs [dict create]
+foreach corner $corners {
+  foreach check {-max_slew -max_capacitance} {
+    foreach name [final_pad_outputs $check $corner] { dict set pad_outputs $name $corner }
+  }
+}
+dict for {name corner} $pad_outputs {
+  set pad [$block findInst $name]
+  set driver [$pad findITerm p2c]
+  set loads {}
+  foreach iterm [[$driver getNet] getITerms] {
+    if {[$iterm getInst] eq $pad} continue
+    lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  set box [$driver getBBox]
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads -location [list [scampi::um [$box xMin]] [scampi::um [$box yMin]]] \
+    -buffer_name eco_pad -net_name eco_padded
+  puts "eco_final: $name/p2c over its limit at the $corner corner, a buffer beside it for its [llength $loads] loads"
+}
+
 # Drivers over their capacitance limit get the next stronger cell of their
 # kind. The split above takes loads over the slew limit, which are input
 # pins, and a miss at a driver's output is left to this step: on run J4's
@@ -322,7 +357,11 @@ for {set round 1} {$round <= 3} {incr round} {
 # round and read +0.080 ns at edge unit E3's select_y1[3] register, which
 # sign-off's parasitics put at +0.015 ns at the fast corner. A cell goes in
 # only where setup keeps over 1.0 ns at every corner; on run J4's chip the
-# 17 endpoints patched kept 5.5 ns or more.
+# 17 endpoints patched kept 5.5 ns or more. The patch works to 0.12 ns, over
+# the repair's 0.08 ns: patched to 0.080 ns on this session's view, run J4's
+# chip read +0.044 ns at a counter macro's A_DIN[23] in sign-off, on a path
+# whose nets this session kept on their earlier extraction; the difference
+# is not yet traced.
 proc final_worst_slack {pin side} {
   set worst ""
   foreach corner $::corners {
@@ -363,7 +402,7 @@ proc final_hold_patch {margin} {
   return $added
 }
 for {set round 1} {$round <= 2} {incr round} {
-  if {[final_hold_patch 0.08] == 0} break
+  if {[final_hold_patch 0.12] == 0} break
   final_restore_parasitics
   final_report "after hold patch $round"
 }
