@@ -240,7 +240,37 @@ Global routing reached no overflow (``Total 5187418 1127109 21.73% 0 / 0 / 0``) 
 
 A trial of the balancing on run J4's bare tree with the search also kept off leaf nets and off the nets of other nodes' taps and delays, since the balancing may still delay those (one of the late leaves of run J4 hung below another leaf that was delayed afterwards), left the registers from 3.170 to 3.846 ns (0.676 ns) after the SRAM and slew steps, and the set B counter macros' leads at 0.621 to 0.803 ns. It was no better and was not taken (session of ``flow/tree_balance.tcl`` and the later clock steps on run J4's ``4_1_tree.odb``, scratch copy of ``flow/util.tcl``).
 
-Not run yet
------------
+Run J4's ECOs
+-------------
 
-Nothing here has been extracted or signed off, and run J4's routed chip has not been through the ECOs.
+Run J4's routed chip then went through the ECOs of the flow (``make layout`` on its build folder, commit 2b9f0fe). The timing ECO, on sign-off's extraction of the routed chip, read and left:
+
+.. code-block:: text
+
+   eco: shift, before, fast: setup 8.185 ns, hold -0.297 ns, 0 slew and 32 capacitance misses off the pads
+   eco: shift, after repair, fast: setup 8.185 ns, hold 0.050 ns, 5 slew and 0 capacitance misses off the pads
+   eco: func, before, slow: setup -0.330 ns, hold -0.721 ns, 5 slew and 1 capacitance misses off the pads
+   eco: func, before, fast: setup 2.757 ns, hold -0.516 ns, 5 slew and 0 capacitance misses off the pads
+   sort_delay: 2 delay cells on each of 11 sort outputs, held as they are
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   eco: func, after repair, slow: setup 0.052 ns, hold 0.125 ns, 5 slew and 0 capacitance misses off the pads
+   eco: func, after repair, fast: setup 2.757 ns, hold -0.001 ns, 5 slew and 0 capacitance misses off the pads
+   eco: 694 nets to route again, 82534 cells held in place
+
+The hold repair stopped on ``sort_right`` in each of its iterations. The final ECO of that commit, on sign-off's extraction of the timing ECO's chip, began at -0.029 ns on ``sort_left`` at the fast corner and ended each of its rounds there (RSZ-0064). A session of one corner on the timing ECO's database with those parasitics (``flow/sort_port.tcl`` left out, so the port is timed against the generated ``sort_clk`` as sign-off times it) read the same slack: ``sort_left`` -0.0292 ns, ``sort_right`` -0.0283 ns and ``sort_tag[7]`` -0.0100 ns. The path shows the cause. The sort registers' leaf arrives at 1.042 ns at the fast corner, and the forwarded clock's gate, on a leaf reached through three taps and a slew buffer, at 1.143 ns; the two delay cells give 0.238 and 0.316 ns, the pad falls in 1.081 ns and ``sort_clk``'s pad rises in 1.561 ns. Every load between a sort register and its pad is a held delay cell or the pad, so the repair has nowhere to add delay. Commit 8001a8f puts another delay cell ahead of the pad of each output still under 0.08 ns at any corner, while its setup keeps over 1.0 ns.
+
+With that, the final ECO's second round showed the next fault: it changed no cell and read +0.080 ns, while on sign-off's parasitics edge unit E3's ``select_y1[3]`` stayed at +0.015 ns at the fast corner. The repair reads each net on which it tried a move by its estimate, so it took those endpoints as mended. Commit 003f59b gives each endpoint that the repair leaves under its margin on sign-off's parasitics a ``sg13g2_dlygate4sd1_1`` at its pin, where setup keeps over 1.0 ns. In a session on the timing ECO's database it added 8 sort delay cells and 17 endpoint cells and read hold +0.080 ns fast, +0.115 ns typical and +0.162 ns slow.
+
+The final ECO of commit 003f59b ran through on run J4 (0 router markers, antenna repair in one round), and sign-off's parasitics, slack, clocks and electrical checks on that chip (``signoff run --only parasitics,slack,clocks,electrical``) gave:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 132 s
+   FAIL  electrical   15 of 19 items passed, 132 s
+           fail slew/func/slow_1p08V_125C: 1 pins over; worst u_pad_scan_en/p2c 1.305 ns (at most 1.2)
+           fail capacitance/func/slow_1p08V_125C: 2 pins over; worst fanout39065/X 324.2 fF (at most 300), fanout39048/X 315.5 fF (at most 300)
+   PASS  slack        36 of 36 items passed, 133 s
+   PASS  clocks       16 of 16 items passed, 198 s
+   figures: period_ns=10 setup_slack_ns=0.10224 hold_slack_ns=0.041741
+
+(the two electrical items of ``shift`` repeat the two of ``func``). Hold was +0.0437 ns in ``func`` at the fast corner, at a counter macro's ``A_DIN[23]`` where the final ECO had read +0.080 ns or more everywhere, and +0.0417 ns in ``shift`` at the fast corner, from the SPI unit's ``hold_address[15]`` to the register file's ``request_address[15]``, a path that only the timing ECO repairs, to 0.050 ns on its own view. The largest port skew was 0.260 ns (``core_clk``, slow), and clock pin slew at most 103.1 ps at the typical corner. The scan_en pad's input cell drove three fanout buffers, one 1.3 mm away, and 12 antenna diodes that the router had put on that wire. The split step of the final ECO takes only load pins and leaves pads out, so neither miss was mended. Commit 1bdb43a gives a driver over its capacitance limit the next stronger cell of its kind, and commit 80bb251 puts an ``sg13g2_buf_16`` beside a pad's core-side output that is over its limits, for the whole net, diodes included, and lets the endpoint patch work to 0.12 ns. On the timing ECO's database that session buffered the scan_en pad's 15 loads, resized the two fanout buffers, added 729 endpoint delay cells and read hold +0.120 ns fast, setup unchanged at +0.103 ns slow, with no slew or capacitance miss off the pads. These runs judged run J4, a build that was first routed before these commits; the release build of the same flow is recorded in "Release 1.2: clock tree rebuilt".
