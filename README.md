@@ -6,7 +6,7 @@ SCAMPI-SRT is the gating and histogram processor of a spectral cell sorter: one 
 
 **Release 1.1 is commit e6cdbde, and the chip is signed off.** `make signoff` from an empty build folder on a clean checkout of that commit rebuilt the chip in 2 h 24 min and ended with exit status 0: its whole `signoff` run with `--record` ended `SIGNOFF PASS scampi: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and every own check passed. The release run, `signoff run signoff/scampi.toml --release` on a copy of the build that it left, ended `SIGNOFF PASS scampi: 30 passed; not applicable: frozen, rebuilt, levels, faults` ([release 1.1: signal port pins on TopMetal1](runs/release11.rst), [release notes](doc/release.rst)). The chip is run G4: run G3's flow, stage for stage, with each of the 66 signal port pins drawn on the TopMetal1 shape of its bond pad rather than on TopMetal2, since the specification keeps TopMetal2 for power. The bond pad, its opening and the pad cells are as before. Every stage log of the build matches run G3's rebuild apart from those 66 pins, `6_final.v` and `6_final.sdc` are run G3's byte for byte, and `6_final.def` differs from run G3's only in the 66 pins' layer. The sign-off figures are run G3's, and `runs/signoff.csv` is still run G3's record (commit 2db5479, [closure, run G's sign-off and its final ECO](runs/closure4.rst)), which the whole run and the release run of commit e6cdbde repeated. Commits e6cdbde to b73365f changed only the documents, the generated pinout, the pinout script's handling of supply pins and the hand-off fault recipe.
 
-**The clock tree is being rebuilt for release 1.2 on main, and main's chip is not signed off.** From commit c5a6172 the flow builds the tree that the specification's clocking section plans: repeaters 300 um apart, leaves of eight registers on `sg13g2_buf_8`, a balancing step that hangs late gates and leaves from earlier branches through tap repeaters and delays early ones, SRAM leads through taps, the sort clock gate on the sort registers' leaf, a buffer tree for each synchronized reset, and ECOs that time the sort port by data checks. Run J3 (commit 6579439) reached the tree stage with the core registers from 3.262 to 3.731 ns at the slow corner (0.469 ns) and 1.492 to 1.852 ns at the fast one, on the placement's estimates, against 3.120 to 6.103 ns on release 1.1's tree stage; its global routing stopped with 4 overflows where the balancing's tap nets met. Run J4 (commit f871902) takes the nearest early branch for each tap, and its global routing reached no overflow, at the cost of a wider tree stage spread (3.266 to 3.939 ns slow, 0.673 ns, set by 29 registers on a few late free leaves). Its detailed routing ended with 17 router markers and 60 antenna nets for the ECOs (release 1.1: 13 and 71); no chip with the new tree has been through the ECOs, extracted or signed off ([clock tree rebuilt](runs/clock_tree2.rst)). The table below is release 1.1's, and release 1.1 stays buildable from its own checkout of commit e6cdbde.
+**The clock tree is being rebuilt for release 1.2 on main, and main's chip is not signed off.** From commit c5a6172 the flow builds the tree that the specification's clocking section plans: repeaters 300 um apart, leaves of eight registers on `sg13g2_buf_8`, a balancing step that hangs late gates and leaves from earlier branches through tap repeaters and delays early ones, SRAM leads through taps, the sort clock gate on the sort registers' leaf, a buffer tree for each synchronized reset, and ECOs that time the sort port by data checks. Run J3 (commit 6579439) reached the tree stage with the core registers from 3.262 to 3.731 ns at the slow corner (0.469 ns) and 1.492 to 1.852 ns at the fast one, on the placement's estimates, against 3.120 to 6.103 ns on release 1.1's tree stage; its global routing stopped with 4 overflows where the balancing's tap nets met. Run J4 (commit f871902) takes the nearest early branch for each tap, and its global routing reached no overflow, at the cost of a wider tree stage spread (3.266 to 3.939 ns slow, 0.673 ns, set by 29 registers on a few late free leaves). Its detailed routing ended with 17 router markers and 60 antenna nets for the ECOs (release 1.1: 13 and 71). Run J4 then went through the ECOs, and sign-off's slack and clocks checks passed on it while its electrical check failed on a pad's core pin and two fanout buffers, which the final ECO of commit 80bb251 mends; no chip with the new tree has been through the whole sign-off yet ([clock tree rebuilt](runs/clock_tree2.rst)). The table below is release 1.1's, and release 1.1 stays buildable from its own checkout of commit e6cdbde.
 
 Release 1.0 (commit f4509e0, run G3) ended SIGNOFF OPEN in the whole run and SIGNOFF FAIL in the release run, on the routing check's `top_layer` item alone, which found the signal port pins on TopMetal2 ([release 1.0: make signoff and the release run on one commit](runs/release1_signoff.rst)). The first chip (first floorplan, commit 3005810) and run F (commit 87e4801) are superseded; their records are [the first sign-off run](runs/signoff1.rst) and [closure, run F's ECO, finish and sign-off](runs/closure3.rst).
 
@@ -63,11 +63,11 @@ Figures marked "release" come from `make signoff` from an empty build folder and
 
 Release 1.1 is signed off; main's rebuilt tree is not yet. These items stay open or are known weaknesses:
 
-- **Release 1.2 is not built.** The rebuilt tree (run J3, commit 6579439) has not been routed to a finished chip, extracted or signed off (its global routing overflowed in 4 places on the tap nets), so none of the tree's targets (skew at most 0.5 ns and insertion at most 3.7 ns slow on the extracted chip, SRAM lead at least 0.8 ns, smallest hold slack at least +0.050 ns, clock power below release 1.1's 27.5 mW) is measured yet. On run J3's tree stage the estimates give 0.469 ns of skew, insertion up to 3.731 ns, leads of 0.795 to 1.330 ns and a clock group power of 47.0 mW against 53.0 mW for release 1.1's tree (`make tree-power`, default activities); run J4, the one that routes globally without overflow, gives 0.673 ns of skew and insertion up to 3.939 ns, above the targets of 0.5 and 3.7 ns even before extraction, so the balancing needs another round of work on the late leaves.
-- **Thin hold margins.** Release 1.1 meets hold at the fast corner by 0.001 ns, on a read flop of edge unit E1 that drives a select register through a wire alone. The cause is found: the final ECO's repair dropped the extracted parasitics of every net that it tried a move on and then read such nets on placement estimates, up to 2.1 times their extracted capacitance. The final ECO now reads sign-off's parasitics again after each repair round; that version has not yet run on a routed chip.
+- **Release 1.2 is not yet signed off.** A build of the rebuilt tree from an empty build folder on a clean checkout began at commit 2b9f0fe; its stages through the timing ECO repeated run J4's logs, and its final ECO runs again on commit 80bb251, whose final ECO answers the faults that run J4's ECOs showed (below). None of the tree's targets on the extracted chip is measured on that build yet. On run J4, the same flow up to the final ECO of commit 003f59b, sign-off's checks of slack and clocks passed, with hold +0.042 ns and a largest port skew of 0.260 ns; the estimates of run J4's tree stage give 0.673 ns of register skew and insertion up to 3.939 ns, above the targets of 0.5 and 3.7 ns, set by 29 registers on a few late free leaves, and run J3's rule, which gave 0.469 ns, overflowed global routing ([clock tree rebuilt](runs/clock_tree2.rst)).
+- **Hold margin.** Release 1.1 meets hold at the fast corner by 0.001 ns. The final ECO now reads sign-off's parasitics again after each repair round, and gives each endpoint that the repair leaves under 0.12 ns a delay cell at its pin, because the repair reads each net on which it has tried a move by its estimate and takes such endpoints as mended. On run J4, with the patch at 0.08 ns, sign-off read +0.0437 ns in `func` (a counter macro's `A_DIN[23]`, where the ECO had read +0.080 ns) and +0.0417 ns in `shift`, both at the fast corner, against the target of +0.050 ns. The `shift` path (the SPI unit's `hold_address[15]` to the register file's `request_address[15]`) is a crossing that `func` does not time for hold, so only the timing ECO repairs it, to 0.050 ns on its own view; the final ECO times `func` alone.
 - **SRAM lead at the east edge (R7).** The four counter macros of set B lead their driving registers by 0.795 to 0.832 ns on run J3's tree stage against the step's 1.0 ns, because they stand up to 2.5 mm from the `ev_clk` pad and no branch within reach of them leaves early enough. A second trunk along the spine to the east edge would remove it. Release 1.1 has four macros at 0.369 to 0.734 ns; hold at every macro pin passes in its sign-off.
-- **Sort port hold.** On run J3 the forwarded clock's gate hangs on the sort registers' leaf nearest the `sort_clk` pad, and its clock input arrives with theirs (3.496 ns against 3.349 to 3.551 ns at the slow corner). The gate then takes 0.524 ns into its wire to the pad against the registers' clock-to-output of about 0.35 ns, and the pad rises more slowly than it falls, so the port's hold before its delay cells reads -1.234 ns slow and -0.770 ns fast (release 1.1's tree stage: -0.749 and -0.674 ns, with the gate on a gate tree leaf ahead of the registers). The two delay cells give about 1.2 ns slow and 0.55 ns fast, which leaves the fast corner short unless the timing ECO, which now times the port at each corner, repairs it; that is not yet run.
-- **Timing ECO estimates (C15)** are fixed at their cause: both ECOs time the sort port by data checks from the `sort_clk` pin, which `make sort-port-check` finds equal to one-corner sessions on release 1.1's chip. The new timing ECO has not yet run on a routed chip.
+- **Sort port hold.** The forwarded clock's gate hangs on the sort registers' leaf nearest the `sort_clk` pad, but on run J4 that leaf arrived 0.1 ns after the registers' at the fast corner, and the pad rises more slowly than it falls, so with the two delay cells the port's hold read -0.029 ns at the fast corner on the timing ECO's chip. The hold repair cannot add delay there, since every load between a sort register and its pad is a held delay cell or the pad; the final ECO now adds a delay cell ahead of the pad of each output still under 0.08 ns at any corner, which on run J4's timing ECO database read every sort output at +0.141 ns or more, with setup +2.988 ns or more.
+- **Timing ECO estimates (C15)** are fixed at their cause: both ECOs time the sort port by data checks from the `sort_clk` pin, which `make sort-port-check` finds equal to one-corner sessions on release 1.1's chip. On run J4 the final ECO's data checks read `sort_left` at -0.029 ns, as a one-corner session did (-0.0292 ns).
 - **Reset trees** are built for both synchronized resets since commit c5a6172 (recovery +4.796 ns slow and removal +1.211 ns fast with ideal clocks on release 1.1's placement, estimates); recovery and removal on the extracted chip are still to be measured. Release 1.1 has none, with recovery met by 1.729 ns.
 - The bench's runs take 27.8 to 65 s together against the 40 s that sign-off asks for, with the machine's load ([bench time](runs/bench_time.rst)). They met it in both sign-off runs of commit e6cdbde (27.8 s and 28.9 s), with no other sign-off or flow run beside the bench, and in one of two `make bench` runs on commit df553aa, and missed it in the other and in every earlier sign-off run (52 s and 47 s in those of commit f4509e0), each with other runs beside it.
 - Four mutant survivors remain that no test can reach: the stray-word counter's saturation (2^32 words), the readout reset synchronizer's test bypass (no consequence at the pins in zero-delay simulation), the lost reset of the parameter strobe (cleared at the first clock edge while its readers are still in reset), and an inverted BIST read enable at counter macro A2 (the netlist that sign-off mutates turns the counter-pair select of `mbist` into a part-select that starts at a negative index, which Verilator fills with X as a whole; on the RTL the bist test fails with this change). The pacing counter of BIST has no mutant in the draw. Survivor 105 (the drain clock gate's enable stuck at 1) changes no output; under load its proof ran out of time in two CI runs and in the first release run.
