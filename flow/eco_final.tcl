@@ -251,11 +251,61 @@ dict for {name corner} $pad_outputs {
   puts "eco_final: $name/p2c over its limit at the $corner corner, a buffer beside it for its [llength $loads] loads"
 }
 
-# Drivers over their capacitance limit get the next stronger cell of their
-# kind. The split above takes loads over the slew limit, which are input
-# pins, and a miss at a driver's output is left to this step: on run J4's
-# chip two sg13g2_buf_1 fanout buffers drove 0.31 and 0.32 pF against their
-# limit of 0.30 pF at the slow corner.
+# Drivers within a tenth of their capacitance limit get the next stronger
+# cell of their kind. The split above takes loads over the slew limit, which
+# are input pins, and a miss at a driver's output is left to this step. On
+# run J4's chip two sg13g2_buf_1 fanout buffers drove 0.31 and 0.32 pF
+# against their limit of 0.30 pF at the slow corner; once the final ECO had
+# mended those, sign-off found place27798 at 0.308 pF, which this session
+# had read at 0.29 pF on the estimate of a changed net. Each cell's limit is
+# read from the slow corner's Liberty, and a limit for the whole design
+# below the smallest of them lists every pin near its own limit.
+proc final_cap_limits {} {
+  set limits [dict create]
+  foreach file $::env(SLOW_LIB_FILES) {
+    if {![string match *stdcell* [file tail $file]]} continue
+    set handle [open $file]
+    set default ""
+    set cell ""
+    while {[gets $handle line] >= 0} {
+      if {[regexp {default_max_capacitance\s*:\s*([0-9.]+)} $line -> value]} { set default $value; continue }
+      if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell]} {
+        if {$default eq ""} { error "eco_final: no default_max_capacitance ahead of cell $cell in $file" }
+        dict set limits $cell $default
+        set seen 0
+        continue
+      }
+      if {$cell ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.]+)} $line -> value]} {
+        if {!$seen || $value < [dict get $limits $cell]} { dict set limits $cell $value }
+        set seen 1
+      }
+    }
+    close $handle
+  }
+  if {[dict size $limits] == 0} { error "eco_final: no standard cell Liberty among SLOW_LIB_FILES" }
+  return $limits
+}
+proc final_near_capacitance {corner ratio limits} {
+  set floor [expr {$ratio * [tcl::mathfunc::min {*}[dict values $limits]]}]
+  set_max_capacitance $floor [current_design]
+  utl::redirectStringBegin
+  report_check_types -max_capacitance -violators -no_line_splits -scenes $corner
+  set text [utl::redirectStringEnd]
+  set_max_capacitance 1000 [current_design]
+  set found {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name cap]} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $limits $master]} continue
+    if {$cap > $ratio * [dict get $limits $master]} { lappend found [list $inst $cap [dict get $limits $master]] }
+  }
+  return $found
+}
 proc final_stronger_cell {master} {
   if {![regexp {^(.*)_(\d+)$} $master -> stem size]} { return "" }
   foreach larger {2 4 8 16} {
@@ -264,25 +314,28 @@ proc final_stronger_cell {master} {
   }
   return ""
 }
-set resized [dict create]
-foreach corner $corners {
-  foreach entry [final_violators -max_capacitance $corner] {
-    lassign $entry pin iterm
-    if {![$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {[dict exists $resized [$inst getName]]} continue
-    set master [[$inst getMaster] getName]
-    set stronger [final_stronger_cell $master]
-    if {[$inst isDoNotTouch] || $stronger eq ""} {
-      puts "eco_final: [$inst getName] ($master) left over its capacitance limit at the $corner corner"
-      continue
+set cap_limits [final_cap_limits]
+proc final_resize_near_cap {when} {
+  set resized [dict create]
+  foreach corner $::corners {
+    foreach entry [final_near_capacitance $corner 0.9 $::cap_limits] {
+      lassign $entry inst cap limit
+      if {[dict exists $resized [$inst getName]]} continue
+      set master [[$inst getMaster] getName]
+      set stronger [final_stronger_cell $master]
+      if {[$inst isDoNotTouch] || $stronger eq ""} {
+        puts "eco_final: [$inst getName] ($master) left at $cap pF against $limit pF at the $corner corner"
+        continue
+      }
+      replace_cell [get_cells [$inst getName]] $stronger
+      dict set resized [$inst getName] $stronger
+      puts "eco_final: [$inst getName] from $master to $stronger, $cap pF against $limit pF at the $corner corner"
     }
-    replace_cell [get_cells [$inst getName]] $stronger
-    dict set resized [$inst getName] $stronger
-    puts "eco_final: [$inst getName] from $master to $stronger, over its capacitance limit at the $corner corner"
   }
+  puts "eco_final: $when, [dict size $resized] drivers within a tenth of their capacitance limit resized"
+  return [dict size $resized]
 }
-puts "eco_final: [dict size $resized] drivers over their capacitance limit resized"
+final_resize_near_cap "before repair"
 
 # Sort outputs under the hold margin get another delay cell ahead of their
 # pad. The hold repair cannot add delay on these paths: every load between a
@@ -405,6 +458,13 @@ for {set round 1} {$round <= 2} {incr round} {
   if {[final_hold_patch 0.12] == 0} break
   final_restore_parasitics
   final_report "after hold patch $round"
+}
+
+# The delay cells load the nets that they join, so the capacitance step
+# runs again on the patched nets.
+if {[final_resize_near_cap "after the hold patch"] > 0} {
+  final_restore_parasitics
+  final_report "after resizing"
 }
 
 # Put only new and resized cells in place.
