@@ -5,6 +5,14 @@
 source $::env(FLOW_SCRIPTS)/util.tcl
 set ::clock_tree_built 1
 scampi::load_mode $::env(RESULTS_DIR)/$::env(FLOW_REPORT_STAGE).odb $::env(FUNC_SDC_FILE) slow
+
+# On a routed chip, take the parasitics that sign-off extracted.
+if {[info exists ::env(REPORT_PARASITICS)]} {
+  set spef [glob -nocomplain $::env(REPORT_PARASITICS)/slow_*.spef]
+  if {[llength $spef] != 1} { error "tree_map: no single slow parasitics file in $::env(REPORT_PARASITICS)" }
+  read_spef $spef
+  puts "tree_map: parasitics from [file tail $spef]"
+}
 set block [ord::get_db_block]
 set out [open $::env(TREE_MAP_DATA) w]
 set die [$block getDieArea]
