@@ -63,7 +63,7 @@ Figures marked "release" come from `make signoff` from an empty build folder and
 
 Release 1.1 is signed off; main's rebuilt tree is not yet. These items stay open or are known weaknesses:
 
-- **Release 1.2 is not yet signed off.** A build from an empty build folder on a clean checkout of commit 2b9f0fe repeated run J4 through the timing ECO; its final ECO then ran on commit 80bb251 (run J5), whose whole sign-off run failed only `electrical`, on one driver at 0.308 pF against 0.300 pF, before the kernel ended it for want of memory during LVS and DRC. Run J6 is that build with the final ECO of commit 06f6b81, which resizes drivers within a tenth of their limit; its sign-off is under way ([release 1.2](runs/release12.rst)). On run J5's final chip, `make cts-reports-final` reads the core registers (SRAMs left out) from 2.529 to 4.238 ns at the slow corner (1.709 ns, against 0.5 ns; 99% of them between 2.718 and 3.320 ns) and 1.127 to 1.906 ns at the fast corner, and six of the eight counter macros lead their drivers by 0.258 to 0.613 ns, against 0.8 ns: the extraction of the routed tap wires differs from the tree stage's estimates (0.673 ns of skew, leads of 0.768 ns and more).
+- **Release 1.2 is not yet signed off.** A build from an empty build folder on a clean checkout of commit 2b9f0fe repeated run J4 through the timing ECO; its final ECO then ran on commit 80bb251 (run J5), whose whole sign-off run failed only `electrical`, on one driver at 0.308 pF against 0.300 pF, before the kernel ended it for want of memory during LVS and DRC. Run J6 is that build with the final ECO of commit 06f6b81, which resizes drivers within a tenth of their limit; its sign-off is under way ([release 1.2](runs/release12.rst)). On run J5's final chip, `make cts-reports-final` reads the core registers (SRAMs left out) from 2.529 to 4.238 ns at the slow corner (1.709 ns, against 0.5 ns; 99% of them between 2.718 and 3.320 ns) and 1.127 to 1.906 ns at the fast corner, and five of the eight counter macros lead their drivers by only 0.258 to 0.613 ns, against 0.8 ns: the extraction of the routed tap wires differs from the tree stage's estimates (0.673 ns of skew, leads of 0.768 ns and more).
 - **Hold margin.** Release 1.1 meets hold at the fast corner by 0.001 ns. The final ECO now reads sign-off's parasitics again after each repair round, and gives each endpoint that the repair leaves under 0.12 ns a delay cell at its pin, because the repair reads each net on which it has tried a move by its estimate and takes such endpoints as mended. On run J4, with the patch at 0.08 ns, sign-off read +0.0437 ns in `func` (a counter macro's `A_DIN[23]`, where the ECO had read +0.080 ns) and +0.0417 ns in `shift`, both at the fast corner, against the target of +0.050 ns. The `shift` path (the SPI unit's `hold_address[15]` to the register file's `request_address[15]`) is a crossing that `func` does not time for hold, so only the timing ECO repairs it, to 0.050 ns on its own view; the final ECO times `func` alone.
 - **SRAM lead at the east edge (R7).** The four counter macros of set B lead their driving registers by 0.795 to 0.832 ns on run J3's tree stage against the step's 1.0 ns, because they stand up to 2.5 mm from the `ev_clk` pad and no branch within reach of them leaves early enough. A second trunk along the spine to the east edge would remove it. Release 1.1 has four macros at 0.369 to 0.734 ns; hold at every macro pin passes in its sign-off.
 - **Sort port hold.** The forwarded clock's gate hangs on the sort registers' leaf nearest the `sort_clk` pad, but on run J4 that leaf arrived 0.1 ns after the registers' at the fast corner, and the pad rises more slowly than it falls, so with the two delay cells the port's hold read -0.029 ns at the fast corner on the timing ECO's chip. The hold repair cannot add delay there, since every load between a sort register and its pad is a held delay cell or the pad; the final ECO now adds a delay cell ahead of the pad of each output still under 0.08 ns at any corner, which on run J4's timing ECO database read every sort output at +0.141 ns or more, with setup +2.988 ns or more.
