@@ -294,12 +294,12 @@ The clock tree plan in the specification's clocking section was reviewed before 
      - The event port's hold budget took about 0.6 ns for the pad's input cell on both edges. The cell rises in 0.13 ns and falls in 0.68 to 0.82 ns at the slow corner, so with OCV on the whole capture latency a rising input with three delay cells missed hold by 0.02 ns, and by 0.34 ns at a capture register 300 ps after the mean.
      - high
      - The plan budgets each edge with OCV and expects four cells (hold about +0.5 ns, setup about +2.5 ns). The flow still adds one cell at a time until hold is met at both corners with 0.1 ns to spare.
-     - run J3's tree stage (``make cts-reports``, run record "Clock tree rebuilt"): four delay cells on each event input, event port hold +0.133 ns slow and +0.656 ns fast, setup +2.699 ns; the extracted chip's figures are still to come
+     - run J3's tree stage (``make cts-reports``, run record "Clock tree rebuilt"): four delay cells on each event input, event port hold +0.133 ns slow and +0.656 ns fast, setup +2.699 ns; run J6's final chip (``make cts-reports-final``, record "Release 1.2: clock tree rebuilt"): hold +0.600 ns slow and +1.006 ns fast, setup +2.344 and +2.934 ns
    * - T2
      - The insertion targets (3.5 ns slow, 1.6 ns fast) were below what the plan's own balancing allows (target 3.37 ns + 0.2 ns + 0.1 ns of extraction), and the fast figure scaled the tree by the delay cell's 0.45 where the tree's buffers take 0.51 to 0.55 times their slow delay.
      - high
      - The targets are the balancing's target with its window and the extraction allowance above it: 3.7 ns slow and 1.95 ns fast, with the fast figure from the buffers' own ratio.
-     - run J3's tree stage (``make cts-reports``, run record "Clock tree rebuilt"): core registers at most 3.731 ns slow and 1.852 ns fast on the estimates
+     - run J3's tree stage (``make cts-reports``, run record "Clock tree rebuilt"): core registers at most 3.731 ns slow and 1.852 ns fast on the estimates; run J6's final chip: 4.236 ns slow, over the target, and 1.906 ns fast (record "Release 1.2: clock tree rebuilt")
    * - T3
      - The last balancing step could move a gated register to a leaf of the free tree, which would take it off its clock gate and change the function.
      - high
@@ -309,7 +309,7 @@ The clock tree plan in the specification's clocking section was reviewed before 
      - The skew derivation counted the extraction error once, where it applies to each register: a window of plus or minus 0.2 ns gives up to 0.6 ns, and with OCV the shortest register-to-register paths miss hold before repair at both corners, not only at the fast one.
      - medium
      - The balancing window is 0.15 ns, which with 0.1 ns of extraction error on each side gives 0.5 ns. The plan states that hold repair works at both corners.
-     - run J3's tree stage (``make cts-reports``, run record "Clock tree rebuilt"): core registers from 3.262 to 3.731 ns slow (0.469 ns) and 1.492 to 1.852 ns fast (0.360 ns) on the estimates
+     - run J3's tree stage (``make cts-reports``, run record "Clock tree rebuilt"): core registers from 3.262 to 3.731 ns slow (0.469 ns) and 1.492 to 1.852 ns fast (0.360 ns) on the estimates; run J6's final chip: 2.527 to 4.236 ns slow (1.709 ns), not met, because the extraction moves the register tree and the long taps by different amounts (record "Release 1.2: clock tree rebuilt")
    * - T5
      - Hanging a late gate one branch up gains little, since a tap repeater costs about as much as the level it skips, and a gate whose near branches are full has no fallback.
      - medium
@@ -319,7 +319,7 @@ The clock tree plan in the specification's clocking section was reviewed before 
      - The SRAM lead of 0.8 ns is a mean over the driving registers, so an early driver leaves A_DIN and A_BM short of hold at the slow corner, and the plan's 0.35 ns at the fast corner gives +0.013 ns against a floor of +0.050 ns.
      - medium
      - The step aims at 1.0 ns over every driving register, enables included, and hold repair adds delay cells where a pin is still short, which the clock report counts for each macro. The fast lead is about 0.5 ns.
-     - run J3's tree stage (``make cts-reports``, run record "Clock tree rebuilt"): leads of 0.795 to 1.330 ns slow and 0.392 to 0.683 ns fast, 1 hold buffer at the macros' inputs in all, against 225 on release 1.1's tree stage; the four set B macros at the east edge stay at 0.795 to 0.832 ns, because no branch within reach leaves early enough
+     - run J3's tree stage (``make cts-reports``, run record "Clock tree rebuilt"): leads of 0.795 to 1.330 ns slow and 0.392 to 0.683 ns fast, 1 hold buffer at the macros' inputs in all, against 225 on release 1.1's tree stage; the four set B macros at the east edge stay at 0.795 to 0.832 ns, because no branch within reach leaves early enough; run J6's final chip: leads of 0.259 to 1.236 ns slow, five counter macros under 0.8 ns, 211 hold delay cells at macro inputs, and hold met at every macro pin in sign-off (record "Release 1.2: clock tree rebuilt")
    * - T7
      - The SRAM step moved the clock pins straight onto higher branches without taps, its order against the balancing was not stated, and the read capture flops' clock was not named.
      - medium
@@ -329,17 +329,17 @@ The clock tree plan in the specification's clocking section was reviewed before 
      - The readout and SPI trees were balanced at the slow corner only. With OCV on two trees that share no common point, the paths between them miss hold at the fast corner by up to about 0.2 ns in ``shift``, and the specification has no capture mode.
      - medium
      - The shift hold repair after the tree covers those paths, and the chains cross between trees only through lockup latches held by the launching clock. A capture mode is not added, since sign-off's limits name the modes ``func`` and ``shift``.
-     - ``flow/shift_hold.tcl`` after the tree; sign-off's slack check in ``shift`` on the final chip, still to run
+     - ``flow/shift_hold.tcl`` after the tree; sign-off's slack check in ``shift`` on run J6's final chip passes, smallest hold +0.0339 ns at the fast corner
    * - T9
      - The ``rd_clk`` root delay makes ``rd_ready``, valid until 2 ns after the edge, miss hold in ``func`` by about 1.2 ns at the slow corner unless it is repaired, and ``scan_in`` with no minimum input delay misses hold in ``shift``.
      - medium
      - The functional hold repair after the tree covers ``rd_ready``, and the shift hold repair covers ``scan_in``, as on every earlier chip.
-     - the tree stage's hold repair; sign-off's slack check on the final chip, still to run
+     - the tree stage's hold repair; sign-off's slack check on run J6's final chip passes in both modes
    * - T10
      - The sort port's forwarded clock gate was said to hang on the sort unit's gate, the check was named by a command that only lists clocks, and the table had no sort port row.
      - medium
      - The sort registers have no gate, so the sort clock gate hangs on their leaf nearest the ``sort_clk`` pad, after the balancing. The flow's clock report and sign-off time the port at each corner, and the table has a sort port row.
-     - run J3's tree stage (``make cts-reports``, run record "Clock tree rebuilt"): sort port registers within -0.098 to +0.104 ns of the core mean; the gate's clock input arrives with the sort registers' (3.496 ns against 3.349 to 3.551 ns slow), and the port's hold before its delay cells reads -1.234 ns slow and -0.770 ns fast, because the gate takes 0.524 ns into its wire to the pad against the registers' 0.35 ns of clock-to-output; the timing ECO's repair of the port on the routed chip is still to run
+     - run J3's tree stage (``make cts-reports``, run record "Clock tree rebuilt"): sort port registers within -0.098 to +0.104 ns of the core mean; the gate's clock input arrives with the sort registers' (3.496 ns against 3.349 to 3.551 ns slow), and the port's hold before its delay cells reads -1.234 ns slow and -0.770 ns fast, because the gate takes 0.524 ns into its wire to the pad against the registers' 0.35 ns of clock-to-output; on run J4's routed chip the repair could not reach the port (-0.029 ns fast), and the final ECO now adds a delay cell ahead of the pad; run J6's final chip: sort port hold +0.748 ns slow and +0.133 ns fast, setup +3.051 and +4.570 ns
    * - T11
      - The lockup latch works only if it is held by the launching domain's clock, which the plan did not say.
      - low
@@ -354,7 +354,7 @@ The clock tree plan in the specification's clocking section was reviewed before 
      - The clock pin slew limit of 150 ps holds at the typical corner, which is about 0.23 ns at the slow one, while the budgets assume about 0.1 ns.
      - low
      - The flow keeps register clock pins under 0.12 ns at the slow corner on its estimates, before and after the balancing, and the final ECO buffers every one over 140 ps on sign-off's parasitics.
-     - sign-off's clocks check on the final chip
+     - sign-off's clocks check on run J6's final chip passes: clock pin slew at most 102.1 ps at the typical corner
    * - T14
      - The die side reads 3,423, 3,424 and 3,426 um in different places.
      - low

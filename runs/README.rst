@@ -356,3 +356,23 @@ Each row is one run that decided something. Slack is at the slow corner in ``fun
      - 17 router markers, 60 antenna nets
      - core registers 3.266 to 3.939 ns slow (0.673 ns) and 1.503 to 1.996 ns fast (0.493 ns) at the tree stage, SRAM leads 0.768 to 1.340 ns (estimates)
      - `clock_tree2.rst`
+   * - Run J4's ECOs and partial sign-off
+     - 2b9f0fe, final ECO of 003f59b
+     - timing and final ECOs; sign-off's parasitics, slack, clocks and electrical only: electrical FAIL (scan_en pad's core pin 1.305 ns, two buffers over 300 fF)
+     - +0.102 (slow, sign-off)
+     - 0
+     - +0.0417 (fast, ``shift``)
+     - 0
+     - 0 router markers after the final ECO
+     - port skew at most 0.260 ns; clock pin slew 103.1 ps typical
+     - `clock_tree2.rst`
+   * - Runs J5 and J6: release 1.2 build, whole sign-off
+     - 2b9f0fe to the timing ECO; final ECO of 80bb251 (J5) and 06f6b81 (J6)
+     - J5: whole run, electrical FAIL (one driver at 0.308 pF), ended by the kernel in LVS and DRC; J6: ``make signoff-checks``, SIGNOFF FAIL on DRC alone (M1Fil.h, 24.834% against 25% in one window), 28 passed
+     - +0.367 (slow, sign-off, J6)
+     - 0
+     - +0.0339 (fast, J6)
+     - 0
+     - 0 router markers; LVS pass; DRC one density window
+     - register skew 1.709 ns slow on the extracted chip, clock power 22.43 mW (release 1.1: 27.52 mW), 52.4% of the core
+     - `release12.rst`

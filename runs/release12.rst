@@ -44,3 +44,103 @@ Run J5's whole sign-off run (``--record``, from 06:52) passed every check that i
 The two failed items were one pin in each mode, ``place27798/X`` at 0.308 pF against 0.300 pF at the slow corner, a net that the final ECO's hold patch had changed and that the ECO had read at 0.29 pF on its estimate. At 07:25, during LVS and DRC, the kernel ended that run for want of memory (``Out of memory: Killed process ... (python3) ... anon-rss:17068292kB ... oom_score_adj:800``), beside the final ECO of run J6 below, which had been started with the run's processes marked to go first. Its LVS, DRC and record were not reached. Of the own checks that followed before the run was stopped, ``make cts-reports-final`` and ``make sort-port-check`` (66 slacks within 5 ps) passed on run J5.
 
 Commit 06f6b81 resizes each driver within a tenth of its capacitance limit. Run J6 is run J5's build folder, copied with its stages and parasitics but without its sign-off run, on a clean checkout of commit 06f6b81: ``make eco-final`` (every stage through the timing ECO kept by its digest, the final ECO's parasitics kept as those of the same timing ECO database), then ``make finish gds-final``, from 07:02 to 07:46. Its final ECO resized 32 drivers, added 8 sort delay cells and 729 endpoint delay cells, buffered the scan_en pad, routed 1,838 nets again and ended with 0 router markers after two antenna rounds, reading setup +0.350 ns slow and hold +0.120 ns fast on its own view. ``make signoff-checks`` on run J6 began at 07:46.
+
+Run J6's tapeout GDS (``make layout-picture``):
+
+.. image:: img/run_j6.png
+   :width: 400
+
+Run J6's sign-off
+-----------------
+
+``make signoff-checks`` on run J6 ran ``signoff run signoff/scampi.toml -D variant=base -j 8 --out build/signoff/scampi --record`` from 07:46 to 09:15 (1 h 29 min), with no other sign-off run beside it:
+
+.. code-block:: text
+
+   PASS  bench        12 of 12 items passed, 103 s
+   PASS  equiv        6 of 6 items passed, 136 s
+   PASS  slack        36 of 36 items passed, 202 s
+   PASS  electrical   19 of 19 items passed, 214 s
+   PASS  antenna      1 of 1 items passed, 225 s
+   PASS  clocks       16 of 16 items passed, 320 s
+   PASS  gatesim      14 of 14 items passed, 1126 s
+   PASS  power        5 of 5 items passed, 1136 s
+   PASS  routing      6 of 6 items passed, 1288 s
+   PASS  ir           2 of 2 items passed, 1358 s
+   PASS  mutants      2 of 2 items passed, 1763 s
+   PASS  lvs          27 of 27 items passed, 2678 s
+   FAIL  drc          3 of 4 items passed, 5095 s
+           fail rule/M1Fil.h: 1 of '5.18. M1Fil.h: Min. Metal1 and Metal1:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (800.00, 800.00) in scampi_chip
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL scampi (not signed off): 28 passed; failed: drc; not applicable: frozen, rebuilt, levels, faults, record
+
+Every other check passed too: lock, design, size, structure, crossings, placement, parasitics, corners, grid, coverage, macros, constrained, sdc, exceptions, rtl and goals. **Release 1.2 is therefore not signed off.** The density deck's report gives the window from (400, 400) to (1200, 1200) um with 158,935 um2 of Metal1 and its fill, 24.834% against 25%, 1,065 um2 short. The fill step (``flow/finish_gds.py``) placed the same Metal1 fill as on release 1.1's chip (94,097 tiles and 2,309 gap pieces, 0.022 mm2), whose sign-off passed this rule; in this window it is the cells and wires of the new tree and ECOs that carry less Metal1. The gap fill aims each 108 um bin at 40% of the area that may take fill, counting only the metal in that area, so it does not see a window that the cells leave short. Not done: the fix (a higher Metal1 target for the gap fill, or a target set per 800 um window of the whole layer), a new tapeout GDS, and sign-off's DRC on it; the release run was not started, since the whole run failed. The ``runs/signoff.csv`` that ``--record`` wrote in the build's checkout is not committed: the committed one stays release 1.1's record.
+
+The bench's runs took 34.9 s (``rtl_simulation_s``), under the 40 s asked for. The mutants left the four known survivors (22, 24, 25 and 109). Sign-off's figures for run J6: power 43.5 mW (release 1.1: 48.6 mW), setup slack +0.367 ns (+0.192 ns), hold slack +0.0339 ns (+0.0014 ns), wire 7.85 m (7.29 m), 84,010 placed cells (84,739), utilization 52.4% (53.0%), IR drop 0.300% (0.324%), 0 router violations.
+
+The tree's targets
+------------------
+
+Each row gives release 1.1's final chip (run G4, whose figures are run G3's) and run J6's final chip. The project's figures come from ``make cts-reports-final`` with sign-off's parasitics (for release 1.1 with the register line added, on commit e6cdbde's database), the sign-off figures from each whole run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Run J6
+     - Target
+   * - ``core_clk`` skew over register clock pins, SRAMs left out, slow corner
+     - 1.999 ns (3.131 to 5.130 ns); 2.950 ns with the SRAMs
+     - 1.709 ns (2.527 to 4.236 ns), 0.778 ns at the fast corner; 99% of the registers within 2.717 to 3.320 ns; 2.453 ns with the SRAMs
+     - at most 0.5 ns: **not met**
+   * - ``core_clk`` insertion delay, worst register
+     - 5.130 ns slow, 2.392 ns fast
+     - 4.236 ns slow, 1.906 ns fast
+     - at most 3.7 ns slow (**not met**), 1.95 ns fast (met)
+   * - SRAM lead over driving registers, slow corner
+     - +0.369 to +1.440 ns, four macros under 0.8 ns
+     - +0.259 to +1.236 ns, five counter macros under 0.8 ns (bank 3 set B 0.259, bank 0 set B 0.357, bank 2 set B 0.423, bank 1 set B 0.606, bank 2 set A 0.612); 211 hold delay cells at macro inputs
+     - at least 0.8 ns on every macro: **not met**
+   * - event port hold, slow / fast
+     - +0.932 / +1.145 ns
+     - +0.600 / +1.006 ns (setup +2.344 / +2.934 ns)
+     - met at both: met
+   * - sort port hold, slow / fast
+     - +0.764 / +0.076 ns
+     - +0.748 / +0.133 ns (setup +3.051 / +4.570 ns)
+     - met at both: met
+   * - smallest hold slack in sign-off, every corner and mode
+     - +0.0014 ns (fast, ``shift``)
+     - +0.0339 ns (fast, in both modes: register file descriptor 8 to descriptor 2 through a scan input, captured behind a clock pin buffer of the final ECO); +0.0419 ns in ``shift`` from the SPI unit's ``hold_address[15]``
+     - at least +0.050 ns: **not met**
+   * - ``clock_power_mw`` in sign-off's power check, same workload
+     - 27.52 mW
+     - 22.43 mW
+     - lower: met
+   * - readout and SPI trees' mean arrival against the core's (``make cts-reports-final``)
+     - slow: ``rd_clk`` +0.412 ns, ``spi_clk`` -0.302 ns
+     - slow: ``rd_clk`` +0.348 ns, ``spi_clk`` -0.391 ns; fast: +0.032 and -0.199 ns; sign-off's ``shift`` arrivals 2.743 ns slow and 1.218 ns fast (release 1.1: 3.452 and 1.534 ns), scan hold met
+     - within 0.15 ns: **not met**
+   * - clock pin slew (sign-off, typical corner) and clock net fanout
+     - 139 ps slow (report), fanout 8
+     - 102.1 ps typical (sign-off), 137 ps slow (report), fanout 8
+     - at most 150 ps, fanout 8: met
+
+The arrival map shows run J6's core registers at the slow corner on sign-off's parasitics, from blue at 2.5 ns through green to red at 4.0 ns, with the SRAMs in grey (``make tree-map TREE_MAP_STAGE=6_final REPORT_PARASITICS=...``):
+
+.. image:: img/tree_j6.png
+   :width: 340
+
+Why the tree missed its targets on the extracted chip
+-----------------------------------------------------
+
+The balancing works on the placement's estimates, and on run J4's tree stage it left the registers from 3.266 to 3.939 ns (0.673 ns). The extraction of the routed chip moves branches by different amounts. The registers' mean went from 3.455 ns on the tree stage's estimates to 2.912 ns on the extracted chip. For counter macro bank 3 set B, the path from the pin to the macro's clock read 2.735 ns on the estimates and 2.651 ns extracted: the pad's buffer 0.22 ns faster, but one 400 um tap wire of the SRAM step (``sram_tap_44`` to ``sram_tap_45``) 0.195 ns slower than its estimate. So the register tree, with many short wires that the stage-wide 2.49 ohm/um reads slow, gained about 0.5 ns, while the long tap wires of the SRAM step and of late branches gained little or lost. The SRAM leads shrank by that difference, and the few registers hung through long taps became the late ones: 26 registers lie more than 0.5 ns after the mean, and the latest two at 4.236 ns. The readout and SPI root delays, set on the same estimates, moved the same way. Three well-founded attempts at the balancing (runs J3 and J4, and the trial on run J4's bare tree, record "Clock tree rebuilt") all judged the tree on these estimates. The next step is to calibrate the tree stage's clock wire resistance by net length against run J6's extraction (about 1.4 ohm/um on nets over 150 um), or to balance again on the timing ECO's extraction by moving taps, before the skew, insertion and lead targets can be judged.
+
+The smallest hold slack sits behind one of the final ECO's 40 clock pin buffers, whose input net the ECO reads on its estimate: sign-off puts that capture clock 0.18 ns later than the ECO's view. The ``shift`` path from the SPI unit is repaired only by the timing ECO, since the final ECO times ``func`` alone.
+
+Not run
+-------
+
+- The release run (``signoff run --release``), the hand-off views and the pinout on run J6: the whole run failed.
+- ``make signoff`` from an empty build folder on one commit: the build began on commit 2b9f0fe and its final ECO ran on later commits, as described above.
