@@ -64,9 +64,9 @@ Figures marked "release" come from `make signoff` from an empty build folder and
 Release 1.1 is signed off; main's rebuilt tree is not yet. These items stay open or are known weaknesses:
 
 - **Release 1.2 is not signed off.** Run J6 (the release build's stages through the timing ECO on commit 2b9f0fe, its final ECO on commit 06f6b81) passed 28 sign-off checks, LVS, gate-level simulation, equivalence, slack, clocks and electrical among them, and failed DRC on one window of rule M1Fil.h: Metal1 and its fill cover 24.834% of the 800 um window from (400, 400) to (1200, 1200) um, against 25%. The fill step placed the same Metal1 fill as on release 1.1, whose sign-off passed; its gap fill judges 108 um bins by the area that may take fill and does not see a window that the cells leave short. The fix of the fill, a new GDS and sign-off's DRC on it are still to do; the release run was not started ([release 1.2](runs/release12.rst)). On run J6 the tree's targets stand: register skew 1.709 ns at the slow corner (target 0.5 ns), worst insertion 4.236 ns (3.7 ns), five counter macros leading by 0.259 to 0.612 ns (0.8 ns), smallest hold +0.0339 ns (+0.050 ns), readout and SPI means +0.348 and -0.391 ns from the core's (0.15 ns); met are the event and sort ports' hold at both corners, the fast insertion (1.906 ns), clock pin slew (102.1 ps typical) and fanout, and clock power, 22.43 mW against release 1.1's 27.52 mW. The balancing judged the tree on the placement's estimates, which read the register tree about 0.5 ns slower than the extraction and some long tap wires faster, so its window did not survive extraction; calibrating the tree stage's clock wires by length, or balancing again on the timing ECO's extraction, is the next step.
-- **Hold margin.** Release 1.1 meets hold at the fast corner by 0.001 ns. The final ECO now reads sign-off's parasitics again after each repair round, and gives each endpoint that the repair leaves under 0.12 ns a delay cell at its pin, because the repair reads each net on which it has tried a move by its estimate and takes such endpoints as mended. On run J4, with the patch at 0.08 ns, sign-off read +0.0437 ns in `func` (a counter macro's `A_DIN[23]`, where the ECO had read +0.080 ns) and +0.0417 ns in `shift`, both at the fast corner, against the target of +0.050 ns. The `shift` path (the SPI unit's `hold_address[15]` to the register file's `request_address[15]`) is a crossing that `func` does not time for hold, so only the timing ECO repairs it, to 0.050 ns on its own view; the final ECO times `func` alone.
+- **Hold margin.** Release 1.1 meets hold at the fast corner by 0.001 ns. The final ECO now reads sign-off's parasitics again after each repair round, and gives each endpoint that the repair leaves under 0.12 ns a delay cell at its pin, because the repair reads each net on which it has tried a move by its estimate and takes such endpoints as mended. On run J4, with the patch at 0.08 ns, sign-off read +0.0437 ns in `func` (a counter macro's `A_DIN[23]`, where the ECO had read +0.080 ns) and +0.0417 ns in `shift`, both at the fast corner, against the target of +0.050 ns. The `shift` path (the SPI unit's `hold_address[15]` to the register file's `request_address[15]`) is a crossing that `func` does not time for hold, so only the timing ECO repairs it, to 0.050 ns on its own view; the final ECO times `func` alone. On run J6, with the patch at 0.12 ns, sign-off reads +0.0339 ns at the fast corner in both modes, on a register whose clock passes one of the final ECO's 40 clock pin buffers: the ECO reads that buffer's input net on its estimate, and sign-off puts the capture clock 0.18 ns later. Still below the target.
 - **SRAM lead at the east edge (R7).** The four counter macros of set B lead their driving registers by 0.795 to 0.832 ns on run J3's tree stage against the step's 1.0 ns, because they stand up to 2.5 mm from the `ev_clk` pad and no branch within reach of them leaves early enough. A second trunk along the spine to the east edge would remove it. Release 1.1 has four macros at 0.369 to 0.734 ns; hold at every macro pin passes in its sign-off.
-- **Sort port hold.** The forwarded clock's gate hangs on the sort registers' leaf nearest the `sort_clk` pad, but on run J4 that leaf arrived 0.1 ns after the registers' at the fast corner, and the pad rises more slowly than it falls, so with the two delay cells the port's hold read -0.029 ns at the fast corner on the timing ECO's chip. The hold repair cannot add delay there, since every load between a sort register and its pad is a held delay cell or the pad; the final ECO now adds a delay cell ahead of the pad of each output still under 0.08 ns at any corner, which on run J4's timing ECO database read every sort output at +0.141 ns or more, with setup +2.988 ns or more.
+- **Sort port hold.** The forwarded clock's gate hangs on the sort registers' leaf nearest the `sort_clk` pad, but on run J4 that leaf arrived 0.1 ns after the registers' at the fast corner, and the pad rises more slowly than it falls, so with the two delay cells the port's hold read -0.029 ns at the fast corner on the timing ECO's chip. The hold repair cannot add delay there, since every load between a sort register and its pad is a held delay cell or the pad; the final ECO now adds a delay cell ahead of the pad of each output still under 0.08 ns at any corner, which on run J4's timing ECO database read every sort output at +0.141 ns or more, with setup +2.988 ns or more. On run J6's final chip the port's hold is +0.748 ns slow and +0.133 ns fast (`make cts-reports-final`), met.
 - **Timing ECO estimates (C15)** are fixed at their cause: both ECOs time the sort port by data checks from the `sort_clk` pin, which `make sort-port-check` finds equal to one-corner sessions on release 1.1's chip. On run J4 the final ECO's data checks read `sort_left` at -0.029 ns, as a one-corner session did (-0.0292 ns).
 - **Reset trees** are built for both synchronized resets since commit c5a6172 (recovery +4.796 ns slow and removal +1.211 ns fast with ideal clocks on release 1.1's placement, estimates); recovery and removal on the extracted chip are still to be measured. Release 1.1 has none, with recovery met by 1.729 ns.
 - The bench's runs take 27.8 to 65 s together against the 40 s that sign-off asks for, with the machine's load ([bench time](runs/bench_time.rst)). They met it in both sign-off runs of commit e6cdbde (27.8 s and 28.9 s), with no other sign-off or flow run beside the bench, and in one of two `make bench` runs on commit df553aa, and missed it in the other and in every earlier sign-off run (52 s and 47 s in those of commit f4509e0), each with other runs beside it.
