@@ -78,6 +78,8 @@ Every other check passed too: lock, design, size, structure, crossings, placemen
 
 The bench's runs took 34.9 s (``rtl_simulation_s``), under the 40 s asked for. The mutants left the four known survivors (22, 24, 25 and 109). Sign-off's figures for run J6: power 43.5 mW (release 1.1: 48.6 mW), setup slack +0.367 ns (+0.192 ns), hold slack +0.0339 ns (+0.0014 ns), wire 7.85 m (7.29 m), 84,010 placed cells (84,739), utilization 52.4% (53.0%), IR drop 0.300% (0.324%), 0 router violations.
 
+The own checks of ``make signoff-checks`` followed on run J6. Those read before this record was written: ``make cts-reports-final`` (figures below), ``make sort-port-check`` (66 slacks within 5 ps, worst difference 0.0000 ns) and its fault case, ``make scan-shift`` (every chain delivers its marker after exactly its length) and its fault case (the cut chain 2 fails alone), ``make xcheck`` and its fault case, ``make power-windows`` (workload 49.1 mW, clear 47.2 mW, BIST 43.0 mW; 56.5, 54.5 and 50.2 mW with the pads; estimates at the typical corner), ``make current-density`` (worst 35.7% of the DC limit) and its three fault cases all passed. The TopMetal2 spacing and final floorplan checks were still running and are not recorded here.
+
 The tree's targets
 ------------------
 
