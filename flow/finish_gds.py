@@ -126,7 +126,14 @@ metal_order = [number for _, number, _, _, _ in metals]
 # Rank each placed cell by its highest metal
 # Every cell except the router's vias is kept whole: fill stays off its
 # outline on the front end and on every metal up to its highest one, so that
-# no fill enters a standard cell, an SRAM or a pad.
+# no fill enters a standard cell, an SRAM or a pad. The filler cells are the
+# exception on Metal1. They hold no device and no Metal1 but the supply
+# rails, and they take much of the rows' length where the logic is sparse,
+# where Metal1 fell under its minimum coverage of 25% in an 800 um window
+# (M1Fil.h) while they were kept whole. Metal1 fill may therefore enter them
+# between the rails, which count as drawn metal, and clear of the cells
+# beside them by Metal1's cell clearance.
+filler_prefix = "sg13g2_fill_"
 instances = {}
 for instance in top.each_inst():
     if instance.cell_index != seal:
@@ -139,6 +146,14 @@ for cell_index in instances:
     used = [number for number in metal_order
             if any(not cell.begin_shapes_rec(layer(number, datatype)).at_end() for datatype in (0, 2))]
     highest[cell_index] = max(metal_order.index(number) for number in used) if used else -1
+    if cell.name.startswith(filler_prefix):
+        if highest[cell_index] > 0:
+            fail(f"filler cell {cell.name} has metal above Metal1")
+        highest[cell_index] = -1
+fillers = sum(len(instances[index]) for index in highest if layout.cell(index).name.startswith(filler_prefix))
+if fillers == 0:
+    fail(f"no filler cells {filler_prefix}* in the chip")
+progress(f"{fillers} filler cells open to Metal1 fill")
 progress(f"{sum(len(instances[index]) for index in highest)} placed cells of {len(highest)} kinds, "
          f"{sum(len(instances[index]) for index in instances if index not in highest)} vias")
 
@@ -153,11 +168,12 @@ def outlines(level, margin):
 
 
 def drawn(number, datatypes):
-    # routing, power grid and vias, without the cells kept whole
+    # routing, power grid and vias, and the rails of the filler cells, without
+    # the cells kept whole on metal
     shapes = pya.Region()
     for datatype in datatypes:
         shapes_in = top.begin_shapes_rec(layer(number, datatype))
-        shapes_in.unselect_cells(list(highest))
+        shapes_in.unselect_cells([index for index, top_metal in highest.items() if top_metal >= 0])
         shapes.insert(shapes_in)
     return shapes
 
