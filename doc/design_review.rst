@@ -276,6 +276,11 @@ These came up while the second floorplan was taken towards sign-off. The runs th
      - medium
      - Each reset test first finishes the drains that the earlier test left running, with their checks, disables the earlier test's rules and clears RUN, and takes the epochs of the sets it drains from the bench's own swap count. The monitor predicts stray words in capture windows too. No check is weakened.
      - the 48 orders of a reset test after each other test, each reset test alone, ``reset_all`` after each test with seeds 1 to 14, and three longer chains pass on the RTL; sign-off's bench, mutants (survivors 22, 24, 25 and 109) and coverage pass on the changed bench
+   * - C20
+     - Run J6's tapeout GDS failed rule M1Fil.h in one 800 um window: Metal1 and its fill covered 24.834% of the window from (400, 400) to (1200, 1200) um, against 25%. With windows at 100 um steps the smallest was 23.203%, and the chip's Metal1 was 35.15% against the 35% of M1.j. The fill kept every cell whole, and the filler cells that take much of the rows in sparse logic carry only their rails.
+     - high
+     - The Metal1 fill also enters the filler cells between their rails, 0.42 um off the rails and 1.0 um off the cells beside them (commit 3a67e6c). On run J6's routed GDS it placed 0.531 mm2 of gap pieces in place of 0.022 mm2; the smallest window read 33.589% and the chip 39.51%.
+     - sign-off's drc check on run J6's database with the new fill: 3 of 3 items passed, in a whole run that ended SIGNOFF PASS (run record "Release 1.2: clock tree rebuilt")
 
 Clock tree plan review
 ----------------------

@@ -376,3 +376,23 @@ Each row is one run that decided something. Slack is at the slow corner in ``fun
      - 0 router markers; LVS pass; DRC one density window
      - register skew 1.709 ns slow on the extracted chip, clock power 22.43 mW (release 1.1: 27.52 mW), 52.4% of the core
      - `release12.rst`
+   * - Run J6 with the Metal1 fill of 3a67e6c, whole sign-off and own checks
+     - 3a67e6c on run J6's database
+     - tapeout GDS, ``make signoff-checks``: SIGNOFF PASS, 29 passed, every own check passed
+     - +0.367 (slow, sign-off)
+     - 0
+     - +0.0339 (fast)
+     - 0
+     - 0 router markers; LVS and DRC pass; Metal1 39.51% of the chip
+     - smallest 800 um Metal1 window 33.589% (before 23.203%)
+     - `release12.rst`
+   * - Run J7: ``make signoff`` from an empty build folder
+     - 3a67e6c
+     - final database run J6's byte for byte; sign-off not finished at the record
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `release12.rst`

@@ -1,7 +1,7 @@
 Release 1.2: clock tree rebuilt
 ===============================
 
-Release 1.2 gives the chip the clock tree that the specification's clocking section plans ("Clock tree"), and the ECOs that the new tree needed on the routed chip. The RTL, the floorplan, the pads and the constraints are release 1.1's. This record covers ``make signoff`` from an empty build folder on a clean checkout, the release run on the build that it left, and each row of the tree's targets before and after. The chip of this build is called run J5 below. Its stages up to the timing ECO repeat run J4's (record "Clock tree rebuilt"), and its final ECO is that of commit 80bb251.
+Release 1.2 gives the chip the clock tree that the specification's clocking section plans ("Clock tree"), and the ECOs that the new tree needed on the routed chip. The RTL, the floorplan, the pads and the constraints are release 1.1's. This record covers the release build (runs J5 and J6), the Metal1 fill that run J6's DRC asked for, ``make signoff`` from an empty build folder on a clean checkout of commit 3a67e6c (run J7), the release run, and each row of the tree's targets before and after. Run J5's stages up to the timing ECO repeat run J4's (record "Clock tree rebuilt"), and its final ECO is that of commit 80bb251.
 
 What changed since release 1.1
 ------------------------------
@@ -141,8 +141,33 @@ The balancing works on the placement's estimates, and on run J4's tree stage it 
 
 The smallest hold slack sits behind one of the final ECO's 40 clock pin buffers, whose input net the ECO reads on its estimate: sign-off puts that capture clock 0.18 ns later than the ECO's view. The ``shift`` path from the SPI unit is repaired only by the timing ECO, since the final ECO times ``func`` alone.
 
+The Metal1 fill
+---------------
+
+Run J6's low window lies in the logic west of the macros, where the rows carry many filler cells. The fill step kept every cell whole, filler cells too, so Metal1 fill could go only where no cell stands: a KLayout reading of run J6's tapeout GDS, with 800 um windows at 100 um steps and the windows along the top and right edges, found the smallest window at 23.203% (at (300, 500) um), 28 windows under 25% that the deck's 400 um grid does not meet, and the chip's Metal1 at 35.15% against the 35% of M1.j. Commit 3a67e6c opens the filler cells (``sg13g2_fill_*``, 227,605 on this chip) to Metal1 fill. They hold no device and no Metal1 but the supply rails; the rails count as drawn metal, the fill keeps the kit's 0.42 um off them and Metal1's 1.0 um cell clearance off the cells beside them, which also keeps it 1.0 um from any transistor (M1Fil.d), and the gap fill then aims these bins at the same 40%. On run J6's routed GDS the step placed 94,276 Metal1 tiles and 61,567 of 128,090 gap pieces (0.531 mm2, against 2,309 pieces and 0.022 mm2 before); the same reading then gave the smallest window at 33.589% and the chip's Metal1 at 39.51%. The other layers' fill is unchanged.
+
+``make gds-final`` and ``make signoff-checks`` then ran on run J6's build folder on a checkout of commit 3a67e6c, from 10:26 to 12:19 (the whole run ended at 11:59), beside run J7's flow stages. The whole run with ``--record`` ended:
+
+.. code-block:: text
+
+   PASS  gatesim      14 of 14 items passed, 1021 s
+   PASS  power        5 of 5 items passed, 1070 s
+   PASS  routing      6 of 6 items passed, 1163 s
+   PASS  ir           2 of 2 items passed, 1309 s
+   PASS  mutants      2 of 2 items passed, 1677 s
+   PASS  lvs          27 of 27 items passed, 2704 s
+   PASS  drc          3 of 3 items passed, 5404 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS scampi: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every other check passed: lock, design, size, structure, bench, crossings, equiv, placement, parasitics, electrical, slack, antenna, corners, clocks, constrained, sdc, exceptions, grid, coverage, macros, rtl and goals. The density deck's log gives Metal1 at 39.51% of the chip (35% to 60%), Metal2 38.16%, Metal3 48.48%, Metal4 49.72%, Metal5 48.95%, TopMetal1 42.76%, and Activ 35.33% against its minimum of 35%, a margin of 0.33 points that this change did not touch. The record's figures are those of the first run J6 sign-off above (setup +0.366675 ns, hold +0.033894 ns, power 43.5451 mW, wire 7.84763 m), and this ``runs/signoff.csv`` is the one committed with this record. Every own check of ``make signoff-checks`` passed again, each fault case failing as it must: the tree reports, the sort port check (66 slacks within 5 ps), scan shift, xcheck, power windows (49.1, 47.2 and 43.0 mW, estimates), current density (35.7%), the TopMetal2 spacing check (0 violations) and the final floorplan check.
+
+Run J7: ``make signoff`` from an empty build folder
+-------------------------------------------------
+
+``make signoff`` began at 10:25 on a clean checkout of commit 3a67e6c with ``build`` linked to an empty folder, at six threads and eight for the final ECO, beside the sign-off above for its first two hours. Its ``6_final.odb`` and ``6_final.v`` are run J6's byte for byte (sha256 d74a3b8bc7f69ca1... and 5e09a408cbb7c6ae...), and ``strmcmp`` finds no difference between its tapeout GDS and the one of the sign-off above; the two files differ only in the dates of their BGNLIB record and 385 BGNSTR records. The stage logs compared, of the floorplan, global and detailed placement, the tree, global and detailed routing, the fill cells, both ECOs and the final report, equal run J6's apart from lines of time, memory and paths and the sha1 of the global routing database. The global routing database differs from run J5's by its sha1 but equals run J4's; the detailed routing database equals both. Its whole sign-off run began at 14:03.
+
 Not run
 -------
 
-- The release run (``signoff run --release``), the hand-off views and the pinout on run J6: the whole run failed.
-- ``make signoff`` from an empty build folder on one commit: the build began on commit 2b9f0fe and its final ECO ran on later commits, as described above.
+At the time of this record, run J7's whole sign-off had passed LVS and was in DRC, and its own checks and the release run (``signoff run --release``) had not run; the hand-off views and the pinout were not made on release 1.2's chip.

@@ -4,9 +4,9 @@ SCAMPI-SRT is the gating and histogram processor of a spectral cell sorter: one 
 
 ![Run G4's tapeout GDS](runs/img/release11.png)
 
-**Release 1.1 is commit e6cdbde, and the chip is signed off.** `make signoff` from an empty build folder on a clean checkout of that commit rebuilt the chip in 2 h 24 min and ended with exit status 0: its whole `signoff` run with `--record` ended `SIGNOFF PASS scampi: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and every own check passed. The release run, `signoff run signoff/scampi.toml --release` on a copy of the build that it left, ended `SIGNOFF PASS scampi: 30 passed; not applicable: frozen, rebuilt, levels, faults` ([release 1.1: signal port pins on TopMetal1](runs/release11.rst), [release notes](doc/release.rst)). The chip is run G4: run G3's flow, stage for stage, with each of the 66 signal port pins drawn on the TopMetal1 shape of its bond pad rather than on TopMetal2, since the specification keeps TopMetal2 for power. The bond pad, its opening and the pad cells are as before. Every stage log of the build matches run G3's rebuild apart from those 66 pins, `6_final.v` and `6_final.sdc` are run G3's byte for byte, and `6_final.def` differs from run G3's only in the 66 pins' layer. The sign-off figures are run G3's, and `runs/signoff.csv` is still run G3's record (commit 2db5479, [closure, run G's sign-off and its final ECO](runs/closure4.rst)), which the whole run and the release run of commit e6cdbde repeated. Commits e6cdbde to b73365f changed only the documents, the generated pinout, the pinout script's handling of supply pins and the hand-off fault recipe.
+**Release 1.1 is commit e6cdbde, and the chip is signed off.** `make signoff` from an empty build folder on a clean checkout of that commit rebuilt the chip in 2 h 24 min and ended with exit status 0: its whole `signoff` run with `--record` ended `SIGNOFF PASS scampi: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and every own check passed. The release run, `signoff run signoff/scampi.toml --release` on a copy of the build that it left, ended `SIGNOFF PASS scampi: 30 passed; not applicable: frozen, rebuilt, levels, faults` ([release 1.1: signal port pins on TopMetal1](runs/release11.rst), [release notes](doc/release.rst)). The chip is run G4: run G3's flow, stage for stage, with each of the 66 signal port pins drawn on the TopMetal1 shape of its bond pad rather than on TopMetal2, since the specification keeps TopMetal2 for power. The bond pad, its opening and the pad cells are as before. Every stage log of the build matches run G3's rebuild apart from those 66 pins, `6_final.v` and `6_final.sdc` are run G3's byte for byte, and `6_final.def` differs from run G3's only in the 66 pins' layer. The sign-off figures are run G3's, and release 1.1's `runs/signoff.csv` is run G3's record (commit 2db5479, [closure, run G's sign-off and its final ECO](runs/closure4.rst)), which the whole run and the release run of commit e6cdbde repeated. On main, `runs/signoff.csv` is run J6's record since the commit after 3a67e6c. Commits e6cdbde to b73365f changed only the documents, the generated pinout, the pinout script's handling of supply pins and the hand-off fault recipe.
 
-**The clock tree is rebuilt on main, and main's chip is not signed off.** From commit c5a6172 the flow builds the tree that the specification's clocking section plans: repeaters 300 um apart, leaves of eight registers on `sg13g2_buf_8`, a balancing step that hangs late gates and leaves from earlier branches through tap repeaters and delays early ones, SRAM leads through taps, the sort clock gate on the sort registers' leaf, a buffer tree for each synchronized reset, and ECOs that time the sort port by data checks, add delay cells where the hold repair cannot reach, and resize drivers near their capacitance limit. The chip of that flow, run J6, passed every sign-off check but DRC, which failed on one Metal1 density window by 0.166% ([release 1.2](runs/release12.rst)); its clock power is 22.43 mW against 27.52 mW, its setup slack +0.367 ns and its smallest hold slack +0.0339 ns, but its register skew on the extracted chip is 1.709 ns against the plan's 0.5 ns ([clock tree rebuilt](runs/clock_tree2.rst)). The table below is release 1.1's, and release 1.1 stays buildable from its own checkout of commit e6cdbde.
+**The clock tree is rebuilt on main, and main's chip is not yet marked as a release.** From commit c5a6172 the flow builds the tree that the specification's clocking section plans: repeaters 300 um apart, leaves of eight registers on `sg13g2_buf_8`, a balancing step that hangs late gates and leaves from earlier branches through tap repeaters and delays early ones, SRAM leads through taps, the sort clock gate on the sort registers' leaf, a buffer tree for each synchronized reset, and ECOs that time the sort port by data checks, add delay cells where the hold repair cannot reach, and resize drivers near their capacitance limit. Run J6's first sign-off failed DRC on one Metal1 density window; since commit 3a67e6c the Metal1 fill also enters the filler cells between their rails, and the whole sign-off run with `--record` on run J6's database with that fill ended `SIGNOFF PASS scampi: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with every own check passed ([release 1.2](runs/release12.rst)). `make signoff` from an empty build folder on commit 3a67e6c (run J7) rebuilt run J6's final database byte for byte; its sign-off and the release run were not finished at this commit. Run J6's clock power is 22.43 mW against 27.52 mW, its setup slack +0.367 ns and its smallest hold slack +0.0339 ns, but its register skew on the extracted chip is 1.709 ns against the plan's 0.5 ns ([clock tree rebuilt](runs/clock_tree2.rst)). The table below is release 1.1's, and release 1.1 stays buildable from its own checkout of commit e6cdbde.
 
 Release 1.0 (commit f4509e0, run G3) ended SIGNOFF OPEN in the whole run and SIGNOFF FAIL in the release run, on the routing check's `top_layer` item alone, which found the signal port pins on TopMetal2 ([release 1.0: make signoff and the release run on one commit](runs/release1_signoff.rst)). The first chip (first floorplan, commit 3005810) and run F (commit 87e4801) are superseded; their records are [the first sign-off run](runs/signoff1.rst) and [closure, run F's ECO, finish and sign-off](runs/closure3.rst).
 
@@ -63,7 +63,7 @@ Figures marked "release" come from `make signoff` from an empty build folder and
 
 Release 1.1 is signed off; main's rebuilt tree is not yet. These items stay open or are known weaknesses:
 
-- **Release 1.2 is not signed off.** Run J6 (the release build's stages through the timing ECO on commit 2b9f0fe, its final ECO on commit 06f6b81) passed 28 sign-off checks, LVS, gate-level simulation, equivalence, slack, clocks and electrical among them, and failed DRC on one window of rule M1Fil.h: Metal1 and its fill cover 24.834% of the 800 um window from (400, 400) to (1200, 1200) um, against 25%. The fill step placed the same Metal1 fill as on release 1.1, whose sign-off passed; its gap fill judges 108 um bins by the area that may take fill and does not see a window that the cells leave short. The fix of the fill, a new GDS and sign-off's DRC on it are still to do; the release run was not started ([release 1.2](runs/release12.rst)). On run J6 the tree's targets stand: register skew 1.709 ns at the slow corner (target 0.5 ns), worst insertion 4.236 ns (3.7 ns), five counter macros leading by 0.259 to 0.612 ns (0.8 ns), smallest hold +0.0339 ns (+0.050 ns), readout and SPI means +0.348 and -0.391 ns from the core's (0.15 ns); met are the event and sort ports' hold at both corners, the fast insertion (1.906 ns), clock pin slew (102.1 ps typical) and fanout, and clock power, 22.43 mW against release 1.1's 27.52 mW. The balancing judged the tree on the placement's estimates, which read the register tree about 0.5 ns slower than the extraction and some long tap wires faster, so its window did not survive extraction; calibrating the tree stage's clock wires by length, or balancing again on the timing ECO's extraction, is the next step.
+- **Release 1.2 is not yet marked.** Run J6's database passed the whole sign-off run with `--record` (SIGNOFF PASS, 29 passed) and every own check once its tapeout GDS carried the Metal1 fill of commit 3a67e6c; the first run on it had failed DRC rule M1Fil.h in one 800 um window (24.834% against 25%), where the fill had kept the filler cells whole. The density deck now reads Metal1 at 39.51% of the chip, and Activ at 35.33% against its minimum of 35%, a thin margin. Still to do: run J7's whole sign-off and own checks (the rebuild from an empty build folder on commit 3a67e6c, whose final database is run J6's byte for byte), the release run, the hand-off views and the pinout ([release 1.2](runs/release12.rst)). On run J6 the tree's targets stand: register skew 1.709 ns at the slow corner (target 0.5 ns), worst insertion 4.236 ns (3.7 ns), five counter macros leading by 0.259 to 0.612 ns (0.8 ns), smallest hold +0.0339 ns (+0.050 ns), readout and SPI means +0.348 and -0.391 ns from the core's (0.15 ns); met are the event and sort ports' hold at both corners, the fast insertion (1.906 ns), clock pin slew (102.1 ps typical) and fanout, and clock power, 22.43 mW against release 1.1's 27.52 mW. The balancing judged the tree on the placement's estimates, which read the register tree about 0.5 ns slower than the extraction and some long tap wires faster, so its window did not survive extraction; calibrating the tree stage's clock wires by length, or balancing again on the timing ECO's extraction, is the next step.
 - **Hold margin.** Release 1.1 meets hold at the fast corner by 0.001 ns. The final ECO now reads sign-off's parasitics again after each repair round, and gives each endpoint that the repair leaves under 0.12 ns a delay cell at its pin, because the repair reads each net on which it has tried a move by its estimate and takes such endpoints as mended. On run J4, with the patch at 0.08 ns, sign-off read +0.0437 ns in `func` (a counter macro's `A_DIN[23]`, where the ECO had read +0.080 ns) and +0.0417 ns in `shift`, both at the fast corner, against the target of +0.050 ns. The `shift` path (the SPI unit's `hold_address[15]` to the register file's `request_address[15]`) is a crossing that `func` does not time for hold, so only the timing ECO repairs it, to 0.050 ns on its own view; the final ECO times `func` alone. On run J6, with the patch at 0.12 ns, sign-off reads +0.0339 ns at the fast corner in both modes, on a register whose clock passes one of the final ECO's 40 clock pin buffers: the ECO reads that buffer's input net on its estimate, and sign-off puts the capture clock 0.18 ns later. Still below the target.
 - **SRAM lead at the east edge (R7).** The four counter macros of set B lead their driving registers by 0.795 to 0.832 ns on run J3's tree stage against the step's 1.0 ns, because they stand up to 2.5 mm from the `ev_clk` pad and no branch within reach of them leaves early enough. A second trunk along the spine to the east edge would remove it. Release 1.1 has four macros at 0.369 to 0.734 ns; hold at every macro pin passes in its sign-off.
 - **Sort port hold.** The forwarded clock's gate hangs on the sort registers' leaf nearest the `sort_clk` pad, but on run J4 that leaf arrived 0.1 ns after the registers' at the fast corner, and the pad rises more slowly than it falls, so with the two delay cells the port's hold read -0.029 ns at the fast corner on the timing ECO's chip. The hold repair cannot add delay there, since every load between a sort register and its pad is a held delay cell or the pad; the final ECO now adds a delay cell ahead of the pad of each output still under 0.08 ns at any corner, which on run J4's timing ECO database read every sort output at +0.141 ns or more, with setup +2.988 ns or more. On run J6's final chip the port's hold is +0.748 ns slow and +0.133 ns fast (`make cts-reports-final`), met.
