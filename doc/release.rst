@@ -1,6 +1,56 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 5156833, and the chip is signed off. ``make signoff`` from an empty build folder on a clean checkout of commit 3a67e6c ended without error: its whole ``signoff`` run ended ``SIGNOFF PASS scampi: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``, and every own check passed. The release run, ``signoff run signoff/scampi.toml --release`` on the build that it left, in a checkout of commit 5156833, which adds that run's ``runs/signoff.csv`` and changes only documents, ended ``SIGNOFF PASS scampi: 30 passed; not applicable: frozen, rebuilt, levels, faults`` (run record "Release 1.2: clock tree rebuilt").
+
+The RTL, the floorplan, the pads, the pinout's coordinates and the constraints are release 1.1's. What changed is the clock tree and the ECOs that the new tree needed, as the specification's clocking section plans, and the Metal1 fill.
+
+What changed for you (figures in brackets are release 1.1's):
+
+- Function, ports, pads and pin layers are release 1.1's. ``doc/pinout.rst`` changed only in its header, which names the new database.
+- The netlist is new: the clock tree, the reset buffer trees and the ECOs' buffers and delay cells differ, so integration must use the new hand-off views.
+- Power on the workload is 43.5 mW at the typical corner (release 1.1: 48.6 mW), of which the clock takes 22.43 mW (27.52 mW). These are estimates.
+- Setup slack is +0.367 ns at the slow corner (+0.192 ns). The smallest hold slack is +0.0339 ns at the fast corner, in both modes (+0.0014 ns).
+- Sort output hold is +0.133 ns at the fast corner (+0.076 ns), and event port hold +0.600 ns slow and +1.006 ns fast.
+- The tapeout GDS carries more Metal1 fill: it now enters the filler cells between their rails. Metal1 covers 39.51% of the chip.
+
+Figures of release 1.2, from the whole sign-off runs on its database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup, slow corner, func
+     - +0.367 ns
+   * - Hold, fast corner, func and shift
+     - +0.0339 ns
+   * - Sort output hold, fast corner
+     - +0.133 ns
+   * - Recovery, slow corner; removal, fast corner
+     - +4.568 ns; +0.660 ns
+   * - Power at the typical corner, workload; clock
+     - 43.5 mW; 22.43 mW (estimates)
+   * - Static drop at peak
+     - 0.300% (estimate)
+   * - DRC and LVS
+     - no counted marker; every pin on its net
+   * - Utilization of the core
+     - 52.4%
+
+What you should know before you use the chip:
+
+- The clock tree misses four of its own targets on the extracted chip. Register skew is 1.709 ns at the slow corner (target 0.5 ns), and the worst insertion 4.236 ns (3.7 ns). Five counter macros lead their driving registers by 0.259 to 0.612 ns (0.8 ns), and the readout and SPI trees' means sit +0.348 and -0.391 ns from the core's (0.15 ns). Timing is met at every corner in both modes despite this.
+- Hold inside the chip is met by 0.0339 ns at the fast corner, under the 0.050 ns that the tree plan aims at.
+- Activ covers 35.33% of the chip against the kit's minimum of 35%.
+- Power, drop and current density are estimates at the typical corner, from a simulation without cell delays.
+- Views for chip integration come from ``make handoff`` on the release's database. None of them is in the repository.
+
+You can rebuild the chip from the repository alone. ``make signoff`` from an empty build folder on commit 3a67e6c writes the final database ``6_final.odb`` with sha256 d74a3b8bc7f69ca16cb0a8ea58d431b120d65d52b81332957f9f5f1a649871ac. The tapeout GDS's own sha256 differs at each write, since the file carries the time at which it was written.
+
 Release 1.1
 -----------
 

@@ -386,13 +386,13 @@ Each row is one run that decided something. Slack is at the slow corner in ``fun
      - 0 router markers; LVS and DRC pass; Metal1 39.51% of the chip
      - smallest 800 um Metal1 window 33.589% (before 23.203%)
      - `release12.rst`
-   * - Run J7: ``make signoff`` from an empty build folder
-     - 3a67e6c
-     - final database run J6's byte for byte; sign-off not finished at the record
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+   * - Run J7, release 1.2: ``make signoff`` from an empty build folder and the release run
+     - 3a67e6c; release run on 5156833
+     - final database run J6's byte for byte; whole run SIGNOFF PASS (29 passed), every own check passed; release run SIGNOFF PASS (30 passed)
+     - +0.367 (slow, sign-off)
+     - 0
+     - +0.0339 (fast)
+     - 0
+     - 0 router markers; LVS and DRC pass
+     - 52.4% of the core, clock power 22.43 mW
      - `release12.rst`

@@ -1,7 +1,7 @@
 Release 1.2: clock tree rebuilt
 ===============================
 
-Release 1.2 gives the chip the clock tree that the specification's clocking section plans ("Clock tree"), and the ECOs that the new tree needed on the routed chip. The RTL, the floorplan, the pads and the constraints are release 1.1's. This record covers the release build (runs J5 and J6), the Metal1 fill that run J6's DRC asked for, ``make signoff`` from an empty build folder on a clean checkout of commit 3a67e6c (run J7), the release run, and each row of the tree's targets before and after. Run J5's stages up to the timing ECO repeat run J4's (record "Clock tree rebuilt"), and its final ECO is that of commit 80bb251.
+Release 1.2 gives the chip the clock tree that the specification's clocking section plans ("Clock tree"), and the ECOs that the new tree needed on the routed chip. The RTL, the floorplan, the pads and the constraints are release 1.1's. This record covers the release build (runs J5 and J6), the Metal1 fill that run J6's DRC asked for, ``make signoff`` from an empty build folder on a clean checkout of commit 3a67e6c (run J7), the release run, and each row of the tree's targets before and after. Release 1.2 is commit 5156833, on which the release run ran; its flow is that of commit 3a67e6c, from which ``make signoff`` built the chip. Run J5's stages up to the timing ECO repeat run J4's (record "Clock tree rebuilt"), and its final ECO is that of commit 80bb251.
 
 What changed since release 1.1
 ------------------------------
@@ -74,7 +74,7 @@ Run J6's sign-off
    N/A   record       19 figures were written to runs/signoff.csv, not compared
    SIGNOFF FAIL scampi (not signed off): 28 passed; failed: drc; not applicable: frozen, rebuilt, levels, faults, record
 
-Every other check passed too: lock, design, size, structure, crossings, placement, parasitics, corners, grid, coverage, macros, constrained, sdc, exceptions, rtl and goals. **Release 1.2 is therefore not signed off.** The density deck's report gives the window from (400, 400) to (1200, 1200) um with 158,935 um2 of Metal1 and its fill, 24.834% against 25%, 1,065 um2 short. The fill step (``flow/finish_gds.py``) placed the same Metal1 fill as on release 1.1's chip (94,097 tiles and 2,309 gap pieces, 0.022 mm2), whose sign-off passed this rule; in this window it is the cells and wires of the new tree and ECOs that carry less Metal1. The gap fill aims each 108 um bin at 40% of the area that may take fill, counting only the metal in that area, so it does not see a window that the cells leave short. Not done: the fix (a higher Metal1 target for the gap fill, or a target set per 800 um window of the whole layer), a new tapeout GDS, and sign-off's DRC on it; the release run was not started, since the whole run failed. The ``runs/signoff.csv`` that ``--record`` wrote in the build's checkout is not committed: the committed one stays release 1.1's record.
+Every other check passed too: lock, design, size, structure, crossings, placement, parasitics, corners, grid, coverage, macros, constrained, sdc, exceptions, rtl and goals. Run J6's first tapeout GDS was therefore not signed off. The density deck's report gives the window from (400, 400) to (1200, 1200) um with 158,935 um2 of Metal1 and its fill, 24.834% against 25%, 1,065 um2 short. The fill step (``flow/finish_gds.py``) placed the same Metal1 fill as on release 1.1's chip (94,097 tiles and 2,309 gap pieces, 0.022 mm2), whose sign-off passed this rule; in this window it is the cells and wires of the new tree and ECOs that carry less Metal1. The gap fill aims each 108 um bin at 40% of the area that may take fill, counting only the metal in that area, so it does not see a window that the cells leave short. Not done: the fix (a higher Metal1 target for the gap fill, or a target set per 800 um window of the whole layer), a new tapeout GDS, and sign-off's DRC on it; the release run was not started, since the whole run failed. The ``runs/signoff.csv`` that ``--record`` wrote in the build's checkout is not committed: the committed one stays release 1.1's record.
 
 The bench's runs took 34.9 s (``rtl_simulation_s``), under the 40 s asked for. The mutants left the four known survivors (22, 24, 25 and 109). Sign-off's figures for run J6: power 43.5 mW (release 1.1: 48.6 mW), setup slack +0.367 ns (+0.192 ns), hold slack +0.0339 ns (+0.0014 ns), wire 7.85 m (7.29 m), 84,010 placed cells (84,739), utilization 52.4% (53.0%), IR drop 0.300% (0.324%), 0 router violations.
 
@@ -165,9 +165,65 @@ Every other check passed: lock, design, size, structure, bench, crossings, equiv
 Run J7: ``make signoff`` from an empty build folder
 -------------------------------------------------
 
-``make signoff`` began at 10:25 on a clean checkout of commit 3a67e6c with ``build`` linked to an empty folder, at six threads and eight for the final ECO, beside the sign-off above for its first two hours. Its ``6_final.odb`` and ``6_final.v`` are run J6's byte for byte (sha256 d74a3b8bc7f69ca1... and 5e09a408cbb7c6ae...), and ``strmcmp`` finds no difference between its tapeout GDS and the one of the sign-off above; the two files differ only in the dates of their BGNLIB record and 385 BGNSTR records. The stage logs compared, of the floorplan, global and detailed placement, the tree, global and detailed routing, the fill cells, both ECOs and the final report, equal run J6's apart from lines of time, memory and paths and the sha1 of the global routing database. The global routing database differs from run J5's by its sha1 but equals run J4's; the detailed routing database equals both. Its whole sign-off run began at 14:03.
+``make signoff`` began at 10:25 on a clean checkout of commit 3a67e6c with ``build`` linked to an empty folder, at six threads and eight for the final ECO, beside the sign-off above for its first two hours. Its ``6_final.odb`` and ``6_final.v`` are run J6's byte for byte (sha256 d74a3b8bc7f69ca1... and 5e09a408cbb7c6ae...), and ``strmcmp`` finds no difference between its tapeout GDS and the one of the sign-off above; the two files differ only in the dates of their BGNLIB record and 385 BGNSTR records. The stage logs compared, of the floorplan, global and detailed placement, the tree, global and detailed routing, the fill cells, both ECOs and the final report, equal run J6's apart from lines of time, memory and paths and the sha1 of the global routing database. The global routing database differs from run J5's by its sha1 but equals run J4's; the detailed routing database equals both. Its whole sign-off run, ``signoff run signoff/scampi.toml -D variant=base -j 8 --out build/signoff/scampi --record``, ran from 14:03 to 15:31, with no other sign-off run beside it:
+
+.. code-block:: text
+
+   PASS  bench        12 of 12 items passed, 99 s
+   PASS  gatesim      14 of 14 items passed, 1027 s
+   PASS  routing      6 of 6 items passed, 1059 s
+   PASS  power        5 of 5 items passed, 1060 s
+   PASS  ir           2 of 2 items passed, 1212 s
+   PASS  mutants      2 of 2 items passed, 1528 s
+   PASS  lvs          27 of 27 items passed, 2417 s
+   PASS  drc          3 of 3 items passed, 4934 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS scampi: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every other check passed: lock, design, size, structure, crossings, equiv, placement, antenna, parasitics, slack, corners, coverage, electrical, grid, clocks, constrained, sdc, exceptions, macros, rtl and goals. The ``runs/signoff.csv`` that it wrote equals the one committed from run J6's sign-off above line for line. Its power figures equal run J6's (43.5451 mW, clock 22.43 mW); the bench's runs took 28.7 s.
+
+Its layout picture (``make layout-picture``) equals run J6's above byte for byte, since the picture does not draw the fill. Every figure in its ``report.json`` equals that of run J6's second sign-off, apart from the bench's run time (28.7 s against 29.1 s). The own checks followed, and ``make signoff`` ended with exit status 0 at 15:53, 5 h 27 min after it began, beside other runs for most of that time. Every own check passed and each fault case failed as it must: ``make cts-reports-final`` (its ``report_clocks`` lines equal run J6's line for line), the sort port check (66 slacks within 5 ps), scan shift, xcheck, power windows (49.1, 47.2 and 43.0 mW; 56.5, 54.5 and 50.2 mW with the pads; estimates), current density (35.7%), the TopMetal2 spacing check and the final floorplan check.
+
+The release run
+---------------
+
+The release run, ``signoff run signoff/scampi.toml -D variant=base --release -j 10 --out build/signoff/release``, ran in run J7's checkout brought to commit 5156833, which adds run J6's ``runs/signoff.csv`` (equal to run J7's) and changes only documents, on the build folder that ``make signoff`` left, from 15:32 to 16:15 (43 min), beside the own checks of ``make signoff`` for its first 21 minutes:
+
+.. code-block:: text
+
+   PASS  bench        12 of 12 items passed, 145 s
+   PASS  slack        36 of 36 items passed, 231 s
+   PASS  clocks       16 of 16 items passed, 400 s
+   PASS  gatesim      14 of 14 items passed, 770 s
+   PASS  power        5 of 5 items passed, 1075 s
+   PASS  routing      6 of 6 items passed, 1248 s
+   PASS  ir           2 of 2 items passed, 1326 s
+   PASS  mutants      2 of 2 items passed, 1483 s
+   PASS  drc          3 of 3 items passed, 2044 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: not counted: 1043 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+   PASS  lvs          27 of 27 items passed, 2551 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS scampi: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every other check passed as well: lock, design, size, structure, crossings, equiv, placement, antenna, parasitics, corners, coverage, electrical, grid, constrained, sdc, exceptions, macros, rtl and goals. The record check passed on the committed ``runs/signoff.csv`` (21 of 21 items). The mutants left the same four survivors (22, 24, 25 and 109). The bench's runs took 38.9 s beside the own checks, under the 40 s asked for. The release run's DRC leaves out the kit's extra rules on a design of over 10,000 cells; the whole runs on runs J6 and J7 ran them and passed. **Release 1.2 is signed off:** ``make signoff`` from an empty build folder on commit 3a67e6c ended with exit status 0, its whole run with ``--record`` ended SIGNOFF PASS, every own check passed, and the release run passed on the build that it left. Its chip still misses the tree plan's skew, slow insertion, SRAM lead, hold margin and readout and SPI mean targets, as the table above gives.
+
+Hand-off views and pinout
+-------------------------
+
+``make handoff handoff-fault`` and ``make pinout pinout-fault`` ran on commit 3a67e6c on run J6's build folder with its second sign-off's parasitics, from 15:01 to 15:05. The database is run J7's byte for byte. The hand-off built the 12 views and read each back:
+
+.. code-block:: text
+
+   handoff_read: GDS ...: top scampi_chip, 3422.88 x 3422.88 um, seal ring on the die edge, 1219071 fill shapes from Activ to TopMetal2
+   handoff_read: GDS: 66 signal ports with 66 labels, each on TopMetal1 126/25 over a TopMetal1 pin inside one of 86 bond pads; 4 supply ports with 22 labels on 126/25, 134/25
+   handoff_read: PASS GDS and LEF
+   handoff: PASS every view read back, listed in .../build/handoff/views/manifest.txt
+
+Each timing view was read with the netlist (84,175 instances, 66 ports), its corner's SPEF (162 unannotated drivers, none with a load), the constraints and the Liberty model (91 timing arc sets), and passed at the three corners in ``func`` and at the slow corner in ``shift``. The cut SPEF, the abstract without ``rd_ready`` and the GDS with ``ev_clk`` labelled on TopMetal2 each failed, as they must. ``make pinout`` wrote ``doc/pinout.rst``, which differs from release 1.1's only in its header, the database's sha256 and commit; ``make pinout-fault`` refused the swapped pads, the missing VSS pad and the count.
 
 Not run
 -------
 
-At the time of this record, run J7's whole sign-off had passed LVS and was in DRC, and its own checks and the release run (``signoff run --release``) had not run; the hand-off views and the pinout were not made on release 1.2's chip.
+- ``make supply-figures`` and the drop maps on release 1.2's chip; sign-off's IR check gives the worst static drop, 0.300%.
+- A fourth attempt at the tree's missed targets: the calibration of the tree stage's clock wires by length, or balancing on the timing ECO's extraction, is not started.

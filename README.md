@@ -2,11 +2,11 @@
 
 SCAMPI-SRT is the gating and histogram processor of a spectral cell sorter: one flat chip in IHP SG13G2 at 100 MHz, with 13 SRAM macros and 86 pads. It takes each event of 32 detector words from the digitizer, unmixes it through a 32x32 coefficient matrix in two multiply-accumulate lanes, scales the results to 10-bit channels, tests them against 32 hierarchical polygon gates, and sends a left, right or no-sort decision with an 8-bit tag. Sixteen histogram descriptors count each event into one of two counter sets, and the host drains the idle set through a 16-bit readout port. SPI configures the chip and starts memory BIST.
 
-![Run G4's tapeout GDS](runs/img/release11.png)
+![Release 1.2's tapeout GDS (run J7; the picture equals run J6's, runs/img/run_j6.png, pixel for pixel)](runs/img/run_j6.png)
 
-**Release 1.1 is commit e6cdbde, and the chip is signed off.** `make signoff` from an empty build folder on a clean checkout of that commit rebuilt the chip in 2 h 24 min and ended with exit status 0: its whole `signoff` run with `--record` ended `SIGNOFF PASS scampi: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and every own check passed. The release run, `signoff run signoff/scampi.toml --release` on a copy of the build that it left, ended `SIGNOFF PASS scampi: 30 passed; not applicable: frozen, rebuilt, levels, faults` ([release 1.1: signal port pins on TopMetal1](runs/release11.rst), [release notes](doc/release.rst)). The chip is run G4: run G3's flow, stage for stage, with each of the 66 signal port pins drawn on the TopMetal1 shape of its bond pad rather than on TopMetal2, since the specification keeps TopMetal2 for power. The bond pad, its opening and the pad cells are as before. Every stage log of the build matches run G3's rebuild apart from those 66 pins, `6_final.v` and `6_final.sdc` are run G3's byte for byte, and `6_final.def` differs from run G3's only in the 66 pins' layer. The sign-off figures are run G3's, and release 1.1's `runs/signoff.csv` is run G3's record (commit 2db5479, [closure, run G's sign-off and its final ECO](runs/closure4.rst)), which the whole run and the release run of commit e6cdbde repeated. On main, `runs/signoff.csv` is run J6's record since the commit after 3a67e6c. Commits e6cdbde to b73365f changed only the documents, the generated pinout, the pinout script's handling of supply pins and the hand-off fault recipe.
+**Release 1.2 is commit 5156833, and the chip is signed off.** `make signoff` from an empty build folder on a clean checkout of commit 3a67e6c (run J7) rebuilt the chip in 5 h 27 min beside other runs and ended with exit status 0: its whole `signoff` run with `--record` ended `SIGNOFF PASS scampi: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and every own check passed. The release run, `signoff run signoff/scampi.toml --release` on the build that it left, in the checkout brought to commit 5156833, which adds the committed `runs/signoff.csv` and changes only documents, ended `SIGNOFF PASS scampi: 30 passed; not applicable: frozen, rebuilt, levels, faults` ([release 1.2](runs/release12.rst), [release notes](doc/release.rst)). Release 1.2 gives the chip the clock tree that the specification's clocking section plans: repeaters 300 um apart, leaves of eight registers on `sg13g2_buf_8`, a balancing step that hangs late gates and leaves from earlier branches through tap repeaters and delays early ones, SRAM leads through taps, the sort clock gate on the sort registers' leaf, a buffer tree for each synchronized reset, and ECOs that time the sort port by data checks, add delay cells where the hold repair cannot reach, and resize drivers near their capacitance limit; and a Metal1 fill that also enters the filler cells (commit 3a67e6c), since the first sign-off of its chip failed one Metal1 density window. Its clock power is 22.43 mW against release 1.1's 27.52 mW, its setup slack +0.367 ns (+0.192 ns) and its smallest hold slack +0.0339 ns (+0.0014 ns). It misses the tree plan's own targets for register skew (1.709 ns against 0.5 ns on the extracted chip), slow insertion, SRAM lead, hold margin and the readout and SPI means, which the open list gives ([clock tree rebuilt](runs/clock_tree2.rst)). The final database, `6_final.odb`, has sha256 d74a3b8bc7f69ca16cb0a8ea58d431b120d65d52b81332957f9f5f1a649871ac, the same as run J6's, the build that first passed sign-off with this fill. The table below is release 1.2's chip.
 
-**The clock tree is rebuilt on main, and main's chip is not yet marked as a release.** From commit c5a6172 the flow builds the tree that the specification's clocking section plans: repeaters 300 um apart, leaves of eight registers on `sg13g2_buf_8`, a balancing step that hangs late gates and leaves from earlier branches through tap repeaters and delays early ones, SRAM leads through taps, the sort clock gate on the sort registers' leaf, a buffer tree for each synchronized reset, and ECOs that time the sort port by data checks, add delay cells where the hold repair cannot reach, and resize drivers near their capacitance limit. Run J6's first sign-off failed DRC on one Metal1 density window; since commit 3a67e6c the Metal1 fill also enters the filler cells between their rails, and the whole sign-off run with `--record` on run J6's database with that fill ended `SIGNOFF PASS scampi: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with every own check passed ([release 1.2](runs/release12.rst)). `make signoff` from an empty build folder on commit 3a67e6c (run J7) rebuilt run J6's final database byte for byte; its sign-off and the release run were not finished at this commit. Run J6's clock power is 22.43 mW against 27.52 mW, its setup slack +0.367 ns and its smallest hold slack +0.0339 ns, but its register skew on the extracted chip is 1.709 ns against the plan's 0.5 ns ([clock tree rebuilt](runs/clock_tree2.rst)). The table below is release 1.1's, and release 1.1 stays buildable from its own checkout of commit e6cdbde.
+Release 1.1 is commit e6cdbde, and its chip is signed off too. `make signoff` from an empty build folder on a clean checkout of that commit rebuilt the chip in 2 h 24 min and ended with exit status 0: its whole `signoff` run with `--record` ended `SIGNOFF PASS scampi: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and every own check passed. The release run, `signoff run signoff/scampi.toml --release` on a copy of the build that it left, ended `SIGNOFF PASS scampi: 30 passed; not applicable: frozen, rebuilt, levels, faults` ([release 1.1: signal port pins on TopMetal1](runs/release11.rst), [release notes](doc/release.rst)). The chip is run G4: run G3's flow, stage for stage, with each of the 66 signal port pins drawn on the TopMetal1 shape of its bond pad rather than on TopMetal2, since the specification keeps TopMetal2 for power. The bond pad, its opening and the pad cells are as before. Every stage log of the build matches run G3's rebuild apart from those 66 pins, `6_final.v` and `6_final.sdc` are run G3's byte for byte, and `6_final.def` differs from run G3's only in the 66 pins' layer. The sign-off figures are run G3's, and release 1.1's `runs/signoff.csv` is run G3's record (commit 2db5479, [closure, run G's sign-off and its final ECO](runs/closure4.rst)), which the whole run and the release run of commit e6cdbde repeated. Since commit 5156833, `runs/signoff.csv` is release 1.2's record. Commits e6cdbde to b73365f changed only the documents, the generated pinout, the pinout script's handling of supply pins and the hand-off fault recipe. Release 1.1 stays buildable from its own checkout of commit e6cdbde.
 
 Release 1.0 (commit f4509e0, run G3) ended SIGNOFF OPEN in the whole run and SIGNOFF FAIL in the release run, on the routing check's `top_layer` item alone, which found the signal port pins on TopMetal2 ([release 1.0: make signoff and the release run on one commit](runs/release1_signoff.rst)). The first chip (first floorplan, commit 3005810) and run F (commit 87e4801) are superseded; their records are [the first sign-off run](runs/signoff1.rst) and [closure, run F's ECO, finish and sign-off](runs/closure3.rst).
 
@@ -18,57 +18,59 @@ The placed and clock-tree design of commit 6964177 has 1.445 mm2 of standard cel
 
 ## Targets and results
 
-Figures marked "release" come from `make signoff` from an empty build folder and the release run on commit e6cdbde (run G4), and figures marked "run G3" from the whole `signoff` run of commit 2db5479 on run G3 ([closure, run G's sign-off and its final ECO](runs/closure4.rst)) or from the own checks named in the row on that chip. Run G4 is run G3 with its signal port pins on TopMetal1; its netlist and constraints are run G3's, and the runs gave the same slack, power and drop. "Run F" is the whole sign-off of commit 87e4801 on run F.
+Figures marked "run J7" come from `make signoff` from an empty build folder on a clean checkout of commit 3a67e6c ([release 1.2](runs/release12.rst)): its whole `signoff` run with `--record` and its own checks. Figures marked "run J6" come from the whole sign-off run and the own checks of `make signoff-checks` on run J6's build with the fill of commit 3a67e6c, whose final database run J7 rebuilt byte for byte, or from `make handoff` and `make pinout` on that build. Release 1.1's figures are in its run record ([release 1.1](runs/release11.rst)) and in the release notes (`doc/release.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Lane count | `logic_cells` nearest 32,000 | 68,887 at four lanes, 64,346 at two: two lanes | [trial synthesis](runs/trial_synthesis.rst), run 1 |
-| Cells | about 32,000 estimated in the plan; `cells` = 64,000 in the limits | 57,948 `logic_cells` at two lanes, about 1.8 times the estimate, because the kit has no full-adder cell and every adder and counter bit is built from several gates; size passes | `make synth` in run D (commit ce88283's RTL); run G3 |
+| Cells | about 32,000 estimated in the plan; `cells` = 64,000 in the limits | 57,948 `logic_cells` at two lanes, about 1.8 times the estimate, because the kit has no full-adder cell and every adder and counter bit is built from several gates; size passes | `make synth` in run D (commit ce88283's RTL); run J7 |
 | Throughput | event time times lanes at most 1,024 cycles | 512 x 2 = 1,024 | bench `+test=workload` (`FIGURE event_cycles 512`) |
 | Sort latency | at most 1,024/LANES + 64 = 576 cycles, equal for every event | 572 in every run | bench, every sorting run |
-| Function | bench passes on RTL | 12 of 12 items pass, the carry case and the faulty BIST included; `+test=spi,windows`, `windows,spi` and `reset_core,spi` pass since commit 97c457c, and each reset test after any other test since commit 2027f7e (48 orders) | release; run G3 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | pass, with survivors 22, 24, 25 and 109, which no test can reach (specification, Test plan); the sign-off run of `make signoff` and the release run on commit e6cdbde, as on commit f4509e0, proved 105 (a drain clock gate enable stuck at 1 that changes no output) equivalent, as run G3's run did; in the first release run, on commit 97c457c beside a CI run, 105 survived because its proof was stopped at its CPU limit with an empty log, as in two earlier CI runs | release; run G3 |
-| Coverage | 90% of lines and branches | pass | run G3 |
-| Bench time | the bench's runs under 40 s together | 27.8 s in the sign-off run of `make signoff` and 28.9 s in the release run on commit e6cdbde (met, the first with no other run beside it, the second beside the own checks); 38.7 s and 47 s in two `make bench` runs on commit df553aa beside one routing run (met in the first), 52 s in the sign-off run of `make signoff` and 47 s in the release run on commit f4509e0, 65 s in the first release run beside a CI run, 50 s in run G3's sign-off (missed) | release; `make bench`, commit df553aa; run G3; [bench time](runs/bench_time.rst) |
-| Gate-level bench, memory BIST on the final netlist | every run on the synthesized and the final netlist, three random starts and all ones | 14 of 14 items pass, the bist run among them: memory BIST through all 13 SRAMs, started from SPI, passes on the final netlist | run G3 (gatesim) |
-| Equivalence | final netlist equal to the synthesized one | 6 of 6 items pass | run G3 |
-| RTL match, structure, crossings, size, placement, macros, grid, constraints, exceptions, SDC, corners, parasitics, antennas | pass | all pass (grid 11 of 11, crossings 6 of 6, macros 15 of 15, constrained 19 of 19, SDC 24 of 24, corners 12 of 12, parasitics 3 of 3) | run G3 |
-| Power and IR drop | power on the workload, static drop within the limit | power and IR pass: 48.6 mW at the typical corner; worst static drop 0.32% on VDD and 0.28% on VSS at the workload's peak, 0.405% and 0.354% at 1.25 times peak, against 2% (sign-off's IR check and `make supply-figures`, estimates: typical corner, activity without cell delays); drop maps in the integration notes | release; run G3 |
+| Function | bench passes on RTL | 12 of 12 items pass, the carry case and the faulty BIST included; `+test=spi,windows`, `windows,spi` and `reset_core,spi` pass since commit 97c457c, and each reset test after any other test since commit 2027f7e (48 orders) | run J7; run J6 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | pass (90% and 95%), with survivors 22, 24, 25 and 109, which no test can reach (specification, Test plan) | run J7; run J6 |
+| Coverage | 90% of lines and branches | pass: 99.66% of lines, 98.72% of branches | run J7 |
+| Bench time | the bench's runs under 40 s together | 28.7 s in run J7's sign-off with no other sign-off run beside it; 29.1 s in run J6's beside run J7's flow; earlier runs beside other work took up to 65 s ([bench time](runs/bench_time.rst)) | run J7; run J6 |
+| Gate-level bench, memory BIST on the final netlist | every run on the synthesized and the final netlist, three random starts and all ones | 14 of 14 items pass, the bist run among them: memory BIST through all 13 SRAMs, started from SPI, passes on the final netlist | run J7 (gatesim) |
+| Equivalence | final netlist equal to the synthesized one | 6 of 6 items pass | run J7 |
+| RTL match, structure, crossings, size, placement, macros, grid, constraints, exceptions, SDC, corners, parasitics, antennas | pass | all pass (grid 11 of 11, crossings 6 of 6, macros 15 of 15, constrained 19 of 19, SDC 24 of 24, corners 12 of 12, parasitics 3 of 3) | run J7 |
+| Power and IR drop | power on the workload, static drop within the limit | power and IR pass: 43.5 mW at the typical corner, of which the clock 22.43 mW (release 1.1: 48.6 and 27.52 mW); worst static drop 0.300% (3.601 mV) against 2% (estimates: typical corner, activity without cell delays) | run J7 |
 | Early sign-off (constraints) | lock, sdc, constrained, exceptions pass | all pass on the placed database of run D | `make early`, commit 065ca2c |
-| Utilization | 53% of the core | 53.0% (cells 1.475 mm2, macros 2.393 mm2, core 7.295 mm2) | `make check-floorplan-final`, run G3 |
-| Die | square, at most 11.8 mm2 | 3,422.88 um square, 11.72 mm2 | run G3 |
-| Setup, extracted | no miss | pass: +0.192 ns at the slow corner in func (counter macro read flops to write value registers), recovery +1.729 ns; shift +4.777 ns; run F missed by 1.702 ns | run G3 |
-| Hold, extracted | no miss | pass: func and shift +0.001 ns at the fast corner (edge unit E1's read flops to its select registers), +0.108 ns slow, +0.072 ns typical; sort outputs +0.076 ns fast, +0.284 ns typical, +0.764 ns slow; run F missed the sort outputs by up to 1.256 ns | run G3 |
-| Slew and capacitance | no miss | pass at every corner in both modes; run F had 50 slew and 12 capacitance misses | run G3 |
-| Clocks | port registers within 0.5 ns of the mean, clock pin slew at most 150 ps at the typical corner, fanout 8 | pass (16 of 16 items); clock pin slew up to 139 ps at the slow corner, largest clock net fanout 8; core tree skew 2.950 ns at the slow corner and 1.407 ns at the fast | run G3; `make cts-reports-final` |
-| Scan shift, final netlist | every chain shifts its length | four chains of 2,568 flops, each marker after exactly its length; the cut chain fails | `make scan-shift scan-shift-fault`, run G3 |
-| No unknown control output after reset, final netlist | pass | pass; the fault copy fails | `make xcheck xcheck-fault`, run G3 |
-| Event port hold (R8) | no miss at either corner | +0.932 ns slow, +1.145 ns fast | `make cts-reports-final`, run G3 |
-| SRAM clock lead (R7) | 0.8 ns at the slow corner | +0.369 to +1.440 ns at the slow corner: four of the 13 macros lead their driving registers by less than 0.8 ns, and hold at every macro pin passes in sign-off | `make cts-reports-final`, run G3 |
-| Global routing | no overflow | run G: 0 overflow, 19.86% | [closure, run F's ECO](runs/closure3.rst) |
-| Detailed routing | no marker | 0 router markers after the final ECO; sign-off's routing check passes, 6 of 6 items: no rule break, no short, no net or port pin above TopMetal1, no net above TopMetal2. Run G3 failed `top_layer` on its 66 signal port pins on TopMetal2 | release (run G4); run G3 |
-| Signals above TopMetal1 | none; TopMetal2 carries power only | sign-off's routing check, `top_layer`: 0 nets above TopMetal1, wires and port pins counted; its shape list has the 66 signal ports on TopMetal1 and the 4 supply ports on TopMetal2. Every signal port's GDS label is on TopMetal1 over a TopMetal1 pin inside its bond pad (`make handoff`); the copy with `ev_clk` labelled on TopMetal2 fails (`make handoff-fault`) | release (run G4); `make handoff handoff-fault` on commit 2502280 |
-| Antennas | no violation | pass | run G3 |
-| LVS | every pin on its net | pass, 27 of 27 items, with the kit's magic extraction in 5,798 s of the run (`patience = 2`); the SRAMs, pads, bond pads and fillers are black boxes; run F's extraction had timed out | run G3 |
-| DRC | no marker | pass, 3 of 3 items in 12,434 s of the run: no counted marker in any rule group, density included; 1,043 Pad.fR markers where the kit's bond pads meet their I/O cells are noted and not counted | run G3 |
-| Power, clear and BIST windows (R6) | below the workload | pass: core power 55.1 mW in the workload window, counter clear 52.1 mW (0.95 times) and BIST 48.5 mW (0.88 times), 62.5, 59.4 and 55.7 mW with the pads (estimates: typical corner, the flow's own parasitics, activity without cell delays); on runs F and G the gate-level bench had run no test in its windows (design review C17) | `make power-windows`, run G3 |
-| Current density | under 70% of the LEF limit at 1.25 times peak | pass: worst 40.4% of the DC limit at 1.25 times peak, in a standard cell's own VDD pin (Metal1, 0.26 um, at (1335.09, 2029.55) um); the grid, vias and pad connections at most 26.6% on run G; the fault cases fail | `make current-density current-density-fault`, run G3 |
-| TopMetal2 spacing (TM2.bR) | 5 um where wider than 5 um over 50 um | 0 violations on the tapeout GDS; the fault case fails | `make check-tm2 check-tm2-fault`, run G3 |
-| Hand-off views | each view read back | built from run G4's database and the whole run's parasitics and read back: tapeout GDS (every signal port labelled on TopMetal1 over its bond pad), LEF abstract, netlists with and without supply pins, SPEF and Liberty model at three corners (one session a corner, without the constraints' driving cell), SDC of both modes (12 views); the cut SPEF, the abstract without a pin and the GDS with a port labelled on TopMetal2 fail (`make handoff-fault`) | `make handoff handoff-fault` on commit 2502280, run G4 (release) |
-| Pinout | 86 pads, each on its interface's side, a supply pair on each side | pass, `doc/pinout.rst` from run G4's database, with each port pin's layer: TopMetal1 for the 66 signal pads, TopMetal2 for the 20 supply pads; the coordinates are run G3's | `make pinout pinout-fault`, run G4 (release) |
-| CI time | about 20 minutes | 16 and 17 minutes, `ci: 2 passed, 0 failed`, the second beside the rebuild's routing; 32 minutes beside the release run | `.ci/run` on clean clones of commits 9b2cc56 and df553aa; commit 97c457c |
-| Rebuild | `make signoff` from an empty build folder gives the same chip | commit e6cdbde (release 1.1): every stage log equal to the rebuild of run G3 apart from the 66 port pins' layer, `6_final.v` and `6_final.sdc` run G3's byte for byte, sign-off PASS; commit f3db852: every figure recorded for runs G and G3 repeated, from synthesis to the final ECO, the floorplan check and the own checks, and the final database run G3's byte for byte, its sign-off OPEN on the routing `tool:` row alone | [release 1.1](runs/release11.rst), commit e6cdbde; [rebuild from an empty build folder](runs/rebuild1.rst), commit f3db852 |
+| Utilization | 53% of the core | 52.4% (cells 1.431 mm2, macros 2.393 mm2, core 7.295 mm2) | run J7 |
+| Die | square, at most 11.8 mm2 | 3,422.88 um square, 11.72 mm2 | run J7 |
+| Setup, extracted | no miss | pass: +0.367 ns at the slow corner in func, +5.224 ns in shift; recovery +4.568 ns | run J7; run J6 |
+| Hold, extracted | no miss | pass: +0.0339 ns at the fast corner in func and shift (register file descriptor 8 to descriptor 2, captured behind a clock pin buffer of the final ECO), +0.163 ns slow and +0.110 ns typical in func; removal +0.660 ns fast; sort outputs +0.133 ns fast and +0.748 ns slow | run J7; run J6 (`make cts-reports-final`) |
+| Slew and capacitance | no miss | pass at every corner in both modes (electrical, 19 of 19 items) | run J7 |
+| Clocks | port registers within 0.5 ns of the mean, clock pin slew at most 150 ps at the typical corner, fanout 8 | pass (16 of 16 items); clock pin slew up to 102.1 ps at the typical corner and 137 ps at the slow, largest clock net fanout 8; core register skew 1.709 ns at the slow corner (2.527 to 4.236 ns) and 0.778 ns at the fast, against the tree plan's 0.5 ns | run J7; run J6 (`make cts-reports-final`) |
+| Scan shift, final netlist | every chain shifts its length | every chain of 2,568 flops delivers its marker after exactly its length; the cut chain fails | `make scan-shift scan-shift-fault`, run J6 |
+| No unknown control output after reset, final netlist | pass | pass; the fault copy fails | `make xcheck xcheck-fault`, run J6 |
+| Event port hold (R8) | no miss at either corner | +0.600 ns slow, +1.006 ns fast | `make cts-reports-final`, run J6 |
+| SRAM clock lead (R7) | 0.8 ns at the slow corner | +0.259 to +1.236 ns at the slow corner: five counter macros lead their driving registers by less than 0.8 ns, and hold at every macro pin passes in sign-off | `make cts-reports-final`, run J6 |
+| Global routing | no overflow | 0 overflow, 21.73% of the resources used | run J7 (`5_1_grt.log`) |
+| Detailed routing | no marker | 0 router markers after the final ECO; sign-off's routing check passes, 6 of 6 items: no rule break, no short, no net or port pin above TopMetal1, no net above TopMetal2 | run J7 |
+| Signals above TopMetal1 | none; TopMetal2 carries power only | sign-off's routing check, `top_layer`, passes; every signal port's GDS label is on TopMetal1 over a TopMetal1 pin inside its bond pad (`make handoff`); the copy with `ev_clk` labelled on TopMetal2 fails (`make handoff-fault`) | run J7; run J6 |
+| Antennas | no violation | pass | run J7 |
+| LVS | every pin on its net | pass, 27 of 27 items, with the kit's magic extraction, in 2,417 s of the run; the SRAMs, pads, bond pads and fillers are black boxes | run J7 |
+| DRC | no marker | pass, 3 of 3 items in 4,934 s of the run: no counted marker in any rule group, density included (Metal1 39.51% of the chip, Activ 35.33% against 35%); 1,043 Pad.fR markers where the kit's bond pads meet their I/O cells are noted and not counted | run J7; run J6 (density log) |
+| Power, clear and BIST windows (R6) | below the workload | pass: core power 49.1 mW in the workload window, counter clear 47.2 mW (0.96 times) and BIST 43.0 mW (0.88 times), 56.5, 54.5 and 50.2 mW with the pads (estimates: typical corner, activity without cell delays) | `make power-windows`, run J6 |
+| Current density | under 70% of the LEF limit at 1.25 times peak | pass: worst 35.7% of the DC limit at 1.25 times peak, in a standard cell's own VSS pin (Metal1, 0.26 um, at (2106.86, 2306.05) um); the fault cases fail | `make current-density current-density-fault`, run J6 |
+| TopMetal2 spacing (TM2.bR) | 5 um where wider than 5 um over 50 um | 0 violations on the tapeout GDS; the fault case fails | `make check-tm2 check-tm2-fault`, run J6 |
+| Hand-off views | each view read back | built from run J6's database (run J7's byte for byte) and the whole run's parasitics and read back: tapeout GDS (1,219,071 fill shapes; every signal port labelled on TopMetal1 over its bond pad), LEF abstract, netlists with and without supply pins, SPEF and Liberty model at three corners (one session a corner, without the constraints' driving cell), SDC of both modes (12 views), read at three corners in func and the slow corner in shift; the cut SPEF, the abstract without a pin and the GDS with a port labelled on TopMetal2 fail | `make handoff handoff-fault` on commit 3a67e6c, run J6 |
+| Pinout | 86 pads, each on its interface's side, a supply pair on each side | pass, `doc/pinout.rst` from run J6's database, with each port pin's layer: TopMetal1 for the 66 signal pads, TopMetal2 for the 20 supply pads; only its header changed from release 1.1's | `make pinout pinout-fault` on commit 3a67e6c, run J6 |
+| CI time | about 20 minutes | 11 minutes, `ci: 2 passed, 0 failed`, beside run J7's DRC; 16 and 17 minutes on commits 9b2cc56 and df553aa | `.ci/run` on clean clones of commits 5156833, 9b2cc56 and df553aa |
+| Rebuild | `make signoff` from an empty build folder gives the same chip | commit 3a67e6c: final database run J6's byte for byte (sha256 d74a3b8b...), tapeout GDS equal to run J6's by `strmcmp`, sign-off PASS | [release 1.2](runs/release12.rst), run J7 |
 
 ## What is open
 
-Release 1.1 is signed off; main's rebuilt tree is not yet. These items stay open or are known weaknesses:
+Releases 1.1 and 1.2 are signed off. These items stay open or are known weaknesses; run J6's figures are release 1.2's, whose final database is run J6's byte for byte:
 
-- **Release 1.2 is not yet marked.** Run J6's database passed the whole sign-off run with `--record` (SIGNOFF PASS, 29 passed) and every own check once its tapeout GDS carried the Metal1 fill of commit 3a67e6c; the first run on it had failed DRC rule M1Fil.h in one 800 um window (24.834% against 25%), where the fill had kept the filler cells whole. The density deck now reads Metal1 at 39.51% of the chip, and Activ at 35.33% against its minimum of 35%, a thin margin. Still to do: run J7's whole sign-off and own checks (the rebuild from an empty build folder on commit 3a67e6c, whose final database is run J6's byte for byte), the release run, the hand-off views and the pinout ([release 1.2](runs/release12.rst)). On run J6 the tree's targets stand: register skew 1.709 ns at the slow corner (target 0.5 ns), worst insertion 4.236 ns (3.7 ns), five counter macros leading by 0.259 to 0.612 ns (0.8 ns), smallest hold +0.0339 ns (+0.050 ns), readout and SPI means +0.348 and -0.391 ns from the core's (0.15 ns); met are the event and sort ports' hold at both corners, the fast insertion (1.906 ns), clock pin slew (102.1 ps typical) and fanout, and clock power, 22.43 mW against release 1.1's 27.52 mW. The balancing judged the tree on the placement's estimates, which read the register tree about 0.5 ns slower than the extraction and some long tap wires faster, so its window did not survive extraction; calibrating the tree stage's clock wires by length, or balancing again on the timing ECO's extraction, is the next step.
+- **Clock tree targets of release 1.2 not met.** On release 1.2's chip the tree's targets stand: register skew 1.709 ns at the slow corner (target 0.5 ns), worst insertion 4.236 ns (3.7 ns), five counter macros leading by 0.259 to 0.612 ns (0.8 ns), smallest hold +0.0339 ns (+0.050 ns), readout and SPI means +0.348 and -0.391 ns from the core's (0.15 ns); met are the event and sort ports' hold at both corners, the fast insertion (1.906 ns), clock pin slew (102.1 ps typical) and fanout, and clock power, 22.43 mW against release 1.1's 27.52 mW. The balancing judged the tree on the placement's estimates, which read the register tree about 0.5 ns slower than the extraction and some long tap wires faster, so its window did not survive extraction. Three attempts at the balancing (runs J3 and J4, and the trial on run J4's bare tree) judged the tree on those estimates; calibrating the tree stage's clock wires by length, or balancing again on the timing ECO's extraction, is the next step ([release 1.2](runs/release12.rst)).
+- **Activ density** is 35.33% of the chip against the kit's minimum of 35% (the density deck's log on release 1.2's chip), a thin margin that the Activ fill sets.
+- **Supply figures** (`make supply-figures`, drop maps at 1.25 times peak) were not made on release 1.2's chip; sign-off's IR check gives 0.300% of static drop.
 - **Hold margin.** Release 1.1 meets hold at the fast corner by 0.001 ns. The final ECO now reads sign-off's parasitics again after each repair round, and gives each endpoint that the repair leaves under 0.12 ns a delay cell at its pin, because the repair reads each net on which it has tried a move by its estimate and takes such endpoints as mended. On run J4, with the patch at 0.08 ns, sign-off read +0.0437 ns in `func` (a counter macro's `A_DIN[23]`, where the ECO had read +0.080 ns) and +0.0417 ns in `shift`, both at the fast corner, against the target of +0.050 ns. The `shift` path (the SPI unit's `hold_address[15]` to the register file's `request_address[15]`) is a crossing that `func` does not time for hold, so only the timing ECO repairs it, to 0.050 ns on its own view; the final ECO times `func` alone. On run J6, with the patch at 0.12 ns, sign-off reads +0.0339 ns at the fast corner in both modes, on a register whose clock passes one of the final ECO's 40 clock pin buffers: the ECO reads that buffer's input net on its estimate, and sign-off puts the capture clock 0.18 ns later. Still below the target.
 - **SRAM lead at the east edge (R7).** The four counter macros of set B lead their driving registers by 0.795 to 0.832 ns on run J3's tree stage against the step's 1.0 ns, because they stand up to 2.5 mm from the `ev_clk` pad and no branch within reach of them leaves early enough. A second trunk along the spine to the east edge would remove it. Release 1.1 has four macros at 0.369 to 0.734 ns; hold at every macro pin passes in its sign-off.
 - **Sort port hold.** The forwarded clock's gate hangs on the sort registers' leaf nearest the `sort_clk` pad, but on run J4 that leaf arrived 0.1 ns after the registers' at the fast corner, and the pad rises more slowly than it falls, so with the two delay cells the port's hold read -0.029 ns at the fast corner on the timing ECO's chip. The hold repair cannot add delay there, since every load between a sort register and its pad is a held delay cell or the pad; the final ECO now adds a delay cell ahead of the pad of each output still under 0.08 ns at any corner, which on run J4's timing ECO database read every sort output at +0.141 ns or more, with setup +2.988 ns or more. On run J6's final chip the port's hold is +0.748 ns slow and +0.133 ns fast (`make cts-reports-final`), met.
 - **Timing ECO estimates (C15)** are fixed at their cause: both ECOs time the sort port by data checks from the `sort_clk` pin, which `make sort-port-check` finds equal to one-corner sessions on release 1.1's chip. On run J4 the final ECO's data checks read `sort_left` at -0.029 ns, as a one-corner session did (-0.0292 ns).
-- **Reset trees** are built for both synchronized resets since commit c5a6172 (recovery +4.796 ns slow and removal +1.211 ns fast with ideal clocks on release 1.1's placement, estimates); recovery and removal on the extracted chip are still to be measured. Release 1.1 has none, with recovery met by 1.729 ns.
+- **Reset trees** are built for both synchronized resets since commit c5a6172. On run J6's extracted chip, in sign-off's slack check with the Metal1 fill of commit 3a67e6c, recovery is met by 4.5675 ns at the slow corner and removal by 0.66043 ns at the fast corner in `func` (release 1.1, which has no reset tree: recovery met by 1.729 ns).
 - The bench's runs take 27.8 to 65 s together against the 40 s that sign-off asks for, with the machine's load ([bench time](runs/bench_time.rst)). They met it in both sign-off runs of commit e6cdbde (27.8 s and 28.9 s), with no other sign-off or flow run beside the bench, and in one of two `make bench` runs on commit df553aa, and missed it in the other and in every earlier sign-off run (52 s and 47 s in those of commit f4509e0), each with other runs beside it.
 - Four mutant survivors remain that no test can reach: the stray-word counter's saturation (2^32 words), the readout reset synchronizer's test bypass (no consequence at the pins in zero-delay simulation), the lost reset of the parameter strobe (cleared at the first clock edge while its readers are still in reset), and an inverted BIST read enable at counter macro A2 (the netlist that sign-off mutates turns the counter-pair select of `mbist` into a part-select that starts at a negative index, which Verilator fills with X as a whole; on the RTL the bist test fails with this change). The pacing counter of BIST has no mutant in the draw. Survivor 105 (the drain clock gate's enable stuck at 1) changes no output; under load its proof ran out of time in two CI runs and in the first release run.
 - The Verilator release on this machine drops a process's wake-up when its trigger lies in the upper half of a 64-bit trigger word and the writer waits on the same variable in the same step. The bench yields once before its dispatcher waits (commit 50669da); seven other waits of the bench sit in the same half-word of the gate-level build and have no such writer, but the hazard is not checked by any test.
