@@ -52,6 +52,14 @@ module hist_ctrl
   logic [3:0]              shift_step;
   logic                    address_finish;
 
+  // bin fields of the descriptors, held for one event
+  logic                               descriptor_clk;
+  logic [DESCRIPTORS-1:0]             held_two_d;
+  logic [DESCRIPTORS-1:0][4:0]        held_param_x;
+  logic [DESCRIPTORS-1:0][4:0]        held_param_y;
+  logic [DESCRIPTORS-1:0][3:0]        held_bits_x;
+  logic [DESCRIPTORS-1:0][3:0]        held_bits_y;
+
   // event hits
   logic [BIN_BITS-1:0]                  descriptor_bin [DESCRIPTORS];
   logic                                 event_pending;
@@ -140,6 +148,28 @@ module hist_ctrl
     shift_step <= address_step[3:0];
   end
 
+  // The generators read their descriptor's bin fields over some 50 cycles,
+  // so each event uses one copy of them, taken in the cycle of params_strobe
+  // before the first scan. A descriptor written meanwhile then gives the old
+  // or the new value of each field, never a mix within one field. The base,
+  // the enable and the gate are each read in a single cycle.
+  clock_gate u_descriptor_gate (
+    .clk(clk),
+    .enable(params_strobe),
+    .scan_en(scan_en),
+    .gclk(descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk) begin
+    for (int d = 0; d < DESCRIPTORS; d++) begin
+      held_two_d[d] <= descriptors[d].two_d;
+      held_param_x[d] <= descriptors[d].param_x;
+      held_param_y[d] <= descriptors[d].param_y;
+      held_bits_x[d] <= descriptors[d].bits_x;
+      held_bits_y[d] <= descriptors[d].bits_y;
+    end
+  end
+
   // bin generators
   hist_addr u_hist_addr0 (
     .clk(clk),
@@ -149,11 +179,11 @@ module hist_ctrl
     .shift_enable(shift_enable),
     .shift_step(shift_step),
     .finish(address_finish),
-    .two_d(descriptors[0].two_d),
-    .param_x(descriptors[0].param_x),
-    .param_y(descriptors[0].param_y),
-    .bits_x(descriptors[0].bits_x),
-    .bits_y(descriptors[0].bits_y),
+    .two_d(held_two_d[0]),
+    .param_x(held_param_x[0]),
+    .param_y(held_param_y[0]),
+    .bits_x(held_bits_x[0]),
+    .bits_y(held_bits_y[0]),
     .base(hist_base[0]),
     .bin(descriptor_bin[0])
   );
@@ -166,11 +196,11 @@ module hist_ctrl
     .shift_enable(shift_enable),
     .shift_step(shift_step),
     .finish(address_finish),
-    .two_d(descriptors[1].two_d),
-    .param_x(descriptors[1].param_x),
-    .param_y(descriptors[1].param_y),
-    .bits_x(descriptors[1].bits_x),
-    .bits_y(descriptors[1].bits_y),
+    .two_d(held_two_d[1]),
+    .param_x(held_param_x[1]),
+    .param_y(held_param_y[1]),
+    .bits_x(held_bits_x[1]),
+    .bits_y(held_bits_y[1]),
     .base(hist_base[1]),
     .bin(descriptor_bin[1])
   );
@@ -183,11 +213,11 @@ module hist_ctrl
     .shift_enable(shift_enable),
     .shift_step(shift_step),
     .finish(address_finish),
-    .two_d(descriptors[2].two_d),
-    .param_x(descriptors[2].param_x),
-    .param_y(descriptors[2].param_y),
-    .bits_x(descriptors[2].bits_x),
-    .bits_y(descriptors[2].bits_y),
+    .two_d(held_two_d[2]),
+    .param_x(held_param_x[2]),
+    .param_y(held_param_y[2]),
+    .bits_x(held_bits_x[2]),
+    .bits_y(held_bits_y[2]),
     .base(hist_base[2]),
     .bin(descriptor_bin[2])
   );
@@ -200,11 +230,11 @@ module hist_ctrl
     .shift_enable(shift_enable),
     .shift_step(shift_step),
     .finish(address_finish),
-    .two_d(descriptors[3].two_d),
-    .param_x(descriptors[3].param_x),
-    .param_y(descriptors[3].param_y),
-    .bits_x(descriptors[3].bits_x),
-    .bits_y(descriptors[3].bits_y),
+    .two_d(held_two_d[3]),
+    .param_x(held_param_x[3]),
+    .param_y(held_param_y[3]),
+    .bits_x(held_bits_x[3]),
+    .bits_y(held_bits_y[3]),
     .base(hist_base[3]),
     .bin(descriptor_bin[3])
   );
@@ -217,11 +247,11 @@ module hist_ctrl
     .shift_enable(shift_enable),
     .shift_step(shift_step),
     .finish(address_finish),
-    .two_d(descriptors[4].two_d),
-    .param_x(descriptors[4].param_x),
-    .param_y(descriptors[4].param_y),
-    .bits_x(descriptors[4].bits_x),
-    .bits_y(descriptors[4].bits_y),
+    .two_d(held_two_d[4]),
+    .param_x(held_param_x[4]),
+    .param_y(held_param_y[4]),
+    .bits_x(held_bits_x[4]),
+    .bits_y(held_bits_y[4]),
     .base(hist_base[4]),
     .bin(descriptor_bin[4])
   );
@@ -234,11 +264,11 @@ module hist_ctrl
     .shift_enable(shift_enable),
     .shift_step(shift_step),
     .finish(address_finish),
-    .two_d(descriptors[5].two_d),
-    .param_x(descriptors[5].param_x),
-    .param_y(descriptors[5].param_y),
-    .bits_x(descriptors[5].bits_x),
-    .bits_y(descriptors[5].bits_y),
+    .two_d(held_two_d[5]),
+    .param_x(held_param_x[5]),
+    .param_y(held_param_y[5]),
+    .bits_x(held_bits_x[5]),
+    .bits_y(held_bits_y[5]),
     .base(hist_base[5]),
     .bin(descriptor_bin[5])
   );
@@ -251,11 +281,11 @@ module hist_ctrl
     .shift_enable(shift_enable),
     .shift_step(shift_step),
     .finish(address_finish),
-    .two_d(descriptors[6].two_d),
-    .param_x(descriptors[6].param_x),
-    .param_y(descriptors[6].param_y),
-    .bits_x(descriptors[6].bits_x),
-    .bits_y(descriptors[6].bits_y),
+    .two_d(held_two_d[6]),
+    .param_x(held_param_x[6]),
+    .param_y(held_param_y[6]),
+    .bits_x(held_bits_x[6]),
+    .bits_y(held_bits_y[6]),
     .base(hist_base[6]),
     .bin(descriptor_bin[6])
   );
@@ -268,11 +298,11 @@ module hist_ctrl
     .shift_enable(shift_enable),
     .shift_step(shift_step),
     .finish(address_finish),
-    .two_d(descriptors[7].two_d),
-    .param_x(descriptors[7].param_x),
-    .param_y(descriptors[7].param_y),
-    .bits_x(descriptors[7].bits_x),
-    .bits_y(descriptors[7].bits_y),
+    .two_d(held_two_d[7]),
+    .param_x(held_param_x[7]),
+    .param_y(held_param_y[7]),
+    .bits_x(held_bits_x[7]),
+    .bits_y(held_bits_y[7]),
     .base(hist_base[7]),
     .bin(descriptor_bin[7])
   );
@@ -285,11 +315,11 @@ module hist_ctrl
     .shift_enable(shift_enable),
     .shift_step(shift_step),
     .finish(address_finish),
-    .two_d(descriptors[8].two_d),
-    .param_x(descriptors[8].param_x),
-    .param_y(descriptors[8].param_y),
-    .bits_x(descriptors[8].bits_x),
-    .bits_y(descriptors[8].bits_y),
+    .two_d(held_two_d[8]),
+    .param_x(held_param_x[8]),
+    .param_y(held_param_y[8]),
+    .bits_x(held_bits_x[8]),
+    .bits_y(held_bits_y[8]),
     .base(hist_base[8]),
     .bin(descriptor_bin[8])
   );
@@ -302,11 +332,11 @@ module hist_ctrl
     .shift_enable(shift_enable),
     .shift_step(shift_step),
     .finish(address_finish),
-    .two_d(descriptors[9].two_d),
-    .param_x(descriptors[9].param_x),
-    .param_y(descriptors[9].param_y),
-    .bits_x(descriptors[9].bits_x),
-    .bits_y(descriptors[9].bits_y),
+    .two_d(held_two_d[9]),
+    .param_x(held_param_x[9]),
+    .param_y(held_param_y[9]),
+    .bits_x(held_bits_x[9]),
+    .bits_y(held_bits_y[9]),
     .base(hist_base[9]),
     .bin(descriptor_bin[9])
   );
@@ -319,11 +349,11 @@ module hist_ctrl
     .shift_enable(shift_enable),
     .shift_step(shift_step),
     .finish(address_finish),
-    .two_d(descriptors[10].two_d),
-    .param_x(descriptors[10].param_x),
-    .param_y(descriptors[10].param_y),
-    .bits_x(descriptors[10].bits_x),
-    .bits_y(descriptors[10].bits_y),
+    .two_d(held_two_d[10]),
+    .param_x(held_param_x[10]),
+    .param_y(held_param_y[10]),
+    .bits_x(held_bits_x[10]),
+    .bits_y(held_bits_y[10]),
     .base(hist_base[10]),
     .bin(descriptor_bin[10])
   );
@@ -336,11 +366,11 @@ module hist_ctrl
     .shift_enable(shift_enable),
     .shift_step(shift_step),
     .finish(address_finish),
-    .two_d(descriptors[11].two_d),
-    .param_x(descriptors[11].param_x),
-    .param_y(descriptors[11].param_y),
-    .bits_x(descriptors[11].bits_x),
-    .bits_y(descriptors[11].bits_y),
+    .two_d(held_two_d[11]),
+    .param_x(held_param_x[11]),
+    .param_y(held_param_y[11]),
+    .bits_x(held_bits_x[11]),
+    .bits_y(held_bits_y[11]),
     .base(hist_base[11]),
     .bin(descriptor_bin[11])
   );
@@ -353,11 +383,11 @@ module hist_ctrl
     .shift_enable(shift_enable),
     .shift_step(shift_step),
     .finish(address_finish),
-    .two_d(descriptors[12].two_d),
-    .param_x(descriptors[12].param_x),
-    .param_y(descriptors[12].param_y),
-    .bits_x(descriptors[12].bits_x),
-    .bits_y(descriptors[12].bits_y),
+    .two_d(held_two_d[12]),
+    .param_x(held_param_x[12]),
+    .param_y(held_param_y[12]),
+    .bits_x(held_bits_x[12]),
+    .bits_y(held_bits_y[12]),
     .base(hist_base[12]),
     .bin(descriptor_bin[12])
   );
@@ -370,11 +400,11 @@ module hist_ctrl
     .shift_enable(shift_enable),
     .shift_step(shift_step),
     .finish(address_finish),
-    .two_d(descriptors[13].two_d),
-    .param_x(descriptors[13].param_x),
-    .param_y(descriptors[13].param_y),
-    .bits_x(descriptors[13].bits_x),
-    .bits_y(descriptors[13].bits_y),
+    .two_d(held_two_d[13]),
+    .param_x(held_param_x[13]),
+    .param_y(held_param_y[13]),
+    .bits_x(held_bits_x[13]),
+    .bits_y(held_bits_y[13]),
     .base(hist_base[13]),
     .bin(descriptor_bin[13])
   );
@@ -387,11 +417,11 @@ module hist_ctrl
     .shift_enable(shift_enable),
     .shift_step(shift_step),
     .finish(address_finish),
-    .two_d(descriptors[14].two_d),
-    .param_x(descriptors[14].param_x),
-    .param_y(descriptors[14].param_y),
-    .bits_x(descriptors[14].bits_x),
-    .bits_y(descriptors[14].bits_y),
+    .two_d(held_two_d[14]),
+    .param_x(held_param_x[14]),
+    .param_y(held_param_y[14]),
+    .bits_x(held_bits_x[14]),
+    .bits_y(held_bits_y[14]),
     .base(hist_base[14]),
     .bin(descriptor_bin[14])
   );
@@ -404,11 +434,11 @@ module hist_ctrl
     .shift_enable(shift_enable),
     .shift_step(shift_step),
     .finish(address_finish),
-    .two_d(descriptors[15].two_d),
-    .param_x(descriptors[15].param_x),
-    .param_y(descriptors[15].param_y),
-    .bits_x(descriptors[15].bits_x),
-    .bits_y(descriptors[15].bits_y),
+    .two_d(held_two_d[15]),
+    .param_x(held_param_x[15]),
+    .param_y(held_param_y[15]),
+    .bits_x(held_bits_x[15]),
+    .bits_y(held_bits_y[15]),
     .base(hist_base[15]),
     .bin(descriptor_bin[15])
   );
@@ -521,7 +551,9 @@ module hist_ctrl
   assign swap_allowed = idle_set_drained & ~drain_busy & ~clear_active & ~swap_pending;
   assign swap_now = swap_pending & ~hist_busy;
 
-  // accept, finish and abort drains
+  // Accept, finish and abort drains. The register file refuses a drain
+  // during a drain, a counter clear and either soft reset, so a start that
+  // it answered OK always passes this guard.
   assign drain_stop = soft_reset | readout_soft_reset;
   assign drain_accept = drain_start & ~drain_busy & ~clear_active & ~drain_stop;
   assign drain_finish = drain_busy & drain_pushed & fifo_last_sent & ~drain_stop;

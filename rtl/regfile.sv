@@ -141,6 +141,7 @@ module regfile
   logic swap_request;
   logic drain_request;
   logic bist_request;
+  logic sets_free;
   logic swap_allowed;
   logic drain_allowed;
   logic bist_allowed;
@@ -275,17 +276,20 @@ module regfile
   assign control_write = execute & command_write & region_small & index_select[A_CONTROL[4:0]];
   assign flags_write = execute & command_write & region_small & index_select[A_FLAGS[4:0]];
   assign command_access = command_write & region_small & index_select[A_COMMAND[4:0]];
-  assign command_multiple = (request_data[COMMAND_SWAP] & request_data[COMMAND_DRAIN])
-                          | (request_data[COMMAND_SWAP] & request_data[COMMAND_BIST])
-                          | (request_data[COMMAND_DRAIN] & request_data[COMMAND_BIST]);
+  // more than one bit set anywhere in the word
+  assign command_multiple = |(request_data & (request_data - 32'd1));
 
   assign swap_request = execute & command_access & ~command_multiple & request_data[COMMAND_SWAP];
   assign drain_request = execute & command_access & ~command_multiple & request_data[COMMAND_DRAIN];
   assign bist_request = execute & command_access & ~command_multiple & request_data[COMMAND_BIST];
 
-  // accept commands as the counter sets allow
-  assign drain_allowed = ~drain_busy & ~clearing & ~clear_expected & ~bist_busy & ~bist_lock;
-  assign swap_allowed = drain_allowed & idle_set_drained & ~swap_pending;
+  // Accept commands as the counter sets allow. A drain or a swap waits for
+  // no drain, counter clear, BIST or core soft reset (clear_expected covers
+  // that reset). A drain is also refused during the readout soft reset, in
+  // which the histogram unit would drop its start; a swap is not.
+  assign sets_free = ~drain_busy & ~clearing & ~clear_expected & ~bist_busy & ~bist_lock;
+  assign drain_allowed = sets_free & ~readout_soft_reset;
+  assign swap_allowed = sets_free & idle_set_drained & ~swap_pending;
   assign bist_allowed = idle & ~drain_busy;
   assign command_refused = (swap_request & ~swap_allowed) | (drain_request & ~drain_allowed)
                          | (bist_request & ~bist_allowed);
