@@ -70,18 +70,18 @@ Resets
      - Wait 100 ns after ``rst_n`` rises before the first SPI frame. The counter clear then runs for 8,192 core cycles (82 us).
    * - CONTROL.CORE_RESET
      - write CONTROL (0x0001) with bit 1 set
-     - timed by the chip at 16 core cycles, and the bit reads 1 until it ends
+     - timed by the chip at 16 core cycles, and the bit reads 1 until it ends. ``rd_clk`` must run at 50 MHz meanwhile.
      - The counter clear runs again, and the configuration is kept.
    * - CONTROL.READOUT_RESET
      - write CONTROL with bit 2 set
-     - timed by the chip at 16 core cycles
+     - timed by the chip at 16 core cycles. ``rd_clk`` must run at 50 MHz meanwhile.
      - The readout FIFO and port are empty, and a drain in progress is aborted.
    * - ``spi_cs_n`` high
      - pin, clears the SPI frame logic
      - 50 ns between frames
      - The next frame may start.
 
-While ``rst_n`` is low, no SPI frame is answered and no event is accepted. During the counter clear, STATUS.CLEARING is set and events are ignored, so RUN takes effect only once the clear has ended.
+At other times after ``rst_n``, ``rd_clk`` may stop, and a drain then waits. While ``rst_n`` is low, no SPI frame is answered and no event is accepted. During the counter clear, STATUS.CLEARING is set and events are ignored, so RUN takes effect only once the clear has ended.
 
 Port timing at the pins
 -----------------------

@@ -125,14 +125,14 @@ Each event that is not accepted is dropped whole. It gets no sort decision and n
    * - Case
      - Outcome
    * - First word while STATUS.RUNNING is low
-     - Ignored, not counted
+     - Ignored, not counted, also when it is early
    * - First word less than 512 cycles after the last accepted event's
      - EVENTS_EARLY is incremented; the rest of the event is ignored
    * - ``ev_valid`` low before the 32nd word
      - EVENTS_BROKEN is incremented
    * - ``ev_first`` on words 2 to 32
      - EVENTS_BROKEN is incremented, and the marked word starts a new event, which is judged by the same rules
-   * - ``ev_valid`` high with ``ev_first`` low outside an event
+   * - ``ev_valid`` high with ``ev_first`` low outside an event, whether or not RUNNING is set
      - WORDS_STRAY is incremented once for each such word
    * - 32nd word of an accepted event
      - EVENTS_ACCEPTED is incremented
@@ -149,7 +149,7 @@ Decisions follow the order of the events.
 Readout port
 ------------
 
-The readout port is a 16-bit valid/ready stream on ``rd_clk``. A word is transferred on each rising edge at which ``rd_valid`` and ``rd_ready`` are both high. While ``rd_valid`` is high and ``rd_ready`` is low, ``rd_data`` and ``rd_last`` do not change. ``rd_ready`` may be held low for any time, and the drain then waits with no word lost. Inputs are valid from 10 ns after one edge until 2 ns after the next, Outputs change no earlier than the edge and are valid 12 ns after it, which leaves the host 8 ns before the next edge.
+The readout port is a 16-bit valid/ready stream on ``rd_clk``. A word is transferred on each rising edge at which ``rd_valid`` and ``rd_ready`` are both high. While ``rd_valid`` is high and ``rd_ready`` is low, ``rd_data`` and ``rd_last`` do not change. ``rd_valid`` stays high until its word is transferred, except in a reset. ``rd_ready`` may be held low for any time, and the drain then waits with no word lost. Inputs are valid from 10 ns after one edge until 2 ns after the next. Outputs change no earlier than the edge and are valid 12 ns after it, which leaves the host 8 ns before the next edge.
 
 A drain sends 16,384 words: for bins 0 to 8,191 in order, the low half of the 32-bit counter and then the high half. ``rd_last`` is high on the 16,384th word only. An aborted drain stops without ``rd_last``.
 
@@ -197,7 +197,7 @@ For each bit *n* that the chip sends, the chip launches it on rising edge *n* �
    * - 0x02 BUSY
      - A memory window access while STATUS.IDLE is low, or a refused command; nothing was done, and the refusal is flagged in FLAGS
    * - 0x03 ERROR
-     - Unknown command or address, or a COMMAND write with more than one bit set; nothing was done
+     - Unknown command or address, or a COMMAND write with more than one bit set anywhere in the 32-bit word; nothing was done
    * - 0x00 no response
      - The core did not answer in time: it is in reset, its clock is stopped, or an earlier request is still unanswered
 
@@ -319,7 +319,7 @@ Every address holds one 32-bit register. Bits not listed read 0 and ignore write
      - undefined
      - See Memory windows
 
-Configuration registers may be written at any time, and take effect in the next core cycle. An event in flight during such a write may use either value for each field, so the host should change them only while STATUS.IDLE is set.
+Configuration registers may be written at any time, and take effect in the next core cycle. An event is in flight from its first word until its histogram updates have ended. An event in flight during such a write may use either value for each field, so the host should change them only while STATUS.IDLE is set.
 
 .. list-table::
    :header-rows: 1
@@ -329,7 +329,7 @@ Configuration registers may be written at any time, and take effect in the next 
      - Set while
    * - 0
      - IDLE
-     - RUNNING is low, and no event, histogram update, counter clear or BIST is in progress; a drain may run
+     - RUNNING is low, and no core soft reset, accepted event, histogram update, counter clear or BIST is in progress; a drain may run
    * - 1
      - RUNNING
      - RUN is set, no counter clear is in progress, and no BIST lock is in force; events are accepted
@@ -353,7 +353,7 @@ Configuration registers may be written at any time, and take effect in the next 
      - An accepted swap waits for the end of an event's updates
    * - 8
      - BIST_DONE
-     - BIST has completed since it was last started
+     - BIST has completed since it was last started. ``rst_n`` and the core soft reset clear BIST_DONE, BIST_PASS and BIST_FAIL.
    * - 9
      - BIST_PASS
      - BIST_DONE is set and BIST_FAIL is 0
@@ -398,23 +398,25 @@ Resets
      - Scope
      - Length
    * - ``rst_n`` low
-     - The whole chip, configuration included. Asserted at once, released through a two-flop synchronizer in ``core_clk`` and another in ``rd_clk``. The SPI handshake is released at once, since ``spi_sclk`` runs only in frames, so no frame may start before ``rst_n`` has been high for 100 ns.
+     - The whole chip, configuration included. Asserted at once, released through a two-flop synchronizer in ``core_clk`` and another in ``rd_clk``. The SPI handshake is released at once, since ``spi_sclk`` runs only in frames, so no frame may start before ``rst_n`` has been high for 100 ns. A frame in progress when ``rst_n`` falls must end before ``rst_n`` rises, and you must treat it as unanswered.
      - At least 100 ns
    * - CONTROL.CORE_RESET
      - Event input, lanes, scaler, gating, sort, histogram engines, drain, BIST, event counters, and the readout FIFO and port. Not the configuration registers or the SPI handshake.
-     - 16 core cycles, timed by the chip; the bit reads 1 until it ends
+     - 16 core cycles from the first cycle in which the bit reads 1; a write that sets the bit again during the reset starts the 16 cycles again
    * - CONTROL.READOUT_RESET
      - Readout FIFO and port, and the drain in progress
-     - 16 core cycles, timed by the chip; the bit reads 1 until it ends
+     - 16 core cycles from the first cycle in which the bit reads 1; a write that sets the bit again during the reset starts the 16 cycles again
    * - ``spi_cs_n`` high
      - SPI frame logic, not the holding registers or the handshake
      - At least 50 ns
 
-During each reset, the logic in its scope accepts nothing: events are ignored and not counted, and ``rd_valid`` is low. SPI requests are answered during the two soft resets, because the register file is outside their scope, and get no response during ``rst_n``.
+During each reset, the logic in its scope accepts nothing: events are ignored and not counted, and ``rd_valid`` is low, after a soft reset from 4 ``rd_clk`` cycles after its start. SPI requests are answered during the two soft resets, because the register file is outside their scope, and get no response during ``rst_n``.
 
 After ``rst_n`` or a core soft reset ends, the chip clears both counter sets, one counter macro at a time, in 8,192 core cycles (82 us). STATUS.CLEARING is set meanwhile, and events are not accepted. Set A is then active and set B counts as drained. RUNNING follows RUN from the first cycle after the clear.
 
-A core soft reset during BIST stops BIST, with the macros' enables low around the change of A_BIST_EN, before the counter clear begins. A soft reset during a drain aborts it and sets FLAGS.DRAIN_ABORTED, and the idle set then counts as not drained. ``rd_valid`` falls within 4 ``rd_clk`` cycles of the soft reset's start, and no word of the aborted drain is transferred after that.
+A core soft reset during BIST stops BIST, with the macros' enables low around the change of A_BIST_EN, before the counter clear begins. A soft reset during a drain aborts it and sets FLAGS.DRAIN_ABORTED, and the idle set then counts as not drained. No word of the aborted drain is transferred after ``rd_valid`` has fallen.
+
+``rd_clk`` must run at 50 MHz while a soft reset is in progress. At other times after ``rst_n`` it may stop, and a drain then waits.
 
 Datapath
 --------
@@ -495,18 +497,20 @@ All hits of one event go to the active set. COMMAND.DRAIN starts a drain of the 
 
    * - Request
      - Outcome
-   * - DRAIN while no drain, clear or BIST is in progress
+   * - DRAIN while no drain, counter clear, BIST or soft reset is in progress
      - Accepted; STATUS.DRAIN_BUSY is set until the last word has been transferred, then FLAGS.DRAIN_DONE and STATUS.IDLE_SET_DRAINED are set
-   * - DRAIN during a drain, a counter clear or BIST
+   * - DRAIN during a drain, a counter clear, BIST or either soft reset
      - Refused: BUSY, FLAGS.DRAIN_REFUSED
-   * - SWAP with the idle set drained and no drain, clear, BIST or pending swap
+   * - SWAP with the idle set drained and no drain, counter clear, BIST, core soft reset or pending swap
      - Accepted; SWAP_PENDING until the updates of the event in progress have ended, then the sets change and FLAGS.SWAP_DONE is set
-   * - SWAP otherwise, a swap during a drain included
+   * - SWAP otherwise, a swap during a drain or the core soft reset included
      - Refused: BUSY, FLAGS.SWAP_REFUSED
    * - BIST while STATUS.IDLE is set and no drain is in progress
      - Accepted; see Memory BIST
    * - BIST otherwise
      - Refused: BUSY, FLAGS.BIST_REFUSED
+
+A DRAIN accepted while a swap is pending starts once the swap has taken effect and drains the set that the swap makes idle. A core soft reset cancels a pending swap, and SWAP_DONE is not set.
 
 An event whose decision leaves the sort port before the swap's SPI frame reaches bit 55 counts in the old set, and one whose decision leaves more than 1,024/``LANES`` cycles after that edge counts in the new set. For the one event between them, either set is possible.
 
@@ -534,7 +538,7 @@ Memory BIST
 
 COMMAND.BIST runs March C- on all 13 macros through their BIST ports: the coefficient macro and the four edge macros together, then the counter macros two at a time (A0 and B0, A1 and B1, and so on), with one access in every four core cycles, so that BIST draws no more power than the workload. It takes 4 · 10 · (1,024/``LANES`` + 4 · 1,024) + 41 core cycles (184,361, or 1.84 ms). BIST_FAIL bit 0 is the coefficient macro, bits 1 to 4 the edge macros, and bits 5 to 12 the counter macros A0, B0, A1, B1, A2, B2, A3 and B3.
 
-From the accepted start until the counter clear that follows BIST has ended, RUNNING is low whatever RUN says, and drains and swaps are refused. After BIST the counter sets are cleared, and the coefficient and edge memories must be loaded again.
+From the accepted start until the counter clear that follows BIST has ended, RUNNING is low whatever RUN says, and drains and swaps are refused. After BIST the counter sets are cleared as after a reset, so set A is then active and set B counts as drained. The coefficient and edge memories must then be loaded again.
 
 Latency and throughput
 ----------------------
@@ -551,6 +555,6 @@ Latency and throughput
    * - IDLE after RUN falls, with no clear or BIST in progress
      - at most 1,024/``LANES`` + 160 = 672 cycles
    * - Drain
-     - 16,384 ``rd_clk`` cycles with ``rd_ready`` high
+     - 16,384 ``rd_clk`` cycles with ``rd_ready`` high from its first word, which reaches the port within 64 ``rd_clk`` cycles of the DRAIN frame's bit 55 or of the end of a pending swap
    * - Counter clear
      - 8,192 core cycles

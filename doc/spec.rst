@@ -130,13 +130,13 @@ There are two modes. In ``func``, the functional mode in which memory BIST also 
      - 16-entry FIFO of 17 bits (data and last) with Gray-coded pointers
    * - Drain end
      - ``rd_clk`` to ``core_clk``
-     - the FIFO's read pointer, so that DRAIN_BUSY stays set until the last word has been transferred
-   * - Readout reset
+     - toggle on the transfer of the word with ``rd_last``, through a two-flop synchronizer, so that DRAIN_BUSY stays set until the last word has been transferred
+   * - Readout flush
      - ``core_clk`` to ``rd_clk`` and back
-     - reset synchronizer in ``rd_clk``, seen by the FIFO's write side through a synchronizer
+     - flush request level through a two-flop synchronizer, and its acknowledge back through another, in a four-phase handshake
    * - ``rst_n``
      - pad to every domain
-     - asserted at once, released through a two-flop reset synchronizer in each domain
+     - asserted at once, released through a two-flop reset synchronizer in ``core_clk`` and another in ``rd_clk``, and taken directly by the SPI frame logic
 
 Each crossing path is constrained with ``set_max_delay -ignore_clock_latency`` of at most one core period (10 ns) and ``set_false_path -hold``.
 
@@ -319,7 +319,7 @@ The held set must stay unchanged for one event time. The next event's first two 
 
 Each edge word holds two vertices in 11-bit fields, each coordinate from 0 to 1,024, so that a gate from 0 to 1,024 on both axes contains every channel. The crossing test compares two products of 12-bit signed factors, (*p*\ :sub:`x` − *x*\ :sub:`0`)(*y*\ :sub:`1` − *y*\ :sub:`0`) against (*p*\ :sub:`y` − *y*\ :sub:`0`)(*x*\ :sub:`1` − *x*\ :sub:`0`), without a division (SCAMPI-SRT interface, Gates). Each edge unit reads one edge word a cycle and accumulates one parity bit per gate, so a scan takes 64 cycles.
 
-The sixteen address generators take the held set one parameter a cycle over a shared bus and then shift their offsets in together, so every bin is ready 51 cycles after ``PARAMS_CYCLE``, well before the gate mask. The mask then qualifies each descriptor's hit. Bin *b* lies in bank *b*\ [2:1], word *b*\ [12:3] and half *b*\ [0], so each bank holds 2,048 bins. Each ``hist_bank`` engine serves bank *i* of set A and bank *i* of set B and sits at their pins. It updates the active set by read, forward, saturating 32-bit increment and write, one update every two cycles. The read data is captured at the macro pins, and the increment is a one-cycle loop (read data, forward mux, 32-bit increment) of 3 to 4 ns. When two hits in a row meet one counter, the engine forwards the value in flight instead of the stale read. Sixteen hits on one bank take 32 cycles, far inside the event time.
+The sixteen address generators take the held set one parameter a cycle over a shared bus and then shift their offsets in together, so every bin is ready 51 cycles after ``PARAMS_CYCLE``, well before the gate mask. The mask then qualifies each descriptor's hit. Each event uses one copy of every descriptor's bin fields (two-dimensional flag, parameters and bit counts), taken in the cycle of ``params_strobe`` before the first scan, so a descriptor written during the scan gives the event either its old or its new bin fields. The base is read in the one cycle that adds it to the offset, and the enable and gate in the cycle of the gate mask. Bin *b* lies in bank *b*\ [2:1], word *b*\ [12:3] and half *b*\ [0], so each bank holds 2,048 bins. Each ``hist_bank`` engine serves bank *i* of set A and bank *i* of set B and sits at their pins. It updates the active set by read, forward, saturating 32-bit increment and write, one update every two cycles. The read data is captured at the macro pins, and the increment is a one-cycle loop (read data, forward mux, 32-bit increment) of 3 to 4 ns. When two hits in a row meet one counter, the engine forwards the value in flight instead of the stale read. Sixteen hits on one bank take 32 cycles, far inside the event time.
 
 At the same time each engine drains the idle set for ``hist_ctrl`` by reading each word and writing zero. A drain sends 16,384 words at one word per ``rd_clk`` cycle, 328 us at 50 MHz with ``rd_ready`` high, and the engines read one 64-bit word (four readout words) every eight core cycles on average, which fits beside the updates. A swap takes effect between two events' updates.
 
@@ -343,15 +343,17 @@ Resets
 
 The chip has four resets, whose scope and minimum length are given in the SCAMPI-SRT interface, Resets. This section explains how each is built and why its length is enough.
 
-``rst_n`` clears every flop of the chip asynchronously, configuration and the SPI handshake included, and each clock domain releases it through its own two-flop reset synchronizer. Because the assertion needs no clock, the length only has to cover the pad, the reset tree across the die and the synchronizers' recovery. Each synchronized reset (``core_clk`` and ``rd_clk``) drives its RESET_B pins through a buffer tree of its own, which the flow builds on the placed chip before the clock tree: the sinks are split into groups of at most eight, each group gets a buffer at its centre, sized for its load, and wires over 500 um get repeaters. The SPI side has no synchronizer, and its flops take ``spi_cs_n`` or ``rst_n`` directly. The specification's 100 ns covers these with a wide margin, and spans ten core cycles and five readout cycles. While ``rst_n`` is low no SPI frame is answered, and both toggles of the SPI handshake are cleared, so no stale answer survives it.
+``rst_n`` clears every flop of the chip asynchronously, configuration and the SPI handshake included, and ``core_clk`` and ``rd_clk`` each release it through a two-flop reset synchronizer of their own. Because the assertion needs no clock, the length only has to cover the pad, the reset tree across the die and the synchronizers' recovery. Each synchronized reset (``core_clk`` and ``rd_clk``) drives its RESET_B pins through a buffer tree of its own, which the flow builds on the placed chip before the clock tree: the sinks are split into groups of at most eight, each group gets a buffer at its centre, sized for its load, and wires over 500 um get repeaters. The SPI side has no synchronizer, and its flops take ``spi_cs_n`` or ``rst_n`` directly. The specification's 100 ns covers these with a wide margin, and spans ten core cycles and five readout cycles. While ``rst_n`` is low no SPI frame is answered, and both toggles of the SPI handshake are cleared, so no stale answer survives it.
 
-The core soft reset (CONTROL.CORE_RESET) is synchronous in ``core_clk``. It clears the event input, lanes, scaler, gating, sort, histogram engines, drain, BIST and event counters, and through the readout reset path the readout FIFO and port. The register file and the SPI handshake are outside its scope, so SPI requests are answered during it. Every clock gate in its scope is held open while it is asserted, because a flop behind a closed gate would miss a synchronous reset. The chip times it at 16 core cycles (160 ns), which is eight ``rd_clk`` cycles at 50 MHz. That covers the two ``rd_clk`` edges of the readout reset synchronizer and the synchronizer back to the FIFO's write side, and holds the readout side in reset for several more cycles, so ``rd_valid`` falls within the specification's 4 ``rd_clk`` cycles and no word of an aborted drain transfers after that. A soft reset during BIST stops it, with the enables low around the change of A_BIST_EN, before the counter clear begins.
+The core soft reset (CONTROL.CORE_RESET) is synchronous in ``core_clk``. It clears the event input, lanes, scaler, gating, sort, histogram engines, drain, BIST and event counters, and flushes the readout FIFO and port as the readout soft reset does. The register file and the SPI handshake are outside its scope, so SPI requests are answered during it. Every clock gate in its scope is held open while it is asserted, because a flop behind a closed gate would miss a synchronous reset. The chip times it at 16 core cycles (160 ns), which is eight ``rd_clk`` cycles at 50 MHz. A soft reset during BIST stops it, with the enables low around the change of A_BIST_EN, before the counter clear begins.
 
-The readout soft reset (CONTROL.READOUT_RESET) resets the readout FIFO and port and aborts the drain in progress. It feeds the ``rd_clk`` reset synchronizer, and the FIFO's write side sees it through a synchronizer. Its 16 core cycles are enough for the same reason. After an aborted drain, the idle set counts as not drained, because some of its words have been read and cleared without being transferred.
+The readout soft reset (CONTROL.READOUT_RESET) aborts the drain in progress and flushes the readout FIFO and port. After an aborted drain, the idle set counts as not drained, because some of its words have been read and cleared without being transferred. A DRAIN request during the readout soft reset is refused, because the histogram unit would drop its start, while a SWAP is served as at other times.
+
+The ``rd_clk`` reset synchronizer takes only ``rst_n``, so the read side sees either soft reset as a flush. The soft reset raises a flush request level in ``core_clk``, which reaches ``rd_clk`` through a two-flop synchronizer. The read side then drops ``rd_valid`` and steps its read pointer up to the write pointer, one entry a cycle so that the pointer stays a Gray code, and raises its acknowledge once the FIFO is empty. The acknowledge returns through a two-flop synchronizer in ``core_clk``, and the request falls once it is seen and the soft reset has ended. This is a four-phase handshake, and the FIFO takes no write or claim until the acknowledge has fallen again, so no word of the aborted drain can meet a new one. The write pointer is kept through the reset, because a Gray pointer may only step by one. The request rises one core cycle after the soft reset starts. The synchronizer's first stage takes it by the second ``rd_clk`` edge after the start and its output at the third, so ``rd_valid`` is low from the fourth edge, 80 ns at most, well inside the 160 ns of either soft reset. The read side needs ``rd_clk`` for this, which is why the interface asks for ``rd_clk`` to run during a soft reset. With ``rd_clk`` stopped, the read side would take the flush only at the first edges after it restarts, and words of the aborted drain could be transferred at those edges. The rest of the flush, at most 16 entries and the return of the handshake, may finish after the reset, and a drain accepted meanwhile waits for it.
 
 ``spi_cs_n`` high clears the SPI frame logic asynchronously, and its release is timed as recovery and removal against the rising edge of ``spi_clk``. It leaves the holding registers and the handshake alone, so a write whose CS_N rises half a period after its last data bit is still carried out. The specification's 50 ns is one SPI period at 20 MHz.
 
-No port accepts a transfer while the logic behind it is in reset or clearing. Events are ignored and not counted, and ``rd_valid`` stays low.
+No port accepts a transfer while the logic behind it is in reset or clearing. Events are ignored and not counted, and ``rd_valid`` is low, after a soft reset from 4 ``rd_clk`` cycles after its start, when the flush has reached the read side.
 
 Power grid
 ----------
@@ -406,12 +408,6 @@ The bit-exact reference model gives unmixing, scaling, the crossing test, the ga
      - counted in the set that is active at the decision's cycle
    * - Counters of an aborted drain
      - bins already transferred read 0, later bins are unknown (their old value or 0)
-   * - A COMMAND write with bits above 2
-     - more than one bit set in the whole word is an ERROR, a single unlisted bit is OK and does nothing
-   * - A drain during either soft reset, or a swap during the core soft reset
-     - refused with BUSY, as during a clear
-   * - BIST_DONE and BIST_FAIL across a core soft reset
-     - kept, and a BIST stopped by the reset leaves BIST_DONE low
    * - Bits 63 to 60 of an edge word
      - stored as written and returned by a window read
 

@@ -525,10 +525,10 @@ class Chip:
     def _core_reset(self):
         self._abort_drain()
         flags = self.flags
-        bist_fail = self.bist_fail
         self._core_reset_state()
         self.flags = flags
-        self.bist_fail = bist_fail
+        self.bist_done = 0
+        self.bist_fail = 0
         self.core_reset_until = self.cycle + CORE_RESET_CYCLES
 
     def _readout_reset(self):
@@ -687,9 +687,10 @@ class Chip:
             return STATUS_OK
         if address == A_CONTROL:
             self.control = data & CONTROL_RUN
-            if data & CONTROL_CORE_RESET and not self.core_reset_until:
+            # a reset set again while it lasts starts its 16 cycles again
+            if data & CONTROL_CORE_RESET:
                 self._core_reset()
-            if data & CONTROL_READOUT_RESET and not self.readout_reset_until:
+            if data & CONTROL_READOUT_RESET:
                 self._readout_reset()
             return STATUS_OK
         if address == A_FLAGS:
@@ -1110,7 +1111,13 @@ def self_test():
     test.check("readout reset aborts the drain", (chip.read(A_FLAGS)[1] & FLAG_DRAIN_ABORTED,
                status & (STATUS_DRAIN_BUSY | STATUS_IDLE_SET_DRAINED)), (FLAG_DRAIN_ABORTED, 0))
     test.check("no word in the readout reset", chip.readout(), [])
-    chip.tick(READOUT_RESET_CYCLES)
+    test.check("drain refused in the readout reset", chip.write(A_COMMAND, COMMAND_DRAIN), STATUS_BUSY)
+    chip.tick(READOUT_RESET_CYCLES - 4)
+    chip.write(A_CONTROL, CONTROL_RUN | CONTROL_READOUT_RESET)
+    chip.tick(READOUT_RESET_CYCLES - 4)
+    test.check("readout reset set again runs on", chip.read(A_CONTROL)[1],
+               CONTROL_RUN | CONTROL_READOUT_RESET)
+    chip.tick(4)
     test.check("drain after the readout reset", chip.write(A_COMMAND, COMMAND_DRAIN), STATUS_OK)
     stream = chip.readout()
     test.check("aborted set, sent part cleared", (stream[99][0], stream[100][0]), (0, None))
@@ -1122,6 +1129,21 @@ def self_test():
     test.check("clear after the core reset", status & (STATUS_CLEARING | STATUS_ACTIVE_SET |
                STATUS_IDLE_SET_DRAINED), STATUS_CLEARING | STATUS_IDLE_SET_DRAINED)
     test.check("flags kept", chip.read(A_FLAGS)[1] & FLAG_DRAIN_ABORTED, FLAG_DRAIN_ABORTED)
+    test.check("BIST_DONE cleared by the core reset", status & (STATUS_BIST_DONE | STATUS_BIST_PASS), 0)
+
+    # check a swap in the readout reset and a core reset set again
+    chip.tick(CLEAR_CYCLES)
+    chip.write(A_CONTROL, CONTROL_READOUT_RESET)
+    test.check("swap accepted in the readout reset", chip.write(A_COMMAND, COMMAND_SWAP), STATUS_OK)
+    chip.tick(READOUT_RESET_CYCLES)
+    chip.write(A_CONTROL, CONTROL_CORE_RESET)
+    test.check("swap refused in the core reset", chip.write(A_COMMAND, COMMAND_SWAP), STATUS_BUSY)
+    chip.tick(CORE_RESET_CYCLES - 4)
+    chip.write(A_CONTROL, CONTROL_CORE_RESET)
+    chip.tick(CORE_RESET_CYCLES - 4)
+    test.check("core reset set again runs on", chip.read(A_CONTROL)[1], CONTROL_CORE_RESET)
+    chip.tick(4)
+    test.check("clear after the core reset ends", chip.read(A_STATUS)[1] & STATUS_CLEARING, STATUS_CLEARING)
 
     print(f"self-test at {LANES} lanes: {test.passed} passed, {test.failed} failed")
     return test.failed == 0
