@@ -70,7 +70,8 @@
       "+test=reset_core",
       "+test=reset_readout",
       "+test=reset_chip",
-      "+test=reset_all +seed=7"
+      "+test=reset_all +seed=7",
+      "+test=descriptors"
     ],
     "timescale": "1ns/1ps"
   },

@@ -210,6 +210,11 @@ module scampi_tb;
   int stream_sent = 0;
   real stream_first_times[$];
 
+  // Words of the next events, 32 each, random once the queue is empty. The
+  // queue holds single words, because a queue of whole events was popped
+  // out of order in the bench's simulator (Verilator 5.046).
+  logic [15:0] stream_words[$];
+
   task automatic event_stream(int count);
     stream_active = 1;
     stream_stop = 0;
@@ -217,8 +222,13 @@ module scampi_tb;
     stream_first_times.delete();
     while (!stream_stop && (count < 0 || stream_sent < count)) begin
       int spacing;
+      event_words_t words;
       spacing = stream_spacing;
-      send_event(random_words());
+      words = random_words();
+      if (stream_words.size() >= EVENT_WORDS) begin
+        for (int i = 0; i < EVENT_WORDS; i++) words[i] = stream_words.pop_front();
+      end
+      send_event(words);
       stream_first_times.push_back(last_first_sample);
       stream_sent++;
       -> stream_progress;
@@ -858,8 +868,13 @@ module scampi_tb;
 
   // checks of a drain that has begun
   task automatic drain_check_set(int epoch, string what);
-    logic [31:0] value;
     drain_finish(drain_timeout_ns, what);
+    drain_judge_set(epoch, what);
+  endtask
+
+  // checks of a drain whose words are in
+  task automatic drain_judge_set(int epoch, string what);
+    logic [31:0] value;
     void'(check_drained_epoch(epoch, what));
     reg_read(REG_STATUS, value);
     check(!value[DRAIN_BUSY] && value[IDLE_SET_DRAINED], $sformatf("%s: STATUS %h after the drain, expected DRAIN_BUSY clear and IDLE_SET_DRAINED set", what, value));
@@ -995,6 +1010,13 @@ module scampi_tb;
   task automatic write_coefficients(logic signed [15:0] matrix[32][32]);
     for (int k = 0; k < 16; k++) begin
       for (int i = 0; i < 32; i++) bulk_write(COEF_WINDOW + 16'(32 * k + i), {matrix[2 * k + 1][i], matrix[2 * k][i]});
+    end
+  endtask
+
+  // Make channels 2k and 2k + 1 the event's words 2k and 2k + 1, before scaling
+  task automatic write_identity_pair(int k);
+    for (int i = 0; i < 32; i++) begin
+      bulk_write(COEF_WINDOW + 16'(32 * k + i), (i == 2 * k) ? 32'h0000_4000 : (i == 2 * k + 1) ? 32'h4000_0000 : 32'h0);
     end
   endtask
 
@@ -1713,6 +1735,11 @@ module scampi_tb;
   task automatic test_spi_handshake();
     logic [31:0] value;
     logic [7:0] status;
+    logic [31:0] status_before;
+    logic [31:0] flags_before;
+    logic [31:0] two_bits[7] = '{(32'h1 << SWAP) | (32'h1 << DRAIN), (32'h1 << SWAP) | (32'h1 << 31), (32'h1 << SWAP) | (32'h1 << 3),
+                                (32'h1 << DRAIN) | (32'h1 << 16), (32'h1 << DRAIN) | (32'h1 << 31), (32'h1 << SWAP) | (32'h1 << 7),
+                                (32'h1 << 3) | (32'h1 << 31)};
 
     note("SPI stale answer: reads with ev_clk stopped");
     reg_write(REG_RULE_VETO, 32'h1234_5678);
@@ -1763,11 +1790,22 @@ module scampi_tb;
     // the checks below read DRAIN_BUSY, swap the sets and clear every flag.
     finish_drains();
 
-    note("COMMAND with two bits gives ERROR");
-    reg_write_expect(REG_COMMAND, (32'h1 << SWAP) | (32'h1 << DRAIN), ANSWER_ERROR, "COMMAND with two bits");
+    // SWAP or DRAIN alone would be accepted here, so a word carried out in
+    // part shows in STATUS and FLAGS.
+    note("COMMAND with two bits gives ERROR, listed or not, and changes nothing");
+    reg_read(REG_STATUS, status_before);
+    check(status_before[IDLE] && status_before[IDLE_SET_DRAINED] && !status_before[DRAIN_BUSY],
+          $sformatf("bench setup: STATUS %h before the COMMAND checks, expected IDLE and IDLE_SET_DRAINED", status_before));
+    reg_read(REG_FLAGS, flags_before);
+    foreach (two_bits[c]) begin
+      reg_write_expect(REG_COMMAND, two_bits[c], ANSWER_ERROR, "COMMAND with two bits");
+      reg_read(REG_STATUS, value);
+      check(value == status_before, $sformatf("COMMAND %h with two bits changed STATUS from %h to %h", two_bits[c], status_before, value));
+    end
+    reg_write_expect(REG_COMMAND, 32'h1 << 9, ANSWER_OK, "COMMAND with one unlisted bit");
     reg_read(REG_STATUS, value);
-    check(!value[DRAIN_BUSY] && !value[SWAP_PENDING] && value[ACTIVE_SET] == (current_epoch() % 2 == 1),
-          $sformatf("COMMAND with two bits was carried out (STATUS %h)", value));
+    check(value == status_before, $sformatf("COMMAND with one unlisted bit changed STATUS from %h to %h", status_before, value));
+    reg_read_check(REG_FLAGS, flags_before, "FLAGS after the COMMAND checks");
 
     note("write 1 to clear FLAGS");
     reg_write(REG_COMMAND, 32'h1 << SWAP);
@@ -2175,7 +2213,7 @@ module scampi_tb;
     note("sixteen two-dimensional descriptors on channels 0 and 1, random bits and bases");
     service_drains();
     rules_off();
-    for (int i = 0; i < 32; i++) bulk_write(COEF_WINDOW + 16'(i), (i == 0) ? 32'h0000_4000 : (i == 1) ? 32'h4000_0000 : 32'h0);
+    write_identity_pair(0);
     bulk_write(REG_SCALE, {11'd0, 5'd6, 16'd1});
     bulk_write(REG_SCALE + 1, {11'd0, 5'd6, 16'd1});
     check_bulk("drain configuration");
@@ -2312,6 +2350,32 @@ module scampi_tb;
     print_latency();
   endtask
 
+  // run or stop ev_clk some cycles after bit 55 of the frame that starts now
+  task automatic clock_at_bit55(bit running, real cycles);
+    fork
+      begin
+        #(2775.0 + cycles_ns(cycles));
+        core_clock_on = running;
+      end
+    join_none
+  endtask
+
+  // Start the readout soft reset and stop ev_clk nine cycles after the
+  // write's bit 55, with some ten of the reset's cycles still to run.
+  task automatic readout_reset_stopped();
+    clock_at_bit55(1'b0, 9.0);
+    reg_write(REG_CONTROL, 32'h1 << READOUT_RESET);
+  endtask
+
+  // wait out the reset, then check that no drain runs and the refusal is flagged
+  task automatic check_drain_refused(string what);
+    logic [31:0] value;
+    #(1000.0);
+    reg_read(REG_STATUS, value);
+    check(!value[DRAIN_BUSY], $sformatf("%s: STATUS %h, DRAIN_BUSY set", what, value));
+    check_flags(32'h1 << DRAIN_REFUSED, what);
+  endtask
+
   task automatic test_reset_readout();
     logic [31:0] value;
     real t55;
@@ -2367,6 +2431,23 @@ module scampi_tb;
     check_event_counters("events through the readout soft reset");
     swap_sets("after the readout reset");
     drain_and_check(current_epoch() - 1, {"set ", set_name(current_epoch() - 1), " after the readout reset"});
+
+    // ev_clk runs again at the command's bit 55, so that the command is
+    // served inside the reset's 16 core cycles.
+    note("DRAIN and SWAP served in the readout soft reset, with ev_clk stopped during the reset");
+    readout_reset_stopped();
+    clock_at_bit55(1'b1, 0.0);
+    drain_begin(ANSWER_BUSY, "drain served in the readout soft reset");
+    check_drain_refused("drain served in the readout soft reset");
+    readout_reset_stopped();
+    clock_at_bit55(1'b1, 0.0);
+    swap_sets("swap served in the readout soft reset");
+
+    note("DRAIN frame sent whole with ev_clk stopped in the readout soft reset, served when it runs again");
+    readout_reset_stopped();
+    drain_begin(ANSWER_NONE, "drain frame with ev_clk stopped");
+    core_clock_on = 1;
+    check_drain_refused("drain frame with ev_clk stopped, served in the readout soft reset");
     print_latency();
   endtask
 
@@ -2544,6 +2625,177 @@ module scampi_tb;
     print_latency();
   endtask
 
+  // Bins of one event for every old or new choice of the fields that form
+  // them: dimension, parameters and bit counts
+  function automatic void rewrite_choices(event_record record, logic [31:0] old_value, logic [31:0] new_value, logic [31:0] base);
+    logic [31:0] fields[5] = '{32'h0000_0002, 32'h0000_007C, 32'h0000_0F80, 32'h0000_F000, 32'h000F_0000};
+    logic [31:0] mixed;
+    int bin;
+    bit seen;
+    record.choices.delete();
+    for (int n = 0; n < 32; n++) begin
+      int pick;
+
+      // all old first, then all new, then the mixes
+      pick = (n == 1) ? 31 : (n == 31) ? 1 : n;
+      mixed = old_value;
+      for (int f = 0; f < 5; f++) begin
+        if (pick[f]) mixed = (mixed & ~fields[f]) | (new_value & fields[f]);
+      end
+      bin = chip_model::descriptor_bin(mixed, base, record.channels[10 * int'(mixed[6:2]) +: 10], record.channels[10 * int'(mixed[11:7]) +: 10]);
+      if (bin < 0) begin
+        fail($sformatf("bench setup: descriptor %h, a mix of %h and %h, has no defined bin", mixed, old_value, new_value));
+        continue;
+      end
+      seen = 0;
+      foreach (record.choices[c]) if (record.choices[c] == bin) seen = 1;
+      if (n < 2 || !seen) record.choices.push_back(bin);
+    end
+  endfunction
+
+  localparam int SWEEP_EVENTS = 59;
+
+  // Rewrite HIST_DESC[0] in each of SWEEP_EVENTS back-to-back events, from
+  // one value to the other in turn, with bit 55 of the write one cycle later
+  // in each event. The sweep starts 12 cycles before PARAMS_CYCLE, since a
+  // write takes effect some seven cycles after its bit 55.
+  task automatic rewrite_sweep(string side, logic [31:0] first_value, logic [31:0] second_value, logic [31:0] base);
+    int first;
+    int offset;
+    real target;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    event_words_t words;
+    event_record record;
+    config_write(REG_HIST_BASE, base);
+    config_write(REG_HIST_DESC, first_value);
+
+    // Channel 0 is 64 + 16k and channel 31 is 72 + 16k in event k, so that
+    // every bin that either value or a mix gives is the event's own.
+    for (int k = 0; k < SWEEP_EVENTS; k++) begin
+      words = random_words();
+      words[0] = 16'(((64 + 16 * k) << 6) + int'($urandom_range(63)));
+      words[31] = 16'(((72 + 16 * k) << 6) + int'($urandom_range(63)));
+      for (int i = 0; i < EVENT_WORDS; i++) stream_words.push_back(words[i]);
+    end
+    offset = event_cycles - 17 - 12;
+    note($sformatf("%s side: HIST_DESC[0] %h and %h in turn, bit 55 from cycle %0d to %0d after the last word",
+                   side, first_value, second_value, offset, offset + SWEEP_EVENTS - 1));
+    first = accepted_events.size();
+    stream_first_times.delete();
+    fork
+      event_stream(SWEEP_EVENTS);
+    join_none
+
+    for (int k = 0; k < SWEEP_EVENTS; k++) begin
+      while (stream_first_times.size() <= k) @(stream_progress);
+      target = stream_first_times[k] + cycles_ns(EVENT_WORDS - 1 + offset + k);
+      wait_until(target - 2775.0);
+      old_value = model.hist_desc[0];
+      new_value = (k % 2 == 0) ? second_value : first_value;
+      reg_write(REG_HIST_DESC, new_value);
+      check(spi_bit55_time > target - 1.0 && spi_bit55_time < target + 1.0,
+            $sformatf("bench timing: bit 55 at %0.1f ns, planned at %0.1f ns", spi_bit55_time, target));
+      if (accepted_events.size() <= first + k) begin
+        fail($sformatf("%s side: event %0d of the sweep was not accepted before its write", side, k));
+        continue;
+      end
+      record = accepted_events[first + k];
+      rewrite_choices(record, old_value, new_value, base);
+      record.sweep = side;
+      record.rewrite = $sformatf("HIST_DESC[0] %h to %h with bit 55 at cycle %0d after the last word", old_value, new_value, offset + k);
+      if (k % 20 == 19) note($sformatf("%s side: %0d of %0d writes made", side, k + 1, SWEEP_EVENTS));
+    end
+    while (stream_active) @(stream_progress);
+    wait_decisions();
+  endtask
+
+  // Give each rewritten event of the epoch the one of its allowed bins that
+  // holds its count, and show per sweep which value each event used: o old,
+  // n new, m a mix, = both values give that bin.
+  function automatic void resolve_rewrites(int epoch, string what);
+    int unsigned definite[BINS];
+    int unsigned possible[BINS];
+    int spare[BINS];
+    int owner[int];
+    int low;
+    int high;
+    int found;
+    string allowed;
+    string used[string];
+    event_record record;
+    foreach (accepted_events[k]) if (accepted_events[k].choices.size() > 0) accepted_events[k].hits.delete();
+    set_contents(epoch, definite, possible);
+    for (int b = 0; b < BINS; b++) spare[b] = int'(drained[b]) - int'(definite[b]);
+
+    foreach (accepted_events[k]) begin
+      record = accepted_events[k];
+      epoch_range(record, low, high);
+      if (record.choices.size() == 0 || low != epoch || high != epoch) continue;
+      found = -1;
+      allowed = "";
+      foreach (record.choices[c]) begin
+        if (owner.exists(record.choices[c]) && owner[record.choices[c]] != k) fail($sformatf("bench setup: bin %0d allowed for two events", record.choices[c]));
+        owner[record.choices[c]] = k;
+        if (found < 0 && spare[record.choices[c]] > 0) found = record.choices[c];
+        allowed = {allowed, (c == 0) ? "" : " ", $sformatf("%0d", record.choices[c])};
+      end
+      if (!used.exists(record.sweep)) used[record.sweep] = "";
+      if (found < 0) begin
+        fail($sformatf("%s: event %0d, %s side, %s: no count in its allowed bins (%s)", what, record.number, record.sweep, record.rewrite, allowed));
+        used[record.sweep] = {used[record.sweep], "x"};
+      end else begin
+        spare[found]--;
+        record.hits.push_back(found);
+        if (found == record.choices[0] && found == record.choices[1]) used[record.sweep] = {used[record.sweep], "="};
+        else if (found == record.choices[0]) used[record.sweep] = {used[record.sweep], "o"};
+        else if (found == record.choices[1]) used[record.sweep] = {used[record.sweep], "n"};
+        else used[record.sweep] = {used[record.sweep], "m"};
+      end
+    end
+    foreach (used[side]) note($sformatf("%s: %s side, value used by each event in turn: %s", what, side, used[side]));
+  endfunction
+
+  // HIST_DESC written while the bins of an event are formed
+  task automatic test_descriptors();
+    int epoch;
+    int channels[4] = '{0, 1, 30, 31};
+    settle_earlier_test();
+    note("channels 0, 1, 30 and 31 are the event's words over 64, descriptor 0 alone enabled");
+    for (int d = 1; d < DESCRIPTORS; d++) config_write(REG_HIST_DESC + 16'(d), 32'h0);
+    foreach (channels[j]) begin
+      config_write(REG_SCALE + 16'(channels[j]), {11'd0, 5'd6, 16'd1});
+      config_write(REG_OFFSET + 16'(channels[j]), 32'h0);
+    end
+    write_identity_pair(0);
+    write_identity_pair(15);
+    check_bulk("descriptors configuration");
+    epoch = current_epoch();
+    set_run(1);
+
+    // Channel 0 on x with six bits puts each event's bins in a class of
+    // their own modulo 64. One value is two-dimensional on channel 1, the
+    // other one-dimensional with y on channel 30, so that every second
+    // write moves y down while the bins are formed.
+    note("y side and dimension: 2-D y on channel 1 with 5 bits against 1-D with y on channel 30 and 2 bits");
+    rewrite_sweep("y", 32'h1 | (32'h1 << 1) | (32'd1 << 7) | (32'd6 << 12) | (32'd5 << 16),
+                  32'h1 | (32'd30 << 7) | (32'd6 << 12) | (32'd2 << 16), 32'd0);
+
+    // 1-D with 10 bits on channel 31 against 6 bits on channel 0, which
+    // moves x down in every second write
+    note("x side: 1-D x on channel 31 with 10 bits against channel 0 with 6 bits");
+    rewrite_sweep("x", 32'h1 | (32'd31 << 2) | (32'd10 << 12), 32'h1 | (32'd6 << 12), 32'd4096);
+    set_run(0);
+
+    note("swap and drain the set of both sweeps");
+    swap_sets("descriptors");
+    drain_begin(ANSWER_OK, "descriptors");
+    drain_finish(drain_timeout_ns, "descriptors");
+    resolve_rewrites(epoch, "descriptors");
+    drain_judge_set(epoch, "descriptors");
+    print_latency();
+  endtask
+
   // Run control
 
   real watchdog_ns = 40.0e6;
@@ -2568,8 +2820,8 @@ module scampi_tb;
   int test_go = 0;
 
   function automatic int test_number(string name);
-    string names[12] = '{"workload", "cases", "bist", "spi", "windows", "events", "counters", "drain",
-                         "reset_core", "reset_readout", "reset_chip", "reset_all"};
+    string names[13] = '{"workload", "cases", "bist", "spi", "windows", "events", "counters", "drain",
+                         "reset_core", "reset_readout", "reset_chip", "reset_all", "descriptors"};
     foreach (names[n]) if (names[n] == name) return n + 1;
     return 0;
   endfunction
@@ -2708,6 +2960,15 @@ module scampi_tb;
     if (test_listed(12)) begin
       while (test_go != 12) @(test_go);
       test_reset_all();
+      test_go = 0;
+    end
+  end
+
+  initial begin
+    @(test_go);
+    if (test_listed(13)) begin
+      while (test_go != 13) @(test_go);
+      test_descriptors();
       test_go = 0;
     end
   end

@@ -448,6 +448,13 @@ package scampi_tb_pkg;
     bit optional;
     int set_epoch;
 
+    // Bins that the interface allows when a descriptor was rewritten while
+    // the event's bins were formed, for every old or new choice per field.
+    // The all-old bin comes first and the all-new bin second.
+    int choices[$];
+    string sweep;
+    string rewrite;
+
     function new();
       set_epoch = -1;
       optional = 0;
