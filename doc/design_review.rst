@@ -282,6 +282,35 @@ These came up while the second floorplan was taken towards sign-off. The runs th
      - The Metal1 fill also enters the filler cells between their rails, 0.42 um off the rails and 1.0 um off the cells beside them (commit 3a67e6c). On run J6's routed GDS it placed 0.531 mm2 of gap pieces in place of 0.022 mm2; the smallest window read 33.589% and the chip 39.51%.
      - sign-off's drc check on run J6's database with the new fill: 3 of 3 items passed, in a whole run that ended SIGNOFF PASS (run record "Release 1.2: clock tree rebuilt")
 
+Findings on the RTL of release 1.2
+----------------------------------
+
+These three faults of the RTL of release 1.2 (commit f47da0a) show at the pins from legal inputs, at two lanes and in the same way at four. Each row's test fails on that RTL and passes on commit 6e659ca, which repairs it, in sign-off's bench check on commit 3510351.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A HIST_DESC write served while an event's bins are formed puts the hit in a bin that neither value gives. HIST_DESC[0] one-dimensional on parameter 0 with 4 x bits and c0 = 1,023 (bin B + 15), rewritten to 0 x bits (B + 0) in cycle 527, 528 or 529, counts in B + 1, B + 3 or B + 7. A parameter moved from 31 to 0 in any of the 31 scan cycles counts in bin 0, a value that no channel of the event has. The generators compared the parameter numbers with the scan index and read the bit counts in each shift cycle.
+     - high
+     - Each event forms its bins from one copy of every descriptor's dimension, parameters and bit counts, taken through a clock gate in the cycle of params_strobe. The base, the enable and the gate are each read in a single cycle, and every other configuration field (scale, offset, ancestors and rules) is read once for each event.
+     - bench ``+test=descriptors``
+   * - F2
+     - A DRAIN served during the readout soft reset is answered OK and never carried out: no word leaves, DRAIN_BUSY stays clear and FLAGS stays 0, so a host waits for ``rd_last`` for ever. The register file accepted the drain, and the histogram unit dropped its start during either soft reset.
+     - high
+     - The register file refuses a DRAIN during the readout soft reset with BUSY and DRAIN_REFUSED, which the histogram unit's guard then never overrides. A SWAP there is still accepted.
+     - bench ``+test=reset_readout``
+   * - F3
+     - COMMAND = 0x80000001 with STATUS.IDLE set and set B drained is answered OK and carries out the SWAP, because only pairs among bits 2 to 0 counted as more than one bit.
+     - medium
+     - More than one bit set anywhere in the 32-bit word is an ERROR, and nothing is done.
+     - bench ``+test=bist,spi,drain,cases,windows,events +sram_fault_bist=2`` (``spi``)
+
 Clock tree plan review
 ----------------------
 

@@ -446,7 +446,7 @@ The self-checking testbench is written from this specification and the SCAMPI-SR
      - BIST on all 13 macros, on RTL and on the final netlist, with the datasheet's enable rule asserted at every macro. Starts while running or draining are refused. RUN has no effect and drains and swaps are refused until the following clear ends. BIST_FAIL and BIST_PASS are checked. Before that BIST, a faulty one runs with bit 0 of the read data stuck at 1 in the coefficient and edge macros (``+sram_fault_bist=2``), and must end with BIST_DONE, no BIST_PASS and BIST_FAIL 0x1F. After BIST the idle set is drained and must read zero. The tests after it in its run load the memories again and decide their events on them.
      - R4, interface review 3
    * - ``spi``
-     - Frames at 20 MHz with every status byte, and CS_N raised half a period after a write's last data bit. Requests while the core is in reset or its clock is stopped return no response, the following frames leave the holding registers alone, and no stale answer is taken. When the test follows ``bist``, its register and unknown-request checks are made during the faulty BIST. It ends the drains that earlier tests left running before it swaps the sets, and leaves a drain of the set that its swap makes idle running behind the next test.
+     - Frames at 20 MHz with every status byte, and CS_N raised half a period after a write's last data bit. Requests while the core is in reset or its clock is stopped return no response, the following frames leave the holding registers alone, and no stale answer is taken. A COMMAND write with a listed and an unlisted bit (0x80000001 among others) or with two unlisted bits is answered ERROR and leaves STATUS and FLAGS as they were, and one unlisted bit alone is answered OK and does nothing. When the test follows ``bist``, its register and unknown-request checks are made during the faulty BIST. It ends the drains that earlier tests left running before it swaps the sets, and leaves a drain of the set that its swap makes idle running behind the next test.
      - R2, interface review 2
    * - ``windows``
      - Window reads and writes while running and in each cycle after RUN falls, which are answered BUSY and flagged until IDLE, while the events in flight still decide correctly. IDLE must rise within 672 cycles of RUN falling with sixteen hits on one bank in flight.
@@ -464,7 +464,7 @@ The self-checking testbench is written from this specification and the SCAMPI-SR
      - The core soft reset in mid-traffic, mid-drain (``rd_valid`` low within 4 ``rd_clk`` cycles, no stale word, DRAIN_ABORTED) and mid-BIST, the clear that follows, and an access in the first cycle after the reset and after the clear.
      - R5, interface review 3
    * - ``reset_readout``
-     - The readout soft reset mid-drain, with and without back-pressure and in each cycle of a FIFO transfer. The idle set counts as not drained afterwards, and a new drain is requested in the first cycle after.
+     - The readout soft reset mid-drain, with and without back-pressure and in each cycle of a FIFO transfer. The idle set counts as not drained afterwards, and a new drain is requested in the first cycle after. The reset is then held open by stopping ``ev_clk`` nine cycles after the CONTROL write's bit 55, and commands are served inside it: a DRAIN with the clock restarted at its bit 55 is answered BUSY and sets DRAIN_REFUSED, a SWAP served in the same way with the idle set drained is accepted and sets SWAP_DONE, and a DRAIN frame sent whole while the clock is stopped gets no response and sets DRAIN_REFUSED once the clock runs.
      - R5
    * - ``reset_chip``
      - ``rst_n`` of 100 ns in mid-traffic, during SPI frames (in every cycle of a read's acknowledge), drains and BIST. Every register returns to its reset value, no transfer is accepted during the reset, and an access follows in the first cycle after.
@@ -472,8 +472,11 @@ The self-checking testbench is written from this specification and the SCAMPI-SR
    * - ``reset_all +seed=N``
      - All resets alone and together at their minimum lengths, from a random state, at random offsets including each cycle of a transfer between clocks.
      -
+   * - ``descriptors``
+     - HIST_DESC[0] is written once in each of 59 back-to-back events, one cycle later in each, so that the writes are served in every cycle from before PARAMS_CYCLE until the bins are ready. One sweep changes the dimension, the y parameter and the y bits, the other the x parameter and the x bits, and every second write moves a parameter to a lower number. The event words give every bin of the old value, of the new value and of any mix of fields to that event alone, in a region of each sweep's own, and after one drain each event must have counted in a bin of the old or the new value.
+     - Register map
 
-Sign-off runs the bench seven times. The simulated times are the bench's own. The wall times are the mean of two runs of ``signoff run signoff/scampi.toml --only bench -j 4`` on the commit that chains the tests into these runs (parent f31cee4), taken while other jobs kept about four of the machine's 15 cores busy, when the second run simulated 11.56 ms, before ``spi`` drained the set that its swap leaves idle.
+Sign-off runs the bench eight times. The simulated times are the bench's own. The wall times are the mean of two runs of ``signoff run signoff/scampi.toml --only bench -j 4`` on the commit that chains the tests into these runs (parent f31cee4), taken while other jobs kept about four of the machine's 15 cores busy, when the second run simulated 11.56 ms, before ``spi`` drained the set that its swap leaves idle. The ``descriptors`` row comes from one such run on commit 3510351, beside a layout run, and the total leaves it out.
 
 .. list-table::
    :header-rows: 1
@@ -502,6 +505,9 @@ Sign-off runs the bench seven times. The simulated times are the bench's own. Th
    * - ``+test=reset_all +seed=7``
      - 1.15 ms
      - 3.3 s
+   * - ``+test=descriptors``
+     - 1.27 ms
+     - 2.0 s
    * - All runs
      - 22.22 ms
      - 57.1 s
