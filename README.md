@@ -6,13 +6,15 @@ SCAMPI-SRT is the gating and histogram processor of a spectral cell sorter: one 
 
 **Release 1.2 is commit 5156833, and the chip is signed off.** `make signoff` from an empty build folder on a clean checkout of commit 3a67e6c (run J7) rebuilt the chip in 5 h 27 min beside other runs and ended with exit status 0: its whole `signoff` run with `--record` ended `SIGNOFF PASS scampi: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and every own check passed. The release run, `signoff run signoff/scampi.toml --release` on the build that it left, in the checkout brought to commit 5156833, which adds the committed `runs/signoff.csv` and changes only documents, ended `SIGNOFF PASS scampi: 30 passed; not applicable: frozen, rebuilt, levels, faults` ([release 1.2](runs/release12.rst), [release notes](doc/release.rst)). Release 1.2 gives the chip the clock tree that the specification's clocking section plans: repeaters 300 um apart, leaves of eight registers on `sg13g2_buf_8`, a balancing step that hangs late gates and leaves from earlier branches through tap repeaters and delays early ones, SRAM leads through taps, the sort clock gate on the sort registers' leaf, a buffer tree for each synchronized reset, and ECOs that time the sort port by data checks, add delay cells where the hold repair cannot reach, and resize drivers near their capacitance limit; and a Metal1 fill that also enters the filler cells (commit 3a67e6c), since the first sign-off of its chip failed one Metal1 density window. Its clock power is 22.43 mW against release 1.1's 27.52 mW, its setup slack +0.367 ns (+0.192 ns) and its smallest hold slack +0.0339 ns (+0.0014 ns). It misses the tree plan's own targets for register skew (1.709 ns against 0.5 ns on the extracted chip), slow insertion, SRAM lead, hold margin and the readout and SPI means, which the open list gives ([clock tree rebuilt](runs/clock_tree2.rst)). The final database, `6_final.odb`, has sha256 d74a3b8bc7f69ca16cb0a8ea58d431b120d65d52b81332957f9f5f1a649871ac, the same as run J6's, the build that first passed sign-off with this fill. The table below is release 1.2's chip.
 
+**The RTL after release 1.2 is not yet laid out and signed off.** Commit 6e659ca repairs three faults of release 1.2's RTL that show at the pins from legal inputs (design review F1 to F3): a HIST_DESC write served while an event's bins are formed gave a bin that neither value gives, a DRAIN served during the readout soft reset was answered OK and never carried out, and a COMMAND write with one listed and one unlisted bit was carried out. The bench of commit 3510351 has a test for each, which fails on release 1.2's RTL and passes on the repaired RTL. Release 1.2's chip carries the faults. Its layout from synthesis, `make signoff` from an empty build folder on these commits (run K1), has not finished; its record is [release 1.3: RTL repairs](runs/release13.rst).
+
 Release 1.1 is commit e6cdbde, and its chip is signed off too. `make signoff` from an empty build folder on a clean checkout of that commit rebuilt the chip in 2 h 24 min and ended with exit status 0: its whole `signoff` run with `--record` ended `SIGNOFF PASS scampi: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and every own check passed. The release run, `signoff run signoff/scampi.toml --release` on a copy of the build that it left, ended `SIGNOFF PASS scampi: 30 passed; not applicable: frozen, rebuilt, levels, faults` ([release 1.1: signal port pins on TopMetal1](runs/release11.rst), [release notes](doc/release.rst)). The chip is run G4: run G3's flow, stage for stage, with each of the 66 signal port pins drawn on the TopMetal1 shape of its bond pad rather than on TopMetal2, since the specification keeps TopMetal2 for power. The bond pad, its opening and the pad cells are as before. Every stage log of the build matches run G3's rebuild apart from those 66 pins, `6_final.v` and `6_final.sdc` are run G3's byte for byte, and `6_final.def` differs from run G3's only in the 66 pins' layer. The sign-off figures are run G3's, and release 1.1's `runs/signoff.csv` is run G3's record (commit 2db5479, [closure, run G's sign-off and its final ECO](runs/closure4.rst)), which the whole run and the release run of commit e6cdbde repeated. Since commit 5156833, `runs/signoff.csv` is release 1.2's record. Commits e6cdbde to b73365f changed only the documents, the generated pinout, the pinout script's handling of supply pins and the hand-off fault recipe. Release 1.1 stays buildable from its own checkout of commit e6cdbde.
 
 Release 1.0 (commit f4509e0, run G3) ended SIGNOFF OPEN in the whole run and SIGNOFF FAIL in the release run, on the routing check's `top_layer` item alone, which found the signal port pins on TopMetal2 ([release 1.0: make signoff and the release run on one commit](runs/release1_signoff.rst)). The first chip (first floorplan, commit 3005810) and run F (commit 87e4801) are superseded; their records are [the first sign-off run](runs/signoff1.rst) and [closure, run F's ECO, finish and sign-off](runs/closure3.rst).
 
 ## RTL freeze
 
-The RTL is frozen on the RTL of commit 191b2e7, declared at the commit that adds this section. Every later change to `rtl/` needs a reason from a report, a review or a failing test, named in its commit message. Three changes have been made since, in two commits. Commit ac3ffd0 paces memory BIST to one access in four core cycles, for the power run on the BIST window (design review finding L5, `make power-windows`), which gave BIST 1.82 times the workload's power on the placed netlist and 1.34 times on the final netlist of the first chip. BIST now takes 184,361 core cycles (1.84 ms). Commit ce88283 gives each counter macro a clock gate of its own, because sign-off's equivalence check found no partner for the gate copies that the layout added (design review finding C1), and takes the MISO enable from a register, because the path from `spi_cs_n` through the pad enable missed its budget by 0.743 ns (finding C2).
+The RTL is frozen on the RTL of commit 191b2e7, declared at the commit that adds this section. Every later change to `rtl/` needs a reason from a report, a review or a failing test, named in its commit message. Six changes have been made since, in three commits. Commit ac3ffd0 paces memory BIST to one access in four core cycles, for the power run on the BIST window (design review finding L5, `make power-windows`), which gave BIST 1.82 times the workload's power on the placed netlist and 1.34 times on the final netlist of the first chip. BIST now takes 184,361 core cycles (1.84 ms). Commit ce88283 gives each counter macro a clock gate of its own, because sign-off's equivalence check found no partner for the gate copies that the layout added (design review finding C1), and takes the MISO enable from a register, because the path from `spi_cs_n` through the pad enable missed its budget by 0.743 ns (finding C2). Commit 6e659ca mends the three faults of release 1.2's RTL that design review findings F1 to F3 give, each shown by a bench test that fails on the RTL before it: each event forms its histogram bins from one copy of the descriptors' bin fields, a DRAIN is refused during the readout soft reset, and a COMMAND write with more than one bit set anywhere in the word is an ERROR.
 
 The placed and clock-tree design of commit 6964177 has 1.445 mm2 of standard cells (clock tree, hold and delay cells included) and 2.393 mm2 of macros. At the specification's 53% this needs a core of 7.24 mm2, 2.69 mm a side, and with the pad ring's 362 um on each side a die of 3.41 mm square (11.7 mm2). The second floorplan sizes the core for 1.30 times the cell area that the floorplan counts, the growth measured to the first routed chip: a core of 2,704 um and a die of 3,426 um square (11.74 mm2), the figure for the limits.
 
@@ -62,6 +64,10 @@ Figures marked "run J7" come from `make signoff` from an empty build folder on a
 ## What is open
 
 Releases 1.1 and 1.2 are signed off. These items stay open or are known weaknesses; run J6's figures are release 1.2's, whose final database is run J6's byte for byte:
+
+- **Release 1.2's chip has the RTL faults F1 to F3.** The repaired RTL of commit 6e659ca is not yet laid out and signed off (run K1, [release 1.3](runs/release13.rst)).
+- **Readout port at the start of a soft reset.** The read side takes a soft reset through a two-flop synchronizer, so up to three words of an aborted drain can still be transferred at the first `rd_clk` edges of the reset, and `rd_valid` is low from 4 `rd_clk` cycles after its start. The interface states this, and the bench's `reset_core` checks the 4-cycle bound. Read strictly, the requirement that no port accepts a transfer while the logic behind it is in reset is not met in those cycles.
+- **BIST_FAIL during BIST.** The RTL clears BIST_FAIL at a BIST start and sets its bits as faults are found, while the reference model keeps the last value until BIST ends. The interface does not say what BIST_FAIL reads during BIST.
 
 - **Clock tree targets of release 1.2 not met.** On release 1.2's chip the tree's targets stand: register skew 1.709 ns at the slow corner (target 0.5 ns), worst insertion 4.236 ns (3.7 ns), five counter macros leading by 0.259 to 0.612 ns (0.8 ns), smallest hold +0.0339 ns (+0.050 ns), readout and SPI means +0.348 and -0.391 ns from the core's (0.15 ns); met are the event and sort ports' hold at both corners, the fast insertion (1.906 ns), clock pin slew (102.1 ps typical) and fanout, and clock power, 22.43 mW against release 1.1's 27.52 mW. The balancing judged the tree on the placement's estimates, which read the register tree about 0.5 ns slower than the extraction and some long tap wires faster, so its window did not survive extraction. Three attempts at the balancing (runs J3 and J4, and the trial on run J4's bare tree) judged the tree on those estimates; calibrating the tree stage's clock wires by length, or balancing again on the timing ECO's extraction, is the next step ([release 1.2](runs/release12.rst)).
 - **Activ density** is 35.33% of the chip against the kit's minimum of 35% (the density deck's log on release 1.2's chip), a thin margin that the Activ fill sets.
