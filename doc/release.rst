@@ -1,6 +1,18 @@
 Release notes
 =============
 
+After release 1.2
+-----------------
+
+Commit 6e659ca repairs three faults of release 1.2's RTL, and the chip has been laid out again from synthesis with release 1.2's flow, floorplan, pads and constraints (run K1). That chip is not signed off, so there is no release after 1.2 yet (run record "Release 1.3: RTL repairs").
+
+What changes for you once it is released:
+
+- A HIST_DESC write served while an event's bins are formed gives the old or the new value of each field. Release 1.2 could count the event in a bin that neither value gives.
+- A DRAIN during the readout soft reset is refused with BUSY and FLAGS.DRAIN_REFUSED. Release 1.2 answered OK and never ran it.
+- A COMMAND write with more than one bit set anywhere in the word is answered ERROR. Release 1.2 carried out a write with one listed and one unlisted bit.
+- The netlist is new, so integration must use the new hand-off views.
+
 Release 1.2
 -----------
 

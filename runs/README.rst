@@ -396,3 +396,13 @@ Each row is one run that decided something. Slack is at the slow corner in ``fun
      - 0 router markers; LVS and DRC pass
      - 52.4% of the core, clock power 22.43 mW
      - `release12.rst`
+   * - Run K1, the repaired RTL: ``make signoff`` from an empty build folder
+     - 6e659ca; c5ea154 from detailed routing on
+     - tapeout GDS; whole sign-off fails the clocks check's port skew on one scan chain head (0.578 ns against 0.5)
+     - +0.195 (slow, sign-off)
+     - 0
+     - +0.0438 (fast)
+     - 0
+     - 0 router markers; LVS pass; DRC not finished
+     - 76,906 standard cells at placement, 304 descriptor flops added
+     - `release13.rst`

@@ -34,4 +34,87 @@ Weaknesses of these tests: each sweep alternates the direction of the move, so a
 Run K1
 ------
 
-``make signoff`` began at 16:02 on a clean checkout of commit 6e659ca with ``build`` linked to an empty folder, at the thread counts of release 1.2 (six, and eight for the final ECO). At 17:36 and 17:37, during detailed routing, the checkout was brought to commits 3510351 and c5ea154, which change only the bench, its list of runs in ``design.json``, the documents and the model, none of them an input of a flow stage. The run has not finished.
+``make signoff`` began at 16:02 on a clean checkout of commit 6e659ca with ``build`` linked to an empty folder, at the thread counts of release 1.2 (six, and eight for the final ECO). At 17:36 and 17:37, during detailed routing, the checkout was brought to commits 3510351 and c5ea154, which change only the bench, its list of runs in ``design.json``, the documents and the model. None of these is an input of a flow stage, so the layout is the one that ``make signoff`` builds on commit c5ea154, and the whole sign-off run ran with that commit's bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - Synthesis and floorplan
+     - 1 min
+     - 119,499 cells before the flow's buffer removal
+   * - Placement
+     - 8 min
+     - 76,906 standard cells (11,689 buffers), setup +0.146 ns slow on placement estimates
+   * - Clock tree
+     - 20 min
+     - 10,369 core registers, 3.160 to 4.012 ns slow on estimates; event and sort port registers -0.059 to +0.137 ns from the core mean fast
+   * - Global routing and repair
+     - 56 min
+     - 0 overflow, 21.54% of the resources, after three rounds of 30 congestion iterations that took the non-default rule off two clock nets; setup repaired to within 0.028 ns of its 0.05 ns margin, antennas 0
+   * - Detailed routing
+     - 51 min
+     - 0 violations after 35,880 in the first pass; 7.90 m of wire
+   * - Timing ECO with its parasitics
+     - 48 min
+     - func setup +0.253 ns slow, hold -0.004 ns fast on one endpoint; shift hold +0.051 ns fast; 0 router markers
+   * - Final ECO with its parasitics, finish
+     - 51 min
+     - 50 register clock pins given a buffer, 53 delay cells at endpoints under the hold margin; setup +0.100 ns slow, hold +0.095 ns fast on its own view; 0 router markers
+   * - Tapeout GDS
+     - 5 min
+     - seal ring and fill
+
+Global routing took 39 minutes against release 1.2's 25. Its first round left overflow at the west mouths of the channels between the counter macros A1, A2 and A3, where the histogram unit's logic meets the macro column (x 1,375 to 1,455 um, y 1,630 to 1,960 um in the congestion reports). The 304 new descriptor flops stand west of there, at x 921 to 1,224 um in the placed design; how much of the overflow their wires made was not measured. The router cleared the overflow in its third round.
+
+The whole sign-off run
+----------------------
+
+``signoff run signoff/scampi.toml -D variant=base -j 8 --out build/signoff/scampi --record`` began at 20:03 on the finished chip:
+
+.. code-block:: text
+
+   FAIL  clocks       15 of 16 items passed, 356 s
+           fail port_skew/func/slow_1p08V_125C/core_clk: 0.57756 ns (at most 0.5), u_core.u_hist_ctrl.u_hist_bank1.modify_half$_DFF_P_/CLK at 3.44, mean 2.862; 1 of 33 port registers over
+   PASS  routing      6 of 6 items passed, 1347 s
+   PASS  power        5 of 5 items passed, 3099 s
+   PASS  gatesim      16 of 16 items passed, 3524 s
+   PASS  ir           2 of 2 items passed, 3543 s
+   PASS  mutants      2 of 2 items passed, 3578 s
+   PASS  lvs          27 of 27 items passed, 4352 s
+
+Lock, design, size, structure, bench (13 of 13), crossings, equivalence, placement, antenna, parasitics, slack (36 of 36), corners, coverage, electrical, grid, exceptions, constrained, macros, sdc and rtl passed as well. The mutants left the four survivors of release 1.2 (22, 24, 25 and 109). The worst slacks that its timing check read are these (release 1.2 in brackets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ns)
+     - Hold (ns)
+   * - func, slow
+     - +0.195 (+0.367)
+     - +0.120
+   * - func, typical
+     - +2.505
+     - +0.104
+   * - func, fast
+     - +2.710
+     - +0.0438 (+0.0339)
+   * - shift, slow
+     - +4.836
+     - +0.241
+   * - shift, fast
+     - +8.044
+     - +0.0438 (+0.0339)
+
+The failing item is the clock of a scan chain's first flop. The functional constraints give ``scan_in`` an input delay on ``core_clk`` (the scan inputs reach only scan data pins, which ``scan_en`` = 0 leaves unselected), so sign-off counts each chain's first flop among the 33 port registers of ``core_clk``, beside the 18 of the event port and the 11 of the sort port. The scan stitch picks each chain's first flop by location after global placement (``scan_stitch: chain 1 starts at u_core.u_hist_ctrl.u_hist_bank1.modify_half$_DFF_P_``), and the tree stage and ``make cts-reports`` look only at the event and sort port registers: on the tree stage's estimates those were -0.059 to +0.137 ns from the core mean at the fast corner. Chain 1's first flop sits on a leaf 0.578 ns later than the mean at the slow corner on the extracted chip. The next step is to hold the four chain heads to the port window in the tree stage, or to move a late head's clock pin to a leaf near the mean in the final ECO, and to run the whole sign-off again.
+
+DRC had not ended at 21:50, when the run was stopped: the kit's extra rule group that ran first (``extra0``) was still running after 86 minutes, while the other groups (front end, back end, wells, density and extra groups 1 to 5) had written their reports. So the whole run has no DRC result, no ``runs/signoff.csv`` (which stays release 1.2's record) and no final line, and the project's own checks that ``make signoff`` runs after it did not run. The failed clocks item alone keeps run K1 from sign-off.
+
+Not run
+-------
+
+- The release run (``signoff run --release``), because the whole run failed.
+- ``make handoff``, ``make pinout`` and ``make supply-figures`` on run K1's chip.

@@ -6,7 +6,7 @@ SCAMPI-SRT is the gating and histogram processor of a spectral cell sorter: one 
 
 **Release 1.2 is commit 5156833, and the chip is signed off.** `make signoff` from an empty build folder on a clean checkout of commit 3a67e6c (run J7) rebuilt the chip in 5 h 27 min beside other runs and ended with exit status 0: its whole `signoff` run with `--record` ended `SIGNOFF PASS scampi: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and every own check passed. The release run, `signoff run signoff/scampi.toml --release` on the build that it left, in the checkout brought to commit 5156833, which adds the committed `runs/signoff.csv` and changes only documents, ended `SIGNOFF PASS scampi: 30 passed; not applicable: frozen, rebuilt, levels, faults` ([release 1.2](runs/release12.rst), [release notes](doc/release.rst)). Release 1.2 gives the chip the clock tree that the specification's clocking section plans: repeaters 300 um apart, leaves of eight registers on `sg13g2_buf_8`, a balancing step that hangs late gates and leaves from earlier branches through tap repeaters and delays early ones, SRAM leads through taps, the sort clock gate on the sort registers' leaf, a buffer tree for each synchronized reset, and ECOs that time the sort port by data checks, add delay cells where the hold repair cannot reach, and resize drivers near their capacitance limit; and a Metal1 fill that also enters the filler cells (commit 3a67e6c), since the first sign-off of its chip failed one Metal1 density window. Its clock power is 22.43 mW against release 1.1's 27.52 mW, its setup slack +0.367 ns (+0.192 ns) and its smallest hold slack +0.0339 ns (+0.0014 ns). It misses the tree plan's own targets for register skew (1.709 ns against 0.5 ns on the extracted chip), slow insertion, SRAM lead, hold margin and the readout and SPI means, which the open list gives ([clock tree rebuilt](runs/clock_tree2.rst)). The final database, `6_final.odb`, has sha256 d74a3b8bc7f69ca16cb0a8ea58d431b120d65d52b81332957f9f5f1a649871ac, the same as run J6's, the build that first passed sign-off with this fill. The table below is release 1.2's chip.
 
-**The RTL after release 1.2 is not yet laid out and signed off.** Commit 6e659ca repairs three faults of release 1.2's RTL that show at the pins from legal inputs (design review F1 to F3): a HIST_DESC write served while an event's bins are formed gave a bin that neither value gives, a DRAIN served during the readout soft reset was answered OK and never carried out, and a COMMAND write with one listed and one unlisted bit was carried out. The bench of commit 3510351 has a test for each, which fails on release 1.2's RTL and passes on the repaired RTL. Release 1.2's chip carries the faults. Its layout from synthesis, `make signoff` from an empty build folder on these commits (run K1), has not finished; its record is [release 1.3: RTL repairs](runs/release13.rst).
+**The repaired RTL is laid out, and its chip (run K1) misses sign-off on one item.** Commit 6e659ca repairs three faults of release 1.2's RTL that show at the pins from legal inputs (design review F1 to F3): a HIST_DESC write served while an event's bins are formed gave a bin that neither value gives, a DRAIN served during the readout soft reset was answered OK and never carried out, and a COMMAND write with one listed and one unlisted bit was carried out. The bench of commit 3510351 has a test for each, which fails on release 1.2's RTL and passes on the repaired RTL. `make signoff` from an empty build folder on a clean checkout of commit 6e659ca, brought during detailed routing to commit c5ea154 (which changes only the bench, the documents and the model, none of them an input of a flow stage), built the chip to the tapeout GDS in four hours (run K1). Its whole `signoff` run with `--record` failed one of the clocks check's 16 items: `port_skew/func/slow_1p08V_125C/core_clk: 0.57756 ns (at most 0.5)`. The first flop of scan chain 1 (`u_core.u_hist_ctrl.u_hist_bank1.modify_half`) counts as a port register, because the functional constraints give `scan_in` an input delay on `core_clk`, and its clock arrives 0.578 ns after the core registers' mean at the slow corner. The tree stage holds the event and sort port registers to the window but not the four chain heads. Every other check that the run finished passed, LVS, gate-level simulation, power, IR drop, mutants and slack among them (setup +0.195 ns slow, hold +0.0438 ns fast); DRC had not ended when the run was stopped. Release 1.2 (commit 5156833) stays the signed-off release, and its chip carries the three faults ([release 1.3: RTL repairs](runs/release13.rst), [release notes](doc/release.rst)).
 
 Release 1.1 is commit e6cdbde, and its chip is signed off too. `make signoff` from an empty build folder on a clean checkout of that commit rebuilt the chip in 2 h 24 min and ended with exit status 0: its whole `signoff` run with `--record` ended `SIGNOFF PASS scampi: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and every own check passed. The release run, `signoff run signoff/scampi.toml --release` on a copy of the build that it left, ended `SIGNOFF PASS scampi: 30 passed; not applicable: frozen, rebuilt, levels, faults` ([release 1.1: signal port pins on TopMetal1](runs/release11.rst), [release notes](doc/release.rst)). The chip is run G4: run G3's flow, stage for stage, with each of the 66 signal port pins drawn on the TopMetal1 shape of its bond pad rather than on TopMetal2, since the specification keeps TopMetal2 for power. The bond pad, its opening and the pad cells are as before. Every stage log of the build matches run G3's rebuild apart from those 66 pins, `6_final.v` and `6_final.sdc` are run G3's byte for byte, and `6_final.def` differs from run G3's only in the 66 pins' layer. The sign-off figures are run G3's, and release 1.1's `runs/signoff.csv` is run G3's record (commit 2db5479, [closure, run G's sign-off and its final ECO](runs/closure4.rst)), which the whole run and the release run of commit e6cdbde repeated. Since commit 5156833, `runs/signoff.csv` is release 1.2's record. Commits e6cdbde to b73365f changed only the documents, the generated pinout, the pinout script's handling of supply pins and the hand-off fault recipe. Release 1.1 stays buildable from its own checkout of commit e6cdbde.
 
@@ -65,7 +65,7 @@ Figures marked "run J7" come from `make signoff` from an empty build folder on a
 
 Releases 1.1 and 1.2 are signed off. These items stay open or are known weaknesses; run J6's figures are release 1.2's, whose final database is run J6's byte for byte:
 
-- **Release 1.2's chip has the RTL faults F1 to F3.** The repaired RTL of commit 6e659ca is not yet laid out and signed off (run K1, [release 1.3](runs/release13.rst)).
+- **Run K1 misses one clocks item.** The first flop of scan chain 1 arrives 0.578 ns after the core registers' mean at the slow corner, against 0.5 ns for a port register (sign-off's clocks check, `port_skew/func/slow_1p08V_125C/core_clk`). The scan stitch picks each chain's first flop by location after placement, and neither the tree stage nor `make cts-reports` counts the four chain heads among the port registers. The next step is to hold the chain heads to the port window in the tree stage, or to move a late head's clock pin to a leaf near the mean in the final ECO, and to run the whole sign-off again. Until then the repaired RTL has no signed-off chip, and release 1.2's chip has the RTL faults F1 to F3.
 - **Readout port at the start of a soft reset.** The read side takes a soft reset through a two-flop synchronizer, so up to three words of an aborted drain can still be transferred at the first `rd_clk` edges of the reset, and `rd_valid` is low from 4 `rd_clk` cycles after its start. The interface states this, and the bench's `reset_core` checks the 4-cycle bound. Read strictly, the requirement that no port accepts a transfer while the logic behind it is in reset is not met in those cycles.
 - **BIST_FAIL during BIST.** The RTL clears BIST_FAIL at a BIST start and sets its bits as faults are found, while the reference model keeps the last value until BIST ends. The interface does not say what BIST_FAIL reads during BIST.
 
