@@ -126,6 +126,125 @@ final_report "before"
 remove_fillers
 global_route -start_incremental
 
+# Port registers more than 0.40 ns from their clock's mean arrival, at any
+# corner, move to a leaf of the same tree within 250 um whose registers lie
+# within 0.25 ns of the mean at the slow corner and which has room under the
+# fanout limit of 8; the nearest such leaf is taken. Sign-off holds them to
+# 0.5 ns. The tree stage balances the event and sort port registers, but
+# the first flop of each scan chain counts too, since the scan inputs carry
+# an input delay on core_clk in the func mode: on run K1's chip scan chain
+# 1's first flop, u_hist_bank1.modify_half, sat on a leaf 0.578 ns after
+# core_clk's mean at the slow corner, where every leaf around it was as late.
+# The latencies are sign-off's own measure, midway between early and late
+# and with the macros left out.
+source $::env(FLOW_SCRIPTS)/port_registers.tcl
+source /opt/signoff/sdc.tcl
+set port_window 0.40
+set port_leaf_window 0.25
+set port_reach [scampi::dbu 250.0]
+set rewired [dict create]
+
+# offsets of the given clock pins from the clock's mean, in ns, at the
+# corner where each lies farthest from it, and the leaf offsets at the slow
+# corner
+proc final_port_offsets {clock pins} {
+  lassign [::clock_arrival::measure $clock] name latencies means
+  set offsets [dict create]
+  foreach pin $pins {
+    if {![dict exists $latencies $pin]} { error "eco_final: no latency at [get_full_name $pin] on $clock" }
+    set worst 0.0
+    dict for {corner mean} $means {
+      set offset [expr {([dict get $latencies $pin $corner] - $mean) * 1e9}]
+      if {abs($offset) > abs($worst)} { set worst $offset }
+    }
+    dict set offsets $pin $worst
+  }
+  return [list $offsets $latencies $means]
+}
+proc final_leaf_offsets {top latencies means} {
+  set slow [dict get $means [lsearch -inline -glob [dict keys $means] slow*]]
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_buf} [[[$driver getInst] getMaster] getName]]} continue
+    if {[scampi::tree_top $net] ne $top} continue
+    set sum 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![scampi::is_flop [$iterm getInst]]} continue
+      set pin [get_pins "[[$iterm getInst] getName]/CLK"]
+      if {![dict exists $latencies $pin]} continue
+      set corners [dict get $latencies $pin]
+      set corner [lsearch -inline -glob [dict keys $corners] slow*]
+      set sum [expr {$sum + [dict get $corners $corner] - $slow}]
+      incr count
+    }
+    if {$count == 0} continue
+    lappend leaves [list $net [$driver getInst] [expr {$sum / $count * 1e9}]]
+  }
+  return $leaves
+}
+proc final_port_window {when} {
+  set over 0
+  foreach clock {core_clk rd_clk spi_clk} {
+    set pins [scampi::clock_port_registers $clock]
+    lassign [final_port_offsets $clock $pins] offsets
+    set worst 0.0
+    set worst_pin ""
+    dict for {pin offset} $offsets {
+      if {abs($offset) > abs($worst)} { set worst $offset; set worst_pin [get_full_name $pin] }
+      if {abs($offset) > $::port_window} { incr over }
+    }
+    puts [format "eco_final: %s, %s: %d port registers, farthest %+.3f ns from the mean (%s)" \
+      $when $clock [llength $pins] $worst $worst_pin]
+  }
+  return $over
+}
+final_port_window "before"
+foreach clock {core_clk rd_clk spi_clk} {
+  set pins [scampi::clock_port_registers $clock]
+  lassign [final_port_offsets $clock $pins] offsets latencies means
+  dict for {pin offset} $offsets {
+    if {abs($offset) <= $port_window} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set old [$iterm getNet]
+    set top [scampi::tree_top $old]
+    lassign [[$iterm getInst] getLocation] x y
+    set best "NULL"
+    set best_distance 0
+    set best_offset 0.0
+    foreach entry [final_leaf_offsets $top $latencies $means] {
+      lassign $entry net buffer leaf_offset
+      if {$net eq $old || [scampi::sink_count $net] >= 8 || abs($leaf_offset) > $port_leaf_window} continue
+      lassign [$buffer getLocation] bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$distance > $port_reach} continue
+      if {$best eq "NULL" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+        set best_offset $leaf_offset
+      }
+    }
+    if {$best eq "NULL"} {
+      puts [format "eco_final: port register %s at %+.3f ns has no leaf within reach, left" [get_full_name $pin] $offset]
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    dict set rewired [$old getName] $old
+    dict set rewired [$best getName] $best
+    puts [format "eco_final: port register %s at %+.3f ns moved from %s to %s (%.0f um, registers at %+.3f ns)" \
+      [get_full_name $pin] $offset [$old getName] [$best getName] [scampi::um $best_distance] $best_offset]
+  }
+}
+# The estimator's per-corner data exist only after a whole-chip estimate:
+# estimating single nets before one stops the session (signal 11 in
+# computeAverageCutResistance).
+estimate_parasitics -placement
+final_restore_parasitics
+if {[final_port_window "after the move"] > 0} { error "eco_final: port registers still outside the window" }
+
 # Give each register whose clock pin is over 140 ps at the slow corner a
 # buffer of its own beside it. Sign-off's limit is 150 ps at the typical
 # corner, and on run G's chip the slow corner's clock pin slews were 1.22 to
@@ -492,6 +611,8 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
   }
 }
+# and the clock nets that a port register left or joined
+dict for {name net} $rewired { dict set touched $name $net }
 puts "eco_final: [dict size $touched] nets to route again"
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -538,6 +659,7 @@ foreach inst $held { $inst setDoNotTouch 1 }
 check_placement
 
 final_report "after, on the parasitics from before and estimates for new nets"
+final_port_window "after"
 orfs_write_db $::env(RESULTS_DIR)/5_6_eco_final.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_6_eco_final.sdc
 puts "eco_final: done"

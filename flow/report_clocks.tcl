@@ -63,34 +63,11 @@ if {$mode eq "func"} {
     $count $low $high $mean [expr {$high - $low}]]
 }
 
-# port registers against their clock's mean arrival: the capture registers
-# of an input and the launch registers of an output
-proc scampi::port_registers {ports direction} {
-  if {$direction eq "in"} {
-    set paths [find_timing_paths -from $ports -path_delay max -group_path_count 1000 -endpoint_path_count 1]
-  } else {
-    set paths [find_timing_paths -to $ports -path_delay max -group_path_count 1000 -endpoint_path_count 50]
-  }
-  set clocks {}
-  foreach path $paths {
-    set pin [get_property $path [expr {$direction eq "in" ? "endpoint" : "startpoint"}]]
-    # a path from another port, such as the MISO enable from spi_cs_n
-    if {[string first / [get_full_name $pin]] < 0} continue
-    set inst [get_cells -of_objects $pin]
-    foreach clock_pin [get_pins -of_objects $inst -filter "is_clock==1"] { lappend clocks $clock_pin }
-  }
-  return [lsort -unique $clocks]
-}
+# port registers against their clock's mean arrival
+source $::env(FLOW_SCRIPTS)/port_registers.tcl
 
 if {$mode eq "func"} {
-  set groups [list \
-    event core_clk in {ev_data[*] ev_valid ev_first} \
-    sort core_clk out {sort_valid sort_left sort_right sort_tag[*]} \
-    readout_in rd_clk in {rd_ready} \
-    readout_out rd_clk out {rd_valid rd_last rd_data[*]} \
-    spi_in spi_clk in {spi_mosi} \
-    spi_out spi_clk out {spi_miso}]
-  foreach {group clock direction ports} $groups {
+  foreach {group clock direction ports} $scampi::port_groups {
     set pins [scampi::port_registers [get_ports $ports] $direction]
     lassign [scampi::spread $pins] count low high mean
     if {$count == 0} { error "report_clocks: no registers at the $group port" }

@@ -114,7 +114,7 @@ proc stage_inputs {root stage} {
     }
     ecofinal {
       # the final ECO times the chip after the timing ECO on its extraction
-      set files [list $flow/eco_final.tcl $flow/sort_port.tcl $root/constraints/func_scan.sdc]
+      set files [list $flow/eco_final.tcl $flow/port_registers.tcl $flow/sort_port.tcl $root/constraints/func_scan.sdc]
       set extra ""
       if {[info exists ::env(ECO_FINAL_PARASITICS)]} {
         foreach spef [lsort [glob -nocomplain $::env(ECO_FINAL_PARASITICS)/*.spef]] {
