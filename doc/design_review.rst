@@ -281,6 +281,11 @@ These came up while the second floorplan was taken towards sign-off. The runs th
      - high
      - The Metal1 fill also enters the filler cells between their rails, 0.42 um off the rails and 1.0 um off the cells beside them (commit 3a67e6c). On run J6's routed GDS it placed 0.531 mm2 of gap pieces in place of 0.022 mm2; the smallest window read 33.589% and the chip 39.51%.
      - sign-off's drc check on run J6's database with the new fill: 3 of 3 items passed, in a whole run that ended SIGNOFF PASS (run record "Release 1.2: clock tree rebuilt")
+   * - C21
+     - Run K1's whole sign-off failed the clocks check on one port register: the first flop of scan chain 1 (``u_hist_bank1.modify_half``) at 0.578 ns from core_clk's mean at the slow corner, against 0.5 ns. The ``func`` constraints give ``scan_in`` an input delay on ``core_clk``, so the four chain heads count among its 33 port registers, and neither the tree stage nor ``make cts-reports`` looked at them.
+     - high
+     - The final ECO moves every port register more than 0.40 ns from its clock's mean, by sign-off's own latency measure, to the nearest leaf of the same tree within 250 um near the mean (``flow/eco_final.tcl``, ``flow/port_registers.tcl``, commit a80d478); ``make cts-reports`` reports the chain heads. The tree stage still does not balance them.
+     - sign-off's clocks check on run K2: 16 of 16 items, core_clk's port registers within 0.396 ns of the mean at the slow corner, in a whole run that ended SIGNOFF PASS (run record "Release 1.3: RTL repairs")
 
 Findings on the RTL of release 1.2
 ----------------------------------

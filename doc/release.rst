@@ -1,22 +1,61 @@
 Release notes
 =============
 
-After release 1.2
------------------
+Release 1.3
+-----------
 
-Commit 6e659ca repairs three faults of release 1.2's RTL, and the chip has been laid out again from synthesis with release 1.2's flow, floorplan, pads and constraints (run K1). That chip is not signed off, so there is no release after 1.2 yet (run record "Release 1.3: RTL repairs").
+Release 1.3 is commit cea5410, and the chip is signed off. Run K2's whole ``signoff`` run with ``--record`` ended ``SIGNOFF PASS scampi: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``, and the release run, ``signoff run signoff/scampi.toml --release`` on the build that it left, in a checkout of commit cea5410, ended ``SIGNOFF PASS scampi: 30 passed; not applicable: frozen, rebuilt, levels, faults`` (run record "Release 1.3: RTL repairs"). The chip was laid out again from synthesis with release 1.2's flow, floorplan, pads and constraints (run K1), and its final ECO moved two scan chain heads to clock leaves near the core mean (commit a80d478, run K2). The chip has not been rebuilt from an empty build folder on one commit.
 
-What changes for you once it is released:
+What changed for you (figures in brackets are release 1.2's):
 
 - A HIST_DESC write served while an event's bins are formed gives the old or the new value of each field. Release 1.2 could count the event in a bin that neither value gives.
-- A DRAIN during the readout soft reset is refused with BUSY and FLAGS.DRAIN_REFUSED. Release 1.2 answered OK and never ran it.
+- A DRAIN during the readout soft reset is refused with BUSY and FLAGS.DRAIN_REFUSED. Release 1.2 answered OK and never ran it. A SWAP there is accepted, as before.
 - A COMMAND write with more than one bit set anywhere in the word is answered ERROR. Release 1.2 carried out a write with one listed and one unlisted bit.
+- The die is 3,434.04 um square (3,422.88 um), so every bond pad's coordinates in ``doc/pinout.rst`` moved. Pad order, sides, cells and pin layers are release 1.2's.
 - The netlist is new, so integration must use the new hand-off views.
+- Power on the workload is 44.98 mW at the typical corner (43.5 mW), of which the clock takes 23.84 mW (22.43 mW). These are estimates.
+- Setup slack is +0.1125 ns at the slow corner (+0.367 ns). The smallest hold slack is +0.0438 ns at the fast corner, in both modes (+0.0339 ns).
+- Sort output hold is +0.096 ns at the fast corner (+0.133 ns), and event port hold +0.439 ns slow and +0.906 ns fast.
+
+Figures of release 1.3, from run K2's whole sign-off run, its own checks and ``make supply-figures`` on its build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup, slow corner, func
+     - +0.1125 ns
+   * - Hold, fast corner, func and shift
+     - +0.0438 ns
+   * - Sort output hold, fast corner
+     - +0.096 ns
+   * - Recovery, slow corner; removal, fast corner
+     - +2.956 ns; +0.905 ns
+   * - Port registers of core_clk from the mean, slow corner
+     - within 0.396 ns (limit 0.5 ns)
+   * - Power at the typical corner, workload; clock
+     - 44.98 mW; 23.84 mW (estimates)
+   * - Static drop at peak; at 1.25 times peak
+     - 0.246%; 0.308% (estimates)
+   * - DRC and LVS
+     - no counted marker; every pin on its net
+   * - Utilization of the core
+     - 52.5%
+
+What you should know before you use the chip:
+
+- The clock tree misses its own targets on the extracted chip: register skew is 1.345 ns at the slow corner (target 0.5 ns), the worst insertion 3.884 ns (3.7 ns), five counter macros lead their driving registers by 0.375 to 0.731 ns (0.8 ns), and the readout and SPI trees' means sit +0.177 and -0.575 ns from the core's (0.15 ns). Timing is met at every corner in both modes despite this.
+- Hold inside the chip is met by 0.0438 ns at the fast corner, under the 0.050 ns that the tree plan aims at.
+- Activ covers 35.10% of the chip against the kit's minimum of 35%.
+- Up to three words of an aborted drain can still be transferred at the first ``rd_clk`` edges of a soft reset, as in release 1.2.
+- Power, drop and current density are estimates at the typical corner, from a simulation without cell delays.
+- Views for chip integration come from ``make handoff`` on the release's database. None of them is in the repository.
 
 Release 1.2
 -----------
 
-Release 1.2 is commit 5156833, and the chip is signed off. ``make signoff`` from an empty build folder on a clean checkout of commit 3a67e6c ended without error: its whole ``signoff`` run ended ``SIGNOFF PASS scampi: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``, and every own check passed. The release run, ``signoff run signoff/scampi.toml --release`` on the build that it left, in a checkout of commit 5156833, which adds that run's ``runs/signoff.csv`` and changes only documents, ended ``SIGNOFF PASS scampi: 30 passed; not applicable: frozen, rebuilt, levels, faults`` (run record "Release 1.2: clock tree rebuilt").
+Release 1.2 is commit 5156833, and the chip is signed off. ``make signoff`` from an empty build folder on a clean checkout of commit 3a67e6c ended without error: its whole ``signoff`` run ended ``SIGNOFF PASS scampi: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``, and every own check passed. The release run, ``signoff run signoff/scampi.toml --release`` on the build that it left, in a checkout of commit 5156833, which adds that run's ``runs/signoff.csv`` and changes only documents, ended ``SIGNOFF PASS scampi: 30 passed; not applicable: frozen, rebuilt, levels, faults`` (run record "Release 1.2: clock tree rebuilt"). Its RTL carries the faults that release 1.3 repairs (design review F1 to F3).
 
 The RTL, the floorplan, the pads, the pinout's coordinates and the constraints are release 1.1's. What changed is the clock tree and the ECOs that the new tree needed, as the specification's clocking section plans, and the Metal1 fill.
 

@@ -163,6 +163,8 @@ The event port has 3.5 ns of window (valid from 6.5 ns after one edge to 1.5 ns 
 
 The forwarded ``sort_clk`` leaves the core through its own clock gate (``u_sort_clock``), whose enable is tied high. The eleven sort registers have no gate of their own and sit on a few leaves of the register tree near the north pads. The forwarded clock's gate is hung on the one of those leaves that lies nearest the ``sort_clk`` pad and placed beside its buffer, so that the gate's clock input arrives with the sort registers' clocks, and both pass the same kind of output pad. The gate then takes about 0.5 ns into its wire to the pad against the registers' 0.35 ns of clock-to-output, and the pad rises more slowly than it falls, so the data reach the pins about 1.2 ns before the forwarded clock at the slow corner and 0.8 ns at the fast one. The two delay cells behind each sort register, added after routing, give about 1.2 and 0.55 ns. The timing repair cannot add to them, since every load between a sort register and its pad is one of these held cells or the pad itself, so the final ECO puts one more delay cell ahead of the pad of each output whose hold slack is still under 0.08 ns at any corner, two at most, while the output's setup slack keeps over 1.0 ns. With several corners loaded, a timing session gives the generated ``sort_clk`` one source latency for all of them (the latest for hold, the earliest for setup), so the flow's ECO sessions time the sort port by data checks from the ``sort_clk`` pin instead, which follow ``core_clk`` to that pin in each corner and read the same slack as a session of one corner. The flow's clock report (``make cts-reports``) and sign-off judge the sort port one corner at a time. Because the sort clock step runs after the balancing, the forwarded clock's gate follows the sort registers' leaf wherever the balancing left it. Each sort output drives the board's 5 pF, as ``sort_clk`` does.
 
+The first flop of each of the four scan chains is a port register of ``core_clk`` too, since the ``func`` constraints give ``scan_in`` an input delay on that clock, and the scan stitch picks it by location after placement. The tree stage does not balance these four. The final ECO, on sign-off's parasitics, moves every port register of ``core_clk``, ``rd_clk`` and ``spi_clk`` that lies more than 0.40 ns from its clock's mean arrival at any corner to the nearest leaf of the same tree within 250 um whose registers lie within 0.25 ns of the mean, which keeps them inside sign-off's 0.5 ns window.
+
 In ``shift`` the tester drives ``ev_clk``, ``rd_clk`` and ``spi_sclk`` with one clock, so the readout and SPI trees meet the core tree in the scan chains. Their trees are far shorter (43 and 164 registers), so repeaters are added at their roots until each tree's mean arrival at the slow corner is within one repeater of the core registers' mean. A chain crosses between the trees only through a lockup latch held by the launching clock, which gives about half a shift period of margin either way. The other paths between the trees carry no data in shift, but they are timed, and with 5% OCV on two trees that share no common point they miss hold at the fast corner by up to about 0.2 ns, which the shift hold repair after the tree covers. The root repeaters also delay the readout port's input registers, and the functional hold repair after the tree covers ``rd_ready``. Port registers stay within 300 ps of their clock's mean arrival, which sign-off checks, and every clock net keeps the Liberty fanout limit of 8.
 
 These are the tree's targets on the extracted chip, measured by ``make cts-reports-final`` and by sign-off at both corners and in both modes.

@@ -406,3 +406,13 @@ Each row is one run that decided something. Slack is at the slow corner in ``fun
      - 0 router markers; LVS pass; DRC not finished
      - 76,906 standard cells at placement, 304 descriptor flops added
      - `release13.rst`
+   * - Run K2, release 1.3: the final ECO of a80d478 on run K1's timing ECO database, whole sign-off, own checks and the release run
+     - a80d478; release run on cea5410
+     - tapeout GDS; whole run SIGNOFF PASS (29 passed), clocks 16 of 16 with core_clk's port registers within 0.396 ns; release run SIGNOFF PASS (30 passed, record 21 of 21)
+     - +0.1125 (slow, sign-off)
+     - 0
+     - +0.0438 (fast)
+     - 0 (run K1)
+     - 0 router markers; LVS and DRC pass; Activ 35.10%
+     - 52.5% of the core, die 3,434.04 um square, clock power 23.84 mW
+     - `release13.rst`

@@ -190,8 +190,103 @@ The slowest path is the moved flop's: ``u_hist_bank1.modify_half`` to ``u_hist_b
 
 The bench's runs took 41 s together in this run (run K1: 35.1 s), over the 40 s that the bench aims at; sign-off noted it and passed the bench.
 
+The own checks
+--------------
+
+``make signoff-checks`` went on with the project's own checks after the sign-off run, from 04:17 to 04:56, and printed ``signoff-checks: every check passed`` (exit status 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make cts-reports-final``
+     - core registers 2.538 to 3.884 ns at the slow corner (skew 1.345 ns) and 1.114 to 1.779 ns at the fast (0.665 ns); port registers from the core_clk mean at the slow corner: event -0.185 to +0.195 ns, sort -0.415 to +0.065 ns, scan -0.023 to +0.118 ns; event port hold +0.439 ns slow and +0.906 ns fast; sort port hold +0.804 ns slow and +0.096 ns fast; SRAM leads +0.375 to +1.238 ns slow; clock pin slew up to 0.126 ns slow
+   * - ``make sort-port-check``, fault case
+     - 66 slacks within 5 ps of one-corner sessions, worst difference 0.0000 ns; the session without the data checks fails the comparison
+   * - ``make scan-shift``, fault case
+     - each of the four chains of 2,644 flops delivers its marker after exactly its length; the cut chain 2 alone fails
+   * - ``make xcheck``, fault case
+     - no control output unknown after reset; the register without reset fails
+   * - ``make power-windows``
+     - workload 50.8 mW, counter clear 48.8 mW (0.96 times), BIST 44.3 mW (0.87 times); 58.2, 56.0 and 51.5 mW with the pads (estimates at the typical corner)
+   * - ``make current-density``, fault cases
+     - worst 40.6% of the DC limit at 1.25 times peak, on Metal1, against 70%; the overload, the unreadable line and the layer without a limit fail, and the relieved case passes
+   * - ``make check-tm2``, fault case
+     - 0 violations among 455 TopMetal2 parts wider than 5 um; the three faults fail
+   * - ``make check-floorplan-final``, fault case
+     - every item passes, scan chains 2,644 2,644 2,644 2,644 flops; the copy with ``u_hist_bank0.u_count_a.u_macro`` turned to R90 fails on ``orientation``, ``halo`` and ``side_by_side``
+
+The report's largest clock net fanout, 11, is a gated leaf with 5 clock buffers and 6 antenna diodes, since ``flow/report_clocks.tcl`` counts every input pin; sign-off's electrical check, which leaves diodes aside, passed.
+
+Hand-off views, pinout and supply figures
+-----------------------------------------
+
+``make handoff handoff-fault``, ``make pinout pinout-fault`` and ``make supply-figures supply-figures-fault`` ran on commit a80d478 in run K2's build, with the parasitics of its whole run, from 03:46 to 04:31, beside the end of its DRC and its own checks. The hand-off built the 12 views and read each back:
+
+.. code-block:: text
+
+   handoff_read: GDS ...: top scampi_chip, 3434.04 x 3434.04 um, seal ring on the die edge, 1229154 fill shapes from Activ to TopMetal2
+   handoff_read: GDS: 66 signal ports with 66 labels, each on TopMetal1 126/25 over a TopMetal1 pin inside one of 86 bond pads; 4 supply ports with 22 labels on 126/25, 134/25
+   handoff_read: PASS GDS and LEF
+   handoff: PASS every view read back, listed in .../build/handoff/views/manifest.txt
+
+Each timing view was read with the netlist (85,596 instances, 66 ports), its corner's SPEF (136 unannotated drivers, none with a load), the constraints and the Liberty model (91 timing arc sets), and passed at the three corners in ``func`` and at the slow corner in ``shift``. The cut SPEF, the abstract without ``rd_ready`` and the GDS with ``ev_clk`` labelled on TopMetal2 each failed, as they must.
+
+``make pinout`` wrote ``doc/pinout.rst`` from the final database (sha256 eea5a0ac...). Against release 1.2's table, pad order, names, sides, cells, kinds and pin layers are the same, and every coordinate moved, since the die is 3,434.04 um square against 3,422.88 um: synthesis of the repaired RTL gave a larger cell area, from which the floorplan sizes the core. ``make pinout-fault`` refused the swapped pads, the missing VSS pad and the count.
+
+``make supply-figures`` on the whole run's IR folder (estimates at the typical corner, with the workload's activity, 44.98 mW in all and 37.7 mW in the core):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Drop at peak
+     - At 1.25 times peak
+     - Worst place
+   * - VDD
+     - 2.955 mV, 0.246%
+     - 3.694 mV, 0.308%
+     - ``sram_tap_38`` (1670.64, 1758.21) um
+   * - VSS
+     - 2.929 mV, 0.244%
+     - 3.661 mV, 0.305%
+     - ``tree_tap_423`` (1379.48, 1950.78) um
+
+The worst current density at 1.25 times peak is 40.6% of the technology LEF's limit, in a Metal1 rail of VSS 0.26 um wide at (950.04, 1791.87) um, against 70%. The west VSS pad carries the most current, 17.98 mA at 1.25 times peak. ``make supply-figures-fault`` refused a copy whose VSS voltage file is cut in a line (``supply_figures: FAIL VSS.voltage.csv:157361: line not read``). The drop maps at 1.25 times peak:
+
+.. image:: img/supply_k2_vdd.png
+   :width: 300
+
+.. image:: img/supply_k2_vss.png
+   :width: 300
+
+The release run
+---------------
+
+``signoff run signoff/scampi.toml -D variant=base --release -j 10 --out build/signoff/release`` ran on run K2's build in the checkout brought to commit cea5410, which adds run K2's ``runs/signoff.csv`` to commit a80d478 and changes only documents, from 04:30 to 05:40, beside the own checks of ``make signoff-checks`` to 04:56 and a CI run:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 240 s
+   PASS  clocks       16 of 16 items passed, 336 s
+   PASS  gatesim      16 of 16 items passed, 1302 s
+   PASS  power        5 of 5 items passed, 1410 s
+   PASS  routing      6 of 6 items passed, 1534 s
+   PASS  ir           2 of 2 items passed, 1630 s
+   PASS  mutants      2 of 2 items passed, 1886 s
+   PASS  drc          3 of 3 items passed, 2627 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: not counted: 1043 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+   PASS  lvs          27 of 27 items passed, 4107 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS scampi: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every other check passed as well. The record check passed on the committed ``runs/signoff.csv`` (21 of 21 items). The mutants left the same four survivors. The release run's DRC leaves out the kit's extra rules on a design of over 10,000 cells; the whole run ran them and passed.
+
 Not run
 -------
 
-- On run K1's chip: the release run (``signoff run --release``), because the whole run failed, and ``make handoff``, ``make pinout`` and ``make supply-figures``.
+- On run K1's chip: the release run (``signoff run --release``), because the whole run failed, and ``make handoff``, ``make pinout`` and ``make supply-figures``; run K2's chip replaced it.
 - ``make signoff`` from an empty build folder on one commit. Run K2's stages through the timing ECO ran on commit 6e659ca (detailed routing on c5ea154 from its start), and its final ECO on commit a80d478. The inputs of those stages are the same in every later commit, but the chip has not been rebuilt from an empty folder on the release commit.
