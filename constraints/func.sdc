@@ -144,6 +144,15 @@ set flush_done_sync [get_cells u_core.u_readout.u_flush_done_sync.stage1*]
 set_max_delay 10.0 -ignore_clock_latency -from $flush_ack -to $flush_done_sync
 set_false_path -hold -from $flush_ack -to $flush_done_sync
 
+# Either soft reset clears the readout port at once, through the readout
+# port's reset synchronizer, which releases it two rd_clk edges after the
+# reset ends. The bound is half a core period, so that rd_valid and rd_last
+# fall at the pins soon after the edge that opens the reset's first cycle.
+set soft_reset_bits [get_cells {u_core.u_regfile.core_soft_reset* u_core.u_regfile.readout_soft_reset*}]
+set port_reset_sync [get_cells u_core.u_readout.u_rd_port_reset.stage*]
+set_max_delay 5.0 -ignore_clock_latency -from $soft_reset_bits -to $port_reset_sync
+set_false_path -hold -from $soft_reset_bits -to $port_reset_sync
+
 # last-word toggle of a drain into core_clk
 set last_toggle [get_cells u_core.u_readout.last_toggle*]
 set last_sync [get_cells u_core.u_readout.u_last_sync.stage1*]

@@ -315,8 +315,7 @@ dict for {first second} [scampi::synchronizer_pairs $block] {
   set port [lindex [scampi::clock_domain [$first_inst findITerm CLK]] 0]
   if {![dict exists $clocks $port]} { error "reset_tree: synchronizer $first is clocked from $port, which no clock is defined on" }
   set clock [dict get $clocks $port]
-  if {[dict exists $synchronizers $clock]} { error "reset_tree: two reset synchronizers in $clock, $first and [lindex [dict get $synchronizers $clock] 0]" }
-  dict set synchronizers $clock [list $first $second]
+  dict lappend synchronizers $clock [list $first $second]
   puts "reset_tree: $clock reset synchronizer $first, $second"
 }
 
@@ -330,10 +329,26 @@ foreach clock {core_clk rd_clk} {
 set test_net [scampi::core_net_of_pad [scampi::pad_of_port $block test_mode]]
 if {$test_net eq "NULL"} { error "reset_tree: no core net on the test_mode pad" }
 set trees [dict create]
-dict for {clock pair} $synchronizers {
-  set second [$block findInst [lindex $pair 1]]
-  set root [reset_tree::find_root [[$second findITerm Q] getNet]]
-  if {$root eq "NULL"} { error "reset_tree: no reset net found behind $clock synchronizer [$second getName]" }
+# A clock may have a second, local reset synchronizer, such as the readout
+# port's, which also takes the soft resets. The chip reset's tree is the one
+# with the most reset pins; the others are left as synthesis built them.
+dict for {clock pairs} $synchronizers {
+  set best ""
+  set best_pins -1
+  foreach pair $pairs {
+    set second [$block findInst [lindex $pair 1]]
+    set root [reset_tree::find_root [[$second findITerm Q] getNet]]
+    if {$root eq "NULL"} { error "reset_tree: no reset net found behind $clock synchronizer [$second getName]" }
+    set pins [reset_tree::reset_pins [dict get [reset_tree::collect $root] sinks]]
+    if {$pins > $best_pins} {
+      if {$best ne ""} { puts "reset_tree: $clock reset synchronizer [lindex $best 1] serves [lindex $best 2] reset pins, left as it is" }
+      set best [list $root [$second getName] $pins]
+      set best_pins $pins
+    } else {
+      puts "reset_tree: $clock reset synchronizer [$second getName] serves $pins reset pins, left as it is"
+    }
+  }
+  lassign $best root
   set mux [[$root getFirstOutput] getInst]
   if {![reset_tree::depends_on $mux $test_net 3]} {
     error "reset_tree: $clock reset net [$root getName] is driven by [$mux getName], which test_mode does not reach"

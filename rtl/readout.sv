@@ -41,6 +41,8 @@ module readout (
 
   // readout side
   logic                    rd_rst_n;
+  logic                    port_reset_n;
+  logic                    rd_port_rst_n;
   logic                    flush_seen;
   logic [POINTER_BITS-1:0] write_gray_seen;
   logic [POINTER_BITS-1:0] read_pointer;
@@ -164,6 +166,19 @@ module readout (
     .rst_n_out(rd_rst_n)
   );
 
+  // The port's own reset clears rd_valid and rd_last as soon as either soft
+  // reset starts, without waiting for the flush to reach this side. It is
+  // asserted at once by rst_n or the soft reset and released through two
+  // rd_clk edges. In test mode it is rst_n alone.
+  assign port_reset_n = rst_n_pin & (test_mode | ~soft_reset);
+
+  reset_sync u_rd_port_reset (
+    .clk(rd_clk),
+    .rst_n(port_reset_n),
+    .test_mode(test_mode),
+    .rst_n_out(rd_port_rst_n)
+  );
+
   sync_bit u_flush_sync (
     .clk(rd_clk),
     .rst_n(rd_rst_n),
@@ -185,10 +200,10 @@ module readout (
 
   // During a flush the port drops rd_valid and steps the read pointer up to
   // the write pointer one entry at a time, which keeps it a Gray pointer.
+  // While the port's reset holds rd_valid low, words are taken from the FIFO
+  // and dropped in the same way.
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
-      rd_valid <= 1'b0;
-      rd_last <= 1'b0;
       rd_data <= '0;
       read_pointer <= '0;
       read_gray <= '0;
@@ -200,22 +215,31 @@ module readout (
         last_toggle <= ~last_toggle;
       end
       if (flush_seen) begin
-        rd_valid <= 1'b0;
-        rd_last <= 1'b0;
         if (!empty) begin
           read_pointer <= read_next;
           read_gray <= read_next ^ (read_next >> 1);
         end
       end else if ((!rd_valid | rd_ready) & !empty) begin
-        rd_valid <= 1'b1;
-        rd_last <= storage[read_pointer[3:0]][16];
         rd_data <= storage[read_pointer[3:0]][15:0];
         read_pointer <= read_next;
         read_gray <= read_next ^ (read_next >> 1);
-      end else if (rd_ready) begin
-        rd_valid <= 1'b0;
-        rd_last <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge rd_clk or negedge rd_port_rst_n) begin
+    if (!rd_port_rst_n) begin
+      rd_valid <= 1'b0;
+      rd_last <= 1'b0;
+    end else if (flush_seen) begin
+      rd_valid <= 1'b0;
+      rd_last <= 1'b0;
+    end else if ((!rd_valid | rd_ready) & !empty) begin
+      rd_valid <= 1'b1;
+      rd_last <= storage[read_pointer[3:0]][16];
+    end else if (rd_ready) begin
+      rd_valid <= 1'b0;
+      rd_last <= 1'b0;
     end
   end
 

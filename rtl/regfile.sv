@@ -16,6 +16,7 @@ module regfile
   output logic [7:0]                           answer_status,
 
   // soft resets and run
+  output logic                                 core_reset_start,
   output logic                                 core_soft_reset,
   output logic                                 readout_soft_reset,
   output logic                                 running,
@@ -146,7 +147,6 @@ module regfile
   logic drain_allowed;
   logic bist_allowed;
   logic command_refused;
-  logic core_reset_start;
   logic readout_reset_start;
   logic [7:0] execute_status;
 

@@ -30,6 +30,7 @@ module scampi_core
 
   logic clk;
   logic core_rst_n;
+  logic core_reset_start;
   logic core_soft_reset;
   logic readout_soft_reset;
   logic running;
@@ -178,6 +179,7 @@ module scampi_core
     .ack_toggle(ack_toggle),
     .answer_data(answer_data),
     .answer_status(answer_status),
+    .core_reset_start(core_reset_start),
     .core_soft_reset(core_soft_reset),
     .readout_soft_reset(readout_soft_reset),
     .running(running),
@@ -442,6 +444,7 @@ module scampi_core
   sort_unit u_sort_unit (
     .clk(clk),
     .rst_n(core_rst_n),
+    .soft_reset_start(core_reset_start),
     .soft_reset(core_soft_reset),
     .test_mode(test_mode),
     .scan_en(scan_en),

@@ -4,6 +4,7 @@ module sort_unit
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        soft_reset_start,
   input  logic                        soft_reset,
   input  logic                        test_mode,
   input  logic                        scan_en,
@@ -90,14 +91,16 @@ module sort_unit
 
   assign release_decision = hold_count == COUNT_BITS'(1);
 
-  // drive the sort port
+  // Drive the sort port. The port registers take the soft reset one cycle
+  // early, from the CONTROL write that starts it, so that the port is low in
+  // the reset's first cycle too.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sort_valid <= 1'b0;
       sort_left <= 1'b0;
       sort_right <= 1'b0;
       sort_tag <= '0;
-    end else if (soft_reset) begin
+    end else if (soft_reset_start || soft_reset) begin
       sort_valid <= 1'b0;
       sort_left <= 1'b0;
       sort_right <= 1'b0;

@@ -86,10 +86,18 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "outside pin, asserted at once and released through a reset synchronizer in each clock"
 
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_regfile.core_soft_reset", "u_core.u_regfile.readout_soft_reset"]
+to = ["u_core.u_readout.u_rd_port_reset.*"]
+modes = ["func"]
+reason = "either soft reset clears the readout port's valid and last flags at once and is released through the port's own reset synchronizer in rd_clk (SCAMPI-SRT interface, Resets)"
+
 # Shift mode has no entry: sign-off searches no crossings in a mode that only
 # shifts the scan chains, and an entry that matches nothing fails. In test
-# mode the reset synchronizers are bypassed and the tester drives rst_n with
-# the shift clock (SCAMPI-SRT interface, Resets).
+# mode the reset synchronizers are bypassed, and the tester holds rst_n high
+# through shift and changes it only while the clocks are stopped (SCAMPI-SRT
+# integration notes, Scan test).
 
 [[crossing]]
 scheme = "synchroniser"
