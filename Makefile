@@ -40,6 +40,7 @@ include scripts/gds.mk
 include scripts/handoff.mk
 include scripts/macro_models.mk
 include scripts/sort_port.mk
+include scripts/readout_reset.mk
 
 # Full build to the tapeout GDS, with the timing ECO on parasitics that
 # sign-off extracted from the chip before it and the final ECO on those of
@@ -79,7 +80,7 @@ layout:
 
 # Each check runs whatever the one before it gave, and the target fails at
 # the end if any of them failed.
-SIGNOFF_STEPS := cts-reports-final sort-port-check sort-port-check-fault scan-shift scan-shift-fault xcheck xcheck-fault power-windows \
+SIGNOFF_STEPS := cts-reports-final sort-port-check sort-port-check-fault readout-reset-bound readout-reset-bound-fault scan-shift scan-shift-fault xcheck xcheck-fault power-windows \
   current-density current-density-fault check-tm2 check-tm2-fault check-floorplan-final check-floorplan-final-fault
 
 signoff-checks:

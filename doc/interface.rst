@@ -247,7 +247,7 @@ Every address holds one 32-bit register. Bits not listed read 0 and ignore write
      - BIST_FAIL
      - R
      - 0
-     - One bit per macro, 1 for a failed macro (see Memory BIST)
+     - One bit per macro, 1 for a failed macro (see Memory BIST). Cleared when BIST is accepted. A macro's bit is set as soon as a fault in it is found.
    * - 0x0008
      - EVENTS_ACCEPTED
      - R
@@ -410,7 +410,7 @@ Resets
      - SPI frame logic, not the holding registers or the handshake
      - At least 50 ns
 
-During each reset, the logic in its scope accepts nothing: events are ignored and not counted, and ``rd_valid`` is low, after a soft reset from 4 ``rd_clk`` cycles after its start. SPI requests are answered during the two soft resets, because the register file is outside their scope, and get no response during ``rst_n``.
+During each reset, the logic in its scope accepts nothing and transfers nothing. Events are ignored and not counted. The sort port's outputs are low from the first cycle of the core soft reset, and a decision that has not been given by then is dropped. Either soft reset clears ``rd_valid`` and ``rd_last`` at once, without waiting for ``rd_clk``: both are low at the pins no later than 15 ns after the rising edge of ``ev_clk`` that opens the reset's first cycle, at every corner. An ``rd_clk`` edge more than 15 ns after that ``ev_clk`` edge therefore transfers no word. They stay low until the reset has ended and the FIFO has been flushed. SPI requests are answered during the two soft resets, because the register file is outside their scope, and get no response during ``rst_n``.
 
 After ``rst_n`` or a core soft reset ends, the chip clears both counter sets, one counter macro at a time, in 8,192 core cycles (82 us). STATUS.CLEARING is set meanwhile, and events are not accepted. Set A is then active and set B counts as drained. RUNNING follows RUN from the first cycle after the clear.
 

@@ -48,7 +48,7 @@ What you should know before you use the chip:
 - The clock tree misses its own targets on the extracted chip: register skew is 1.345 ns at the slow corner (target 0.5 ns), the worst insertion 3.884 ns (3.7 ns), five counter macros lead their driving registers by 0.375 to 0.731 ns (0.8 ns), and the readout and SPI trees' means sit +0.177 and -0.575 ns from the core's (0.15 ns). Timing is met at every corner in both modes despite this.
 - Hold inside the chip is met by 0.0438 ns at the fast corner, under the 0.050 ns that the tree plan aims at.
 - Activ covers 35.10% of the chip against the kit's minimum of 35%.
-- Up to three words of an aborted drain can still be transferred at the first ``rd_clk`` edges of a soft reset, as in release 1.2.
+- Up to four words of an aborted drain can still be transferred at the first ``rd_clk`` edges of a soft reset, as in release 1.2, and the sort port can show a decision in the first cycle of the core soft reset. The RTL of commit 61b9952 mends both.
 - Power, drop and current density are estimates at the typical corner, from a simulation without cell delays.
 - Views for chip integration come from ``make handoff`` on the release's database. None of them is in the repository.
 

@@ -134,11 +134,14 @@ There are two modes. In ``func``, the functional mode in which memory BIST also 
    * - Readout flush
      - ``core_clk`` to ``rd_clk`` and back
      - flush request level through a two-flop synchronizer, and its acknowledge back through another, in a four-phase handshake
+   * - Readout port clear
+     - ``core_clk`` to ``rd_clk``
+     - either soft reset bit, with ``rst_n``, asserts the port's reset at once, and a two-flop reset synchronizer releases it
    * - ``rst_n``
      - pad to every domain
      - asserted at once, released through a two-flop reset synchronizer in ``core_clk`` and another in ``rd_clk``, and taken directly by the SPI frame logic
 
-Each crossing path is constrained with ``set_max_delay -ignore_clock_latency`` of at most one core period (10 ns) and ``set_false_path -hold``.
+Each crossing path is constrained with ``set_max_delay -ignore_clock_latency`` of at most one core period (10 ns) and ``set_false_path -hold``. The readout port clear has 5 ns, half a period, so that the port's flags fall soon after the reset starts.
 
 The SPI port is mode 0. The host changes MOSI on the falling edge, so its input delay is referred to that edge. The chip launches each MISO bit on a rising edge and the host samples it on the next one, which leaves the chip 28 ns of the 50 ns period after the specification's 22 ns. A bit launched on the falling edge would leave only 3 ns, which an output pad driving 5 pF cannot meet. The eight dummy bits of a read give the core 8 SPI periods (400 ns, or 40 core cycles at 20 MHz) to synchronize the request, serve it and return the acknowledge.
 
@@ -351,11 +354,11 @@ The core soft reset (CONTROL.CORE_RESET) is synchronous in ``core_clk``. It clea
 
 The readout soft reset (CONTROL.READOUT_RESET) aborts the drain in progress and flushes the readout FIFO and port. After an aborted drain, the idle set counts as not drained, because some of its words have been read and cleared without being transferred. A DRAIN request during the readout soft reset is refused, because the histogram unit would drop its start, while a SWAP is served as at other times.
 
-The ``rd_clk`` reset synchronizer takes only ``rst_n``, so the read side sees either soft reset as a flush. The soft reset raises a flush request level in ``core_clk``, which reaches ``rd_clk`` through a two-flop synchronizer. The read side then drops ``rd_valid`` and steps its read pointer up to the write pointer, one entry a cycle so that the pointer stays a Gray code, and raises its acknowledge once the FIFO is empty. The acknowledge returns through a two-flop synchronizer in ``core_clk``, and the request falls once it is seen and the soft reset has ended. This is a four-phase handshake, and the FIFO takes no write or claim until the acknowledge has fallen again, so no word of the aborted drain can meet a new one. The write pointer is kept through the reset, because a Gray pointer may only step by one. The request rises one core cycle after the soft reset starts. The synchronizer's first stage takes it by the second ``rd_clk`` edge after the start and its output at the third, so ``rd_valid`` is low from the fourth edge, 80 ns at most, well inside the 160 ns of either soft reset. The read side needs ``rd_clk`` for this, which is why the interface asks for ``rd_clk`` to run during a soft reset. With ``rd_clk`` stopped, the read side would take the flush only at the first edges after it restarts, and words of the aborted drain could be transferred at those edges. The rest of the flush, at most 16 entries and the return of the handshake, may finish after the reset, and a drain accepted meanwhile waits for it.
+Either soft reset clears the readout port at once. The soft reset bits of the register file, together with ``rst_n``, assert the port's own reset asynchronously, which clears ``rd_valid`` and ``rd_last`` in the reset's first cycle whatever ``rd_clk`` does, and a two-flop reset synchronizer in ``rd_clk`` releases it two edges after the reset ends. Static timing holds the path from the soft reset bits to that synchronizer to 5 ns without clock latency, and ``make readout-reset-bound`` reads, at each corner on the extracted chip, how late the two flags fall at their pins after the ``ev_clk`` edge that opens the reset's first cycle, against the interface's 15 ns. The rest of the read side keeps its ``rst_n`` reset and sees the soft reset as a flush. The soft reset raises a flush request level in ``core_clk``, which reaches ``rd_clk`` through a two-flop synchronizer. The read side then steps its read pointer up to the write pointer, one entry a cycle so that the pointer stays a Gray code, and raises its acknowledge once the FIFO is empty. Words taken from the FIFO while the port's reset holds ``rd_valid`` low are dropped in the same way. The acknowledge returns through a two-flop synchronizer in ``core_clk``, and the request falls once it is seen and the soft reset has ended. This is a four-phase handshake, and the FIFO takes no write or claim until the acknowledge has fallen again, so no word of the aborted drain can meet a new one. The write pointer is kept through the reset, because a Gray pointer may only step by one. The flush needs ``rd_clk``, which is why the interface asks for ``rd_clk`` to run during a soft reset. The rest of the flush, at most 16 entries and the return of the handshake, may finish after the reset, and a drain accepted meanwhile waits for it.
 
 ``spi_cs_n`` high clears the SPI frame logic asynchronously, and its release is timed as recovery and removal against the rising edge of ``spi_clk``. It leaves the holding registers and the handshake alone, so a write whose CS_N rises half a period after its last data bit is still carried out. The specification's 50 ns is one SPI period at 20 MHz.
 
-No port accepts a transfer while the logic behind it is in reset or clearing. Events are ignored and not counted, and ``rd_valid`` is low, after a soft reset from 4 ``rd_clk`` cycles after its start, when the flush has reached the read side.
+No port accepts or gives a transfer while the logic behind it is in reset or clearing. Events are ignored and not counted. The sort port registers take the core soft reset one cycle early, from the CONTROL write that starts it, so that ``sort_valid`` is low in the reset's first cycle too. The readout port is cleared as described above.
 
 Power grid
 ----------
@@ -397,7 +400,7 @@ Every stripe, via and pad connection must carry under 70% of its DCCURRENTDENSIT
 Reference model
 ---------------
 
-The bit-exact reference model gives unmixing, scaling, the crossing test, the gate mask, sorting, the bins, the counter sets with swap and drain, and the drain order, as plain functions that a testbench can mirror. A chip class takes the same register writes as the SPI host and events cycle by cycle, and gives decisions, counters, status and flags. Where the SCAMPI-SRT interface leaves an outcome open, the model either raises an error (a window access or BIST start in the cycles where IDLE may or may not be set, an undefined bin size, a memory not loaded) or takes the choice below. The testbench must accept either outcome in those places.
+The bit-exact reference model gives unmixing, scaling, the crossing test, the gate mask, sorting, the bins, the counter sets with swap and drain, and the drain order, as plain functions that a testbench can mirror. A chip class takes the same register writes as the SPI host and events cycle by cycle, and gives decisions, counters, status and flags. Where the SCAMPI-SRT interface leaves an outcome open, the model either raises an error (a window access or BIST start in the cycles where IDLE may or may not be set, a faulty macro's BIST_FAIL bit read while BIST tests that macro, an undefined bin size, a memory not loaded) or takes the choice below. The testbench must accept either outcome in those places.
 
 .. list-table::
    :header-rows: 1

@@ -52,6 +52,7 @@ DRAIN_WORDS = 2 * BINS
 
 BIST_PACE = 4
 BIST_CYCLES = BIST_PACE * 10 * (EVENT_CYCLES + 4 * 1024) + 41
+BIST_OVERHEAD = 41
 
 # The last updates of an event end at the latest this many cycles after its
 # decision. It follows from the IDLE limit for an event whose first word came
@@ -717,7 +718,7 @@ class Chip:
             A_STATUS: self.status,
             A_FLAGS: lambda: self.flags,
             A_COMMAND: lambda: 0,
-            A_BIST_FAIL: lambda: self.bist_fail,
+            A_BIST_FAIL: self._bist_fail_value,
             A_EVENTS_ACCEPTED: lambda: self.events_accepted,
             A_EVENTS_EARLY: lambda: self.events_early,
             A_EVENTS_BROKEN: lambda: self.events_broken,
@@ -726,6 +727,25 @@ class Chip:
         if address in simple:
             return STATUS_OK, simple[address]()
         return STATUS_ERROR, 0
+
+    def _bist_fail_value(self):
+        """BIST_FAIL, whose faulty macros' bits are set while BIST runs."""
+        if self.bist_until is None:
+            return self.bist_fail
+        elapsed = self.cycle - (self.bist_until - BIST_CYCLES)
+        value = 0
+        for macro in range(13):
+            if not self.bist_fail_macros >> macro & 1:
+                continue
+            # the coefficient and edge macros first, then the counter pairs
+            group = 0 if macro < 5 else 1 + (macro - 5) // 2
+            start = 0 if group == 0 else BIST_PACE * 10 * (EVENT_CYCLES + (group - 1) * 1024)
+            end = BIST_PACE * 10 * (EVENT_CYCLES + group * 1024)
+            if start <= elapsed < end + BIST_OVERHEAD:
+                raise UndefinedResult("a faulty macro's BIST_FAIL bit may be set in this cycle")
+            if elapsed >= end + BIST_OVERHEAD:
+                value |= 1 << macro
+        return value
 
     def _control_value(self):
         value = self.control
@@ -802,6 +822,7 @@ class Chip:
                 return STATUS_BUSY
             self.bist_until = self.cycle + BIST_CYCLES
             self.bist_done = 0
+            self.bist_fail = 0
             self.coef_window = [None] * WINDOW_HALVES
             self.edge_window = [None] * WINDOW_HALVES
             return STATUS_OK
@@ -1095,6 +1116,23 @@ def self_test():
                STATUS_CLEARING | STATUS_IDLE_SET_DRAINED | STATUS_BIST_DONE | STATUS_BIST_PASS)
     chip.tick(CLEAR_CYCLES)
     test.check("running after the clear", chip.read(A_STATUS)[1] & STATUS_RUNNING, STATUS_RUNNING)
+
+    # check BIST_FAIL while a faulty BIST runs
+    faulty = Chip()
+    faulty.bist_fail_macros = 0x820
+    faulty.write(A_COMMAND, COMMAND_BIST)
+    faulty.tick(BIST_CYCLES + CLEAR_CYCLES)
+    test.check("BIST_FAIL after a faulty BIST", faulty.read(A_BIST_FAIL), (STATUS_OK, 0x820))
+    faulty.write(A_COMMAND, COMMAND_BIST)
+    test.check("BIST_FAIL cleared at the start", faulty.read(A_BIST_FAIL), (STATUS_OK, 0))
+    faulty.tick(BIST_PACE * 10 * (EVENT_CYCLES + 1024) + BIST_OVERHEAD)
+    test.check("fault in A0 found", faulty.read(A_BIST_FAIL), (STATUS_OK, 0x020))
+    faulty.tick(BIST_PACE * 10 * 2 * 1024 + 100)
+    try:
+        faulty.read(A_BIST_FAIL)
+        test.check("fault in B3 may be found", "defined", "undefined")
+    except UndefinedResult:
+        test.check("fault in B3 may be found", "undefined", "undefined")
 
     # check the soft resets in a drain
     test.check("identification", chip.read(A_ID), (STATUS_OK, 0x5CA30000 + LANES))
