@@ -68,7 +68,7 @@
       "+test=bist,spi,drain,cases,windows,events +sram_fault_bist=2",
       "+test=counters +counter_preload=tests/cases/carry.preload.hex +counter_preload_ns=150000",
       "+test=reset_core",
-      "+test=reset_readout",
+      "+test=reset_readout,reset_ports",
       "+test=reset_chip",
       "+test=reset_all +seed=7",
       "+test=descriptors"

@@ -315,6 +315,11 @@ These three faults of the RTL of release 1.2 (commit f47da0a) show at the pins f
      - medium
      - More than one bit set anywhere in the 32-bit word is an ERROR, and nothing is done.
      - bench ``+test=bist,spi,drain,cases,windows,events +sram_fault_bist=2`` (``spi``)
+   * - F4
+     - After either soft reset starts, the readout port transfers 3 or 4 more words of the aborted drain, because the read side learns of the reset only through the flush request, a level one core cycle after the reset bit, behind a two-flop synchronizer in ``rd_clk``. The sort port registers take the core soft reset one cycle late, so a decision can be shown in the reset's first cycle.
+     - high
+     - Either soft reset bit, with ``rst_n``, asserts a reset of the readout port's own, which clears ``rd_valid`` and ``rd_last`` at once and is released through a two-flop reset synchronizer in ``rd_clk``. The sort port registers also clear on the CONTROL write that starts the core soft reset.
+     - bench ``+test=reset_readout,reset_ports`` (``reset_ports``), ``make readout-reset-bound``
 
 Clock tree plan review
 ----------------------

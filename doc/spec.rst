@@ -471,6 +471,9 @@ The self-checking testbench is written from this specification and the SCAMPI-SR
    * - ``reset_readout``
      - The readout soft reset mid-drain, with and without back-pressure and in each cycle of a FIFO transfer. The idle set counts as not drained afterwards, and a new drain is requested in the first cycle after. The reset is then held open by stopping ``ev_clk`` nine cycles after the CONTROL write's bit 55, and commands are served inside it: a DRAIN with the clock restarted at its bit 55 is answered BUSY and sets DRAIN_REFUSED, a SWAP served in the same way with the idle set drained is accepted and sets SWAP_DONE, and a DRAIN frame sent whole while the clock is stopped gets no response and sets DRAIN_REFUSED once the clock runs.
      - R5
+   * - ``reset_ports``
+     - The ports in the first cycles of a soft reset. The bench finds the first cycle of a CONTROL write from the event port, by the words that EVENTS_BROKEN counts once RUN is set. A decision due in the cycle before the core soft reset's first cycle must be shown, and one due in that cycle or the next must not. A drain is held with ``rd_ready`` low until the FIFO is full, ``rd_ready`` rises 1 to 4 ``rd_clk`` cycles before the reset's first cycle, and no word may be transferred at an ``rd_clk`` edge after the edge that opens it, with either soft reset and with the first ``rd_clk`` edge 0.5 to 19.5 ns after it (eight phases each). Each case's drain, the sorting after the last core reset and a whole drain after the last readout reset must then be correct. Both resets together, ``rd_ready`` rising inside the reset and a stopped ``rd_clk`` are not covered, and the 15 ns bound at the pins is left to ``make readout-reset-bound``.
+     - F4
    * - ``reset_chip``
      - ``rst_n`` of 100 ns in mid-traffic, during SPI frames (in every cycle of a read's acknowledge), drains and BIST. Every register returns to its reset value, no transfer is accepted during the reset, and an access follows in the first cycle after.
      - R2, interface review 2
@@ -481,7 +484,7 @@ The self-checking testbench is written from this specification and the SCAMPI-SR
      - HIST_DESC[0] is written once in each of 59 back-to-back events, one cycle later in each, so that the writes are served in every cycle from before PARAMS_CYCLE until the bins are ready. One sweep changes the dimension, the y parameter and the y bits, the other the x parameter and the x bits, and every second write moves a parameter to a lower number. The event words give every bin of the old value, of the new value and of any mix of fields to that event alone, in a region of each sweep's own, and after one drain each event must have counted in a bin of the old or the new value.
      - Register map
 
-Sign-off runs the bench eight times. The simulated times are the bench's own. The wall times are the mean of two runs of ``signoff run signoff/scampi.toml --only bench -j 4`` on the commit that chains the tests into these runs (parent f31cee4), taken while other jobs kept about four of the machine's 15 cores busy, when the second run simulated 11.56 ms, before ``spi`` drained the set that its swap leaves idle. The ``descriptors`` row comes from one such run on commit 3510351, beside a layout run, and the total leaves it out.
+Sign-off runs the bench eight times. The simulated times are the bench's own. The wall times are the mean of two runs of ``signoff run signoff/scampi.toml --only bench -j 4`` on the commit that chains the tests into these runs (parent f31cee4), taken while other jobs kept about four of the machine's 15 cores busy, when the second run simulated 11.56 ms, before ``spi`` drained the set that its swap leaves idle. The ``descriptors`` row comes from one such run on commit 3510351, beside a layout run, and the total leaves it out. The row of the run with ``reset_ports`` comes from one sign-off bench run beside a layout run, while the total still counts that run as it was before ``reset_ports`` (1.13 ms, 2.9 s).
 
 .. list-table::
    :header-rows: 1
@@ -501,9 +504,9 @@ Sign-off runs the bench eight times. The simulated times are the bench's own. Th
    * - ``+test=reset_core``
      - 0.82 ms
      - 2.3 s
-   * - ``+test=reset_readout``
-     - 1.13 ms
-     - 2.9 s
+   * - ``+test=reset_readout,reset_ports``
+     - 2.84 ms
+     - 12.2 s
    * - ``+test=reset_chip``
      - 1.50 ms
      - 4.0 s

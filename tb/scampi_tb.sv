@@ -106,12 +106,20 @@ module scampi_tb;
   end
 
   // run rd_clk slightly off 20 ns so that its phase walks against ev_clk
+  real rd_pause = 0.0;
+
   initial begin
     rd_clk = 1'b0;
     #6.91;
     forever begin
       #(rd_period / 2.0);
       rd_clk = ~rd_clk;
+
+      // hold rd_clk low once for rd_pause, which sets its phase
+      if (!rd_clk && rd_pause > 0.0) begin
+        #(rd_pause);
+        rd_pause = 0.0;
+      end
     end
   end
 
@@ -454,7 +462,9 @@ module scampi_tb;
   function automatic void monitor_readout(real now);
     if (read_valid && now > quiet_from && now < quiet_until) fail("rd_valid high while the readout is in reset");
     if (hold_valid && !hold_ready && read_valid && (read_data != hold_data || read_last != hold_last)) fail("rd_data or rd_last changed while rd_ready was low");
-    if (read_valid && rd_ready) begin
+    // A soft reset can clear rd_valid between the sample and the edge, so it
+    // must still be high at the edge for a transfer.
+    if (read_valid && rd_valid && rd_ready) begin
       if (!drain_open) fail($sformatf("readout word %h outside a drain", read_data));
       else if (drain_count >= DRAIN_WORDS) fail("more than 16,384 words in one drain");
       else begin
@@ -2625,6 +2635,331 @@ module scampi_tb;
     print_latency();
   endtask
 
+  // Ports in the first cycles of a soft reset
+
+  // ev_clk edges from the edge before a CONTROL frame to the first cycle of its write
+  int control_edges = -1;
+
+  // rd_clk edges at which a word was transferred, taken at the edge itself
+  bit transfer_watch = 0;
+  real transfer_times[$];
+
+  always @(posedge rd_clk) begin
+    if (transfer_watch && rd_valid && rd_ready) transfer_times.push_back($realtime);
+  end
+
+  // lower rd_ready once the drain has given take_words words
+  int take_words = 0;
+
+  always @(drain_progress) begin
+    if (take_words > 0 && drain_count >= take_words) begin
+      ready_percent = 0;
+      take_words = 0;
+    end
+  end
+
+  // totals of the test
+  int port_resets = 0;
+  int words_in_reset = 0;
+  int decisions_in_reset = 0;
+
+  // Write CONTROL from 2 ns after the given ev_clk edge. Bit 55 then falls
+  // mid-cycle, so the write takes effect the same number of edges later
+  // every time.
+  task automatic control_at(real frame_edge, logic [31:0] value);
+    wait_until(frame_edge + 2.0);
+    reg_write(REG_CONTROL, value);
+  endtask
+
+  // Find the edge that opens the first cycle of a CONTROL write from the
+  // event port. A word with ev_first is ignored while RUNNING is low, and
+  // once RUN is set each such word starts an event that the next one breaks.
+  // The chip judges a word in the cycle that its sampling edge opens, so the
+  // words counted in EVENTS_BROKEN run from the write's first cycle to the
+  // last word sent.
+  task automatic find_control_cycle();
+    logic [31:0] broken_before;
+    logic [31:0] broken_after;
+    real frame_edge;
+    real last_sample;
+    real first_sample;
+    real bit55;
+    int broken;
+    bit sent;
+    reg_read(REG_EVENTS_BROKEN, broken_before);
+    @(posedge ev_clk);
+    frame_edge = $realtime;
+    sent = 0;
+
+    // send words with ev_first from eight cycles before bit 55 until well after the answer
+    fork
+      begin
+        wait_until(frame_edge + 2.0 + 2775.0 - cycles_ns(8));
+        for (int i = 0; i < 70; i++) send_event(random_words(), 1);
+        last_sample = driven_sample_time;
+        send_idle(1);
+        sent = 1;
+      end
+    join_none
+    control_at(frame_edge, 32'h1 << RUN);
+    bit55 = spi_bit55_time;
+    while (!sent) @(posedge ev_clk);
+
+    // count the words judged with RUN set
+    reg_read(REG_EVENTS_BROKEN, broken_after);
+    broken = int'(broken_after - broken_before);
+    predicted_broken += broken;
+    monitor_running = 1;
+    if (broken < 1 || broken >= 70) begin
+      fail($sformatf("CONTROL write: EVENTS_BROKEN rose by %0d for 70 first words, so its first cycle is not found", broken));
+      return;
+    end
+    first_sample = last_sample - cycles_ns(broken - 1);
+    control_edges = int'((first_sample - frame_edge) / period);
+    note($sformatf("a CONTROL write takes effect %0d edges after the edge before its frame, %0.1f ns after bit 55",
+                   control_edges, first_sample - bit55));
+  endtask
+
+  // phase of rd_clk seen after the reset start, and rd_valid as rd_ready rose
+  real phase_seen;
+  bit valid_at_raise;
+  bit ready_set;
+
+  // Move rd_clk so that its first rising edge after the reset start comes
+  // phase ns after it, and raise rd_ready lead cycles before the start. The
+  // pause comes 24 cycles ahead, because rd_clk must run at 50 MHz during
+  // the reset.
+  task automatic ready_before_reset(real reset_start, real phase, int lead);
+    real offset;
+    ready_set = 0;
+    wait_until(reset_start - 24.0 * rd_period);
+    @(posedge rd_clk);
+    offset = reset_start + phase - $realtime - rd_period;
+    rd_pause = offset - rd_period * $floor(offset / rd_period);
+    transfer_times.delete();
+    transfer_watch = 1;
+
+    // raise rd_ready on the falling edge before the lead-th edge ahead of the start
+    wait_until(reset_start + phase - (real'(lead) + 0.75) * rd_period);
+    valid_at_raise = rd_valid;
+    ready_percent = 100;
+
+    // measure the phase
+    wait_until(reset_start);
+    @(posedge rd_clk);
+    phase_seen = $realtime - reset_start;
+    ready_set = 1;
+  endtask
+
+  // One soft reset while the readout port holds a word. The host takes some
+  // words, holds rd_ready low until the FIFO is full, and raises it again
+  // lead rd_clk cycles before E_S. No word may pass at an rd_clk edge after E_S.
+  task automatic port_reset_case(int reset_bit, real phase, int words, int lead);
+    logic [31:0] value;
+    real frame_edge;
+    real reset_start;
+    real deadline;
+    real first_after;
+    int words_before;
+    int words_after;
+    int unsigned definite[BINS];
+    int unsigned possible[BINS];
+    string reset_name;
+    string what;
+    reset_name = "readout";
+    if (reset_bit == CORE_RESET) reset_name = "core";
+    what = $sformatf("%s reset, rd_clk edge %0.1f ns after E_S", reset_name, phase);
+
+    // take some words of a new drain
+    set_contents(current_epoch() - 1, definite, possible);
+    take_words = words;
+    ready_percent = 100;
+    drain_begin(ANSWER_OK, what);
+    deadline = $realtime + rd_period * real'(64 + 2 * words);
+    while (take_words > 0 && $realtime < deadline) @(posedge rd_clk);
+    ready_percent = 0;
+    take_words = 0;
+    check(drain_count == words, $sformatf("%s: the drain gave %0d words of %0d", what, drain_count, words));
+
+    // start the reset a frame later, with the FIFO full
+    @(posedge ev_clk);
+    frame_edge = $realtime;
+    reset_start = frame_edge + cycles_ns(control_edges);
+    fork
+      ready_before_reset(reset_start, phase, lead);
+    join_none
+    control_at(frame_edge, 32'h1 << reset_bit);
+    while (!ready_set) @(posedge rd_clk);
+    check(valid_at_raise, $sformatf("%s: rd_valid low before the reset, so the case checks nothing", what));
+    check(phase_seen > phase - 0.1 && phase_seen < phase + 0.1, $sformatf("%s: first rd_clk edge %0.3f ns after E_S", what, phase_seen));
+    if (reset_bit == CORE_RESET) core_reset_started(reset_start, reset_start);
+
+    // check the status and the words of the aborted drain
+    reg_read(REG_STATUS, value);
+    if (reset_bit == CORE_RESET) check(value[CLEARING] && !value[DRAIN_BUSY], $sformatf("%s: STATUS %h, expected CLEARING", what, value));
+    else check(!value[RUNNING] && !value[DRAIN_BUSY] && !value[IDLE_SET_DRAINED], $sformatf("%s: STATUS %h", what, value));
+    check_flags(32'h1 << DRAIN_ABORTED, what);
+    drain_open = 0;
+    for (int w = 0; w < drain_count; w++) begin
+      if (drain_last[w]) fail($sformatf("%s: rd_last on word %0d of the aborted drain", what, w));
+    end
+    check_prefix(drain_count, definite, possible, what);
+
+    // wait out the counter clear
+    if (reset_bit == CORE_RESET) begin
+      wait_status(CLEARING, 1'b0, cycles_ns(2 * CLEAR_CYCLES), what);
+      reg_read_check(REG_STATUS, (32'h1 << IDLE) | (32'h1 << IDLE_SET_DRAINED), {what, ", after the clear"});
+    end
+
+    // count the words at rd_clk edges before and after E_S
+    transfer_watch = 0;
+    words_before = 0;
+    words_after = 0;
+    first_after = 0.0;
+    foreach (transfer_times[t]) begin
+      if (transfer_times[t] < reset_start) begin
+        words_before++;
+      end else begin
+        if (words_after == 0) first_after = transfer_times[t] - reset_start;
+        words_after++;
+      end
+    end
+    port_resets++;
+    words_in_reset += words_after;
+    note($sformatf("%s: drain held at word %0d, rd_ready high from rd_clk edge -%0d, transfers before E_S %0d, after %0d",
+                   what, words, lead, words_before, words_after));
+    check(words_before == lead, $sformatf("%s: transfers before E_S %0d, rd_ready high from rd_clk edge -%0d", what, words_before, lead));
+    if (words_after > 0) fail($sformatf("%s: transfers after E_S %0d, the first %0.1f ns after it", what, words_after, first_after));
+  endtask
+
+  // sort_valid at the edge that opens the reset and at the edges after it
+  bit sort_at_start;
+  int sort_in_reset;
+  int sort_first_edge;
+  bit sort_watched;
+
+  // sample sort_valid 3 ns before each edge from E_S on
+  task automatic watch_sort_port(real reset_start);
+    sort_in_reset = 0;
+    sort_first_edge = 0;
+    sort_watched = 0;
+    for (int c = 0; c <= SOFT_RESET_CYCLES + 4; c++) begin
+      wait_until(reset_start + cycles_ns(c) - 3.0);
+      if (c == 0) begin
+        sort_at_start = sort_valid;
+      end else if (sort_valid) begin
+        if (sort_in_reset == 0) sort_first_edge = c;
+        sort_in_reset++;
+      end
+    end
+    sort_watched = 1;
+  endtask
+
+  // One core soft reset timed so that an accepted event's decision falls in
+  // the cycle before the reset (offset -1), in its first cycle (0) or in its
+  // second (1). Only the first may reach the sort port.
+  task automatic sort_reset_case(int offset);
+    real frame_edge;
+    real reset_start;
+    real first_word;
+    event_record kept[$];
+    string cycle_name;
+    string what;
+    cycle_name = "S";
+    if (offset < 0) cycle_name = "S-1";
+    if (offset > 0) cycle_name = "S+1";
+    what = $sformatf("core reset, decision due in cycle %s", cycle_name);
+
+    // send the event
+    @(posedge ev_clk);
+    frame_edge = $realtime + cycles_ns(400);
+    reset_start = frame_edge + cycles_ns(control_edges);
+    first_word = reset_start - cycles_ns(sort_latency + EVENT_WORDS - 2 - offset);
+    wait_until(first_word - period + 1.0);
+    fork
+      begin
+        send_event(random_words());
+        send_idle(1);
+      end
+      watch_sort_port(reset_start);
+    join_none
+
+    // Keep the decisions due by E_S and drop the later one, so that the sort
+    // monitor also fails on a decision inside the reset.
+    wait_until(frame_edge);
+    check(pending.size() > 0 && pending[pending.size() - 1].first_time > first_word - 0.1 && pending[pending.size() - 1].first_time < first_word + 0.1,
+          $sformatf("%s: the event was not accepted with its first word at %0.1f ns", what, first_word));
+    foreach (pending[k]) if (pending[k].decision_time < reset_start + period / 2.0) kept.push_back(pending[k]);
+    pending = kept;
+    core_reset_started(reset_start + period / 2.0, reset_start + period / 2.0);
+    control_at(frame_edge, (32'h1 << RUN) | (32'h1 << CORE_RESET));
+    while (!sort_watched) @(posedge ev_clk);
+
+    // check the sort port
+    port_resets++;
+    decisions_in_reset += sort_in_reset;
+    note($sformatf("%s: sort_valid %0d at E_S, high at %0d of the %0d edges after it", what, sort_at_start, sort_in_reset, SOFT_RESET_CYCLES + 4));
+    check(sort_at_start == (offset < 0), $sformatf("%s: sort_valid %0d at E_S", what, sort_at_start));
+    if (sort_in_reset > 0) fail($sformatf("%s: sort_valid high after E_S at %0d edges, the first at E_S + %0d", what, sort_in_reset, sort_first_edge));
+
+    // wait out the clear, after which RUN still holds
+    wait_status(CLEARING, 1'b0, cycles_ns(2 * CLEAR_CYCLES), what);
+    reg_read_check(REG_STATUS, (32'h1 << RUNNING) | (32'h1 << IDLE_SET_DRAINED), {what, ", after the clear"});
+    monitor_running = 1;
+  endtask
+
+  // No port transfers anything once a soft reset has started
+  task automatic test_reset_ports();
+    real phases[8] = '{0.5, 3.0, 5.5, 8.0, 10.5, 13.0, 15.5, 19.5};
+    int core_words[8] = '{1, 300, 2, 150, 37, 5, 255, 64};
+    int readout_words[8] = '{3, 200, 1, 90, 13, 280, 7, 128};
+    settle_earlier_test();
+    wait_status(CLEARING, 1'b0, cycles_ns(2 * CLEAR_CYCLES), "clear before the port resets");
+
+    // Rule 0 needs no gate, so every accepted event is sorted right with tag
+    // A5. The descriptors count on fixed bins from 1,024 up, beyond the words
+    // that the aborted drains reach.
+    note("rule 0 sorts every event, descriptors count on fixed bins from 1,024 up");
+    config_write(REG_RULE_REQUIRE, 32'h0);
+    config_write(REG_RULE_VETO, 32'h0);
+    config_write(REG_RULE_CONTROL, 32'h0000_A503);
+    for (int d = 0; d < 16; d++) begin
+      config_write(REG_HIST_DESC + 16'(d), 32'h1);
+      config_write(REG_HIST_BASE + 16'(d), d < 2 ? 32'(7900 + 200 * d) : 32'(3 + 517 * d));
+    end
+
+    note("find the first cycle of a CONTROL write from the event port");
+    find_control_cycle();
+    if (control_edges < 0) return;
+
+    note("sort port: core soft reset with a decision due in cycle S-1, S and S+1");
+    for (int offset = -1; offset <= 1; offset++) sort_reset_case(offset);
+    set_run(0);
+
+    note("readout port: core soft reset at eight rd_clk phases, RUN clear");
+    for (int i = 0; i < 8; i++) port_reset_case(CORE_RESET, phases[i], core_words[i], 1 + i % 4);
+
+    note("events after the clear, then their set swapped to idle");
+    set_run(1);
+    for (int e = 0; e < 4; e++) begin
+      send_event(random_words());
+      send_idle(event_cycles - EVENT_WORDS);
+    end
+    wait_decisions();
+    set_run(0);
+    check_event_counters("events after the core soft resets");
+    swap_sets("port resets");
+
+    note("readout port: readout soft reset at eight rd_clk phases, RUN clear");
+    for (int i = 0; i < 8; i++) port_reset_case(READOUT_RESET, phases[(i + 4) % 8], readout_words[i], 4 - i % 4);
+
+    note("whole drain after the last readout soft reset");
+    ready_percent = 100;
+    drain_and_check(current_epoch() - 1, "drain after the port resets");
+    note($sformatf("%0d soft resets: %0d words transferred and %0d decisions shown after E_S", port_resets, words_in_reset, decisions_in_reset));
+    print_latency();
+  endtask
+
   // Bins of one event for every old or new choice of the fields that form
   // them: dimension, parameters and bit counts
   function automatic void rewrite_choices(event_record record, logic [31:0] old_value, logic [31:0] new_value, logic [31:0] base);
@@ -2820,8 +3155,8 @@ module scampi_tb;
   int test_go = 0;
 
   function automatic int test_number(string name);
-    string names[13] = '{"workload", "cases", "bist", "spi", "windows", "events", "counters", "drain",
-                         "reset_core", "reset_readout", "reset_chip", "reset_all", "descriptors"};
+    string names[14] = '{"workload", "cases", "bist", "spi", "windows", "events", "counters", "drain",
+                         "reset_core", "reset_readout", "reset_chip", "reset_all", "descriptors", "reset_ports"};
     foreach (names[n]) if (names[n] == name) return n + 1;
     return 0;
   endfunction
@@ -2969,6 +3304,15 @@ module scampi_tb;
     if (test_listed(13)) begin
       while (test_go != 13) @(test_go);
       test_descriptors();
+      test_go = 0;
+    end
+  end
+
+  initial begin
+    @(test_go);
+    if (test_listed(14)) begin
+      while (test_go != 14) @(test_go);
+      test_reset_ports();
       test_go = 0;
     end
   end
