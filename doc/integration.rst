@@ -81,7 +81,7 @@ Resets
      - 50 ns between frames
      - The next frame may start.
 
-At other times after ``rst_n``, ``rd_clk`` may stop, and a drain then waits. While ``rst_n`` is low, no SPI frame is answered and no event is accepted. During the counter clear, STATUS.CLEARING is set and events are ignored, so RUN takes effect only once the clear has ended.
+Either soft reset clears the readout port without waiting for ``rd_clk``: ``rd_valid`` and ``rd_last`` are low at the pins within 15 ns of the ``ev_clk`` edge that opens the reset's first cycle, so no word of the aborted drain is transferred at a later ``rd_clk`` edge. The sort port gives no decision from that cycle on. At other times after ``rst_n``, ``rd_clk`` may stop, and a drain then waits. While ``rst_n`` is low, no SPI frame is answered and no event is accepted. During the counter clear, STATUS.CLEARING is set and events are ignored, so RUN takes effect only once the clear has ended.
 
 Port timing at the pins
 -----------------------
