@@ -3,7 +3,7 @@ SCAMPI-SRT integration notes
 
 SCAMPI-SRT sits on the sorter's board beside the digitizer FPGA. The FPGA sends each event on the west side with its 100 MHz sample clock, the sort decisions leave on the north side with a forwarded copy of that clock, the host drains the histograms through the readout port on the east side, and the host configures the chip over SPI on the south side. These notes tell you what the board must provide and how you bring the chip up. The pads, their places and supplies are listed in the SCAMPI-SRT pinout, and the behaviour at the ports and the register map are specified in the SCAMPI-SRT interface.
 
-These notes describe release 1.1 (commit e6cdbde), whose chip is run G4: run G3, the second floorplan's final chip after its final ECO, with its signal port pins drawn on the bond pads' TopMetal1 shapes. The chip is signed off (run record "Release 1.1: signal port pins on TopMetal1"). Run G4's netlist and constraints are run G3's byte for byte, and the bond pads and their coordinates are unchanged, so the figures below come from run G3 and its whole sign-off run on commit 2db5479 (run record "Closure, run G's sign-off and its final ECO"), unless a figure names another run; the sign-off runs of ``make signoff`` on commits f4509e0 and e6cdbde and ``make supply-figures`` on the IR folder of the first gave the same figures. Where a limit of that chip matters on the board, it is noted under Limits of run G3's chip.
+These notes describe release 1.3 (commit cea5410), whose chip is run K2 and is signed off (run record "Release 1.3: RTL repairs"). The figures below come from run K2's whole sign-off run, its own checks and ``make supply-figures`` on its build, unless a figure names another chip. The RTL after release 1.3 mends the readout and sort ports at the start of a soft reset (commit 61b9952). The chip of that RTL is not yet signed off, and where it differs at the board these notes say so. Where a limit of release 1.3's chip matters on the board, it is noted under Limits of release 1.3's chip.
 
 Supplies
 --------
@@ -81,7 +81,7 @@ Resets
      - 50 ns between frames
      - The next frame may start.
 
-Either soft reset clears the readout port without waiting for ``rd_clk``: ``rd_valid`` and ``rd_last`` are low at the pins within 15 ns of the ``ev_clk`` edge that opens the reset's first cycle, so no word of the aborted drain is transferred at a later ``rd_clk`` edge. The sort port gives no decision from that cycle on. At other times after ``rst_n``, ``rd_clk`` may stop, and a drain then waits. While ``rst_n`` is low, no SPI frame is answered and no event is accepted. During the counter clear, STATUS.CLEARING is set and events are ignored, so RUN takes effect only once the clear has ended.
+On the chip of the mended RTL, either soft reset clears the readout port without waiting for ``rd_clk``: ``rd_valid`` and ``rd_last`` are low at the pins within 15 ns of the ``ev_clk`` edge that opens the reset's first cycle, so no word of the aborted drain is transferred at a later ``rd_clk`` edge, and the sort port gives no decision from that cycle on. Release 1.3's readout port can still transfer up to four words of the aborted drain at the first ``rd_clk`` edges of a soft reset, and its sort port can give a decision in the reset's first cycle, so a host that counts a drain's words must allow for them. At other times after ``rst_n``, ``rd_clk`` may stop, and a drain then waits. While ``rst_n`` is low, no SPI frame is answered and no event is accepted. During the counter clear, STATUS.CLEARING is set and events are ignored, so RUN takes effect only once the clear has ended.
 
 Port timing at the pins
 -----------------------
@@ -178,7 +178,25 @@ BIST runs March C- on all 13 SRAMs through their BIST ports and takes 184,361 co
 Scan test
 ---------
 
-The chip has four scan chains, each of 2,568 flops (2,567 on the first chip), from ``scan_in[k]`` to ``scan_out[k]``. Where a chain passes from one clock tree to another, it goes through a lockup latch (``sg13g2_dllrq_1``, two in all), which adds no shift cycle, so a bit applied to ``scan_in[k]`` appears at ``scan_out[k]`` after exactly as many rising clock edges as the chain has flops.
+The chip has four scan chains, from ``scan_in[k]`` to ``scan_out[k]``. On release 1.3's chip each has 2,644 flops. Where a chain passes from one clock tree to another, it goes through a lockup latch (``sg13g2_dllrq_1``, two in all), which adds no shift cycle, so a bit applied to ``scan_in[k]`` appears at ``scan_out[k]`` after exactly as many rising clock edges as the chain has flops. The chain length changes with the netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chip
+     - Flops in chains 0 to 3
+     - Lockup latches
+   * - Releases 1.1 and 1.2
+     - 2,568 each (2,567 on the first chip)
+     - 2
+   * - Release 1.3
+     - 2,644 each
+     - 2
+   * - Mended RTL of commit 61b9952 (not signed off)
+     - 2,645, 2,644, 2,645 and 2,644
+     - 2
+
+Release 1.3's figures come from its netlist as the flow stitches it at placement, rebuilt from commit cea5410 at the thread count of its build, and the mended RTL's from the same step of its own layout run. The mended RTL adds the two flops of the readout port's reset synchronizer.
 
 1. Set ``test_mode`` to 1 and keep it there for the whole test. It bypasses the reset synchronizers, so that ``rst_n`` reaches every flop's reset directly, takes the SPI frame clear from ``rst_n`` instead of ``spi_cs_n``, and holds the SRAMs disabled.
 2. Keep ``rst_n`` high while you shift, because in test mode a low ``rst_n`` clears every flop at once.
@@ -187,12 +205,12 @@ The chip has four scan chains, each of 2,568 flops (2,567 on the first chip), fr
 5. For a capture, set ``scan_en`` to 0 with ``test_mode`` still 1 and pulse the clock.
 6. After the test, set ``test_mode`` and ``scan_en`` to 0 and reset the chip with ``rst_n``, since scan leaves every flop in an arbitrary state.
 
-Only shift is constrained and signed off. Capture has no constraints of its own, so run it at a slow clock. The SRAMs are not covered by scan, and memory BIST tests them. ``make scan-shift`` shows on the final netlist of run G3 that each chain delivers a marker after exactly 2,568 cycles.
+Only shift is constrained and signed off. Capture has no constraints of its own, so run it at a slow clock. The SRAMs are not covered by scan, and memory BIST tests them. ``make scan-shift`` shows on the final netlist of run K2 that each chain delivers a marker after exactly 2,644 cycles.
 
 Power and supply currents
 -------------------------
 
-All figures in this section are estimates for run G3. They come from sign-off's power and IR checks of the whole run on commit 2db5479, at the typical corner with extracted parasitics and with the activity of the testbench's ``+test=workload`` run (seed 1): events back to back every 512 cycles, every gate and descriptor enabled, random detector data and the readout streaming. The activity comes from a simulation without cell delays, so glitch power is left out. The drop, the current density and the supply pad currents are read from sign-off's IR run by ``make supply-figures`` (on run G3's database and that run's IR folder), and the pad currents leave out the pads' own current.
+All figures in this section are estimates for release 1.3's chip (run K2). They come from sign-off's power and IR checks of its whole run on commit a80d478, at the typical corner with extracted parasitics and with the activity of the testbench's ``+test=workload`` run (seed 1): events back to back every 512 cycles, every gate and descriptor enabled, random detector data and the readout streaming. The activity comes from a simulation without cell delays, so glitch power is left out. The drop, the current density and the supply pad currents are read from sign-off's IR run by ``make supply-figures`` (on run K2's database and that run's IR folder).
 
 .. list-table::
    :header-rows: 1
@@ -201,85 +219,37 @@ All figures in this section are estimates for run G3. They come from sign-off's 
      - At peak
      - At 1.25 times peak
    * - Chip power (sign-off's power check)
-     - 48.6 mW
-     - 60.8 mW
+     - 44.98 mW
+     - 56.2 mW
    * - Core power through VDD and VSS
-     - 41.4 mW (34.5 mA)
-     - 51.8 mW (43.1 mA)
+     - 37.7 mW (31.4 mA)
+     - 47.1 mW (39.3 mA)
    * - Pad cells
-     - 7.2 mW
-     - 9.0 mW
+     - 7.3 mW
+     - 9.1 mW
    * - Static drop on VDD, worst
-     - 3.89 mV (0.324%)
-     - 4.86 mV (0.405%)
+     - 2.955 mV (0.246%)
+     - 3.694 mV (0.308%)
    * - Static rise on VSS, worst
-     - 3.39 mV (0.283%)
-     - 4.24 mV (0.354%)
-   * - Worst current density (Metal1, a standard cell's own VDD pin)
-     - 32.3% of the LEF limit
-     - 40.4% of the LEF limit
-   * - Worst current density from Via1 to TopMetal2 (stripes, vias and pad connections)
-     - 4.6% of the LEF limit
-     - 5.8% of the LEF limit
+     - 2.929 mV (0.244%)
+     - 3.661 mV (0.305%)
+   * - Worst current density (Metal1, a VSS rail 0.26 um wide)
+     - 32.5% of the LEF limit
+     - 40.6% of the LEF limit
 
-The specification allows 2% of static drop per rail and 70% of the DC current limit at 1.25 times peak, and both are met. The worst VDD drop is at the clock tree buffer ``clkbuf_7_96_0_core_ev_clk_regs`` at (1359.60, 2030.37) um and the worst VSS rise at ``clkbuf_4_3_1_core_ev_clk`` at (1367.76, 1073.91) um, both in the west column next to the counter block. The worst current density is in a Metal1 piece 0.26 um wide at (1335.09, 2029.55) um, inside a cell's own pin, where the solver puts the cell's current into one node; on run G the Metal1 rails alone read at most 26.6%. From Via1 up, the worst are the Metal3, Metal4 and Metal5 connections of the east VDD pad (5.8%), the TopMetal1 strap ends at the west VSS pad (4.3%) and the Metal4 stripes (2.5%). ``make power-windows`` gives 55.1 mW of core power in the workload window, 52.1 mW (0.95 times) for the counter clear and 48.5 mW (0.88 times) for BIST (estimates, with the flow's own parasitics).
+The specification allows 2% of static drop per rail and 70% of the DC current limit at 1.25 times peak, and both are met. The worst VDD drop is at ``sram_tap_38`` at (1670.64, 1758.21) um and the worst VSS rise at ``tree_tap_423`` at (1379.48, 1950.78) um, both near the counter block. The worst current density is in a Metal1 rail of VSS 0.26 um wide at (950.04, 1791.87) um. The pad cells' row is the chip power less the core power. ``make power-windows`` gives 50.8 mW of core power in the workload window, 48.8 mW (0.96 times) for the counter clear and 44.3 mW (0.87 times) for BIST.
 
-.. figure:: ../runs/img/supply_g3_vdd.png
+.. figure:: ../runs/img/supply_k2_vdd.png
    :width: 60%
 
-   Static VDD drop of run G3 at peak, in 20 um bins, with the worst place as a black square (drawn by ``make supply-figures``).
+   Static VDD drop of run K2 at peak, with the worst place as a black square (drawn by ``make supply-figures``).
 
-.. figure:: ../runs/img/supply_g3_vss.png
+.. figure:: ../runs/img/supply_k2_vss.png
    :width: 60%
 
-   Static VSS rise of run G3 at peak, drawn the same way.
+   Static VSS rise of run K2 at peak, drawn the same way.
 
-Current of each core supply pad, by its I/O cell (the pinout gives the pad numbers):
-
-.. list-table::
-   :header-rows: 1
-
-   * - I/O cell
-     - Current at peak (mA)
-     - At 1.25 times peak (mA)
-   * - ``u_pad_vss_west``
-     - 15.82
-     - 19.78
-   * - ``u_pad_vdd_west``
-     - 13.83
-     - 17.28
-   * - ``u_pad_vdd_east``
-     - 12.62
-     - 15.77
-   * - ``u_pad_vss_east``
-     - 11.92
-     - 14.90
-   * - ``u_pad_vdd_north_0``
-     - 2.90
-     - 3.62
-   * - ``u_pad_vdd_south_0``
-     - 2.19
-     - 2.73
-   * - ``u_pad_vss_south_0``
-     - 2.06
-     - 2.58
-   * - ``u_pad_vss_south_1``
-     - 1.94
-     - 2.42
-   * - ``u_pad_vdd_north_1``
-     - 1.81
-     - 2.26
-   * - ``u_pad_vss_north_1``
-     - 1.47
-     - 1.84
-   * - ``u_pad_vss_north_0``
-     - 1.26
-     - 1.57
-   * - ``u_pad_vdd_south_1``
-     - 1.14
-     - 1.42
-
-The west and east pads carry 77% of the VDD current and 80% of the VSS current. They meet the ends of the 10 um TopMetal2 straps, which run east to west, while the north and south pads feed the 6 um TopMetal1 straps. Sign-off's power figure does not split the pad cells' power between the 1.2 V and 3.3 V supplies, and the IR check does not analyse IOVDD and IOVSS.
+The current of each core supply pad and the current density from Via1 up were not recorded for release 1.3. The west VSS pad carries the most current, 17.98 mA at 1.25 times peak. The west and east pads meet the ends of the 10 um TopMetal2 straps, which run east to west, while the north and south pads feed the 6 um TopMetal1 straps. Sign-off's power figure does not split the pad cells' power between the 1.2 V and 3.3 V supplies, and the IR check does not analyse IOVDD and IOVSS.
 
 Views for chip integration
 --------------------------
@@ -318,12 +288,13 @@ Note these limits of the views:
 - The bond pads are in both netlists as ``bondpad_70x70`` instances, which OpenSTA links as black boxes.
 - In the timing model, the arcs of the sort outputs refer to ``ev_clk``, and the arcs of ``sort_clk`` refer to ``sort_clk`` itself, which OpenSTA warns about and leaves out. The model therefore cannot time the sort port against ``sort_clk``. Use the output delays above for that port.
 - The model is written in func mode only.
-- The model is written without the constraints' driving cell on the inputs, because ``write_timing_model`` would count that cell's delay into every arc from the pin, the clock pins' latency too. Its arcs are scalar values for a sharp edge at the pin: on run G3 at the fast corner, the clock tree paths from a rising ``ev_clk`` take 0.821 ns at the shortest and 2.161 ns at the longest (0.918 and 2.278 ns with the driving cell counted), and ``ev_first`` needs 0.074 ns of hold after a rising ``ev_clk`` (0.093 ns with it). Allow for the board's edge rates on top.
+- The model is written without the constraints' driving cell on the inputs, because ``write_timing_model`` would count that cell's delay into every arc from the pin, the clock pins' latency too. Its arcs are scalar values for a sharp edge at the pin, so allow for the board's edge rates on top.
 
-Limits of run G3's chip
------------------------
+Limits of release 1.3's chip
+----------------------------
 
-Run G3 meets the specification's timing at every corner in both modes, with little to spare in places that a board designer should know. The README and the run record list everything that is open.
+Release 1.3 meets the specification's timing at every corner in both modes, with little to spare in places that a board designer should know. The README and the run record list everything that is open.
 
-- At the fast corner the sort outputs are held only 0.076 ns longer than the output delays above require (0.284 ns typical, 0.764 ns slow). Skew between the traces of ``sort_clk`` and the sort outputs eats into that, so keep those traces matched.
-- Hold inside the chip is met by 0.001 ns at the fast corner, on one register pair of edge unit E1.
+- At the fast corner the sort outputs are held only 0.096 ns longer than the output delays above require (0.804 ns at the slow corner). Skew between the traces of ``sort_clk`` and the sort outputs eats into that, so keep those traces matched.
+- Hold inside the chip is met by 0.0438 ns at the fast corner, in both modes.
+- Up to four words of an aborted drain can be transferred at the first ``rd_clk`` edges of a soft reset, as described under Resets.

@@ -12,7 +12,7 @@ What changed for you (figures in brackets are release 1.2's):
 - A DRAIN during the readout soft reset is refused with BUSY and FLAGS.DRAIN_REFUSED. Release 1.2 answered OK and never ran it. A SWAP there is accepted, as before.
 - A COMMAND write with more than one bit set anywhere in the word is answered ERROR. Release 1.2 carried out a write with one listed and one unlisted bit.
 - The die is 3,434.04 um square (3,422.88 um), so every bond pad's coordinates in ``doc/pinout.rst`` moved. Pad order, sides, cells and pin layers are release 1.2's.
-- The netlist is new, so integration must use the new hand-off views.
+- The netlist is new, so integration must use the new hand-off views. Each scan chain has 2,644 flops (2,568), with two lockup latches as before, so a scan test program must shift 76 more cycles.
 - Power on the workload is 44.98 mW at the typical corner (43.5 mW), of which the clock takes 23.84 mW (22.43 mW). These are estimates.
 - Setup slack is +0.1125 ns at the slow corner (+0.367 ns). The smallest hold slack is +0.0438 ns at the fast corner, in both modes (+0.0339 ns).
 - Sort output hold is +0.096 ns at the fast corner (+0.133 ns), and event port hold +0.439 ns slow and +0.906 ns fast.

@@ -253,7 +253,7 @@ Each timing view was read with the netlist (85,596 instances, 66 ports), its cor
      - 3.661 mV, 0.305%
      - ``tree_tap_423`` (1379.48, 1950.78) um
 
-The worst current density at 1.25 times peak is 40.6% of the technology LEF's limit, in a Metal1 rail of VSS 0.26 um wide at (950.04, 1791.87) um, against 70%. The west VSS pad carries the most current, 17.98 mA at 1.25 times peak. ``make supply-figures-fault`` refused a copy whose VSS voltage file is cut in a line (``supply_figures: FAIL VSS.voltage.csv:157361: line not read``). The drop maps at 1.25 times peak:
+The worst current density at 1.25 times peak is 40.6% of the technology LEF's limit, in a Metal1 rail of VSS 0.26 um wide at (950.04, 1791.87) um, against 70%. The west VSS pad carries the most current, 17.98 mA at 1.25 times peak. ``make supply-figures-fault`` refused a copy whose VSS voltage file is cut in a line (``supply_figures: FAIL VSS.voltage.csv:157361: line not read``). The drop maps at peak:
 
 .. image:: img/supply_k2_vdd.png
    :width: 300
