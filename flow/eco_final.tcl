@@ -601,6 +601,42 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
+# Keep Metal4 signal wires out of the pin side of the counter and
+# coefficient macros, and route again every net that the timing ECO's
+# routing left with a marker. These macros' Metal4 supply stripes run to the
+# pin edge 11 um apart, and on run L1 the router dropped Metal4 wires between
+# them within 5 um of the edge, shorting to VDD and VSS at the top of the
+# counter macros of bank 2 (21 markers after the timing ECO). The band ends
+# 10 um inside the macro, so nets still cross the macros on Metal4 beyond it.
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+set band [scampi::dbu 10.0]
+set macros [scampi::macros $block]
+set banded 0
+foreach macro [concat [dict get $macros coef] [dict get $macros count_a] [dict get $macros count_b]] {
+  set box [$macro getBBox]
+  lassign [[$macro findITerm {A_DIN[0]}] getAvgXY] found x y
+  if {!$found} { error "eco_final: no A_DIN\[0\] pin on [$macro getName]" }
+  if {$y > ([$box yMin] + [$box yMax]) / 2} {
+    odb::dbObstruction_create $block $metal4 [$box xMin] [expr {[$box yMax] - $band}] [$box xMax] [$box yMax]
+  } else {
+    odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMin] + $band}]
+  }
+  incr banded
+}
+puts "eco_final: Metal4 blocked along the pin side of $banded macros"
+
+set marker_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+if {![file readable $marker_report]} { error "eco_final: no router report $marker_report from the timing ECO" }
+set handle [open $marker_report]
+set marker_nets [dict create]
+foreach {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  dict set marker_nets $name $net
+}
+close $handle
+puts "eco_final: [dict size $marker_nets] nets with markers after the timing ECO"
+
 # Route again the nets of every new, resized or moved cell.
 set touched [dict create]
 foreach inst [$block getInsts] {
@@ -611,8 +647,9 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
   }
 }
-# and the clock nets that a port register left or joined
+# and the clock nets that a port register left or joined, and those with markers
 dict for {name net} $rewired { dict set touched $name $net }
+dict for {name net} $marker_nets { dict set touched $name $net }
 puts "eco_final: [dict size $touched] nets to route again"
 dict for {name net} $touched {
   set wire [$net getWire]
