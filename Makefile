@@ -76,6 +76,7 @@ layout:
 	$(MAKE) --no-print-directory finish gds-final
 	$(call eco_parasitics,$(ECO_FINAL_PARASITICS_OUT),5_4_eco.odb)
 	$(MAKE) --no-print-directory eco-final ECO_FINAL_PARASITICS=$(CURDIR)/$(ECO_FINAL_PARASITICS_OUT)/parasitics
+	$(MAKE) --no-print-directory eco-route
 	$(MAKE) --no-print-directory finish gds-final
 
 # Each check runs whatever the one before it gave, and the target fails at

@@ -35,7 +35,7 @@ define flow_script
 	  { echo "$(3): $(2) mode failed on $(1), see $(FLOW_LOGS)/$(1)_$(3)_$(2).log"; exit 1; }
 endef
 
-.PHONY: synth floorplan place place-timing tree-trial tree-power tree-map cts cts-reports cts-reports-final grt grt-reports route eco eco-connect eco-final routed-reports finish ci-flow check-floorplan check-floorplan-fault early flow-picture layout-picture
+.PHONY: synth floorplan place place-timing tree-trial tree-power tree-map cts cts-reports cts-reports-final grt grt-reports route eco eco-connect eco-final eco-route routed-reports finish ci-flow check-floorplan check-floorplan-fault early flow-picture layout-picture
 
 synth:
 	@$(STAGE_STATE) synth
@@ -181,6 +181,23 @@ eco-final:
 	  grep "^eco_final:" $(FLOW_LOGS)/5_6_eco_final.log && \
 	  cp $(FLOW_RESULTS)/5_6_eco_final.odb $(FLOW_RESULTS)/5_route.odb && \
 	  cp $(FLOW_RESULTS)/5_6_eco_final.sdc $(FLOW_RESULTS)/5_route.sdc; fi
+	@$(STAGE_STATE) done
+
+# Nets that the final ECO's router left with a marker, routed again
+# (flow/eco_route.tcl), then its database in place of the routed one. Run
+# L1's step ran at six threads, and its detailed routing repeats only at the
+# same count.
+ECO_ROUTE_THREADS ?= 6
+
+eco-route:
+	@$(STAGE_STATE) ecoroute
+	@if [ -f $(FLOW_RESULTS)/5_7_eco_route.odb ]; then echo "eco_route: 5_7_eco_route.odb kept"; else \
+	  $(ORFS) NUM_CORES=$(ECO_ROUTE_THREADS) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_7_eco_route run && \
+	  { grep -q "^eco_route: done" $(FLOW_LOGS)/5_7_eco_route.log || \
+	    { echo "eco_route: failed, see $(FLOW_LOGS)/5_7_eco_route.log"; exit 1; }; } && \
+	  grep "^eco_route:" $(FLOW_LOGS)/5_7_eco_route.log && \
+	  cp $(FLOW_RESULTS)/5_7_eco_route.odb $(FLOW_RESULTS)/5_route.odb && \
+	  cp $(FLOW_RESULTS)/5_7_eco_route.sdc $(FLOW_RESULTS)/5_route.sdc; fi
 	@$(STAGE_STATE) done
 
 # Timing, limits, sort delay cells and antennas on a routed database, one

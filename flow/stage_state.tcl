@@ -10,7 +10,7 @@ set results $build/results/ihp-sg13g2/scampi/$variant
 set state $build/state/$variant
 file mkdir $state $results
 
-set stages {synth floorplan place cts grt route eco ecofinal finish}
+set stages {synth floorplan place cts grt route eco ecofinal ecoroute finish}
 
 # results of each stage, in build order
 set outputs(synth) {clock_period.txt 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc}
@@ -23,6 +23,7 @@ set outputs(grt) {5_1_grt.odb 5_1_grt.sdc route.guide}
 set outputs(route) {5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc}
 set outputs(eco) {5_4_eco.odb 5_4_eco.sdc}
 set outputs(ecofinal) {5_6_eco_final.odb 5_6_eco_final.sdc}
+set outputs(ecoroute) {5_7_eco_route.odb 5_7_eco_route.sdc}
 set outputs(finish) {6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.sdc 6_final.v 6_final.def 6_final.spef
   6_1_merged.gds 6_final.gds}
 
@@ -35,6 +36,7 @@ set settings(grt) {GLOBAL_ROUTE|ITER_GRT|INCREMENTAL_REPAIR}
 set settings(route) {DETAIL|ITER_DRT|POST_DRT|FILL_CELLS}
 set settings(eco) {ECO_}
 set settings(ecofinal) {ECO_FINAL}
+set settings(ecoroute) {ECO_ROUTE}
 set settings(finish) {SEAL|FILL_CONFIG|FINAL|GDS|NETS_VOLTAGES}
 
 # source files of the design, as the flow settings give them
@@ -121,6 +123,10 @@ proc stage_inputs {root stage} {
           append extra "[file tail $spef] [file_digest $spef]\n"
         }
       }
+    }
+    ecoroute {
+      set files [list $flow/eco_route.tcl $flow/util.tcl]
+      set extra ""
     }
     finish {
       # the routed database may come from the ECO
