@@ -416,3 +416,13 @@ Each row is one run that decided something. Slack is at the slow corner in ``fun
      - 0 router markers; LVS and DRC pass; Activ 35.10%
      - 52.5% of the core, die 3,434.04 um square, clock power 23.84 mW
      - `release13.rst`
+   * - Run L1, the port mend: ``make signoff`` from an empty build folder, the final ECO of 6b23add and the routing step of c8c6409
+     - 61b9952; d3ffd52 from the clock tree on; 6b23add and c8c6409 for the last two steps
+     - tapeout GDS; whole sign-off run under way
+     - +0.003 (slow, the final ECO's own view)
+     - 0
+     - +0.092 (fast, the final ECO's own view)
+     - 0
+     - 0 router markers after the routing step
+     - 76,840 standard cells at placement
+     - `run_l1.rst`
