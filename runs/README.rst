@@ -418,7 +418,7 @@ Each row is one run that decided something. Slack is at the slow corner in ``fun
      - `release13.rst`
    * - Run L1, the port mend: ``make signoff`` from an empty build folder, the final ECO of 6b23add and the routing step of c8c6409
      - 61b9952; d3ffd52 from the clock tree on; 6b23add and c8c6409 for the last two steps
-     - tapeout GDS; whole sign-off run under way
+     - tapeout GDS; whole sign-off run: every check but DRC passed (LVS 27 of 27, slack 36 of 36, clocks 16 of 16), DRC unfinished; own checks passed
      - +0.003 (slow, the final ECO's own view)
      - 0
      - +0.092 (fast, the final ECO's own view)

@@ -131,11 +131,47 @@ Two trials on the final ECO's database, at six threads each, routed the five net
 
 Commit c8c6409 adds the second as a flow stage of its own, ``make eco-route`` (``flow/eco_route.tcl``), between the final ECO and the finish. It reads the final ECO's marker report, gives each marker net whose loads hold two pins of one macro more than 100 um apart a buffer beside the pin farther from its driver, routes every marker net again, in up to three rounds, then repairs antennas with diodes alone, and its database takes the place of the routed one. It runs at six threads, the count of the trial. The band stays in the final ECO, since the chip was built with it; the stage's buffers, not the band, move the trunks.
 
-After the routing step, ``make finish gds-final FLOW_THREADS=10`` and ``make signoff-checks SIGNOFF_JOBS=14`` began at 18:38 on run L1's build, in the checkout at commit c8c6409.
+Weaknesses of the step: its buffers fix the nets that the router has already failed on and do not keep the final ECO's guides off a macro's pin edge, so a later chip can need the step again; the band stays in the final ECO although the trials show that it crowds Metal5 in that row; and the step's fill and antenna lines repeat the final ECO's, since moving them into the shared flow file would change an input of the floorplan stage and rebuild the chip.
+
+.. figure:: img/run_l1.png
+
+   Run L1's tapeout GDS, after the routing step (``make layout-picture``).
+
+Sign-off of run L1's chip
+-------------------------
+
+After the routing step, ``make finish gds-final FLOW_THREADS=10`` and ``make signoff-checks SIGNOFF_JOBS=14`` began at 18:38 on run L1's build, in the checkout at commit c8c6409. The whole ``signoff`` run with ``--record`` began at 18:50. By 21:53 every one of its checks but DRC had passed, DRC's groups other than ``extra0`` had ended with no marker, and ``extra0`` was still running:
+
+.. code-block:: text
+
+   PASS  bench        13 of 13 items passed, 274 s
+   PASS  equiv        6 of 6 items passed, 360 s
+   PASS  crossings    7 of 7 items passed, 360 s
+   PASS  electrical   19 of 19 items passed, 426 s
+   PASS  slack        36 of 36 items passed, 434 s
+   PASS  clocks       16 of 16 items passed, 600 s
+   PASS  gatesim      16 of 16 items passed, 1531 s
+   PASS  routing      6 of 6 items passed, 1547 s
+   PASS  power        5 of 5 items passed, 2508 s
+   PASS  mutants      2 of 2 items passed, 2958 s
+   PASS  ir           2 of 2 items passed, 3031 s
+   PASS  lvs          27 of 27 items passed, 5444 s
+
+The other items (lock, design, size, structure, antenna, placement, grid, macros, coverage, parasitics, corners, constrained, exceptions, sdc, rtl) passed too.
+
+The own checks of ``make signoff-checks`` ran from 20:58 in the same order, by the same make targets, beside the whole run once every item but DRC had ended, so that they would not wait for it; each passed, and each fault case failed as it must:
+
+- ``make readout-reset-bound``: the latest fall of ``rd_valid`` and ``rd_last`` at their pins is 11.592 ns slow, 6.765 ns typical and 4.367 ns fast after the ``ev_clk`` edge, against the interface's 15 ns; the fault case fails at its 1 ns bound.
+- ``make cts-reports-final``: core_clk registers 2.624 to 3.479 ns slow, skew 0.855 ns; event port hold +0.682 ns, sort port hold +0.858 ns; clock pin slew up to 0.136 ns; largest clock net fanout 8.
+- ``make sort-port-check``: 66 slacks within 5 ps.
+- ``make scan-shift``: 10,578 scan flops, every chain delivers its marker after exactly its length.
+- ``make xcheck``, ``make check-tm2``, ``make check-floorplan-final``: pass.
+- ``make power-windows``: workload 48.6 mW, counter clear 47.2 mW, BIST 43.0 mW (estimates at the typical corner).
+- ``make current-density``: worst 31.1% of the DC limit (estimate).
 
 Not run yet
 -----------
 
-- The whole sign-off run of run L1's chip and the own checks: under way, with no result in this record.
+- DRC's ``extra0`` group of the whole sign-off run, and so the run's final line and record: still running when this record was written.
 - The release run, ``make handoff``, ``make pinout`` and ``make supply-figures`` on run L1's chip.
 - ``make signoff`` from an empty build folder on one commit: run L1's stages through the timing ECO ran on commits 61b9952 and d3ffd52, its final ECO on 6b23add and its routing step on c8c6409.
