@@ -140,7 +140,7 @@ Weaknesses of the step: its buffers fix the nets that the router has already fai
 Sign-off of run L1's chip
 -------------------------
 
-After the routing step, ``make finish gds-final FLOW_THREADS=10`` and ``make signoff-checks SIGNOFF_JOBS=14`` began at 18:38 on run L1's build, in the checkout at commit c8c6409. The whole ``signoff`` run with ``--record`` began at 18:50. By 21:53 every one of its checks but DRC had passed, DRC's groups other than ``extra0`` had ended with no marker, and ``extra0`` was still running:
+After the routing step, ``make finish gds-final FLOW_THREADS=10`` and ``make signoff-checks SIGNOFF_JOBS=14`` began at 18:38 on run L1's build, in the checkout at commit c8c6409. The whole ``signoff`` run with ``--record`` began at 18:50. By 21:51 every one of its checks but DRC had passed, DRC's groups other than ``extra0`` had ended with no marker, and ``extra0`` was still running:
 
 .. code-block:: text
 
