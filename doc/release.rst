@@ -4,7 +4,7 @@ Release notes
 After release 1.3
 -----------------
 
-The RTL on main mends the readout and sort ports at the start of a soft reset (commit 61b9952, design review F4). Its chip is run L1, which has been laid out but not signed off, so it is not a release (run record "Run L1: ports at a soft reset").
+The RTL on main mends the readout and sort ports at the start of a soft reset (commit 61b9952, design review F4). Its chip is run L1, which has been laid out and fails sign-off on one goal, the die area (3,437.82 um square, over the limit of 1.18e+07 um2), so it is not a release (run record "Run L1: ports at a soft reset").
 
 What will change for you against release 1.3:
 

@@ -418,10 +418,10 @@ Each row is one run that decided something. Slack is at the slow corner in ``fun
      - `release13.rst`
    * - Run L1, the port mend: ``make signoff`` from an empty build folder, the final ECO of 6b23add and the routing step of c8c6409
      - 61b9952; d3ffd52 from the clock tree on; 6b23add and c8c6409 for the last two steps
-     - tapeout GDS; whole sign-off run: every check but DRC passed (LVS 27 of 27, slack 36 of 36, clocks 16 of 16), DRC unfinished; own checks passed
-     - +0.003 (slow, the final ECO's own view)
+     - tapeout GDS; whole run SIGNOFF FAIL on the goal die_area_um2 (1.1819e+07 against at most 1.18e+07), 28 passed, LVS and DRC among them; own checks passed
+     - +0.0039 (slow, sign-off)
      - 0
-     - +0.092 (fast, the final ECO's own view)
+     - +0.0622 (fast, sign-off)
      - 0
      - 0 router markers after the routing step
      - 76,840 standard cells at placement

@@ -140,7 +140,17 @@ Weaknesses of the step: its buffers fix the nets that the router has already fai
 Sign-off of run L1's chip
 -------------------------
 
-After the routing step, ``make finish gds-final FLOW_THREADS=10`` and ``make signoff-checks SIGNOFF_JOBS=14`` began at 18:38 on run L1's build, in the checkout at commit c8c6409. The whole ``signoff`` run with ``--record`` began at 18:50. By 21:51 every one of its checks but DRC had passed, DRC's groups other than ``extra0`` had ended with no marker, and ``extra0`` was still running:
+After the routing step, ``make finish gds-final FLOW_THREADS=10`` and ``make signoff-checks SIGNOFF_JOBS=14`` began at 18:38 on run L1's build, in the checkout at commit c8c6409. The whole ``signoff`` run with ``--record`` began at 18:50 and ended at 21:55, after DRC's 11,261 s:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 11261 s
+   FAIL  goals        3 of 4 items passed, 0 s
+           fail die_area_um2: 1.1819e+07 (at most 1.18e+07)
+   figures: ... die_area_um2=1.1819e+07 core_area_um2=7.3683e+06 cell_area_um2=1.4482e+06 wire_length_um=7.4226e+06 power_mw=43.031 period_ns=10 setup_slack_ns=0.003893 hold_slack_ns=0.062191 timed_endpoints=50149
+   SIGNOFF FAIL scampi (not signed off): 28 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+The floorplan sizes a square core for 53% of 1.30 times the cell area that it counts after synthesis, and the mend's cells raised that count: the floorplan log gives 960,124 um2 of standard cells, a core of 2,714.88 by 2,717.82 um on the site grid and a die of 3,437.82 um square, where release 1.3's was 3,434.04 um. The limit holds the die to 1.18e+07 um2, 3,435.11 um square. So run L1 is not signed off. The run's ``runs/signoff.csv`` is a failed run's record, and it was not committed. Every other check passed:
 
 .. code-block:: text
 
@@ -159,7 +169,7 @@ After the routing step, ``make finish gds-final FLOW_THREADS=10`` and ``make sig
 
 The other items (lock, design, size, structure, antenna, placement, grid, macros, coverage, parasitics, corners, constrained, exceptions, sdc, rtl) passed too.
 
-The own checks of ``make signoff-checks`` ran from 20:58 in the same order, by the same make targets, beside the whole run once every item but DRC had ended, so that they would not wait for it; each passed, and each fault case failed as it must:
+The own checks of ``make signoff-checks`` ran from 20:58 in the same order, by the same make targets, beside the whole run once every item but DRC had ended, so that they would not wait for it, and the ``make signoff-checks`` loop was stopped when the whole run ended; each passed, and each fault case failed as it must:
 
 - ``make readout-reset-bound``: the latest fall of ``rd_valid`` and ``rd_last`` at their pins is 11.592 ns slow, 6.765 ns typical and 4.367 ns fast after the ``ev_clk`` edge, against the interface's 15 ns; the fault case fails at its 1 ns bound.
 - ``make cts-reports-final``: core_clk registers 2.624 to 3.479 ns slow, skew 0.855 ns; event port hold +0.682 ns, sort port hold +0.858 ns; clock pin slew up to 0.136 ns; largest clock net fanout 8.
@@ -172,6 +182,6 @@ The own checks of ``make signoff-checks`` ran from 20:58 in the same order, by t
 Not run yet
 -----------
 
-- DRC's ``extra0`` group of the whole sign-off run, and so the run's final line and record: still running when this record was written.
+- A layout whose floorplan holds the die within the limit, and its whole sign-off.
 - The release run, ``make handoff``, ``make pinout`` and ``make supply-figures`` on run L1's chip.
 - ``make signoff`` from an empty build folder on one commit: run L1's stages through the timing ECO ran on commits 61b9952 and d3ffd52, its final ECO on 6b23add and its routing step on c8c6409.
