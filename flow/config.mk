@@ -76,6 +76,9 @@ export CORE_TARGET_UTILIZATION = 53
 # chip routed from commit 43ce44d, 1.27, with some room for the ECO.
 export CORE_CELL_GROWTH = 1.30
 export IO_RING_CLEARANCE = 40
+# The specification's die area goal, in um2: the floorplan hook keeps the
+# square die within it.
+export FLOORPLAN_DIE_AREA_MAX = 11800000
 export DONT_BUFFER_PORTS = 1
 
 # Macros, halos and channels

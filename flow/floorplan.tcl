@@ -60,11 +60,20 @@ foreach lib [$db getLibs] {
 }
 set site_w [scampi::um [$site getWidth]]
 set site_h [scampi::um [$site getHeight]]
-set core_w [expr {ceil($side / $site_w) * $site_w}]
-set core_h [expr {ceil($side / $site_h) * $site_h}]
 
 # pad ring outside the core: seal ring, bond pads, pad cells and the core ring
 set margin [expr {$::env(IO_SEALRING_OFFSET) + $::env(IO_BONDPAD_SIZE) + $::env(IO_LENGTH) + $::env(IO_RING_CLEARANCE)}]
+
+# Each side goes to the nearest site grid point, but never past the longest
+# side whose square die keeps within the specification's die area goal.
+set side_max [expr {sqrt($::env(FLOORPLAN_DIE_AREA_MAX)) - 2 * $margin}]
+proc on_grid {side pitch limit} {
+  set n [expr {round($side / $pitch)}]
+  if {$n * $pitch > $limit} { set n [expr {int(floor($limit / $pitch))}] }
+  return [expr {$n * $pitch}]
+}
+set core_w [on_grid $side $site_w $side_max]
+set core_h [on_grid $side $site_h $side_max]
 set die [expr {max($core_w, $core_h) + 2 * $margin}]
 
 puts "floorplan: standard cells        [format %10.0f [expr {$cell_area - $tie_extra}]] um2"
@@ -73,7 +82,7 @@ puts "floorplan: scan swap of $flops flops [format %10.0f $scan_area] um2"
 puts "floorplan: SRAM macros           [format %10.0f $macro_area] um2"
 puts "floorplan: cells grown by $growth and macros [format %10.0f $filled] um2"
 puts "floorplan: core at [format %.0f $::env(CORE_TARGET_UTILIZATION)]%          [format %10.0f [expr {$filled / $target}]] um2, side [format %.1f $side] um"
-puts "floorplan: core on the site grid [format %.2f $core_w] x [format %.2f $core_h] um"
+puts "floorplan: core on the site grid [format %.2f $core_w] x [format %.2f $core_h] um (at most [format %.2f $side_max] um a side)"
 puts "floorplan: ring margin           $::env(IO_SEALRING_OFFSET) seal + $::env(IO_BONDPAD_SIZE) bond pad + $::env(IO_LENGTH) pad + $::env(IO_RING_CLEARANCE) core ring = $margin um"
 puts "floorplan: die                   [format %.2f $die] x [format %.2f $die] um"
 
