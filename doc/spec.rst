@@ -225,7 +225,7 @@ The die is square, and cells and macros fill 53% of the core. Macros stand in R0
      - 784.48 x 336.46
      - 2.112
 
-The macros take 2.39 mm². The trial synthesis at two lanes gives about 0.97 mm² of standard cells without buffers, and the floorplan step adds about 0.19 mm² for the scan flops that replace the plain ones and for tie cells split to one a load. The core area is then (2.39 + 0.97 + 0.19) / 0.53 = 6.70 mm², a core of about 2.59 mm a side. Each further 0.1 mm² of cells widens the core by about 36 um. The die adds 360 um on each side (the 180 um pad cells, the 70 um bond pads, 70 um to the seal ring and 40 um of clearance for the core ring), which gives a die of about 3.31 mm a side. The pad ring between its corner cells is longer than the core side, and the longest pad row (east, 24 pads of 80 um) needs 1,920 um of it, so the die is not pad-limited. These core and die sizes are estimates. They leave out the buffers and repair cells that placement adds, and they are re-derived from the placed design. On the first routed chip the clock trees, the repairs and the ECO brought the cells to 1.29 times the area that the floorplan step counts, and utilization to 58%. The floorplan therefore sizes the core for 1.30 times that area, which gives a core of 2,704 um and a die of 3,426 um a side for the two-lane netlist. Each core side goes to the nearest point of its site grid (0.48 um across, 3.78 um up), but never past the longest side whose square die keeps within the die area goal of 11.8 mm², 2,715.11 um. Until the trees and repairs are built, the placed design stays below 53%.
+The macros take 2.39 mm². The trial synthesis at two lanes gives about 0.97 mm² of standard cells without buffers, and the floorplan step adds about 0.19 mm² for the scan flops that replace the plain ones and for tie cells split to one a load. The core area is then (2.39 + 0.97 + 0.19) / 0.53 = 6.70 mm², a core of about 2.59 mm a side. Each further 0.1 mm² of cells widens the core by about 36 um. The die adds 360 um on each side (the 180 um pad cells, the 70 um bond pads, 70 um to the seal ring and 40 um of clearance for the core ring), which gives a die of about 3.31 mm a side. The pad ring between its corner cells is longer than the core side, and the longest pad row (east, 24 pads of 80 um) needs 1,920 um of it, so the die is not pad-limited. These core and die sizes are estimates. They leave out the buffers and repair cells that placement adds, and they are re-derived from the placed design. On the first routed chip the clock trees, the repairs and the ECO brought the cells to 1.29 times the area that the floorplan step counts, and utilization to 58%. The floorplan therefore sizes the core for 1.30 times that area, which gives a core of 2,704 um and a die of 3,426 um a side for the two-lane netlist. The core starts at the first point of the site grid past the ring margin, and each side takes the count of sites (0.48 um) or rows (3.78 um) nearest the target side. No side may reach past the longest one whose square die keeps within the die area goal of 11.8 mm², and a side cut to that length cuts the other with it, so that the core stays square to within a site. For the mended RTL of commit 61b9952 the target side is 2,714.7 um, the rows are cut to 717 (2,710.26 um) and the sites to 5,646 (2,710.08 um), and the die is 3,433.14 um square. Until the trees and repairs are built, the placed design stays below 53%.
 
 The core is divided into four regions. The figures below are for the 2,703 um core of the two-lane netlist, and the macro placement step derives the positions again from the core that it is given.
 

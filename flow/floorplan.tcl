@@ -58,23 +58,36 @@ foreach lib [$db getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
   if {$site ne "NULL"} break
 }
-set site_w [scampi::um [$site getWidth]]
-set site_h [scampi::um [$site getHeight]]
 
 # pad ring outside the core: seal ring, bond pads, pad cells and the core ring
 set margin [expr {$::env(IO_SEALRING_OFFSET) + $::env(IO_BONDPAD_SIZE) + $::env(IO_LENGTH) + $::env(IO_RING_CLEARANCE)}]
 
-# Each side goes to the nearest site grid point, but never past the longest
-# side whose square die keeps within the specification's die area goal.
-set side_max [expr {sqrt($::env(FLOORPLAN_DIE_AREA_MAX)) - 2 * $margin}]
-proc on_grid {side pitch limit} {
-  set n [expr {round($side / $pitch)}]
-  if {$n * $pitch > $limit} { set n [expr {int(floor($limit / $pitch))}] }
-  return [expr {$n * $pitch}]
-}
-set core_w [on_grid $side $site_w $side_max]
-set core_h [on_grid $side $site_h $side_max]
-set die [expr {max($core_w, $core_h) + 2 * $margin}]
+# The core's rows and sites lie on the site grid from the die's origin, so the
+# core starts at the first grid point past the ring margin. Each side takes
+# the count of sites or rows nearest the target side, but no side may reach
+# past the longest one whose square die keeps within the specification's die
+# area goal, and a side cut to that length cuts the other with it, so that
+# the core stays square to within a site. All of it is counted in database
+# units, so that the flow's floorplan keeps the core as given.
+set dbu [$block getDbUnitsPerMicron]
+set pitch_w [$site getWidth]
+set pitch_h [$site getHeight]
+set margin_dbu [expr {round($margin * $dbu)}]
+set die_max [expr {int(floor(sqrt($::env(FLOORPLAN_DIE_AREA_MAX)) * $dbu))}]
+set x0 [expr {(($margin_dbu + $pitch_w - 1) / $pitch_w) * $pitch_w}]
+set y0 [expr {(($margin_dbu + $pitch_h - 1) / $pitch_h) * $pitch_h}]
+set sites_max [expr {($die_max - $margin_dbu - $x0) / $pitch_w}]
+set rows_max [expr {($die_max - $margin_dbu - $y0) / $pitch_h}]
+set fit [expr {min($side * $dbu, $sites_max * $pitch_w, $rows_max * $pitch_h)}]
+set sites [expr {min(round($fit / $pitch_w), $sites_max)}]
+set rows [expr {min(round($fit / $pitch_h), $rows_max)}]
+set x1 [expr {$x0 + $sites * $pitch_w}]
+set y1 [expr {$y0 + $rows * $pitch_h}]
+set die_dbu [expr {max($x1, $y1) + $margin_dbu}]
+set core_w [expr {($x1 - $x0) / double($dbu)}]
+set core_h [expr {($y1 - $y0) / double($dbu)}]
+set die [expr {$die_dbu / double($dbu)}]
+set side_max [expr {$die_max / double($dbu) - 2 * $margin}]
 
 puts "floorplan: standard cells        [format %10.0f [expr {$cell_area - $tie_extra}]] um2"
 puts "floorplan: $tie_loads tied pins     [format %10.0f $tie_extra] um2"
@@ -82,9 +95,10 @@ puts "floorplan: scan swap of $flops flops [format %10.0f $scan_area] um2"
 puts "floorplan: SRAM macros           [format %10.0f $macro_area] um2"
 puts "floorplan: cells grown by $growth and macros [format %10.0f $filled] um2"
 puts "floorplan: core at [format %.0f $::env(CORE_TARGET_UTILIZATION)]%          [format %10.0f [expr {$filled / $target}]] um2, side [format %.1f $side] um"
-puts "floorplan: core on the site grid [format %.2f $core_w] x [format %.2f $core_h] um (at most [format %.2f $side_max] um a side)"
+puts "floorplan: core on the site grid [format %.2f $core_w] x [format %.2f $core_h] um, $sites sites by $rows rows (the die area goal allows [format %.2f $side_max] um a side)"
 puts "floorplan: ring margin           $::env(IO_SEALRING_OFFSET) seal + $::env(IO_BONDPAD_SIZE) bond pad + $::env(IO_LENGTH) pad + $::env(IO_RING_CLEARANCE) core ring = $margin um"
 puts "floorplan: die                   [format %.2f $die] x [format %.2f $die] um"
 
-set ::env(DIE_AREA) "0 0 $die $die"
-set ::env(CORE_AREA) "$margin $margin [expr {$margin + $core_w}] [expr {$margin + $core_h}]"
+set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die $die]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
+  [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
