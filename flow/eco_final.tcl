@@ -136,12 +136,18 @@ global_route -start_incremental
 # 1's first flop, u_hist_bank1.modify_half, sat on a leaf 0.578 ns after
 # core_clk's mean at the slow corner, where every leaf around it was as late.
 # The latencies are sign-off's own measure, midway between early and late
-# and with the macros left out.
+# and with the macros left out. An early register with no such leaf gets a
+# buffer of its own on its clock pin, which delays it by the buffer's
+# delay: on run L2's chip the sort_left and sort_right registers sat
+# 0.416 ns before core_clk's mean, and no leaf within reach had both room
+# and registers near the mean. The window is measured again after the moves
+# and the buffers.
 source $::env(FLOW_SCRIPTS)/port_registers.tcl
 source /opt/signoff/sdc.tcl
 set port_window 0.40
 set port_leaf_window 0.25
 set port_reach [scampi::dbu 250.0]
+set port_delay_cell sg13g2_buf_1
 set rewired [dict create]
 
 # offsets of the given clock pins from the clock's mean, in ns, at the
@@ -225,6 +231,14 @@ foreach clock {core_clk rd_clk spi_clk} {
         set best_distance $distance
         set best_offset $leaf_offset
       }
+    }
+    if {$best eq "NULL" && $offset < 0} {
+      lassign [$iterm getAvgXY] found px py
+      insert_buffer -buffer_cell $port_delay_cell -load_pins [list $pin] -location [list [scampi::um $px] [scampi::um $py]] \
+        -buffer_name eco_port_delay -net_name eco_port_delayed
+      puts [format "eco_final: port register %s at %+.3f ns has no leaf within reach, given a %s of its own" \
+        [get_full_name $pin] $offset $port_delay_cell]
+      continue
     }
     if {$best eq "NULL"} {
       puts [format "eco_final: port register %s at %+.3f ns has no leaf within reach, left" [get_full_name $pin] $offset]
