@@ -4,13 +4,14 @@ Release notes
 After release 1.3
 -----------------
 
-The RTL on main mends the readout and sort ports at the start of a soft reset (commit 61b9952, design review F4). Its chip is run L1, which has been laid out and fails sign-off on one goal, the die area (3,437.82 um square, over the limit of 1.18e+07 um2), so it is not a release (run record "Run L1: ports at a soft reset").
+The RTL on main mends the readout and sort ports at the start of a soft reset (commit 61b9952, design review F4). Its first chip, run L1, failed sign-off on one goal, the die area (3,437.82 um square, over the limit of 1.18e+07 um2) (run record "Run L1: ports at a soft reset"). The floorplan of commit b62a690 keeps the die within the goal, and run L2 lays the chip out again from it (run record "Run L2: the floorplan within the die area goal"). Run L2 has reached the tapeout GDS, die 3,433.14 um square, and its sign-off has not been run. It is not a release.
 
 What will change for you against release 1.3:
 
 - Either soft reset clears ``rd_valid`` and ``rd_last`` at once, and they are low at the pins within 15 ns of the ``ev_clk`` edge that opens the reset's first cycle. Release 1.3 transferred up to four more words of the aborted drain.
 - The sort port gives no decision from the first cycle of the core soft reset. Release 1.3 could give one in that cycle.
 - The scan chains have 2,645, 2,644, 2,645 and 2,644 flops, where release 1.3 has 2,644 in each, because the readout port's reset synchronizer adds two flops.
+- The die is 3,433.14 um square on run L2's floorplan (3,434.04 um), so every bond pad's coordinates will move. ``doc/pinout.rst`` still gives release 1.3's, until it is made from a signed-off chip.
 - The interface now says what BIST_FAIL reads while BIST runs: it is cleared when BIST is accepted, and a macro's bit is set as soon as a fault in it is found, as release 1.3's chip already does.
 
 Release 1.3
