@@ -429,9 +429,9 @@ Each row is one run that decided something. Slack is at the slow corner in ``fun
    * - Run L2, the floorplan within the die area goal: ``make layout`` from the floorplan of b62a690, the final ECO of 1ce4f1f
      - ee6e6cd for synthesis; b62a690 from the floorplan on; 1ce4f1f from the final ECO on
      - tapeout GDS; sign-off not run
-     - +0.699 (slow, final ECO's own view)
+     - +0.6808 (slow, sign-off's slack check alone)
      - 0
-     - +0.084 (fast, final ECO's own view)
+     - +0.0577 (fast, sign-off's slack check alone)
      - 0
      - 0 router markers after the final ECO
      - 77,024 standard cells at placement; die 3,433.14 um square

@@ -98,6 +98,20 @@ After the final ECO of commit 1ce4f1f, ``make eco-route`` and ``make finish gds-
 
    Run L2's tapeout GDS (``make layout-picture``).
 
+Sign-off's slack and clocks checks
+----------------------------------
+
+``signoff run signoff/scampi.toml --only slack,clocks -j 6`` ran on run L2's build from 04:41, in the checkout at commit afd3750, beside CI. It is a partial run and signs nothing off:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 177 s
+   PASS  clocks       16 of 16 items passed, 303 s
+   figures: period_ns=10 setup_slack_ns=0.6808 hold_slack_ns=0.057726
+   SIGNOFF PARTIAL scampi (not signed off): 2 passed; not run: ...
+
+Its clocks check reads core_clk's port registers within 0.33675 ns of the mean at the slow corner, 0.22108 ns typical and 0.15694 ns fast, the farthest being ``sort_left`` behind its new clock buffer, against 0.5 ns; rd_clk's within 0.030 ns and spi_clk's within 0.153 ns; clock pin slew 90.827 ps typical against 150 ps.
+
 Weaknesses
 ----------
 
@@ -108,6 +122,6 @@ Weaknesses
 Not run yet
 -----------
 
-- Run L2's whole ``signoff`` run with ``--record`` and the own checks of ``make signoff-checks``, so the chip is not signed off and none of its figures above are sign-off's.
+- Run L2's whole ``signoff`` run with ``--record`` and the own checks of ``make signoff-checks``, so the chip is not signed off. Only the slack and clocks figures above are sign-off's, from a partial run.
 - The release run, ``make handoff``, ``make pinout`` and ``make supply-figures`` on run L2's chip.
 - ``make signoff`` from an empty build folder on one commit.

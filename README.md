@@ -4,7 +4,7 @@ SCAMPI-SRT is the gating and histogram processor of a spectral cell sorter: one 
 
 ![Release 1.3's tapeout GDS (run K2)](runs/img/run_k2.png)
 
-**The RTL on main differs from release 1.3's chip, and its chip is not signed off yet.** Commit 61b9952 mends the readout and sort ports at the start of a soft reset: release 1.3's readout port went on transferring up to four words of an aborted drain at the first `rd_clk` edges of a soft reset, and its sort port could show a decision in the reset's first cycle. The bench's `reset_ports` test (commit d3ffd52) fails on release 1.3's RTL with 18 errors and passes on the mended RTL. Run L1 laid out the mended RTL from an empty build folder, and its whole `signoff` run with `--record` ended `SIGNOFF FAIL scampi (not signed off): 28 passed; failed: goals`, on one goal, `die_area_um2: 1.1819e+07 (at most 1.18e+07)`: the floorplan had taken the core's sides up to the site grid, and the die came to 3,437.82 um square. Every other check passed, among them slack 36 of 36 (setup +0.0039 ns slow), LVS 27 of 27 and DRC 3 of 3 ([run L1: ports at a soft reset](runs/run_l1.rst)). The floorplan of commit b62a690 keeps the square die within the goal: for the mended netlist the core is 5,646 sites by 717 rows, 2,710.08 x 2,710.26 um, and the die 3,433.14 um square (11.786 mm2). Run L2 lays the same netlist out again from that floorplan, with the final ECO of commit 1ce4f1f, which gives an early port register that no nearby leaf can take a clock buffer of its own ([run L2: the floorplan within the die area goal](runs/run_l2.rst)). Run L2 reached the tapeout GDS at 04:38 on commit 1ce4f1f with 0 router markers and no net over the antenna rule, and `make check-floorplan-final` passes on it (52.4% of the core); the final ECO's own view, on sign-off's parasitics with estimates for its new nets, reads setup +0.699 ns slow and hold +0.084 ns fast (estimates). Its whole `signoff` run has not been run, so main's chip is not signed off; release 1.3 below stays the signed-off chip, with the port fault, and the table gives release 1.3's figures.
+**The RTL on main differs from release 1.3's chip, and its chip is not signed off yet.** Commit 61b9952 mends the readout and sort ports at the start of a soft reset: release 1.3's readout port went on transferring up to four words of an aborted drain at the first `rd_clk` edges of a soft reset, and its sort port could show a decision in the reset's first cycle. The bench's `reset_ports` test (commit d3ffd52) fails on release 1.3's RTL with 18 errors and passes on the mended RTL. Run L1 laid out the mended RTL from an empty build folder, and its whole `signoff` run with `--record` ended `SIGNOFF FAIL scampi (not signed off): 28 passed; failed: goals`, on one goal, `die_area_um2: 1.1819e+07 (at most 1.18e+07)`: the floorplan had taken the core's sides up to the site grid, and the die came to 3,437.82 um square. Every other check passed, among them slack 36 of 36 (setup +0.0039 ns slow), LVS 27 of 27 and DRC 3 of 3 ([run L1: ports at a soft reset](runs/run_l1.rst)). The floorplan of commit b62a690 keeps the square die within the goal: for the mended netlist the core is 5,646 sites by 717 rows, 2,710.08 x 2,710.26 um, and the die 3,433.14 um square (11.786 mm2). Run L2 lays the same netlist out again from that floorplan, with the final ECO of commit 1ce4f1f, which gives an early port register that no nearby leaf can take a clock buffer of its own ([run L2: the floorplan within the die area goal](runs/run_l2.rst)). Run L2 reached the tapeout GDS at 04:38 on commit 1ce4f1f with 0 router markers and no net over the antenna rule, and `make check-floorplan-final` passes on it (52.4% of the core); a partial `signoff` run of the slack and clocks checks alone passed both, with setup +0.6808 ns at the slow corner, hold +0.0577 ns at the fast corner and core_clk's port registers within 0.337 ns of the mean. Its whole `signoff` run has not been run, so main's chip is not signed off; release 1.3 below stays the signed-off chip, with the port fault, and the table gives release 1.3's figures.
 
 **Release 1.3 is commit cea5410, and the chip is signed off.** It repairs three faults of release 1.2's RTL that showed at the pins from legal inputs (commit 6e659ca, design review F1 to F3): a HIST_DESC write served while an event's bins are formed gave a bin that neither value gives, a DRAIN served during the readout soft reset was answered OK and never carried out, and a COMMAND write with one listed and one unlisted bit was carried out. The bench of commit 3510351 has a test for each, which fails on release 1.2's RTL and passes on the repaired RTL. The chip was laid out again from synthesis: `make signoff` from an empty build folder on commit 6e659ca built it to the timing ECO (run K1), and its whole sign-off failed one clocks item, the first flop of scan chain 1 at 0.578 ns from the core registers' mean against 0.5 ns for a port register. The final ECO of commit a80d478 now moves every port register more than 0.40 ns from its clock's mean to a leaf near the mean, the scan chains' first flops among them. Run K2 is that final ECO on run K1's timing ECO database, then the finish and `make signoff-checks`: its whole `signoff` run with `--record` ended `SIGNOFF PASS scampi: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with core_clk's port registers within 0.396 ns of the mean, setup +0.1125 ns at the slow corner and hold +0.0438 ns at the fast corner. The release run, `signoff run signoff/scampi.toml --release` on the build that it left, in a checkout of commit cea5410, which adds that run's `runs/signoff.csv` and changes only documents, ended `SIGNOFF PASS scampi: 30 passed; not applicable: frozen, rebuilt, levels, faults` ([release 1.3: RTL repairs](runs/release13.rst), [release notes](doc/release.rst)). The final database, `6_final.odb`, has sha256 eea5a0ac11b8ecf0f748387d2fd03897962279a2e8f6735ae01ecbcc56685841. The chip has not been rebuilt from an empty build folder on one commit: its stages through the timing ECO ran on commits 6e659ca and c5ea154, and its final ECO on a80d478, whose inputs are those of every later commit. The table below is release 1.3's chip.
 
