@@ -4,7 +4,7 @@ Release notes
 After release 1.3
 -----------------
 
-The RTL on main mends the readout and sort ports at the start of a soft reset (commit 61b9952, design review F4). Its first chip, run L1, failed sign-off on one goal, the die area (3,437.82 um square, over the limit of 1.18e+07 um2) (run record "Run L1: ports at a soft reset"). The floorplan of commit b62a690 keeps the die within the goal, and run L2 lays the chip out again from it (run record "Run L2: the floorplan within the die area goal"). Run L2 has reached the tapeout GDS, die 3,433.14 um square; sign-off's slack and clocks checks pass on it in a partial run, and its whole sign-off has not been run. It is not a release.
+The RTL on main mends the readout and sort ports at the start of a soft reset (commit 61b9952, design review F4). Its first chip, run L1, failed sign-off on one goal, the die area (3,437.82 um square, over the limit of 1.18e+07 um2) (run record "Run L1: ports at a soft reset"). The floorplan of commit b62a690 keeps the die within the goal, and run L2 lays the chip out again from it (run record "Run L2: the floorplan within the die area goal"). Run L3 rebuilt run L2's chip byte for byte from an empty build folder on commit cd6f572, and its whole ``signoff`` run with ``--record`` ended ``SIGNOFF PASS scampi: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`` (run record "Run L3: run L2 from an empty build folder, and its sign-off run"). The release run has not been run on it, so it is not a release.
 
 What will change for you against release 1.3:
 

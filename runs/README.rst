@@ -438,11 +438,11 @@ Each row is one run that decided something. Slack is at the slow corner in ``fun
      - `run_l2.rst`
    * - Run L3, run L2 from an empty build folder: ``make layout`` on one commit, whole sign-off run, own checks, hand-off views and pinout
      - cd6f572
-     - tapeout GDS, ``6_final.odb`` equal to run L2's; whole run: every check but DRC passed, DRC's last group not ended when the work session ended, no verdict; own checks, hand-off and pinout passed
+     - tapeout GDS, ``6_final.odb`` equal to run L2's; whole run SIGNOFF PASS (29 passed), DRC 3 of 3 in 11,255 s; own checks, hand-off and pinout passed; release run not run
      - +0.6808 (slow, sign-off)
      - 0
      - +0.0577 (fast, sign-off)
      - 0
-     - 0 router markers; LVS passes; DRC not finished (0 errors in every group that ended)
+     - 0 router markers; LVS and DRC pass; Activ 35.19%
      - 52.4% of the core, die 3,433.14 um square
      - `run_l3.rst`
