@@ -129,11 +129,29 @@ Each timing view was read with the netlist (84,833 instances, 66 ports), its cor
 
 ``make pinout`` wrote the pinout table from the final database (sha256 73d610cb...) to a file outside the checkout. Against release 1.3's table, pad order, names, sides, cells, kinds and pin layers are the same, and the coordinates of 61 pads moved, since the die is 3,433.14 um square against 3,434.04 um. ``make pinout-fault`` refused the swapped pads, the missing VSS pad and the count.
 
-``make supply-figures`` reads the whole run's ``report.json``, which the run writes only at its end, so it and its fault case failed on the missing file (``supply_figures: FAIL .../build/signoff/scampi/report.json is missing``); they were not run again after the whole run ended, so the supply figures of run L3 have not been made.
+``make supply-figures`` reads the whole run's ``report.json``, which the run writes only at its end, so it and its fault case failed on the missing file (``supply_figures: FAIL .../build/signoff/scampi/report.json is missing``); after the whole run ended, ``make supply-figures`` ran again at 13:45 on its IR folder and passed (estimates at the typical corner, with the workload's activity, 44.41 mW in all and 37.1 mW in the core):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Drop at peak
+     - At 1.25 times peak
+     - Worst place
+   * - VDD
+     - 2.876 mV, 0.240%
+     - 3.595 mV, 0.300%
+     - ``clkbuf_3_7_0_core_ev_clk`` (1647.60, 2309.07) um
+   * - VSS
+     - 2.585 mV, 0.215%
+     - 3.231 mV, 0.269%
+     - ``clkbuf_leaf_703_core_ev_clk_regs`` (1374.68, 983.10) um
+
+The worst current density at 1.25 times peak is 31.8% of the technology LEF's limit, in a Metal1 rail of VDD 0.26 um wide at (404.32, 1477.86) um, against 70%. The west VSS pad carries the most current, 17.59 mA at 1.25 times peak. ``make supply-figures-fault`` was not run again after the whole run ended, and the drop maps were not committed.
 
 Not run
 -------
 
-- ``make supply-figures``, which needs the whole run's ``report.json``.
+- ``make supply-figures-fault`` after the whole run ended.
 - The release run, ``signoff run signoff/scampi.toml --release``, which compares the whole run's figures with a committed ``runs/signoff.csv``.
 - ``doc/pinout.rst`` was written from run L3's database but not committed; it keeps release 1.3's coordinates until the chip is released.

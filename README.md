@@ -4,7 +4,7 @@ SCAMPI-SRT is the gating and histogram processor of a spectral cell sorter: one 
 
 ![Release 1.3's tapeout GDS (run K2)](runs/img/run_k2.png)
 
-**Main's chip, run L3, is signed off; it is not a release yet.** Commit 61b9952 mends the readout and sort ports at the start of a soft reset: release 1.3's readout port went on transferring up to four words of an aborted drain at the first `rd_clk` edges of a soft reset, and its sort port could show a decision in the reset's first cycle. The bench's `reset_ports` test (commit d3ffd52) fails on release 1.3's RTL with 18 errors and passes on the mended RTL. Run L1 laid out the mended RTL from an empty build folder, and its whole `signoff` run with `--record` ended `SIGNOFF FAIL scampi (not signed off): 28 passed; failed: goals`, on one goal, `die_area_um2: 1.1819e+07 (at most 1.18e+07)`: the floorplan had taken the core's sides up to the site grid, and the die came to 3,437.82 um square. Every other check passed, among them slack 36 of 36 (setup +0.0039 ns slow), LVS 27 of 27 and DRC 3 of 3 ([run L1: ports at a soft reset](runs/run_l1.rst)). The floorplan of commit b62a690 keeps the square die within the goal: for the mended netlist the core is 5,646 sites by 717 rows, 2,710.08 x 2,710.26 um, and the die 3,433.14 um square (11.786 mm2). Run L2 lays the same netlist out again from that floorplan, with the final ECO of commit 1ce4f1f, which gives an early port register that no nearby leaf can take a clock buffer of its own ([run L2: the floorplan within the die area goal](runs/run_l2.rst)). Run L2 reached the tapeout GDS at 04:38 on commit 1ce4f1f with 0 router markers and no net over the antenna rule, and `make check-floorplan-final` passes on it (52.4% of the core); a partial `signoff` run of the slack and clocks checks alone passed both, with setup +0.6808 ns at the slow corner, hold +0.0577 ns at the fast corner and core_clk's port registers within 0.337 ns of the mean. Run L3 is `make layout` from an empty build folder on commit cd6f572, and its `6_final.odb` equals run L2's byte for byte ([run L3: run L2 from an empty build folder, and its sign-off run](runs/run_l3.rst)). Its whole `signoff` run with `--record` ended `SIGNOFF PASS scampi: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` (slack 36 of 36 with setup +0.6808 ns slow and hold +0.0577 ns fast, clocks 16 of 16, gatesim 16 of 16, LVS 26 of 26, DRC 3 of 3 in 11,255 s, the die area goal at 1.1786e+07 um2), and `runs/signoff.csv` is its record; every own check of `make signoff-checks` passed beside it, `make readout-reset-bound` reading 11.951 ns at the slow corner against 15 ns, and `make handoff` and `make pinout` passed on its build. The release run, `make supply-figures` and the move of the table, the pinout and the integration notes to this chip have not been done, so release 1.3 below stays the last release, with the port fault, and the table gives release 1.3's figures.
+**Main's chip, run L3, is signed off; it is not a release yet.** Commit 61b9952 mends the readout and sort ports at the start of a soft reset: release 1.3's readout port went on transferring up to four words of an aborted drain at the first `rd_clk` edges of a soft reset, and its sort port could show a decision in the reset's first cycle. The bench's `reset_ports` test (commit d3ffd52) fails on release 1.3's RTL with 18 errors and passes on the mended RTL. Run L1 laid out the mended RTL from an empty build folder, and its whole `signoff` run with `--record` ended `SIGNOFF FAIL scampi (not signed off): 28 passed; failed: goals`, on one goal, `die_area_um2: 1.1819e+07 (at most 1.18e+07)`: the floorplan had taken the core's sides up to the site grid, and the die came to 3,437.82 um square. Every other check passed, among them slack 36 of 36 (setup +0.0039 ns slow), LVS 27 of 27 and DRC 3 of 3 ([run L1: ports at a soft reset](runs/run_l1.rst)). The floorplan of commit b62a690 keeps the square die within the goal: for the mended netlist the core is 5,646 sites by 717 rows, 2,710.08 x 2,710.26 um, and the die 3,433.14 um square (11.786 mm2). Run L2 lays the same netlist out again from that floorplan, with the final ECO of commit 1ce4f1f, which gives an early port register that no nearby leaf can take a clock buffer of its own ([run L2: the floorplan within the die area goal](runs/run_l2.rst)). Run L2 reached the tapeout GDS at 04:38 on commit 1ce4f1f with 0 router markers and no net over the antenna rule, and `make check-floorplan-final` passes on it (52.4% of the core); a partial `signoff` run of the slack and clocks checks alone passed both, with setup +0.6808 ns at the slow corner, hold +0.0577 ns at the fast corner and core_clk's port registers within 0.337 ns of the mean. Run L3 is `make layout` from an empty build folder on commit cd6f572, and its `6_final.odb` equals run L2's byte for byte ([run L3: run L2 from an empty build folder, and its sign-off run](runs/run_l3.rst)). Its whole `signoff` run with `--record` ended `SIGNOFF PASS scampi: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` (slack 36 of 36 with setup +0.6808 ns slow and hold +0.0577 ns fast, clocks 16 of 16, gatesim 16 of 16, LVS 26 of 26, DRC 3 of 3 in 11,255 s, the die area goal at 1.1786e+07 um2), and `runs/signoff.csv` is its record; every own check of `make signoff-checks` passed beside it, `make readout-reset-bound` reading 11.951 ns at the slow corner against 15 ns, and `make handoff` and `make pinout` passed on its build. `make supply-figures` on its IR run reads a worst static drop of 0.240% on VDD at peak (an estimate). The release run and the move of the table, the pinout and the integration notes to this chip have not been done, so release 1.3 below stays the last release, with the port fault, and the table gives release 1.3's figures.
 
 **Release 1.3 is commit cea5410, and the chip is signed off.** It repairs three faults of release 1.2's RTL that showed at the pins from legal inputs (commit 6e659ca, design review F1 to F3): a HIST_DESC write served while an event's bins are formed gave a bin that neither value gives, a DRAIN served during the readout soft reset was answered OK and never carried out, and a COMMAND write with one listed and one unlisted bit was carried out. The bench of commit 3510351 has a test for each, which fails on release 1.2's RTL and passes on the repaired RTL. The chip was laid out again from synthesis: `make signoff` from an empty build folder on commit 6e659ca built it to the timing ECO (run K1), and its whole sign-off failed one clocks item, the first flop of scan chain 1 at 0.578 ns from the core registers' mean against 0.5 ns for a port register. The final ECO of commit a80d478 now moves every port register more than 0.40 ns from its clock's mean to a leaf near the mean, the scan chains' first flops among them. Run K2 is that final ECO on run K1's timing ECO database, then the finish and `make signoff-checks`: its whole `signoff` run with `--record` ended `SIGNOFF PASS scampi: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with core_clk's port registers within 0.396 ns of the mean, setup +0.1125 ns at the slow corner and hold +0.0438 ns at the fast corner. The release run, `signoff run signoff/scampi.toml --release` on the build that it left, in a checkout of commit cea5410, which adds that run's `runs/signoff.csv` and changes only documents, ended `SIGNOFF PASS scampi: 30 passed; not applicable: frozen, rebuilt, levels, faults` ([release 1.3: RTL repairs](runs/release13.rst), [release notes](doc/release.rst)). The final database, `6_final.odb`, has sha256 eea5a0ac11b8ecf0f748387d2fd03897962279a2e8f6735ae01ecbcc56685841. The chip has not been rebuilt from an empty build folder on one commit: its stages through the timing ECO ran on commits 6e659ca and c5ea154, and its final ECO on a80d478, whose inputs are those of every later commit. The table below is release 1.3's chip.
 
@@ -71,7 +71,7 @@ Releases 1.1, 1.2 and 1.3 are signed off. These items stay open or are known wea
 - **Scan chain heads in the tree stage.** The tree stage and its balancing hold the event and sort port registers to the port window, and not the four scan chains' first flops, which count as core_clk port registers because the func constraints give `scan_in` an input delay. The final ECO moves any port register more than 0.40 ns from its clock's mean to a leaf near the mean (commit a80d478); on run K1's database it moved two chain heads. `make cts-reports` reports the chain heads since that commit.
 - **Setup margin.** Setup at the slow corner is +0.1125 ns (run K1: +0.195 ns; release 1.2: +0.367 ns). The slowest path starts at the moved chain head `u_hist_bank1.modify_half`: its clock arrives about 0.35 ns earlier than in run K1, and the final ECO's hold repair put a delay cell of 0.82 ns on its output, which the path passes.
 - **Bench time.** The bench's runs took 41.0 s together in run K2's sign-off, with no other sign-off run beside it, over the 40 s that sign-off asks for; the `descriptors` run of commit 3510351 added 2.0 s. Sign-off passed the bench with a note.
-- **Readout and sort ports at the start of a soft reset, on release 1.3's chip.** Release 1.3's readout port takes a soft reset through the flush handshake's two-flop synchronizer, so up to four words of an aborted drain can still be transferred at the first `rd_clk` edges of the reset, and its sort port registers take the core soft reset one cycle late. Main's RTL mends both (commit 61b9952). Its first chip, run L1, failed sign-off on the die area alone (3,437.82 um square, 1.1819e+07 um2 against at most 1.18e+07 um2). Run L2 laid it out again from the floorplan of commit b62a690 (die 3,433.14 um square), and run L3 rebuilt that chip byte for byte from an empty build folder on commit cd6f572. Run L3's whole sign-off ended `SIGNOFF PASS`, and its own checks, hand-off views and pinout passed, so the mended RTL's chip is signed off; its supply figures and release run are still to be made, and it is not released.
+- **Readout and sort ports at the start of a soft reset, on release 1.3's chip.** Release 1.3's readout port takes a soft reset through the flush handshake's two-flop synchronizer, so up to four words of an aborted drain can still be transferred at the first `rd_clk` edges of the reset, and its sort port registers take the core soft reset one cycle late. Main's RTL mends both (commit 61b9952). Its first chip, run L1, failed sign-off on the die area alone (3,437.82 um square, 1.1819e+07 um2 against at most 1.18e+07 um2). Run L2 laid it out again from the floorplan of commit b62a690 (die 3,433.14 um square), and run L3 rebuilt that chip byte for byte from an empty build folder on commit cd6f572. Run L3's whole sign-off ended `SIGNOFF PASS`, and its own checks, hand-off views and pinout passed, so the mended RTL's chip is signed off; its release run is still to be made, and it is not released.
 
 - **Clock tree targets not met.** On release 1.3's chip (run K2, `make cts-reports-final`) register skew is 1.345 ns at the slow corner (target 0.5 ns), the worst insertion 3.884 ns (3.7 ns), five counter macros lead their driving registers by 0.375 to 0.731 ns (0.8 ns), the smallest hold is +0.0438 ns (+0.050 ns), and the readout and SPI means sit +0.177 and -0.575 ns from the core's (0.15 ns); met are the event and sort ports' hold at both corners, the fast insertion (1.779 ns), clock pin slew (91.0 ps typical) and fanout. Clock power is 23.84 mW (release 1.2: 22.43 mW). On release 1.2's chip: skew 1.709 ns, insertion 4.236 ns, leads 0.259 to 0.612 ns, hold +0.0339 ns, means +0.348 and -0.391 ns. The balancing judges the tree on the placement's estimates, which read the register tree about 0.5 ns slower than the extraction and some long tap wires faster, so its window does not survive extraction; calibrating the tree stage's clock wires by length, or balancing again on the timing ECO's extraction, is the next step ([release 1.2](runs/release12.rst)).
 - **Activ density** is 35.10% of the chip against the kit's minimum of 35% (the density deck's log in run K2; release 1.2: 35.33%), a thin margin that the Activ fill sets.
