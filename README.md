@@ -65,8 +65,13 @@ Figures marked "run K2" come from release 1.3's chip: run K2's whole `signoff` r
 
 ## What is open
 
-Releases 1.1, 1.2 and 1.3 are signed off. These items stay open or are known weaknesses of release 1.3 (run K2) unless they name another chip:
+Releases 1.1, 1.2 and 1.3 are signed off, and so is main's chip, run L3, which is not a release yet. These items stay open or are known weaknesses of release 1.3 (run K2) unless they name another chip:
 
+- **Release run of run L3's chip.** `signoff run signoff/scampi.toml --release` has not been run on run L3's build, so the chip is signed off but not released. The table, `doc/pinout.rst`, the integration notes and the release notes' figures still describe release 1.3. The whole run and the own checks of run L3 ran as separate commands beside each other, so `make signoff` as one command has not been run on it.
+- **Clock tree targets on run L3's chip** (`make cts-reports-final`): register skew 0.776 ns at the slow corner (2.582 to 3.359 ns) and 0.399 ns at the fast, against 0.5 ns; counter macros B0 and B3 lead their driving registers by 0.572 and 0.564 ns at the slow corner (0.8 ns); the readout and SPI registers' means sit +0.504 and -0.341 ns from the core registers' (0.15 ns). The worst insertion (3.359 ns slow) and the smallest hold (+0.0577 ns fast in sign-off, against +0.050 ns) are met. Activ density is 35.19% of the chip against 35%.
+- **The final ECO's hold patch.** On run L3's chip (and run L2's) the final ECO gave 853 endpoints a delay cell (run L1: 3). 640 of them are scan data pins (`SCD`), whose hold check in the kit's scan flops has no condition on the scan enable, so the ECO's view times each chain link in `func` though `scan_en` is 0 there; 155 are data pins and 58 SRAM inputs. 843 of them sat at 0.080 to 0.120 ns at the fast corner, above the repair's margin of 0.08 ns and under the patch's 0.12 ns. The cells cost area and power, not timing. Why run L1's chip had only 3 such endpoints was not read ([run L3](runs/run_l3.rst)).
+- **The port register clock buffer.** The final ECO gives an early port register that no leaf within reach can take a `sg13g2_buf_1` on its clock pin, whose delay is fixed whatever the register's offset; on run L3's chip it took `sort_left` and `sort_right` from -0.416 to -0.327 ns of core_clk's mean on the ECO's view. The window check after the moves stops the ECO if the buffer is not enough.
+- **Bench time on run L3.** The bench's runs took 88 s together in run L3's sign-off, which ran its checks fourteen at a time, over the 40 s that sign-off asks for; sign-off passed the bench with a note.
 - **Rebuild of release 1.3 from an empty build folder.** Run K2 kept run K1's stages through the timing ECO, built from an empty folder on commit 6e659ca (c5ea154 from detailed routing on), and ran the final ECO of commit a80d478 on them. No stage input changed after a80d478, but `make signoff` from an empty build folder on the release commit has not been run, so its repeat of run K2's database is not shown.
 - **Scan chain heads in the tree stage.** The tree stage and its balancing hold the event and sort port registers to the port window, and not the four scan chains' first flops, which count as core_clk port registers because the func constraints give `scan_in` an input delay. The final ECO moves any port register more than 0.40 ns from its clock's mean to a leaf near the mean (commit a80d478); on run K1's database it moved two chain heads. `make cts-reports` reports the chain heads since that commit.
 - **Setup margin.** Setup at the slow corner is +0.1125 ns (run K1: +0.195 ns; release 1.2: +0.367 ns). The slowest path starts at the moved chain head `u_hist_bank1.modify_half`: its clock arrives about 0.35 ns earlier than in run K1, and the final ECO's hold repair put a delay cell of 0.82 ns on its output, which the path passes.
